@@ -227,6 +227,66 @@ package fh_pkg;
   localparam int UNITS_PER_SUBFRAME = 15_625;
 
   // ==========================================================================
+  // Configuration handed from ctl (quasi-static, committed by handshake)
+  // ==========================================================================
+
+  typedef struct packed {
+    logic        valid;
+    logic [15:0] eaxc;
+  } eaxc_match_t;
+
+  typedef struct packed {
+    logic [15:0] open_units;  // window opens this long before the air time
+    logic [15:0] close_units; // window closes this long before the air time
+  } window_t;
+
+  typedef struct packed {
+    logic        ingress_enable;
+    logic        numerology;            // 0 = 15 kHz, 1 = 30 kHz
+    logic [15:0] horizon;               // 64 ns units
+    logic [8:0]  uplane_comp;           // bit 8: udCompHdr in sections, 7:0 default
+    eaxc_match_t [EAXC_ENTRIES-1:0] eaxc_match;
+    logic [NUM_PORTS-1:0] port_enable;
+    window_t [NUM_PORTS-1:0][NUM_CLASSES-1:0] window;
+  } dp_cfg_t;
+
+  typedef struct packed {
+    logic [47:0] da;
+    logic [47:0] sa;
+    logic [11:0] vlan_id;
+    logic        enable;
+    window_t [NUM_CLASSES-1:0] window;
+  } tx_port_cfg_t;
+
+  typedef struct packed {
+    logic [15:0] guard_ns;
+    tx_port_cfg_t [NUM_PORTS-1:0] port;
+  } tx_cfg_t;
+
+  // Filter table entry, as held by a port filter
+  typedef struct packed {
+    logic        enable_c;
+    logic        enable_u;
+    logic [11:0] section_hi;
+    logic [11:0] section_lo;
+    logic [9:0]  prb_hi;
+    logic [9:0]  prb_lo;
+  } filter_entry_t;
+
+  // Table write, ctl clock: FILTER_A, FILTER_B or REMAP of one port and index
+  localparam logic [1:0] TW_FILTER_A = 2'd0;  // [31] enable_c [30] enable_u [27:16] hi [11:0] lo
+  localparam logic [1:0] TW_FILTER_B = 2'd1;  // [25:16] prb_hi [9:0] prb_lo
+  localparam logic [1:0] TW_REMAP    = 2'd2;  // [15:0] egress eAxC
+
+  typedef struct packed {
+    logic        valid;
+    logic [1:0]  table_select;
+    logic [PORT_W-1:0] port;
+    logic [EAXC_IDX_W-1:0] index;
+    logic [31:0] data;
+  } table_write_t;
+
+  // ==========================================================================
   // Register map (32-bit registers, word addresses)
   // ==========================================================================
 
