@@ -385,7 +385,8 @@ package fh_pkg;
   localparam int TXC_SEC_FILTERED = 10;
   localparam int TXC_MSG_EMPTY    = 11;
   localparam int TXC_FLUSHED      = 12;
-  localparam int TXC_COUNT        = 13;
+  localparam int TXC_LATE_QUEUE   = 13;   // dropped by the retimer, window closed
+  localparam int TXC_COUNT        = 14;
 
   // Per-eAxC counter indices (REG_EAXC_COUNTERS + 4 * index + k)
   localparam int EXC_MESSAGES = 0;
