@@ -2,6 +2,9 @@
 // fh_pkg.sv : shared sizes, record formats and register map
 // ============================================================================
 
+// Shared by every unit, so no unit uses every constant.
+/* verilator lint_off UNUSEDPARAM */
+
 package fh_pkg;
 
   // ==========================================================================
@@ -394,3 +397,5 @@ package fh_pkg;
   localparam int EXC_DROPS    = 2;
 
 endpackage
+
+/* verilator lint_on UNUSEDPARAM */

@@ -1,0 +1,112 @@
+# ============================================================================
+# Makefile : lint, tests, synthesis, place and route, models
+# ============================================================================
+
+SHELL        := /bin/bash
+BUILD        := build
+STAMPS       := $(BUILD)/stamps
+STAGE        := python3 tools/stage.py
+PYTHON       ?= python3
+export TMPDIR := /tmp
+
+YOSYS_DATDIR := $(shell yosys-config --datdir 2>/dev/null)
+ECP5_BB      := $(YOSYS_DATDIR)/ecp5/cells_bb.v
+
+DEVICE_FLAGS := --85k --package CABGA381 --speed 8
+TOP          := fh_top
+LPF          := constraints/fhmux.lpf
+SEED         ?= 1
+
+# RTL file list, package first
+RTL_PKG      := rtl/fh_pkg.sv
+RTL_FILES    := $(RTL_PKG) $(filter-out $(RTL_PKG),$(sort $(wildcard rtl/*.sv)))
+
+.PHONY: all check tools lint pytest unit tb synth pack pnr pnr-seeds ooc model \
+        fullrate mutants clean
+
+all: check
+
+# ============================================================================
+# Tools present
+# ============================================================================
+
+tools:
+	@for tool in yosys yosys-config nextpnr-ecp5 ecppack verilator iverilog $(PYTHON); do \
+	  command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
+	@test -f "$(ECP5_BB)" || { echo "missing ECP5 cell library $(ECP5_BB)"; exit 1; }
+
+# ============================================================================
+# Lint
+# ============================================================================
+
+lint: tools
+	verilator --lint-only -Wall -DSIM $(RTL_FILES) --top-module $(TOP)
+
+# ============================================================================
+# Reference model unit tests
+# ============================================================================
+
+pytest:
+	$(PYTHON) -m pytest -q tests/model
+
+# ============================================================================
+# Unit testbenches (each unit adds its own fragment)
+# ============================================================================
+
+UNIT_TARGETS :=
+-include $(wildcard tests/unit/*/unit.mk)
+
+unit: $(UNIT_TARGETS)
+
+# ============================================================================
+# Top-level testbench
+# ============================================================================
+
+-include tests/top/top.mk
+
+# ============================================================================
+# Synthesis and packing
+# ============================================================================
+
+SYNTH_JSON   := $(BUILD)/synth/$(TOP).json
+
+synth: tools
+	@mkdir -p $(BUILD)/synth
+	$(STAGE) synth $(STAMPS) --in $(RTL_FILES) flow/synth.sh --out $(SYNTH_JSON) -- \
+	  flow/synth.sh $(TOP) $(SYNTH_JSON) $(BUILD)/synth/synth.log $(RTL_FILES)
+	grep -A40 "Printing statistics" $(BUILD)/synth/$(TOP).stat | grep -E "LUT4|TRELLIS_FF|DP16KD|EHXPLLL|CCU2C|TRELLIS_DPR16X4" || true
+
+pack: synth
+	@mkdir -p $(BUILD)/pack
+	nextpnr-ecp5 $(DEVICE_FLAGS) --json $(SYNTH_JSON) --lpf $(LPF) --pack-only \
+	  --log $(BUILD)/pack/pack.log > /dev/null
+	@echo "pack: $(TOP) packed for LFE5U-85F-8BG381"
+
+# ============================================================================
+# Place and route, outside CI
+# ============================================================================
+
+pnr: synth
+	flow/pnr.sh $(SYNTH_JSON) $(LPF) $(BUILD)/pnr/seed$(SEED) $(SEED)
+
+pnr-seeds: synth
+	for seed in 1 2 3 4; do \
+	  flow/pnr.sh $(SYNTH_JSON) $(LPF) $(BUILD)/pnr/seed$$seed $$seed & \
+	done; wait
+
+ooc: tools
+	flow/ooc.sh $(BUILD)/ooc
+
+# ============================================================================
+# Protocol models, outside CI
+# ============================================================================
+
+-include model/model.mk
+
+# ============================================================================
+# Housekeeping
+# ============================================================================
+
+clean:
+	rm -rf $(BUILD)/*
