@@ -28,23 +28,44 @@ module fh_clocks (
 `ifdef SIM
 
   // ==========================================================================
-  // Behavioral clocks for simulation
+  // Behavioral PLLs for simulation, locked to the measured reference period
   // ==========================================================================
 
-  // The testbench drives the generated clocks through these hierarchical
-  // references, so that it can offset the reference in ppm.
-  logic sim_tx_clk = 1'b0, sim_tx90_clk = 1'b0, sim_ctl_clk = 1'b0, sim_dp_clk = 1'b0;
-  logic sim_lock_a = 1'b0, sim_lock_b = 1'b0;
+  // The outputs follow the reference's frequency, so a reference offset in ppm
+  // reaches every generated clock as it would through the PLLs. Lock drops
+  // when the reference stops for two periods.
+  realtime ref_period = 40.0;
+  realtime last_ref_edge = 0.0;
+  int      ref_edges = 0;
+  logic    sim_tx_clk = 1'b0, sim_tx90_clk = 1'b0, sim_ctl_clk = 1'b0, sim_dp_clk = 1'b0;
+  logic    sim_lock = 1'b0;
+
+  always @(posedge ref_clk) begin
+    if (ref_edges > 0) ref_period = $realtime - last_ref_edge;
+    last_ref_edge = $realtime;
+    if (ref_edges < 16) ref_edges++;
+    else sim_lock = 1'b1;
+  end
+
+  always begin
+    #(2.0 * ref_period);
+    if ($realtime - last_ref_edge > 2.0 * ref_period) begin
+      sim_lock = 1'b0;
+      ref_edges = 0;
+    end
+  end
+
+  always begin #(ref_period / 10.0);  sim_tx_clk  = !sim_tx_clk;  end
+  always begin #(ref_period / 4.0);   sim_ctl_clk = !sim_ctl_clk; end
+  always begin #(ref_period / 7.2);   sim_dp_clk  = !sim_dp_clk;  end
+  always @(sim_tx_clk) sim_tx90_clk <= #(ref_period / 20.0) sim_tx_clk;
 
   assign tx_clk     = sim_tx_clk;
   assign tx90_clk   = sim_tx90_clk;
   assign ctl_clk    = sim_ctl_clk;
   assign dp_clk     = sim_dp_clk;
-  assign pll_a_lock = sim_lock_a;
-  assign pll_b_lock = sim_lock_b;
-
-  logic unused_ref;
-  assign unused_ref = ref_clk;
+  assign pll_a_lock = sim_lock;
+  assign pll_b_lock = sim_lock;
 
 `else
 
