@@ -33,7 +33,10 @@ module fh_clocks (
 
   // The outputs follow the reference's frequency, so a reference offset in ppm
   // reaches every generated clock as it would through the PLLs. Lock drops
-  // when the reference stops for two periods.
+  // when the reference stops for two periods. This model is never synthesized,
+  // so its blocking timing statements are waived.
+  /* verilator lint_off BLKSEQ */
+  /* verilator lint_off PROCASSINIT */
   realtime ref_period = 40.0;
   realtime last_ref_edge = 0.0;
   int      ref_edges = 0;
@@ -59,6 +62,8 @@ module fh_clocks (
   always begin #(ref_period / 4.0);   sim_ctl_clk = !sim_ctl_clk; end
   always begin #(ref_period / 7.2);   sim_dp_clk  = !sim_dp_clk;  end
   always @(sim_tx_clk) sim_tx90_clk <= #(ref_period / 20.0) sim_tx_clk;
+  /* verilator lint_on PROCASSINIT */
+  /* verilator lint_on BLKSEQ */
 
   assign tx_clk     = sim_tx_clk;
   assign tx90_clk   = sim_tx90_clk;
