@@ -37,6 +37,7 @@ module fh_clocks (
   // so its blocking timing statements are waived.
   /* verilator lint_off BLKSEQ */
   /* verilator lint_off PROCASSINIT */
+  /* verilator lint_off ZERODLY */
   realtime ref_period = 40.0;
   realtime last_ref_edge = 0.0;
   int      ref_edges = 0;
@@ -62,6 +63,7 @@ module fh_clocks (
   always begin #(ref_period / 4.0);   sim_ctl_clk = !sim_ctl_clk; end
   always begin #(ref_period / 7.2);   sim_dp_clk  = !sim_dp_clk;  end
   always @(sim_tx_clk) sim_tx90_clk <= #(ref_period / 20.0) sim_tx_clk;
+  /* verilator lint_on ZERODLY */
   /* verilator lint_on PROCASSINIT */
   /* verilator lint_on BLKSEQ */
 
