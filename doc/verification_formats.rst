@@ -1,0 +1,379 @@
+.. ===========================================================================
+.. verification_formats.rst : stream, expect and capture files, model rules
+.. ===========================================================================
+
+=======================================
+Verification Files and Reference Model
+=======================================
+
+1 Design
+========
+
+The top-level testbench and the reference model share three text files. A
+stream file says what the DU and the host do: the configuration, the clock
+offsets, the PPS edges, the DU frames and the link events. The reference model
+(the Python package ``fhref`` in ``refmodel/``) reads a stream and writes an
+expect file with every copy that each RU port must send and the value of every
+counter at the end. The testbench replays the stream on the device pins and
+writes a capture file with every frame seen on the RU ports and the registers
+read back at the end. ``tools/check_capture.py`` compares the capture with the
+expect file, and ``tools/gen_streams.py`` writes the project's streams and
+their expect files into ``tests/cases/``.
+
+Every file is text with one item a line. A ``#`` starts a comment, and blank
+lines are ignored. Numbers marked hex are written without a prefix. Times are
+in nanoseconds from the traffic origin, which is the moment the testbench has
+finished the register writes, and may carry a fraction.
+
+2 Stream file
+=============
+
+A stream file is named ``<name>.stream``. Its items are listed below.
+
+=================================== ==========================================
+Item                                Meaning
+=================================== ==========================================
+``reg <addr> <data>``               register write over SPI, both hex, in file
+                                    order and before the traffic origin
+``du_ppm <float>``                  DU clock offset in ppm
+``ref_ppm <float>``                 25 MHz reference offset in ppm
+``pps <t>``                         PPS rising edge
+``frame <t> <hex>``                 DU frame from the destination address to
+                                    the FCS as sent, which may be wrong
+``rxerr <t> <byte> <hex>``          as ``frame``, with RX_ER asserted during
+                                    byte ``<byte>`` (0 is the first address
+                                    byte)
+``du_loss <t> <duration>``          the DU clock stops at ``t`` for that long
+``reset <domain> <t>``              soft reset of ``du``, ``dp`` or ``tx``
+                                    written to CONTROL, completing at ``t``
+``end <t>``                         end of traffic, registers are read after it
+=================================== ==========================================
+
+The ``reg`` lines come first. Every other item is in time order, and ``end``
+is the last item. The reference clock runs at its offset from the start of
+the simulation, before the register writes.
+
+The testbench adds seven preamble bytes and the SFD and starts a frame at the
+first DU clock edge at or after ``t``. Byte ``k`` of the frame (``k = 0`` for
+the first destination address byte) is therefore on the pins from
+``t + (8 + k) x T_du``, where ``T_du = 8 ns / (1 + du_ppm x 1e-6)``. Frames do
+not overlap. At a DU loss the frame in progress is abandoned: its remaining
+bytes are never sent, and RX_CTL is low when the clock returns.
+
+The model decodes the registers with the field layout below, which follows
+the table-write formats of the RTL package fh_pkg. The reset value of every
+register is 0 except GUARD (256 ns), so ingress stays closed until CONTROL is
+written.
+
+======================= ===========================================================
+Register                Fields used by the streams
+======================= ===========================================================
+CONTROL                 bit 8 ingress enable, bits 2:0 soft resets (only in
+                        ``reset`` items)
+NUMEROLOGY              bit 0 mu
+HORIZON, GUARD          bits 15:0 (64 ns units, ns)
+UPLANE_COMP             bit 8 udCompHdr present in U-plane sections, bits 7:0
+                        default udCompHdr
+TOD_NEXT_SEC            bits 31:0 seconds set at the next PPS edge
+EAXC_MATCH + i          bit 16 valid, bits 15:0 eAxC ID
+port ENABLE             bit 0
+port DA_HI, SA_HI       bits 15:0, address bits 47:32
+port DA_LO, SA_LO       bits 31:0, address bits 31:0
+port VLAN               bits 11:0 VLAN ID
+port WIN + 2c, + 2c + 1 bits 15:0 opening and closing of class ``c``, 64 ns units
+port FILTER_A + i       bit 31 enable_c, bit 30 enable_u, bits 27:16 section_hi,
+                        bits 11:0 section_lo
+port FILTER_B + i       bits 25:16 prb_hi, bits 9:0 prb_lo
+port REMAP + i          bits 15:0 egress eAxC ID
+======================= ===========================================================
+
+3 Expect file
+=============
+
+An expect file is named ``<name>.expect``. Its items are listed below.
+
+============================================================= ========================
+Item                                                          Meaning
+============================================================= ========================
+``copy <port> <class> <open> <close> <fcs> <marginal> <hex>`` one copy, ``fcs`` is
+                                                              ``good`` or
+                                                              ``inverted``,
+                                                              ``marginal`` is 0 or 1
+``counter <addr> <value>``                                    counter address (hex)
+                                                              and value (decimal)
+``counter_range <addr> <low> <high>``                         counter that may lie
+                                                              anywhere in the range
+``register <addr> <mask> <value>``                            register whose bits
+                                                              under the mask must
+                                                              equal the value
+============================================================= ========================
+
+The copies of a port are listed in predicted launch order. The window edges
+are the local-time window of the port and timing class converted to
+nanoseconds from the traffic origin, before narrowing by the guard band. The
+bytes run from the destination address to the FCS. A byte written ``xx`` has
+no defined value, which happens after the point where the data of a started
+copy stopped, and then the FCS is written ``xxxxxxxx`` too. The sequence ID
+byte holds the model's value but is not compared.
+
+Every counter of the register map is listed. A ``counter_range`` appears only
+where the outcome depends on a timing that the model cannot call (section
+5.6). The STATUS register is listed with the STORE_EMPTY and TIME_VALID bits
+under its mask.
+
+4 Capture file
+==============
+
+The testbench writes a capture file with the items below.
+
+=================================== ==========================================
+Item                                Meaning
+=================================== ==========================================
+``tx <port> <t_start> <hex>``       a frame seen on an RU port, destination
+                                    address to FCS, ``t_start`` is when its
+                                    first preamble byte starts on the pins
+``read <addr> <value>``             register read back after ``end``, both hex
+=================================== ==========================================
+
+Every frame that leaves a port is written, including frames with a bad FCS.
+After ``end`` the testbench reads every counter address and STATUS.
+
+5 Model
+=======
+
+5.1 Local time
+--------------
+
+The first PPS edge after TOD_NEXT_SEC was written sets the local time to that
+many seconds. The local time then advances at the reference rate
+``1 + ref_ppm x 1e-6`` against simulation time. A later edge with a phase
+error below 1 us slews the error out over the next second and from then on
+runs at the PPS rate. A larger error steps the time. An edge missing for
+1.001 s makes the time invalid until the next edge. Every copy not yet started
+when the time steps or becomes invalid is dropped (``tx_time_step``).
+
+5.2 Pipeline allowances
+-----------------------
+
+The model does not follow the RTL cycle by cycle. Two allowances stand for
+the pipeline, and every stream is run twice, once with each set given in the
+table below.
+
+========= ================ ================ ====================================
+Run       Build allowance  Start allowance  Total from a byte on the DU pins to
+                                            the first preamble byte it releases
+========= ================ ================ ====================================
+FAST      0.1 us           0.1 us           0.2 us
+SLOW      1.5 us           1.5 us           3.0 us
+========= ================ ================ ====================================
+
+The build allowance runs from the arrival on the DU pins of the byte that
+decides a step to the end of that step in dp. The deciding byte is the last
+byte of the application header for the message checks and for a copy that
+passes by configuration, the last byte of the last section header for any
+other copy, and the last FCS byte for the frame status. The start allowance
+runs from the hand-off to the read engine, or from the dp step that made the
+data available, to the first preamble byte on the RU pins.
+
+5.3 Queue, retimer and launch
+-----------------------------
+
+A whole copy costs one queue entry. A partial copy costs a head entry, a shape
+entry and one entry per extent, where the header extent is its own extent and
+consecutive passing sections merge. A copy is dropped (``q_full``) when its
+port has fewer free entries than it needs. A copy whose window opens before
+that of the last copy still queued in its class is counted
+(``out_of_order``) and queued behind it.
+
+The retimer of a port takes the class head that opens first. It drops a head
+whose window has closed (``late_queue``), waits until the head opens, waits
+for the read engine, which reads one 8-byte word every 33.3 ns and not ahead
+of the writer, and waits for room in the 512-word port FIFO. It then hands the
+copy over, and the copy's share of the frame is released when the read
+engine has read it. A copy whose frame is already known to be bad at hand-off
+is dropped there (``tx_bad_frame``).
+
+The transmit MAC takes the copies in hand-off order. A copy starts at
+
+``t_start = max(t_handoff + start, t_ready, open + guard, previous end + gap)``
+
+where ``t_ready`` is the arrival of byte ``min(88, L)`` of the frame plus
+both allowances for a whole copy of length ``L`` without FCS, and the arrival
+of the last FCS byte plus both allowances for a partial copy. The 88 bytes are
+the start threshold of 64 bytes plus 24 bytes for the one extent. A whole copy
+whose data stop before that byte waits for its frame's status. The gap is 8 bytes when the
+copy's header word reached the FIFO and its window opened before the previous
+copy ended, and 12 bytes otherwise. A copy whose frame is known to be bad at
+``t_start`` is dropped (``tx_bad_frame``). A copy that cannot end by
+``close - guard`` is dropped (``tx_late``). Any other copy is launched and
+takes the next sequence ID of its port, egress eAxC and plane. It carries an
+inverted FCS when its frame turns out bad, and filler when its data stop
+(``tx_underrun``).
+
+5.4 Store
+---------
+
+Every frame that passes the ingress gate takes a frame slot and
+``ceil(length / 8) + 1`` words when the frame starts, provided a slot and 193
+words are free. A frame is freed in arrival order once its writer has finished
+and every candidate port has released its share. STORE_EMPTY is predicted
+from the store at ``end``.
+
+5.5 DU loss and resets
+----------------------
+
+A DU loss is detected 2 us after the clock stops. The copies of the frame in
+progress that have started complete with filler and an inverted FCS, and every
+other copy in flight is flushed (``tx_flushed``). Ingress reopens 100 us after
+the clock returns, at the next frame start. A du reset acts in the same way,
+detected at once, and ingress reopens as soon as the reset ends. A dp reset
+drops every copy not yet started without counting it, and a copy on the wire
+whose data were not all read completes with filler. A tx reset lets the copy
+on the wire complete and flushes the rest (``tx_flushed``). The model refuses a
+stream in which a frame starts within 10 us of the reopening of ingress after
+a DU loss, from 2 us before to 10 us after a du reset, or from 2 us before to
+530 us after a dp reset, which waits for a fresh time snapshot. The outcome of
+such a frame cannot be called.
+
+5.6 Marginal outcomes
+---------------------
+
+A copy that is launched in one run of section 5.2 and not in the other, or
+whose FCS or defined bytes differ between them, is marginal. So is a copy of a
+bad frame whose start lies within 1 us of the moment its frame's status
+reaches the MAC, because the start and the status race in the RTL. The checker
+accepts it present or absent. A counter that differs between the runs is
+written as a range. The generator refuses a stream with any marginal copy or
+counter range, so the committed streams have none.
+
+5.7 Rules the model settles
+---------------------------
+
+The rules below are where the specification leaves a choice. The testbench
+compares the RTL with them, so the RTL must follow them or they must change
+together.
+
+=============================== ==================================================
+Subject                         Rule
+=============================== ==================================================
+``rx_frames``, ``rx_bytes``     every frame the MAC receives, whatever its fate,
+                                bytes from the destination address to the FCS;
+                                not a frame cut short by a DU loss or du reset
+Frame errors                    one counter per bad frame, the first of runt,
+                                oversize, RX_ER or FCS (both ``rx_fcs_error``),
+                                truncated, malformed; a message-level reason is
+                                counted as well
+``rx_cplane``, ``rx_uplane``,   frames whose headers pass the parser's checks;
+``rx_sections``                 sections whose header was parsed before the
+                                frame ended or a fault was found
+Message checks in dp            unknown eAxC, duplicate, time invalid, horizon,
+                                store full, in that order; the eAxC ``drops``
+                                counter counts the last four
+``rx_seq_gap``                  counted when a message is accepted, against the
+                                last ID of a good frame
+Duplicate history               cleared by a DU loss and by a du or dp reset
+Partial copy of a bad frame     a candidate whose frame ends bad before its shape
+                                is fixed counts ``tx_bad_frame``
+``tx_inverted_fcs``             every copy launched with an inverted FCS;
+                                ``tx_underrun`` those whose data stopped
+``tx_flushed``                  every copy queued, in the port FIFO or not yet
+                                shaped when the DU-loss sequence or a du or tx
+                                reset runs; a dp reset counts none
+``tx_frames``, ``tx_bytes``     every launched copy, bytes from the destination
+                                address to the FCS with padding
+Aborted frame                   defined up to 32 bytes before the last byte
+                                received; later bytes are ``xx``
+tx reset                        the copy on the wire completes; the time stays
+                                invalid because a stream cannot rewrite
+                                TOD_NEXT_SEC
+RX_ER frame                     the model refuses a stream in which a copy of such
+                                a frame would launch
+=============================== ==================================================
+
+6 Checker
+=========
+
+``tools/check_capture.py STREAM EXPECT CAPTURE`` makes one check for each
+predicted or captured copy and one for each counter and register. The copies
+of each port and timing class are paired in order. A pair passes when all of
+the following hold:
+
+* the bytes equal the prediction outside the sequence ID and the ``xx``
+  bytes,
+* the FCS is good or inverted as predicted,
+* the first preamble byte is at or after ``open + guard`` and the last FCS
+  byte at or before ``close - guard``, with 50 ns of tolerance for the PPS
+  synchronizer and the capture resolution,
+* the sequence ID continues the run 0, 1, 2 of its port, egress eAxC and
+  plane in launch order.
+
+A missing copy that is not marginal, an extra copy, a frame that is not a
+message of the subset, and a counter or register outside its prediction each
+fail one check. The checker prints one line for each failure and then the
+summary ``N passed, M failed``. It exits with status 1 when any check fails,
+when nothing was checked, or when a file cannot be read.
+
+7 Streams
+=========
+
+The streams written by ``tools/gen_streams.py`` are listed below. Their seeds
+are fixed, so the files are the same on every run. The first ten are
+committed and run in CI, each with under about 300 us of traffic.
+
+========================== ====================================================
+Stream                     Content
+========================== ====================================================
+``full_rate``              every port takes every section, mixed C-plane and
+                           U-plane frames back to back at line rate
+``filtered_mix``           ports take different eAxCs, sectionId ranges and PRB
+                           windows, with straddling and empty results
+``early_late_dup_corrupt`` early, on-time, late and duplicated messages, bad
+                           FCS, truncation, every malformed and dropped kind
+``interleaved_classes``    C-plane downlink and uplink and U-plane interleaved,
+                           an on-time message behind an early head
+``latency_idle_1522``      1522-byte frames on time at idle ports, with the
+                           window closing so that a copy later than 9.95 us is
+                           outside it
+``bad_fcs_queued``         bad frames queued long before their windows
+``corrupt_seqid``          a sequence ID corrupted in a bad frame, followed by
+                           the good message with that ID
+``du_fast_ref_slow``       DU at +100 ppm, reference at -100 ppm, line rate
+``du_slow``                DU at -100 ppm, reference at +100 ppm, line rate
+``du_loss_midframe``       the DU clock stops for 50 us in mid-frame
+``full_rate_5ms``          5 ms at line rate, every port takes every section
+``min_flood_lifetime``     minimum frames held at the lifetime limit, then held
+                           partial copies until every queue overflows
+``du_fast_ref_slow_long``  24 ms at +100 and -100 ppm, long enough that without
+                           gap shortening the backlog would pass the window slack
+========================== ====================================================
+
+The last three are full-size streams, written by ``tools/gen_streams.py
+--full`` and run outside CI. ``min_flood_lifetime`` is committed with the
+others. The expect files of ``full_rate_5ms`` (12 MB) and
+``du_fast_ref_slow_long`` (60 MB) are too large to commit, so they are written
+into ``build/cases/`` at build time. Note that a flood of minimum frames alone cannot fill a queue
+within the lifetime limit, because an entry leaves its queue when its window
+opens. ``min_flood_lifetime`` therefore adds held partial copies of 93 entries
+each after the flood to reach the queue-full drop.
+
+8 Python interface
+==================
+
+The package is used from ``refmodel/`` on the Python path and needs only the
+standard library of Python 3.11. Its entry points are listed below.
+
+=========================================== ======================================
+Call                                        Result
+=========================================== ======================================
+``read_stream(path)``                       ``Stream`` (raises ``FormatError``)
+``run_model(stream)``                       ``Prediction`` with ``expect``, the
+                                            two runs and the marginal copies
+                                            (raises ``StreamError``)
+``write_expect(expect, path, header)``      writes an expect file
+``read_expect(path)``, ``read_capture``     ``Expect``, ``Capture``
+``check(stream, expect, capture)``          ``CheckResult`` with ``passed``,
+                                            ``failed``, ``messages`` and ``ok``
+=========================================== ======================================
+
+The frame builders and the parser are in ``fhref.frames``, the register map
+in ``fhref.regmap`` and the air-time arithmetic in ``fhref.airtime``.

@@ -1,0 +1,162 @@
+# =============================================================================
+# airtime.py : symbol starts, air time and the local time of day
+# =============================================================================
+"""Air time of a message and the local time of day.
+
+Times of day are kept in integer nanoseconds. Air times are whole 64 ns units,
+so they are exact in both forms.
+"""
+
+from .regmap import UNITS_NS, UNITS_PER_FRAME, UNITS_PER_SUBFRAME
+
+NS_PER_SECOND = 1_000_000_000
+NS_PER_FRAME = 10_000_000
+
+
+def _symbol_table(mu):
+    """Start of every symbol of a subframe, in 64 ns units, rounded down."""
+    nu = 2048 * 64 >> mu
+    ncp = 144 * 64 >> mu
+    per_half = 7 << mu
+    starts = []
+    tc = 0
+    for symbol in range(14 << mu):
+        starts.append(tc * 3125 // 393216)
+        tc += nu + ncp + (16 * 64 if symbol % per_half == 0 else 0)
+    return starts
+
+
+SYMBOL_UNITS = {mu: _symbol_table(mu) for mu in (0, 1)}
+
+
+def symbol_units(mu, slot, symbol):
+    return SYMBOL_UNITS[mu][slot * 14 + symbol]
+
+
+def fields_in_range(mu, subframe, slot, symbol):
+    return subframe <= 9 and slot < (1 << mu) and symbol <= 13
+
+
+def air_time_ns(mu, frame_id, subframe, slot, symbol, local_ns):
+    """Absolute air time of a message, given the local time at its header.
+
+    The frame number is the one nearest the local time whose low 8 bits equal
+    frame_id (difference taken in -128..127).
+    """
+    local_frame = local_ns // NS_PER_FRAME
+    diff = (frame_id - local_frame) & 0xFF
+    if diff >= 128:
+        diff -= 256
+    frame = local_frame + diff
+    units = frame * UNITS_PER_FRAME + subframe * UNITS_PER_SUBFRAME + symbol_units(mu, slot, symbol)
+    return units * UNITS_NS
+
+
+def next_symbol(mu, local_ns):
+    """First symbol start at or after local_ns: (air_ns, frame_id, subframe, slot, symbol)."""
+    units = -(-local_ns // UNITS_NS)
+    frame, rest = divmod(units, UNITS_PER_FRAME)
+    subframe, offset = divmod(rest, UNITS_PER_SUBFRAME)
+    table = SYMBOL_UNITS[mu]
+    for index, start in enumerate(table):
+        if start >= offset:
+            slot, symbol = divmod(index, 14)
+            air = (frame * UNITS_PER_FRAME + subframe * UNITS_PER_SUBFRAME + start) * UNITS_NS
+            return air, frame & 0xFF, subframe, slot, symbol
+    return next_symbol(mu, (frame * UNITS_PER_FRAME + (subframe + 1) * UNITS_PER_SUBFRAME) * UNITS_NS)
+
+
+# =============================================================================
+# Local time of day
+# =============================================================================
+
+class LocalClock:
+    """Local time of day as a piecewise linear function of simulation time.
+
+    The first PPS edge after TOD_NEXT_SEC was written sets the time to that
+    many seconds. The time then advances at the reference rate until a second
+    PPS edge lets the trim follow PPS. Later edges slew an error below 1 us
+    over the next second and step a larger one, which invalidates the time
+    for one cycle. No edge for 1.001 s invalidates the time until the next
+    edge, which steps it.
+    """
+
+    SLEW_LIMIT_NS = 1000
+    HOLDOVER_NS = 1_001_000_000
+    STEP_INVALID_NS = 8
+
+    def __init__(self, ref_ppm):
+        self.ref_rate = 1.0 + ref_ppm * 1e-6
+        self.segments = []        # (t_sim, local_ns, rate), sorted by t_sim
+        self.pps_times = []
+        self.steps = []           # simulation times of steps after the first alignment
+        self.valid_from = None
+
+    def _holdover_sim(self):
+        return self.HOLDOVER_NS / self.ref_rate
+
+    def valid(self, t):
+        if self.valid_from is None or t < self.valid_from:
+            return False
+        last = max(p for p in self.pps_times if p <= t)
+        if t - last > self._holdover_sim():
+            return False
+        return not any(s <= t < s + self.STEP_INVALID_NS for s in self.steps)
+
+    def invalid_events(self, t_end):
+        """Simulation times at which a valid time becomes invalid, up to t_end."""
+        events = list(self.steps)
+        for index, p in enumerate(self.pps_times):
+            nxt = self.pps_times[index + 1] if index + 1 < len(self.pps_times) else t_end
+            if p >= self.valid_from and nxt - p > self._holdover_sim():
+                events.append(p + self._holdover_sim())
+        return sorted(e for e in events if e <= t_end)
+
+    def local(self, t):
+        """Local time in ns (float) at simulation time t, or None before the first set."""
+        seg = None
+        for candidate in self.segments:
+            if candidate[0] <= t:
+                seg = candidate
+            else:
+                break
+        if seg is None:
+            return None
+        return seg[1] + (t - seg[0]) * seg[2]
+
+    def sim_time(self, local_ns):
+        """Simulation time at which the local time reaches local_ns."""
+        chosen = self.segments[0]
+        for index, seg in enumerate(self.segments):
+            if local_ns < seg[1]:
+                break
+            chosen = seg
+            if index + 1 < len(self.segments):
+                nxt = self.segments[index + 1]
+                if local_ns < seg[1] + (nxt[0] - seg[0]) * seg[2]:
+                    break
+        return chosen[0] + (local_ns - chosen[1]) / chosen[2]
+
+    def pps(self, t, tod_next_sec):
+        """Apply a PPS edge at simulation time t. Returns 'set', 'slew', 'step' or None."""
+        previous = self.pps_times[-1] if self.pps_times else None
+        self.pps_times.append(t)
+        if self.valid_from is None:
+            if tod_next_sec is None:
+                return None
+            self.segments = [(t, tod_next_sec * NS_PER_SECOND, self.ref_rate)]
+            self.valid_from = t
+            return "set"
+        local = self.local(t)
+        self.segments = [s for s in self.segments if s[0] < t]
+        second = round(local / NS_PER_SECOND)
+        error = local - second * NS_PER_SECOND
+        lost = t - previous > self._holdover_sim()
+        if lost or abs(error) >= self.SLEW_LIMIT_NS:
+            self.segments.append((t, second * NS_PER_SECOND, 1.0))
+            if not lost:
+                self.steps.append(t)
+            return "step"
+        self.segments.append((t, local, 1.0 - error / NS_PER_SECOND))
+        self.segments.append((t + NS_PER_SECOND, (second + 1) * NS_PER_SECOND, 1.0))
+        return "slew"

@@ -1,0 +1,873 @@
+# =============================================================================
+# model.py : reference model of the multiplexer
+# =============================================================================
+"""Predicts every RU port's copies and every counter from a stream.
+
+The model is event driven. It runs the stream twice, once with the shortest
+and once with the longest pipeline allowance (FAST and SLOW below), and
+compares the two runs. A copy whose outcome differs between them is marked
+marginal, and a counter that differs is given as a range.
+"""
+
+import heapq
+import math
+from collections import deque
+from dataclasses import dataclass, field
+
+from . import regmap as rm
+from .airtime import LocalClock, air_time_ns
+from .frames import PLANE_C, PLANE_U, fcs_bytes, parse
+from .streamio import Expect, ExpectCopy
+
+START_THRESHOLD = 64 + 24          # bytes buffered before a whole copy starts
+READ_NS_PER_WORD = 3 / 0.09        # one store word every 3 dp cycles at 90 MHz
+DU_LOSS_DETECT_NS = 2000
+DU_STABLE_NS = 100_000
+REOPEN_UNCERTAIN_NS = 10_000
+DP_REOPEN_NS = 530_000             # ingress waits for a fresh time snapshot after a dp reset
+RACE_NS = 1000                     # start and bad status this close cannot be called
+ABORT_HOLDBACK = 32                # bytes of an aborted frame that may not reach the store
+DP_RESET_KEEP = 64                 # bytes of a copy surely in the port FIFO at a dp reset
+
+
+class StreamError(ValueError):
+    """The stream breaks a rule of the model or asks for a call too close to make."""
+
+
+@dataclass(frozen=True)
+class Timing:
+    name: str
+    build_ns: float    # arrival of the deciding byte at the DU pins to the queue
+    start_ns: float    # hand-off, or the last byte needed, to the first preamble byte
+
+
+FAST = Timing("fast", 100.0, 100.0)
+SLOW = Timing("slow", 1500.0, 1500.0)
+
+
+# =============================================================================
+# Records
+# =============================================================================
+
+@dataclass(eq=False)
+class Frame:
+    index: int
+    t: float
+    data: bytes                  # without FCS
+    fcs: bytes
+    wire_len: int                # with FCS
+    rx_error_byte: int = None
+    msg: object = None
+    status: str = None           # None for good, else the counter that counts it
+    k_avail: int = 0             # bytes that reach the store
+    aborted: bool = False
+    accepted: bool = False
+    stored: bool = False
+    eaxc_index: int = None
+    count: int = 0
+    closed: bool = True
+    flushed: bool = False
+    finished: bool = False
+    t_finished: float = math.inf   # planned end of the writer's work on the frame
+    t_status: float = math.inf   # the transmit MACs know a bad status from here
+    store_words: int = 0
+    unshaped: dict = field(default_factory=dict)   # port -> copy, shape not yet fixed
+    shaping: set = field(default_factory=set)      # ports waiting for the last section
+
+
+@dataclass(eq=False)
+class Copy:
+    frame: Frame
+    port: int
+    tclass: int
+    plane: int
+    whole: bool
+    data: bytearray              # copy without FCS, sequence ID not yet set
+    defined: int                 # bytes [0, defined) have a defined value
+    seq_offset: int
+    egress_eaxc: int
+    open_local: int
+    close_local: int
+    open_t: float
+    close_t: float
+    entries: int
+    fifo_words: int
+    read_words: int
+    t_enq: float = 0.0
+    t_ready: float = 0.0
+    t_handoff: float = None
+    t_start: float = None
+    dur: float = 0.0
+    seq: int = None
+    fate: str = None             # sent, or the counter of the drop
+    inverted: bool = False
+    underrun: bool = False
+
+    @property
+    def key(self):
+        return (self.frame.index, self.port)
+
+    @property
+    def bad(self):
+        return self.frame.status is not None or self.frame.aborted
+
+
+# =============================================================================
+# Store
+# =============================================================================
+
+class Store:
+    def __init__(self):
+        self.frames = deque()
+        self.words = 0
+
+    def allocate(self, frame):
+        if len(self.frames) >= rm.SLOTS or rm.BANK_WORDS_TOTAL - self.words < rm.MAX_FRAME_WORDS + 1:
+            return False
+        frame.store_words = -(-len(frame.data) // 8) + 1
+        self.words += frame.store_words
+        self.frames.append(frame)
+        frame.stored = True
+        return True
+
+    def release(self, frame):
+        if frame.stored:
+            if frame.count <= 0:
+                raise AssertionError("release of frame %d at count 0" % frame.index)
+            frame.count -= 1
+            self.reclaim()
+
+    def reclaim(self):
+        while self.frames and self.frames[0].finished and self.frames[0].count == 0:
+            self.words -= self.frames.popleft().store_words
+
+    def reset(self):
+        for frame in self.frames:
+            frame.stored = False
+        self.frames.clear()
+        self.words = 0
+
+    @property
+    def empty(self):
+        return not self.frames
+
+
+# =============================================================================
+# Port: queue, retimer, read engine and transmit MAC
+# =============================================================================
+
+class Port:
+    def __init__(self, sim, index):
+        self.sim = sim
+        self.index = index
+        self.queues = [deque() for _ in range(rm.NUM_CLASSES)]
+        self.entries = 0
+        self.peak_entries = 0
+        self.fifo = deque()
+        self.fifo_words = 0
+        self.re_free = -math.inf
+        self.wire_end = -math.inf
+        self.on_wire = None
+        self.seq = {}
+        self.wakes = set()
+
+    def count(self, name, amount=1):
+        self.sim.counters[rm.tx_counter_addr(self.index, name)] += amount
+
+    def schedule(self, t):
+        if t not in self.wakes:
+            self.wakes.add(t)
+            self.sim.at(t, 3, lambda: self.wake(t))
+
+    def enqueue(self, copy, t):
+        copy.t_enq = t
+        if self.entries + copy.entries > rm.QUEUE_ENTRIES:
+            copy.fate = "q_full"
+            self.count("q_full")
+            self.sim.release(copy, t)
+            return
+        queue = self.queues[copy.tclass]
+        if queue and copy.open_local < queue[-1].open_local:
+            self.count("out_of_order")
+        queue.append(copy)
+        self.entries += copy.entries
+        self.peak_entries = max(self.peak_entries, self.entries)
+        self.wake(t)
+
+    def drop_all(self, t, reason):
+        """Drop every copy not yet started. A reason of None drops it uncounted."""
+        dropped = [c for queue in self.queues for c in queue]
+        for copy in dropped:
+            self.sim.release(copy, t)
+        for queue in self.queues:
+            queue.clear()
+        self.entries = 0
+        dropped += list(self.fifo)
+        self.fifo.clear()
+        self.fifo_words = 0
+        for copy in dropped:
+            copy.fate = reason or "lost"
+            if reason:
+                self.count(reason)
+
+    def wake(self, t):
+        self.wakes.discard(t)
+        if not self.sim.running(t):
+            return
+        sim = self.sim
+        timing = sim.timing
+        progress = True
+        while progress:
+            progress = False
+
+            # retimer: late heads
+            for queue in self.queues:
+                while queue and t >= queue[0].close_t:
+                    copy = queue.popleft()
+                    self.entries -= copy.entries
+                    copy.fate = "late_queue"
+                    self.count("late_queue")
+                    sim.release(copy, t)
+
+            # retimer: hand-off
+            heads = [queue[0] for queue in self.queues if queue]
+            if heads:
+                head = min(heads, key=lambda c: (c.open_local, c.tclass))
+                if head.open_t > t:
+                    self.schedule(head.open_t)
+                elif self.re_free > t:
+                    self.schedule(self.re_free)
+                elif self.fifo_words + head.fifo_words <= rm.PORT_FIFO_WORDS:
+                    self.queues[head.tclass].popleft()
+                    self.entries -= head.entries
+                    self.hand_off(head, t)
+                    progress = True
+
+            # transmit MAC
+            if self.fifo and t >= self.wire_end:
+                copy = self.fifo[0]
+                header_seen = copy.t_handoff + timing.start_ns
+                gap = 8 if (header_seen <= self.wire_end and copy.open_t <= self.wire_end
+                            and sim.shorten_gap) else 12
+                start = max(header_seen, copy.t_ready, copy.open_t + sim.guard_sim,
+                            self.wire_end + gap * sim.tx_byte_ns)
+                if start > t + 1e-6:
+                    self.schedule(start)
+                else:
+                    self.fifo.popleft()
+                    self.fifo_words -= copy.fifo_words
+                    self.mac_decide(copy, t)
+                    progress = True
+
+    def hand_off(self, copy, t):
+        sim = self.sim
+        if copy.bad and copy.frame.t_status - sim.timing.start_ns <= t:
+            copy.fate = "tx_bad_frame"
+            self.count("tx_bad_frame")
+            sim.release(copy, t)
+            return
+        copy.t_handoff = t
+        done = t + copy.read_words * READ_NS_PER_WORD
+        frame = copy.frame
+        if frame.t_finished > t:
+            done = max(done, frame.t_finished + 100.0)
+        self.re_free = done
+        sim.release(copy, done)
+        self.fifo.append(copy)
+        self.fifo_words += copy.fifo_words
+        self.schedule(done)
+
+    def mac_decide(self, copy, t):
+        sim = self.sim
+        if copy.bad and abs(copy.frame.t_status - t) < RACE_NS:
+            sim.races.append(copy)
+        if copy.bad and copy.frame.t_status <= t:
+            copy.fate = "tx_bad_frame"
+            self.count("tx_bad_frame")
+            return
+        if t + copy.dur > copy.close_t - sim.guard_sim:
+            copy.fate = "tx_late"
+            self.count("tx_late")
+            return
+        key = (copy.egress_eaxc, copy.plane)
+        copy.seq = self.seq.get(key, 0)
+        self.seq[key] = (copy.seq + 1) & 0xFF
+        copy.fate = "sent"
+        copy.t_start = t
+        copy.inverted = copy.bad
+        if copy.frame.rx_error_byte is not None:
+            raise StreamError("a copy of the RX_ER frame at %.1f ns would launch; the model does"
+                              " not predict its bytes" % copy.frame.t)
+        copy.underrun = copy.frame.aborted or copy.frame.status == "rx_truncated"
+        self.wire_end = t + copy.dur
+        self.on_wire = copy
+        self.count("tx_frames")
+        self.count("tx_bytes", len(copy.data) + 4)
+        if copy.inverted:
+            self.count("tx_inverted_fcs")
+        if copy.underrun:
+            self.count("tx_underrun")
+        sim.sent.append(copy)
+        self.schedule(self.wire_end)
+
+
+# =============================================================================
+# One run of the stream
+# =============================================================================
+
+class Run:
+    def __init__(self, stream, timing, shorten_gap=True):
+        self.stream = stream
+        self.timing = timing
+        self.shorten_gap = shorten_gap
+        self.cfg = rm.Config()
+        for addr, data in stream.regs:
+            rm.apply_write(self.cfg, addr, data)
+        self.check_config()
+        self.clock = LocalClock(stream.ref_ppm)
+        self.du_byte_ns = 8.0 / (1.0 + stream.du_ppm * 1e-6)
+        self.tx_byte_ns = 8.0 / self.clock.ref_rate
+        self.guard_sim = self.cfg.guard_ns / self.clock.ref_rate
+        self.counters = {addr: 0 for addr in rm.all_counter_addrs()}
+        self.store = Store()
+        self.ports = [Port(self, p) for p in range(rm.NUM_PORTS)]
+        self.copies = {}
+        self.sent = []
+        self.frames = []
+        self.heap = []
+        self.order = 0
+        self.end_time = stream.end_time
+        self.last_seq = {}
+        self.pending_seq = {}
+        self.closed = []           # (start, stop) spans where ingress discards frames unseen
+        self.uncertain = []        # (start, stop) spans where a frame start cannot be called
+        self.time_killed = False
+        self.pending_aborts = []
+        self.soft_aborts = []
+        self.races = []
+        self.tod_next_sec = self.cfg.tod_next_sec if self.cfg.tod_written else None
+
+    # -------------------------------------------------------------------------
+    # Configuration limits
+    # -------------------------------------------------------------------------
+
+    def check_config(self):
+        cfg = self.cfg
+        for p, pc in enumerate(cfg.ports):
+            if not pc.enable:
+                continue
+            for c in range(rm.NUM_CLASSES):
+                if pc.win_open[c] <= pc.win_close[c]:
+                    raise StreamError("port %d class %d: window opens after it closes" % (p, c))
+            used = {}
+            for index, entry in enumerate(pc.filters):
+                if cfg.eaxc_match[index] is None or not (entry.enable_c or entry.enable_u):
+                    continue
+                for plane, on in ((PLANE_C, entry.enable_c), (PLANE_U, entry.enable_u)):
+                    if on:
+                        key = (entry.egress_eaxc, plane)
+                        if key in used:
+                            raise StreamError("port %d maps two indices to egress eAxC %04x"
+                                              % (p, entry.egress_eaxc))
+                        used[key] = index
+        if cfg.lifetime_ns() > rm.LIFETIME_LIMIT_NS:
+            raise StreamError("horizon + widest window + 25 us is %.1f us, above 688 us"
+                              % (cfg.lifetime_ns() / 1000))
+
+    # -------------------------------------------------------------------------
+    # Event queue
+    # -------------------------------------------------------------------------
+
+    def at(self, t, priority, action):
+        self.order += 1
+        heapq.heappush(self.heap, (t, priority, self.order, action))
+
+    def running(self, t):
+        return t <= self.end_time
+
+    def count(self, name, amount=1):
+        self.counters[rm.rx_counter_addr(name)] += amount
+
+    def count_eaxc(self, index, name, amount=1):
+        self.counters[rm.eaxc_counter_addr(index, name)] += amount
+
+    def release(self, copy, t):
+        frame = copy.frame
+        self.at(t, 2, lambda: self.store.release(frame) if frame.stored else None)
+
+    def t_after(self, frame, k):
+        """Time at which the first k bytes after the SFD have arrived."""
+        return frame.t + (8 + k) * self.du_byte_ns
+
+    # -------------------------------------------------------------------------
+    # Main loop
+    # -------------------------------------------------------------------------
+
+    def run(self):
+        items = self.stream.items
+        for item in items:
+            if item.kind == "pps":
+                self.at(item.t, 0, lambda t=item.t: self.on_pps(t))
+            elif item.kind == "du_loss":
+                self.plan_du_loss(item.t, item.duration)
+            elif item.kind == "reset":
+                self.plan_reset(item.domain, item.t)
+        previous_end = -math.inf
+        for item in items:
+            if item.kind in ("frame", "rxerr"):
+                frame = Frame(len(self.frames), item.t, item.data[:-4], item.data[-4:],
+                              len(item.data), rx_error_byte=item.byte if item.kind == "rxerr" else None)
+                if frame.t < previous_end:
+                    raise StreamError("frame at %.1f ns starts before the previous one ends" % frame.t)
+                previous_end = self.t_after(frame, frame.wire_len + 1)
+                self.frames.append(frame)
+                self.plan_frame(frame)
+        while self.heap:
+            t, _, _, action = heapq.heappop(self.heap)
+            if t > self.end_time:
+                break
+            action()
+        self.finish()
+        return self
+
+    # -------------------------------------------------------------------------
+    # Time base
+    # -------------------------------------------------------------------------
+
+    def on_pps(self, t):
+        if self.time_killed:
+            return
+        result = self.clock.pps(t, self.tod_next_sec)
+        if result == "step":
+            self.time_invalid(t)
+        if self.clock.valid_from is not None:
+            expiry = t + self.clock.HOLDOVER_NS / self.clock.ref_rate
+            self.at(expiry, 0, lambda: self.check_holdover(expiry))
+
+    def check_holdover(self, expiry):
+        if self.clock.pps_times[-1] + self.clock.HOLDOVER_NS / self.clock.ref_rate <= expiry:
+            self.time_invalid(expiry)
+
+    def time_invalid(self, t):
+        for port in self.ports:
+            port.drop_all(t, "tx_time_step")
+
+    def time_valid(self, t):
+        return not self.time_killed and self.clock.valid(t)
+
+    # -------------------------------------------------------------------------
+    # DU loss and resets
+    # -------------------------------------------------------------------------
+
+    def plan_du_loss(self, t, duration):
+        detect = t + DU_LOSS_DETECT_NS
+        reopen = t + duration + DU_STABLE_NS
+        self.closed.append((t, reopen))
+        self.uncertain.append((reopen - REOPEN_UNCERTAIN_NS, reopen + REOPEN_UNCERTAIN_NS))
+        if duration < DU_LOSS_DETECT_NS:
+            raise StreamError("DU loss at %.1f ns is shorter than the detection time" % t)
+        self.abort_at(t)
+        self.at(detect + self.timing.build_ns, 1, lambda: self.flush_dp(detect + self.timing.build_ns))
+
+    def plan_reset(self, domain, t):
+        if domain == "du":
+            self.uncertain.append((t - 2000, t + REOPEN_UNCERTAIN_NS))
+            self.abort_at(t, soft=True)
+            self.at(t + self.timing.build_ns, 1, lambda: self.flush_dp(t + self.timing.build_ns))
+        elif domain == "dp":
+            self.uncertain.append((t - 2000, t + DP_REOPEN_NS))
+            self.at(t, 1, lambda: self.reset_dp(t))
+        else:
+            self.at(t, 0, lambda: self.reset_tx(t))
+
+    def abort_at(self, t, soft=False):
+        self.pending_aborts.append(t)
+        if soft:
+            self.soft_aborts.append(t)
+
+    def flush_dp(self, t, reason="tx_flushed"):
+        for port in self.ports:
+            port.drop_all(t, reason)
+        for frame in self.frames:
+            if frame.t <= t and not frame.finished and not frame.flushed and not frame.closed:
+                frame.flushed = True
+                frame.t_status = min(frame.t_status, t + self.timing.start_ns)
+                for p in list(frame.unshaped) + list(frame.shaping):
+                    if reason:
+                        self.ports[p].count(reason)
+                frame.unshaped = {}
+                frame.shaping = set()
+        self.store.reset()
+        self.last_seq.clear()
+        self.pending_seq.clear()
+
+    def reset_dp(self, t):
+        for port in self.ports:
+            copy = port.on_wire
+            if copy is not None and copy.t_start <= t < port.wire_end and port.re_free > t:
+                copy.inverted = True
+                copy.underrun = True
+                copy.defined = min(copy.defined, DP_RESET_KEEP)
+                port.count("tx_inverted_fcs")
+                port.count("tx_underrun")
+            port.re_free = -math.inf
+        self.flush_dp(t, reason=None)
+
+    def reset_tx(self, t):
+        self.time_killed = True
+        for port in self.ports:
+            port.drop_all(t, "tx_flushed")
+
+    # -------------------------------------------------------------------------
+    # Ingress
+    # -------------------------------------------------------------------------
+
+    def plan_frame(self, frame):
+        cfg = self.cfg
+        t0 = frame.t
+        for start, stop in self.uncertain:
+            if start <= t0 <= stop:
+                raise StreamError("frame at %.1f ns starts too close to a reset or the reopening"
+                                  " of ingress to call" % t0)
+        for start, stop in self.closed:
+            if start <= t0 < stop:
+                return
+        frame.k_avail = len(frame.data)
+        for t_abort in self.pending_aborts:
+            if t0 <= t_abort < self.t_after(frame, frame.wire_len):
+                received = int((t_abort - t0) / self.du_byte_ns) - 8
+                frame.aborted = True
+                frame.k_avail = max(0, received - ABORT_HOLDBACK)
+                detect = t_abort + (0 if t_abort in self.soft_aborts else DU_LOSS_DETECT_NS)
+                frame.t_finished = detect + self.timing.build_ns
+                frame.t_status = frame.t_finished + self.timing.start_ns
+        if frame.aborted:
+            frame.msg = parse(frame.data, cfg.uplane_comp_present, cfg.uplane_comp_default, cfg.numerology)
+            self.at(t0 + self.timing.build_ns, 1, lambda: self.frame_start(frame))
+            return
+
+        # frame status, MAC level first
+        n = frame.wire_len
+        if n < rm.MIN_FRAME:
+            frame.status = "rx_runt"
+        elif n > rm.MAX_FRAME:
+            frame.status = "rx_oversize"
+        elif frame.rx_error_byte is not None or fcs_bytes(frame.data) != frame.fcs:
+            frame.status = "rx_fcs_error"
+        msg = parse(frame.data, cfg.uplane_comp_present, cfg.uplane_comp_default, cfg.numerology)
+        frame.msg = msg
+        if frame.status is None and msg.reason is None and msg.error is not None:
+            frame.status = "rx_" + msg.error
+        end = self.t_after(frame, n) + self.timing.build_ns
+        if frame.status is not None:
+            frame.t_status = end + self.timing.start_ns
+        frame.t_finished = end
+        self.at(t0 + self.timing.build_ns, 1, lambda: self.frame_start(frame))
+        self.at(end, 1, lambda: self.frame_end(frame, end))
+
+    def frame_start(self, frame):
+        t = frame.t + self.timing.build_ns
+        if not self.cfg.ingress_enable:
+            frame.closed = True
+            if not frame.aborted:
+                self.count("rx_frames")
+                self.count("rx_bytes", frame.wire_len)
+                self.count("rx_closed")
+            return
+        frame.closed = False
+        self.store.allocate(frame)
+        msg = frame.msg
+        if msg.reason is None and msg.header_end <= frame.k_avail:
+            t_header = self.t_after(frame, msg.header_end) + self.timing.build_ns
+            self.at(t_header, 1, lambda: self.message(frame, t_header))
+
+    def frame_end(self, frame, t):
+        if frame.closed:
+            return
+        msg = frame.msg
+        self.count("rx_frames")
+        self.count("rx_bytes", frame.wire_len)
+        if frame.status in ("rx_fcs_error", "rx_oversize", "rx_runt"):
+            self.count(frame.status)
+        if msg.reason is not None and msg.reason != "short":
+            self.count(msg.reason)
+        elif msg.reason is None:
+            self.count("rx_uplane" if msg.plane == PLANE_U else "rx_cplane")
+            self.count("rx_sections", self.sections_seen(frame))
+            if frame.status in ("rx_truncated", "rx_malformed"):
+                self.count(frame.status)
+        if frame.accepted:
+            key = (frame.eaxc_index, msg.plane)
+            if frame.status is None and self.pending_seq.get(key) == (frame.index, msg.seq_id):
+                self.last_seq[key] = msg.seq_id
+            self.pending_seq.pop(key, None)
+            for port, copy in frame.unshaped.items():
+                copy.fate = "tx_bad_frame"
+                self.ports[port].count("tx_bad_frame")
+                self.release(copy, t)
+        frame.finished = True
+        frame.t_finished = t
+        self.store.reclaim()
+
+    def sections_seen(self, frame):
+        return sum(1 for s in frame.msg.sections if s.header_end <= frame.k_avail)
+
+    def message(self, frame, t):
+        if frame.flushed:
+            return
+        cfg = self.cfg
+        msg = frame.msg
+        index = cfg.eaxc_index(msg.eaxc)
+        if index is None:
+            self.count("rx_unknown_eaxc")
+            return
+        frame.eaxc_index = index
+        key = (index, msg.plane)
+        if key in self.last_seq and self.last_seq[key] == msg.seq_id:
+            self.count("rx_duplicate")
+            self.count_eaxc(index, "drops")
+            return
+        if not self.time_valid(t):
+            self.count("rx_time_invalid")
+            self.count_eaxc(index, "drops")
+            return
+        local = self.clock.local(t)
+        air = air_time_ns(cfg.numerology, msg.frame_id, msg.subframe, msg.slot, msg.symbol, int(local))
+        if air - local > cfg.horizon_units * rm.UNITS_NS:
+            self.count("rx_horizon")
+            self.count_eaxc(index, "drops")
+            return
+        if not frame.stored:
+            self.count("rx_store_full")
+            self.count_eaxc(index, "drops")
+            return
+        frame.accepted = True
+        self.count_eaxc(index, "messages")
+        self.count_eaxc(index, "sections", self.sections_seen(frame))
+        if key in self.last_seq and msg.seq_id != (self.last_seq[key] + 1) & 0xFF:
+            self.count("rx_seq_gap")
+        self.pending_seq[key] = (frame.index, msg.seq_id)
+
+        candidates = []
+        for p, pc in enumerate(cfg.ports):
+            entry = pc.filters[index]
+            if pc.enable and (entry.enable_c if msg.plane == PLANE_C else entry.enable_u):
+                candidates.append(p)
+        frame.count = len(candidates)
+        seen = [s for s in msg.sections if s.header_end <= frame.k_avail]
+        last = seen[-1] if seen and seen[-1].offset + seen[-1].length == msg.payload_end else None
+        for p in candidates:
+            entry = cfg.ports[p].filters[index]
+            if entry.full_range():
+                self.ports[p].enqueue(self.make_copy(frame, p, air, None), t)
+                continue
+            if last is not None:
+                t_shape = self.t_after(frame, last.header_end) + self.timing.build_ns
+                frame.shaping.add(p)
+                self.at(t_shape, 1, lambda p=p, t_shape=t_shape: self.shape(frame, p, air, t_shape))
+            else:
+                frame.unshaped[p] = self.make_copy(frame, p, air, None)
+        self.count_sections(frame, candidates, seen)
+
+    def count_sections(self, frame, candidates, seen):
+        for p in candidates:
+            entry = self.cfg.ports[p].filters[frame.eaxc_index]
+            if entry.full_range():
+                continue
+            for sec in seen:
+                verdict = section_verdict(entry, sec)
+                if verdict == "straddle":
+                    self.ports[p].count("sec_straddle")
+                elif verdict == "filtered":
+                    self.ports[p].count("sec_filtered")
+
+    def shape(self, frame, p, air, t):
+        if frame.flushed or p not in frame.shaping:
+            return
+        frame.shaping.discard(p)
+        entry = self.cfg.ports[p].filters[frame.eaxc_index]
+        passing = [s for s in frame.msg.sections if section_verdict(entry, s) == "pass"]
+        if not passing:
+            self.ports[p].count("msg_empty")
+            self.release(_Share(frame), t)
+            return
+        self.ports[p].enqueue(self.make_copy(frame, p, air, passing), t)
+
+    # -------------------------------------------------------------------------
+    # Copy construction
+    # -------------------------------------------------------------------------
+
+    def make_copy(self, frame, p, air, passing):
+        cfg = self.cfg
+        msg = frame.msg
+        pc = cfg.ports[p]
+        entry = pc.filters[frame.eaxc_index]
+        data = frame.data
+        whole = passing is None or len(passing) == len(msg.sections)
+        e = msg.e_offset
+        if whole:
+            if frame.status is None and not frame.aborted:
+                announced = len(data)
+            else:
+                announced = max(60, msg.payload_end)
+            body = bytearray(data[:announced]) + bytearray(max(0, announced - len(data)))
+            defined = min(announced, frame.k_avail, len(data))
+            extents = 1
+            read_words = -(-announced // 8)
+        else:
+            body = bytearray(data[:msg.sections_start])
+            extents = 1
+            previous_end = None
+            for sec in passing:
+                body += data[sec.offset:sec.offset + sec.length]
+                if sec.offset != previous_end:
+                    extents += 1
+                previous_end = sec.offset + sec.length
+            size = len(body)
+            body[e + 2:e + 4] = (size - e - 4).to_bytes(2, "big")
+            if msg.plane == PLANE_C:
+                body[e + 12] = len(passing)
+            body += bytearray(max(0, 60 - size))
+            defined = len(body)
+            read_words = -(-size // 8) + extents
+        body[0:6] = pc.da.to_bytes(6, "big")
+        body[6:12] = pc.sa.to_bytes(6, "big")
+        if msg.vlan:
+            tci = int.from_bytes(body[14:16], "big") & 0xF000 | pc.vlan_id
+            body[14:16] = tci.to_bytes(2, "big")
+        body[e + 4:e + 6] = entry.egress_eaxc.to_bytes(2, "big")
+        tclass = msg.tclass
+        open_local = air - pc.win_open[tclass] * rm.UNITS_NS
+        close_local = air - pc.win_close[tclass] * rm.UNITS_NS
+        copy = Copy(
+            frame=frame, port=p, tclass=tclass, plane=msg.plane, whole=whole, data=body,
+            defined=defined, seq_offset=e + 6, egress_eaxc=entry.egress_eaxc,
+            open_local=open_local, close_local=close_local,
+            open_t=self.clock.sim_time(open_local), close_t=self.clock.sim_time(close_local),
+            entries=1 if whole else 2 + extents,
+            fifo_words=2 + read_words, read_words=read_words)
+        copy.dur = (8 + len(body) + 4) * self.tx_byte_ns
+        build, start = self.timing.build_ns, self.timing.start_ns
+        if not whole:
+            copy.t_ready = self.t_after(frame, frame.wire_len) + build + start
+        else:
+            need = min(START_THRESHOLD, len(body))
+            received = frame.k_avail if frame.aborted else len(data)
+            if need > received:
+                copy.t_ready = frame.t_status
+            else:
+                copy.t_ready = self.t_after(frame, need) + build + start
+        self.copies[copy.key] = copy
+        return copy
+
+    # -------------------------------------------------------------------------
+    # End of run
+    # -------------------------------------------------------------------------
+
+    def finish(self):
+        self.store_empty = self.store.empty
+        self.time_valid_at_end = self.time_valid(self.end_time)
+
+
+class _Share:
+    """A port's share of a frame with no copy behind it."""
+
+    def __init__(self, frame):
+        self.frame = frame
+
+
+def section_verdict(entry, sec):
+    if not entry.section_lo <= sec.section_id <= entry.section_hi:
+        return "filtered"
+    last = sec.start_prb + sec.num_prb - 1
+    if sec.start_prb >= entry.prb_lo and last <= entry.prb_hi:
+        return "pass"
+    if last < entry.prb_lo or sec.start_prb > entry.prb_hi:
+        return "filtered"
+    return "straddle"
+
+
+# =============================================================================
+# Both runs and the expect file
+# =============================================================================
+
+@dataclass
+class Prediction:
+    expect: Expect
+    fast: Run
+    slow: Run
+    marginal: list = field(default_factory=list)
+    ranges: list = field(default_factory=list)
+
+    @property
+    def store_empty(self):
+        return self.fast.store_empty and self.slow.store_empty
+
+
+def race_bounds(run):
+    """Counter bounds of a run when every copy that raced its bad status may go either way."""
+    bounds = {addr: [value, value] for addr, value in run.counters.items()}
+    for copy in run.races:
+        sent = copy.fate == "sent"
+        launch = {"tx_frames": 1, "tx_bytes": len(copy.data) + 4, "tx_inverted_fcs": 1,
+                  "tx_underrun": int(copy.frame.aborted or copy.frame.status == "rx_truncated"),
+                  "tx_bad_frame": -1}
+        for name, amount in launch.items():
+            addr = rm.tx_counter_addr(copy.port, name)
+            if sent:
+                bounds[addr][0 if amount > 0 else 1] -= amount
+            else:
+                bounds[addr][1 if amount > 0 else 0] += amount
+    return bounds
+
+
+def pattern_of(copy):
+    data = bytearray(copy.data)
+    data[copy.seq_offset] = copy.seq if copy.seq is not None else 0
+    text = []
+    for index, value in enumerate(data):
+        text.append("xx" if index >= copy.defined and index != copy.seq_offset else "%02x" % value)
+    if copy.defined >= len(data):
+        text.append(fcs_bytes(bytes(data), inverted=copy.inverted).hex())
+    else:
+        text.append("xx" * 4)
+    return "".join(text)
+
+
+def run_model(stream, shorten_gap=True):
+    """Run the stream with both timings and return the Prediction."""
+    fast = Run(stream, FAST, shorten_gap).run()
+    slow = Run(stream, SLOW, shorten_gap).run()
+    expect = Expect()
+    marginal = []
+    rows = []
+    keys = set(fast.copies) | set(slow.copies)
+    for key in keys:
+        a, b = fast.copies.get(key), slow.copies.get(key)
+        sent = [c for c in (a, b) if c is not None and c.fate == "sent"]
+        if not sent:
+            continue
+        agree = (a is not None and b is not None and a.fate == b.fate == "sent"
+                 and a.inverted == b.inverted and a.defined == b.defined
+                 and a not in fast.races and b not in slow.races)
+        copy = sent[0]
+        if not agree:
+            marginal.append(key)
+        rows.append((copy.port, copy.t_start, key, ExpectCopy(
+            copy.port, copy.tclass, copy.open_t, copy.close_t,
+            "inverted" if copy.inverted else "good", not agree, pattern_of(copy))))
+    rows.sort(key=lambda row: (row[0], row[1], row[2]))
+    expect.copies = [row[3] for row in rows]
+    ranges = []
+    bounds = [race_bounds(run) for run in (fast, slow)]
+    for addr in rm.all_counter_addrs():
+        lo = min(b[addr][0] for b in bounds)
+        hi = max(b[addr][1] for b in bounds)
+        expect.counters[addr] = (lo, hi)
+        if lo != hi:
+            ranges.append(addr)
+    status_mask = 1 << rm.STAT_STORE_EMPTY | 1 << rm.STAT_TIME_VALID
+    if fast.store_empty == slow.store_empty and fast.time_valid_at_end == slow.time_valid_at_end:
+        value = int(fast.store_empty) << rm.STAT_STORE_EMPTY | int(fast.time_valid_at_end) << rm.STAT_TIME_VALID
+        expect.registers.append((rm.REG_STATUS, status_mask, value))
+    return Prediction(expect, fast, slow, marginal, ranges)

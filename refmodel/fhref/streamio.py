@@ -1,0 +1,252 @@
+# =============================================================================
+# streamio.py : stream, expect and capture files
+# =============================================================================
+"""Readers and writers of the three verification files.
+
+Every file is text with one item a line. A '#' starts a comment, and blank
+lines are ignored. Numbers marked hex are written without a 0x prefix.
+"""
+
+from dataclasses import dataclass, field
+
+DOMAINS = ("du", "dp", "tx")
+
+
+class FormatError(ValueError):
+    pass
+
+
+def _lines(path):
+    with open(path) as handle:
+        for number, raw in enumerate(handle, 1):
+            text = raw.split("#", 1)[0].strip()
+            if text:
+                yield number, text.split()
+
+
+def _hex_bytes(text, where):
+    try:
+        return bytes.fromhex(text)
+    except ValueError:
+        raise FormatError("%s: bad hex bytes" % where) from None
+
+
+# =============================================================================
+# Stream
+# =============================================================================
+
+@dataclass
+class Item:
+    kind: str                 # pps, frame, rxerr, du_loss, reset, end
+    t: float
+    data: bytes = None        # frame, rxerr
+    byte: int = None          # rxerr
+    duration: float = None    # du_loss
+    domain: str = None        # reset
+
+
+@dataclass
+class Stream:
+    regs: list = field(default_factory=list)
+    du_ppm: float = 0.0
+    ref_ppm: float = 0.0
+    items: list = field(default_factory=list)
+    comments: list = field(default_factory=list)
+
+    @property
+    def end_time(self):
+        ends = [item.t for item in self.items if item.kind == "end"]
+        return ends[0] if ends else None
+
+
+def read_stream(path):
+    stream = Stream()
+    seen_end = False
+    for number, words in _lines(path):
+        where = "%s:%d" % (path, number)
+        kind = words[0]
+        try:
+            if kind == "reg" and len(words) == 3:
+                if stream.items:
+                    raise FormatError("%s: register write after traffic" % where)
+                stream.regs.append((int(words[1], 16), int(words[2], 16)))
+            elif kind == "du_ppm" and len(words) == 2:
+                stream.du_ppm = float(words[1])
+            elif kind == "ref_ppm" and len(words) == 2:
+                stream.ref_ppm = float(words[1])
+            elif kind == "pps" and len(words) == 2:
+                stream.items.append(Item("pps", float(words[1])))
+            elif kind == "frame" and len(words) == 3:
+                stream.items.append(Item("frame", float(words[1]), data=_hex_bytes(words[2], where)))
+            elif kind == "rxerr" and len(words) == 4:
+                data = _hex_bytes(words[3], where)
+                byte = int(words[2])
+                if not 0 <= byte < len(data):
+                    raise FormatError("%s: RX_ER byte outside the frame" % where)
+                stream.items.append(Item("rxerr", float(words[1]), data=data, byte=byte))
+            elif kind == "du_loss" and len(words) == 3:
+                stream.items.append(Item("du_loss", float(words[1]), duration=float(words[2])))
+            elif kind == "reset" and len(words) == 3:
+                if words[1] not in DOMAINS:
+                    raise FormatError("%s: unknown reset domain %s" % (where, words[1]))
+                stream.items.append(Item("reset", float(words[2]), domain=words[1]))
+            elif kind == "end" and len(words) == 2:
+                stream.items.append(Item("end", float(words[1])))
+                seen_end = True
+            else:
+                raise FormatError("%s: cannot read '%s'" % (where, " ".join(words)))
+        except ValueError as error:
+            if isinstance(error, FormatError):
+                raise
+            raise FormatError("%s: %s" % (where, error)) from None
+    if not seen_end:
+        raise FormatError("%s: no end item" % path)
+    times = [item.t for item in stream.items]
+    if times != sorted(times):
+        raise FormatError("%s: items are not in time order" % path)
+    if stream.items[-1].kind != "end":
+        raise FormatError("%s: items after the end item" % path)
+    return stream
+
+
+def write_stream(stream, path, header=()):
+    with open(path, "w") as out:
+        for line in list(header) + stream.comments:
+            out.write("# %s\n" % line if line else "#\n")
+        for addr, data in stream.regs:
+            out.write("reg %04x %08x\n" % (addr, data & 0xFFFFFFFF))
+        out.write("du_ppm %g\n" % stream.du_ppm)
+        out.write("ref_ppm %g\n" % stream.ref_ppm)
+        for item in stream.items:
+            if item.kind == "frame":
+                out.write("frame %.1f %s\n" % (item.t, item.data.hex()))
+            elif item.kind == "rxerr":
+                out.write("rxerr %.1f %d %s\n" % (item.t, item.byte, item.data.hex()))
+            elif item.kind == "du_loss":
+                out.write("du_loss %.1f %.1f\n" % (item.t, item.duration))
+            elif item.kind == "reset":
+                out.write("reset %s %.1f\n" % (item.domain, item.t))
+            else:
+                out.write("%s %.1f\n" % (item.kind, item.t))
+
+
+# =============================================================================
+# Expect
+# =============================================================================
+
+@dataclass
+class ExpectCopy:
+    port: int
+    tclass: int
+    open_ns: float
+    close_ns: float
+    fcs: str                  # good or inverted
+    marginal: bool
+    pattern: str              # hex, 'xx' for a byte of no defined value
+
+    def matches(self, frame, mask_offset):
+        """True when frame has the predicted length and equals the pattern.
+
+        The sequence ID at mask_offset, bytes written 'xx' and the FCS are not
+        compared. The FCS follows the sequence ID, so it is checked by its state.
+        """
+        return len(frame) * 2 == len(self.pattern) and not self.mismatches(frame, mask_offset)
+
+    def mismatches(self, frame, mask_offset):
+        """Offsets of the bytes before the FCS that differ, for messages."""
+        bad = []
+        for index in range(min(len(frame), len(self.pattern) // 2) - 4):
+            text = self.pattern[2 * index:2 * index + 2]
+            if index != mask_offset and text != "xx" and int(text, 16) != frame[index]:
+                bad.append(index)
+        return bad
+
+
+@dataclass
+class Expect:
+    copies: list = field(default_factory=list)
+    counters: dict = field(default_factory=dict)   # addr -> (lo, hi)
+    registers: list = field(default_factory=list)  # (addr, mask, value)
+    comments: list = field(default_factory=list)
+
+
+def read_expect(path):
+    expect = Expect()
+    for number, words in _lines(path):
+        where = "%s:%d" % (path, number)
+        try:
+            if words[0] == "copy" and len(words) == 8:
+                if words[5] not in ("good", "inverted") or words[6] not in ("0", "1"):
+                    raise FormatError("%s: bad copy fields" % where)
+                pattern = words[7].lower()
+                if len(pattern) % 2 or any(c not in "0123456789abcdefx" for c in pattern):
+                    raise FormatError("%s: bad copy bytes" % where)
+                expect.copies.append(ExpectCopy(int(words[1]), int(words[2]), float(words[3]),
+                                                float(words[4]), words[5], words[6] == "1", pattern))
+            elif words[0] == "counter" and len(words) == 3:
+                value = int(words[2])
+                expect.counters[int(words[1], 16)] = (value, value)
+            elif words[0] == "counter_range" and len(words) == 4:
+                expect.counters[int(words[1], 16)] = (int(words[2]), int(words[3]))
+            elif words[0] == "register" and len(words) == 4:
+                expect.registers.append((int(words[1], 16), int(words[2], 16), int(words[3], 16)))
+            else:
+                raise FormatError("%s: cannot read '%s'" % (where, " ".join(words)[:60]))
+        except ValueError as error:
+            if isinstance(error, FormatError):
+                raise
+            raise FormatError("%s: %s" % (where, error)) from None
+    return expect
+
+
+def write_expect(expect, path, header=()):
+    with open(path, "w") as out:
+        for line in list(header) + expect.comments:
+            out.write("# %s\n" % line if line else "#\n")
+        for c in expect.copies:
+            out.write("copy %d %d %.1f %.1f %s %d %s\n" % (
+                c.port, c.tclass, c.open_ns, c.close_ns, c.fcs, int(c.marginal), c.pattern))
+        for addr in sorted(expect.counters):
+            lo, hi = expect.counters[addr]
+            if lo == hi:
+                out.write("counter %04x %d\n" % (addr, lo))
+            else:
+                out.write("counter_range %04x %d %d\n" % (addr, lo, hi))
+        for addr, mask, value in expect.registers:
+            out.write("register %04x %08x %08x\n" % (addr, mask, value))
+
+
+# =============================================================================
+# Capture
+# =============================================================================
+
+@dataclass
+class Capture:
+    copies: list = field(default_factory=list)   # (port, t_start, bytes)
+    reads: dict = field(default_factory=dict)    # addr -> value
+
+
+def read_capture(path):
+    capture = Capture()
+    for number, words in _lines(path):
+        where = "%s:%d" % (path, number)
+        try:
+            if words[0] == "tx" and len(words) == 4:
+                capture.copies.append((int(words[1]), float(words[2]), _hex_bytes(words[3], where)))
+            elif words[0] == "read" and len(words) == 3:
+                capture.reads[int(words[1], 16)] = int(words[2], 16)
+            else:
+                raise FormatError("%s: cannot read '%s'" % (where, " ".join(words)[:60]))
+        except ValueError as error:
+            if isinstance(error, FormatError):
+                raise
+            raise FormatError("%s: %s" % (where, error)) from None
+    return capture
+
+
+def write_capture(capture, path):
+    with open(path, "w") as out:
+        for port, t, data in capture.copies:
+            out.write("tx %d %.1f %s\n" % (port, t, data.hex()))
+        for addr in sorted(capture.reads):
+            out.write("read %04x %08x\n" % (addr, capture.reads[addr]))

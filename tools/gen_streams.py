@@ -1,0 +1,716 @@
+#!/usr/bin/env python3
+# =============================================================================
+# gen_streams.py : writes the test streams and their predictions
+# =============================================================================
+
+import argparse
+import os
+import random
+import sys
+from collections import defaultdict
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+sys.path.insert(0, os.path.join(ROOT, "refmodel"))
+
+from fhref import Item, Stream, read_stream, run_model, write_expect, write_stream  # noqa: E402
+from fhref import frames as fr  # noqa: E402
+from fhref import regmap as rm  # noqa: E402
+from fhref.airtime import LocalClock, next_symbol  # noqa: E402
+
+MID_BUILD_NS = 800.0
+SIZE_LIMIT = 2_000_000
+BFP9 = 0x91
+BFP14 = 0xE1
+PLAIN16 = 0x00
+
+
+def units(us):
+    return round(us * 1000 / rm.UNITS_NS)
+
+
+# =============================================================================
+# Configuration
+# =============================================================================
+
+class PortSetup:
+    def __init__(self, index):
+        self.index = index
+        self.enable = True
+        self.vlan = 100 + index
+        self.windows = {c: (150.0, 50.0) for c in range(rm.NUM_CLASSES)}
+        self.filters = {}
+
+    def take(self, eaxc_index, c=True, u=True, sections=(0, 4095), prbs=(0, 1023)):
+        self.filters[eaxc_index] = (c, u, sections, prbs)
+
+
+class Setup:
+    def __init__(self, mu=1, horizon_us=200.0, guard_ns=256, comp_present=False,
+                 comp_default=BFP9, tod=1000):
+        self.mu = mu
+        self.horizon_us = horizon_us
+        self.guard_ns = guard_ns
+        self.comp_present = comp_present
+        self.comp_default = comp_default
+        self.tod = tod
+        self.eaxcs = []
+        self.ports = [PortSetup(p) for p in range(rm.NUM_PORTS)]
+
+    def add_eaxc(self, eaxc):
+        self.eaxcs.append(eaxc)
+        return len(self.eaxcs) - 1
+
+    def every_port_takes_all(self):
+        for port in self.ports:
+            for index in range(len(self.eaxcs)):
+                port.take(index)
+
+    def windows(self, table):
+        for port in self.ports:
+            port.windows = dict(table)
+
+    @staticmethod
+    def egress(port, index):
+        return 0x8000 | port << 8 | index
+
+    def regs(self):
+        regs = [
+            (rm.REG_NUMEROLOGY, self.mu),
+            (rm.REG_HORIZON, units(self.horizon_us)),
+            (rm.REG_UPLANE_COMP, int(self.comp_present) << 8 | self.comp_default),
+            (rm.REG_TOD_NEXT_SEC, self.tod),
+        ]
+        if self.guard_ns != rm.GUARD_DEFAULT_NS:
+            regs.append((rm.REG_GUARD, self.guard_ns))
+        for index, eaxc in enumerate(self.eaxcs):
+            regs.append((rm.REG_EAXC_MATCH + index, rm.eaxc_match(eaxc)))
+        for port in self.ports:
+            p = port.index
+            if not port.enable and not port.filters:
+                continue
+            regs.append((rm.port_reg(p, rm.PR_ENABLE), int(port.enable)))
+            da_hi, da_lo = rm.mac_words(0x02005E100000 | p)
+            sa_hi, sa_lo = rm.mac_words(0x02005E200000 | p)
+            regs += [(rm.port_reg(p, rm.PR_DA_HI), da_hi), (rm.port_reg(p, rm.PR_DA_LO), da_lo),
+                     (rm.port_reg(p, rm.PR_SA_HI), sa_hi), (rm.port_reg(p, rm.PR_SA_LO), sa_lo),
+                     (rm.port_reg(p, rm.PR_VLAN), port.vlan)]
+            for c in range(rm.NUM_CLASSES):
+                open_us, close_us = port.windows[c]
+                regs.append((rm.port_reg(p, rm.PR_WIN + 2 * c), units(open_us)))
+                regs.append((rm.port_reg(p, rm.PR_WIN + 2 * c + 1), units(close_us)))
+            for index, (c, u, sections, prbs) in sorted(port.filters.items()):
+                regs.append((rm.port_reg(p, rm.PR_FILTER_A + index), rm.filter_a(c, u, *sections)))
+                regs.append((rm.port_reg(p, rm.PR_FILTER_B + index), rm.filter_b(*prbs)))
+                regs.append((rm.port_reg(p, rm.PR_REMAP + index), self.egress(p, index)))
+        regs.append((rm.REG_CONTROL, 1 << rm.CTRL_INGRESS_EN))
+        return regs
+
+
+# =============================================================================
+# Traffic
+# =============================================================================
+
+class Traffic:
+    """Places DU frames in time and gives each message its air time."""
+
+    def __init__(self, setup, du_ppm=0.0, ref_ppm=0.0, t_pps=1000.0, t_start=5000.0, seed=1):
+        self.setup = setup
+        self.du_ppm = du_ppm
+        self.ref_ppm = ref_ppm
+        self.clock = LocalClock(ref_ppm)
+        self.clock.pps(t_pps, setup.tod)
+        self.items = [Item("pps", t_pps)]
+        self.byte_ns = 8.0 / (1.0 + du_ppm * 1e-6)
+        self.t_next = t_start
+        self.seq = defaultdict(int)
+        self.rng = random.Random(seed)
+        self.notes = []
+
+    # message builders: each returns a function of (fields, seq) giving the frame
+    # without padding and FCS
+
+    def uplane(self, eaxc, sections, vlan=None, direction=1, e_bit=1, revision=1,
+               payload_extra=0, payload_size=None):
+        setup = self.setup
+        seed = self.rng.randrange(1 << 20)
+
+        def build(fields, seq):
+            app = fr.app_header(direction, *fields)
+            body = fr.uplane_body(app, sections, setup.comp_present, setup.comp_default, seed)
+            size = payload_size if payload_size is not None else 4 + len(body)
+            msg = fr.ecpri_header(fr.MSG_IQ, body, eaxc, seq, revision=revision, e_bit=e_bit,
+                                  payload_size=size) + bytes(payload_extra)
+            return fr.ethernet_header(0x02005E000001, 0x02005E000002, vlan) + msg
+        return build, (eaxc, fr.PLANE_U)
+
+    def cplane(self, eaxc, sections, direction=1, section_type=1, vlan=None, num_sections=None):
+        def build(fields, seq):
+            app = fr.app_header(direction, *fields)
+            body = fr.cplane_body(app, sections, section_type=section_type if section_type in (1, 3) else 1,
+                                  num_sections=num_sections)
+            if section_type not in (1, 3):
+                body = body[:5] + bytes([section_type]) + body[6:]
+            msg = fr.ecpri_header(fr.MSG_RTC, body, eaxc, seq)
+            return fr.ethernet_header(0x02005E000001, 0x02005E000002, vlan) + msg
+        return build, (eaxc, fr.PLANE_C)
+
+    def place(self, message, delta_us, at=None, exact=False, gap_bytes=12, seq=None,
+              mutate=None, rxerr=None, fields=None, pad=True):
+        """Append a frame. delta_us is the air time less the local time at its header.
+
+        With exact, the frame is moved later so that delta is met exactly;
+        otherwise the air time is the next symbol start at least delta away.
+        """
+        build, key = message
+        probe = build((0, 0, 0, 0), 0)
+        parsed = fr.parse(probe, self.setup.comp_present, self.setup.comp_default, self.setup.mu)
+        header_end = parsed.header_end or 26
+        t = max(self.t_next, at or 0.0)
+        header_delay = (8 + header_end) * self.byte_ns + MID_BUILD_NS
+        local = self.clock.local(t + header_delay)
+        air, frame_id, subframe, slot, symbol = next_symbol(self.setup.mu, int(local + delta_us * 1000))
+        if exact:
+            t = self.clock.sim_time(air - delta_us * 1000) - header_delay
+        if fields is not None:
+            frame_id, subframe, slot, symbol = fields
+        if seq is None:
+            seq = self.seq[key]
+            self.seq[key] = (seq + 1) & 0xFF
+        data = build((frame_id, subframe, slot, symbol), seq)
+        if pad:
+            data = fr.pad60(data)
+        frame = fr.with_fcs(data)
+        if mutate is not None:
+            frame = mutate(frame)
+        if rxerr is None:
+            self.items.append(Item("frame", t, data=frame))
+        else:
+            self.items.append(Item("rxerr", t, data=frame, byte=rxerr))
+        self.t_next = t + (8 + len(frame) + gap_bytes) * self.byte_ns
+        self.last_air = air
+        return t
+
+    def idle(self, us):
+        self.t_next += us * 1000
+
+    def event(self, item):
+        self.items.append(item)
+
+    def stream(self, end_after_us=30.0):
+        stream = Stream()
+        stream.regs = self.setup.regs()
+        stream.du_ppm = self.du_ppm
+        stream.ref_ppm = self.ref_ppm
+        end = self.t_next + end_after_us * 1000
+        stream.items = sorted(self.items, key=lambda item: item.t) + [Item("end", end)]
+        return stream
+
+
+# =============================================================================
+# Frame corruptions
+# =============================================================================
+
+def flip_bit(offset):
+    def mutate(frame):
+        data = bytearray(frame)
+        data[offset] ^= 0x10
+        return bytes(data)
+    return mutate
+
+
+def truncate(length):
+    def mutate(frame):
+        return fr.with_fcs(frame[:length])
+    return mutate
+
+
+# =============================================================================
+# Full-rate traffic used by several streams
+# =============================================================================
+
+ON_TIME_WINDOWS = {0: (150.0, 50.0), 1: (150.0, 50.0), 2: (150.0, 50.0)}
+
+
+def full_rate_setup(comp_present=False):
+    setup = Setup(horizon_us=200.0, comp_present=comp_present)
+    for eaxc in (0x1001, 0x1002, 0x2001, 0x2002):
+        setup.add_eaxc(eaxc)
+    setup.every_port_takes_all()
+    setup.windows(ON_TIME_WINDOWS)
+    return setup
+
+
+def full_rate_traffic(traffic, duration_us, long_only=False, delta_us=70.0):
+    rng = traffic.rng
+    eaxcs = traffic.setup.eaxcs
+    section_head = 6 if traffic.setup.comp_present else 4
+    t_stop = traffic.t_next + duration_us * 1000
+    while traffic.t_next < t_stop:
+        eaxc = rng.choice(eaxcs)
+        vlan = (rng.randrange(8), 0, 7) if rng.random() < 0.5 else None
+        if long_only or rng.random() < 0.7:
+            size = 1518 if long_only else rng.choice([1518, 1518, rng.randint(100, 1518)])
+            if vlan is None and size == 1518 and long_only:
+                size = 1514
+            head = 26 + (4 if vlan else 0)
+            body = size - head
+            sections = []
+            prb = 0
+            while body >= section_head + 28:
+                count = min(255, (body - section_head) // 28)
+                if not long_only and len(sections) < 3 and count > 20 and rng.random() < 0.5:
+                    count = rng.randint(10, count - 5)
+                sections.append(fr.USection(len(sections) * 16, prb, count, BFP9))
+                prb += count
+                body -= section_head + count * 28
+            traffic.place(traffic.uplane(eaxc, sections, vlan=vlan), delta_us)
+        else:
+            section_type = rng.choice([1, 3])
+            count = rng.randint(1, 12)
+            sections = [fr.CSection(i, 20 * i, 20, beam_id=rng.randrange(1 << 15)) for i in range(count)]
+            direction = rng.choice([1, 1, 0])
+            traffic.place(traffic.cplane(eaxc, sections, direction=direction,
+                                         section_type=section_type, vlan=vlan), delta_us)
+
+
+# =============================================================================
+# Streams
+# =============================================================================
+
+def full_rate(seed, duration_us=250.0):
+    traffic = Traffic(full_rate_setup(), seed=seed)
+    full_rate_traffic(traffic, duration_us)
+    return traffic.stream(), "every port takes every section, mixed C-plane and U-plane at line rate"
+
+
+def full_rate_5ms(seed):
+    stream, _ = full_rate(seed, duration_us=5000.0)
+    return stream, "5 ms at line rate, every port takes every section"
+
+
+def du_fast_ref_slow(seed):
+    traffic = Traffic(full_rate_setup(), du_ppm=100.0, ref_ppm=-100.0, seed=seed)
+    full_rate_traffic(traffic, 250.0, long_only=True)
+    return traffic.stream(), "DU clock +100 ppm, reference -100 ppm, maximum frames at line rate"
+
+
+def du_fast_ref_slow_long(seed):
+    setup = full_rate_setup()
+    traffic = Traffic(setup, du_ppm=100.0, ref_ppm=-100.0, seed=seed)
+    full_rate_traffic(traffic, 24000.0, long_only=True, delta_us=66.5)
+    return traffic.stream(), ("DU clock +100 ppm, reference -100 ppm for 24 ms; without gap"
+                              " shortening the backlog would pass the window slack")
+
+
+def du_slow(seed):
+    traffic = Traffic(full_rate_setup(), du_ppm=-100.0, ref_ppm=100.0, seed=seed)
+    full_rate_traffic(traffic, 250.0)
+    return traffic.stream(), "DU clock -100 ppm, reference +100 ppm, full rate"
+
+
+def filtered_mix(seed):
+    setup = Setup(horizon_us=200.0, comp_present=True)
+    idx0 = setup.add_eaxc(0x1001)
+    idx1 = setup.add_eaxc(0x1002)
+    idx2 = setup.add_eaxc(0x2003)
+    ports = setup.ports
+    ports[0].take(idx0)
+    ports[0].take(idx1)
+    ports[1].take(idx0, c=False)
+    ports[2].take(idx1, u=False)
+    ports[3].take(idx0, sections=(0, 99))
+    ports[4].take(idx0, prbs=(0, 105))
+    ports[4].take(idx1, prbs=(0, 105))
+    ports[5].take(idx0, prbs=(106, 272))
+    ports[5].take(idx1, prbs=(106, 272))
+    ports[6].take(idx1, sections=(100, 4095), prbs=(50, 200))
+    ports[7].take(idx0)
+    ports[7].enable = False
+    ports[8].take(idx2)
+    ports[8].take(idx0, u=False, prbs=(0, 49))
+    ports[9].take(idx0, c=False, prbs=(0, 19))
+    for p, port in enumerate(ports):
+        port.windows = {0: (160.0, 40.0 + p), 1: (170.0, 45.0 + p), 2: (140.0, 30.0 + 2 * p)}
+
+    traffic = Traffic(setup, seed=seed)
+    rng = traffic.rng
+    edges = [0, 20, 50, 106, 150, 200, 273]
+    comps = [BFP9, BFP14, PLAIN16]
+    for number in range(30):
+        eaxc = rng.choice([0x1001, 0x1001, 0x1002, 0x2003])
+        vlan = (3, 0, 9) if eaxc == 0x2003 or rng.random() < 0.3 else None
+        count = rng.randint(1, 5)
+        starts = sorted(rng.sample(edges[:-1], count))
+        if rng.random() < 0.5:
+            sections = []
+            for i, start in enumerate(starts):
+                stop = edges[edges.index(start) + 1]
+                if rng.random() < 0.25:
+                    stop = min(273, stop + rng.randint(1, 10))
+                size = min(stop - start, 8)
+                sections.append(fr.USection(rng.choice([i, 50 + i, 120 + i]), start, size, rng.choice(comps)))
+            while sum(s.num_prb * fr.prb_bytes(s.comp_hdr) + 6 for s in sections) > 1400:
+                sections.pop()
+            traffic.place(traffic.uplane(eaxc, sections, vlan=vlan), 60.0, gap_bytes=300)
+        else:
+            sections = []
+            for i, start in enumerate(starts):
+                stop = edges[edges.index(start) + 1]
+                if rng.random() < 0.25:
+                    stop = min(273, stop + rng.randint(1, 10))
+                sections.append(fr.CSection(rng.choice([i, 60 + i, 200 + i]), start, stop - start))
+            traffic.place(traffic.cplane(eaxc, sections, direction=rng.choice([0, 1]),
+                                         section_type=rng.choice([1, 3]), vlan=vlan), 80.0, gap_bytes=300)
+    return traffic.stream(), "ports take different eAxCs, sectionId ranges and PRB windows, with straddles"
+
+
+def early_late_dup_corrupt(seed):
+    setup = Setup(horizon_us=250.0)
+    idx_u = setup.add_eaxc(0x1001)
+    idx_c = setup.add_eaxc(0x1002)
+    setup.add_eaxc(0x1003)
+    for port in setup.ports[:6]:
+        port.take(idx_u)
+        port.take(idx_c)
+        port.take(2)
+    for port in setup.ports[6:]:
+        port.take(idx_u, prbs=(0, 105))
+        port.take(idx_c, prbs=(0, 105))
+        port.take(2, prbs=(0, 105))
+    setup.windows({0: (150.0, 50.0), 1: (150.0, 50.0), 2: (120.0, 40.0)})
+    traffic = Traffic(setup, seed=seed)
+    rng = traffic.rng
+
+    def u_long(eaxc=0x1001, prbs=24, **kw):
+        half = prbs // 2
+        return traffic.uplane(eaxc, [fr.USection(1, 0, half, BFP9), fr.USection(2, half, prbs - half, BFP9)], **kw)
+
+    def c_short(eaxc=0x1002, n=3, **kw):
+        return traffic.cplane(eaxc, [fr.CSection(i, 30 * i, 30) for i in range(n)], **kw)
+
+    # On-time and immediate cases first. An early message is queued ahead of every
+    # later message of its class, so the early ones come last and open in order.
+    gap = 100
+    traffic.place(u_long(), 60.0, gap_bytes=gap)                                 # on time
+    traffic.place(c_short(), 80.0, gap_bytes=gap)                                # on time, C-plane
+    traffic.place(u_long(), 10.0, gap_bytes=gap, exact=True)                     # late, window closed
+    traffic.place(traffic.uplane(0x1003, [fr.USection(1, 0, 50, BFP9)]), 47.0,
+                  gap_bytes=gap, exact=True)                                     # window closes mid copy
+    traffic.place(u_long(), 60.0, gap_bytes=gap)
+    key = (0x1001, fr.PLANE_U)
+    traffic.place(u_long(), 60.0, gap_bytes=gap, seq=(traffic.seq[key] - 1) & 0xFF)  # duplicate
+    traffic.place(u_long(prbs=30), 60.0, gap_bytes=gap, mutate=flip_bit(700))    # bad FCS, started
+    traffic.place(u_long(prbs=30), 60.0, gap_bytes=gap, mutate=truncate(800))    # truncated, started
+    long_c = [fr.CSection(i, i % 100, 1) for i in range(60)]
+    long_c[58].ef = 1
+    traffic.place(traffic.cplane(0x1002, long_c), 80.0, gap_bytes=gap)           # ef set, started
+    traffic.place(u_long(prbs=4), 300.0, gap_bytes=gap)                          # beyond the horizon
+    traffic.place(u_long(prbs=4, eaxc=0x7777), 60.0, gap_bytes=gap)              # unknown eAxC
+    not_ecpri = fr.ethernet_header(0x02005E000001, 0x02005E000002)[:12] + b"\x08\x00" + bytes(200)
+    traffic.place((lambda fields, seq: not_ecpri, ("ip", 0)), 60.0, gap_bytes=gap)
+    traffic.place(u_long(prbs=4, e_bit=0), 60.0, gap_bytes=gap)                  # fragment
+    traffic.place(u_long(prbs=4, revision=2), 60.0, gap_bytes=gap)               # revision 2
+    traffic.place(u_long(prbs=4, direction=0), 60.0, gap_bytes=gap)              # uplink U-plane
+    traffic.place(c_short(section_type=5), 80.0, gap_bytes=gap)                  # section type 5
+    traffic.place(u_long(prbs=4), 60.0, gap_bytes=gap, fields=(0, 0, 0, 14))     # symbolId 14
+    traffic.place(u_long(), 60.0, gap_bytes=gap)
+    traffic.place(c_short(n=rng.randint(1, 4)), 80.0, gap_bytes=gap)
+
+    # Early messages, each opening no sooner than the one before. A short bad frame
+    # is sent early too, because on time its start would race its status.
+    traffic.place(u_long(), 140.0, gap_bytes=gap)                    # early
+    traffic.place(u_long(), 140.0, gap_bytes=gap, mutate=flip_bit(500))  # bad FCS, queued
+    traffic.place(u_long(), 140.0, gap_bytes=gap, rxerr=100)         # RX_ER, queued
+    big = [fr.USection(1, 0, 54, BFP9)]
+    traffic.place(traffic.uplane(0x1001, big, vlan=(0, 0, 5)), 140.0, gap_bytes=gap)  # oversize
+    traffic.place(traffic.uplane(0x1001, [fr.USection(3, 0, 10, BFP9)], payload_extra=12),
+                  140.0, gap_bytes=gap)                              # payload size mismatch
+    traffic.place(c_short(num_sections=4), 170.0, gap_bytes=gap)     # numberOfSections
+    zero = [fr.CSection(0, 0, 10), fr.CSection(1, 10, 0)]
+    traffic.place(traffic.cplane(0x1002, zero), 170.0, gap_bytes=gap)            # numPrb 0
+    traffic.place(traffic.cplane(0x1002, [fr.CSection(0, 0, 10)]), 170.0, gap_bytes=gap, pad=False)  # runt
+    traffic.place(u_long(), 140.0, gap_bytes=gap)                    # early
+    return traffic.stream(end_after_us=60.0), "early, on-time, late, duplicated and corrupted messages"
+
+
+def interleaved_classes(seed):
+    setup = Setup(horizon_us=300.0)
+    setup.add_eaxc(0x1001)
+    setup.add_eaxc(0x1002)
+    setup.every_port_takes_all()
+    setup.windows({0: (200.0, 60.0), 1: (250.0, 100.0), 2: (120.0, 30.0)})
+    traffic = Traffic(setup, seed=seed)
+    rng = traffic.rng
+
+    def u(n=40):
+        return traffic.uplane(0x1001, [fr.USection(1, 0, n, BFP9)])
+
+    def c(direction):
+        return traffic.cplane(0x1002, [fr.CSection(i, 20 * i, 20) for i in range(4)], direction=direction)
+
+    traffic.place(u(), 150.0, exact=True)                           # early head, opens 30 us later
+    traffic.place(c(1), 100.0, at=traffic.t_next + 5000.0)         # on time behind it
+    traffic.place(c(0), 150.0)                                      # uplink C-plane on time
+    traffic.place(u(20), 75.0)                                      # opens before its predecessor
+    traffic.idle(30.0)
+    for _ in range(25):
+        kind = rng.choice(["u", "u", "c1", "c0"])
+        if kind == "u":
+            traffic.place(u(rng.randint(5, 50)), rng.choice([40.0, 60.0]), gap_bytes=40)
+        else:
+            delta = rng.choice([80.0, 120.0]) if kind == "c1" else rng.choice([130.0, 170.0])
+            traffic.place(c(int(kind == "c1")), delta, gap_bytes=40)
+    return traffic.stream(end_after_us=40.0), "C-plane downlink, uplink and U-plane interleaved, early head"
+
+
+def latency_idle_1522(seed):
+    setup = Setup(horizon_us=200.0)
+    setup.add_eaxc(0x1001)
+    setup.every_port_takes_all()
+    setup.windows({0: (150.0, 50.0), 1: (150.0, 50.0), 2: (150.0, 50.0)})
+    traffic = Traffic(setup, seed=seed)
+    guard = setup.guard_ns
+    for vlan in ((0, 0, 7), None, (5, 1, 12)):
+        size = 1518 - (4 if vlan else 0)
+        sections = [fr.USection(1, 0, (size - 26 - (4 if vlan else 0) - 4) // 28, BFP9)]
+        message = traffic.uplane(0x1001, sections, vlan=vlan)
+        length = len(fr.pad60(message[0]((0, 0, 0, 0), 0))) + 4
+        # The window closes so that a copy leaving 9.95 us after its frame arrived ends
+        # exactly at the close less the guard, so the window itself checks the latency.
+        header_end = 30 if vlan else 26
+        header_delay = (8 + header_end) * traffic.byte_ns + MID_BUILD_NS
+        wire = (8 + length) * 8
+        delta = 50.0 + (guard + wire + 9950 - header_delay) / 1000
+        traffic.place(message, delta, exact=True, at=traffic.t_next + 20000)
+    return traffic.stream(end_after_us=30.0), "1522-byte frames on time at idle ports, latency bound by the window"
+
+
+def bad_fcs_queued(seed):
+    setup = Setup(horizon_us=300.0)
+    setup.add_eaxc(0x1001)
+    setup.every_port_takes_all()
+    setup.windows({0: (150.0, 50.0), 1: (150.0, 50.0), 2: (150.0, 50.0)})
+    traffic = Traffic(setup, seed=seed)
+    sections = [fr.USection(1, 0, 53, BFP9)]
+    traffic.place(traffic.uplane(0x1001, sections), 210.0, exact=True)
+    traffic.place(traffic.uplane(0x1001, sections), 210.0, exact=True, mutate=flip_bit(1000))
+    traffic.place(traffic.uplane(0x1001, sections), 210.0, exact=True, mutate=truncate(700))
+    traffic.place(traffic.uplane(0x1001, sections), 210.0, exact=True)
+    return traffic.stream(end_after_us=110.0), "bad frames queued long before their window are dropped"
+
+
+def corrupt_seqid(seed):
+    setup = Setup(horizon_us=200.0)
+    setup.add_eaxc(0x1001)
+    setup.every_port_takes_all()
+    setup.windows(ON_TIME_WINDOWS)
+    traffic = Traffic(setup, seed=seed)
+    message = traffic.uplane(0x1001, [fr.USection(1, 0, 40, BFP9)])
+    gap = 200
+    traffic.place(message, 70.0, seq=3, gap_bytes=gap)
+
+    def corrupt(frame):
+        data = bytearray(frame)
+        data[20] = 5          # sequence ID 4 received as 5, FCS left as sent
+        return bytes(data)
+    traffic.place(message, 70.0, seq=4, mutate=corrupt, gap_bytes=gap)
+    traffic.place(message, 70.0, seq=5, gap_bytes=gap)
+    traffic.place(message, 70.0, seq=6, gap_bytes=gap)
+    return traffic.stream(), "a corrupted sequence ID in a bad frame, then the good message with that ID"
+
+
+def du_loss_midframe(seed):
+    setup = full_rate_setup(comp_present=True)
+    traffic = Traffic(setup, seed=seed)
+    full_rate_traffic(traffic, 40.0)
+    sections = [fr.USection(1, 0, 53, BFP9)]
+    queued = [fr.CSection(i, 20 * i, 20) for i in range(4)]
+    traffic.place(traffic.cplane(0x1001, queued), 190.0, exact=True)      # queued at the loss
+    t = traffic.place(traffic.uplane(0x1002, sections), 70.0)
+    loss = t + (8 + 700) * traffic.byte_ns
+    traffic.event(Item("du_loss", loss, duration=50000.0))
+    traffic.t_next = loss + 50000.0 + 100_000.0 + 15_000.0
+    full_rate_traffic(traffic, 40.0)
+    return traffic.stream(), "the DU clock stops for 50 us in mid-frame, then traffic resumes"
+
+
+def min_flood_lifetime(seed):
+    setup = Setup(horizon_us=613.0)
+    idx = setup.add_eaxc(0x1001)
+    idx_extra = setup.add_eaxc(0x1002)
+    for port in setup.ports:
+        port.take(idx)
+        port.take(idx_extra, prbs=(0, 99))
+    setup.windows({0: (50.0, 4.0), 1: (50.0, 4.0), 2: (50.0, 4.0)})
+    traffic = Traffic(setup, seed=seed)
+    small = traffic.uplane(0x1001, [fr.USection(1, 0, 1, BFP9)])
+    delta = 613.0 - 42.0
+    t_first = traffic.place(small, delta)
+    first_open = traffic.clock.sim_time(traffic.last_air - 50_000)
+
+    # An entry leaves its queue when its window opens, so a legal flood alone peaks
+    # near 810 of 1024 entries. Held partial copies of 93 entries each fill the
+    # rest, the last one just before the first window opens, after which arrivals
+    # and departures balance.
+    burst = 4 * (8 + 1518 + 12) * traffic.byte_ns
+    while traffic.t_next < first_open - burst - 2000:
+        traffic.place(small, delta)
+    sections = [fr.CSection(i, 0 if i % 2 == 0 else 200, 10) for i in range(180)]
+    for _ in range(4):
+        traffic.place(traffic.cplane(0x1002, sections), delta)
+    while traffic.t_next < t_first + 700_000:
+        traffic.place(small, delta)
+    return traffic.stream(end_after_us=700.0), ("minimum frames held at the lifetime limit, then"
+                                                " held partial copies until every queue is full")
+
+
+CI_STREAMS = {
+    "full_rate": full_rate,
+    "filtered_mix": filtered_mix,
+    "early_late_dup_corrupt": early_late_dup_corrupt,
+    "interleaved_classes": interleaved_classes,
+    "latency_idle_1522": latency_idle_1522,
+    "bad_fcs_queued": bad_fcs_queued,
+    "corrupt_seqid": corrupt_seqid,
+    "du_fast_ref_slow": du_fast_ref_slow,
+    "du_slow": du_slow,
+    "du_loss_midframe": du_loss_midframe,
+}
+
+FULL_STREAMS = {
+    "full_rate_5ms": full_rate_5ms,
+    "min_flood_lifetime": min_flood_lifetime,
+    "du_fast_ref_slow_long": du_fast_ref_slow_long,
+}
+
+# full-size streams small enough to commit; the others are written at build time
+COMMITTED_FULL = ("min_flood_lifetime",)
+
+
+# =============================================================================
+# Checks on the prediction
+# =============================================================================
+
+def totals(prediction, names):
+    counters = prediction.expect.counters
+    out = {}
+    for name in names:
+        if name in rm.RX_COUNTERS:
+            out[name] = counters[rm.rx_counter_addr(name)][0]
+        else:
+            out[name] = sum(counters[rm.tx_counter_addr(p, name)][0] for p in range(rm.NUM_PORTS))
+    return out
+
+
+def require(condition, name, text):
+    if not condition:
+        raise SystemExit("gen_streams: %s: %s" % (name, text))
+
+
+def review(name, stream, prediction):
+    """Stream-specific conditions that the prediction must meet."""
+    marginal = len(prediction.marginal)
+    require(not prediction.ranges, name, "counters too close to call: %s"
+            % ", ".join(rm.counter_name(a) for a in prediction.ranges[:6]))
+    require(marginal == 0, name, "%d marginal copies" % marginal)
+    t = totals(prediction, ["tx_frames", "tx_late", "late_queue", "tx_bad_frame", "q_full",
+                            "tx_inverted_fcs", "tx_underrun", "tx_flushed", "out_of_order",
+                            "sec_straddle", "sec_filtered", "msg_empty", "rx_duplicate",
+                            "rx_seq_gap", "rx_fcs_error", "rx_truncated", "rx_malformed",
+                            "rx_horizon", "rx_unknown_eaxc", "rx_not_ecpri", "rx_fragment",
+                            "rx_unsupported", "rx_runt", "rx_oversize", "rx_store_full"])
+    on_time_only = name in ("full_rate", "full_rate_5ms", "du_fast_ref_slow", "du_slow",
+                            "du_fast_ref_slow_long", "latency_idle_1522", "interleaved_classes")
+    if on_time_only:
+        require(t["tx_late"] == t["late_queue"] == t["q_full"] == 0, name, "on-time copies dropped: %s" % t)
+    if name in ("full_rate", "full_rate_5ms", "du_fast_ref_slow", "du_slow", "du_fast_ref_slow_long",
+                "min_flood_lifetime", "bad_fcs_queued", "early_late_dup_corrupt", "latency_idle_1522"):
+        require(prediction.store_empty, name, "store not empty at the end")
+    if name == "early_late_dup_corrupt":
+        for counter in ("tx_late", "late_queue", "tx_bad_frame", "tx_inverted_fcs", "tx_underrun",
+                        "rx_duplicate", "rx_fcs_error", "rx_truncated", "rx_malformed", "rx_horizon",
+                        "rx_unknown_eaxc", "rx_not_ecpri", "rx_fragment", "rx_unsupported", "rx_runt",
+                        "rx_oversize"):
+            require(t[counter] > 0, name, "no %s" % counter)
+    if name == "filtered_mix":
+        for counter in ("sec_straddle", "sec_filtered", "msg_empty"):
+            require(t[counter] > 0, name, "no %s" % counter)
+    if name == "interleaved_classes":
+        require(t["out_of_order"] > 0, name, "no out_of_order")
+    if name == "bad_fcs_queued":
+        require(t["tx_bad_frame"] == 2 * rm.NUM_PORTS and t["tx_inverted_fcs"] == 0, name, str(t))
+    if name == "corrupt_seqid":
+        require(t["rx_duplicate"] == 0 and t["rx_fcs_error"] == 1, name, str(t))
+    if name == "du_loss_midframe":
+        require(t["tx_underrun"] > 0 and t["tx_flushed"] > 0, name, str(t))
+    if name == "min_flood_lifetime":
+        require(t["q_full"] >= rm.NUM_PORTS and t["tx_late"] == t["late_queue"] == 0, name, str(t))
+        flood = [c for c in prediction.slow.copies.values() if c.whole and c.fate != "sent"]
+        require(not flood, name, "%d flood copies dropped" % len(flood))
+    if name == "latency_idle_1522":
+        for copy in prediction.slow.sent:
+            require(copy.t_start - copy.frame.t <= 10_000, name, "latency %.1f ns" % (copy.t_start - copy.frame.t))
+    if name == "du_fast_ref_slow_long":
+        plain = run_model(stream, shorten_gap=False)
+        late = totals(plain, ["tx_late", "late_queue"])
+        require(late["tx_late"] + late["late_queue"] > 0, name,
+                "the stream is too short: without gap shortening nothing goes late")
+    return t
+
+
+def describe(name, stream, prediction, t):
+    frames = sum(1 for item in stream.items if item.kind in ("frame", "rxerr"))
+    span = stream.end_time / 1000
+    return "%-24s %5d frames %8.1f us  %6d copies  late %d/%d  bad %d  inverted %d  q_full %d" % (
+        name, frames, span, len(prediction.expect.copies), t["tx_late"], t["late_queue"],
+        t["tx_bad_frame"], t["tx_inverted_fcs"], t["q_full"])
+
+
+# =============================================================================
+# Main
+# =============================================================================
+
+def generate(name, function, seed, out_dir):
+    stream, description = function(seed)
+    header = ["Generated by tools/gen_streams.py (seed %d). Do not edit by hand." % seed,
+              "%s: %s" % (name, description)]
+    stream_path = os.path.join(out_dir, name + ".stream")
+    expect_path = os.path.join(out_dir, name + ".expect")
+    write_stream(stream, stream_path, header)
+    stream = read_stream(stream_path)
+    prediction = run_model(stream)
+    t = review(name, stream, prediction)
+    write_expect(prediction.expect, expect_path, header)
+    return describe(name, stream, prediction, t), [stream_path, expect_path]
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the test streams and their expect files.")
+    parser.add_argument("names", nargs="*", help="streams to write (default: every CI stream)")
+    parser.add_argument("--full", action="store_true", help="write the full-size streams instead")
+    parser.add_argument("--out", help="output folder (default tests/cases, or build/cases for the"
+                        " full-size streams too large to commit)")
+    parser.add_argument("--seed", type=int, default=7)
+    args = parser.parse_args()
+
+    table = FULL_STREAMS if args.full else CI_STREAMS
+    names = args.names or list(table)
+    for name in names:
+        if name not in CI_STREAMS and name not in FULL_STREAMS:
+            raise SystemExit("gen_streams: unknown stream %s" % name)
+    every = list(CI_STREAMS) + list(FULL_STREAMS)
+    cases = os.path.join(ROOT, "tests/cases")
+    for name in names:
+        function = CI_STREAMS.get(name) or FULL_STREAMS[name]
+        committed = name in CI_STREAMS or name in COMMITTED_FULL
+        out_dir = args.out or (cases if committed else os.path.join(ROOT, "build/cases"))
+        os.makedirs(out_dir, exist_ok=True)
+        line, paths = generate(name, function, args.seed + every.index(name), out_dir)
+        print(line)
+        if out_dir == cases:
+            for path in paths:
+                require(os.path.getsize(path) <= SIZE_LIMIT, name, "%s is over 2 MB" % path)
+
+
+if __name__ == "__main__":
+    main()
