@@ -1,0 +1,313 @@
+.. ===========================================================================
+.. design_review.rst : faults found in the plan, fixes and tests
+.. ===========================================================================
+
+===========================
+Design Review of the Plan
+===========================
+
+1 Method
+========
+
+The architecture plan was reviewed from the requirements and the plan alone,
+before design work, by working concrete cases through it: rates, buffer depths,
+clock crossings, resets, resources and pins. Only faults shown by a failing case
+are listed. Severity is high when a copy can leave outside its window, carry wrong
+bytes under a valid FCS, or when on-time traffic is lost in normal operation or
+does not resume. It is medium when traffic is lost only under a stated limit or an
+abnormal input, and low otherwise. Each row names the testbench stream or unit
+test that covers it. Section numbers refer to the specification.
+
+2 Findings of the plan review
+=============================
+
+The rows below are the faults found in the plan before design work.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 7 33 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - A1
+     - Minimum frames at 1.488 M/s, every port taking every section, copies held
+       500 µs. At 2 to 3 entries per message the 1,024-entry queue was full after
+       229 to 344 µs, and on-time copies had to be dropped or ingress stalled.
+     - high
+     - One 36-bit entry per whole copy, header values read back from the
+       metadata word. Lifetime limit HORIZON + max(WIN_OPEN) + 25 µs at most
+       688 µs. A full queue is a counted drop that releases the share (6.2).
+     - min_flood_lifetime
+   * - A2
+     - A 1,522-byte U-plane frame in its window left 19.8 µs after it arrived
+       under store-and-forward, against 10 µs.
+     - high
+     - Cut-through from the moment the copy's shape is fixed, readers behind the
+       writer, ring never rewound, later errors end the copy with an inverted
+       FCS. A whole copy now takes 1.38 µs (6.7).
+     - latency_idle_1522, bad_fcs_cut_through
+   * - A3
+     - With slot s of bank b given to requester (s + 3b) mod 12, requester 0 met
+       the banks in the order 0, 3, 2, 1, so a read in address order got one word
+       per 9 cycles (80 MB/s against 125 MB/s).
+     - high
+     - Requester (s - 3b) mod 12, which meets the banks in striping order and
+       reads one word per 3 cycles (240 MB/s) (6.3).
+     - sched_10_11, full_rate
+   * - A4
+     - A reference 20 ppm fast put the local time 18 µs ahead after 0.9 s, so
+       copies left before their true windows and the next PPS stepped the time.
+     - high
+     - TRIM from the PPS interval, slew below 1 µs, a time base error bound of
+       140 ns, and GUARD of at least 204 ns at both window edges (5.5).
+     - timebase_ref_50ppm
+   * - A5
+     - A -1 s offset change moved every queued 20-bit window by 1.756 ms modulo
+       2^20, so held copies left 1.756 ms late or 998 ms early.
+     - high
+     - Only the load after TOD_NEXT_SEC sets the time freely. A later error of
+       1 µs or more steps it, makes it invalid and drops every copy not yet
+       started (5.3).
+     - time_step
+   * - A6
+     - DU at +100 ppm, reference at -100 ppm, 1,522-byte frames back to back. A
+       copy is as long as its frame, so each port fell behind by 200 µs per
+       second and dropped copies late once its window slack was used.
+     - high
+     - Gap shortened from 12 to 8 bytes while a port is behind, 2,594 ppm of
+       headroom. The RU MACs must accept 8-byte gaps (6.6).
+     - du_fast_ref_slow, du_slow
+   * - A7
+     - An early U-plane head (window at 300 µs) and, 5 µs later, a message
+       already in its window. The retimer looked only at the head, so the second
+       copy waited and was dropped late. C-plane uplink and downlink messages,
+       with different windows, interleave.
+     - high
+     - One list per timing class in a common pool. The retimer serves the open
+       head that opened first and stages no copy before its window. A message
+       opening before its class predecessor is counted (4.1, 4.2).
+     - interleaved_classes
+   * - A8
+     - A dp reset while port 4 was 40 words into a copy. Stopping truncated the
+       frame, and reading on used a Gray write pointer that the reset cleared
+       while tx sampled it, so a torn value (467 for 300) sent stale RAM under a
+       valid FCS.
+     - high
+     - A started frame runs to its announced length, with filler and an
+       inverted FCS if its data stop. Crossing pointers are cleared only by a
+       flush handshake of both sides (10).
+     - reset_dp_midtraffic, reset_du_midtraffic, reset_tx_midtraffic,
+       reset_ctl_midtraffic
+   * - A9
+     - 136 counters of 32 bits in flip-flops and carry chains, with their read
+       multiplexer, came to about 6,300 LUT4 against 3,600 for the unit.
+     - medium
+     - Read-modify-write counter RAMs, one EBR per counting domain (8).
+     - counters compared in every top-level stream, ctl out-of-context run
+
+3 Further cases on the plan
+===========================
+
+The six cases below were raised later against the same plan. Each was checked
+and each held for the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 7 33 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - B1
+     - A 1,500-byte U-plane frame with one flipped IQ bit, 200 µs before its
+       window, queued at every port at its header. Its bad FCS is known 12 µs
+       later, but neither the slot nor the metadata word carried it, so every
+       port later sent it with a new, valid FCS. A truncated frame's announced
+       length also ran into the next frame.
+     - high
+     - The writer merges the final status into the metadata word, and the read
+       engine re-reads it. A copy of a bad frame that has not started is dropped
+       without a sequence ID. Reads stop at the frame's received end (4.3, 4.7).
+     - bad_fcs_queued, truncated_cut_through
+   * - B2
+     - The PPS cable is pulled during traffic. The time stays valid on its last
+       TRIM, and a 1 ppm wander puts it 60 µs off after a minute, with copies
+       outside their windows and no counter showing it.
+     - high
+     - No accepted edge for 1.001 s makes the time invalid, with PPS_LOST and an
+       interrupt. The holdover drift is inside the 140 ns bound (5.3, 5.5).
+     - pps_loss
+   * - B3
+     - Idle port, window open, U-plane message with section A (45 PRBs of 28
+       bytes, header at byte 26) and B (7 PRBs, header at byte 1,290), the port
+       taking only A. The plan's own figure is 1,290 x 8 ns + 1.1 µs = 11.4 µs.
+       With a partial copy waiting for its frame's status it is 12.5 µs.
+     - high
+     - None yet, open and listed (6.7, 14). The 10 µs requirement stands and is
+       met for frames up to 1,181 bytes. Sending the sections parsed so far as
+       their own message would put a valid FCS on bytes not yet checked. A
+       candidate fix starts a pending partial copy at a time computed from the
+       ingress length, so that its FCS is due just after the frame's status
+       arrives (about 2.2 µs here).
+     - selective_long_message, failing until fixed
+   * - B4
+     - A C-plane message of 180 sections of 8 bytes from byte 30, a port taking
+       every fifth. Each taken section needs 15 cycles (167 ns) to read and
+       64 ns to send, 6.0 µs against 2.3 µs for the 36, so the FIFO ran dry and
+       a good copy left with an inverted FCS.
+     - high
+     - The extent count goes in the header word and the start threshold is
+       64 + 24 bytes per extent. The worst shortfall is 16.4 bytes per extent
+       (6.5).
+     - scattered_sections
+   * - B5
+     - PLL A loses lock for a moment after hours of service. The first PPS makes
+       the time valid with seconds from zero or a stale value, and a wrong second
+       moves the frame number by at least 4 frames unless the error is a multiple
+       of 64 s, so every message is dropped while the time reads valid.
+     - high
+     - After a tx reset TIME_NEED_SEC is set with an interrupt, and the time is
+       loaded from TOD_NEXT_SEC at the next accepted edge (5.2).
+     - tx_reset_need_sec
+   * - B6
+     - Sequence IDs 4 and 5 on one eAxC and plane, a bit error turning the 4
+       into 5 in a frame that then fails its FCS. The builder had recorded 5, so
+       the next, intact message was dropped as a duplicate at every port.
+     - medium
+     - The last accepted sequence ID is updated only when the frame ends good
+       (2.4).
+     - corrupt_seqid
+
+4 Faults found while writing the specification
+==============================================
+
+The rows below were found while the specification was written, by working cases
+through the plan and the decisions taken on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 7 33 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - C1
+     - A U-plane message 16.5 ms late (frameId still the nearest) has a Delta of
+       -257,812 units, which modulo 2^18 reads as about 277 µs early. It was
+       queued and launched 16.8 ms after its true window with a valid FCS.
+     - high
+     - A message with a negative Delta is queued with its air time one unit
+       before the local time, so every port drops it as late_queue (2.3).
+     - late_beyond_wrap
+   * - C2
+     - A 64-byte frame queued before its window is read after it is complete, so
+       its header word says final and no trailer follows. The MAC waited for
+       88 bytes of a 60-byte copy, and the port stopped for good.
+     - high
+     - The start threshold is capped at the copy's length (4.4).
+     - short_early_copy
+   * - C3
+     - A step made the time invalid for one tx cycle (8 ns), shorter than a dp
+       cycle (11.1 ns). The synchronizer could miss it, and dp then launched
+       copies queued before the step against the new time.
+     - high
+     - The time stays invalid for 2,048 tx cycles after a load or step, and T64
+       changes by at most one per tx cycle while valid (5.3, 5.4).
+     - time_step, time_dp_step
+   * - C4
+     - After a tx reset, with the reference 50 ppm off, the time was loaded and
+       made valid at the first PPS with no measured interval. Its error reached
+       50 µs before the next edge, and copies left up to 50 µs outside their
+       windows.
+     - high
+     - The time becomes valid only at an edge that ends a measured interval of
+       0.999 s to 1.001 s (5.2).
+     - tx_reset_need_sec with the reference 50 ppm off, timebase_first_interval
+   * - C5
+     - A bounce on the PPS line 5 µs after a good edge was taken as an edge with
+       a 5 µs error. The time stepped by 5 µs and was valid again at once, so
+       copies left up to 5 µs outside their windows until the next edge.
+     - medium
+     - Edges earlier than 0.999 s after the last accepted edge are ignored (5.3).
+     - pps_glitch, timebase_pps_glitch
+   * - C6
+     - The time had been valid for 10 s when a soft dp reset came. dp reloaded
+       the snapshot latched 10 s earlier, but T64 (24 bits, 1.07 s) had wrapped
+       nine times, so its frame position was 0.336 s off. Every later message
+       failed the horizon, and traffic never resumed.
+     - high
+     - The snapshot is sent again at least every 524 µs and after every load or
+       step, and dp uses only a snapshot received after its own reset (5.4).
+     - reset_dp_midtraffic, time_dp_reset
+   * - C7
+     - A DU clock loss reset du_rx, and its copy of UPLANE_COMP (section header
+       present, 9-bit block floating point) came back as zero. After the resume
+       every U-plane section length was wrong and every U-plane message was
+       malformed until the host wrote the register again.
+     - high
+     - Configuration copies in du_rx, dp and tx are cleared only at power-on and
+       committed again after a reset of either side (10).
+     - du_loss_midframe and reset_du_midtraffic with a non-default UPLANE_COMP,
+       reset_dp_midtraffic, reset_tx_midtraffic
+   * - C8
+     - The DU clock stops, the monitor asserts the du_rx reset, and an activity
+       toggle inside that reset stops changing. When the clock returns the
+       monitor never sees it, and ingress never reopens.
+     - high
+     - The toggle's divider runs freely and has no reset (11).
+     - du_loss_midframe
+   * - C9
+     - The DU PHY drops RXC to 2.5 MHz when its link goes down. A monitor that
+       looks for any edge never declares a loss, so the ports keep launching
+       queued copies and the DU-loss sequence never runs.
+     - medium
+     - The toggle changes every 64 RXC cycles and a loss is declared after 2 µs
+       without a change, so any RXC below 32 MHz counts as lost (11).
+     - du_loss_slow_clock
+   * - C10
+     - A release for slot 3 waits in port 1's release FIFO when the DU-loss
+       sequence empties the frame table. After the resume slot 3 holds a new
+       frame, the stale release lowers its count, and the frame is freed while
+       another port still reads it.
+     - high
+     - The sequence makes the read engines idle, then clears the release FIFOs
+       together with the frame table and the ring (7, rule 8).
+     - du_loss_midframe, du_flush_release_in_flight
+   * - C11
+     - C-plane messages of 180 sections of 8 bytes at line rate, a port taking
+       every other section. Each copy costs 93 entries per 11.95 µs, so the queue
+       is full after 131 µs, well inside the 688 µs lifetime limit.
+     - medium
+     - None in hardware. Whole copies, which the full-rate target concerns, cost
+       one entry. A selective configuration must keep to the entry rule of 6.2,
+       and excess copies are counted in q_full.
+     - partial_flood_q_full
+   * - C12
+     - A U-plane message with udIqWidth 1, no compression and one PRB per section
+       carries 213 sections of 7 bytes, 215 records, against a room check of
+       190 records at frame start.
+     - low
+     - The room check reserves 215 records of the 512 in the record FIFO.
+     - dense_sections
+   * - C13
+     - An SPI read of a du_rx counter just as the DU clock stops. The bridge gets
+       no answer, the loss is declared only after 2 µs, and the data phase
+       starts 16 SCLK periods after the address (1.28 µs at 12.5 MHz).
+     - low
+     - A read whose answer has not returned when its data phase begins returns
+       0xDEAD_0000 plus the domain code (10).
+     - read_far_clock_stopped
+   * - C14
+     - A soft tx reset in mid-traffic put TX_CTL low on every port at once, so
+       up to ten frames were cut on the air.
+     - medium
+     - The soft reset waits until every MAC is between frames, at most 12.4 µs.
+       A PLL A unlock still cuts frames, which the RUs discard by their FCS (10).
+     - reset_tx_midtraffic

@@ -1,0 +1,1003 @@
+.. ===========================================================================
+.. specification.rst : behaviour, figures and limits of the multiplexer
+.. ===========================================================================
+
+============================================
+Downlink Fronthaul Multiplexer Specification
+============================================
+
+1 Design
+========
+
+The multiplexer (fhmux) receives one 1 Gb/s RGMII link from the DU and sends
+filtered copies of its eCPRI real-time control and IQ messages on ten RGMII RU
+ports. Every received frame is written once into a payload store of four banks.
+The message builder checks each message's application header, and the filter of
+each port decides which of its sections the port takes. The port's copy then waits
+in the port's queue until its transmit window opens. The port's read engine copies
+the copy's bytes from the store into the port FIFO, and the transmit MAC rewrites
+the fields that differ per port and launches the copy only inside its window. A
+frame is freed when the last port that took it has finished reading it. IQ data
+are never altered, and the RU receive direction is handled by a separate uplink
+combiner.
+
+The message subset, with every field position and the acceptance rules, is given
+in "Fronthaul Message Subset and Header Layout". Pins, register addresses, table
+layouts and the SPI protocol are given in the interface document. This
+specification refers to registers by name.
+
+The device is an LFE5U-85F in the CABGA381 package, speed grade 8. The units are
+listed in the following table with their clocks. The block RAM figures are
+estimates of the plan, as are the requirements' figures of 54,700 LUT4 and 131
+EBR. The place-and-route records give the use of the built design.
+
+================================================ ===== ======= =========
+Unit                                             Count Clock   Block RAM
+================================================ ===== ======= =========
+DU MAC and section parser                        1     du_rx   4
+Payload store, frame table and read engines      1     dp      66
+Message builder                                  1     dp      0
+Filters and eAxC remap                           10    dp      10
+Queues and retimers                              10    dp      30
+Transmit MACs and sequence IDs                   10    tx      20
+Time base                                        1     tx      0
+Registers, counters and header histories         1     ctl     14
+================================================ ===== ======= =========
+
+The clocks are listed below. Every crossing between them is asynchronous and goes
+through the project's crossing blocks (two-flop synchronizers, toggle pulses,
+quasi-static buses with a commit handshake and dual-clock FIFOs with Gray
+pointers).
+
+======= =============================== ================ ===================================
+Clock   Source                          Frequency        Contents
+======= =============================== ================ ===================================
+du_rx   DU PHY RXC                      125 MHz ±100 ppm RGMII receive, MAC, section parser,
+                                                         ingress history writes
+tx      PLL A from the 25 MHz reference 125 MHz          transmit MACs, time base, egress
+                                                         history writes
+tx90    PLL A, 90 degrees               125 MHz          TXC output registers only
+ctl     PLL A                           50 MHz           SPI, registers, counter and history
+                                                         reads, MDIO, clock monitor
+dp      PLL B                           90 MHz           store, read schedule, builder,
+                                                         filters, queues, retimers
+======= =============================== ================ ===================================
+
+The design can be built with an eleventh RU port. Where a figure changes with the
+port count, the value for eleven ports is given beside the one for ten.
+
+2 Messages and windows
+======================
+
+2.1 Acceptance
+--------------
+
+A frame is checked and parsed in the du_rx domain by the rules of the header
+layout document, section 6. A message that passes them is handed to the message
+builder in dp, which checks it further. The checks are applied in the order of the
+following table, and a message is counted under the first check that drops it.
+
+==== ================= ================================================== ===================
+Step Where             Drop condition                                     Counter
+==== ================= ================================================== ===================
+1    du_rx, frame      ingress closed (ingress enable clear in CONTROL,   ``rx_closed``
+     start             dp in reset, DU-loss sequence not finished)
+2    du_rx, frame      the du_rx FIFOs lack room for a maximum frame      ``rx_overflow``
+     start
+3    du_rx             header layout rules up to the application header   as the header layout
+4    builder           eAxC ID matches no valid EAXC_MATCH entry          ``rx_unknown_eaxc``
+5    builder           duplicate (section 2.4)                            ``rx_duplicate``
+6    builder           time invalid                                       ``rx_time_invalid``
+7    builder           Delta above HORIZON (section 2.3)                  ``rx_horizon``
+8    builder           frame not stored (no slot or ring space)           ``rx_store_full``
+==== ================= ================================================== ===================
+
+The first valid EAXC_MATCH entry whose eAxC ID equals the message's gives the
+ingress index (0 to 31). A message accepted by the builder takes one share of its
+frame for every candidate port (section 3.1). A stored frame whose message is
+dropped has its slot written with a count of zero.
+
+A frame that ends bad is counted once, under the first of these causes: runt,
+oversize, receive error or FCS error (both ``rx_fcs_error``), truncated,
+malformed. The message drop counters and the frame error counters are independent,
+so a frame can be counted in one of each.
+
+2.2 Air time
+------------
+
+Time is counted in units of 64 ns. One second is 15,625,000 units, a 10 ms radio
+frame is 156,250 units and a 1 ms subframe is 15,625 units. The local absolute
+frame number is ``AFN = seconds x 100 + floor(ns / 10,000,000)``, and frameId
+carries its low 8 bits. The frame number of a message is the one with the
+message's frameId that lies nearest to the local AFN, so the difference
+``d = frameId - AFN`` is taken modulo 256 in the range -128 to 127.
+
+The air time of a message, in units, is::
+
+    air = (AFN + d) x 156,250 + subframeId x 15,625 + S(mu, slotId, symbol)
+
+where the symbol is symbolId on the U-plane and startSymbolId on the C-plane and
+mu is the NUMEROLOGY register (0 for 15 kHz, 1 for 30 kHz). S is the start of the
+symbol inside its subframe. With the basic time unit Tc = 1 / (480,000 x 4,096) s,
+a symbol lasts (2,048 + 144) x 64 / 2^mu Tc, and symbol 0 and symbol 7 x 2^mu of
+each half subframe last 16 x 64 Tc longer. S is the sum of the lengths of the
+symbols before it in the subframe, converted to units and rounded down::
+
+    S = floor(Tc_count x 3,125 / 393,216)
+
+For example, symbol 1 at mu 0 starts at 2,208 x 64 = 141,312 Tc, which is 1,123.0
+units, and slot 1 at mu 1 starts at 983,040 Tc, which is 7,812.5 units and is
+rounded down to 7,812. The values of S are given in the following table.
+
+====== ============ ============ ============
+Symbol mu 0, slot 0 mu 1, slot 0 mu 1, slot 1
+====== ============ ============ ============
+0      0            0            7,812
+1      1,123        565          8,378
+2      2,237        1,123        8,935
+3      3,352        1,680        9,493
+4      4,467        2,237        10,050
+5      5,582        2,795        10,607
+6      6,697        3,352        11,165
+7      7,812        3,910        11,722
+8      8,935        4,467        12,280
+9      10,050       5,025        12,837
+10     11,165       5,582        13,395
+11     12,280       6,140        13,952
+12     13,395       6,697        14,510
+13     14,510       7,255        15,067
+====== ============ ============ ============
+
+A subframeId above 9, a slotId of 2^mu or more, or a symbol above 13 makes the
+message malformed at its application header. ``Delta = air - now`` is the distance
+of the air time from the local time at the moment the builder processes the
+application header.
+
+2.3 Windows and the horizon
+---------------------------
+
+Each message belongs to one of three timing classes, and each port has a window
+per class. The classes are listed below.
+
+===== ================== ===================================
+Class Name               Messages
+===== ================== ===================================
+0     C-plane downlink   message type 2, dataDirection 1
+1     C-plane uplink     message type 2, dataDirection 0
+2     U-plane            message type 0 (always downlink)
+===== ================== ===================================
+
+WIN_OPEN and WIN_CLOSE (16 bits each, in units) give how long before the air time
+the window opens and closes, with WIN_OPEN above WIN_CLOSE. The window of a copy
+is ``[air - WIN_OPEN, air - WIN_CLOSE]`` of its port and class.
+
+A message with Delta above HORIZON is dropped (``rx_horizon``). A message whose
+Delta is 0 or more but below a port's WIN_CLOSE is queued and dropped by that
+port's retimer as ``late_queue``. A message with a negative Delta is queued with its air
+time set one unit before the local time, so that every port finds its window
+closed and drops it as ``late_queue``. This is done because the queue holds the
+air time modulo 2^18 units (16.8 ms), and a message more than about 8 ms late
+would otherwise be taken for an early one.
+
+2.4 Duplicates and sequence gaps
+--------------------------------
+
+The builder keeps the last accepted sequence ID per ingress index and plane. A
+message whose sequence ID equals it is a duplicate and is dropped. Any other
+message that passes every check is accepted, and is counted in ``rx_seq_gap`` when
+its ID is not the last accepted ID plus one (modulo 256). The last accepted ID is
+updated only when the message's frame ends good, so a corrupted sequence ID in a
+bad frame cannot make the next good message a duplicate. A message dropped at
+steps 6 to 8 of section 2.1 does not update it. A dp reset and the DU-loss
+sequence clear the values, and the first message of each index and plane after
+them is neither a duplicate nor a gap.
+
+3 Filters and copies
+====================
+
+3.1 Filters
+-----------
+
+A port is a candidate for a message when PORT_ENABLE is set and the port's filter
+entry for the message's ingress index enables the message's plane (enable_c or
+enable_u in FILTER_A). The builder presents every section to the ten filters. A
+section passes when ``section_lo <= sectionId <= section_hi`` and it lies wholly
+inside the PRB window, ``prb_lo <= startPrb`` and ``startPrb + numPrb - 1 <=
+prb_hi``. The same rule applies to startPrbc and numPrbc on the C-plane. A section
+whose sectionId is in range and which lies partly inside the window is dropped and
+counted in ``sec_straddle``, because IQ is never cut. Every other section that
+fails is counted in ``sec_filtered``. Clearing PORT_ENABLE removes the port from
+the candidates of every later message. Copies it has already accepted still leave
+in their windows, so the port falls quiet within 688 µs.
+
+An entry passes by configuration when its ranges are full (sectionId 0 to 4,095
+and PRB 0 to 1,023). The copy is then whole, and its shape is fixed at the
+application header. Otherwise the shape is fixed at the last section header. The
+copy is whole if every section passed, partial if some passed, and empty if none
+did. An empty copy releases its share at once and is counted in ``msg_empty``. A
+partial copy consists of the header extent, from the destination address to the
+last byte before the first section, and the passing sections, where consecutive
+passing sections merge into one extent.
+
+3.2 Header rewrite and eAxC remap
+---------------------------------
+
+The transmit MAC rewrites the fields listed below and copies every other byte,
+every IQ byte included, unchanged.
+
+=============================== ====================================================
+Field                           Value in the copy
+=============================== ====================================================
+Destination address             the port's DA register
+Source address                  the port's SA register
+VLAN ID                         the port's VLAN register, only in a tagged frame
+                                (PCP and DEI are kept, and an untagged frame stays
+                                untagged)
+ecpriPayload                    recomputed for a partial copy
+eAxC ID                         the port's REMAP entry for the ingress index
+numberOfSections (C-plane)      the number of passing sections
+Sequence ID                     per port, egress eAxC and plane (section 3.3)
+E bit, subsequence ID           1 and 0, as received
+Padding                         a 60-byte frame keeps its padding, and a partial copy
+                                shorter than 60 bytes is padded with zero bytes
+FCS                             recomputed, inverted in the cases of section 4.7
+=============================== ====================================================
+
+A copy is never longer than its ingress frame.
+
+3.3 Sequence IDs
+----------------
+
+Each port numbers its copies with an 8-bit counter per egress eAxC and plane,
+assigned when the copy is launched. The first copy launched after a tx reset gets
+0. Only launched copies take an ID, so the RU sees no gap for a copy that was
+dropped. C-plane uplink and downlink messages of one eAxC share the C-plane
+counter. The counter is kept per ingress index and plane, which equals per egress
+eAxC only while a port's REMAP entries are distinct among the indices it takes for
+one plane (section 13). A REMAP change keeps the counter of the index, so the new
+egress eAxC continues the numbering of the old one.
+
+4 Copy path
+===========
+
+4.1 Enqueue
+-----------
+
+A candidate port enqueues its copy when the copy's shape is fixed. A whole copy
+costs one queue entry, and a partial copy costs two entries plus one per extent,
+the header extent included. A copy that finds fewer free entries than it needs is
+dropped, counted in ``q_full``, and its share is released at once. A message whose
+window opens before that of the last copy still queued in the same port and class
+is counted in ``out_of_order`` and queued behind it.
+
+4.2 Retimer
+-----------
+
+Each port's retimer works on dp time. It drops a class head whose window has
+closed (``late_queue``) and releases its share. Of the heads whose window is open,
+it hands the one that opened first to the read engine. No copy is handed over
+before its window opens, so a copy waiting for its window never blocks an on-time
+copy in the port FIFO. When the time becomes invalid through a step or a PPS
+loss, every queued copy is dropped and counted in ``tx_time_step``. A tx reset
+flushes every queue instead, and its copies are counted in ``tx_flushed``.
+
+4.3 Read engine
+---------------
+
+The read engine waits until the port FIFO has room for the whole copy (header
+word, data words and trailer), so it never stalls in the middle of a copy. It then
+reads the frame's metadata word. A copy whose frame is already known to be bad is
+dropped there, counted in ``tx_bad_frame`` and released. Otherwise the engine
+writes the header word and reads the copy's extents in increasing address order.
+It never reads a word at or past the writer's progress pointer, and never a word
+beyond the frame's received end. When the status was still pending at the first
+read, the engine re-reads the metadata word after the writer has finished the
+frame and writes a trailer word with the final status. The share is released when
+the last read has returned.
+
+4.4 Start rule
+--------------
+
+The transmit MAC starts a copy when its header word is in the port FIFO and one of
+the following holds:
+
+1. The copy is partial and its status was pending at the read, and its trailer is
+   in the FIFO.
+2. In every other case, at least ``min(L, 64 + 24 x E)`` bytes of the copy are in
+   the FIFO, where L is the copy's length without FCS and E its number of extents
+   (1 for a whole copy).
+
+The cap at L lets a short copy whose status was already final, and which has no
+trailer, start once it is complete. A copy whose trailer reports a bad frame
+before the copy starts is discarded, counted in ``tx_bad_frame`` and takes no
+sequence ID. The threshold is derived in section 6.5.
+
+4.5 Launch rule
+---------------
+
+The MAC launches a copy only when both edges of the window, narrowed by GUARD
+(in ns), allow it on the tx time::
+
+    t_start >= open + GUARD
+    t_start + (8 + L + 4) x 8 ns <= close - GUARD
+
+where t_start is the start of the first preamble bit and L is the copy's length
+without FCS, padding included. A copy that fails the rule is discarded, counted in
+``tx_late``, and takes no sequence ID. A copy that arrives before open + GUARD
+waits for it.
+
+4.6 Gap
+-------
+
+The gap between frames on an RU port is 12 bytes, not counting the 8-byte
+preamble. While the port FIFO holds a further header word whose window is already
+open, the port is behind its arrivals and the gap is shortened to 8 bytes. The gap
+is never shorter than 8 bytes, and the RU MACs must accept it.
+
+4.7 Bad frames and inverted FCS
+-------------------------------
+
+A started frame always runs to the length given in its header word. The outcomes
+for a copy whose frame is bad or whose data stop are given in the following table.
+
+========================================== =========================================== =====================
+Case                                       Outcome                                     Counted in
+========================================== =========================================== =====================
+frame known bad when the read starts       dropped by the read engine                  ``tx_bad_frame``
+trailer reports bad before the start       discarded by the MAC                        ``tx_bad_frame``
+frame found bad after the start            completed, FCS inverted                     ``tx_inverted_fcs``
+data stop in a started copy (truncated     completed with 0x00 filler, FCS inverted    ``tx_underrun`` and
+frame, DU loss, dp reset)                                                              ``tx_inverted_fcs``
+trailer of a started whole copy absent     FCS inverted                                ``tx_underrun`` and
+when its FCS is due                                                                    ``tx_inverted_fcs``
+========================================== =========================================== =====================
+
+No copy leaves with a valid FCS over bytes whose ingress FCS was not checked good.
+The last case cannot occur within the budgets of section 6.5.
+
+5 Time base
+===========
+
+5.1 Time of day
+---------------
+
+The time of day is kept in the tx domain as seconds (32 bits), nanoseconds (30
+bits) and a fraction of a nanosecond (32 bits). Every tx cycle it advances by
+8 ns plus TRIM, a signed fraction of a nanosecond. TOD_SEC and TOD_NS read it, and
+STATUS shows whether it is valid.
+
+5.2 Acquisition
+---------------
+
+After a tx reset the time is invalid and TIME_NEED_SEC is set in STATUS and
+IRQ_STATUS. The host writes the seconds of the next PPS edge to TOD_NEXT_SEC. At
+the next accepted edge the time is loaded with (TOD_NEXT_SEC, 0). The time becomes
+valid 2,048 tx cycles (16.4 µs) after the first accepted edge, at or after the
+load, that ends a measured interval. An interval is measured when the edge comes
+0.999 s to 1.001 s after the previous accepted edge, and TRIM is set from it at
+that edge. A load on an edge without a measured interval therefore waits one more
+second, so no copy is timed against an untrimmed reference. TIME_NEED_SEC is not
+set again by a later step or PPS loss, because the seconds carry on.
+
+5.3 Slew, step and PPS loss
+---------------------------
+
+An edge is accepted when it comes at least 0.999 s after the previous accepted
+edge. Earlier edges are ignored, which rejects glitches and bounces on the PPS
+input. At an accepted edge the phase error e is the local time's distance from the
+nearest whole second, between -0.5 s and 0.5 s, and the actions are as follows.
+
+============================= ================================================================
+Condition                     Action
+============================= ================================================================
+abs(e) below 1 µs             e is slewed out over the next second and TRIM is corrected
+abs(e) of 1 µs or more        the time is stepped to the nearest whole second, made invalid for
+                              2,048 tx cycles, and every copy not yet started is dropped
+                              (``tx_time_step``), TIME_STEP is raised in IRQ_STATUS
+no accepted edge for 1.001 s  the time is made invalid, PPS_LOST is set in STATUS and
+(125,125,000 tx cycles)       IRQ_STATUS, and it is acquired again as in section 5.2 without
+                              host action
+============================= ================================================================
+
+The holdover is therefore at most 1.001 s. The 2,048 cycles of invalid time let dp
+see the change through its synchronizer and drop every copy accepted under the old
+time before a copy is accepted under the new one.
+
+5.4 Time in dp
+--------------
+
+dp receives the local time as a 24-bit Gray count of 64 ns units (T64), which
+changes by at most one per tx cycle while the time is valid, and the valid flag
+through a two-flop synchronizer. The time base also sends a snapshot (frame number
+modulo 256, offset inside the frame in units, and T64 at that moment) through a
+commit handshake. It sends one after every load or step and at least every 2^16 tx
+cycles (524 µs). dp keeps its frame position from the latest snapshot and T64, and
+treats its time as valid only while the flag is set and it holds a snapshot taken
+in the current valid period and received after its own last reset. T64 wraps every
+1.07 s, so an older snapshot cannot be used.
+
+5.5 Time error and guard band
+-----------------------------
+
+The error of the tx time against the PPS edges is bounded as shown in the
+following table. Two figures are assumptions about the PPS source and the
+reference oscillator, marked as such.
+
+=================================== ========= =================================================
+Contribution                        Bound     Basis
+=================================== ========= =================================================
+PPS sampling on the tx clock        8 ns      one tx cycle, the synchronizer delay compensated
+PPS jitter at the pin               20 ns     assumed
+TRIM from one interval              56 ns     2 x (8 + 20) ns over 1 s
+Reference wander over 1.001 s       50 ns     assumed, at most 0.05 ppm change within 2 s
+TRIM resolution and rounding        6 ns      2^-32 ns per cycle gives 0.03 ns per second
+Time base error                     140 ns
+Quantization of the dp time         64 ns
+GUARD needed                        204 ns    default 256 ns
+=================================== ========= =================================================
+
+At an accepted edge the error before correction is at most the residue of the
+previous correction (sampling and jitter, 28 ns) plus the drift over one interval
+(TRIM error and wander, 106 ns), which is 134 ns. The slew removes it over the
+next second while new drift builds up, so the bound also holds between edges and
+through the 1.001 s holdover. It is rounded up to 140 ns. GUARD narrows both
+window edges and must cover the time base error and the quantization of the dp
+time. The default of 256 ns leaves 52 ns in hand.
+
+6 Budgets
+=========
+
+6.1 Payload store and frame slots
+---------------------------------
+
+The store and frame table figures are derived in the following table. L is a
+frame's length without FCS (60 to 1,518 bytes).
+
+=========================== ========================================================== ===============
+Figure                      Derivation                                                 Value
+=========================== ========================================================== ===============
+Store size                  4 banks x 4,096 words x 8 bytes                            131,072 bytes
+Stored size of a frame      ceil(L / 8) words and the metadata word                    9 to 191 words
+Admission reserve           a frame is stored only if 193 words are free               193 words
+Store depth at line rate    a frame stores at most L + 15 bytes and takes L + 24       at least
+                            bytes of wire time, (16,384 - 193) x 8 bytes at 125 MB/s   1.036 ms
+Longest stay of a frame     queue stay (6.2) 663 µs, port FIFO wait 33 µs, read 7 µs   703 µs
+Peak occupancy              703 µs of line rate, maximum frames                        67 %
+Frame slots                 the ring holds at most 16,384 / 9 = 1,820 minimum frames   2,048
+=========================== ========================================================== ===============
+
+The ring therefore runs out before the slots do, and within the limits of section
+13 neither runs out. The reclaimer frees slots in order, so the oldest frame still
+held decides the occupancy. That is why the stay of a frame, and not the average,
+is compared with the store depth.
+
+6.2 Queue depth and lifetime limit
+----------------------------------
+
+Each port's queue holds 1,024 entries of 36 bits in one pool common to the three
+class lists. Minimum frames arrive at 1,488,095 per second (84 bytes of wire time,
+672 ns each), so 1,024 whole copies cover 688 µs of arrivals.
+
+An entry stays in the queue at most ``HORIZON - WIN_CLOSE``. A head is dropped
+when its window closes, and an entry behind it leaves no later than its
+predecessor or its own closing, whichever is later. The lifetime limit is set
+conservatively on ``HORIZON + max(WIN_OPEN) + 25 µs <= 688 µs``, over every port
+and class, which in units is::
+
+    HORIZON + max(WIN_OPEN) <= 10,359
+
+A partial copy costs 2 + E entries. The worst case at line rate is a C-plane
+message of type 1 with n sections of 8 bytes, of which a port takes every other
+one starting with the second. It costs floor(n / 2) + 3 entries for
+(54 + 8n) x 8 ns of wire time, which approaches 7.8 entries per µs, and the queue
+then covers only 131 µs of arrivals. A selective configuration must keep the
+entries of the copies arriving at a port within any span of
+``HORIZON + max(WIN_OPEN) + 25 µs`` at 1,024 or fewer. Copies beyond that are
+dropped and counted in ``q_full``.
+
+6.3 Bank bandwidth and read schedule
+------------------------------------
+
+Consecutive store words are striped across the four banks (bank = address modulo
+4). The writer owns port A of every bank. Port B serves the read engines in a
+fixed 12-slot schedule in which slot s of bank b belongs to requester
+``(s - 3b) mod 12``. Requester r then meets banks 0, 1, 2 and 3 at slots r, r+3,
+r+6 and r+9, in striping order. The bandwidth figures follow.
+
+================================= ===================================================== =================
+Figure                            Derivation                                            Value
+================================= ===================================================== =================
+One bank port                     64 bits at 90 MHz                                     5.76 Gb/s
+All bank ports                    4 banks x 2 ports                                     46.1 Gb/s
+Writes on port A                  a frame stores fewer bytes than its wire time (6.1)   below 1 Gb/s of 23
+Read share per requester          8 bytes per 3 cycles at 90 MHz                        240 MB/s
+Read share against line rate      240 MB/s against 125 MB/s                             1.92 x
+Reads offered on port B           10 (11) requesters x 1.92 Gb/s                        19.2 (21.1) Gb/s
+Forward jump of D words           3D mod 12 cycles, 12 when D is a multiple of 4        at most 12 cycles
+Read of any copy                  increasing addresses cost no more than every word     at most 6.4 µs
+                                  between them, 3 x 191 cycles
+Read engine per minimum frame     metadata wait 12, eight words 24, re-read wait 12,    56 of 60.5 cycles
+                                  turnaround 8 cycles
+================================= ===================================================== =================
+
+The requirements' figure of 15.7 Gb/s (11 Gb/s of writes and reads at 70 %
+efficiency) is met by port B alone. A read engine is busy for at most 93 % of the
+interval between minimum frames arriving back to back, so it must begin the next
+copy's metadata read no later than 8 cycles after the previous copy's last
+request.
+
+6.4 Release rate
+----------------
+
+Each candidate port posts exactly one release per stored frame. The count engine
+applies releases in passes of 4 dp cycles, and one pass applies every release of
+the same slot that is at the head of a port's release FIFO. The figures follow.
+
+============================== =========================================== ==================
+Figure                         Derivation                                  Value
+============================== =========================================== ==================
+Count engine rate              one pass per 4 cycles at 90 MHz             22.5 M passes/s
+Releases needed                10 (11) ports x 1.488 M frames/s            14.9 (16.4) M/s
+Load                           without any merging                         66 % (73 %)
+Release FIFO per port          entries                                     4
+============================== =========================================== ==================
+
+6.5 Port FIFO and start threshold
+---------------------------------
+
+Each port FIFO is 512 words of 72 bits, which hold 4,096 data bytes. Two passing
+runs of a copy are always separated by a filtered section of at least 7 bytes, so
+they never share a store word, and a copy takes at most 192 FIFO words (190 data
+words, the header and the trailer). The FIFO therefore holds two copies of maximum
+size.
+
+The start threshold ``min(L, 64 + 24 x E)`` bytes keeps a started copy from
+running dry. An extent of n bytes touches at most n / 8 + 1.75 store words and is
+read at 3 cycles per word plus one jump of at most 12 cycles, which is at most
+4.17n + 158 ns, against 8n ns on the wire. The shortfall per extent is at most
+158 - 3.83n ns. It is largest for the smallest section (7 bytes, a U-plane section
+with udIqWidth 1 and no compression), where it is 131 ns or 16.4 bytes, against
+the 24 bytes allowed. The 64-byte base covers one store word at the writer and one
+at the reader (16 bytes), a schedule wait of 12 cycles (17 bytes), the crossings
+(about 6 bytes) and a DU clock 200 ppm slower than the local one over a maximum
+frame (0.3 bytes), with 24 bytes spare. As an example, a port that takes every
+fifth section of a C-plane message with 180 sections of 8 bytes reads each taken
+section in 15 cycles (167 ns) and sends it in 64 ns. Its 36 sections fall 3.7 µs
+(462 bytes) behind on the wire, and the threshold of 64 + 24 x 37 = 952 bytes,
+capped at the copy's 318 bytes, holds the copy until it is complete.
+
+For a whole copy read behind the writer, the threshold also keeps the copy's FCS
+behind its frame's status. The copy lags its frame by at least 704 ns (88 bytes),
+or starts only when complete if it is shorter, and the status reaches the port
+FIFO at most 0.49 µs after the frame's last FCS byte (section 6.7).
+
+6.6 Gap shortening
+------------------
+
+A port must keep up with a DU clock up to 200 ppm faster than the local one (DU at
++100 ppm, reference at -100 ppm). With 1,522-byte frames back to back a frame
+takes 1,542 bytes of wire time, and without shortening a port falls behind by
+200 µs per second. Shortening the gap from 12 to 8 bytes gains 4 / 1,542 =
+2,594 ppm, which is 13 times the need. For minimum frames the gain is 4 / 84 =
+47,600 ppm.
+
+6.7 Same-bit latency
+--------------------
+
+The same-bit latency is the time from a bit's arrival at the DU pins to the
+departure of the same bit on an RU pin. For a whole copy every bit has the same
+latency, equal to the time between the starts of the two preambles. For a partial
+copy the bits at the start of the frame have the largest. The requirement is at
+most 10 µs for a section already in its window at an idle port, which has an empty
+queue and FIFO and no frame on its wire.
+
+The latency of a whole copy whose entry passes by configuration is made up as
+follows, for a tagged 1,522-byte U-plane frame.
+
+===================================================== ======================= ========
+Stage                                                 Allowance               Time
+===================================================== ======================= ========
+Preamble and headers up to the application header     38 bytes                304 ns
+MAC and parser to the record FIFO                     8 du_rx cycles          64 ns
+Record FIFO crossing                                  4 dp cycles             44 ns
+Builder checks, air time, count and metadata word     16 dp cycles            178 ns
+Filter, enqueue and hand-over by the retimer          12 dp cycles            133 ns
+Read engine: header word, metadata, first data word   24 dp cycles            267 ns
+Start threshold, 10 more data words                   30 dp cycles            333 ns
+Port FIFO crossing and MAC start                      7 tx cycles             56 ns
+Total                                                                         1.38 µs
+===================================================== ======================= ========
+
+By then about 164 bytes of the frame have arrived, so the 88 bytes of the
+threshold are already in the store. A copy queued before its window opens starts
+at an idle port within 1 µs of open + GUARD.
+
+A selective filter fixes the shape only at the last section header. If every
+section passes, the copy is whole and starts 1.08 µs after the byte that ends the
+last section header, so it meets 10 µs while that header ends within the first
+1,107 bytes. A partial copy whose frame is still arriving must wait for its
+frame's status (section 4.4), which reaches the FIFO after the tail shown below.
+
+===================================================== ======================= ========
+Stage after the last FCS byte                         Allowance               Time
+===================================================== ======================= ========
+FCS check and end word into the data FIFO             4 du_rx cycles          32 ns
+Data FIFO crossing                                    4 dp cycles             44 ns
+Writer: last word, status into the metadata word      4 dp cycles             44 ns
+Read engine: last words, metadata re-read, trailer    28 dp cycles            311 ns
+Port FIFO crossing and MAC start                      7 tx cycles             56 ns
+Total                                                                         0.49 µs
+===================================================== ======================= ========
+
+The latency of such a copy is ``(8 + F) x 8 ns + 0.49 µs`` for a frame of F bytes
+with FCS, which meets 10 µs for frames up to 1,181 bytes and is 12.73 µs for a
+1,522-byte frame. This contradicts the 10 µs allowance, which is kept as the
+requirement, and the deviation is listed in section 14. An early partial copy is
+not affected, because its frame is complete before its window opens, and starts
+within 7.2 µs of open + GUARD (the read of section 6.3 and the hand-over).
+
+7 Buffer protocol and reference counts
+======================================
+
+The payload store is a ring of 16,384 words of 8 bytes. The frame table has 2,048
+slots, each holding a frame's start address (14 bits) and reference count (4
+bits). The protocol between the writer, the builder, the ports, the count engine
+and the reclaimer follows these rules.
+
+1. **Allocation.** At a frame's first word the writer takes the next slot in order
+   and, if that slot and at least 193 words are free, writes the frame from the
+   ring head.
+   Otherwise the frame is consumed without being stored and the builder counts it
+   in ``rx_store_full``. The ring is allocated contiguously in 8-byte words and is
+   never rewound.
+2. **Count before visibility.** For a stored frame the builder writes the count
+   (the number of candidate ports, possibly zero) into the slot, and then the
+   metadata word. No port can enqueue a copy before the metadata word is in the
+   bank.
+3. **Readers behind the writer.** The writer's progress pointer carries a wrap
+   bit beside its 14 address bits. A read engine reads word a only when a lies
+   behind the pointer in 15-bit modular order, so a full ring is never taken for
+   an empty one. It never reads beyond its frame's received end.
+4. **Status.** At the end of a frame the writer merges the final status into the
+   metadata word before it counts the frame as finished. A read engine that saw a
+   pending status re-reads the word after that.
+5. **One release per share.** Every candidate port posts exactly one release per
+   frame, either when its read engine's last word has returned or when the port
+   drops the copy (queue full, empty result, late in the queue, bad frame at the
+   read, flush). A copy that the MAC discards later has already been released.
+6. **Count engine.** Releases pass through per-port FIFOs of 4 entries. A pass
+   takes the slot at the head of the lowest-numbered non-empty FIFO, pops every
+   FIFO head equal to it, reads the count, and writes the count less the number
+   popped, 4 dp cycles after it started. Passes do not overlap, and a port whose
+   FIFO is full holds its release. A count never goes below zero.
+7. **Reclaim.** The reclaimer frees slots in allocation order, each only when the
+   writer has finished the frame and its count is zero, and returns the frame's
+   words to the ring. It reads the tail slot on the frame table's port A in cycles
+   without a builder write. A read whose address equals a count-engine write in
+   the same cycle or within the read's latency is discarded and repeated.
+8. **Flushes.** A tx reset flushes every port's queue, and each entry is released
+   through the normal path. The DU-loss sequence empties the store at once: the
+   read engines are made idle first, then the queues, the release FIFOs, the
+   frame table and the ring are cleared together without any release, so no
+   release from before the flush reaches a slot allocated after it. A dp reset
+   clears all of these by itself.
+
+These rules must ensure that every slot is freed exactly once per allocation, that
+no word of a freed or reused slot is read, that each port launches the copies of
+one timing class in the order it enqueued them, that nothing deadlocks, and that
+the store is empty (STORE_EMPTY in STATUS) once the input stops and the queues
+have drained.
+
+7.1 Model-checking results
+--------------------------
+
+The results are recorded in the run record of the protocol models.
+
+8 Counters
+==========
+
+Every counter is 32 bits wide, wraps, and is cleared by a write of any value.
+Counters keep their values through a reset of their domain, and events that occur
+while the domain is in reset are not counted. The global counters are listed in
+the following table.
+
+========================= =================================================================
+Counter                   Counts
+========================= =================================================================
+``rx_frames``             frames with a valid preamble and SFD, good or bad
+``rx_bytes``              bytes from destination address to FCS of those frames
+``rx_fcs_error``          frames with an FCS error or a receive error (RX_ER)
+``rx_runt``               frames shorter than 64 bytes
+``rx_oversize``           frames longer than 1,522 bytes
+``rx_truncated``          frames that end before the eCPRI payload size is reached
+``rx_malformed``          malformed messages, at the application header or later
+``rx_not_ecpri``          frames whose EtherType is not 0xAEFE
+``rx_unsupported``        messages outside the subset
+``rx_fragment``           messages with the E bit clear or a non-zero subsequence ID
+``rx_unknown_eaxc``       messages whose eAxC ID is not in EAXC_MATCH
+``rx_duplicate``          duplicate messages
+``rx_seq_gap``            accepted messages whose sequence ID is not the last plus one
+``rx_horizon``            messages beyond the horizon
+``rx_time_invalid``       messages dropped because the time was invalid
+``rx_store_full``         messages whose frame was not stored
+``rx_closed``             frames dropped whole because ingress was closed at their start
+``rx_overflow``           frames dropped whole for lack of room in the du_rx FIFOs
+``rx_cplane``             C-plane messages that passed the header checks of the parser
+``rx_uplane``             U-plane messages that passed the header checks of the parser
+``rx_sections``           sections of the messages counted in the two counters above
+========================= =================================================================
+
+The counters of each port are listed below. Every share that a port takes ends in
+exactly one of ``tx_frames``, ``tx_late``, ``tx_bad_frame``, ``tx_time_step``,
+``q_full``, ``msg_empty``, ``tx_flushed`` and ``late_queue``, except the copies
+lost in a dp reset, which are not counted.
+
+========================= =================================================================
+Counter                   Counts
+========================= =================================================================
+``tx_frames``             copies launched, including those sent with an inverted FCS
+``tx_bytes``              bytes from destination address to FCS of launched copies
+``tx_late``               copies discarded by the launch rule
+``tx_bad_frame``          copies dropped before launch because their frame ended bad
+``tx_inverted_fcs``       launched copies sent with an inverted FCS
+``tx_underrun``           launched copies completed with filler (also in
+                          ``tx_inverted_fcs``)
+``tx_time_step``          copies dropped because the time became invalid
+``q_full``                copies dropped because the queue lacked entries
+``out_of_order``          copies queued although their window opens before their class
+                          predecessor's
+``sec_straddle``          sections dropped because they lie partly inside the PRB window
+``sec_filtered``          sections outside the sectionId range or the PRB window
+``msg_empty``             candidate messages with no passing section
+``tx_flushed``            copies dropped by a flush, queued or in the port FIFO
+``late_queue``            copies dropped by the retimer because their window had closed
+========================= =================================================================
+
+The counters of each ingress index are listed below.
+
+========================= =================================================================
+Counter                   Counts
+========================= =================================================================
+messages                  messages of this index accepted by the builder
+sections                  sections of those messages
+drops                     messages of this index dropped by the builder (duplicate, time
+                          invalid, horizon, store full)
+========================= =================================================================
+
+9 Header histories
+==================
+
+Eleven histories of 64 entries each keep the last section headers seen: one at
+ingress, written in du_rx for every section header parsed, and one per RU port,
+written in tx for every section header of every launched copy. Each entry is 128
+bits wide and holds the fields listed below. The bit layout is given in the
+interface document.
+
+=================================== ====================== ======================
+Field                               Ingress entry          Egress entry
+=================================== ====================== ======================
+record number (32 bits)             yes                    yes
+eAxC ID                             as received            as sent
+sequence ID                         as received            as assigned
+plane, direction, section type      yes                    yes, with the class
+frameId, subframeId, slotId, symbol yes                    yes
+sectionId, startPrb, numPrb         yes                    yes
+section offset in the frame         yes                    no
+FCS inverted                        no                     yes
+=================================== ====================== ======================
+
+The record number counts the entries written since power-on and is not cleared by
+a reset of the writing domain. Record n is held in entry n modulo 64, and
+HIST_COUNT gives the next record number of each history. The read side runs on
+the ctl clock alone, so the histories stay readable after the datapath hangs or
+loses its clock.
+
+10 Resets
+=========
+
+Each domain has a reset that is asserted asynchronously and released
+synchronously. Configuration registers and tables are cleared only at power-on.
+The copies of configuration held in du_rx, dp and tx are kept through a reset of
+their domain and are committed again after it, so every domain resumes with the
+current configuration without host action. Counters and histories are kept. No
+port accepts a transfer while the logic behind it is in reset. The dual-clock
+FIFOs and bridges hold off both sides until both have left reset and have cleared
+their pointers through a flush handshake.
+
+The effect of each domain's reset alone is given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 20 26 26 20
+
+   * - Domain
+     - Causes
+     - Effect in the domain
+     - Seen elsewhere
+     - Resumes
+   * - du_rx
+     - DU clock lost or below 32 MHz, soft reset in CONTROL, power-on
+     - frame in progress aborted, both du_rx FIFOs flushed
+     - dp runs the DU-loss sequence (section 11), started copies of the aborted
+       frame complete with filler and an inverted FCS, frames arriving during the
+       reset are not counted
+     - ingress opens at the first frame start after the reset ends and the FIFOs
+       are flushed
+   * - dp
+     - PLL B unlock, soft reset in CONTROL, power-on
+     - store, frame table, release FIFOs, queues, retimers, last accepted sequence
+       IDs and dp time cleared
+     - du_rx drops frames (``rx_closed``), each MAC completes the frame on its wire
+       (filler and an inverted FCS if its data stop) and discards the rest of its
+       FIFO uncounted
+     - ingress opens at the first frame start after the reset ends, the FIFOs are
+       flushed and a fresh snapshot has arrived (at most 524 µs)
+   * - tx
+     - PLL A unlock, soft reset in CONTROL, power-on
+     - MACs and sequence IDs (restart at 0), time base invalid with TIME_NEED_SEC
+     - dp flushes every queue (``tx_flushed``), the builder drops messages
+       (``rx_time_invalid``)
+     - copies flow once the host has written TOD_NEXT_SEC and the time is valid
+       (section 5.2)
+   * - ctl
+     - PLL A unlock, power-on
+     - SPI slave, bridges, MDIO, interrupt logic and clock monitor
+     - The datapath runs on with its configuration. The clock monitor restarts
+       with the DU clock taken as present.
+     - the first SPI transfer whose CS_N falls after the reset ends
+
+A soft tx reset is applied once every MAC is between frames. The MACs start no
+frame after the request, so the reset follows within one maximum frame (12.4 µs).
+A PLL A unlock resets tx at once and cuts any frame on the RU wires, which the RUs
+discard by its FCS. In the device a ctl reset comes only with a tx reset, and the
+testbench applies it alone.
+
+Register accesses around a reset have the outcomes given below. The bridge sees a
+domain's reset end at most 3 ctl cycles after it ends in that domain. Domain codes
+are 1 for du_rx, 2 for dp and 3 for tx.
+
+========================================================= ================================================
+Access                                                    Outcome
+========================================================= ================================================
+read of a register of a domain in reset                   0xDEAD_0000 plus the domain code
+write to a register of a domain in reset                  dropped and counted in DROPPED
+read or write in the first ctl cycle after the bridge     carried out, the write is applied and the read
+sees the reset end                                        returns the current value
+read whose answer has not returned when the SPI data      0xDEAD_0000 plus the domain code
+phase begins
+configuration register, whatever the far domain's state   accepted, committed after the far reset ends
+SPI transfer whose CS_N fell during a ctl reset           ignored until CS_N rises, MISO stays released
+SPI transfer whose CS_N falls in the first ctl cycle      carried out
+after a ctl reset
+========================================================= ================================================
+
+11 DU loss
+==========
+
+The du_rx domain drives an activity toggle that changes every 64 RXC cycles
+(512 ns at 125 MHz). Its divider runs freely and is not cleared by the du_rx
+reset, because that reset is held until the toggle shows the clock's return. The
+clock monitor in ctl declares the DU clock lost when the toggle has not changed
+for 100 ctl cycles (2 µs). Any RXC below 32 MHz therefore counts as lost, which
+covers PHYs that stop RXC or drop it to 25 MHz or 2.5 MHz when the link goes down.
+The loss is detected within 2.6 µs.
+
+On a loss, the DU-loss sequence runs as given in the following table.
+
+==== ============================================================================== =================
+Step Action                                                                         Done within
+==== ============================================================================== =================
+1    du_rx reset asserted, DU_CLOCK and INGRESS_OPEN cleared in STATUS, DU_LOSS     at detection
+     raised in IRQ_STATUS
+2    every MAC completes the frame on its wire (filler and an inverted FCS if its   12.4 µs
+     data stop), starts nothing more and discards its FIFO (``tx_flushed``)
+3    read engines idle, queues flushed (``tx_flushed``), release FIFOs, frame       30 µs
+     table and ring cleared, last accepted sequence IDs cleared, STORE_EMPTY set
+4    DU clock present for 100 µs with no 2 µs gap, du_rx reset released, FIFOs      101 µs after the
+     flushed                                                                        clock returns
+5    ingress opens at the next frame start                                          103 µs after the
+                                                                                    clock returns
+==== ============================================================================== =================
+
+Step 4 cannot end before step 3, because the clock must be present for 100 µs. A
+frame whose preamble starts 110 µs or more after the first RXC edge of the
+returned clock is received normally. Against the requirement of 1 ms this leaves
+890 µs. No host action is needed, and the time base, sequence IDs, counters and
+configuration are not affected.
+
+12 Requests on one resource
+===========================
+
+Where two requests meet on one resource, the outcome is given in the following
+table. Where it says the order is free, either order may be seen and both are
+correct.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 28 50
+
+   * - Resource
+     - Requests
+     - Outcome
+   * - filter entry (FILTER_A, FILTER_B)
+     - SPI write while the builder reads the entry
+     - Each message uses the old or the new entry as a whole, read once for the
+       message. A message whose application header is processed after the write
+       has been committed in dp, at most 1 µs after the write ends, uses the new
+       entry. The two words of an entry are committed separately, so an entry is
+       changed atomically by clearing its enable bits first.
+   * - REMAP entry
+     - write while a MAC launches a copy
+     - The copy carries the old or the new egress eAxC, and later copies the new
+       one. The sequence counter of the index continues.
+   * - quasi-static configuration (EAXC_MATCH, windows, HORIZON, GUARD)
+     - write while in use
+     - The whole set changes in one cycle of the using domain, so a message is
+       checked against one consistent set.
+   * - counter
+     - read while it increments
+     - The read returns the value before or after the increment, never a mix of
+       the two, and no event is lost.
+   * - counter
+     - clear while it increments
+     - Events in the cycle of the clear may be counted or not (order free). Every
+       later event is counted.
+   * - frame-table slot
+     - two or more ports release it in one cycle
+     - The releases are applied in one pass or in successive passes, in free
+       order, and the slot is freed exactly once, after the last.
+   * - frame-table slot
+     - count-engine write and reclaimer read
+     - The reclaimer discards its read and reads again, so it never frees on a
+       stale count.
+   * - frame-table port A
+     - builder allocation and reclaimer read
+     - The builder goes first and the reclaimer reads in the next free cycle.
+   * - history entry
+     - read while written
+     - The read returns the whole old or the whole new entry, and its record
+       number tells which.
+   * - register of a domain
+     - access in the first ctl cycle after the domain's reset ends
+     - as section 10
+   * - time of day
+     - step while a copy is starting
+     - A copy whose first preamble bit has left completes. Every other copy is
+       dropped (``tx_time_step``).
+   * - TOD_NEXT_SEC
+     - write in the cycle of an accepted PPS edge
+     - The value is loaded at the next accepted edge.
+
+13 Configuration rules
+======================
+
+The host must keep to the following rules. Outside them the behaviour is as
+described, but copies may be dropped.
+
+1. ``HORIZON + max(WIN_OPEN) <= 10,359`` units over every port and class (section
+   6.2).
+2. A selective configuration keeps the queue entries of the copies arriving at a
+   port within any span of ``HORIZON + max(WIN_OPEN) + 25 µs`` at 1,024 or fewer
+   (section 6.2).
+3. WIN_OPEN is above WIN_CLOSE, and a window is wider than the wire time of its
+   longest copy plus twice GUARD.
+4. GUARD is at least 204 ns, which holds for a PPS jitter within 20 ns and a
+   reference that changes by at most 0.05 ppm within 2 s (section 5.5).
+5. A port's REMAP entries are distinct among the ingress indices that the port
+   takes for one plane. Two indices mapped to one egress eAxC give the RU two
+   interleaved sequence-ID runs.
+6. The RU MACs accept a gap of 8 bytes, and the DU sends at no more than line rate
+   with gaps of at least 12 bytes.
+7. TOD_NEXT_SEC is written after every tx reset, when TIME_NEED_SEC is set.
+
+14 Open deviations
+==================
+
+One requirement is not met by the design as specified, and the requirement stands.
+
+1. **Selective filter latency.** A partial copy of a frame that is still arriving
+   starts only when its frame's status is known (section 4.4), so an idle port
+   misses the 10 µs allowance for frames longer than 1,181 bytes, by up to 2.73 µs
+   (section 6.7). A whole copy fixed at the last section header misses it when
+   that header ends beyond byte 1,107. Early copies and copies whose entry passes
+   by configuration are not affected.
