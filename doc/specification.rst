@@ -379,6 +379,13 @@ that edge. A load on an edge without a measured interval therefore waits one mor
 second, so no copy is timed against an untrimmed reference. TIME_NEED_SEC is not
 set again by a later step or PPS loss, because the seconds carry on.
 
+The host can instead write TRIM before the load. A written TRIM counts as a
+measured interval, so the time becomes valid 2,048 tx cycles after the load edge,
+and the next measured interval replaces it. This serves a restart after a short
+PLL A unlock, when the host restores the TRIM it read before, and a reference that
+the host knows to be accurate. The testbench writes TRIM as 0, because a simulated
+second is too long to run.
+
 5.3 Slew, step and PPS loss
 ---------------------------
 
