@@ -17,8 +17,8 @@ TOP          := fh_top
 LPF          := constraints/fhmux.lpf
 SEED         ?= 1
 
-# RTL file list, package first
-RTL_PKG      := rtl/fh_pkg.sv
+# RTL file list, packages first
+RTL_PKG      := rtl/fh_pkg.sv $(filter-out rtl/fh_pkg.sv,$(sort $(wildcard rtl/*_pkg.sv)))
 RTL_FILES    := $(RTL_PKG) $(filter-out $(RTL_PKG),$(sort $(wildcard rtl/*.sv)))
 
 .PHONY: all check tools lint pytest unit tb synth pack pnr pnr-seeds ooc model \
@@ -102,7 +102,7 @@ ooc: tools
 # Protocol models, outside CI
 # ============================================================================
 
--include model/model.mk
+include model/model.mk
 
 # ============================================================================
 # Housekeeping
