@@ -697,8 +697,94 @@ have drained.
 
 7.1 Model-checking results
 --------------------------
+The buffer protocol and the count engine were model-checked in Murphi (Rumur v2025.02.02) before their RTL was written. The buffer protocol model covers 2 ports, 3 frame-table slots, an 8-word ring, frames of one metadata word and 1 or 2 data words, 2 timing classes with queues of depth 2 and release FIFOs of depth 2, with DU loss and a tx reset of one port. The count engine model covers the frame table RAM, the count engine and the reclaimer cycle by cycle on the dp clock, with 2 ports, 3 slots, a 2-bit count and release FIFOs of depth 2. ``make model`` runs both models and their planted-bug variants. The runs, their figures and what each model leaves out are in the run record, Model Checking of the Buffer Protocol and Count Engine.
 
-The results are recorded in the run record of the protocol models.
+Rules fixed by the models
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL must implement the following rules. The models pass with them, and the first three rules were added after the models showed a fault without them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - Item
+     - Rule
+     - Reason
+   * - M1
+     - A frame is accepted only when the free ring words exceed its size (metadata word plus data words), so the ring never fills completely. A stricter limit, such as keeping room for a maximum-size frame, also meets this rule.
+     - A frame that filled the ring exactly put the writer pointer on the start of the tail frame. The tail copy's metadata read waited for the pointer, and nothing else could move it (deadlock).
+   * - M2
+     - The DU-loss flush clears the release FIFOs and any count engine pass in flight, together with the store pointers, the frame-table pointers and the queues.
+     - A release left in a FIFO across the flush reached the next allocation of the same slot (release for a free slot, or a count one short).
+   * - M3
+     - The writer writes the final status into the metadata word before its progress pointer passes the last data word of the frame.
+     - A read engine at the pointer otherwise read the last word and then read the metadata word again before the status was in it, so a bad frame could leave with a valid FCS.
+   * - M4
+     - The read engine reads a word only when its address differs from the writer's progress pointer. It reads in address order, starting at the metadata word, which is written before the copy is offered.
+     - Under M1 the ring is never full, so inequality is enough and no wrap bit is needed. The 14-bit start address in the frame table and the queue entry is sufficient. A read engine may instead compare its slot with the writer's current slot and, for that slot only, its word index with the words written. That form does not stall on a full ring either, but it was not model-checked.
+   * - M5
+     - When a frame ends early (bad FCS, truncation, DU loss), the writer moves its pointer past the whole allocated extent after writing the status.
+     - Every started copy can then read to its announced length, so DU loss can wait for every read engine to finish without a stall.
+   * - M6
+     - A late drop, a copy flushed by a tx reset and an abandoned copy are released by the port's read engine after it reads the frame's metadata word, which supplies the slot number. A copy is abandoned only after its metadata word has been read.
+     - The queue entry holds the store address, not the slot, and a release is addressed by slot. Reading the metadata word costs one store read per dropped copy and needs no slot field in the 36-bit entry.
+   * - M7
+     - A copy whose frame has already ended bad when its metadata word is first read is dropped and released. A copy that has passed that read completes and ends with an inverted FCS if its frame ends bad.
+     - This is the point where a port first learns the frame status.
+   * - M8
+     - Every offer of a frame is resolved (enqueued or refused) before a good end of frame, and the builder accepts the next frame only after every offer of the previous one is resolved. At a bad end, a candidate still unoffered refuses and releases. A port in tx reset refuses every offer.
+     - The count written at acceptance then always equals the releases that will arrive.
+   * - M9
+     - DU loss closes ingress, aborts the frame in progress, lets every read engine finish its copy and flushes once all are idle. A tx reset stops launches on that port, and each of its queued entries is released through the normal path (M6).
+     - The flush needs no release, and the tx flush returns every share, so the store always empties.
+   * - M10
+     - The reclaimer keeps one tail read in flight and discards it if the count engine writes the tail slot in the read's issue cycle. The planned compare, which also covers the cycles up to the decision, is correct as well.
+     - A read in the same cycle as a write on the other port returns undefined data, which could free a slot with a count of one. A read that only precedes a write returns a count at least as high as the true one, so the wider compare is not needed for safety and may be dropped if it helps timing. A second read in flight would address the next slot once the first one frees the tail.
+   * - M11
+     - The count engine's read never meets a builder write of the same word, and no two writes meet on one word. The count engine may therefore write back the start address that it read together with the new count.
+     - Releases for a slot exist only after its table entry is written, and the builder writes only a free slot.
+   * - M12
+     - The count engine may take the release FIFOs in any order. The RTL's lowest-numbered-first merge is one such order.
+     - The buffer protocol model allows any order and passes.
+
+Directed tests from the models
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each counterexample and each hazard that a rule above closes becomes a directed test. The scenarios are listed below. Tests 1 to 3 come from counterexamples found while the models were written, test 4 from the planted reclaimer fault, and tests 5 and 6 cover M6, M9 and M12.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 22 38 34
+
+   * - Test
+     - Case
+     - Stimulus
+     - Expected result
+   * - 1
+     - Release in flight at DU loss (M2)
+     - Every port copies one long frame. The DU clock is removed so that the last ports post their releases in the last cycles before the flush, and in a second run a port refuses a copy (queue full) in the cycle in which the DU link is lost. After the DU clock returns, frames that reuse slot 0 and the next slots are sent.
+     - No release reaches a slot of the new allocation (a bound assertion on the count engine sees no release for a free slot and no count below zero). Every candidate port sends complete copies of the new frames, and the store is empty at the end.
+   * - 2
+     - Ring filled exactly (M1, M4)
+     - Ports' windows are held closed so that copies stay queued while frames fill the store, starting from a ring head that is not at word 0. The last frame is sized so that the free words equal its size exactly. The run is repeated with a frame one word shorter, which leaves exactly one word free. The windows are then opened.
+     - The exact-fit frame is dropped whole and counted as a no-space drop. The shorter frame is accepted. Every held copy launches in its window with the right bytes, no read engine stalls, and the store is empty at the end.
+   * - 3
+     - Reader at the writer pointer on a bad frame (M3, M5, M7)
+     - An idle port passes whole messages. A 1,522-byte U-plane frame already in its window arrives with a bad FCS, so the read engine follows the writer pointer to the last word. A second run truncates the frame by removing the DU clock in mid-frame.
+     - The copy leaves at its announced length with an inverted FCS (with filler after the truncation), never with a valid FCS. Its release follows the final status, and the store is empty at the end.
+   * - 4
+     - Reclaimer read against a count write (M10)
+     - Unit test of the store. The tail frame has two candidate ports. The first port's release is placed so that the count engine's write (count 2 to 1) falls in each cycle from three before to three after the reclaimer's tail read.
+     - The tail slot is never freed before the second port's release is applied. The second port's copy is read with the right bytes, and the slot is freed once, after the count reaches zero.
+   * - 5
+     - Merged and out-of-order releases (M12)
+     - Two ports release the same slot in one cycle, and one port releases two slots out of allocation order (copies in two timing classes, the later one launched first).
+     - One count engine pass subtracts 2 for the merged releases. The later slot reaches zero first but is freed only after the earlier one, in order.
+   * - 6
+     - Late drops and a tx reset flush (M6, M9)
+     - One port holds several queued copies in two classes. One head is dropped late, and then the port's tx reset is asserted while another port reads the same frames.
+     - Each dropped or flushed copy is released exactly once, after one metadata read. The other port's copies are correct, no copy launches on the reset port, and the store is empty at the end.
 
 8 Counters
 ==========
