@@ -1,0 +1,1004 @@
+// ============================================================================
+// tb_txport.sv : transmit port testbench
+// ============================================================================
+
+module tb_txport;
+  import fh_pkg::*;
+
+  // ==========================================================================
+  // Clocks and resets
+  // ==========================================================================
+
+  logic tx_clk = 1'b0, tx90_clk = 1'b0, dp_clk = 1'b0, ctl_clk = 1'b0;
+  logic tx_rst = 1'b1, dp_rst = 1'b1, ctl_rst = 1'b1;
+
+  always #4.0 tx_clk = !tx_clk;
+  always @(tx_clk) tx90_clk <= #2.0 tx_clk;
+  initial begin #1.3; forever #5.5556 dp_clk = !dp_clk; end
+  initial begin #3.7; forever #10.0 ctl_clk = !ctl_clk; end
+
+  // ==========================================================================
+  // Time of day at the tx clock: 8 ns per cycle, shown one cycle late on
+  // now_ns as the time base does
+  // ==========================================================================
+
+  logic [23:0] tod = 24'h10_0000;
+  logic [23:0] now_ns;
+  logic        time_valid = 1'b1;
+  logic        time_step = 1'b0;
+
+  always @(posedge tx_clk) begin
+    now_ns <= tod;
+    tod    <= tod + 24'd8;
+  end
+
+  // ==========================================================================
+  // DUT
+  // ==========================================================================
+
+  localparam int GUARD = 256;
+
+  logic               pf_write = 1'b0;
+  logic [71:0]        pf_data = '0;
+  logic [9:0]         pf_free;
+  logic               pf_ready;
+  table_write_t       table_write = '0;
+  tx_port_cfg_t       cfg;
+  logic [3:0]         rgmii_txd;
+  logic               rgmii_tx_ctl, rgmii_txc;
+  logic [TXC_TIME_STEP:0] count_event;
+  logic [LEN_W-1:0]   count_bytes;
+  logic               hist_write;
+  logic [95:0]        hist_data;
+
+  localparam logic [47:0] PORT_DA = 48'h02_AA_BB_CC_DD_01;
+  localparam logic [47:0] PORT_SA = 48'h02_11_22_33_44_55;
+  localparam logic [11:0] PORT_VLAN = 12'hA5C;
+
+  initial begin
+    cfg = '0;
+    cfg.da      = PORT_DA;
+    cfg.sa      = PORT_SA;
+    cfg.vlan_id = PORT_VLAN;
+    cfg.enable  = 1'b1;
+    for (int c = 0; c < NUM_CLASSES; c++) begin
+      cfg.window[c].open_units  = 16'd1000;   // 64 us before the air time
+      cfg.window[c].close_units = 16'd100;    // 6.4 us before the air time
+    end
+  end
+
+  fh_txport #(.PORT(3)) dut (
+    .dp_clk, .dp_rst, .pf_write, .pf_data, .pf_free, .pf_ready,
+    .ctl_clk, .ctl_rst, .table_write,
+    .clk (tx_clk), .rst (tx_rst), .clk90 (tx90_clk), .now_ns, .time_valid, .time_step,
+    .cfg, .guard_ns (16'(GUARD)),
+    .rgmii_txd, .rgmii_tx_ctl, .rgmii_txc,
+    .count_event, .count_bytes, .hist_write, .hist_data
+  );
+
+  // ==========================================================================
+  // Scoreboard
+  // ==========================================================================
+
+  int passed = 0;
+  int failed = 0;
+
+  task automatic check(input bit condition, input string what);
+    if (condition) passed++;
+    else begin
+      failed++;
+      $display("FAIL %0t: %s", $time, what);
+    end
+  endtask
+
+  function automatic logic [31:0] crc32(input byte unsigned data[$]);
+    logic [31:0] value = 32'hFFFF_FFFF;
+    foreach (data[i]) begin
+      value ^= {24'd0, data[i]};
+      for (int b = 0; b < 8; b++)
+        value = value[0] ? (value >> 1) ^ 32'hEDB8_8320 : value >> 1;
+    end
+    return ~value;
+  endfunction
+
+  // ==========================================================================
+  // Copies
+  // ==========================================================================
+
+  // OUT_LOST is cut on the wire by a tx reset, OUT_NONE is flushed unseen
+  typedef enum int {OUT_LAUNCH, OUT_LATE, OUT_BAD, OUT_TIME, OUT_INVERTED, OUT_UNDERRUN, OUT_LOST,
+                    OUT_NONE} outcome_t;
+
+  class Copy;
+    byte unsigned bytes[$];        // copy as the read engine delivers it
+    int           lanes_start[$];  // byte lane of the first byte of each extent
+    int           extent_length[$];
+    bit           vlan, plane, partial, type3;
+    int           index, tclass, sections;
+    logic [17:0]  air_time;
+    bit           status_final = 1'b1;
+    bit           trailer_bad = 1'b0;
+    int           trailer_delay = 0;     // dp cycles before the trailer
+    int           stall_after = -1;      // data word after which the writer stalls
+    int           stall_cycles = 0;
+    bit           cut_short = 1'b0;      // trailer after stall_after words, as a flush
+    int           header_delay = 0;      // dp cycles before the header
+    outcome_t     outcome = OUT_LAUNCH;
+    bit           prompt = 1'b0;         // must leave in the first cycle its window allows
+    int           seq_id;
+    logic [15:0]  egress_eaxc;
+  endclass
+
+  Copy to_write[$];
+  Copy to_see[$];
+  int  expected_events[TXC_TIME_STEP+1];
+  int  seen_events[TXC_TIME_STEP+1];
+  longint seen_bytes = 0;
+  longint expected_bytes = 0;
+
+  logic [15:0] remap_model [32];
+  int          seq_model [32][2];
+
+  // Source frame: Ethernet, eCPRI and application header, then sections
+  function automatic void build(Copy c, bit vlan, bit plane, bit type3, int sections,
+                                int prb, int index);
+    byte unsigned frame[$];
+    int payload_at;
+    c.vlan = vlan;
+    c.plane = plane;
+    c.type3 = type3;
+    c.index = index;
+    c.sections = sections;
+    for (int i = 0; i < 12; i++) frame.push_back(8'($urandom));
+    if (vlan) begin
+      frame.push_back(8'h81); frame.push_back(8'h00);
+      frame.push_back(8'hE0 | 8'($urandom_range(0, 15))); frame.push_back(8'($urandom));
+    end
+    frame.push_back(8'hAE); frame.push_back(8'hFE);
+    frame.push_back(8'h10);
+    frame.push_back(plane ? 8'd2 : 8'd0);
+    payload_at = frame.size();
+    frame.push_back(8'h00); frame.push_back(8'h00);
+    frame.push_back(8'($urandom)); frame.push_back(8'($urandom));       // ingress eAxC
+    frame.push_back(8'($urandom)); frame.push_back(8'h80);              // sequence, E bit
+    frame.push_back(8'h90); frame.push_back(8'($urandom));              // dir, version, frameId
+    frame.push_back(8'($urandom_range(0, 9)) << 4); frame.push_back(8'($urandom_range(0, 13)));
+    if (plane) begin
+      frame.push_back(8'(sections));
+      frame.push_back(type3 ? 8'd3 : 8'd1);
+      if (type3) begin
+        frame.push_back(8'($urandom)); frame.push_back(8'($urandom));
+        frame.push_back(8'($urandom)); frame.push_back(8'($urandom)); frame.push_back(8'($urandom));
+        frame.push_back(8'($urandom));
+      end else begin
+        frame.push_back(8'($urandom)); frame.push_back(8'h00);
+      end
+    end
+    for (int s = 0; s < sections; s++) begin
+      int body;
+      frame.push_back(8'(s >> 4)); frame.push_back(8'((s & 15) << 4) | 8'(prb >> 8));
+      frame.push_back(8'(prb)); frame.push_back(8'd2);
+      body = plane ? (type3 ? 8 : 4) : 96;
+      for (int i = 0; i < body; i++) frame.push_back(8'($urandom));
+    end
+    frame[payload_at]     = 8'((frame.size() - payload_at - 2) >> 8);
+    frame[payload_at + 1] = 8'(frame.size() - payload_at - 2);
+    c.bytes = frame;
+  endfunction
+
+  function automatic int section_start(Copy c);
+    return (c.vlan ? 4 : 0) + (c.plane ? (c.type3 ? 34 : 30) : 26);
+  endfunction
+
+  function automatic int section_size(Copy c);
+    return c.plane ? (c.type3 ? 12 : 8) : 100;
+  endfunction
+
+  // Keep the header extent and the sections whose bit is set in keep
+  function automatic void make_partial(Copy c, bit [63:0] keep);
+    byte unsigned source[$];
+    int start, size, run_start, run_length, kept;
+    source = c.bytes;
+    c.bytes = {};
+    c.lanes_start = {};
+    c.extent_length = {};
+    start = section_start(c);
+    size = section_size(c);
+    run_start = 0;
+    run_length = start;
+    kept = 0;
+    for (int s = 0; s < c.sections; s++) begin
+      if (keep[s]) begin
+        kept++;
+        if (run_start + run_length == start + s * size) run_length += size;
+        else begin
+          c.lanes_start.push_back(run_start);
+          c.extent_length.push_back(run_length);
+          run_start = start + s * size;
+          run_length = size;
+        end
+      end
+    end
+    c.lanes_start.push_back(run_start);
+    c.extent_length.push_back(run_length);
+    foreach (c.lanes_start[e])
+      for (int i = 0; i < c.extent_length[e]; i++) c.bytes.push_back(source[c.lanes_start[e] + i]);
+    c.partial = 1'b1;
+    c.sections = kept;
+  endfunction
+
+  // Expected wire bytes, FCS excluded
+  function automatic void expected_frame(Copy c, output byte unsigned frame[$]);
+    int v;
+    int payload;
+    frame = c.bytes;
+    v = c.vlan ? 4 : 0;
+    for (int i = 0; i < 6; i++) frame[i]     = PORT_DA[8*(5-i) +: 8];
+    for (int i = 0; i < 6; i++) frame[6 + i] = PORT_SA[8*(5-i) +: 8];
+    if (c.vlan) begin
+      frame[14] = (frame[14] & 8'hF0) | 8'(PORT_VLAN[11:8]);
+      frame[15] = PORT_VLAN[7:0];
+    end
+    if (c.partial) begin
+      payload = c.bytes.size() - 18 - v;
+      frame[16 + v] = 8'(payload >> 8);
+      frame[17 + v] = 8'(payload);
+      if (c.plane) frame[26 + v] = 8'(c.sections);
+    end
+    frame[18 + v] = c.egress_eaxc[15:8];
+    frame[19 + v] = c.egress_eaxc[7:0];
+    frame[20 + v] = 8'(c.seq_id);
+    while (frame.size() < 60) frame.push_back(8'h00);
+  endfunction
+
+  function automatic int wire_ns(Copy c);
+    int length = c.bytes.size() < 60 ? 60 : c.bytes.size();
+    return (8 + length + 4) * 8;
+  endfunction
+
+  // Window edges in ns modulo 2^24
+  function automatic logic [23:0] open_ns(Copy c);
+    return {c.air_time, 6'd0} - {2'd0, cfg.window[c.tclass].open_units, 6'd0};
+  endfunction
+
+  function automatic logic [23:0] close_ns(Copy c);
+    return {c.air_time, 6'd0} - {2'd0, cfg.window[c.tclass].close_units, 6'd0};
+  endfunction
+
+  function automatic int signed_diff(logic [23:0] a, logic [23:0] b);
+    logic [23:0] d = a - b;
+    return d[23] ? int'(d) - (1 << 24) : int'(d);
+  endfunction
+
+  // Air time that opens the window open_in ns from now (before the guard)
+  function automatic logic [17:0] air_for(int tclass, int open_in);
+    logic [23:0] at;
+    at = tod + 24'(open_in) + {2'd0, cfg.window[tclass].open_units, 6'd0};
+    return at[23:6] + 18'd1;
+  endfunction
+
+  // Queue a copy with its expected outcome
+  task automatic send(Copy c);
+    c.egress_eaxc = remap_model[c.index];
+    if (c.outcome == OUT_LOST) begin
+      c.seq_id = seq_model[c.index][c.plane];
+      to_see.push_back(c);
+    end
+    if (c.outcome == OUT_LAUNCH || c.outcome == OUT_INVERTED || c.outcome == OUT_UNDERRUN) begin
+      c.seq_id = seq_model[c.index][c.plane];
+      seq_model[c.index][c.plane] = (seq_model[c.index][c.plane] + 1) % 256;
+      to_see.push_back(c);
+      expected_events[TXC_FRAMES]++;
+      expected_bytes += (c.bytes.size() < 60 ? 60 : c.bytes.size()) + 4;
+      if (c.outcome != OUT_LAUNCH) expected_events[TXC_INVERTED_FCS]++;
+      if (c.outcome == OUT_UNDERRUN) expected_events[TXC_UNDERRUN]++;
+    end
+    case (c.outcome)
+      OUT_LATE: expected_events[TXC_LATE]++;
+      OUT_BAD:  expected_events[TXC_BAD_FRAME]++;
+      OUT_TIME: expected_events[TXC_TIME_STEP]++;
+      default: ;
+    endcase
+    to_write.push_back(c);
+  endtask
+
+  function automatic Copy whole(bit vlan, bit plane, bit type3, int sections, int index,
+                                int tclass, int open_in);
+    Copy c = new();
+    build(c, vlan, plane, type3, sections, 7, index);
+    c.lanes_start = {0};
+    c.extent_length = {c.bytes.size()};
+    c.tclass = tclass;
+    c.air_time = air_for(tclass, open_in);
+    return c;
+  endfunction
+
+  // ==========================================================================
+  // Behavioral read engine, dp clock
+  // ==========================================================================
+
+  // One word per three cycles, as the bank schedule gives a port. A header
+  // goes in only with room for the whole copy and its trailer.
+  int words_written = 0;
+  bit writer_busy = 1'b0;
+  bit writer_abort = 1'b0;
+
+  // Called at a falling edge; the write is taken at the next rising edge
+  task automatic put(input logic [71:0] value);
+    if (writer_abort) return;
+    while (!pf_ready) @(negedge dp_clk);
+    pf_write = 1'b1;
+    pf_data  = value;
+    @(negedge dp_clk);
+    pf_write = 1'b0;
+    words_written++;
+    repeat (2) @(negedge dp_clk);
+  endtask
+
+  task automatic write_copy(Copy c);
+    pf_header_t  header;
+    pf_trailer_t trailer;
+    logic [71:0] words[$];
+    int position = 0;
+
+    foreach (c.lanes_start[e]) begin
+      int lane = c.lanes_start[e] % 8;
+      int left = c.extent_length[e];
+      while (left > 0) begin
+        pf_data_t w = '0;
+        while (lane < 8 && left > 0) begin
+          w.enables[lane] = 1'b1;
+          w.data[8*lane +: 8] = c.bytes[position];
+          position++;
+          lane++;
+          left--;
+        end
+        words.push_back(w);
+        lane = 0;
+      end
+    end
+
+    header = '0;
+    header.kind         = PF_HEADER;
+    header.length       = LEN_W'(c.bytes.size());
+    header.eaxc_index   = EAXC_IDX_W'(c.index);
+    header.plane        = c.plane;
+    header.tclass       = 2'(c.tclass);
+    header.sections     = c.partial ? 8'(c.sections) : 8'd0;
+    header.partial      = c.partial;
+    header.vlan         = c.vlan;
+    header.air_time     = c.air_time;
+    header.extents      = 8'(c.lanes_start.size());
+    header.status_final = c.status_final;
+    trailer = '0;
+    trailer.kind   = PF_TRAILER;
+    trailer.status = c.trailer_bad ? MS_BAD : MS_GOOD;
+
+    repeat (c.header_delay) @(negedge dp_clk);
+    @(negedge dp_clk);
+    while (!pf_ready || int'(pf_free) < words.size() + 2) @(negedge dp_clk);
+    if (writer_abort) return;
+    put(header);
+    foreach (words[i]) begin
+      if (c.cut_short && i == c.stall_after) break;
+      put(words[i]);
+      if (i == c.stall_after)
+        for (int k = 0; k < c.stall_cycles && !writer_abort; k++) @(negedge dp_clk);
+    end
+    if (!c.status_final || c.cut_short) begin
+      repeat (c.trailer_delay) @(negedge dp_clk);
+      if (c.cut_short) trailer.status = MS_BAD;
+      put(trailer);
+    end
+  endtask
+
+  // A write taken in the first cycle the FIFO accepts after a reset
+  logic ready_before = 1'b0;
+  int   first_cycle_writes = 0;
+
+  always @(posedge dp_clk) begin
+    if (pf_write && pf_ready && !ready_before) first_cycle_writes++;
+    ready_before <= pf_ready;
+  end
+
+  initial begin
+    Copy c;
+    forever begin
+      @(posedge dp_clk);
+      if (to_write.size() != 0 && !dp_rst) begin
+        c = to_write.pop_front();
+        writer_busy = 1'b1;
+        write_copy(c);
+        writer_busy = 1'b0;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // RGMII receiver at the pins
+  // ==========================================================================
+
+  // A byte's pin time is the tx edge that launched its first nibble, in the
+  // same time of day the port sees
+  logic [23:0] low_tod;
+  logic [3:0]  low_nibble;
+  logic        low_ctl;
+  bit          in_frame = 1'b0;
+  byte unsigned rx_bytes[$];
+  logic [23:0] rx_start;
+  int          idle_bytes = 1000;
+  int          frames_seen = 0;
+  int          gap_before;
+
+  always @(posedge rgmii_txc) begin
+    low_tod    = tod;
+    low_nibble = rgmii_txd;
+    low_ctl    = rgmii_tx_ctl;
+  end
+
+  always @(negedge rgmii_txc) begin
+    byte unsigned b;
+    b = {rgmii_txd, low_nibble};
+    if (low_ctl != rgmii_tx_ctl) check(1'b0, "TX_CTL differs between the edges");
+    if (low_ctl) begin
+      if (!in_frame) begin
+        in_frame   = 1'b1;
+        rx_bytes   = {};
+        rx_start   = low_tod;
+        gap_before = idle_bytes;
+      end
+      rx_bytes.push_back(b);
+    end else begin
+      if (in_frame) begin
+        in_frame = 1'b0;
+        frame_done(rx_bytes, rx_start, gap_before);
+        idle_bytes = 0;
+      end
+      idle_bytes++;
+    end
+  end
+
+  int gaps[$];
+
+  // Synchronous reset, then the DDR register: idle from the third cycle
+  bit tx_en_idle_in_reset = 1'b1;
+  int reset_cycles = 0;
+  always @(posedge tx_clk) begin
+    reset_cycles = tx_rst ? reset_cycles + 1 : 0;
+    if (reset_cycles > 2 && rgmii_tx_ctl) tx_en_idle_in_reset = 1'b0;
+  end
+
+  task automatic frame_done(input byte unsigned bytes[$], input logic [23:0] start,
+                            input int gap);
+    Copy c;
+    byte unsigned expected[$];
+    byte unsigned body[$];
+    logic [31:0] fcs;
+    logic [31:0] wire_fcs;
+    bit preamble_ok = 1'b1;
+    bit body_ok;
+    int zero_from;
+
+    frames_seen++;
+    gaps.push_back(gap);
+    for (int i = 0; i < 7; i++) if (bytes[i] != 8'h55) preamble_ok = 1'b0;
+    if (bytes[7] != 8'hD5) preamble_ok = 1'b0;
+    check(preamble_ok, "preamble and SFD");
+    body = bytes[8:$-4];
+    wire_fcs = {bytes[$], bytes[$-1], bytes[$-2], bytes[$-3]};
+    fcs = crc32(body);
+
+    if (to_see.size() == 0) begin
+      check(1'b0, $sformatf("unexpected frame of %0d bytes", body.size()));
+      return;
+    end
+    c = to_see.pop_front();
+    expected_frame(c, expected);
+    if (c.outcome == OUT_LOST) begin
+      check(body.size() < expected.size() && wire_fcs != fcs, "frame cut by a tx reset");
+      return;
+    end
+    check(body.size() == expected.size(),
+          $sformatf("frame length %0d, expected %0d", body.size(), expected.size()));
+
+    if (c.outcome == OUT_UNDERRUN || c.cut_short) begin
+      // Real bytes up to where the data stopped, then filler
+      zero_from = body.size();
+      for (int i = body.size() - 1; i >= 0 && body[i] == 8'h00; i--) zero_from = i;
+      body_ok = 1'b1;
+      for (int i = 0; i < zero_from && i < expected.size(); i++)
+        if (body[i] != expected[i]) body_ok = 1'b0;
+      check(body_ok && zero_from < c.bytes.size(), "filler follows the real bytes");
+    end else begin
+      body_ok = body == expected;
+      if (!body_ok)
+        for (int i = 0; i < body.size() && i < expected.size(); i++)
+          if (body[i] != expected[i]) begin
+            $display("  byte %0d: %h, expected %h", i, body[i], expected[i]);
+            break;
+          end
+      check(body_ok, $sformatf("frame bytes (index %0d, seq %0d)", c.index, c.seq_id));
+    end
+
+    if (c.outcome == OUT_LAUNCH) check(wire_fcs == fcs, "valid FCS");
+    else                         check(wire_fcs == ~fcs, "inverted FCS");
+
+    // Window: first preamble byte at or after open + guard, FCS end at or
+    // before close - guard
+    check(signed_diff(start, open_ns(c) + 24'(GUARD)) >= 0,
+          $sformatf("launched %0d ns before open + guard", -signed_diff(start, open_ns(c) + 24'(GUARD))));
+    check(signed_diff(close_ns(c) - 24'(GUARD), start + 24'(wire_ns(c))) >= 0,
+          $sformatf("ends %0d ns after close - guard",
+                    -signed_diff(close_ns(c) - 24'(GUARD), start + 24'(wire_ns(c)))));
+    if (c.prompt)
+      check(signed_diff(start, open_ns(c) + 24'(GUARD)) < 8,
+            $sformatf("prompt launch, %0d ns after open + guard", signed_diff(start, open_ns(c) + 24'(GUARD))));
+  endtask
+
+  // ==========================================================================
+  // Events and history
+  // ==========================================================================
+
+  typedef struct packed {
+    logic [15:0] eaxc;
+    logic [7:0]  seq_id;
+    logic [7:0]  frame_id;
+    logic [3:0]  subframe_id;
+    logic [5:0]  slot_id;
+    logic [5:0]  symbol_id;
+    logic [11:0] section_id;
+    logic [9:0]  start_prb;
+    logic [7:0]  num_prb;
+    logic [10:0] length;
+    logic [1:0]  tclass;
+    logic        plane;
+    logic        partial;
+    logic        vlan;
+    logic        inverted_fcs;
+    logic        underrun;
+  } hist_t;
+
+  hist_t history[$];
+
+  always @(posedge tx_clk) begin
+    for (int e = 0; e <= TXC_TIME_STEP; e++) if (count_event[e]) seen_events[e]++;
+    if (count_event[TXC_BYTES]) seen_bytes += count_bytes;
+    if (hist_write) history.push_back(hist_t'(hist_data));
+  end
+
+  // ==========================================================================
+  // Common tasks
+  // ==========================================================================
+
+  // Until every expected frame has been seen and the port is quiet, or
+  // 200 us have passed
+  task automatic settle();
+    int quiet = 0;
+    int waited = 0;
+    while (quiet < 400 && waited < 25_000) begin
+      @(posedge tx_clk);
+      waited++;
+      if (to_write.size() != 0 || writer_busy || in_frame || to_see.size() != 0
+          || seen_events[TXC_LATE] != expected_events[TXC_LATE]
+          || seen_events[TXC_BAD_FRAME] != expected_events[TXC_BAD_FRAME]
+          || seen_events[TXC_TIME_STEP] != expected_events[TXC_TIME_STEP]) quiet = 0;
+      else quiet++;
+    end
+  endtask
+
+  task automatic check_counts(input string what);
+    check(to_see.size() == 0, $sformatf("%s: %0d expected frames never seen", what, to_see.size()));
+    for (int e = 0; e <= TXC_TIME_STEP; e++)
+      if (e != TXC_BYTES)
+        check(seen_events[e] == expected_events[e],
+              $sformatf("%s: event %0d counted %0d, expected %0d", what, e, seen_events[e],
+                        expected_events[e]));
+    check(seen_bytes == expected_bytes, $sformatf("%s: %0d bytes counted, expected %0d", what,
+                                                  seen_bytes, expected_bytes));
+    to_see = {};
+  endtask
+
+  task automatic remap(input int index, input logic [15:0] eaxc);
+    @(negedge ctl_clk);
+    table_write.valid        = 1'b1;
+    table_write.table_select = TW_REMAP;
+    table_write.port         = 4'd3;
+    table_write.index        = 5'(index);
+    table_write.data         = {16'd0, eaxc};
+    @(negedge ctl_clk);
+    table_write.valid        = 1'b0;
+    repeat (20) @(negedge ctl_clk);
+    remap_model[index] = eaxc;
+  endtask
+
+  task automatic reset_sequences();
+    for (int i = 0; i < 32; i++) begin
+      seq_model[i][0] = 0;
+      seq_model[i][1] = 0;
+    end
+  endtask
+
+  // ==========================================================================
+  // Tests
+  // ==========================================================================
+
+  task automatic test_whole_copies();
+    Copy c;
+    c = whole(0, PLANE_U, 0, 2, 1, CLASS_U_DL, -10_000);
+    send(c);
+    c = whole(1, PLANE_C, 0, 3, 1, CLASS_C_DL, -10_000);
+    send(c);
+    c = whole(1, PLANE_C, 1, 1, 2, CLASS_C_UL, -10_000);
+    send(c);
+    c = whole(0, PLANE_U, 0, 1, 1, CLASS_U_DL, -10_000);
+    send(c);
+    settle();
+    check_counts("whole copies");
+  endtask
+
+  task automatic test_partial_copies();
+    Copy c;
+    // Type 3 with scattered sections, so extents start mid-word
+    c = whole(0, PLANE_C, 1, 9, 4, CLASS_C_DL, -10_000);
+    make_partial(c, 64'b1_0010_0110);
+    send(c);
+    // Tagged U-plane, one section of three
+    c = whole(1, PLANE_U, 0, 3, 5, CLASS_U_DL, -10_000);
+    make_partial(c, 64'b010);
+    send(c);
+    // Short partial copy, padded to 60
+    c = whole(0, PLANE_C, 0, 4, 6, CLASS_C_DL, -10_000);
+    make_partial(c, 64'b0001);
+    check(c.bytes.size() < 60, "short partial copy built");
+    send(c);
+    settle();
+    check_counts("partial copies");
+  endtask
+
+  task automatic test_pending_status();
+    Copy c;
+    longint written_at;
+    // Partial copy waits for its trailer, which comes 4 us after the data
+    c = whole(0, PLANE_C, 0, 6, 7, CLASS_C_DL, -10_000);
+    make_partial(c, 64'b10_1010);
+    c.status_final = 1'b0;
+    c.trailer_delay = 360;
+    send(c);
+    // Same, trailer bad: discarded, no sequence ID
+    c = whole(0, PLANE_C, 0, 6, 7, CLASS_C_DL, -10_000);
+    make_partial(c, 64'b01_0101);
+    c.status_final = 1'b0;
+    c.trailer_bad = 1'b1;
+    c.trailer_delay = 100;
+    c.outcome = OUT_BAD;
+    send(c);
+    // Whole copy starts on the threshold and its trailer says good
+    c = whole(0, PLANE_U, 0, 8, 7, CLASS_U_DL, -10_000);
+    c.status_final = 1'b0;
+    c.trailer_delay = 10;
+    send(c);
+    // Whole copy under way when its trailer says bad
+    c = whole(0, PLANE_U, 0, 8, 7, CLASS_U_DL, -10_000);
+    c.status_final = 1'b0;
+    c.trailer_bad = 1'b1;
+    c.trailer_delay = 10;
+    c.outcome = OUT_INVERTED;
+    send(c);
+    // Whole copy whose bad trailer is in before its window opens
+    c = whole(0, PLANE_U, 0, 2, 8, CLASS_U_DL, 30_000);
+    c.status_final = 1'b0;
+    c.trailer_bad = 1'b1;
+    c.outcome = OUT_BAD;
+    send(c);
+    settle();
+    check_counts("pending status");
+  endtask
+
+  task automatic test_partial_waits_for_trailer();
+    Copy c;
+    int frames_before;
+    c = whole(0, PLANE_C, 0, 4, 9, CLASS_C_DL, -10_000);
+    make_partial(c, 64'b0110);
+    c.status_final = 1'b0;
+    c.trailer_delay = 900;         // 10 us
+    frames_before = frames_seen;
+    send(c);
+    wait (writer_busy);
+    repeat (700) @(posedge dp_clk);
+    check(frames_seen == frames_before && !in_frame, "pending partial copy held until its trailer");
+    settle();
+    check(frames_seen == frames_before + 1, "pending partial copy sent after its trailer");
+    check_counts("partial waits");
+  endtask
+
+  task automatic test_underrun();
+    Copy c;
+    c = whole(0, PLANE_U, 0, 10, 10, CLASS_U_DL, -10_000);
+    c.stall_after = 40;
+    c.stall_cycles = 900;
+    c.outcome = OUT_UNDERRUN;
+    send(c);
+    c = whole(0, PLANE_U, 0, 2, 10, CLASS_U_DL, -10_000);
+    send(c);
+    // A flush trailer cuts the copy short in mid-frame
+    c = whole(0, PLANE_U, 0, 10, 11, CLASS_U_DL, -10_000);
+    c.stall_after = 45;
+    c.stall_cycles = 0;
+    c.cut_short = 1'b1;
+    c.trailer_delay = 0;
+    c.outcome = OUT_INVERTED;
+    send(c);
+    c = whole(0, PLANE_C, 0, 2, 11, CLASS_C_DL, -10_000);
+    send(c);
+    settle();
+    check_counts("underrun");
+  endtask
+
+  task automatic test_windows();
+    Copy c;
+    int length;
+    logic [23:0] close_target;
+
+    // Early: waits, then leaves in the first cycle its window allows
+    c = whole(0, PLANE_U, 0, 2, 12, CLASS_U_DL, 40_000);
+    c.prompt = 1'b1;
+    send(c);
+    settle();
+
+    // Late: the window closed before the copy could fit
+    c = whole(0, PLANE_U, 0, 2, 12, CLASS_U_DL, -56_000);
+    c.outcome = OUT_LATE;
+    send(c);
+    settle();
+    c = whole(0, PLANE_U, 0, 2, 12, CLASS_U_DL, -10_000);
+    send(c);
+    settle();
+    check_counts("windows");
+
+    // Edge of the close rule: a copy that just fits and one 64 ns short
+    for (int k = 0; k < 2; k++) begin
+      c = whole(0, PLANE_C, 0, 2, 13, CLASS_C_DL, 0);
+      length = (c.bytes.size() < 60 ? 60 : c.bytes.size());
+      // Held early until its window opens, then the close edge decides
+      cfg.window[CLASS_C_DL].close_units = 16'(1000 - (2 * GUARD + (length + 12) * 8 + 63) / 64 + k);
+      c.air_time = air_for(CLASS_C_DL, 20_000);
+      close_target = close_ns(c) - 24'(GUARD);
+      if (k == 0) c.prompt = 1'b1;
+      else c.outcome = OUT_LATE;
+      send(c);
+      settle();
+      $display("close edge case %0d: fits with %0d ns to spare at the open", k,
+               signed_diff(close_target, open_ns(c) + 24'(GUARD) + 24'(wire_ns(c))));
+    end
+    cfg.window[CLASS_C_DL].close_units = 16'd100;
+    check_counts("close edge");
+  endtask
+
+  task automatic test_sequence_ids();
+    Copy c;
+    // Two indices, both planes, with a late copy in the middle
+    for (int i = 0; i < 12; i++) begin
+      c = whole(0, (i % 2) ? PLANE_C : PLANE_U, 0, 1, 14 + (i % 3 == 0), (i % 2) ? CLASS_C_DL : CLASS_U_DL,
+                -10_000);
+      if (i == 5) begin
+        c.air_time = air_for(c.tclass, -60_000);
+        c.outcome = OUT_LATE;
+      end
+      send(c);
+    end
+    settle();
+    check_counts("sequence IDs");
+  endtask
+
+  task automatic test_gaps();
+    Copy c;
+    int first;
+    // Back-to-back copies already waiting: 8-byte gaps
+    for (int i = 0; i < 20; i++) begin
+      c = whole(0, PLANE_U, 0, 1, 16, CLASS_U_DL, -10_000);
+      c.header_delay = (i == 0) ? 0 : 0;
+      send(c);
+    end
+    first = gaps.size();
+    settle();
+    for (int i = first + 3; i < gaps.size(); i++)
+      check(gaps[i] == 8, $sformatf("gap %0d bytes while behind", gaps[i]));
+    // A copy that arrives after the port went idle: at least 12 bytes
+    c = whole(0, PLANE_U, 0, 1, 16, CLASS_U_DL, -10_000);
+    c.header_delay = 2000;
+    send(c);
+    settle();
+    check(gaps[$] >= 12, $sformatf("gap %0d bytes when not behind", gaps[$]));
+    check_counts("gaps");
+  endtask
+
+  task automatic test_time_invalid();
+    Copy c;
+    // Copies waiting while the time is invalid are dropped
+    c = whole(0, PLANE_U, 0, 2, 17, CLASS_U_DL, 20_000);
+    c.outcome = OUT_TIME;
+    send(c);
+    repeat (300) @(posedge tx_clk);
+    @(negedge tx_clk);
+    time_valid = 1'b0;
+    repeat (500) @(posedge tx_clk);
+    @(negedge tx_clk);
+    time_valid = 1'b1;
+    settle();
+    // A step in mid-frame: the frame completes, the held one is dropped
+    c = whole(0, PLANE_U, 0, 10, 17, CLASS_U_DL, -10_000);
+    send(c);
+    c = whole(0, PLANE_U, 0, 2, 17, CLASS_U_DL, -10_000);
+    c.outcome = OUT_TIME;
+    send(c);
+    wait (in_frame);
+    repeat (50) @(posedge tx_clk);
+    @(negedge tx_clk);
+    time_step = 1'b1;
+    time_valid = 1'b0;
+    @(negedge tx_clk);
+    time_step = 1'b0;
+    repeat (1500) @(posedge tx_clk);
+    @(negedge tx_clk);
+    time_valid = 1'b1;
+    settle();
+    check_counts("time invalid");
+  endtask
+
+  task automatic test_remap_and_history();
+    Copy c, tagged_copy;
+    int first;
+    remap(18, 16'hBEEF);
+    first = history.size();
+    tagged_copy = whole(1, PLANE_C, 1, 2, 18, CLASS_C_UL, -10_000);
+    send(tagged_copy);
+    c = whole(0, PLANE_U, 0, 1, 18, CLASS_U_DL, -10_000);
+    send(c);
+    settle();
+    check(history.size() == first + 2, "one history entry per launched copy");
+    if (history.size() == first + 2) begin
+      hist_t h = history[first];
+      check(h.eaxc == 16'hBEEF && h.seq_id == 8'(tagged_copy.seq_id) && h.plane == PLANE_C && h.vlan
+            && h.tclass == 2'(CLASS_C_UL) && h.length == 11'(tagged_copy.bytes.size()) && !h.inverted_fcs
+            && h.frame_id == tagged_copy.bytes[27],
+            "history header fields");
+      check(h.section_id == 12'd0 && h.start_prb == 10'd7 && h.num_prb == 8'd2,
+            "history first section of a type 3 message");
+      h = history[first + 1];
+      check(h.section_id == 12'd0 && h.start_prb == 10'd7 && h.num_prb == 8'd2
+            && h.length == 11'(c.bytes.size()) && h.frame_id == c.bytes[23]
+            && h.symbol_id == c.bytes[25][5:0],
+            "history fields of a U-plane copy");
+    end
+    check_counts("remap and history");
+  endtask
+
+  task automatic test_many_copies();
+    Copy c;
+    // More copies than the record FIFO holds, all open at once
+    for (int i = 0; i < 40; i++) begin
+      c = whole(0, PLANE_C, 0, 1, 19, CLASS_C_DL, -20_000);
+      send(c);
+    end
+    settle();
+    check_counts("many copies");
+  endtask
+
+  task automatic test_dp_reset();
+    Copy c;
+    int writes_before;
+    // dp reset while a copy is on the wire: it completes with filler
+    c = whole(0, PLANE_U, 0, 12, 20, CLASS_U_DL, -10_000);
+    c.stall_after = 30;
+    c.stall_cycles = 3000;
+    c.outcome = OUT_UNDERRUN;
+    send(c);
+    wait (in_frame);
+    repeat (100) @(posedge dp_clk);
+    @(negedge dp_clk);
+    dp_rst = 1'b1;
+    writer_abort = 1'b1;
+    wait (!writer_busy);
+    writer_abort = 1'b0;
+    // Queued during the reset, so its header is offered in the first cycle
+    // the FIFO accepts again
+    writes_before = first_cycle_writes;
+    c = whole(0, PLANE_U, 0, 1, 21, CLASS_U_DL, -10_000);
+    send(c);
+    repeat (20) @(negedge dp_clk);
+    dp_rst = 1'b0;
+    settle();
+    check(first_cycle_writes == writes_before + 1, "write taken in the first cycle after a dp reset");
+    check_counts("dp reset");
+  endtask
+
+  task automatic test_tx_reset();
+    Copy c;
+    int writes_before;
+    // tx reset in mid-frame: the outputs go idle at once and the frame is cut
+    c = whole(0, PLANE_U, 0, 10, 1, CLASS_U_DL, -10_000);
+    c.outcome = OUT_LOST;
+    send(c);
+    c = whole(0, PLANE_U, 0, 2, 1, CLASS_U_DL, -10_000);
+    c.outcome = OUT_NONE;
+    send(c);
+    wait (in_frame);
+    repeat (200) @(posedge tx_clk);
+    @(negedge tx_clk);
+    tx_rst = 1'b1;
+    writer_abort = 1'b1;
+    wait (!writer_busy);
+    to_write = {};
+    writer_abort = 1'b0;
+    reset_sequences();
+    writes_before = first_cycle_writes;
+    c = whole(0, PLANE_C, 0, 1, 1, CLASS_C_DL, -10_000);
+    send(c);
+    repeat (10) @(negedge tx_clk);
+    tx_rst = 1'b0;
+    settle();
+    check(first_cycle_writes == writes_before + 1, "write taken in the first cycle after a tx reset");
+    check(tx_en_idle_in_reset, "outputs idle during the tx reset");
+    check_counts("tx reset");
+  endtask
+
+  task automatic test_port_disabled();
+    Copy c;
+    // A disabled port launches nothing, so a waiting copy goes late
+    cfg.enable = 1'b0;
+    c = whole(0, PLANE_U, 0, 1, 22, CLASS_U_DL, -50_000);
+    c.outcome = OUT_LATE;
+    send(c);
+    settle();
+    cfg.enable = 1'b1;
+    c = whole(0, PLANE_U, 0, 1, 22, CLASS_U_DL, -10_000);
+    send(c);
+    settle();
+    check_counts("port disabled");
+  endtask
+
+  // ==========================================================================
+  // Sequence
+  // ==========================================================================
+
+  initial begin
+    string name;
+    if (!$value$plusargs("test=%s", name)) name = "all";
+    for (int i = 0; i < 32; i++) remap_model[i] = 16'h0000;
+    reset_sequences();
+
+    repeat (10) @(negedge ctl_clk);
+    ctl_rst = 1'b0;
+    tx_rst = 1'b0;
+    dp_rst = 1'b0;
+    for (int i = 0; i < 24; i++) remap(i, 16'h4000 + 16'(i * 17));
+    wait (pf_ready);
+    repeat (20) @(posedge tx_clk);
+
+    test_whole_copies();
+    test_partial_copies();
+    test_pending_status();
+    test_partial_waits_for_trailer();
+    test_underrun();
+    test_windows();
+    test_sequence_ids();
+    test_gaps();
+    test_time_invalid();
+    test_remap_and_history();
+    test_many_copies();
+    test_port_disabled();
+    test_dp_reset();
+    test_tx_reset();
+
+    $display("%0d frames seen", frames_seen);
+    $display("%0d passed, %0d failed", passed, failed);
+    if (failed != 0 || passed == 0) $fatal(1, "txport testbench failed");
+    $finish;
+  end
+
+  initial begin
+    #(20.0e6);
+    $fatal(1, "txport testbench timed out");
+  end
+
+endmodule
