@@ -1,0 +1,97 @@
+// ============================================================================
+// fh_cfg_sync.sv : quasi-static bus crossing with commit handshake
+// ============================================================================
+
+module fh_cfg_sync
+  import fh_pkg::*;
+#(
+  parameter int               WIDTH = 32,
+  parameter logic [WIDTH-1:0] INIT  = '0
+) (
+  input  logic             src_clk,
+  input  logic             src_rst,
+  input  logic [WIDTH-1:0] src_data,
+  input  logic             src_commit,
+  output logic             src_busy,
+
+  input  logic             dst_clk,
+  input  logic             dst_rst,
+  output logic [WIDTH-1:0] dst_data,
+  output logic             dst_update
+);
+
+  // Power-on values stand in for a reset on the crossing flops, which no
+  // single domain reset may clear.
+  /* verilator lint_off PROCASSINIT */
+
+  // ==========================================================================
+  // Source side
+  // ==========================================================================
+
+  // hold, request and acknowledge carry configuration, which only the power-on
+  // value clears. A reset of either side alone leaves the last committed value
+  // in place and lets a handshake in flight finish.
+  logic [WIDTH-1:0] hold        = INIT;
+  logic             request     = 1'b0;
+  logic             pending     = 1'b0;
+  logic             acknowledge = 1'b0;
+  logic             acknowledge_sync;
+
+  fh_sync_bit sync_acknowledge (
+    .clk (src_clk),
+    .d   (acknowledge),
+    .q   (acknowledge_sync)
+  );
+
+  assign src_busy = (request != acknowledge_sync) || pending;
+
+  // A commit while busy is remembered, and the bus is sampled again when the
+  // acknowledge returns, so the last value committed always arrives.
+  always_ff @(posedge src_clk) begin
+    if (request == acknowledge_sync && !src_rst && (src_commit || pending)) begin
+      hold    <= src_data;
+      request <= ~request;
+      pending <= 1'b0;
+    end else if (!src_rst && src_commit) begin
+      pending <= 1'b1;
+    end
+  end
+
+  // ==========================================================================
+  // Destination side
+  // ==========================================================================
+
+  logic             request_sync;
+  logic [1:0]       settle;
+  logic [WIDTH-1:0] captured = INIT;
+
+  fh_sync_bit sync_request (
+    .clk (dst_clk),
+    .d   (request),
+    .q   (request_sync)
+  );
+
+  // hold is captured two cycles after the toggle is seen, so its bits have
+  // had three destination cycles to settle. The capture path is bounded by a
+  // maximum delay of one destination period.
+  always_ff @(posedge dst_clk) begin
+    dst_update <= 1'b0;
+    if (dst_rst) begin
+      settle <= '0;
+    end else if (request_sync != acknowledge && settle == 2'd0) begin
+      settle <= 2'd1;
+    end else if (settle == 2'd1) begin
+      settle <= 2'd2;
+    end else if (settle == 2'd2) begin
+      settle      <= '0;
+      captured    <= hold;
+      acknowledge <= request_sync;
+      dst_update  <= 1'b1;
+    end
+  end
+
+  assign dst_data = captured;
+
+  /* verilator lint_on PROCASSINIT */
+
+endmodule
