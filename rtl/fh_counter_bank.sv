@@ -1,0 +1,368 @@
+// ============================================================================
+// fh_counter_bank.sv : event counters in one read-modify-write RAM
+// ============================================================================
+
+module fh_counter_bank
+  import fh_pkg::*;
+#(
+  parameter int               LINES       = 32,
+  parameter int               AMOUNT_W    = 11,
+  parameter logic [LINES-1:0] AMOUNT_MASK = '0
+) (
+  input  logic                           clk,
+  input  logic                           rst,
+
+  input  logic [LINES-1:0]               event_pulse,
+  input  logic [LINES-1:0][AMOUNT_W-1:0] event_amount,
+
+  input  logic                           access_valid,
+  output logic                           access_ready,
+  input  logic                           access_write,
+  input  logic [8:0]                     access_index,
+  output logic                           access_done,
+  output logic [31:0]                    access_data
+);
+
+  // ==========================================================================
+  // Sizes
+  // ==========================================================================
+
+  // An access takes the drain slot of its cycle and is followed by at least
+  // SPACING - 1 drain cycles, so a line is drained at least once in SPAN
+  // cycles and its accumulator holds at most SPAN events.
+  localparam int SPACING  = 4;
+  localparam int SPAN     = (SPACING * LINES + SPACING - 1) / (SPACING - 1);
+  localparam int PULSE_W  = $clog2(SPAN + 2);
+  localparam int ACC_W    = $clog2(SPAN * (2 ** AMOUNT_W - 1) + 1);
+  localparam int INDEX_W  = $clog2(LINES);
+  localparam int GROUPS_1 = (LINES + 7) / 8;
+  localparam int GROUPS_2 = (GROUPS_1 + 7) / 8;
+
+  if (LINES < 2 || LINES > 256) begin : bad_size
+    $fatal(1, "fh_counter_bank: LINES must lie in 2..256");
+  end
+
+  localparam logic [1:0] OP_DRAIN = 2'd0;
+  localparam logic [1:0] OP_CLEAR = 2'd1;
+  localparam logic [1:0] OP_READ  = 2'd2;
+  localparam logic [1:0] OP_NULL  = 2'd3;   // access to an index past the last line
+
+  // ==========================================================================
+  // Pulse accumulators are XNOR LFSRs
+  // ==========================================================================
+
+  // A maximal XNOR LFSR of n bits steps through 2^n - 1 states from zero, so
+  // it counts up to 2^n - 2 with one LUT of feedback and no carry chain. The
+  // state is turned back into a count once, after the selection tree.
+  function automatic logic [PULSE_W-1:0] lfsr_taps();
+    unique case (PULSE_W)
+      3:       return PULSE_W'(9'b0_0000_0110);
+      4:       return PULSE_W'(9'b0_0000_1100);
+      5:       return PULSE_W'(9'b0_0001_0100);
+      6:       return PULSE_W'(9'b0_0011_0000);
+      7:       return PULSE_W'(9'b0_0110_0000);
+      8:       return PULSE_W'(9'b0_1011_1000);
+      default: return PULSE_W'(9'b1_0001_0000);
+    endcase
+  endfunction
+
+  localparam logic [PULSE_W-1:0] TAPS = lfsr_taps();
+
+  function automatic logic [PULSE_W-1:0] lfsr_next(input logic [PULSE_W-1:0] state);
+    return {state[PULSE_W-2:0], ~^(state & TAPS)};
+  endfunction
+
+  function automatic logic [2**PULSE_W-1:0][PULSE_W-1:0] lfsr_counts();
+    logic [2**PULSE_W-1:0][PULSE_W-1:0] counts;
+    logic [PULSE_W-1:0] state;
+    counts = '0;
+    state  = '0;
+    for (int count = 0; count < 2 ** PULSE_W - 1; count++) begin
+      counts[state] = PULSE_W'(count);
+      state = lfsr_next(state);
+    end
+    return counts;
+  endfunction
+
+  localparam logic [2**PULSE_W-1:0][PULSE_W-1:0] LFSR_COUNT = lfsr_counts();
+
+
+  // The datapath below has no reset, only power-on values. A domain reset must
+  // not lose events that are already accumulated or in flight, and the logic
+  // that raises events is quiet while it is held in reset.
+  /* verilator lint_off PROCASSINIT */
+
+  // ==========================================================================
+  // Access holding register
+  // ==========================================================================
+
+  // An access is taken into a holding register with its line already decoded.
+  // Once taken it is carried out, even through a reset, so the port answers
+  // every access it has accepted.
+  logic                held = 1'b0;
+  logic [1:0]          held_kind = OP_NULL;
+  logic [8:0]          held_index = '0;
+  logic [GROUPS_1-1:0] held_group = '0;
+  logic [7:0]          held_member = '0;
+  logic                issue_access;
+
+  assign access_ready = !rst && !held;
+
+  always_ff @(posedge clk) begin
+    if (access_valid && access_ready) begin
+      held       <= 1'b1;
+      held_index <= access_index;
+      if (access_index >= 9'(LINES))  held_kind <= OP_NULL;
+      else if (access_write)          held_kind <= OP_CLEAR;
+      else                            held_kind <= OP_READ;
+      for (int group = 0; group < GROUPS_1; group++)
+        held_group[group] <= access_write && access_index[8:3] == 6'(group);
+      for (int member = 0; member < 8; member++)
+        held_member[member] <= access_index[2:0] == 3'(member);
+    end else if (issue_access) begin
+      held <= 1'b0;
+    end
+  end
+
+  // ==========================================================================
+  // Slot choice: access or drain
+  // ==========================================================================
+
+  logic [INDEX_W-1:0]  drain_line = '0;
+  logic [GROUPS_1-1:0] drain_group = GROUPS_1'(1);
+  logic [7:0]          drain_member = 8'd1;
+  logic [1:0]          spacing_count = '0;
+
+  assign issue_access = held && spacing_count == 2'd0;
+
+  always_ff @(posedge clk) begin
+    if (issue_access)
+      spacing_count <= 2'(SPACING - 1);
+    else if (spacing_count != 2'd0)
+      spacing_count <= spacing_count - 2'd1;
+
+    if (!issue_access) begin
+      if (drain_line == INDEX_W'(LINES - 1)) begin
+        drain_line   <= '0;
+        drain_group  <= GROUPS_1'(1);
+        drain_member <= 8'd1;
+      end else begin
+        drain_line   <= drain_line + 1'b1;
+        drain_member <= {drain_member[6:0], drain_member[7]};
+        if (drain_member[7])
+          drain_group <= drain_group << 1;
+      end
+    end
+  end
+
+  // Stage 0 holds the chosen operation with its line as a group and member.
+  logic [1:0]          kind_0 = OP_NULL;
+  logic [8:0]          index_0 = '0;
+  logic                access_0 = 1'b0;
+  logic [GROUPS_1-1:0] group_hit = '0;
+  logic [7:0]          member_hit = '0;
+  logic [LINES-1:0]    capture;
+
+  always_ff @(posedge clk) begin
+    kind_0     <= issue_access ? held_kind : OP_DRAIN;
+    index_0    <= issue_access ? held_index : 9'(drain_line);
+    access_0   <= issue_access;
+    group_hit  <= issue_access ? held_group : drain_group;
+    member_hit <= issue_access ? held_member : drain_member;
+  end
+
+  // A read clears nothing, so its group is zero.
+  for (genvar line = 0; line < LINES; line++) begin : captures
+    assign capture[line] = group_hit[line / 8] && member_hit[line % 8];
+  end
+
+  // ==========================================================================
+  // Accumulators
+  // ==========================================================================
+
+  // Each line offers {event of this cycle, accumulated value} to the tree. A
+  // pulse line clears its LFSR when taken and the event of that cycle rides
+  // along. An amount line loads that cycle's amount instead.
+  logic [LINES-1:0][ACC_W:0] offered;
+
+  for (genvar line = 0; line < LINES; line++) begin : lines
+    if (AMOUNT_MASK[line]) begin : amount
+      logic [ACC_W-1:0] count = '0;
+      always_ff @(posedge clk)
+        count <= (capture[line] ? '0 : count) +
+                 (event_pulse[line] ? ACC_W'(event_amount[line]) : '0);
+      assign offered[line] = {1'b0, count};
+    end else begin : pulse
+      logic [PULSE_W-1:0] state = '0;
+      always_ff @(posedge clk)
+        if (capture[line])
+          state <= '0;
+        else if (event_pulse[line])
+          state <= lfsr_next(state);
+      assign offered[line] = {event_pulse[line], ACC_W'(state)};
+      // Only amount lines use their amount input.
+      /* verilator lint_off UNUSEDSIGNAL */
+      logic [AMOUNT_W-1:0] unused_amount;
+      /* verilator lint_on UNUSEDSIGNAL */
+      assign unused_amount = event_amount[line];
+    end
+  end
+
+  // ==========================================================================
+  // Selection tree, three registered levels of eight
+  // ==========================================================================
+
+  // Level one samples every group in the cycle the line is cleared, so the
+  // value taken is exactly what the line held.
+  logic [GROUPS_1-1:0][ACC_W:0] level_1;
+  logic [GROUPS_2-1:0][ACC_W:0] level_2;
+  logic [ACC_W:0]               selected;
+  logic [PULSE_W-1:0]           decoded_4;
+  logic [ACC_W-1:0]             value_4;
+  logic                         riding_4, amount_4;
+  logic [ACC_W-1:0]             drained_5, drained_6;
+  logic                         keep_6;
+  logic [1:0]  kind_1 = OP_NULL, kind_2 = OP_NULL, kind_3 = OP_NULL, kind_4 = OP_NULL,
+               kind_5 = OP_NULL, kind_6 = OP_NULL;
+  logic [8:0]  index_1, index_2, index_3, index_4, index_5, index_6;
+  logic        access_1 = 1'b0, access_2 = 1'b0, access_3 = 1'b0, access_4 = 1'b0,
+               access_5 = 1'b0, access_6 = 1'b0;
+
+  always_ff @(posedge clk) begin
+    for (int group = 0; group < GROUPS_1; group++) begin
+      level_1[group] <= '0;
+      for (int member = 0; member < 8; member++)
+        if (group * 8 + member < LINES && index_0[2:0] == 3'(member))
+          level_1[group] <= offered[group * 8 + member];
+    end
+    kind_1   <= kind_0;
+    index_1  <= index_0;
+    access_1 <= access_0;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int group = 0; group < GROUPS_2; group++) begin
+      level_2[group] <= '0;
+      for (int member = 0; member < 8; member++)
+        if (group * 8 + member < GROUPS_1 && index_1[5:3] == 3'(member))
+          level_2[group] <= level_1[group * 8 + member];
+    end
+    kind_2   <= kind_1;
+    index_2  <= index_1;
+    access_2 <= access_1;
+  end
+
+  always_ff @(posedge clk) begin
+    selected <= '0;
+    for (int member = 0; member < GROUPS_2; member++)
+      if (index_2[8:6] == 3'(member))
+        selected <= level_2[member];
+    kind_3   <= kind_2;
+    index_3  <= index_2;
+    access_3 <= access_2;
+  end
+
+  // The LFSR count table gets a register of its own at its output. Yosys
+  // turns the lookup into a ROM, which would otherwise take the selection
+  // register as its address register and put the table behind the tree.
+  always_ff @(posedge clk) begin
+    decoded_4 <= LFSR_COUNT[selected[PULSE_W-1:0]];
+    value_4   <= selected[ACC_W-1:0];
+    riding_4  <= selected[ACC_W];
+    amount_4  <= AMOUNT_MASK[index_3[INDEX_W-1:0]];
+    kind_4    <= kind_3;
+    index_4   <= index_3;
+    access_4  <= access_3;
+  end
+
+  // The event that arrived with a clear belongs after the clear, so a clear
+  // adds it to zero instead of the count. An amount line's clear adds nothing,
+  // its amount of that cycle is already in the accumulator.
+  always_ff @(posedge clk) begin
+    if (amount_4)
+      drained_5 <= (kind_4 == OP_CLEAR) ? '0 : value_4;
+    else if (kind_4 == OP_CLEAR)
+      drained_5 <= ACC_W'(riding_4);
+    else
+      drained_5 <= ACC_W'(decoded_4) + ACC_W'(riding_4);
+    kind_5    <= kind_4;
+    index_5   <= index_4;
+    access_5  <= access_4;
+    drained_6 <= drained_5;
+    keep_6    <= kind_5 != OP_CLEAR;
+    kind_6    <= kind_5;
+    index_6   <= index_5;
+    access_6  <= access_5;
+  end
+
+  // ==========================================================================
+  // Counter RAM with registered output and write-back forwarding
+  // ==========================================================================
+
+  // The RAM is read in stage 4 and its output register is used, so the count
+  // arrives in stage 6 and is written at the end of it. An operation one or
+  // two behind another on the same line reads too early, or meets the write in
+  // the RAM, so the newer of the two latest write-backs is forwarded over what
+  // it read. The choice is made a stage early to keep stage 6 to one LUT and
+  // the carry chain.
+  (* no_rw_check *)
+  logic [31:0] counters [LINES];
+  logic [31:0] read_5, stored;
+  logic [31:0] base;
+  logic [31:0] updated;
+  logic        writes_6;
+  logic        forward_6;
+  logic [31:0] forward_value_6;
+  logic [8:0]  written_index_1 = '0;
+  logic        written_1 = 1'b0;
+  logic [31:0] written_value_1;
+
+  initial
+    for (int line = 0; line < LINES; line++)
+      counters[line] = '0;
+
+  always_ff @(posedge clk) begin
+    read_5 <= counters[index_4[INDEX_W-1:0]];
+    stored <= read_5;
+  end
+
+  assign writes_6 = kind_6 == OP_DRAIN || kind_6 == OP_CLEAR;
+
+  always_ff @(posedge clk) begin
+    forward_6       <= (writes_6 && index_6 == index_5) ||
+                       (written_1 && written_index_1 == index_5);
+    forward_value_6 <= (writes_6 && index_6 == index_5) ? updated : written_value_1;
+    written_1       <= writes_6;
+    written_index_1 <= index_6;
+    written_value_1 <= updated;
+  end
+
+  assign base = forward_6 ? forward_value_6 : stored;
+
+  // Counters wrap at 2^32.
+  assign updated = (keep_6 ? base : 32'd0) + 32'(drained_6);
+
+  always_ff @(posedge clk)
+    if (writes_6)
+      counters[index_6[INDEX_W-1:0]] <= updated;
+
+  /* verilator lint_on PROCASSINIT */
+
+  // ==========================================================================
+  // Access response
+  // ==========================================================================
+
+  // The response leaves after the clear is written, so a read that follows it
+  // through the same port sees zero.
+  always_ff @(posedge clk) begin
+    access_done <= access_6;
+    access_data <= (kind_6 == OP_READ) ? base : 32'd0;
+  end
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic unused_bits;
+  /* verilator lint_on UNUSEDSIGNAL */
+  assign unused_bits = ^{index_1[8:6], index_2[5:0], index_3[8:INDEX_W], index_6[8:INDEX_W],
+                         value_4, member_hit};
+
+endmodule

@@ -1,0 +1,134 @@
+// ============================================================================
+// fh_history.sv : last 64 header records in dual-clock RAM
+// ============================================================================
+
+module fh_history
+  import fh_pkg::*;
+(
+  input  logic        wr_clk,
+  input  logic        wr_rst,
+  input  logic        wr_valid,
+  input  logic [95:0] wr_data,
+
+  input  logic        rd_clk,
+  input  logic        rd_select,
+  input  logic [8:0]  rd_addr,
+  output logic [35:0] rd_data,
+  output logic [31:0] rd_count_gray
+);
+
+  // ==========================================================================
+  // Slot layout, eight words per record
+  // ==========================================================================
+
+  // Word 0 holds a two-bit state that moves one Gray step at a time, from
+  // settled to writing and on to the next settled value. Words 1 to 4 hold the
+  // record number and the three data words. A reader that finds the same
+  // settled state before and after reading the other words has read one record
+  // whole, whatever the two clocks do.
+  localparam logic [2:0] WORD_STATE  = 3'd0;
+  localparam logic [2:0] WORD_RECORD = 3'd1;
+
+  logic [35:0] slots [512];
+
+  // The power-on state of every slot is settled for phase 1, as if record
+  // slot - 64 were there, so the first write of each slot flips one bit.
+  initial
+    for (int word = 0; word < 512; word++)
+      slots[word] = (word % 8 == 0) ? 36'h3_0000_0000 : 36'h0;
+
+  // ==========================================================================
+  // Write side
+  // ==========================================================================
+
+  // Record numbers and the write sequence survive a source reset, which only
+  // stops new records from being taken. A record is taken when the previous
+  // one has reached its last step. One offered sooner is discarded without a
+  // number, so a slot's records always alternate in phase.
+  /* verilator lint_off PROCASSINIT */
+  logic [31:0] next_record = '0;
+  logic [2:0]  step        = '0;
+  logic [95:0] held_data   = '0;
+  logic [31:0] count_gray  = '0;
+  /* verilator lint_on PROCASSINIT */
+
+  logic [31:0] following;
+  logic        take;
+  logic        phase;
+  logic        write_enable;
+  logic [8:0]  write_addr;
+  logic [35:0] write_word;
+
+  assign following = next_record + 1'b1;
+  assign take      = wr_valid && !wr_rst && (step == 3'd0 || step == 3'd6);
+  assign phase = next_record[6];
+
+  always_ff @(posedge wr_clk) begin
+    if (take) begin
+      held_data <= wr_data;
+      step      <= 3'd1;
+    end else if (step == 3'd6) begin
+      step <= 3'd0;
+    end else if (step != 3'd0) begin
+      step <= step + 3'd1;
+    end
+    if (step == 3'd6) begin
+      next_record <= following;
+      count_gray  <= following ^ (following >> 1);
+    end
+  end
+
+  // Steps: state to writing, record number, three data words, state settled.
+  always_comb begin
+    write_enable = step != 3'd0;
+    write_addr   = {next_record[5:0], WORD_STATE};
+    write_word   = '0;
+    unique case (step)
+      3'd1:    write_word[33:32] = {!phase, phase};
+      3'd2:    begin
+                 write_addr = {next_record[5:0], WORD_RECORD};
+                 write_word[31:0] = next_record;
+               end
+      3'd3:    begin
+                 write_addr = {next_record[5:0], 3'd2};
+                 write_word[31:0] = held_data[95:64];
+               end
+      3'd4:    begin
+                 write_addr = {next_record[5:0], 3'd3};
+                 write_word[31:0] = held_data[63:32];
+               end
+      3'd5:    begin
+                 write_addr = {next_record[5:0], 3'd4};
+                 write_word[31:0] = held_data[31:0];
+               end
+      3'd6:    write_word[33:32] = {phase, phase};
+      default: write_enable = 1'b0;
+    endcase
+  end
+
+  always_ff @(posedge wr_clk)
+    if (write_enable)
+      slots[write_addr] <= write_word;
+
+  // ==========================================================================
+  // Read side, ctl clock only
+  // ==========================================================================
+
+  // An unselected history holds its output register at zero, which the RAM
+  // does by itself, so the reader can OR the eleven outputs.
+  always_ff @(posedge rd_clk)
+    if (!rd_select)
+      rd_data <= '0;
+    else
+      rd_data <= slots[rd_addr];
+
+  // The count crosses in Gray code. It moves on the edge that settles a
+  // record, so every record below it is whole even if the source clock stops
+  // at once.
+  fh_sync_bit #(.WIDTH(32)) sync_count (
+    .clk (rd_clk),
+    .d   (count_gray),
+    .q   (rd_count_gray)
+  );
+
+endmodule
