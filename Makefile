@@ -21,10 +21,19 @@ SEED         ?= 1
 RTL_PKG      := rtl/fh_pkg.sv $(filter-out rtl/fh_pkg.sv,$(sort $(wildcard rtl/*_pkg.sv)))
 RTL_FILES    := $(RTL_PKG) $(filter-out $(RTL_PKG),$(sort $(wildcard rtl/*.sv)))
 
-.PHONY: all check tools lint pytest unit tb synth pack pnr pnr-seeds ooc model \
+.PHONY: all check tools pins lint pytest unit tb synth pack pnr pnr-seeds ooc model \
         fullrate mutants clean
 
 all: check
+
+# ============================================================================
+# CI entry point: every stage side by side, one summary line
+# ============================================================================
+
+CHECK_STAGES = pins lint pytest $(UNIT_TARGETS) tb pack mutants
+
+check: tools
+	tools/check_all.sh $(CHECK_STAGES)
 
 # ============================================================================
 # Tools present
@@ -35,6 +44,16 @@ tools:
 	  command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; \
 	done
 	@test -f "$(ECP5_BB)" || { echo "missing ECP5 cell library $(ECP5_BB)"; exit 1; }
+
+# ============================================================================
+# Pin plan
+# ============================================================================
+
+TRELLIS_DB   ?= $(dir $(shell command -v ecppack))../share/trellis/database
+IODB         := $(TRELLIS_DB)/ECP5/LFE5U-85F/iodb.json
+
+pins:
+	$(PYTHON) tools/check_pins.py $(LPF) rtl/$(TOP).sv $(IODB)
 
 # ============================================================================
 # Lint
@@ -55,7 +74,9 @@ pytest:
 # ============================================================================
 
 UNIT_TARGETS :=
--include $(wildcard tests/unit/*/unit.mk)
+include $(wildcard tests/unit/*/unit.mk)
+UNIT_TARGETS := $(sort $(UNIT_TARGETS) \
+                  $(patsubst tests/unit/%/unit.mk,unit-%,$(wildcard tests/unit/*/unit.mk)))
 
 unit: $(UNIT_TARGETS)
 
