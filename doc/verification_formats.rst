@@ -74,6 +74,8 @@ NUMEROLOGY              bit 0 mu
 HORIZON, GUARD          bits 15:0 (64 ns units, ns)
 UPLANE_COMP             bit 8 udCompHdr present in U-plane sections, bits 7:0
                         default udCompHdr
+TRIM                    bits 31:0 signed fraction added to every 8 ns step, in
+                        2^-32 ns, written before TOD_NEXT_SEC
 TOD_NEXT_SEC            bits 31:0 seconds set at the next PPS edge
 EAXC_MATCH + i          bit 16 valid, bits 15:0 eAxC ID
 port ENABLE             bit 0
@@ -144,13 +146,32 @@ After ``end`` the testbench reads every counter address and STATUS.
 5.1 Local time
 --------------
 
-The first PPS edge after TOD_NEXT_SEC was written sets the local time to that
-many seconds. The local time then advances at the reference rate
-``1 + ref_ppm x 1e-6`` against simulation time. A later edge with a phase
-error below 1 us slews the error out over the next second and from then on
-runs at the PPS rate. A larger error steps the time. An edge missing for
-1.001 s makes the time invalid until the next edge. Every copy not yet started
-when the time steps or becomes invalid is dropped (``tx_time_step``).
+The model follows the acquisition, slew and step rules of the specification
+on the PPS edges of the stream. An edge that comes less than 0.999 s after the
+previous accepted edge is ignored, and intervals are measured on the reference
+clock. The first accepted edge loads the local time with TOD_NEXT_SEC seconds.
+The time then advances at the reference rate ``1 + ref_ppm x 1e-6`` against
+simulation time, scaled by ``1 + TRIM x 2^-32 / 8`` when TRIM was written, until
+an edge that ends a measured interval (0.999 s to 1.001 s) makes it follow PPS.
+At that edge a phase error below 1 us is slewed out over the next second and a
+larger one steps the time.
+
+The time becomes valid 2,048 tx cycles (``16,384 ns / (1 + ref_ppm x 1e-6)``)
+after the load edge when TRIM was written, and otherwise the same time after
+the first edge that ends a measured interval. A step at a later edge makes it
+invalid for 2,048 tx cycles. No accepted edge for 1.001 s makes it invalid, and
+it is acquired again without the host: the next edge steps it, and it becomes
+valid 2,048 tx cycles after the following edge that ends a measured interval.
+Every copy not yet started when the time steps or becomes invalid is dropped
+(``tx_time_step``).
+
+The model refuses a stream with frames in which the time never becomes valid
+before ``end``, because its traffic would test nothing but ``rx_time_invalid``.
+A CI stream is far shorter than the second that a measured interval takes, so
+it must write TRIM. The model also refuses a stream in which a message's
+application header is processed within 1 us of a PPS edge or of the moment the
+time turns valid or loses PPS, because the crossing of the valid flag into dp
+cannot be called that closely.
 
 5.2 Pipeline allowances
 -----------------------
@@ -239,9 +260,10 @@ such a frame cannot be called.
 ---------------------
 
 A copy that is launched in one run of section 5.2 and not in the other, or
-whose FCS or defined bytes differ between them, is marginal. So is a copy of a
-bad frame whose start lies within 1 us of the moment its frame's status
-reaches the MAC, because the start and the status race in the RTL. The checker
+whose FCS or defined bytes differ between them, is marginal. So is a whole
+copy of a bad frame whose start lies within 1 us of the moment its frame's
+status reaches the MAC, because the start and the status race in the RTL. A
+partial copy never races, because it starts only with its trailer. The checker
 accepts it present or absent. A counter that differs between the runs is
 written as a range. The generator refuses a stream with any marginal copy or
 counter range, so the committed streams have none.
@@ -273,7 +295,11 @@ Message checks in dp            unknown eAxC, duplicate, time invalid, horizon,
                                 last ID of a good frame
 Duplicate history               cleared by a DU loss and by a du or dp reset
 Partial copy of a bad frame     a candidate whose frame ends bad before its shape
-                                is fixed counts ``tx_bad_frame``
+                                is fixed counts ``tx_bad_frame``, and so does a
+                                partial copy whose status was pending at the read,
+                                since its trailer reports the bad status
+Acquisition after PPS loss      the edge after the loss steps the time, and a TRIM
+                                written before the first load does not count again
 ``tx_inverted_fcs``             every copy launched with an inverted FCS;
                                 ``tx_underrun`` those whose data stopped
 ``tx_flushed``                  every copy queued, in the port FIFO or not yet
@@ -318,7 +344,9 @@ when nothing was checked, or when a file cannot be read.
 
 The streams written by ``tools/gen_streams.py`` are listed below. Their seeds
 are fixed, so the files are the same on every run. The first ten are
-committed and run in CI, each with under about 300 us of traffic.
+committed and run in CI, each with under about 350 us of traffic. Every stream
+writes TRIM as 0 before TOD_NEXT_SEC and has one PPS edge at 1 us, so the time
+is valid from 17.4 us on. No frame starts earlier than 3 us after that.
 
 ========================== ====================================================
 Stream                     Content

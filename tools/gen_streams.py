@@ -18,6 +18,7 @@ from fhref import regmap as rm  # noqa: E402
 from fhref.airtime import LocalClock, next_symbol  # noqa: E402
 
 MID_BUILD_NS = 800.0
+TRAFFIC_AFTER_VALID_NS = 3000.0
 SIZE_LIMIT = 2_000_000
 BFP9 = 0x91
 BFP14 = 0xE1
@@ -46,13 +47,14 @@ class PortSetup:
 
 class Setup:
     def __init__(self, mu=1, horizon_us=200.0, guard_ns=256, comp_present=False,
-                 comp_default=BFP9, tod=1000):
+                 comp_default=BFP9, tod=1000, trim=0):
         self.mu = mu
         self.horizon_us = horizon_us
         self.guard_ns = guard_ns
         self.comp_present = comp_present
         self.comp_default = comp_default
         self.tod = tod
+        self.trim = trim
         self.eaxcs = []
         self.ports = [PortSetup(p) for p in range(rm.NUM_PORTS)]
 
@@ -78,8 +80,14 @@ class Setup:
             (rm.REG_NUMEROLOGY, self.mu),
             (rm.REG_HORIZON, units(self.horizon_us)),
             (rm.REG_UPLANE_COMP, int(self.comp_present) << 8 | self.comp_default),
-            (rm.REG_TOD_NEXT_SEC, self.tod),
         ]
+
+        # A stream is far shorter than the second a measured interval needs, so
+        # TRIM is written before the load and the time is valid 2,048 tx cycles
+        # after the first PPS edge.
+        if self.trim is not None:
+            regs.append((rm.REG_TRIM, self.trim & 0xFFFFFFFF))
+        regs.append((rm.REG_TOD_NEXT_SEC, self.tod))
         if self.guard_ns != rm.GUARD_DEFAULT_NS:
             regs.append((rm.REG_GUARD, self.guard_ns))
         for index, eaxc in enumerate(self.eaxcs):
@@ -113,15 +121,15 @@ class Setup:
 class Traffic:
     """Places DU frames in time and gives each message its air time."""
 
-    def __init__(self, setup, du_ppm=0.0, ref_ppm=0.0, t_pps=1000.0, t_start=5000.0, seed=1):
+    def __init__(self, setup, du_ppm=0.0, ref_ppm=0.0, t_pps=1000.0, seed=1):
         self.setup = setup
         self.du_ppm = du_ppm
         self.ref_ppm = ref_ppm
-        self.clock = LocalClock(ref_ppm)
+        self.clock = LocalClock(ref_ppm, trim=setup.trim)
         self.clock.pps(t_pps, setup.tod)
         self.items = [Item("pps", t_pps)]
         self.byte_ns = 8.0 / (1.0 + du_ppm * 1e-6)
-        self.t_next = t_start
+        self.t_next = t_pps + self.clock.settle_ns + TRAFFIC_AFTER_VALID_NS
         self.seq = defaultdict(int)
         self.rng = random.Random(seed)
         self.notes = []
@@ -162,11 +170,8 @@ class Traffic:
         otherwise the air time is the next symbol start at least delta away.
         """
         build, key = message
-        probe = build((0, 0, 0, 0), 0)
-        parsed = fr.parse(probe, self.setup.comp_present, self.setup.comp_default, self.setup.mu)
-        header_end = parsed.header_end or 26
         t = max(self.t_next, at or 0.0)
-        header_delay = (8 + header_end) * self.byte_ns + MID_BUILD_NS
+        header_delay = self.header_delay(message)
         local = self.clock.local(t + header_delay)
         air, frame_id, subframe, slot, symbol = next_symbol(self.setup.mu, int(local + delta_us * 1000))
         if exact:
@@ -189,6 +194,13 @@ class Traffic:
         self.t_next = t + (8 + len(frame) + gap_bytes) * self.byte_ns
         self.last_air = air
         return t
+
+    def header_delay(self, message):
+        """Frame start to the builder's step on the application header."""
+        build, _ = message
+        probe = build((0, 0, 0, 0), 0)
+        parsed = fr.parse(probe, self.setup.comp_present, self.setup.comp_default, self.setup.mu)
+        return (8 + (parsed.header_end or 26)) * self.byte_ns + MID_BUILD_NS
 
     def idle(self, us):
         self.t_next += us * 1000
@@ -545,6 +557,15 @@ def min_flood_lifetime(seed):
     traffic = Traffic(setup, seed=seed)
     small = traffic.uplane(0x1001, [fr.USection(1, 0, 1, BFP9)])
     delta = 613.0 - 42.0
+
+    # Start the flood just after local time plus delta has passed a symbol
+    # start, so that the first window opens as late as the symbol grid allows.
+    # The flood ahead of the held partial copies is then long enough that the
+    # third of them overflows, while the two that fit leave room for the flood.
+    header_delay = traffic.header_delay(small)
+    passed = traffic.clock.local(traffic.t_next + header_delay) + delta * 1000
+    air = next_symbol(setup.mu, int(passed))[0]
+    traffic.t_next = traffic.clock.sim_time(air - delta * 1000 + rm.UNITS_NS) - header_delay
     t_first = traffic.place(small, delta)
     first_open = traffic.clock.sim_time(traffic.last_air - 50_000)
 

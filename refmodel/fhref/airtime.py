@@ -73,47 +73,62 @@ def next_symbol(mu, local_ns):
 class LocalClock:
     """Local time of day as a piecewise linear function of simulation time.
 
-    The first PPS edge after TOD_NEXT_SEC was written sets the time to that
-    many seconds. The time then advances at the reference rate until a second
-    PPS edge lets the trim follow PPS. Later edges slew an error below 1 us
-    over the next second and step a larger one, which invalidates the time
-    for one cycle. No edge for 1.001 s invalidates the time until the next
-    edge, which steps it.
+    The first accepted PPS edge after TOD_NEXT_SEC was written loads the time
+    with that many seconds. It runs at the reference rate, corrected by a TRIM
+    that the host wrote, until an edge that ends a measured interval lets it
+    follow PPS. The time becomes valid 2,048 tx cycles after the first edge at
+    or after the load that ends a measured interval, or after the load edge
+    itself when the host wrote TRIM. Later edges slew an error below 1 us over
+    the next second and step a larger one, which makes the time invalid for
+    2,048 tx cycles. No edge for 1.001 s makes the time invalid, and the next
+    edge steps it and starts a new acquisition.
     """
 
     SLEW_LIMIT_NS = 1000
+    ACCEPT_NS = 999_000_000
     HOLDOVER_NS = 1_001_000_000
-    STEP_INVALID_NS = 8
+    SETTLE_CYCLES = 2048
+    TX_CYCLE_NS = 8
 
-    def __init__(self, ref_ppm):
+    def __init__(self, ref_ppm, trim=None):
         self.ref_rate = 1.0 + ref_ppm * 1e-6
+        self.trim = trim
+        # TRIM is a signed fraction of a nanosecond, in 2^-32 ns, added to every 8 ns step
+        self.free_rate = self.ref_rate * (1.0 + (trim or 0) / 2 ** 32 / self.TX_CYCLE_NS)
         self.segments = []        # (t_sim, local_ns, rate), sorted by t_sim
-        self.pps_times = []
-        self.steps = []           # simulation times of steps after the first alignment
-        self.valid_from = None
+        self.pps_times = []       # accepted edges
+        self.valid_from = None    # start of the current valid period, None while acquiring
+        self.first_valid = None
+
+    @property
+    def settle_ns(self):
+        """2,048 tx cycles in simulation time."""
+        return self.SETTLE_CYCLES * self.TX_CYCLE_NS / self.ref_rate
 
     def _holdover_sim(self):
         return self.HOLDOVER_NS / self.ref_rate
 
+    def _valid_after(self, t):
+        self.valid_from = t + self.settle_ns
+        if self.first_valid is None:
+            self.first_valid = self.valid_from
+
     def valid(self, t):
+        """Whether the time is valid at t. Events up to t must have been applied."""
         if self.valid_from is None or t < self.valid_from:
             return False
         last = max(p for p in self.pps_times if p <= t)
-        if t - last > self._holdover_sim():
-            return False
-        return not any(s <= t < s + self.STEP_INVALID_NS for s in self.steps)
+        return t - last <= self._holdover_sim()
 
-    def invalid_events(self, t_end):
-        """Simulation times at which a valid time becomes invalid, up to t_end."""
-        events = list(self.steps)
-        for index, p in enumerate(self.pps_times):
-            nxt = self.pps_times[index + 1] if index + 1 < len(self.pps_times) else t_end
-            if p >= self.valid_from and nxt - p > self._holdover_sim():
-                events.append(p + self._holdover_sim())
-        return sorted(e for e in events if e <= t_end)
+    def changes_near(self, t, margin):
+        """True when the time turns valid or loses PPS within margin of t."""
+        if self.valid_from is None:
+            return False
+        expiry = self.pps_times[-1] + self._holdover_sim()
+        return abs(self.valid_from - t) < margin or abs(expiry - t) < margin
 
     def local(self, t):
-        """Local time in ns (float) at simulation time t, or None before the first set."""
+        """Local time in ns (float) at simulation time t, or None before the load."""
         seg = None
         for candidate in self.segments:
             if candidate[0] <= t:
@@ -138,25 +153,42 @@ class LocalClock:
         return chosen[0] + (local_ns - chosen[1]) / chosen[2]
 
     def pps(self, t, tod_next_sec):
-        """Apply a PPS edge at simulation time t. Returns 'set', 'slew', 'step' or None."""
+        """Apply a PPS edge at simulation time t.
+
+        Returns 'load', 'slew' or 'step', or None for an edge that is ignored or
+        comes before TOD_NEXT_SEC was written.
+        """
         previous = self.pps_times[-1] if self.pps_times else None
+        span = None if previous is None else (t - previous) * self.ref_rate
+        if span is not None and span < self.ACCEPT_NS:
+            return None
         self.pps_times.append(t)
-        if self.valid_from is None:
+        measured = span is not None and span <= self.HOLDOVER_NS
+
+        # load
+        if not self.segments:
             if tod_next_sec is None:
                 return None
-            self.segments = [(t, tod_next_sec * NS_PER_SECOND, self.ref_rate)]
-            self.valid_from = t
-            return "set"
+            self.segments = [(t, tod_next_sec * NS_PER_SECOND, self.free_rate)]
+            if measured or self.trim is not None:
+                self._valid_after(t)
+            return "load"
+
+        # slew or step
         local = self.local(t)
+        rate = self.segments[-1][2]
         self.segments = [s for s in self.segments if s[0] < t]
         second = round(local / NS_PER_SECOND)
         error = local - second * NS_PER_SECOND
-        lost = t - previous > self._holdover_sim()
-        if lost or abs(error) >= self.SLEW_LIMIT_NS:
-            self.segments.append((t, second * NS_PER_SECOND, 1.0))
-            if not lost:
-                self.steps.append(t)
-            return "step"
-        self.segments.append((t, local, 1.0 - error / NS_PER_SECOND))
-        self.segments.append((t + NS_PER_SECOND, (second + 1) * NS_PER_SECOND, 1.0))
-        return "slew"
+        if measured and abs(error) < self.SLEW_LIMIT_NS:
+            self.segments.append((t, local, 1.0 - error / NS_PER_SECOND))
+            self.segments.append((t + NS_PER_SECOND, (second + 1) * NS_PER_SECOND, 1.0))
+            if self.valid_from is None:
+                self._valid_after(t)
+            return "slew"
+        self.segments.append((t, second * NS_PER_SECOND, 1.0 if measured else rate))
+        if measured:
+            self._valid_after(t)
+        else:
+            self.valid_from = None
+        return "step"

@@ -26,6 +26,7 @@ DU_STABLE_NS = 100_000
 REOPEN_UNCERTAIN_NS = 10_000
 DP_REOPEN_NS = 530_000             # ingress waits for a fresh time snapshot after a dp reset
 RACE_NS = 1000                     # start and bad status this close cannot be called
+TIME_EDGE_NS = 1000                # a message this close to a change of time validity cannot be called
 ABORT_HOLDBACK = 32                # bytes of an aborted frame that may not reach the store
 DP_RESET_KEEP = 64                 # bytes of a copy surely in the port FIFO at a dp reset
 
@@ -279,6 +280,14 @@ class Port:
 
     def mac_decide(self, copy, t):
         sim = self.sim
+
+        # A partial copy whose status was pending at the read starts only with
+        # its trailer, so a bad frame always stops it here.
+        if copy.bad and not copy.whole:
+            copy.fate = "tx_bad_frame"
+            self.count("tx_bad_frame")
+            return
+
         if copy.bad and abs(copy.frame.t_status - t) < RACE_NS:
             sim.races.append(copy)
         if copy.bad and copy.frame.t_status <= t:
@@ -324,7 +333,8 @@ class Run:
         for addr, data in stream.regs:
             rm.apply_write(self.cfg, addr, data)
         self.check_config()
-        self.clock = LocalClock(stream.ref_ppm)
+        self.clock = LocalClock(stream.ref_ppm, trim=self.cfg.trim)
+        self.pps_edges = [item.t for item in stream.items if item.kind == "pps"]
         self.du_byte_ns = 8.0 / (1.0 + stream.du_ppm * 1e-6)
         self.tx_byte_ns = 8.0 / self.clock.ref_rate
         self.guard_sim = self.cfg.guard_ns / self.clock.ref_rate
@@ -427,6 +437,7 @@ class Run:
             if t > self.end_time:
                 break
             action()
+        self.check_acquisition()
         self.finish()
         return self
 
@@ -440,7 +451,7 @@ class Run:
         result = self.clock.pps(t, self.tod_next_sec)
         if result == "step":
             self.time_invalid(t)
-        if self.clock.valid_from is not None:
+        if result is not None:
             expiry = t + self.clock.HOLDOVER_NS / self.clock.ref_rate
             self.at(expiry, 0, lambda: self.check_holdover(expiry))
 
@@ -454,6 +465,22 @@ class Run:
 
     def time_valid(self, t):
         return not self.time_killed and self.clock.valid(t)
+
+    def check_time_edge(self, t):
+        near = self.clock.changes_near(t, TIME_EDGE_NS)
+        near = near or any(abs(edge - t) < TIME_EDGE_NS for edge in self.pps_edges)
+        if near:
+            raise StreamError("message header at %.1f ns is processed too close to a PPS edge or a"
+                              " change of time validity to call" % t)
+
+    def check_acquisition(self):
+        """Refuse a stream whose time stays invalid through all of its traffic."""
+        if not self.frames:
+            return
+        first = self.clock.first_valid
+        if first is None or first > self.end_time:
+            raise StreamError("the time never becomes valid: it needs TRIM written before the"
+                              " load, or a second PPS edge 0.999 s to 1.001 s after the first")
 
     # -------------------------------------------------------------------------
     # DU loss and resets
@@ -566,7 +593,6 @@ class Run:
         self.at(end, 1, lambda: self.frame_end(frame, end))
 
     def frame_start(self, frame):
-        t = frame.t + self.timing.build_ns
         if not self.cfg.ingress_enable:
             frame.closed = True
             if not frame.aborted:
@@ -627,6 +653,7 @@ class Run:
             self.count("rx_duplicate")
             self.count_eaxc(index, "drops")
             return
+        self.check_time_edge(t)
         if not self.time_valid(t):
             self.count("rx_time_invalid")
             self.count_eaxc(index, "drops")

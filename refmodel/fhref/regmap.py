@@ -172,6 +172,7 @@ class Config:
     uplane_comp_default: int = 0
     tod_next_sec: int = 0
     tod_written: bool = False
+    trim: int = None               # signed, 2^-32 ns per tx cycle, None until written
     eaxc_match: list = field(default_factory=lambda: [None] * EAXC_ENTRIES)
     ports: list = field(default_factory=lambda: [PortConfig() for _ in range(NUM_PORTS)])
 
@@ -210,6 +211,8 @@ def apply_write(cfg, addr, data):
     elif addr == REG_TOD_NEXT_SEC:
         cfg.tod_next_sec = data
         cfg.tod_written = True
+    elif addr == REG_TRIM:
+        cfg.trim = data - (1 << 32) if data >> 31 else data
     elif addr == REG_IRQ_MASK:
         pass
     elif REG_EAXC_MATCH <= addr < REG_EAXC_MATCH + EAXC_ENTRIES:

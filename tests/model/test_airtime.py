@@ -244,12 +244,6 @@ def test_guard_narrows_both_edges(tmp_path, guard, launched):
 # Time acquisition
 # =============================================================================
 
-ACQUISITION = ("model makes the time valid at the first PPS edge after TOD_NEXT_SEC, "
-               "the specification (section 5.2, Acquisition) only 2,048 tx cycles after "
-               "the first edge that ends a measured 0.999 to 1.001 s interval")
-
-
-@pytest.mark.xfail(strict=True, reason=ACQUISITION)
 def test_time_invalid_between_first_and_second_pps(tmp_path):
     # The time becomes valid only at an edge that ends a measured interval, so
     # after the first PPS alone it is still invalid
@@ -264,7 +258,6 @@ def test_time_invalid_between_first_and_second_pps(tmp_path):
     assert result.copies == []
 
 
-@pytest.mark.xfail(strict=True, reason=ACQUISITION)
 def test_time_invalid_just_after_the_measured_edge(tmp_path):
     # Valid only 2,048 tx cycles (16.4 us) after the edge that ends the interval
     bench = Bench(str(tmp_path), ports=simple_ports())
@@ -322,10 +315,6 @@ def test_time_step_drops_queued_copies(bench):
         assert copies[0].open_ns == pytest.approx(opening, abs=1e-3)
 
 
-@pytest.mark.xfail(strict=True, reason=(
-    "model accepts a message 6 us after a time step; the specification (section 5.3, "
-    "Slew, step and PPS loss) makes the time invalid for 2,048 tx cycles (16.4 us) "
-    "after a step, so the builder drops it as rx_time_invalid"))
 def test_time_invalid_for_2048_cycles_after_step(bench):
     # A message processed within 16.4 us of a step finds the time invalid
     step_edge = bench.pps[1] + 1e9 + 5_000.0

@@ -115,11 +115,6 @@ def test_started_copy_of_bad_frame_has_inverted_fcs(bench):
         assert result.tx_all(port) == expected
 
 
-@pytest.mark.xfail(strict=True, reason=(
-    "model gives ranges 0..1 for tx_frames, tx_inverted_fcs and tx_bad_frame of a partial "
-    "copy of an on-time bad frame, as if it could launch; the specification (section 4.4, "
-    "rule 1, and section 4.7) starts such a copy only with its trailer, which reports "
-    "the bad status, so it is always discarded and counted in tx_bad_frame"))
 def test_partial_copy_of_bad_frame_never_starts(tmp_path):
     # A partial copy whose frame is still arriving waits for the status, so a
     # bad frame gives it no launch, while the whole copy leaves inverted
