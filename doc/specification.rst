@@ -379,6 +379,10 @@ that edge. A load on an edge without a measured interval therefore waits one mor
 second, so no copy is timed against an untrimmed reference. TIME_NEED_SEC is not
 set again by a later step or PPS loss, because the seconds carry on.
 
+After a PPS loss the returning edge loads the time, which then becomes valid only
+after the next measured interval. A TRIM written before the first load does not
+count again, because the PPS source may have changed while it was missing.
+
 The host can instead write TRIM before the load. A written TRIM counts as a
 measured interval, so the time becomes valid 2,048 tx cycles after the load edge,
 and the next measured interval replaces it. This serves a restart after a short
