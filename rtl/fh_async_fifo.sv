@@ -184,15 +184,17 @@ module fh_async_fifo
     R_RUN
   } read_state_t;
 
-  read_state_t      read_state   = R_HALT;
-  logic [1:0]       settle_count;
-  logic [PTR_W-1:0] write_gray_sync;
-  logic [PTR_W-1:0] write_binary;
-  logic [PTR_W-1:0] read_pointer_next;
-  logic             read_accept;
-  logic             empty_flag = 1'b1;
-  logic [PTR_W-1:0] used_count;
-  logic [WIDTH-1:0] read_word;
+  read_state_t           read_state   = R_HALT;
+  logic                  read_running = 1'b0;
+  logic [1:0]            settle_count;
+  logic [PTR_W-1:0]      write_gray_sync;
+  logic [PTR_W-1:0]      write_binary;
+  logic [DEPTH_LOG2-1:0] read_address;
+  logic                  read_accept;
+  logic                  read_clear;
+  logic                  empty_flag = 1'b1;
+  logic [PTR_W-1:0]      used_count;
+  logic [WIDTH-1:0]      read_word;
 
   fh_sync_bit #(.WIDTH(PTR_W)) sync_write_pointer (
     .clk (rd_clk),
@@ -200,15 +202,40 @@ module fh_async_fifo
     .q   (write_gray_sync)
   );
 
-  assign rd_ready    = read_state == R_RUN && !rd_rst && !flush_request_sync;
+  // rd_ready and rd_empty are one gate of registers each. rd_rst is kept out
+  // of read_running because no read may be taken in the first cycle of a
+  // read reset.
+  assign rd_ready    = read_running && !rd_rst && !flush_request_sync;
   assign rd_empty    = !rd_ready || empty_flag;
   assign rd_count    = rd_ready ? used_count : '0;
   assign read_accept = rd_en && !rd_empty;
+  assign read_clear  = !rd_rst && flush_request_sync;
+
+  // The pointer, its Gray code, the empty flag and the count are prepared
+  // from registers for a read, no read and a flush, so rd_en reaches the
+  // flops and the RAM address through one multiplexer only.
+  logic [PTR_W-1:0] read_pointer_plus = PTR_W'(1);
+  logic [PTR_W-1:0] read_gray_plus    = to_gray(PTR_W'(1));
+  logic [PTR_W-1:0] read_pointer_plus_after;
+  logic             empty_if_idle;
+  logic             empty_if_read;
+  logic             empty_if_clear;
+  logic [PTR_W-1:0] used_if_idle;
+  logic [PTR_W-1:0] used_if_read;
+
+  assign read_pointer_plus_after = read_pointer_plus + PTR_W'(1);
+  assign empty_if_idle  = read_gray == write_gray_sync;
+  assign empty_if_read  = read_gray_plus == write_gray_sync;
+  assign empty_if_clear = write_gray_sync == '0;
+  assign used_if_idle   = write_binary - read_pointer;
+  assign used_if_read   = write_binary + ~read_pointer;
 
   always_comb begin
-    read_pointer_next = read_pointer + PTR_W'(read_accept);
-    if (!rd_rst && flush_request_sync)
-      read_pointer_next = '0;
+    read_address = read_pointer[DEPTH_LOG2-1:0];
+    if (read_clear)
+      read_address = '0;
+    else if (read_accept)
+      read_address = read_pointer_plus[DEPTH_LOG2-1:0];
   end
 
   // First-word fall-through. The RAM is read every cycle at the next head
@@ -216,24 +243,41 @@ module fh_async_fifo
   // whenever rd_empty is low. A word becomes visible only after its write
   // pointer has crossed, by which time the RAM write is long complete.
   always_ff @(posedge rd_clk)
-    read_word <= mem[read_pointer_next[DEPTH_LOG2-1:0]];
+    read_word <= mem[read_address];
 
   assign rd_data = read_word;
 
   always_ff @(posedge rd_clk) begin
     write_binary <= to_binary(write_gray_sync);
-    used_count   <= write_binary - read_pointer_next;
-    empty_flag   <= to_gray(read_pointer_next) == write_gray_sync;
-    read_pointer <= read_pointer_next;
-    read_gray    <= to_gray(read_pointer_next);
+
+    if (read_clear) begin
+      read_pointer      <= '0;
+      read_gray         <= '0;
+      read_pointer_plus <= PTR_W'(1);
+      read_gray_plus    <= to_gray(PTR_W'(1));
+      empty_flag        <= empty_if_clear;
+      used_count        <= write_binary;
+    end else if (read_accept) begin
+      read_pointer      <= read_pointer_plus;
+      read_gray         <= read_gray_plus;
+      read_pointer_plus <= read_pointer_plus_after;
+      read_gray_plus    <= to_gray(read_pointer_plus_after);
+      empty_flag        <= empty_if_read;
+      used_count        <= used_if_read;
+    end else begin
+      empty_flag        <= empty_if_idle;
+      used_count        <= used_if_idle;
+    end
 
     if (rd_rst) begin
       read_reset_seen <= 1'b1;
       read_state      <= R_HALT;
+      read_running    <= 1'b0;
     end else if (flush_request_sync) begin
       read_reset_seen   <= 1'b0;
       flush_acknowledge <= 1'b1;
       read_state        <= R_CLEARED;
+      read_running      <= 1'b0;
     end else begin
       case (read_state)
         R_CLEARED: begin
@@ -247,6 +291,7 @@ module fh_async_fifo
           if (settle_count == 2'd2) begin
             flush_acknowledge <= 1'b0;
             read_state        <= R_RUN;
+            read_running      <= 1'b1;
           end
         end
         default: ;
