@@ -1,0 +1,330 @@
+// ============================================================================
+// fh_filter.sv : per-port section filter and extent merge
+// ============================================================================
+
+module fh_filter
+  import fh_pkg::*;
+  import fh_broadcast_pkg::*;
+#(
+  parameter int PORT = 0
+) (
+  input  logic              clk,
+  input  logic              rst,
+
+  // table write, ctl clock
+  input  logic              ctl_clk,
+  input  logic              table_write,
+  input  logic [5:0]        table_address,   // {FILTER_B, index}
+  input  logic [25:0]       table_data,
+
+  input  logic              port_enable,
+  input  bcast_t            bcast,
+
+  output logic              lookup_valid,
+  output logic              lookup_candidate,
+
+  output logic              cmd_valid,
+  output qcmd_t             cmd,
+
+  output logic              sec_straddle,
+  output logic              sec_filtered
+);
+
+  // ==========================================================================
+  // Broadcast lag
+  // ==========================================================================
+
+  // Two registers per port let the placer stretch the broadcast across the
+  // die. Every port lags the builder by the same number of cycles. keep
+  // stops synthesis merging the ten identical copies into one.
+  logic [2:0]              lag_kind [2];
+  logic                    lag_candidate [2];
+  logic [EV_PAYLOAD_W-1:0] lag_payload [2];
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lag_kind[0] <= EV_NONE;
+      lag_kind[1] <= EV_NONE;
+    end else begin
+      lag_kind[0] <= bcast.kind;
+      lag_kind[1] <= lag_kind[0];
+    end
+    lag_candidate[0] <= bcast.candidates[PORT];
+    lag_candidate[1] <= lag_candidate[0];
+    lag_payload[0]   <= bcast.payload;
+    lag_payload[1]   <= lag_payload[0];
+  end
+
+  logic [2:0]              kind;
+  logic                    candidate;
+  logic [EV_PAYLOAD_W-1:0] payload;
+
+  assign kind      = lag_kind[1];
+  assign candidate = lag_candidate[1];
+  assign payload   = lag_payload[1];
+
+  // ==========================================================================
+  // Filter table, written from ctl
+  // ==========================================================================
+
+  // Words 0 to 31 hold FILTER_A {enable_c, enable_u, section_hi, section_lo},
+  // words 32 to 63 hold FILTER_B {prb_hi, prb_lo}.
+  (* ram_style = "block" *)
+  logic [25:0] table_memory [64];
+  logic [5:0]  table_read_address;
+  logic [25:0] table_read_data;
+
+  initial begin
+    for (int i = 0; i < 64; i++)
+      table_memory[i] = '0;
+  end
+
+  always_ff @(posedge ctl_clk) begin
+    if (table_write)
+      table_memory[table_address] <= table_data;
+  end
+
+  always_ff @(posedge clk) begin
+    table_read_data <= table_memory[table_read_address];
+  end
+
+  // ==========================================================================
+  // Entry look-up
+  // ==========================================================================
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  ev_lookup_t  lookup;                 // spare bits unused
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [2:0]  lookup_step;
+  logic        lookup_plane;
+  logic [25:0] entry_a;
+
+  logic [11:0] section_lo;
+  logic [11:0] section_hi;
+  logic [9:0]  prb_lo;
+  logic [9:0]  prb_hi;
+  logic        whole_by_config;
+
+  assign lookup = ev_lookup_t'(payload);
+
+  always_ff @(posedge clk) begin
+    lookup_valid <= 1'b0;
+    if (rst) begin
+      lookup_step <= '0;
+    end else begin
+      lookup_step <= {lookup_step[1:0], kind == EV_LOOKUP};
+      if (kind == EV_LOOKUP) begin
+        table_read_address <= {1'b0, lookup.index};
+        lookup_plane       <= lookup.plane;
+      end
+      if (lookup_step[0])
+        table_read_address[5] <= 1'b1;
+      if (lookup_step[1])
+        entry_a <= table_read_data;
+      if (lookup_step[2]) begin
+        section_hi <= entry_a[23:12];
+        section_lo <= entry_a[11:0];
+        prb_hi     <= table_read_data[19:10];
+        prb_lo     <= table_read_data[9:0];
+        whole_by_config <= entry_a[23:0] == {12'd4095, 12'd0}
+                           && table_read_data[19:0] == {10'd1023, 10'd0};
+        lookup_candidate <= port_enable && (lookup_plane == PLANE_C ? entry_a[25] : entry_a[24]);
+        lookup_valid     <= 1'b1;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Section compare
+  // ==========================================================================
+
+  // views of one payload
+  /* verilator lint_off UNUSEDSIGNAL */
+  ev_section_t section;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [10:0] section_end;
+
+  assign section     = ev_section_t'(payload);
+  assign section_end = 11'(section.start_prb) + 11'(section.num_prb) - 11'd1;
+
+  logic [2:0]              compare_kind;
+  logic                    compare_candidate;
+  logic [EV_PAYLOAD_W-1:0] compare_payload;
+  logic                    in_range;
+  logic                    prb_inside;
+  logic                    overlap;
+  logic [LEN_W-1:0]        compare_end;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      compare_kind <= EV_NONE;
+    else
+      compare_kind <= kind;
+    compare_candidate <= candidate;
+    compare_payload   <= payload;
+    compare_end <= section.offset + section.length;
+    in_range <= section.section_id >= section_lo && section.section_id <= section_hi;
+    prb_inside   <= section.start_prb >= prb_lo && section_end <= 11'(prb_hi);
+    overlap  <= section.start_prb <= prb_hi && section_end >= 11'(prb_lo);
+  end
+
+  // ==========================================================================
+  // Extent merge
+  // ==========================================================================
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  ev_open_t    open_event;
+  ev_section_t current;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic        pass;
+
+  assign open_event = ev_open_t'(compare_payload);
+  assign current    = ev_section_t'(compare_payload);
+  assign pass       = in_range && prb_inside;
+
+  logic             building;
+  logic             first_section;
+  logic             extent_open;
+  logic [LEN_W-1:0] extent_start;
+  logic [LEN_W-1:0] extent_end;
+  logic [7:0]       passed;
+  logic             any_failed;
+  logic [7:0]       extents;
+  logic [LEN_W-1:0] copy_length;
+
+  // the header run counts as open before the first section
+  logic             run_open;
+  logic [LEN_W-1:0] run_start;
+  logic [LEN_W-1:0] run_end;
+  logic [LEN_W-1:0] run_length;
+  logic [LEN_W-1:0] new_start;
+  logic [LEN_W-1:0] new_length;
+  logic [LEN_W-1:0] copied;
+
+  // The copy holds the header and every passing section, so its length is
+  // summed section by section rather than extent by extent.
+  always_comb begin
+    run_open   = first_section || extent_open;
+    run_start  = first_section ? '0 : extent_start;
+    run_end    = first_section ? current.offset : extent_end;
+    run_length = run_end - run_start;
+    new_start  = run_open ? run_start : current.offset;
+    new_length = compare_end - new_start;
+    copied     = (first_section ? current.offset : copy_length)
+                 + (pass ? current.length : '0);
+  end
+
+  always_ff @(posedge clk) begin
+    cmd_valid    <= 1'b0;
+    sec_straddle <= 1'b0;
+    sec_filtered <= 1'b0;
+
+    if (rst) begin
+      building <= 1'b0;
+    end else begin
+      case (compare_kind)
+
+        EV_OPEN: begin
+          building <= 1'b0;
+          if (compare_candidate) begin
+            cmd_valid     <= 1'b1;
+            cmd.op        <= whole_by_config ? QC_OPEN_WHOLE : QC_OPEN;
+            cmd.payload   <= QC_PAYLOAD_W'(qc_open_t'{
+                               tclass:   open_event.tclass,
+                               air_time: open_event.air_time,
+                               addr:     open_event.addr,
+                               slot:     open_event.slot,
+                               spare:    '0});
+            building      <= !whole_by_config;
+            first_section <= 1'b1;
+            extent_open   <= 1'b0;
+            passed        <= '0;
+            any_failed    <= 1'b0;
+            extents       <= '0;
+            copy_length   <= '0;
+          end
+        end
+
+        EV_SECTION: begin
+          if (building) begin
+            sec_straddle  <= !pass && in_range && overlap;
+            sec_filtered  <= !pass && !(in_range && overlap);
+            first_section <= 1'b0;
+            passed        <= passed + 8'(pass);
+            any_failed    <= any_failed || !pass;
+            copy_length   <= copied;
+
+            if (pass) begin
+              // Sections are contiguous, so a passing section always joins
+              // an open run.
+              extent_open  <= 1'b1;
+              extent_start <= new_start;
+              extent_end   <= compare_end;
+            end else begin
+              extent_open  <= 1'b0;
+            end
+
+            if (current.last) begin
+              building  <= 1'b0;
+              cmd_valid <= 1'b1;
+              if (passed == 0 && !pass) begin
+                cmd.op <= QC_EMPTY;
+              end else if (!any_failed && pass) begin
+                cmd.op <= QC_WHOLE;
+              end else if (pass) begin
+                cmd.op      <= QC_PARTIAL;
+                cmd.payload <= QC_PAYLOAD_W'(qc_partial_t'{
+                                 extent_valid: 1'b1,
+                                 offset:       new_start,
+                                 length:       new_length,
+                                 copy_length:  copied,
+                                 sections:     passed + 8'd1,
+                                 extents:      extents + 8'd1});
+              end else begin
+                cmd.op      <= QC_PARTIAL;
+                cmd.payload <= QC_PAYLOAD_W'(qc_partial_t'{
+                                 extent_valid: run_open,
+                                 offset:       run_start,
+                                 length:       run_length,
+                                 copy_length:  copied,
+                                 sections:     passed,
+                                 extents:      extents + 8'(run_open)});
+              end
+            end else if (!pass && run_open) begin
+              cmd_valid   <= 1'b1;
+              cmd.op      <= QC_EXTENT;
+              cmd.payload <= QC_PAYLOAD_W'(qc_extent_t'{
+                               offset: run_start, length: run_length, spare: '0});
+              extents     <= extents + 8'd1;
+            end
+          end
+        end
+
+        EV_END: begin
+          if (building) begin
+            building  <= 1'b0;
+            cmd_valid <= 1'b1;
+            cmd.op    <= QC_DROP;
+          end
+        end
+
+        default: ;
+      endcase
+    end
+  end
+
+`ifndef SYNTHESIS
+  // Extents rely on each section starting where the previous one ended.
+  logic [LEN_W-1:0] expected_offset;
+  always_ff @(posedge clk) begin
+    if (compare_kind == EV_SECTION && building && !first_section)
+      assert (current.offset == expected_offset)
+        else $error("fh_filter %0d: section at %0d, expected %0d", PORT,
+                    current.offset, expected_offset);
+    if (compare_kind == EV_SECTION)
+      expected_offset <= current.offset + current.length;
+  end
+`endif
+
+endmodule

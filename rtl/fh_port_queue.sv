@@ -1,0 +1,984 @@
+// ============================================================================
+// fh_port_queue.sv : per-port entry pool, class lists and retimer
+// ============================================================================
+
+module fh_port_queue
+  import fh_pkg::*;
+  import fh_broadcast_pkg::*;
+(
+  input  logic                       clk,
+  input  logic                       rst,
+
+  input  logic                       cmd_valid,
+  input  qcmd_t                      cmd,
+  output logic                       busy,
+
+  input  logic                       flush_all,      // DU loss, store resets
+  input  logic                       flush_release,  // tx reset or time invalid
+  output logic                       flushed,
+
+  input  window_t [NUM_CLASSES-1:0]  window,
+  input  logic [AIR_W-1:0]           now,
+
+  output logic                       cp_valid,
+  input  logic                       cp_ready,
+  output logic [35:0]                cp_entry,
+
+  output logic                       rel_valid,
+  input  logic                       rel_ready,
+  output logic [SLOT_W-1:0]          rel_slot,
+
+  output logic                       ev_q_full,
+  output logic                       ev_out_of_order,
+  output logic                       ev_msg_empty,
+  output logic                       ev_flushed,
+  output logic                       ev_late_queue
+);
+
+  localparam int CMD_DEPTH  = 16;
+  // The filter can still deliver seven commands after busy is raised: two
+  // lag stages, compare, merge and the two stall registers.
+  localparam int BUSY_LEVEL = 7;
+
+  logic flush_any;
+  assign flush_any = flush_all || flush_release;
+
+  // ==========================================================================
+  // Command FIFO
+  // ==========================================================================
+
+  // The head command sits in a register in front of the memory, so the
+  // dispatch logic starts from a flop.
+  qcmd_t      cmd_memory [CMD_DEPTH];
+  logic [4:0] cmd_write_pointer;
+  logic [4:0] cmd_read_pointer;
+  logic [4:0] cmd_stored;
+  logic       cmd_present;
+  logic       cmd_take;
+  qcmd_t      head_cmd;
+
+  assign cmd_stored = cmd_write_pointer - cmd_read_pointer;
+
+  always_ff @(posedge clk) begin
+    if (cmd_valid)
+      cmd_memory[cmd_write_pointer[3:0]] <= cmd;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cmd_write_pointer <= '0;
+      cmd_read_pointer  <= '0;
+      cmd_present       <= 1'b0;
+      busy              <= 1'b0;
+    end else begin
+      cmd_write_pointer <= cmd_write_pointer + 5'(cmd_valid);
+      if (!cmd_present || cmd_take) begin
+        cmd_present <= cmd_stored != 0;
+        if (cmd_stored != 0) begin
+          head_cmd         <= cmd_memory[cmd_read_pointer[3:0]];
+          cmd_read_pointer <= cmd_read_pointer + 5'd1;
+        end
+      end
+      busy <= cmd_stored + 5'(cmd_present) >= 5'(BUSY_LEVEL);
+    end
+  end
+
+  // ==========================================================================
+  // Entry pool and link RAM
+  // ==========================================================================
+
+  // A head entry keeps its 11-bit slot across both RAMs: bits 2:0 in the
+  // pool word in place of the class, which its list implies, and bits 10:3
+  // in the spare upper bits of its link word.
+  //   pool head word  {partial, slot[2:0], air_time, addr}
+  //   link word       {slot[10:3] on a head, else 0, next}
+  // Port A only writes. Port B reads for the walker and, in cycles when the
+  // walker starts no read, for the free-list pop, so each RAM stays one
+  // simple dual-port block.
+
+  logic [35:0] pool_memory [QUEUE_ENTRIES];
+  logic [17:0] link_memory [QUEUE_ENTRIES];
+
+  logic              pool_write;
+  logic [QIDX_W-1:0] pool_write_address;
+  logic [35:0]       pool_write_data;
+  logic              link_write;
+  logic [QIDX_W-1:0] link_address_a;
+  logic [17:0]       link_write_data;
+  logic [QIDX_W-1:0] read_address_b;
+  logic [35:0]       pool_read_b;
+  logic [17:0]       link_read_b;
+
+  always_ff @(posedge clk) begin
+    if (pool_write)
+      pool_memory[pool_write_address] <= pool_write_data;
+    pool_read_b <= pool_memory[read_address_b];
+  end
+
+  always_ff @(posedge clk) begin
+    if (link_write)
+      link_memory[link_address_a] <= link_write_data;
+    link_read_b <= link_memory[read_address_b];
+  end
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic [35:0] head_word(input logic partial, input qc_open_t copy);
+    return {partial, copy.slot[2:0], copy.air_time, copy.addr};
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  function automatic logic [35:0] extent_word(input logic [LEN_W-1:0] offset,
+                                              input logic [LEN_W-1:0] length,
+                                              input logic last);
+    return 36'(qe_extent_t'{kind: QE_EXTENT, offset: offset, length: length,
+                            last: last, spare: '0});
+  endfunction
+
+  // ==========================================================================
+  // State
+  // ==========================================================================
+
+  typedef enum logic [3:0] {
+    I_IDLE,
+    I_ALLOC,
+    I_ALLOC_WAIT,
+    I_FINISH,
+    I_FINISH_SHAPE,
+    I_COMMIT,
+    I_RESOLVE
+  } insert_state_t;
+
+  typedef enum logic [1:0] {
+    PURPOSE_HEAD,
+    PURPOSE_SHAPE,
+    PURPOSE_EXTENT,
+    PURPOSE_WHOLE
+  } purpose_t;
+
+  typedef enum logic [1:0] {
+    RESOLVE_FULL,
+    RESOLVE_EMPTY,
+    RESOLVE_DROP,
+    RESOLVE_FLUSHED
+  } resolve_t;
+
+  typedef enum logic [3:0] {
+    W_IDLE,
+    W_TAKE,
+    W_HEAD_OUT,
+    W_READ,
+    W_CAPTURE,
+    W_STEP,
+    W_OUT,
+    W_DONE
+  } walk_state_t;
+
+  typedef enum logic [1:0] {
+    MODE_SERVE,
+    MODE_LATE,
+    MODE_FLUSH
+  } walk_mode_t;
+
+  insert_state_t insert_state;
+  purpose_t      purpose;
+  resolve_t      resolution;
+  walk_state_t   walk_state;
+  walk_mode_t    walk_mode;
+
+  // free list and never-used entries
+  logic [QIDX_W-1:0] free_head;
+  logic [QIDX_W-1:0] free_tail;
+  logic [QIDX_W:0]   free_count;
+  logic [QIDX_W:0]   fresh;
+  // allocation conditions kept as flops beside the counts they summarise
+  logic              free_many;        // two or more on the free list
+  logic              free_one;
+  logic              fresh_left;
+  logic              reset_done;
+
+  // copy in build
+  qc_open_t          current;
+  logic              building;
+  logic              touched;      // met a flush
+  logic              full_failed;
+  logic              chain_valid;
+  logic [QIDX_W-1:0] chain_head;
+  logic [QIDX_W-1:0] chain_shape;
+  logic [QIDX_W-1:0] chain_last;
+  logic [QIDX_W:0]   chain_entries;
+  logic              pending_valid;
+  logic [QIDX_W-1:0] pending_index;
+  logic [LEN_W-1:0]  pending_offset;
+  logic [LEN_W-1:0]  pending_length;
+  logic [LEN_W-1:0]  new_offset;
+  logic [LEN_W-1:0]  new_length;
+  logic              finish_after;
+  /* verilator lint_off UNUSEDSIGNAL */
+  qc_partial_t       shape;            // final extent fields unused here
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [QIDX_W-1:0] alloc_index;
+
+  // class lists
+  logic [NUM_CLASSES-1:0][QIDX_W:0]   class_count;
+  logic [NUM_CLASSES-1:0]             head_valid;
+  logic [NUM_CLASSES-1:0][QIDX_W-1:0] head_index;
+  logic [NUM_CLASSES-1:0]             head_partial;
+  logic [NUM_CLASSES-1:0][SLOT_W-1:0] head_slot;
+  logic [NUM_CLASSES-1:0][AIR_W-1:0]  head_air;
+  logic [NUM_CLASSES-1:0][ADDR_W-1:0] head_addr;
+  logic [NUM_CLASSES-1:0][QIDX_W-1:0] tail_index;
+  logic [NUM_CLASSES-1:0][7:0]        tail_upper;
+  logic [NUM_CLASSES-1:0][AIR_W-1:0]  tail_air;
+
+  // walker
+  logic [1:0]        chosen_class;
+  walk_mode_t        chosen_mode;
+  logic [1:0]        taken_class;
+  logic [QIDX_W-1:0] taken_index;
+  logic              taken_partial;
+  logic              taken_refill;
+  logic              walk_first;
+  logic              walk_refill;
+  logic [QIDX_W-1:0] walk_address;
+  logic [QIDX_W:0]   walk_entries;
+  logic [QIDX_W-1:0] walk_last;
+  logic [35:0]       walk_pool;
+  logic [17:0]       walk_link;
+
+  logic              free_request;
+  logic [QIDX_W-1:0] free_request_head;
+  logic [QIDX_W-1:0] free_request_tail;
+  logic [QIDX_W:0]   free_request_entries;
+
+  logic              walk_release_valid;
+  logic [SLOT_W-1:0] walk_release_slot;
+  logic              insert_release_valid;
+  logic [SLOT_W-1:0] insert_release_slot;
+
+  logic [1:0]        settle;
+
+  // release FIFO
+  logic [SLOT_W-1:0] release_memory [4];
+  logic [2:0]        release_write_pointer;
+  logic [2:0]        release_read_pointer;
+  logic              release_full;
+  logic              release_empty;
+  logic              release_push;
+
+  // ==========================================================================
+  // Retimer
+  // ==========================================================================
+
+  logic [AIR_W-1:0] now_local;
+  logic             drop_valid;
+  logic [1:0]       drop_class;
+  logic             serve_valid;
+  logic [1:0]       serve_class;
+
+  (* keep *)
+  always_ff @(posedge clk)
+    now_local <= now;
+
+  fh_retimer retimer (
+    .clk         (clk),
+    .head_valid  (head_valid),
+    .head_air    (head_air),
+    .window      (window),
+    .now         (now_local),
+    .drop_valid  (drop_valid),
+    .drop_class  (drop_class),
+    .serve_valid (serve_valid),
+    .serve_class (serve_class)
+  );
+
+  // ==========================================================================
+  // Insert side decisions
+  // ==========================================================================
+
+  logic              alloc_needs_read;
+  logic              pop_read;
+  logic              alloc_now;
+  logic [QIDX_W-1:0] alloc_now_index;
+  logic              action_go;
+  logic [QIDX_W-1:0] action_index;
+  logic              pool_reset_go;
+  logic              free_request_go;
+  logic [NUM_CLASSES-1:0] class_empty;
+  logic [NUM_CLASSES-1:0] class_add;
+  logic [NUM_CLASSES-1:0] class_remove;
+  logic [1:0]        commit_class;
+  logic              commit_link;
+  logic [AIR_W-1:0]  order_difference;
+
+  always_comb begin
+    alloc_needs_read = free_many;
+    alloc_now        = 1'b0;
+    alloc_now_index  = free_head;
+    if (free_one) begin
+      alloc_now = 1'b1;
+    end else if (!free_many && fresh_left) begin
+      alloc_now       = 1'b1;
+      alloc_now_index = fresh[QIDX_W-1:0];
+    end
+
+    pop_read     = insert_state == I_ALLOC && alloc_needs_read && walk_state != W_READ;
+    action_go    = (insert_state == I_ALLOC && !alloc_needs_read && alloc_now)
+                   || insert_state == I_ALLOC_WAIT;
+    action_index = insert_state == I_ALLOC_WAIT ? alloc_index : alloc_now_index;
+
+    pool_reset_go   = insert_state == I_IDLE && flush_any && !reset_done
+                      && walk_state == W_IDLE && &class_empty && !free_request;
+    free_request_go = insert_state == I_IDLE && !pool_reset_go && free_request;
+    cmd_take        = insert_state == I_IDLE && !pool_reset_go && !free_request
+                      && cmd_present;
+
+    commit_class = current.tclass;
+    commit_link  = insert_state == I_COMMIT && !flush_any && !class_empty[commit_class];
+    order_difference = current.air_time - tail_air[commit_class];
+
+    // A class never gains and loses a copy in the same cycle, because the
+    // walker waits out I_COMMIT.
+    for (int c = 0; c < NUM_CLASSES; c++) begin
+      class_add[c]    = insert_state == I_COMMIT && !flush_any && commit_class == 2'(c);
+      class_remove[c] = walk_state == W_TAKE && insert_state != I_COMMIT
+                        && insert_state != I_RESOLVE && chosen_class == 2'(c);
+    end
+  end
+
+  // ==========================================================================
+  // Port A of both RAMs
+  // ==========================================================================
+
+  always_comb begin
+    pool_write         = 1'b0;
+    pool_write_address = action_index;
+    pool_write_data    = head_word(1'b1, current);
+    link_write         = 1'b0;
+    link_address_a     = free_head;
+    link_write_data    = '0;
+
+    if (action_go) begin
+      case (purpose)
+        PURPOSE_HEAD: begin
+          pool_write = 1'b1;
+        end
+        PURPOSE_SHAPE: begin
+          link_write      = 1'b1;
+          link_address_a  = chain_last;
+          link_write_data = {current.slot[10:3], action_index};
+        end
+        PURPOSE_EXTENT: begin
+          link_write         = 1'b1;
+          link_address_a     = chain_last;
+          link_write_data    = {8'd0, action_index};
+          pool_write         = pending_valid;
+          pool_write_address = pending_index;
+          pool_write_data    = extent_word(pending_offset, pending_length, 1'b0);
+        end
+        PURPOSE_WHOLE: begin
+          pool_write      = 1'b1;
+          pool_write_data = head_word(1'b0, current);
+          link_write      = 1'b1;
+          link_address_a  = action_index;
+          link_write_data = {current.slot[10:3], {QIDX_W{1'b0}}};
+        end
+        default: ;
+      endcase
+    end
+
+    case (insert_state)
+      I_IDLE: begin
+        if (free_request_go && (free_many || free_one)) begin
+          link_write      = 1'b1;
+          link_address_a  = free_tail;
+          link_write_data = {8'd0, free_request_head};
+        end
+      end
+      I_FINISH: begin
+        pool_write         = 1'b1;
+        pool_write_address = pending_index;
+        pool_write_data    = extent_word(pending_offset, pending_length, 1'b1);
+      end
+      I_FINISH_SHAPE: begin
+        pool_write         = 1'b1;
+        pool_write_address = chain_shape;
+        pool_write_data    = 36'(qe_shape_t'{kind: QE_SHAPE, length: shape.copy_length,
+                                             sections: shape.sections,
+                                             extents: shape.extents, spare: '0});
+      end
+      I_COMMIT: begin
+        if (commit_link) begin
+          link_write      = 1'b1;
+          link_address_a  = tail_index[commit_class];
+          link_write_data = {tail_upper[commit_class], chain_head};
+        end
+      end
+      I_RESOLVE: begin
+        if (!insert_release_valid && chain_valid && (free_many || free_one)) begin
+          link_write      = 1'b1;
+          link_address_a  = free_tail;
+          link_write_data = {8'd0, chain_head};
+        end
+      end
+      default: ;
+    endcase
+  end
+
+  // ==========================================================================
+  // Walker decisions
+  // ==========================================================================
+
+  logic       take;
+  logic [1:0] take_class;
+  walk_mode_t take_mode;
+  logic       settled;
+  logic       walk_is_last;
+  /* verilator lint_off UNUSEDSIGNAL */
+  qe_extent_t walk_extent;             // kind and last bit only
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign settled      = settle == 2'd3;
+  assign walk_extent  = qe_extent_t'(walk_pool);
+  assign walk_is_last = walk_extent.kind == QE_EXTENT && walk_extent.last;
+
+  always_comb begin
+    take       = 1'b0;
+    take_class = 2'd0;
+    take_mode  = MODE_SERVE;
+    if (walk_state == W_IDLE && !free_request && !walk_release_valid) begin
+      if (flush_any) begin
+        take_mode = MODE_FLUSH;
+        if (head_valid[0]) begin
+          take = 1'b1; take_class = 2'd0;
+        end else if (head_valid[1]) begin
+          take = 1'b1; take_class = 2'd1;
+        end else if (head_valid[2]) begin
+          take = 1'b1; take_class = 2'd2;
+        end
+      end else if (settled && drop_valid && head_valid[drop_class]) begin
+        take       = 1'b1;
+        take_class = drop_class;
+        take_mode  = MODE_LATE;
+      end else if (settled && serve_valid && head_valid[serve_class] && cp_ready) begin
+        take       = 1'b1;
+        take_class = serve_class;
+        take_mode  = MODE_SERVE;
+      end
+    end
+
+    read_address_b = pop_read ? free_head : walk_address;
+  end
+
+  // ==========================================================================
+  // Sequencing
+  // ==========================================================================
+
+  // views of one command payload
+  /* verilator lint_off UNUSEDSIGNAL */
+  qc_open_t    cmd_open;
+  qc_extent_t  cmd_extent;
+  qc_partial_t cmd_partial;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign cmd_open    = qc_open_t'(head_cmd.payload);
+  assign cmd_extent  = qc_extent_t'(head_cmd.payload);
+  assign cmd_partial = qc_partial_t'(head_cmd.payload);
+
+  always_ff @(posedge clk) begin
+    ev_q_full       <= 1'b0;
+    ev_out_of_order <= 1'b0;
+    ev_msg_empty    <= 1'b0;
+    ev_flushed      <= 1'b0;
+    ev_late_queue   <= 1'b0;
+
+    if (rst) begin
+      insert_state         <= I_IDLE;
+      walk_state           <= W_IDLE;
+      free_count           <= '0;
+      fresh                <= '0;
+      free_many            <= 1'b0;
+      free_one             <= 1'b0;
+      fresh_left           <= 1'b1;
+      reset_done           <= 1'b0;
+      building             <= 1'b0;
+      chain_valid          <= 1'b0;
+      class_count          <= '0;
+      class_empty          <= '1;
+      head_valid           <= '0;
+      free_request         <= 1'b0;
+      walk_release_valid   <= 1'b0;
+      insert_release_valid <= 1'b0;
+      cp_valid             <= 1'b0;
+      settle               <= '0;
+    end else begin
+
+      if (settle != 2'd3)
+        settle <= settle + 2'd1;
+
+      for (int c = 0; c < NUM_CLASSES; c++)
+        class_empty[c] <= (class_count[c] == 0 && !class_add[c])
+                          || (class_count[c] == 1 && class_remove[c]);
+
+      if (!flush_any)
+        reset_done <= 1'b0;
+
+      // ----------------------------------------------------------------------
+      // Insert side
+      // ----------------------------------------------------------------------
+
+      case (insert_state)
+
+        I_IDLE: begin
+          if (pool_reset_go) begin
+            fresh       <= '0;
+            free_count  <= '0;
+            free_many   <= 1'b0;
+            free_one    <= 1'b0;
+            fresh_left  <= 1'b1;
+            chain_valid <= 1'b0;
+            reset_done  <= 1'b1;
+            if (building)
+              touched <= 1'b1;
+          end else if (free_request_go) begin
+            if (!free_many && !free_one)
+              free_head <= free_request_head;
+            free_tail    <= free_request_tail;
+            free_count   <= free_count + free_request_entries;
+            free_many    <= free_many || free_one || free_request_entries >= 2;
+            free_one     <= !free_many && !free_one && free_request_entries == 1;
+            free_request <= 1'b0;
+          end else if (cmd_take) begin
+            case (head_cmd.op)
+              QC_OPEN, QC_OPEN_WHOLE: begin
+                current       <= cmd_open;
+                building      <= 1'b1;
+                touched       <= flush_any;
+                full_failed   <= 1'b0;
+                chain_valid   <= 1'b0;
+                pending_valid <= 1'b0;
+                if (head_cmd.op == QC_OPEN_WHOLE) begin
+                  if (flush_any) begin
+                    resolution   <= RESOLVE_FLUSHED;
+                    insert_state <= I_RESOLVE;
+                  end else begin
+                    purpose      <= PURPOSE_WHOLE;
+                    insert_state <= I_ALLOC;
+                  end
+                end
+              end
+
+              QC_EXTENT: begin
+                new_offset   <= cmd_extent.offset;
+                new_length   <= cmd_extent.length;
+                finish_after <= 1'b0;
+                if (flush_any)
+                  touched <= 1'b1;
+                if (!flush_any && !touched && !full_failed) begin
+                  purpose      <= chain_valid ? PURPOSE_EXTENT : PURPOSE_HEAD;
+                  insert_state <= I_ALLOC;
+                end
+              end
+
+              QC_PARTIAL: begin
+                shape        <= cmd_partial;
+                new_offset   <= cmd_partial.offset;
+                new_length   <= cmd_partial.length;
+                finish_after <= 1'b1;
+                if (flush_any || touched) begin
+                  resolution   <= RESOLVE_FLUSHED;
+                  insert_state <= I_RESOLVE;
+                end else if (full_failed) begin
+                  resolution   <= RESOLVE_FULL;
+                  insert_state <= I_RESOLVE;
+                end else if (cmd_partial.extent_valid) begin
+                  purpose      <= chain_valid ? PURPOSE_EXTENT : PURPOSE_HEAD;
+                  insert_state <= I_ALLOC;
+                end else if (chain_valid) begin
+                  insert_state <= I_FINISH;
+                end else begin
+                  resolution   <= RESOLVE_EMPTY;
+                  insert_state <= I_RESOLVE;
+                end
+              end
+
+              QC_WHOLE: begin
+                if (flush_any || touched) begin
+                  resolution   <= RESOLVE_FLUSHED;
+                  insert_state <= I_RESOLVE;
+                end else begin
+                  purpose      <= PURPOSE_WHOLE;
+                  insert_state <= I_ALLOC;
+                end
+              end
+
+              QC_EMPTY: begin
+                resolution   <= RESOLVE_EMPTY;
+                insert_state <= I_RESOLVE;
+              end
+
+              default: begin
+                resolution   <= (flush_any || touched) ? RESOLVE_FLUSHED : RESOLVE_DROP;
+                insert_state <= I_RESOLVE;
+              end
+            endcase
+          end
+        end
+
+        // --------------------------------------------------------------------
+        I_ALLOC: begin
+          if (alloc_needs_read) begin
+            if (pop_read) begin
+              alloc_index  <= free_head;
+              free_count   <= free_count - 1'b1;
+              free_many    <= free_count >= 3;
+              free_one     <= free_count == 2;
+              insert_state <= I_ALLOC_WAIT;
+            end
+          end else if (alloc_now) begin
+            if (free_one) begin
+              free_count <= '0;
+              free_one   <= 1'b0;
+            end else begin
+              fresh      <= fresh + 1'b1;
+              fresh_left <= fresh != (QIDX_W+1)'(QUEUE_ENTRIES - 1);
+            end
+          end else begin
+            full_failed <= 1'b1;
+            if (purpose == PURPOSE_WHOLE || finish_after) begin
+              resolution   <= RESOLVE_FULL;
+              insert_state <= I_RESOLVE;
+            end else begin
+              insert_state <= I_IDLE;
+            end
+          end
+        end
+
+        I_ALLOC_WAIT: begin
+          free_head <= link_read_b[QIDX_W-1:0];
+        end
+
+        // --------------------------------------------------------------------
+        I_FINISH: begin
+          insert_state <= I_FINISH_SHAPE;
+        end
+
+        I_FINISH_SHAPE: begin
+          insert_state <= I_COMMIT;
+        end
+
+        I_COMMIT: begin
+          if (flush_any) begin
+            resolution   <= RESOLVE_FLUSHED;
+            insert_state <= I_RESOLVE;
+          end else begin
+            if (class_empty[commit_class]) begin
+              head_valid[commit_class]   <= 1'b1;
+              head_index[commit_class]   <= chain_head;
+              head_partial[commit_class] <= pending_valid;
+              head_slot[commit_class]    <= current.slot;
+              head_air[commit_class]     <= current.air_time;
+              head_addr[commit_class]    <= current.addr;
+              settle                     <= '0;
+            end else begin
+              // The class shares one window, so comparing air times compares
+              // the openings.
+              ev_out_of_order <= order_difference[AIR_W-1];
+            end
+            tail_index[commit_class]  <= chain_last;
+            tail_upper[commit_class]  <= pending_valid ? 8'd0 : current.slot[10:3];
+            tail_air[commit_class]    <= current.air_time;
+            class_count[commit_class] <= class_count[commit_class] + 1'b1;
+            building     <= 1'b0;
+            chain_valid  <= 1'b0;
+            insert_state <= I_IDLE;
+          end
+        end
+
+        // --------------------------------------------------------------------
+        I_RESOLVE: begin
+          if (!insert_release_valid) begin
+            if (chain_valid) begin
+              if (!free_many && !free_one)
+                free_head <= chain_head;
+              free_tail  <= chain_last;
+              free_count <= free_count + chain_entries;
+              free_many  <= free_many || free_one || chain_entries >= 2;
+              free_one   <= !free_many && !free_one && chain_entries == 1;
+            end
+            chain_valid          <= 1'b0;
+            building             <= 1'b0;
+            insert_release_valid <= !flush_all;
+            insert_release_slot  <= current.slot;
+            ev_q_full            <= resolution == RESOLVE_FULL;
+            ev_msg_empty         <= resolution == RESOLVE_EMPTY;
+            ev_flushed           <= resolution == RESOLVE_FLUSHED;
+            insert_state         <= I_IDLE;
+          end
+        end
+
+        default: insert_state <= I_IDLE;
+      endcase
+
+      // allocation actions, in I_ALLOC or I_ALLOC_WAIT
+      if (action_go) begin
+        case (purpose)
+          PURPOSE_HEAD: begin
+            chain_valid   <= 1'b1;
+            chain_head    <= action_index;
+            chain_last    <= action_index;
+            chain_entries <= 1;
+            purpose       <= PURPOSE_SHAPE;
+            insert_state  <= I_ALLOC;
+          end
+          PURPOSE_SHAPE: begin
+            chain_shape   <= action_index;
+            chain_last    <= action_index;
+            chain_entries <= chain_entries + 1'b1;
+            purpose       <= PURPOSE_EXTENT;
+            insert_state  <= I_ALLOC;
+          end
+          PURPOSE_EXTENT: begin
+            chain_last     <= action_index;
+            chain_entries  <= chain_entries + 1'b1;
+            pending_valid  <= 1'b1;
+            pending_index  <= action_index;
+            pending_offset <= new_offset;
+            pending_length <= new_length;
+            insert_state   <= finish_after ? I_FINISH : I_IDLE;
+          end
+          default: begin
+            chain_valid   <= 1'b1;
+            chain_head    <= action_index;
+            chain_last    <= action_index;
+            chain_entries <= 1;
+            pending_valid <= 1'b0;
+            insert_state  <= I_COMMIT;
+          end
+        endcase
+      end
+
+      // ----------------------------------------------------------------------
+      // Walker
+      // ----------------------------------------------------------------------
+
+      case (walk_state)
+
+        // The choice is registered and carried out a cycle later. Only the
+        // walker clears a head, so the chosen one is still there.
+        W_IDLE: begin
+          if (take) begin
+            chosen_class <= take_class;
+            chosen_mode  <= take_mode;
+            walk_state   <= W_TAKE;
+          end
+        end
+
+        // No take while the insert side commits or resolves, so a class never
+        // gains and loses its head in one cycle and two flush counts never
+        // meet.
+        W_TAKE: begin
+          if (insert_state != I_COMMIT && insert_state != I_RESOLVE) begin
+            taken_class   <= chosen_class;
+            taken_index   <= head_index[chosen_class];
+            taken_partial <= head_partial[chosen_class];
+            taken_refill  <= class_count[chosen_class] >= 2;
+            head_valid[chosen_class]  <= 1'b0;
+            class_count[chosen_class] <= class_count[chosen_class] - 1'b1;
+            settle        <= '0;
+            walk_mode     <= chosen_mode;
+            walk_first    <= 1'b1;
+            walk_refill   <= 1'b0;
+            walk_address  <= head_index[chosen_class];
+            walk_entries  <= 1;
+            if (chosen_mode == MODE_SERVE) begin
+              cp_valid   <= 1'b1;
+              cp_entry   <= 36'(qe_head_t'{
+                              kind:     head_partial[chosen_class] ? QE_PARTIAL : QE_WHOLE,
+                              tclass:   chosen_class,
+                              air_time: head_air[chosen_class],
+                              addr:     head_addr[chosen_class]});
+              walk_state <= W_HEAD_OUT;
+            end else begin
+              walk_release_valid <= !flush_all;
+              walk_release_slot  <= head_slot[chosen_class];
+              ev_late_queue      <= chosen_mode == MODE_LATE;
+              ev_flushed         <= chosen_mode == MODE_FLUSH;
+              walk_state         <= W_READ;
+            end
+          end
+        end
+
+        // A DU loss resets the store, so a copy it has not taken is walked
+        // off without it.
+        W_HEAD_OUT: begin
+          if (cp_ready || flush_all) begin
+            cp_valid   <= 1'b0;
+            walk_state <= W_READ;
+            if (flush_all)
+              walk_mode <= MODE_FLUSH;
+          end
+        end
+
+        W_READ: begin
+          walk_state <= W_CAPTURE;
+        end
+
+        W_CAPTURE: begin
+          walk_pool  <= pool_read_b;
+          walk_link  <= link_read_b;
+          walk_state <= W_STEP;
+        end
+
+        W_STEP: begin
+          if (walk_refill) begin
+            head_valid[taken_class]   <= 1'b1;
+            head_index[taken_class]   <= walk_address;
+            head_partial[taken_class] <= walk_pool[35];
+            head_slot[taken_class]    <= {walk_link[17:10], walk_pool[34:32]};
+            head_air[taken_class]     <= walk_pool[31:14];
+            head_addr[taken_class]    <= walk_pool[13:0];
+            settle                    <= '0;
+            walk_state                <= W_IDLE;
+          end else if (walk_first) begin
+            walk_first <= 1'b0;
+            if (taken_partial) begin
+              walk_address <= walk_link[QIDX_W-1:0];
+              walk_entries <= walk_entries + 1'b1;
+              walk_state   <= W_READ;
+            end else begin
+              walk_last  <= walk_address;
+              walk_state <= W_DONE;
+            end
+          end else if (walk_mode == MODE_SERVE) begin
+            cp_valid   <= 1'b1;
+            cp_entry   <= walk_pool;
+            walk_state <= W_OUT;
+          end else if (walk_is_last) begin
+            walk_last  <= walk_address;
+            walk_state <= W_DONE;
+          end else begin
+            walk_address <= walk_link[QIDX_W-1:0];
+            walk_entries <= walk_entries + 1'b1;
+            walk_state   <= W_READ;
+          end
+        end
+
+        W_OUT: begin
+          if (cp_ready || flush_all) begin
+            cp_valid <= 1'b0;
+            if (flush_all)
+              walk_mode <= MODE_FLUSH;
+            if (walk_is_last) begin
+              walk_last  <= walk_address;
+              walk_state <= W_DONE;
+            end else begin
+              walk_address <= walk_link[QIDX_W-1:0];
+              walk_entries <= walk_entries + 1'b1;
+              walk_state   <= W_READ;
+            end
+          end
+        end
+
+        // The last link of a copy is read before its chain is freed, because
+        // it may point at the next copy of the class.
+        W_DONE: begin
+          free_request         <= 1'b1;
+          free_request_head    <= taken_index;
+          free_request_tail    <= walk_last;
+          free_request_entries <= walk_entries;
+          if (taken_refill) begin
+            walk_refill  <= 1'b1;
+            walk_address <= walk_link[QIDX_W-1:0];
+            walk_state   <= W_READ;
+          end else begin
+            walk_state   <= W_IDLE;
+          end
+        end
+
+        default: walk_state <= W_IDLE;
+      endcase
+
+      // ----------------------------------------------------------------------
+      // Releases
+      // ----------------------------------------------------------------------
+
+      if (flush_all) begin
+        walk_release_valid   <= 1'b0;
+        insert_release_valid <= 1'b0;
+      end else if (!release_full) begin
+        if (walk_release_valid)
+          walk_release_valid <= 1'b0;
+        else if (insert_release_valid)
+          insert_release_valid <= 1'b0;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Release FIFO
+  // ==========================================================================
+
+
+  assign release_full  = release_write_pointer - release_read_pointer == 3'd4;
+  assign release_empty = release_write_pointer == release_read_pointer;
+  assign release_push  = !flush_all && !release_full
+                         && (walk_release_valid || insert_release_valid);
+
+  always_ff @(posedge clk) begin
+    if (release_push)
+      release_memory[release_write_pointer[1:0]] <= walk_release_valid ? walk_release_slot
+                                                                       : insert_release_slot;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || flush_all) begin
+      release_write_pointer <= '0;
+      release_read_pointer  <= '0;
+    end else begin
+      release_write_pointer <= release_write_pointer + 3'(release_push);
+      release_read_pointer  <= release_read_pointer + 3'(rel_valid && rel_ready);
+    end
+  end
+
+  assign rel_valid = !release_empty && !flush_all;
+  assign rel_slot  = release_memory[release_read_pointer[1:0]];
+
+  // ==========================================================================
+  // Flush status
+  // ==========================================================================
+
+  assign flushed = flush_any && reset_done && !cmd_present && cmd_stored == 0
+                   && insert_state == I_IDLE
+                   && !building && walk_state == W_IDLE && !free_request
+                   && release_empty && !walk_release_valid && !insert_release_valid;
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(cmd_valid && cmd_stored == 5'(CMD_DEPTH)))
+        else $error("fh_port_queue: command FIFO overflow");
+      assert (walk_entries <= (QIDX_W+1)'(QUEUE_ENTRIES))
+        else $error("fh_port_queue: runaway walk");
+      // A port-B read never meets a port-A write of the same entry, because
+      // the walker reads only queued entries and port A writes only the
+      // copy in build, a class tail the walker is not reading, or free ones.
+      assert (!(link_write && link_address_a == read_address_b
+                && (walk_state == W_READ || pop_read)))
+        else $error("fh_port_queue: link RAM read and write meet at %0d", read_address_b);
+      assert (!(pool_write && pool_write_address == read_address_b && walk_state == W_READ))
+        else $error("fh_port_queue: pool RAM read and write meet at %0d", read_address_b);
+      assert (free_many == (free_count >= 2) && free_one == (free_count == 1)
+              && fresh_left == (fresh < (QIDX_W+1)'(QUEUE_ENTRIES)))
+        else $error("fh_port_queue: allocation flags out of step");
+      for (int c = 0; c < NUM_CLASSES; c++)
+        assert (class_empty[c] == (class_count[c] == 0))
+          else $error("fh_port_queue: class %0d empty flag out of step", c);
+      if (walk_state == W_IDLE)
+        for (int c = 0; c < NUM_CLASSES; c++)
+          assert (head_valid[c] == (class_count[c] != 0))
+            else $error("fh_port_queue: class %0d head cache out of step", c);
+    end
+  end
+`endif
+
+endmodule

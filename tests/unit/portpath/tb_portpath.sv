@@ -1,0 +1,1528 @@
+// ============================================================================
+// tb_portpath.sv : builder, filter, queue and retimer unit testbench
+// ============================================================================
+
+`timescale 1ps/1ps
+
+module tb_portpath;
+
+  import fh_pkg::*;
+
+  // ==========================================================================
+  // Clocks, reset and time
+  // ==========================================================================
+
+  localparam time DP_HALF  = 5556;    // 90 MHz
+  localparam time CTL_HALF = 10000;   // 50 MHz
+  localparam longint UNIT_PS = 64000;
+
+  logic clk = 1'b0;
+  logic ctl_clk = 1'b0;
+  logic rst = 1'b1;
+  logic ctl_rst = 1'b1;
+
+  always #(DP_HALF) clk = ~clk;
+  always #(CTL_HALF) ctl_clk = ~ctl_clk;
+
+  // Units of 64 ns since an epoch. The offset is moved by each test to put
+  // the frame number where the test wants it.
+  longint unsigned time_offset = 64'd0;
+
+  function automatic longint unsigned units_now();
+    return time_offset + longint'($time) / UNIT_PS;
+  endfunction
+
+  // ==========================================================================
+  // DUT
+  // ==========================================================================
+
+  dp_cfg_t                     cfg;
+  logic [T64_W-1:0]            now_t64;
+  logic [7:0]                  frame_number;
+  logic [17:0]                 frame_offset;
+  logic                        time_valid;
+  logic                        flush_all;
+  logic                        flush_tx;
+  logic                        flush_done;
+  logic                        rec_valid;
+  logic                        rec_ready;
+  logic [71:0]                 rec_data;
+  logic                        fi_valid;
+  logic                        fi_ready;
+  logic [SLOT_W-1:0]           fi_slot;
+  logic [ADDR_W-1:0]           fi_addr;
+  logic                        fi_stored;
+  logic                        cw_valid;
+  logic                        cw_ready;
+  logic [SLOT_W-1:0]           cw_slot;
+  logic [COUNT_W-1:0]          cw_count;
+  logic                        md_valid;
+  logic                        md_ready;
+  logic                        md_present;
+  meta_word_t                  md_word;
+  logic                        md_done;
+  logic [NUM_PORTS-1:0]        rel_valid;
+  logic [NUM_PORTS-1:0]        rel_ready;
+  logic [NUM_PORTS-1:0][SLOT_W-1:0] rel_slot;
+  logic [NUM_PORTS-1:0]        cp_valid;
+  logic [NUM_PORTS-1:0]        cp_ready;
+  logic [NUM_PORTS-1:0][35:0]  cp_entry;
+  table_write_t                table_write;
+  logic [RXC_COUNT-1:0]        rx_event;
+  logic [NUM_PORTS-1:0][TXC_COUNT-1:0] port_event;
+  logic [2:0]                  eaxc_event;
+  logic [EAXC_IDX_W-1:0]       eaxc_event_index;
+
+  fh_portpath dut (.*);
+
+  // ==========================================================================
+  // Results
+  // ==========================================================================
+
+  int passed = 0;
+  int failed = 0;
+  string test_name = "";
+
+  function automatic void check(bit condition, string what);
+    if (condition) begin
+      passed++;
+    end else begin
+      failed++;
+      $display("FAIL [%s] %s at %0t", test_name, what, $time);
+    end
+  endfunction
+
+  // ==========================================================================
+  // Reference rules, written from the specification
+  // ==========================================================================
+
+  // Symbol start inside_prb the subframe from the numerology, in 64 ns units:
+  // floor(Tc count x 3125 / 393216), Tc = 1/(480000 x 4096) s.
+  function automatic longint symbol_units(int mu, int slot, int symbol);
+    longint tc = 0;
+    int     l  = slot * 14 + symbol;
+    for (int k = 0; k < l; k++) begin
+      tc += (2048 * 64) >> mu;
+      tc += (144 * 64) >> mu;
+      if (k == 0 || k == 7 * (1 << mu))
+        tc += 16 * 64;
+    end
+    return (tc * 3125) / 393216;
+  endfunction
+
+  // Absolute air time: the frame whose low 8 bits are frameId, nearest the
+  // local frame number.
+  function automatic longint air_units(int frame_id, int subframe, int slot, int symbol,
+                                       int mu, longint unsigned local_units);
+    longint local_frame = local_units / UNITS_PER_FRAME;
+    int     difference  = (frame_id - int'(local_frame % 256) + 256) % 256;
+    longint frame;
+    if (difference >= 128)
+      difference -= 256;
+    frame = local_frame + difference;
+    return frame * UNITS_PER_FRAME + subframe * UNITS_PER_SUBFRAME
+           + symbol_units(mu, slot, symbol);
+  endfunction
+
+  // Fields of the latest symbol start at or before an absolute time
+  function automatic void fields_for(longint target, int mu, output int frame_id,
+                                     output int subframe, output int slot,
+                                     output int symbol);
+    longint frame = target / UNITS_PER_FRAME;
+    longint rest  = target % UNITS_PER_FRAME;
+    frame_id = int'(frame % 256);
+    subframe = int'(rest / UNITS_PER_SUBFRAME);
+    rest     = rest % UNITS_PER_SUBFRAME;
+    slot     = 0;
+    symbol   = 0;
+    for (int s = 0; s < (1 << mu); s++)
+      for (int y = 0; y < 14; y++)
+        if (symbol_units(mu, s, y) <= rest) begin
+          slot   = s;
+          symbol = y;
+        end
+  endfunction
+
+  // ==========================================================================
+  // Test configuration, mirrored in the DUT
+  // ==========================================================================
+
+  typedef struct {
+    bit enable_c;
+    bit enable_u;
+    int section_lo;
+    int section_hi;
+    int prb_lo;
+    int prb_hi;
+  } filter_t;
+
+  filter_t filters [NUM_PORTS][EAXC_ENTRIES];
+
+  int open_units  [NUM_PORTS][NUM_CLASSES];
+  int close_units [NUM_PORTS][NUM_CLASSES];
+
+  task automatic write_table(int port, int index, filter_t entry);
+    @(negedge ctl_clk);
+    table_write.valid        = 1'b1;
+    table_write.table_select = TW_FILTER_A;
+    table_write.port         = PORT_W'(port);
+    table_write.index        = EAXC_IDX_W'(index);
+    table_write.data         = {entry.enable_c, entry.enable_u, 2'b00, 12'(entry.section_hi),
+                                4'b0000, 12'(entry.section_lo)};
+    @(negedge ctl_clk);
+    table_write.table_select = TW_FILTER_B;
+    table_write.data         = {6'd0, 10'(entry.prb_hi), 6'd0, 10'(entry.prb_lo)};
+    @(negedge ctl_clk);
+    table_write.valid        = 1'b0;
+    filters[port][index] = entry;
+  endtask
+
+  function automatic filter_t full_entry(bit c, bit u);
+    filter_t entry;
+    entry.enable_c   = c;
+    entry.enable_u   = u;
+    entry.section_lo = 0;
+    entry.section_hi = 4095;
+    entry.prb_lo     = 0;
+    entry.prb_hi     = 1023;
+    return entry;
+  endfunction
+
+  task automatic set_window(int port, int tclass, int open, int close);
+    open_units[port][tclass]  = open;
+    close_units[port][tclass] = close;
+    cfg.window[port][tclass].open_units  = 16'(open);
+    cfg.window[port][tclass].close_units = 16'(close);
+  endtask
+
+  task automatic set_eaxc(int index, bit valid, int eaxc);
+    cfg.eaxc_match[index].valid = valid;
+    cfg.eaxc_match[index].eaxc  = 16'(eaxc);
+  endtask
+
+  // ==========================================================================
+  // Messages
+  // ==========================================================================
+
+  class Section;
+    int id;
+    int start_prb;
+    int num_prb;
+    int length;
+    int offset;
+  endclass
+
+  class Message;
+    bit      plane;          // PLANE_C or PLANE_U
+    bit      direction = 1'b1;
+    bit      type3;
+    bit      vlan;
+    int      eaxc;
+    int      seq;
+    int      frame_id;
+    int      subframe;
+    int      slot;
+    int      symbol;
+    int      reason = 0;
+    int      end_status = 0;
+    bit      stored = 1'b1;
+    bit      no_last;        // leave the last flag off every section
+    Section  sections [$];
+  endclass
+
+  function automatic int header_bytes(Message m);
+    int bytes = 14 + (m.vlan ? 4 : 0) + 8;
+    if (m.plane == PLANE_U)
+      bytes += 4;
+    else
+      bytes += m.type3 ? 12 : 8;
+    return bytes;
+  endfunction
+
+  function automatic Section new_section(int id, int start_prb, int num_prb, int length);
+    Section s;
+    s = new;
+    s.id        = id;
+    s.start_prb = start_prb;
+    s.num_prb   = num_prb;
+    s.length    = length;
+    return s;
+  endfunction
+
+  function automatic int timing_class_of(Message m);
+    if (m.plane == PLANE_U)
+      return 2;
+    return m.direction ? 0 : 1;
+  endfunction
+
+  // ==========================================================================
+  // Record and frame_info sources
+  // ==========================================================================
+
+  logic [71:0] record_queue [$];
+  bit          info_stored  [$];
+  int          info_slot    [$];
+  int          info_addr    [$];
+  int          frame_counter = 0;
+  bit          record_gaps = 1'b1;
+
+  always @(negedge clk) begin
+    rec_valid = record_queue.size() != 0 && (!record_gaps || $urandom_range(0, 3) != 0);
+    rec_data  = record_queue.size() != 0 ? record_queue[0] : '0;
+    fi_valid  = info_stored.size() != 0;
+    fi_stored = info_stored.size() != 0 ? info_stored[0] : 1'b0;
+    fi_slot   = info_slot.size() != 0 ? SLOT_W'(info_slot[0]) : '0;
+    fi_addr   = info_addr.size() != 0 ? ADDR_W'(info_addr[0]) : '0;
+  end
+
+  always @(posedge clk) begin
+    if (rec_valid && rec_ready)
+      void'(record_queue.pop_front());
+    if (fi_valid && fi_ready) begin
+      void'(info_stored.pop_front());
+      void'(info_slot.pop_front());
+      void'(info_addr.pop_front());
+    end
+  end
+
+  // ==========================================================================
+  // Scoreboard
+  // ==========================================================================
+
+  localparam int OUT_CP    = 0;
+  localparam int OUT_QFULL = 1;
+  localparam int OUT_EMPTY = 2;
+  localparam int OUT_LATE  = 3;
+  localparam int OUT_FLUSH = 4;
+  localparam int OUT_DROP  = 5;
+
+  class Share;
+    int          port;
+    int          slot;
+    int          addr;
+    int          tclass;
+    int          outcome;
+    int          entries_used;
+    bit          resolved;
+    longint      air;            // absolute units
+    logic [35:0] expected [$];
+    int          order;          // enqueue order in its class
+  endclass
+
+  Share shares_by_slot [NUM_PORTS][int];
+  Share shares_by_addr [NUM_PORTS][int];
+  // A queue per class is held in an object and reached through a local
+  // handle, because Verilator 5.046 loses a push_back on an indexed queue
+  // inside a function.
+  class ShareList;
+    Share items [$];
+  endclass
+
+  ShareList class_order [NUM_PORTS][NUM_CLASSES];
+  int   entries_in_use [NUM_PORTS];
+  bit   skip_window_check [NUM_PORTS];
+
+  // expected and observed counter totals
+  int expect_rx   [RXC_COUNT];
+  int seen_rx     [RXC_COUNT];
+  int expect_port [NUM_PORTS][TXC_COUNT];
+  int seen_port   [NUM_PORTS][TXC_COUNT];
+  int expect_eaxc [EAXC_ENTRIES][3];
+  int seen_eaxc   [EAXC_ENTRIES][3];
+
+  // sequence state per index and plane
+  bit last_known [EAXC_ENTRIES][2];
+  int last_seq   [EAXC_ENTRIES][2];
+
+  // expected count and metadata writes
+  int          expect_cw_slot    [$];
+  int          expect_cw_count   [$];
+  bit          expect_md_present [$];
+  meta_word_t  expect_md_word    [$];
+  bit          expect_md_air     [$];   // air time comparable, not clamped
+
+  int horizon_units = 65535;
+  int numerology    = 0;
+
+  function automatic void clear_scoreboard();
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      shares_by_slot[p].delete();
+      shares_by_addr[p].delete();
+      for (int c = 0; c < NUM_CLASSES; c++)
+        class_order[p][c] = new;
+      entries_in_use[p]    = 0;
+      skip_window_check[p] = 1'b0;
+      for (int k = 0; k < TXC_COUNT; k++) begin
+        expect_port[p][k] = 0;
+        seen_port[p][k]   = 0;
+      end
+    end
+    for (int k = 0; k < RXC_COUNT; k++) begin
+      expect_rx[k] = 0;
+      seen_rx[k]   = 0;
+    end
+    for (int i = 0; i < EAXC_ENTRIES; i++)
+      for (int k = 0; k < 3; k++) begin
+        expect_eaxc[i][k] = 0;
+        seen_eaxc[i][k]   = 0;
+      end
+    for (int i = 0; i < EAXC_ENTRIES; i++) begin
+      last_known[i][0] = 1'b0;
+      last_known[i][1] = 1'b0;
+    end
+    expect_cw_slot.delete();
+    expect_cw_count.delete();
+    expect_md_present.delete();
+    expect_md_word.delete();
+    expect_md_air.delete();
+  endfunction
+
+  // Decide one message from the rules and record what every port must do.
+  function automatic void predict(Message m, int slot, int addr, longint unsigned at_units);
+    int     index = -1;
+    bit     hit;
+    bit     accepted = 1'b0;
+    bit     range_bad;
+    int     plane_key = m.plane == PLANE_C ? 1 : 0;
+    longint air;
+    longint delta;
+    int     tclass = timing_class_of(m);
+    int     candidates = 0;
+    bit     good_end = m.end_status == ST_GOOD;
+    meta_word_t word;
+
+    for (int i = EAXC_ENTRIES - 1; i >= 0; i--)
+      if (cfg.eaxc_match[i].valid && cfg.eaxc_match[i].eaxc == 16'(m.eaxc))
+        index = i;
+    hit = index >= 0;
+
+    range_bad = m.symbol > 13 || m.subframe > 9 || m.slot >= (1 << numerology);
+    air   = range_bad ? 0 : air_units(m.frame_id, m.subframe, m.slot, m.symbol, numerology,
+                                      at_units);
+    delta = air - longint'(at_units);
+
+    if (m.reason != RSN_OK) begin
+      // counted by the parser
+    end else if (range_bad) begin
+      expect_rx[RXC_MALFORMED]++;
+      if (hit) expect_eaxc[index][EXC_DROPS]++;
+    end else if (!hit) begin
+      expect_rx[RXC_UNKNOWN_EAXC]++;
+    end else if (last_known[index][plane_key] && last_seq[index][plane_key] == m.seq) begin
+      expect_rx[RXC_DUPLICATE]++;
+      expect_eaxc[index][EXC_DROPS]++;
+    end else if (!time_valid) begin
+      expect_rx[RXC_TIME_INVALID]++;
+      expect_eaxc[index][EXC_DROPS]++;
+    end else if (delta > horizon_units) begin
+      expect_rx[RXC_HORIZON]++;
+      expect_eaxc[index][EXC_DROPS]++;
+    end else if (!m.stored) begin
+      expect_rx[RXC_STORE_FULL]++;
+      expect_eaxc[index][EXC_DROPS]++;
+    end else begin
+      accepted = 1'b1;
+    end
+
+    if (accepted) begin
+      expect_eaxc[index][EXC_MESSAGES]++;
+      expect_eaxc[index][EXC_SECTIONS] += m.sections.size();
+      if (good_end) begin
+        if (last_known[index][plane_key] && m.seq != ((last_seq[index][plane_key] + 1) % 256))
+          expect_rx[RXC_SEQ_GAP]++;
+        last_known[index][plane_key] = 1'b1;
+        last_seq[index][plane_key]   = m.seq;
+      end
+
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        filter_t f = filters[p][index];
+        if (cfg.port_enable[p] && (m.plane == PLANE_C ? f.enable_c : f.enable_u)) begin
+          candidates++;
+          predict_port(p, m, f, slot, addr, tclass, air, delta);
+        end
+      end
+    end
+
+    if (m.stored) begin
+      expect_cw_slot.push_back(slot);
+      expect_cw_count.push_back(accepted ? candidates : 0);
+      expect_md_present.push_back(accepted);
+      word = '0;
+      word.air_time      = AIR_W'(air < 0 ? 0 : air);
+      word.slot          = SLOT_W'(slot);
+      // a whole copy of a padded frame carries its 60 bytes; the record's
+      // length field is LEN_W wide, so the synthetic long messages wrap
+      word.length        = LEN_W'(message_length(m)) < LEN_W'(60) ? LEN_W'(60)
+                                                                 : LEN_W'(message_length(m));
+      word.eaxc_index    = EAXC_IDX_W'(index < 0 ? 0 : index);
+      word.vlan          = m.vlan;
+      word.section_type3 = m.type3;
+      word.direction     = m.direction;
+      word.plane         = m.plane;
+      word.status        = MS_PENDING;
+      expect_md_word.push_back(word);
+      expect_md_air.push_back(delta >= -65536);
+    end
+  endfunction
+
+  function automatic int message_length(Message m);
+    int length = header_bytes(m);
+    foreach (m.sections[i])
+      length += m.sections[i].length;
+    return length;
+  endfunction
+
+  function automatic void predict_port(int p, Message m, filter_t f, int slot, int addr,
+                                       int tclass, longint air, longint delta);
+    Share     share;
+    ShareList list;
+    bit   whole_config = f.section_lo == 0 && f.section_hi == 4095
+                         && f.prb_lo == 0 && f.prb_hi == 1023;
+    int   passing = 0;
+    bit   pass [$];
+    int   run_start [$];
+    int   run_end [$];
+    int   header = header_bytes(m);
+    int   copy_length = 0;
+    bit   shape_fixed = 1'b1;
+
+    share = new;
+    share.port     = p;
+    share.slot     = slot;
+    share.addr     = addr;
+    share.tclass   = tclass;
+    share.air      = air;
+    share.resolved = 1'b0;
+
+    if (!whole_config) begin
+      foreach (m.sections[i]) begin
+        Section s   = m.sections[i];
+        int     e   = s.start_prb + s.num_prb - 1;
+        bit     in_id  = s.id >= f.section_lo && s.id <= f.section_hi;
+        bit     inside_prb = s.start_prb >= f.prb_lo && e <= f.prb_hi;
+        bit     overlap = s.start_prb <= f.prb_hi && e >= f.prb_lo;
+        pass.push_back(in_id && inside_prb);
+        if (in_id && inside_prb)
+          passing++;
+        else if (in_id && overlap)
+          expect_port[p][TXC_SEC_STRADDLE]++;
+        else
+          expect_port[p][TXC_SEC_FILTERED]++;
+      end
+      shape_fixed = m.sections.size() != 0 && !m.no_last;
+    end
+
+    if (!shape_fixed) begin
+      share.outcome = OUT_DROP;
+    end else if (!whole_config && passing == 0) begin
+      share.outcome = OUT_EMPTY;
+      expect_port[p][TXC_MSG_EMPTY]++;
+    end else begin
+      // the copy's bytes are the header and the passing sections, merged
+      // into runs of contiguous bytes
+      bit whole = whole_config || passing == m.sections.size();
+      if (!whole) begin
+        run_start.push_back(0);
+        run_end.push_back(header);
+        foreach (m.sections[i])
+          if (pass[i]) begin
+            if (run_end[run_end.size()-1] == m.sections[i].offset)
+              run_end[run_end.size()-1] = m.sections[i].offset + m.sections[i].length;
+            else begin
+              run_start.push_back(m.sections[i].offset);
+              run_end.push_back(m.sections[i].offset + m.sections[i].length);
+            end
+          end
+        foreach (run_start[i])
+          copy_length += run_end[i] - run_start[i];
+      end
+      share.entries_used = whole ? 1 : 2 + run_start.size();
+
+      if (entries_in_use[p] + share.entries_used > QUEUE_ENTRIES) begin
+        share.outcome = OUT_QFULL;
+        expect_port[p][TXC_Q_FULL]++;
+      end else begin
+        share.expected.push_back(36'(qe_head_t'{
+          kind: whole ? QE_WHOLE : QE_PARTIAL, tclass: 2'(tclass),
+          air_time: AIR_W'(air), addr: ADDR_W'(addr)}));
+        if (!whole) begin
+          share.expected.push_back(36'(qe_shape_t'{
+            kind: QE_SHAPE, length: LEN_W'(copy_length), sections: 8'(passing),
+            extents: 8'(run_start.size()), spare: '0}));
+          foreach (run_start[i])
+            share.expected.push_back(36'(qe_extent_t'{
+              kind: QE_EXTENT, offset: LEN_W'(run_start[i]),
+              length: LEN_W'(run_end[i] - run_start[i]),
+              last: i == run_start.size() - 1, spare: '0}));
+        end
+        entries_in_use[p] += share.entries_used;
+        // Out of order: opens before the copy still queued ahead of it in
+        // its class.
+        list = class_order[p][tclass];
+        for (int k = list.items.size() - 1; k >= 0; k--)
+          if (!list.items[k].resolved) begin
+            if (air < list.items[k].air)
+              expect_port[p][TXC_OUT_OF_ORDER]++;
+            break;
+          end
+        share.order = list.items.size();
+        list.items.push_back(share);
+        if (delta < close_units[p][tclass]) begin
+          share.outcome = OUT_LATE;
+          expect_port[p][TXC_LATE_QUEUE]++;
+        end else begin
+          share.outcome = OUT_CP;
+        end
+      end
+    end
+
+    shares_by_slot[p][slot] = share;
+    shares_by_addr[p][addr] = share;
+  endfunction
+
+  // ==========================================================================
+  // Sending
+  // ==========================================================================
+
+  logic [71:0] held_records [$];
+
+  // hold_after >= 0 keeps the records after that many sections back until
+  // release_held is called
+  task automatic send(Message m, int hold_after = -1);
+    msg_rec_t record;
+    sec_rec_t section;
+    end_rec_t finish;
+    int       offset = header_bytes(m);
+    int       slot   = frame_counter % SLOTS;
+    int       addr   = (frame_counter * 7) % (1 << ADDR_W);
+
+    // one message in flight, so the builder sees the time the model uses
+    while (record_queue.size() != 0 || info_stored.size() != 0)
+      @(posedge clk);
+    @(negedge clk);
+    frame_counter++;
+
+    foreach (m.sections[i]) begin
+      m.sections[i].offset = offset;
+      offset += m.sections[i].length;
+    end
+
+    predict(m, slot, addr, units_now());
+
+    record               = '0;
+    record.kind          = REC_MSG;
+    record.reason        = 3'(m.reason);
+    record.plane         = m.plane;
+    record.direction     = m.direction;
+    record.section_type3 = m.type3;
+    record.vlan          = m.vlan;
+    record.eaxc          = 16'(m.eaxc);
+    record.seq_id        = 8'(m.seq);
+    record.frame_id      = 8'(m.frame_id);
+    record.subframe_id   = 4'(m.subframe);
+    record.slot_id       = 6'(m.slot);
+    record.symbol_id     = 6'(m.symbol);
+    record.length        = LEN_W'(message_length(m));
+    record_queue.push_back(72'(record));
+
+    foreach (m.sections[i]) begin
+      section            = '0;
+      section.kind       = REC_SEC;
+      section.section_id = 12'(m.sections[i].id);
+      section.start_prb  = 10'(m.sections[i].start_prb);
+      section.num_prb    = 8'(m.sections[i].num_prb);
+      section.offset     = LEN_W'(m.sections[i].offset);
+      section.length     = LEN_W'(m.sections[i].length);
+      section.last       = i == m.sections.size() - 1 && !m.no_last;
+      if (hold_after >= 0 && i >= hold_after)
+        held_records.push_back(72'(section));
+      else
+        record_queue.push_back(72'(section));
+    end
+
+    finish        = '0;
+    finish.kind   = REC_END;
+    finish.status = 3'(m.end_status);
+    finish.length = LEN_W'(message_length(m));
+    if (hold_after >= 0)
+      held_records.push_back(72'(finish));
+    else
+      record_queue.push_back(72'(finish));
+
+    info_stored.push_back(m.stored);
+    info_slot.push_back(slot);
+    info_addr.push_back(addr);
+  endtask
+
+  // A message aimed at an absolute air time
+  function automatic Message message_at(bit plane, bit direction, int eaxc, int seq,
+                                        longint target);
+    Message m;
+    m = new;
+    m.plane     = plane;
+    m.direction = direction;
+    m.eaxc      = eaxc;
+    m.seq       = seq;
+    fields_for(target, numerology, m.frame_id, m.subframe, m.slot, m.symbol);
+    return m;
+  endfunction
+
+  // ==========================================================================
+  // Store side model
+  // ==========================================================================
+
+  bit     cp_hold   [NUM_PORTS];
+  int     cp_busy   [NUM_PORTS];
+  int     cp_left   [NUM_PORTS];     // entries still due for the copy in flight
+  Share   cp_share  [NUM_PORTS];
+  bit     random_ready = 1'b1;
+  int     md_done_delay = -1;
+
+  always @(negedge clk) begin
+    cw_ready  = !random_ready || $urandom_range(0, 2) != 0;
+    md_ready  = !random_ready || $urandom_range(0, 2) != 0;
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      rel_ready[p] = !random_ready || $urandom_range(0, 3) != 0;
+      cp_ready[p]  = !cp_hold[p] && cp_busy[p] == 0;
+    end
+  end
+
+  always @(posedge clk) begin
+    md_done <= md_done_delay == 0;
+    if (md_done_delay >= 0)
+      md_done_delay <= md_done_delay - 1;
+
+    // count writes
+    if (cw_valid && cw_ready) begin
+      if (expect_cw_slot.size() == 0) begin
+        check(0, "count write with none expected");
+      end else begin
+        check(cw_slot == SLOT_W'(expect_cw_slot[0]), $sformatf("cw slot %0d, expected %0d",
+              cw_slot, expect_cw_slot[0]));
+        check(cw_count == COUNT_W'(expect_cw_count[0]), $sformatf("cw count %0d, expected %0d",
+              cw_count, expect_cw_count[0]));
+        void'(expect_cw_slot.pop_front());
+        void'(expect_cw_count.pop_front());
+      end
+    end
+
+    // metadata
+    if (md_valid && md_ready) begin
+      if (expect_md_present.size() == 0) begin
+        check(0, "metadata with none expected");
+      end else begin
+        check(expect_cw_slot.size() < expect_md_present.size(), "metadata before its count");
+        check(md_present == expect_md_present[0], "md_present");
+        if (expect_md_present[0]) begin
+          meta_word_t seen;
+          seen = md_word;
+          if (!expect_md_air[0])
+            seen.air_time = expect_md_word[0].air_time;
+          check(seen == expect_md_word[0], $sformatf("md_word %h, expected %h",
+                md_word, expect_md_word[0]));
+        end
+        void'(expect_md_present.pop_front());
+        void'(expect_md_word.pop_front());
+        void'(expect_md_air.pop_front());
+      end
+      if (md_present)
+        md_done_delay <= 3;
+    end
+
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      if (cp_busy[p] > 0)
+        cp_busy[p] = cp_busy[p] - 1;
+
+      // copy descriptors
+      if (cp_valid[p] && cp_ready[p])
+        take_entry(p, cp_entry[p]);
+
+      // releases
+      if (rel_valid[p] && rel_ready[p])
+        take_release(p, int'(rel_slot[p]));
+
+      // counter events
+      for (int k = 0; k < TXC_COUNT; k++)
+        if (port_event[p][k])
+          seen_port[p][k]++;
+    end
+
+    for (int k = 0; k < RXC_COUNT; k++)
+      if (rx_event[k])
+        seen_rx[k]++;
+    for (int k = 0; k < 3; k++)
+      if (eaxc_event[k])
+        seen_eaxc[eaxc_event_index][k]++;
+  end
+
+  function automatic void take_entry(int p, logic [35:0] entry);
+    qe_head_t head = qe_head_t'(entry);
+    longint   now  = longint'(units_now());
+    if (cp_left[p] == 0) begin
+      Share share;
+      check(head.kind == QE_WHOLE || head.kind == QE_PARTIAL, "copy starts with a head entry");
+      if (!shares_by_addr[p].exists(int'(head.addr))) begin
+        check(0, $sformatf("port %0d: copy of an unknown frame at %0d", p, head.addr));
+        return;
+      end
+      share = shares_by_addr[p][int'(head.addr)];
+      check(!share.resolved, $sformatf("port %0d: second copy of slot %0d", p, share.slot));
+      check(share.outcome == OUT_CP, $sformatf("port %0d: slot %0d handed over, outcome %0d expected",
+            p, share.slot, share.outcome));
+      if (share.outcome != OUT_CP || share.expected.size() == 0)
+        return;
+      check(entry == share.expected[0], $sformatf("port %0d head %h, expected %h", p, entry,
+            share.expected[0]));
+
+      // window open, and the class served in order
+      if (!skip_window_check[p]) begin
+        check(now >= share.air - open_units[p][share.tclass],
+              $sformatf("port %0d: slot %0d handed %0d units before its window", p, share.slot,
+                        share.air - open_units[p][share.tclass] - now));
+        check(now <= share.air - close_units[p][share.tclass] + 2,
+              $sformatf("port %0d: slot %0d handed after its window closed", p, share.slot));
+      end
+      for (int k = 0; k < share.order; k++)
+        check(class_order[p][share.tclass].items[k].resolved,
+              $sformatf("port %0d: class %0d slot %0d served before slot %0d", p,
+                        share.tclass, share.slot, class_order[p][share.tclass].items[k].slot));
+
+      cp_share[p] = share;
+      cp_left[p]  = share.expected.size() - 1;
+      if (head.kind == QE_PARTIAL)
+        partial_copies++;
+      else
+        whole_copies++;
+      if (cp_left[p] == 0)
+        finish_copy(p);
+    end else begin
+      Share share = cp_share[p];
+      int   index = share.expected.size() - cp_left[p];
+      check(entry == share.expected[index], $sformatf("port %0d entry %0d %h, expected %h", p,
+            index, entry, share.expected[index]));
+      cp_left[p]--;
+      if (cp_left[p] == 0)
+        finish_copy(p);
+    end
+  endfunction
+
+  function automatic void finish_copy(int p);
+    cp_share[p].resolved = 1'b1;
+    entries_in_use[p] -= cp_share[p].entries_used;
+    cp_busy[p] = $urandom_range(0, 12);
+  endfunction
+
+  function automatic void take_release(int p, int slot);
+    Share   share;
+    longint now = longint'(units_now());
+    if (!shares_by_slot[p].exists(slot)) begin
+      check(0, $sformatf("port %0d: release of slot %0d it never held", p, slot));
+      return;
+    end
+    share = shares_by_slot[p][slot];
+    check(!share.resolved, $sformatf("port %0d: second release of slot %0d", p, slot));
+    check(share.outcome != OUT_CP, $sformatf("port %0d: slot %0d released, copy expected", p, slot));
+    if (share.outcome == OUT_LATE) begin
+      check(now > share.air - close_units[p][share.tclass],
+            $sformatf("port %0d: slot %0d dropped before its window closed", p, slot));
+      for (int k = 0; k < share.order; k++)
+        check(class_order[p][share.tclass].items[k].resolved,
+              $sformatf("port %0d: late drop of a copy that was not its class head", p));
+    end
+    if (share.outcome == OUT_LATE || share.outcome == OUT_FLUSH)
+      entries_in_use[p] -= share.entries_used;
+    share.resolved = 1'b1;
+  endfunction
+
+  // Every queued copy of the port is now expected back as a flushed release
+  function automatic void expect_flush(int p, bit with_release);
+    int slot;
+    if (shares_by_slot[p].first(slot))
+      do begin
+        Share share = shares_by_slot[p][slot];
+        if (!share.resolved && (share.outcome == OUT_CP || share.outcome == OUT_LATE)) begin
+          if (share.outcome == OUT_LATE)
+            expect_port[p][TXC_LATE_QUEUE]--;
+          share.outcome = OUT_FLUSH;
+          expect_port[p][TXC_FLUSHED]++;
+          if (!with_release) begin
+            share.resolved = 1'b1;
+            entries_in_use[p] -= share.entries_used;
+          end
+        end
+      end while (shares_by_slot[p].next(slot));
+  endfunction
+
+  // ==========================================================================
+  // Test steps
+  // ==========================================================================
+
+  function automatic int outstanding();
+    int total = 0;
+    int slot;
+    for (int p = 0; p < NUM_PORTS; p++)
+      if (shares_by_slot[p].first(slot))
+        do
+          if (!shares_by_slot[p][slot].resolved)
+            total++;
+        while (shares_by_slot[p].next(slot));
+    return total;
+  endfunction
+
+  // records and store writes finished, copies may still be queued
+  task automatic settle_input();
+    int cycles = 0;
+    while ((record_queue.size() != 0 || info_stored.size() != 0
+            || expect_cw_slot.size() != 0 || expect_md_present.size() != 0)
+           && cycles < 20000) begin
+      @(posedge clk);
+      cycles++;
+    end
+    repeat (60) @(posedge clk);
+    check(cycles < 20000, "input consumed");
+  endtask
+
+  task automatic wait_resolved(Share share, int limit_cycles);
+    int cycles = 0;
+    while (!share.resolved && cycles < limit_cycles) begin
+      @(posedge clk);
+      cycles++;
+    end
+    check(share.resolved, $sformatf("slot %0d resolved in time", share.slot));
+  endtask
+
+  task automatic wait_flush_done();
+    int cycles = 0;
+    while (!flush_done && cycles < 100000) begin
+      @(posedge clk);
+      cycles++;
+    end
+    check(flush_done, "flush_done asserted");
+  endtask
+
+  task automatic drain(int limit_cycles);
+    int cycles = 0;
+    while ((record_queue.size() != 0 || info_stored.size() != 0 || outstanding() != 0
+            || expect_cw_slot.size() != 0 || expect_md_present.size() != 0)
+           && cycles < limit_cycles) begin
+      @(posedge clk);
+      cycles++;
+    end
+    repeat (40) @(posedge clk);
+    check(record_queue.size() == 0, "records consumed");
+    check(info_stored.size() == 0, "frame_info consumed");
+    check(expect_cw_slot.size() == 0, "every expected count write seen");
+    check(expect_md_present.size() == 0, "every expected metadata write seen");
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      int slot;
+      if (shares_by_slot[p].first(slot))
+        do
+          if (!shares_by_slot[p][slot].resolved)
+            check(0, $sformatf("port %0d: slot %0d never resolved (outcome %0d)", p, slot,
+                               shares_by_slot[p][slot].outcome));
+        while (shares_by_slot[p].next(slot));
+    end
+  endtask
+
+  // counters, and every pool entry back on the free list
+  task automatic compare_counters();
+    for (int k = 0; k < RXC_COUNT; k++)
+      check(seen_rx[k] == expect_rx[k], $sformatf("rx counter %0d: %0d, expected %0d", k,
+            seen_rx[k], expect_rx[k]));
+    for (int p = 0; p < NUM_PORTS; p++)
+      for (int k = 0; k < TXC_COUNT; k++)
+        check(seen_port[p][k] == expect_port[p][k], $sformatf(
+              "port %0d counter %0d: %0d, expected %0d", p, k, seen_port[p][k],
+              expect_port[p][k]));
+    for (int i = 0; i < EAXC_ENTRIES; i++)
+      for (int k = 0; k < 3; k++)
+        check(seen_eaxc[i][k] == expect_eaxc[i][k], $sformatf(
+              "eAxC %0d counter %0d: %0d, expected %0d", i, k, seen_eaxc[i][k],
+              expect_eaxc[i][k]));
+  endtask
+
+  task automatic check_pools();
+    check(dut.port[0].queue.class_count == '0, "port 0 class lists empty");
+    check(int'(dut.port[0].queue.free_count) == int'(dut.port[0].queue.fresh),
+          $sformatf("port 0 entries leaked: %0d used, %0d free", dut.port[0].queue.fresh,
+                    dut.port[0].queue.free_count));
+    check(dut.port[3].queue.class_count == '0, "port 3 class lists empty");
+    check(int'(dut.port[3].queue.free_count) == int'(dut.port[3].queue.fresh),
+          $sformatf("port 3 entries leaked: %0d used, %0d free", dut.port[3].queue.fresh,
+                    dut.port[3].queue.free_count));
+  endtask
+
+  int partial_copies = 0;
+  int whole_copies   = 0;
+
+  // what the test exercised, so a case that stops reaching its event shows
+  task automatic summary();
+    string line = "";
+    int    total;
+    for (int k = 0; k < RXC_COUNT; k++)
+      if (expect_rx[k] != 0)
+        line = {line, $sformatf(" rx%0d=%0d", k, expect_rx[k])};
+    for (int k = 0; k < TXC_COUNT; k++) begin
+      total = 0;
+      for (int p = 0; p < NUM_PORTS; p++)
+        total += expect_port[p][k];
+      if (total != 0)
+        line = {line, $sformatf(" port%0d=%0d", k, total)};
+    end
+    $display("    events:%s whole=%0d partial=%0d", line, whole_copies, partial_copies);
+    whole_copies   = 0;
+    partial_copies = 0;
+  endtask
+
+  task automatic finish_test();
+    drain(400000);
+    compare_counters();
+    check_pools();
+    summary();
+  endtask
+
+  task automatic start_test(string name, longint unsigned offset_units);
+    test_name = name;
+    $display("--- %s", name);
+    rst       = 1'b1;
+    flush_all = 1'b0;
+    flush_tx  = 1'b0;
+    time_valid = 1'b1;
+    record_queue.delete();
+    info_stored.delete();
+    info_slot.delete();
+    info_addr.delete();
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      cp_hold[p]  = 1'b0;
+      cp_left[p]  = 0;
+      cp_busy[p]  = 0;
+    end
+    clear_scoreboard();
+    time_offset = offset_units - longint'($time) / UNIT_PS;
+    repeat (4) @(posedge clk);
+    @(negedge clk);
+    rst = 1'b0;
+    repeat (4) @(posedge clk);
+  endtask
+
+  // time inputs follow the model clock
+  always @(negedge clk) begin
+    now_t64      = T64_W'(units_now());
+    frame_number = 8'(units_now() / UNITS_PER_FRAME);
+    frame_offset = 18'(units_now() % UNITS_PER_FRAME);
+  end
+
+  // base configuration: eAxC 0x100 + i at index i, every port takes every
+  // section of index 0 to 3, windows open 200 us before air, close at 10 us
+  task automatic base_config();
+    cfg = '0;
+    cfg.numerology = 1'b0;
+    numerology     = 0;
+    cfg.horizon    = 16'd65535;
+    horizon_units  = 65535;
+    cfg.ingress_enable = 1'b1;
+    for (int i = 0; i < 8; i++)
+      set_eaxc(i, 1'b1, 'h100 + i);
+    cfg.port_enable = '1;
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      for (int c = 0; c < NUM_CLASSES; c++)
+        set_window(p, c, 3125, 156);
+      for (int i = 0; i < 4; i++)
+        write_table(p, i, full_entry(1'b1, 1'b1));
+      for (int i = 4; i < 8; i++)
+        write_table(p, i, full_entry(1'b0, 1'b0));
+    end
+  endtask
+
+  // ==========================================================================
+  // Tests
+  // ==========================================================================
+
+  // an on-time target: the window opened a little while ago
+  function automatic longint on_time(longint ahead);
+    return longint'(units_now()) + ahead;
+  endfunction
+
+  function automatic Message c_plane(int eaxc, int seq, longint target, int sections);
+    Message m = message_at(PLANE_C, 1'b1, eaxc, seq, target);
+    for (int i = 0; i < sections; i++)
+      m.sections.push_back(new_section(i, i * 12, 12, 8));
+    return m;
+  endfunction
+
+  function automatic Message u_plane(int eaxc, int seq, longint target, int sections);
+    Message m = message_at(PLANE_U, 1'b1, eaxc, seq, target);
+    for (int i = 0; i < sections; i++)
+      m.sections.push_back(new_section(i, i * 12, 12, 4 + 12 * 28));
+    return m;
+  endfunction
+
+  task automatic test_whole_copies();
+    start_test("whole copies on every port", 64'd40_000_000);
+    base_config();
+    for (int k = 0; k < 6; k++) begin
+      send(c_plane('h100 + (k % 4), k, on_time(1500), 3));
+      send(u_plane('h100 + (k % 4), k, on_time(1500), 2));
+    end
+    finish_test();
+  endtask
+
+  task automatic test_partial_copies();
+    filter_t f;
+    Message  m;
+    start_test("partial copies, straddle, sectionId range, empty", 64'd41_000_000);
+    base_config();
+    // port 1: sectionId 2 to 5
+    f = full_entry(1'b1, 1'b1); f.section_lo = 2; f.section_hi = 5;
+    write_table(1, 0, f);
+    // port 2: PRB window 24 to 59, sections of 12 PRBs from 0 step 12, so
+    // section 2 to 4 pass, and a straddling one is added
+    f = full_entry(1'b1, 1'b1); f.prb_lo = 24; f.prb_hi = 59;
+    write_table(2, 0, f);
+    // port 3: nothing inside_prb
+    f = full_entry(1'b1, 1'b1); f.prb_lo = 900; f.prb_hi = 1000;
+    write_table(3, 0, f);
+    // port 4: alternate sections by id 1 to 1, 3 to 3 impossible, so PRB
+    // window that takes section 0 and the tail
+    f = full_entry(1'b1, 1'b1); f.section_lo = 0; f.section_hi = 4094;
+    write_table(4, 0, f);
+    // port 5: every second section, by id range on the C-plane index 1
+    f = full_entry(1'b1, 1'b1); f.section_lo = 4; f.section_hi = 4;
+    write_table(5, 0, f);
+
+    for (int k = 0; k < 4; k++) begin
+      m = c_plane('h100, k, on_time(1500), 8);
+      m.sections[5].start_prb = 55;        // straddles 59 at port 2
+      m.sections[7].id = 4095;             // outside 0 to 4094 at port 4
+      send(m);
+      m = u_plane('h100, k, on_time(1500), 6);
+      m.vlan = 1'b1;
+      send(m);
+    end
+    // type 3 C-plane
+    m = c_plane('h100, 9, on_time(1500), 5);
+    m.type3 = 1'b1;
+    foreach (m.sections[i]) m.sections[i].length = 12;
+    send(m);
+    finish_test();
+  endtask
+
+  task automatic test_queue_full();
+    Message m;
+    filter_t f;
+    longint target;
+    start_test("queue full", 64'd42_000_000);
+    base_config();
+    // port 0 only and held, so nothing leaves during the fill
+    cfg.port_enable = 10'b0000000001;
+    for (int c = 0; c < NUM_CLASSES; c++)
+      set_window(0, c, 6000, 0);
+    cp_hold[0]  = 1'b1;
+    record_gaps = 1'b0;
+    target = on_time(30000);
+    for (int k = 0; k < 1023; k++)
+      send(c_plane('h100, k % 256, target, 1));
+    // a partial copy needs three entries, one is free
+    f = full_entry(1'b1, 1'b1); f.section_lo = 0; f.section_hi = 0;
+    write_table(0, 1, f);
+    send(c_plane('h101, 0, target, 2));
+    // one whole copy fits, the next ones do not
+    send(c_plane('h100, 200, target, 1));
+    send(c_plane('h100, 201, target, 1));
+    send(u_plane('h102, 5, target, 1));
+    settle_input();
+    check(dut.port[0].queue.fresh == 11'd1024, "pool used to the last entry");
+    // the port drains once the windows open
+    cp_hold[0]  = 1'b0;
+    record_gaps = 1'b1;
+    drain(1000000);
+    // recycled entries serve again, whole and partial
+    send(c_plane('h100, 50, on_time(1500), 1));
+    send(c_plane('h101, 1, on_time(1500), 2));
+    send(c_plane('h101, 2, on_time(1500), 2));
+    finish_test();
+  endtask
+
+  task automatic test_duplicates();
+    Message m;
+    start_test("duplicates, corrupted sequence ID, gaps", 64'd43_000_000);
+    base_config();
+    send(c_plane('h100, 4, on_time(1500), 1));
+    send(c_plane('h100, 4, on_time(1500), 1));          // duplicate
+    send(u_plane('h100, 4, on_time(1500), 1));          // other plane, accepted
+    // ID 5 in a frame that ends bad, then the good 5: the bad frame's ID
+    // must not make the good one a duplicate
+    m = c_plane('h100, 5, on_time(1500), 1);
+    m.end_status = ST_FCS;
+    send(m);
+    send(c_plane('h100, 5, on_time(1500), 1));          // not a duplicate
+    send(c_plane('h100, 5, on_time(1500), 1));          // duplicate
+    // a corrupted ID that ends bad leaves no gap behind it
+    m = c_plane('h100, 77, on_time(1500), 1);
+    m.end_status = ST_MALFORMED;
+    send(m);
+    send(c_plane('h100, 6, on_time(1500), 1));
+    send(c_plane('h100, 9, on_time(1500), 1));          // gap
+    send(c_plane('h101, 255, on_time(1500), 1));
+    send(c_plane('h101, 0, on_time(1500), 1));          // wraps, no gap
+    finish_test();
+  endtask
+
+  function automatic longint air_of(Message m);
+    return air_units(m.frame_id, m.subframe, m.slot, m.symbol, numerology, units_now());
+  endfunction
+
+  task automatic wait_until(longint units);
+    while (longint'(units_now()) < units)
+      @(negedge clk);
+  endtask
+
+  task automatic test_horizon();
+    Message m;
+    start_test("horizon", 64'd44_000_000);
+    base_config();
+    cfg.horizon   = 16'd4000;
+    horizon_units = 4000;
+    for (int c = 0; c < NUM_CLASSES; c++)
+      set_window(0, c, 4500, 156);
+    cfg.port_enable = 10'b0000000001;
+    // 40 units beyond the horizon, then 50 inside_prb it
+    m = c_plane('h100, 1, on_time(9000), 1);
+    wait_until(air_of(m) - 4040);
+    send(m);
+    m = c_plane('h100, 2, on_time(9000), 1);
+    wait_until(air_of(m) - 3950);
+    send(m);
+    send(c_plane('h100, 3, on_time(156250 * 3), 1));    // frames ahead
+    send(c_plane('h100, 4, on_time(-156250 * 3), 1));   // frames behind, late
+    send(c_plane('h100, 5, on_time(60), 1));            // closed window, late
+    finish_test();
+  endtask
+
+  // Air time for every symbol of both numerologies, across the frameId wrap
+  task automatic test_air_time(int mu);
+    Message m;
+    start_test($sformatf("air time, numerology %0d, frameId wrap", mu),
+               64'd156250 * 1024 - 64'd40000);
+    base_config();
+    cfg.numerology = 1'(mu);
+    numerology     = mu;
+    cfg.port_enable = 10'b0000001000;
+    for (int c = 0; c < NUM_CLASSES; c++)
+      set_window(3, c, 65535, 0);
+    cp_hold[3] = 1'b1;
+    for (int s = 0; s < (1 << mu); s++)
+      for (int y = 0; y < 14; y++) begin
+        // every symbol of frame 0 after the wrap, subframe 0, and of frame
+        // 255 before it, subframe 9
+        m = c_plane('h100, (s * 14 + y) % 256, 0, 1);
+        m.frame_id = 0; m.subframe = 0; m.slot = s; m.symbol = y;
+        send(m);
+        m = u_plane('h101, (s * 14 + y) % 256, 0, 1);
+        m.frame_id = 255; m.subframe = 9; m.slot = s; m.symbol = y;
+        send(m);
+      end
+    // fields out of range
+    m = c_plane('h100, 100, 0, 1);
+    m.frame_id = 0; m.subframe = 0; m.slot = 1 << mu; m.symbol = 0;
+    send(m);
+    m = c_plane('h100, 101, 0, 1);
+    m.frame_id = 0; m.subframe = 0; m.slot = 0; m.symbol = 14;
+    send(m);
+    m = c_plane('h100, 102, 0, 1);
+    m.frame_id = 0; m.subframe = 10; m.slot = 0; m.symbol = 0;
+    send(m);
+    settle_input();
+    cp_hold[3] = 1'b0;
+    finish_test();
+  endtask
+
+  // Early head in one class, on-time message in another
+  task automatic test_early_head();
+    Message early_message;
+    Message on_time_message;
+    Share   early;
+    Share   late_comer;
+    longint start;
+    start_test("early head with an on-time message in another class", 64'd45_000_000);
+    base_config();
+    cfg.port_enable = 10'b0000000100;
+    for (int c = 0; c < NUM_CLASSES; c++)
+      set_window(2, c, 1000, 50);
+    // U-plane whose window opens 300 us (4688 units) after it arrives
+    early_message = u_plane('h100, 1, on_time(8000), 1);
+    wait_until(air_of(early_message) - 1000 - 4688);
+    send(early_message);
+    early = shares_by_slot[2][(frame_counter - 1) % SLOTS];
+    // 5 us later a C-plane message whose window opened 500 units ago
+    repeat (450) @(posedge clk);
+    on_time_message = c_plane('h100, 1, on_time(3000), 1);
+    wait_until(air_of(on_time_message) - 1000 + 500);
+    start = longint'($time);
+    send(on_time_message);
+    late_comer = shares_by_slot[2][(frame_counter - 1) % SLOTS];
+    check(early.outcome == OUT_CP && late_comer.outcome == OUT_CP, "both copies due on time");
+    wait_resolved(late_comer, 2000);
+    check(longint'($time) - start < 10_000_000,
+          $sformatf("on-time copy waited %0d ns", (longint'($time) - start) / 1000));
+    check(!early.resolved, "early copy still held");
+    wait_resolved(early, 100000);
+    check(longint'(units_now()) - (early.air - 1000) < 16,
+          $sformatf("early copy left %0d units after its opening",
+                    longint'(units_now()) - (early.air - 1000)));
+    finish_test();
+  endtask
+
+  task automatic test_out_of_order();
+    Message first;
+    Message second;
+    Message third;
+    longint base;
+    start_test("message opening before its class predecessor", 64'd46_000_000);
+    base_config();
+    cfg.port_enable = 10'b0000010000;
+    for (int c = 0; c < NUM_CLASSES; c++)
+      set_window(4, c, 3000, 50);
+    first  = c_plane('h100, 1, on_time(5000), 1);
+    base   = air_of(first);
+    second = c_plane('h100, 2, base - 1200, 1);         // opens first, queued behind
+    third  = c_plane('h100, 3, base + 2300, 1);
+    check(air_of(second) < base && air_of(third) > base, "test air times ordered");
+    send(first);
+    send(second);
+    send(third);
+    send(u_plane('h100, 1, base - 1200, 1));            // other class, not counted
+    finish_test();
+  endtask
+
+  task automatic test_unknown_and_store_full();
+    Message m;
+    start_test("unknown eAxC, first match, store full, parser drops", 64'd47_000_000);
+    base_config();
+    set_eaxc(9, 1'b1, 'h100);                           // index 0 wins
+    send(c_plane('h555, 1, on_time(1500), 1));
+    send(c_plane('h100, 1, on_time(1500), 1));
+    m = c_plane('h101, 1, on_time(1500), 1);
+    m.stored = 1'b0;
+    send(m);
+    m = c_plane('h101, 1, on_time(1500), 1);            // the first was not accepted
+    send(m);
+    m = c_plane('h102, 1, on_time(1500), 1);
+    m.reason = RSN_UNSUPPORTED;
+    send(m);
+    // port 6 takes sections 0 and 1 only, and the message loses its last flag
+    write_table(6, 2, filter_t'{1'b1, 1'b1, 0, 1, 0, 1023});
+    m = c_plane('h102, 1, on_time(1500), 3);
+    m.no_last    = 1'b1;
+    m.end_status = ST_MALFORMED;
+    send(m);
+    finish_test();
+  endtask
+
+  task automatic test_time_invalid_and_flush();
+    start_test("time invalid, tx flush, DU-loss flush", 64'd48_000_000);
+    base_config();
+    cfg.port_enable = 10'b0000001111;
+    for (int p = 0; p < 4; p++)
+      for (int c = 0; c < NUM_CLASSES; c++)
+        set_window(p, c, 1000, 50);
+
+    // queued early copies, then the time becomes invalid
+    for (int k = 0; k < 3; k++)
+      send(c_plane('h100, k, on_time(3000), 2));
+    settle_input();
+    for (int p = 0; p < 4; p++)
+      expect_flush(p, 1'b1);
+    @(negedge clk);
+    time_valid = 1'b0;
+    send(c_plane('h100, 7, on_time(1500), 1));          // rx_time_invalid
+    drain(20000);
+    @(negedge clk);
+    time_valid = 1'b1;
+
+    // tx reset flush
+    for (int k = 0; k < 3; k++)
+      send(c_plane('h101, k, on_time(3000), 2));
+    settle_input();
+    for (int p = 0; p < 4; p++)
+      expect_flush(p, 1'b1);
+    @(negedge clk);
+    flush_tx = 1'b1;
+    wait_flush_done();
+    repeat (20) @(posedge clk);
+    @(negedge clk);
+    flush_tx = 1'b0;
+    drain(20000);
+
+    // DU loss: no release may reach the store
+    for (int k = 0; k < 3; k++)
+      send(c_plane('h102, k, on_time(3000), 2));
+    settle_input();
+    for (int p = 0; p < 4; p++)
+      expect_flush(p, 1'b0);
+    @(negedge clk);
+    flush_all = 1'b1;
+    wait_flush_done();
+    repeat (20) @(posedge clk);
+    @(negedge clk);
+    flush_all = 1'b0;
+    send(c_plane('h103, 1, on_time(1500), 1));
+    finish_test();
+  endtask
+
+  task automatic release_held();
+    while (held_records.size() != 0)
+      record_queue.push_back(held_records.pop_front());
+  endtask
+
+  // every copy of the slot comes back flushed, with or without a release
+  function automatic void expect_slot_flushed(int slot, bit with_release);
+    for (int p = 0; p < NUM_PORTS; p++)
+      if (shares_by_slot[p].exists(slot)) begin
+        Share share = shares_by_slot[p][slot];
+        if (share.outcome == OUT_LATE)
+          expect_port[p][TXC_LATE_QUEUE]--;
+        if (share.outcome == OUT_CP || share.outcome == OUT_LATE)
+          entries_in_use[p] -= share.entries_used;
+        share.outcome = OUT_FLUSH;
+        expect_port[p][TXC_FLUSHED]++;
+        if (!with_release)
+          share.resolved = 1'b1;
+      end
+  endfunction
+
+  // A flush that meets a partial copy still being built
+  task automatic test_flush_mid_message();
+    Message  m;
+    filter_t f;
+    int      slot;
+    start_test("flushes in the middle of a message", 64'd50_000_000);
+    base_config();
+    cfg.port_enable = 10'b0000000111;
+    for (int p = 0; p < 3; p++)
+      for (int c = 0; c < NUM_CLASSES; c++)
+        set_window(p, c, 1000, 50);
+    // port 2 takes sections 0 to 2 of 4, so its shape waits for the last
+    f = full_entry(1'b1, 1'b1); f.section_hi = 2;
+    write_table(2, 0, f);
+
+    // tx reset while the sections arrive: every copy released and counted
+    m = c_plane('h100, 1, on_time(3000), 4);
+    send(m, 2);
+    slot = (frame_counter - 1) % SLOTS;
+    settle_input();
+    expect_slot_flushed(slot, 1'b1);
+    @(negedge clk);
+    flush_tx = 1'b1;
+    repeat (200) @(posedge clk);
+    release_held();
+    wait_flush_done();
+    @(negedge clk);
+    flush_tx = 1'b0;
+    drain(20000);
+
+    // DU loss cuts the message short: the builder ends it, nothing released
+    m = c_plane('h100, 2, on_time(3000), 4);
+    m.end_status = ST_RX_ERROR;        // its END never reaches the builder
+    send(m, 2);
+    slot = (frame_counter - 1) % SLOTS;
+    settle_input();
+    expect_slot_flushed(slot, 1'b0);
+    // the sections the builder never sees are not counted
+    expect_eaxc[0][EXC_SECTIONS] -= 2;
+    expect_port[2][TXC_SEC_FILTERED] -= 1;
+    @(negedge clk);
+    flush_all = 1'b1;
+    wait_flush_done();
+    repeat (20) @(posedge clk);
+    held_records.delete();
+    @(negedge clk);
+    flush_all = 1'b0;
+    send(c_plane('h100, 3, on_time(1500), 1));
+    finish_test();
+  endtask
+
+  // Random traffic over random filters, with recycled pool entries
+  task automatic test_random();
+    Message  m;
+    filter_t f;
+    longint  target = 0;
+    start_test("random sections and filters", 64'd49_000_000);
+    base_config();
+    for (int p = 0; p < NUM_PORTS; p++)
+      for (int i = 0; i < 4; i++) begin
+        f.enable_c   = $urandom_range(0, 3) != 0;
+        f.enable_u   = $urandom_range(0, 3) != 0;
+        f.section_lo = $urandom_range(0, 3) == 0 ? 0 : $urandom_range(0, 6);
+        f.section_hi = $urandom_range(0, 3) == 0 ? 4095 : f.section_lo + $urandom_range(0, 8);
+        f.prb_lo     = $urandom_range(0, 2) == 0 ? 0 : $urandom_range(0, 100);
+        f.prb_hi     = $urandom_range(0, 2) == 0 ? 1023 : f.prb_lo + $urandom_range(0, 150);
+        write_table(p, i, f);
+      end
+    for (int k = 0; k < 400; k++) begin
+      int count = $urandom_range(1, 12);
+      // air times never fall, so no copy opens before its predecessor
+      longint next = on_time($urandom_range(1400, 2500));
+      target = next > target ? next : target;
+      if ($urandom_range(0, 1) == 0) begin
+        m = message_at(PLANE_C, $urandom_range(0, 1) == 0, 'h100 + $urandom_range(0, 3),
+                       k % 256, target);
+        for (int i = 0; i < count; i++)
+          m.sections.push_back(new_section($urandom_range(0, 12), $urandom_range(0, 200),
+                                           $urandom_range(1, 40), 8));
+      end else begin
+        m = message_at(PLANE_U, 1'b1, 'h100 + $urandom_range(0, 3), k % 256, target);
+        for (int i = 0; i < count; i++)
+          m.sections.push_back(new_section($urandom_range(0, 12), $urandom_range(0, 200),
+                                           $urandom_range(1, 40),
+                                           4 + $urandom_range(1, 3) * 28));
+      end
+      if ($urandom_range(0, 15) == 0)
+        m.end_status = ST_FCS;
+      send(m);
+    end
+    finish_test();
+  endtask
+
+  // ==========================================================================
+  // Run
+  // ==========================================================================
+
+  initial begin
+    cfg         = '0;
+    time_valid  = 1'b1;
+    flush_all   = 1'b0;
+    flush_tx    = 1'b0;
+    table_write = '0;
+    for (int p = 0; p < NUM_PORTS; p++)
+      cp_hold[p] = 1'b0;
+    repeat (4) @(posedge ctl_clk);
+    ctl_rst = 1'b0;
+
+    test_whole_copies();
+    test_partial_copies();
+    test_duplicates();
+    test_horizon();
+    test_air_time(0);
+    test_air_time(1);
+    test_early_head();
+    test_out_of_order();
+    test_unknown_and_store_full();
+    test_time_invalid_and_flush();
+    test_flush_mid_message();
+    test_queue_full();
+    test_random();
+
+    $display("%0d passed, %0d failed", passed, failed);
+    if (failed != 0)
+      $fatal(1, "portpath unit test failed");
+    $finish;
+  end
+
+  initial begin
+    #(64'd2_000_000_000_000);
+    $display("%0d passed, %0d failed", passed, failed + 1);
+    $fatal(1, "portpath unit test timed out");
+  end
+
+endmodule
