@@ -141,7 +141,7 @@ Address    Name            Access Reset        Contents
 0x000D     TOD_SEC         RO     none         time of day, seconds
 0x000E     TOD_NS          RO     none         time of day, ns, latched by a
                                                read of TOD_SEC
-0x000F     TRIM            RO     none         frequency trim of the time base
+0x000F     TRIM            RW     0x00000000   frequency trim of the time base
 0x0010     MDIO_CMD_DU     RW/RO  0x00000000   MDIO command, DU bus
 0x0011     MDIO_DATA_DU    RW/RO  0x00000000   MDIO data, DU bus
 0x0012     MDIO_CMD_LEFT   RW/RO  0x00000000   MDIO command, RU 0 to 4 bus
@@ -190,6 +190,17 @@ Bits  Name        Meaning
 15:0  eaxc        eAxC ID to match
 16    valid       entry in use
 ===== =========== ==========================================
+
+TRIM holds the signed fraction of a nanosecond that the time base adds to 8 ns
+in every tx cycle, in two's complement units of 2^-32 ns. One unit is 0.029 ppb
+of the tx clock. A read returns the trim in use. A write sets the trim at once,
+and the next measured interval replaces it. A write made before the first load
+after a tx reset also counts as a measured interval in the acquisition of the
+specification, section 5.2. A later write changes the rate only, even while the
+time waits for a measured interval after a load or a PPS loss. The value is not
+checked, and the host should keep it within the +-34,359,738 units (1,000 ppm)
+that a measured interval can give. After a tx reset TRIM reads 0 and an earlier
+write no longer counts.
 
 4.3 Status and interrupts
 -------------------------
@@ -460,6 +471,7 @@ ENABLE and windows of port p            dp, as the slice of port p, and tx
 DA, SA, VLAN of port p                  tx, as the slice of port p
 GUARD                                   tx
 TOD_NEXT_SEC                            tx, with a write strobe to the time base
+TRIM                                    tx, with a write strobe to the time base
 ======================================= =========================================
 
 A slice is captured whole by its domain within 1 us of the write. Commits of

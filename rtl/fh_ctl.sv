@@ -66,6 +66,8 @@ module fh_ctl
   output logic                        tx_cfg_update,
   output logic [31:0]                 tx_tod_next_sec,
   output logic                        tx_tod_next_sec_write,
+  output logic [31:0]                 tx_trim_write_value,
+  output logic                        tx_trim_write,
   input  logic [31:0]                 tx_tod_sec,
   input  logic [29:0]                 tx_tod_ns,
   input  logic [31:0]                 tx_trim,
@@ -114,7 +116,8 @@ module fh_ctl
   tx_cfg_t          tx_cfg_source;
   logic [8:0]       uplane_source;
   logic [31:0]      next_second_source;
-  logic             dp_commit, tx_commit, rx_commit, tod_commit;
+  logic [31:0]      trim_source;
+  logic             dp_commit, tx_commit, rx_commit, tod_commit, trim_commit;
   logic [10:0]      status;
   logic             time_step_ctl;
   logic [2:0]       phy_interrupt_sync;
@@ -151,6 +154,8 @@ module fh_ctl
     .rx_commit          (rx_commit),
     .tod_next_sec       (next_second_source),
     .tod_commit         (tod_commit),
+    .trim_value         (trim_source),
+    .trim_commit        (trim_commit),
     .table_write        (table_write),
     .soft_reset_du      (soft_reset_du),
     .soft_reset_dp      (soft_reset_dp),
@@ -188,7 +193,7 @@ module fh_ctl
   // ==========================================================================
 
   /* verilator lint_off UNUSEDSIGNAL */
-  logic rx_cfg_busy, tod_busy, rx_cfg_update;
+  logic rx_cfg_busy, tod_busy, trim_busy, rx_cfg_update;
   /* verilator lint_on UNUSEDSIGNAL */
 
   // Each port's slice crosses on its own, so no capture enable drives more
@@ -306,6 +311,18 @@ module fh_ctl
     .dst_rst    (tx_rst),
     .dst_data   (tx_tod_next_sec),
     .dst_update (tx_tod_next_sec_write)
+  );
+
+  fh_cfg_sync #(.WIDTH(32)) trim_crossing (
+    .src_clk    (ctl_clk),
+    .src_rst    (ctl_rst),
+    .src_data   (trim_source),
+    .src_commit (trim_commit),
+    .src_busy   (trim_busy),
+    .dst_clk    (tx_clk),
+    .dst_rst    (tx_rst),
+    .dst_data   (tx_trim_write_value),
+    .dst_update (tx_trim_write)
   );
 
   // ==========================================================================

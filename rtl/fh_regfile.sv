@@ -24,6 +24,8 @@ module fh_regfile
   output logic                   rx_commit,
   output logic [31:0]            tod_next_sec,
   output logic                   tod_commit,
+  output logic [31:0]            trim_value,
+  output logic                   trim_commit,
   output table_write_t           table_write,
 
   output logic                   soft_reset_du,
@@ -121,6 +123,7 @@ module fh_regfile
     logic [1:0]  mdio_bus;
     logic [2:0]  owners;
     logic        counter;
+    logic        trim;
     logic [2:0][10:0] far_addr;
     logic [3:0]  history;
     logic [5:0]  entry;
@@ -176,6 +179,7 @@ module fh_regfile
           REG_TOD_SEC, REG_TOD_NS, REG_TRIM: begin
             decoding.kind        = K_BRIDGE;
             decoding.owners      = 3'b100;
+            decoding.trim        = address == REG_TRIM;
             decoding.far_addr[2] = {address == REG_TOD_SEC ? SELECT_TOD_SEC :
                                     address == REG_TOD_NS  ? SELECT_TOD_NS : SELECT_TRIM, 9'd0};
           end
@@ -291,6 +295,7 @@ module fh_regfile
   logic [15:0]                  guard          = 16'd256;
   logic [8:0]                   uplane_comp    = '0;
   logic [31:0]                  next_second    = '0;
+  logic [31:0]                  host_trim      = '0;
   logic [6:0]                   irq_mask       = '0;
   eaxc_match_t [EAXC_ENTRIES-1:0] eaxc_match   = '0;
   logic [NUM_PORTS-1:0]         port_enable    = '0;
@@ -329,6 +334,7 @@ module fh_regfile
 
   assign rx_uplane_comp = uplane_comp;
   assign tod_next_sec   = next_second;
+  assign trim_value     = host_trim;
   assign phy_reset      = phy_reset_bits;
 
   // ==========================================================================
@@ -424,6 +430,7 @@ module fh_regfile
     tx_commit     <= 1'b0;
     rx_commit     <= 1'b0;
     tod_commit    <= 1'b0;
+    trim_commit   <= 1'b0;
     table_write.valid <= 1'b0;
     count_gray_selected <= history_count_gray[decoded.history];
 
@@ -547,6 +554,11 @@ module fh_regfile
                 failed       <= '0;
                 total        <= '0;
                 state        <= BRIDGE_WAIT;
+              end else if (decoded.trim) begin
+                // A read still goes to the time base, which reports the
+                // trim in use. The written value crosses like TOD_NEXT_SEC.
+                host_trim   <= request_data;
+                trim_commit <= 1'b1;
               end
             K_HISTORY:
               if (!request_write) begin

@@ -17,6 +17,8 @@ module fh_timebase
   input  logic             pps,               // already synchronized to clk
   input  logic [31:0]      tod_next_sec,
   input  logic             tod_next_sec_write,
+  input  logic [31:0]      trim_write_value,
+  input  logic             trim_write,
 
   output logic [31:0]      tod_sec,
   output logic [29:0]      tod_ns,
@@ -204,6 +206,7 @@ module fh_timebase
   logic             armed;
 
   logic             time_set;
+  logic             trim_known;
   logic             rate_calibrated;
   logic [INTERVAL_W-1:0] rate_interval;
   logic [HOLD_W-1:0] hold;
@@ -246,6 +249,19 @@ module fh_timebase
 
   assign measured        = !rate_calibrated || interval_agrees_4;
   assign divide_interval = measured_5 ? interval_5 : rate_interval;
+
+  // Validity needs a trim for this acquisition. A measured interval counts
+  // only at or after the load, a written TRIM only before the first load.
+  // After PPS loss the source may have changed, so only a measured interval
+  // counts.
+  logic trim_from_edge;
+  logic restart_hold;
+  logic pps_timeout;
+
+  assign trim_from_edge = edge_5 && interval_ok_5 && (time_set || edge_action == EDGE_LOAD);
+  assign restart_hold   = edge_action == EDGE_LOAD || edge_action == EDGE_STEP ||
+                          (time_set && !time_valid && !pps_lost && trim_from_edge);
+  assign pps_timeout    = interval == INTERVAL_W'(PPS_TIMEOUT - 1) && !pps_lost;
 
   always_ff @(posedge clk) begin
     edge_5        <= edge_4 && !rst;
@@ -296,10 +312,13 @@ module fh_timebase
     end else if (interval != '1) begin
       interval <= interval + INTERVAL_W'(1);
     end
-    if (interval == INTERVAL_W'(PPS_TIMEOUT - 1) && !pps_lost) begin
+    if (pps_timeout) begin
       pps_lost   <= 1'b1;
       time_valid <= 1'b0;
+      if (time_set) trim_known <= 1'b0;
     end
+    if (trim_from_edge || (trim_write && !time_set))
+      trim_known <= 1'b1;
     if (edge_5 && interval_ok_5 && measured_5)
       rate_interval <= interval_5;
 
@@ -338,9 +357,6 @@ module fh_timebase
         second_frames  <= next_frames;
         armed          <= 1'b0;
         time_set       <= 1'b1;
-        time_valid     <= 1'b0;
-        hold           <= HOLD_W'(STEP_HOLD_CYCLES);
-        holding        <= 1'b1;
       end
       EDGE_STEP: begin
         ns             <= 30'(LOAD_NS);
@@ -357,21 +373,25 @@ module fh_timebase
           second_units  <= next_second_units;
           second_frames <= second_frames + 8'(FRAMES_PER_SECOND);
         end
-        time_valid     <= 1'b0;
         time_step      <= 1'b1;
-        hold           <= HOLD_W'(STEP_HOLD_CYCLES);
-        holding        <= 1'b1;
       end
       default: ;
     endcase
 
-    // Hold-off after a load or step. The hold lets dp drop its queues and the
-    // read engines finish any copy accepted under the old time before the
-    // time is valid again. A fresh snapshot goes out just before the end.
-    if (holding && edge_action != EDGE_LOAD && edge_action != EDGE_STEP) begin
+    // Hold-off after a load, a step or the first measured interval. The
+    // hold lets dp drop its queues and the read engines finish any copy
+    // accepted under the old time before the time is valid again. A fresh
+    // snapshot goes out just before the end. Without a trim the hold ends
+    // with the time still invalid, and the next measured interval starts it
+    // again.
+    if (restart_hold) begin
+      time_valid <= 1'b0;
+      hold       <= HOLD_W'(STEP_HOLD_CYCLES);
+      holding    <= 1'b1;
+    end else if (holding) begin
       if (hold == '0) begin
         holding    <= 1'b0;
-        time_valid <= 1'b1;
+        time_valid <= trim_known && !pps_lost && !pps_timeout;
       end else begin
         hold <= hold - HOLD_W'(1);
       end
@@ -396,6 +416,7 @@ module fh_timebase
       multiply_busy   <= 1'b0;
       multiply_count  <= '0;
       time_set        <= 1'b0;
+      trim_known      <= 1'b0;
       time_valid      <= 1'b0;
       time_step       <= 1'b0;
       hold            <= '0;
@@ -446,6 +467,16 @@ module fh_timebase
         rate            <= quotient;
         rate_calibrated <= 1'b1;
       end
+    end
+
+    // Host TRIM. It replaces a division still running, and leaves the rate
+    // uncalibrated so that the next measured interval is taken as it is.
+    if (trim_write) begin
+      rate            <= RATE_NOMINAL + {{(RATE_W - 32){trim_write_value[31]}}, trim_write_value};
+      rate_calibrated <= 1'b0;
+      divide_done     <= 1'b0;
+      if (!divide_start)
+        divide_busy <= 1'b0;
     end
 
     if (rst) begin

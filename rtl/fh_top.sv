@@ -76,6 +76,8 @@ module fh_top
   tx_cfg_t      tx_cfg;
   logic [31:0]  tod_next_sec;
   logic         tod_next_sec_write;
+  logic [31:0]  trim_write_value;
+  logic         trim_write;
   logic [31:0]  tod_sec, trim;
   logic [29:0]  tod_ns;
   logic         time_valid_tx, need_sec, pps_lost, time_step;
@@ -112,6 +114,8 @@ module fh_top
     .tx_cfg, .tx_cfg_update (),
     .tx_tod_next_sec       (tod_next_sec),
     .tx_tod_next_sec_write (tod_next_sec_write),
+    .tx_trim_write_value   (trim_write_value),
+    .tx_trim_write         (trim_write),
     .tx_tod_sec            (tod_sec),
     .tx_tod_ns             (tod_ns),
     .tx_trim               (trim),
@@ -232,6 +236,7 @@ module fh_top
     .pps                (pps_tx),
     .tod_next_sec,
     .tod_next_sec_write,
+    .trim_write_value, .trim_write,
     .tod_sec, .tod_ns, .now_ns,
     .time_valid         (time_valid_tx),
     .need_sec, .pps_lost, .time_step, .trim,

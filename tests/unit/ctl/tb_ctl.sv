@@ -75,6 +75,8 @@ module tb_ctl;
   logic        dp_cfg_update, tx_cfg_update;
   logic [31:0] tx_tod_next_sec;
   logic        tx_tod_next_sec_write;
+  logic [31:0] tx_trim_write_value;
+  logic        tx_trim_write;
 
   logic        dp_ingress_open = 1'b0, dp_store_empty = 1'b1;
   logic [31:0] tx_tod_sec = 32'd1000, tx_trim = 32'h0000_1234;
@@ -137,6 +139,8 @@ module tb_ctl;
     .tx_cfg_update         (tx_cfg_update),
     .tx_tod_next_sec       (tx_tod_next_sec),
     .tx_tod_next_sec_write (tx_tod_next_sec_write),
+    .tx_trim_write_value   (tx_trim_write_value),
+    .tx_trim_write         (tx_trim_write),
     .tx_tod_sec            (tx_tod_sec),
     .tx_tod_ns             (tx_tod_ns),
     .tx_trim               (tx_trim),
@@ -457,6 +461,17 @@ module tb_ctl;
     if (tx_tod_next_sec_write) begin
       tod_strobes++;
       tod_strobed = tx_tod_next_sec;
+    end
+
+  int trim_strobes = 0;
+  int trim_strobes_in_reset = 0;
+  logic [31:0] trim_strobed;
+
+  always @(posedge tx_clk)
+    if (tx_trim_write) begin
+      trim_strobes++;
+      trim_strobed = tx_trim_write_value;
+      if (tx_rst) trim_strobes_in_reset++;
     end
 
   // ==========================================================================
@@ -987,6 +1002,32 @@ module tb_ctl;
     end
     read_reg(REG_TRIM, value);
     check(value == 32'h0000_1234, $sformatf("TRIM %08x", value));
+
+    // TRIM write: one strobe in tx with the value, reads still from tx
+    write_reg(REG_TRIM, 32'hFFF0_8001);
+    wait_ns(2000);
+    check(trim_strobes == 1 && trim_strobed == 32'hFFF0_8001,
+          $sformatf("TRIM write: %0d strobes, value %08x", trim_strobes, trim_strobed));
+    read_reg(REG_TRIM, value);
+    check(value == 32'h0000_1234, $sformatf("TRIM after a write reads %08x from tx", value));
+    write_reg(REG_TRIM, 32'h0000_0000);
+    write_reg(REG_TRIM, 32'h0001_0002);
+    wait_ns(2000);
+    check(trim_strobes == 3 && trim_strobed == 32'h0001_0002,
+          $sformatf("TRIM writes back to back: %0d strobes, last %08x", trim_strobes, trim_strobed));
+
+    // A write while tx is in reset arrives when the reset ends
+    force_tx = 1'b1;
+    wait_ns(300);
+    write_reg(REG_TRIM, 32'h8000_0007);
+    wait_ns(2000);
+    check(trim_strobes == 3, "no TRIM strobe while tx is in reset");
+    force_tx = 1'b0;
+    wait_ns(2000);
+    check(trim_strobes == 4 && trim_strobed == 32'h8000_0007 && trim_strobes_in_reset == 0,
+          $sformatf("TRIM written in a tx reset: %0d strobes, value %08x", trim_strobes, trim_strobed));
+    read_reg(REG_DROPPED, value);
+    check(value == 0, $sformatf("DROPPED %0d after TRIM writes", value));
 
     // ------------------------------------------------------------------------
     // A counter read racing its increments

@@ -78,6 +78,7 @@ module tb_time_dp;
   ) timebase (
     .clk (tx_clk), .rst (tx_rst), .pps,
     .tod_next_sec (next_sec), .tod_next_sec_write (next_sec_write),
+    .trim_write_value ('0), .trim_write (1'b0),
     .tod_sec, .tod_ns, .now_ns, .time_valid (tx_valid), .need_sec, .pps_lost, .time_step,
     .trim, .t64_gray, .snapshot, .snapshot_update
   );

@@ -61,6 +61,8 @@ module tb_timebase;
 
   logic [31:0]     next_sec = '0;
   logic            next_sec_write = 1'b0;
+  logic [31:0]     trim_value = '0;
+  logic            trim_write = 1'b0;
   logic [31:0]     tod_sec;
   logic [29:0]     tod_ns;
   logic [23:0]     now_ns;
@@ -76,6 +78,8 @@ module tb_timebase;
     .clk, .rst, .pps,
     .tod_next_sec       (next_sec),
     .tod_next_sec_write (next_sec_write),
+    .trim_write_value   (trim_value),
+    .trim_write         (trim_write),
     .tod_sec, .tod_ns, .now_ns, .time_valid, .need_sec, .pps_lost, .time_step,
     .trim, .t64_gray, .snapshot, .snapshot_update
   );
@@ -183,6 +187,9 @@ module tb_timebase;
 
   always @(negedge time_valid) valid_drops++;
 
+  longint valid_cycles = 0;
+  always @(posedge clk) if (time_valid) valid_cycles++;
+
   // ==========================================================================
   // Common tasks
   // ==========================================================================
@@ -212,6 +219,37 @@ module tb_timebase;
     next_sec_write = 1'b1;
     @(negedge clk);
     next_sec_write = 1'b0;
+  endtask
+
+  task automatic write_trim(input logic [31:0] value);
+    @(negedge clk);
+    trim_value = value;
+    trim_write = 1'b1;
+    @(negedge clk);
+    trim_write = 1'b0;
+  endtask
+
+  // TRIM that cancels a reference offset, in 2^-32 ns per cycle
+  function automatic longint trim_for(input real offset_ppm);
+    return longint'(-offset_ppm * 1.0e-6 / (1.0 + offset_ppm * 1.0e-6) * 8.0 * 4294967296.0);
+  endfunction
+
+  // Cycle in which the synchronized PPS rises for the next reference edge
+  task automatic wait_edge(output longint edge_cycle);
+    wait_pps(1);
+    wait (pps);
+    edge_cycle = cycle;
+  endtask
+
+  // The time must turn valid one hold-off after the given cycle. The edge
+  // pipeline adds a few cycles.
+  task automatic check_valid_after(input longint start_cycle, input string what);
+    longint delay;
+    wait (time_valid);
+    delay = cycle - start_cycle;
+    $display("%s: valid %0d cycles after its start", what, delay);
+    check(delay >= longint'(HOLD) && delay <= longint'(HOLD) + 8,
+          $sformatf("%s: valid after %0d cycles, expected %0d to %0d", what, delay, HOLD, HOLD + 8));
   endtask
 
   // Error a few cycles after the edge, once the synchronizer and the edge
@@ -255,9 +293,11 @@ module tb_timebase;
     write_next_second(label);
     wait_pps(1);
     repeat (HOLD + 16) @(posedge clk);
-    check(time_valid, "valid after the load hold-off");
+    check(!time_valid, "no measured interval at the load edge, still invalid");
     check(tod_sec == 32'(label), "loaded second");
     wait_pps(1);
+    repeat (HOLD + 16) @(posedge clk);
+    check(time_valid, "valid after the first measured interval");
     steps_before = step_pulses;
 
     for (int i = 0; i < 6; i++) begin
@@ -376,7 +416,11 @@ module tb_timebase;
     repeat (2) @(negedge clk);
     check(!pps_lost, "lost flag clears at the returning edge");
     check(step_pulses == steps_before + 1, "returning edge steps");
-    wait (time_valid);
+    repeat (HOLD + 16) @(negedge clk);
+    check(!time_valid, "returning edge ends no measured interval, still invalid");
+    wait_pps(1);
+    repeat (HOLD + 16) @(negedge clk);
+    check(time_valid, "valid after the first measured interval since the return");
     @(negedge clk);
     check(error_ns <= BOUND_NS && error_ns >= -BOUND_NS,
           $sformatf("error after the return %0.1f ns", error_ns));
@@ -427,6 +471,137 @@ module tb_timebase;
     check(need_sec && !time_valid && tod_sec == '0, "tx reset invalidates and asks again");
   endtask
 
+  task automatic test_trim();
+    int          label;
+    int          steps_before;
+    int          drops_before;
+    longint      edge_cycle;
+    longint      valid_before;
+    longint      written;
+    logic [31:0] restored;
+
+    // TRIM written before the load, 5 ppm away from the reference's own
+    pps_phase = 0.0;
+    set_reference(20.0);
+    reset_dut();
+    written = trim_for(20.0) + trim_for(-5.0);
+    #(NS / 2);
+    write_trim(32'(written));
+    repeat (2) @(negedge clk);
+    check(trim == 32'(written), $sformatf("TRIM reads %0d after writing %0d", $signed(trim), written));
+    write_next_second(label);
+    check(!time_valid, "invalid before the load");
+    wait_edge(edge_cycle);
+    check_valid_after(edge_cycle, "TRIM written before the load");
+    check(tod_sec == 32'(label), "loaded second with a written TRIM");
+    steps_before = step_pulses;
+    drops_before = valid_drops;
+
+    // Over the first second the time follows the written rate, 5 ppm off,
+    // where the nominal rate would be 20 ppm off
+    wait_pps(1);
+    repeat (12) @(negedge clk);
+    check(error_ns > 0.6 * 5.0e-6 * NS && error_ns < 1.4 * 5.0e-6 * NS,
+          $sformatf("error %0.1f ns at the first edge after the load, written rate", error_ns));
+    repeat (HOLD) @(negedge clk);
+    check(longint'($signed(trim)) - written > 100_000 || written - longint'($signed(trim)) > 100_000,
+          $sformatf("TRIM %0d replaced by the measured interval, written %0d", $signed(trim), written));
+
+    for (int i = 0; i < 4; i++) begin
+      wait_pps(1);
+      if (i > 0) check_error_at_edge("after a written TRIM");
+    end
+    check(longint'($signed(trim)) - trim_for(20.0) < 68_719 && trim_for(20.0) - longint'($signed(trim)) < 68_719,
+          $sformatf("TRIM %0d settles at %0d", $signed(trim), trim_for(20.0)));
+    check(step_pulses == steps_before && valid_drops == drops_before,
+          "valid without a step from the load through the replacement");
+
+    // A write while valid takes effect and leaves the time valid
+    restored = trim;
+    write_trim(restored + 32'd1000);
+    repeat (2) @(negedge clk);
+    check(trim == restored + 32'd1000 && time_valid && valid_drops == drops_before,
+          "write while valid");
+
+    // No TRIM and no edge before the load: the whole first second is invalid
+    reset_dut();
+    #(NS / 2);
+    write_next_second(label);
+    wait_edge(edge_cycle);
+    valid_before = valid_cycles;
+    wait_edge(edge_cycle);
+    check(valid_cycles == valid_before, $sformatf("valid for %0d cycles before any measured interval",
+                                                  valid_cycles - valid_before));
+    check_valid_after(edge_cycle, "no TRIM, first measured interval");
+    check(tod_sec == 32'(label + 1), "second carried on to the measured interval");
+
+    // No TRIM, but the load edge ends a measured interval
+    reset_dut();
+    wait_pps(1);
+    #(NS / 2);
+    write_next_second(label);
+    wait_edge(edge_cycle);
+    check_valid_after(edge_cycle, "no TRIM, load edge ends a measured interval");
+
+    // No TRIM, measured intervals before the load, then a missed edge: the
+    // load edge ends no measured interval
+    reset_dut();
+    wait_pps(2);
+    pps_enable = 1'b0;
+    #(NS * 1.25);
+    pps_enable = 1'b1;
+    write_next_second(label);
+    wait_edge(edge_cycle);
+    valid_before = valid_cycles;
+    wait_edge(edge_cycle);
+    check(valid_cycles == valid_before, $sformatf("valid for %0d cycles on intervals from before the load",
+                                                  valid_cycles - valid_before));
+    check_valid_after(edge_cycle, "no TRIM, edge gap before the load");
+
+    // No TRIM before the load: one written while waiting sets the rate but
+    // does not count
+    reset_dut();
+    #(NS / 2);
+    write_next_second(label);
+    wait_pps(1);
+    #(NS / 4);
+    check(!time_valid, "invalid while waiting for a measured interval");
+    write_trim(32'(trim_for(20.0)));
+    repeat (2) @(negedge clk);
+    check(trim == 32'(trim_for(20.0)), "TRIM written after the load is in use");
+    valid_before = valid_cycles;
+    wait_edge(edge_cycle);
+    check(valid_cycles == valid_before, "TRIM written after the load does not validate");
+    check_valid_after(edge_cycle, "TRIM written after the load, measured interval");
+
+    // TRIM written before the load, then PPS lost: neither that TRIM nor one
+    // written during the loss counts for the returning edge
+    reset_dut();
+    write_trim(32'(trim_for(20.0)));
+    #(NS / 2);
+    write_next_second(label);
+    wait_edge(edge_cycle);
+    check_valid_after(edge_cycle, "TRIM written before the load, ahead of a loss");
+    wait_pps(1);
+    restored = trim;
+    pps_enable = 1'b0;
+    wait (pps_lost);
+    @(negedge clk);
+    check(!time_valid, "invalid once PPS is lost");
+    write_trim(restored);
+    #(NS);
+    pps_enable = 1'b1;
+    wait_edge(edge_cycle);
+    valid_before = valid_cycles;
+    wait_edge(edge_cycle);
+    check(valid_cycles == valid_before,
+          $sformatf("valid for %0d cycles after the returning edge, before a measured interval",
+                    valid_cycles - valid_before));
+    check_valid_after(edge_cycle, "first measured interval after a loss");
+    wait_pps(1);
+    check_error_at_edge("edge after the loss");
+  endtask
+
   // ==========================================================================
   // Sequence
   // ==========================================================================
@@ -442,6 +617,7 @@ module tb_timebase;
     if (name == "all" || name == "timebase_step") test_time_step();
     if (name == "all" || name == "timebase_pps_loss") test_pps_loss();
     if (name == "all" || name == "timebase_need_sec") test_need_sec();
+    if (name == "all" || name == "timebase_trim") test_trim();
 
     check(snapshots > 0 && snapshot_errors == 0,
           $sformatf("%0d of %0d snapshots wrong", snapshot_errors, snapshots));

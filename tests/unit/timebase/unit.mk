@@ -3,13 +3,14 @@
 # ============================================================================
 
 TIMEBASE_BUILD := build/unit/timebase
-TIMEBASE_TESTS := timebase_ref_50ppm timebase_step timebase_pps_loss timebase_need_sec
+TIMEBASE_TESTS := timebase_ref_50ppm timebase_step timebase_pps_loss timebase_need_sec \
+                  timebase_trim
 TIMEBASE_FLAGS := --binary --timing --no-sched-zero-delay --timescale 1ns/1fs -j 8 \
                   -CFLAGS -O2
 
 UNIT_TARGETS += unit-timebase
 
-# The four time base tests share one binary and run side by side
+# The time base tests share one binary and run side by side
 .PHONY: unit-timebase
 unit-timebase:
 	mkdir -p $(TIMEBASE_BUILD)
