@@ -21,7 +21,106 @@ DU clock monitor and the interrupt line complete the control block.
 2 Pins
 ======
 
-The pin and bank plan is given in the constraints file.
+The device has 86 signal pins. The RU PHYs sit on the left (banks 7 and 6) and
+right (banks 2 and 3) edges, the DU PHY on the lower balls of bank 3 with its
+receive clock on the clock-capable ball PCLKT3_0, and the register port, PPS,
+reference and reset on bank 0 at the top. Banks 2, 3, 6 and 7 run at 2.5 V and bank
+0 at 3.3 V. Bank 1 is left free at 2.5 V for an added RU port. RU port p uses
+``ru_txd[4p+3:4p]``, and RU management bus 0 serves ports 0 to 4, bus 1 ports 5 to 9.
+The constraints file holds the same plan, and ``make pins`` checks the two against
+the package data. The table below is generated from the constraints file by
+``tools/pin_table.py``.
+
+=============== =============== ======== ==== ==== =============
+Pin             Direction       Standard Bank Ball Function
+=============== =============== ======== ==== ==== =============
+ref_clk         in              LVCMOS33 0    A6   ULC_GPLL1T_IN
+reset_n         in              LVCMOS33 0    B6   ULC_GPLL1C_IN
+pps             in              LVCMOS33 0    E6
+spi_sclk        in              LVCMOS33 0    E7
+spi_cs_n        in              LVCMOS33 0    D7
+spi_mosi        in              LVCMOS33 0    C6
+spi_miso        out, tri-state  LVCMOS33 0    C7
+irq_n           out, open drain LVCMOS33 0    E8
+du_rxc          in              LVCMOS25 3    L19  PCLKT3_0
+du_rxd[0]       in              LVCMOS25 3    L20  PCLKT3_1
+du_rxd[1]       in              LVCMOS25 3    M20  PCLKC3_1
+du_rxd[2]       in              LVCMOS25 3    M19  PCLKC3_0
+du_rxd[3]       in              LVCMOS25 3    L18  GR_PCLK3_1
+du_rx_ctl       in              LVCMOS25 3    M18
+du_mdc          out             LVCMOS25 3    L17
+du_mdio         inout           LVCMOS25 3    L16  GR_PCLK3_0
+du_phy_rst_n    out             LVCMOS25 3    N16
+du_phy_int_n    in              LVCMOS25 3    M17
+ru_txc[9]       out             LVCMOS25 3    N19
+ru_txd[36]      out             LVCMOS25 3    N20
+ru_txd[37]      out             LVCMOS25 3    P19
+ru_txd[38]      out             LVCMOS25 3    P18
+ru_txd[39]      out             LVCMOS25 3    P20
+ru_tx_ctl[9]    out             LVCMOS25 3    R20
+ru_txc[5]       out             LVCMOS25 2    C18  URC_GPLL0T_IN
+ru_txd[20]      out             LVCMOS25 2    D17  URC_GPLL0C_IN
+ru_txd[21]      out             LVCMOS25 2    E16
+ru_txd[22]      out             LVCMOS25 2    F16
+ru_txd[23]      out             LVCMOS25 2    D18
+ru_tx_ctl[5]    out             LVCMOS25 2    E17
+ru_txc[6]       out             LVCMOS25 2    E18
+ru_txd[24]      out             LVCMOS25 2    F18
+ru_txd[25]      out             LVCMOS25 2    F17
+ru_txd[26]      out             LVCMOS25 2    G18
+ru_txd[27]      out             LVCMOS25 2    G16
+ru_tx_ctl[6]    out             LVCMOS25 2    H16
+ru_txc[7]       out             LVCMOS25 2    H18
+ru_txd[28]      out             LVCMOS25 2    H17
+ru_txd[29]      out             LVCMOS25 2    J17
+ru_txd[30]      out             LVCMOS25 2    J16
+ru_txd[31]      out             LVCMOS25 2    K16
+ru_tx_ctl[7]    out             LVCMOS25 2    K17
+ru_txc[8]       out             LVCMOS25 2    C20
+ru_txd[32]      out             LVCMOS25 2    D19
+ru_txd[33]      out             LVCMOS25 2    D20  VREF1_2
+ru_txd[34]      out             LVCMOS25 2    E19
+ru_txd[35]      out             LVCMOS25 2    E20
+ru_tx_ctl[8]    out             LVCMOS25 2    F19
+ru_mdc[1]       out             LVCMOS25 2    F20
+ru_mdio[1]      inout           LVCMOS25 2    G20
+ru_phy_rst_n[1] out             LVCMOS25 2    G19  GR_PCLK2_1
+ru_phy_int_n[1] in              LVCMOS25 2    H20
+ru_txc[0]       out             LVCMOS25 7    A4   ULC_GPLL0T_IN
+ru_txd[0]       out             LVCMOS25 7    A5   ULC_GPLL0C_IN
+ru_txd[1]       out             LVCMOS25 7    B5
+ru_txd[2]       out             LVCMOS25 7    C5
+ru_txd[3]       out             LVCMOS25 7    C4
+ru_tx_ctl[0]    out             LVCMOS25 7    B4
+ru_txc[1]       out             LVCMOS25 7    A3
+ru_txd[4]       out             LVCMOS25 7    B3
+ru_txd[5]       out             LVCMOS25 7    E4
+ru_txd[6]       out             LVCMOS25 7    D5
+ru_txd[7]       out             LVCMOS25 7    C3
+ru_tx_ctl[1]    out             LVCMOS25 7    D3
+ru_txc[2]       out             LVCMOS25 7    F4
+ru_txd[8]       out             LVCMOS25 7    E3
+ru_txd[9]       out             LVCMOS25 7    E5
+ru_txd[10]      out             LVCMOS25 7    F5
+ru_txd[11]      out             LVCMOS25 7    A2
+ru_tx_ctl[2]    out             LVCMOS25 7    B1
+ru_txc[3]       out             LVCMOS25 7    B2   VREF1_7
+ru_txd[12]      out             LVCMOS25 7    C2
+ru_txd[13]      out             LVCMOS25 7    C1
+ru_txd[14]      out             LVCMOS25 7    D1
+ru_txd[15]      out             LVCMOS25 7    D2
+ru_tx_ctl[3]    out             LVCMOS25 7    E1
+ru_mdc[0]       out             LVCMOS25 7    H4   GR_PCLK7_1
+ru_mdio[0]      inout           LVCMOS25 7    G5
+ru_phy_rst_n[0] out             LVCMOS25 7    H5   GR_PCLK7_0
+ru_phy_int_n[0] in              LVCMOS25 7    H3
+ru_txc[4]       out             LVCMOS25 6    G2   PCLKT6_1
+ru_txd[16]      out             LVCMOS25 6    F1   PCLKC6_1
+ru_txd[17]      out             LVCMOS25 6    H2   PCLKT6_0
+ru_txd[18]      out             LVCMOS25 6    G1   PCLKC6_0
+ru_txd[19]      out             LVCMOS25 6    J4   GR_PCLK6_0
+ru_tx_ctl[4]    out             LVCMOS25 6    J5
+=============== =============== ======== ==== ==== =============
 
 3 SPI register port
 ===================
