@@ -1,0 +1,430 @@
+// ============================================================================
+// fh_read_engine.sv : copies one port's descriptors into its FIFO
+// ============================================================================
+
+module fh_read_engine
+  import fh_pkg::*;
+#(
+  parameter int READ_LATENCY = 6,
+  parameter int PF_FREE_W    = 10
+) (
+  input  logic                             clk,
+  input  logic                             rst,
+  input  logic                             drain,
+  input  logic                             clear,
+
+  input  logic                             cp_valid,
+  output logic                             cp_ready,
+  input  logic [35:0]                      cp_entry,
+
+  input  logic                             offer,
+  input  logic                             offer_soon,
+  input  logic [1:0]                       bank_soon,
+  output logic [NUM_BANKS-1:0]             req_en,
+  output logic [NUM_BANKS-1:0][ADDR_W-3:0] req_row,
+  input  logic [63:0]                      ret_data,
+
+  input  logic                             cur_valid,
+  input  logic [SLOT_W-1:0]                cur_slot,
+  input  logic [7:0]                       cur_words,
+  input  logic                             meta_lock,
+
+  output logic                             pf_write,
+  output logic [71:0]                      pf_data,
+  input  logic [PF_FREE_W-1:0]             pf_free,
+  input  logic                             pf_ready,
+
+  output logic                             rel_valid,
+  input  logic                             rel_ready,
+  output logic [SLOT_W-1:0]                rel_slot,
+
+  output logic                             ev_bad_frame,
+  output logic                             busy
+);
+
+  localparam int LAST_WORD = MAX_FRAME_WORDS - 2;   // highest data word index
+
+  typedef enum logic [3:0] {
+    IDLE, SHAPE, META_ISSUE, META_WAIT, BOUND, ROOM, EXTENT, DATA,
+    FINISH_WAIT, REMETA_ISSUE, REMETA_WAIT, RETURN_WAIT, DRAIN, RELEASE
+  } state_t;
+
+  state_t      state;
+
+  qe_head_t    head;
+  qe_head_t    head_in;
+
+  // Decoded views of an entry and of the metadata word. Their spare and
+  // ingress-only fields are not needed here.
+  /* verilator lint_off UNUSEDSIGNAL */
+  qe_shape_t   shape_in;
+  qe_extent_t  extent_in;
+  meta_word_t  meta_in;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  logic [LEN_W-1:0]      shape_length;
+  logic [7:0]            shape_sections, shape_extents;
+
+  logic [SLOT_W-1:0]     meta_slot;
+  logic [LEN_W-1:0]      meta_length;
+  logic [EAXC_IDX_W-1:0] meta_eaxc_index;
+  logic                  meta_vlan, meta_plane;
+  logic [1:0]            meta_status;
+  logic                  pending;
+  logic                  header_written;
+  logic                  extents_done;
+  logic                  abandon;
+  logic                  starved;
+
+  // ==========================================================================
+  // Run of words being read
+  // ==========================================================================
+
+  logic [7:0]        word_index, word_index_next, run_last;
+  logic [7:0]        first_mask, last_mask;
+  logic              run_first, at_last;
+  logic              run_is_last;
+  logic [ADDR_W-1:0] read_addr, read_addr_next;
+  logic              index_fresh, issue_soon;
+  logic              readable, finished;
+
+  // Loads a run from a byte offset and length inside the frame
+  task automatic load_run(input logic [LEN_W-1:0] offset, input logic [LEN_W-1:0] length,
+                          input logic last);
+    logic [LEN_W:0] end_byte;
+    logic [7:0]     first_word, last_word;
+    end_byte   = {1'b0, offset} + {1'b0, length} - 1'b1;
+    first_word = 8'(offset >> 3);
+    last_word  = 8'(end_byte >> 3);
+    if (last_word > 8'(LAST_WORD)) last_word = 8'(LAST_WORD);
+    word_index  <= first_word;
+    run_last    <= last_word;
+    first_mask  <= 8'hFF << offset[2:0];
+    last_mask   <= 8'hFF >> (3'd7 - end_byte[2:0]);
+    run_first   <= 1'b1;
+    run_is_last <= last;
+    read_addr   <= head.addr + ADDR_W'(first_word) + 1'b1;
+    index_fresh <= 1'b0;
+  endtask
+
+  // ==========================================================================
+  // Issue
+  // ==========================================================================
+
+  logic              want, issue, issuing;
+  logic [7:0]        lanes;
+
+  // Every read, metadata or data, is at read_addr. The request is decided a
+  // cycle before the offer, and the next address, index and last-word flag
+  // are computed ahead in registers. index_fresh is low for the cycle after
+  // read_addr or the index changes, and together with the state it cancels
+  // a decision taken on values that have moved since. This is safe because
+  // one engine is offered a bank only every third cycle.
+  assign want    = index_fresh && ((state == META_ISSUE && !meta_lock) || state == REMETA_ISSUE
+                                   || (state == DATA && readable));
+  assign issuing = state == META_ISSUE || state == REMETA_ISSUE || state == DATA;
+  assign issue   = issue_soon && offer && index_fresh && issuing;
+
+  assign lanes = (run_first ? first_mask : 8'hFF) & (at_last ? last_mask : 8'hFF);
+
+  always_ff @(posedge clk) begin
+    issue_soon      <= want && offer_soon && bank_soon == read_addr[1:0];
+    read_addr_next  <= read_addr + 1'b1;
+    word_index_next <= word_index + 1'b1;
+    at_last         <= word_index == run_last;
+  end
+
+  // Outstanding reads, one stage per cycle of read latency
+  typedef enum logic [1:0] {RET_NONE, RET_META, RET_DATA, RET_REMETA} ret_kind_t;
+
+  ret_kind_t [READ_LATENCY:0] pipe_kind;
+  logic      [READ_LATENCY:0][7:0] pipe_lanes;
+  logic      outstanding;
+
+  always_comb begin
+    outstanding = 1'b0;
+    for (int i = 0; i <= READ_LATENCY; i++) outstanding |= (pipe_kind[i] != RET_NONE);
+  end
+
+  always_ff @(posedge clk) begin
+    req_en  <= '0;
+    req_row <= '0;
+    if (issue) begin
+      req_en[read_addr[1:0]]  <= 1'b1;
+      req_row[read_addr[1:0]] <= read_addr[ADDR_W-1:2];
+    end
+    if (rst) req_en <= '0;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = READ_LATENCY; i > 0; i--) begin
+      pipe_kind[i]  <= pipe_kind[i-1];
+      pipe_lanes[i] <= pipe_lanes[i-1];
+    end
+    pipe_kind[0]  <= RET_NONE;
+    pipe_lanes[0] <= lanes;
+    if (issue) begin
+      case (state)
+        META_ISSUE:   pipe_kind[0] <= RET_META;
+        REMETA_ISSUE: pipe_kind[0] <= RET_REMETA;
+        default:      pipe_kind[0] <= RET_DATA;
+      endcase
+    end
+    if (rst || clear || abandon || starved) pipe_kind <= '{default: RET_NONE};
+  end
+
+  // ==========================================================================
+  // Progress checks against the writer
+  // ==========================================================================
+
+  // The writer holds at most one unfinished frame, so a frame is finished
+  // unless it is that one, and inside it only cur_words data words exist.
+  always_ff @(posedge clk) begin
+    finished <= !(cur_valid && cur_slot == meta_slot);
+    readable <= !(cur_valid && cur_slot == meta_slot) || (word_index < cur_words);
+  end
+
+  // ==========================================================================
+  // Room in the port FIFO
+  // ==========================================================================
+
+  // Header, trailer and every word spanned. Each extent spans at most two
+  // words more than its share of the copy's length in words. No copy needs
+  // more than the whole FIFO (191 data words plus one per extent), so a
+  // larger bound is cut to the FIFO size.
+  localparam int PF_DEPTH = 1 << (PF_FREE_W - 1);
+
+  logic [PF_FREE_W:0] bound, need;
+  logic [8:0]         whole_words, copy_words;
+
+  assign whole_words = 9'((meta_length + 11'd7) >> 3);
+  assign copy_words  = 9'((shape_length + 11'd7) >> 3);
+
+  always_comb begin
+    if (head.kind == QE_PARTIAL)
+      need = (PF_FREE_W+1)'(copy_words) + (PF_FREE_W+1)'({shape_extents, 1'b0}) + (PF_FREE_W+1)'(2);
+    else
+      need = (PF_FREE_W+1)'(whole_words) + (PF_FREE_W+1)'(2);
+  end
+
+  always_ff @(posedge clk) begin
+    bound <= (need > (PF_FREE_W+1)'(PF_DEPTH)) ? (PF_FREE_W+1)'(PF_DEPTH) : need;
+  end
+
+  // ==========================================================================
+  // Control
+  // ==========================================================================
+
+  logic ret_meta, ret_data_word, ret_remeta;
+
+  assign meta_in       = meta_word_t'(ret_data);
+  assign head_in       = qe_head_t'(cp_entry);
+  assign shape_in      = qe_shape_t'(cp_entry);
+  assign extent_in     = qe_extent_t'(cp_entry);
+  assign ret_meta      = pipe_kind[READ_LATENCY] == RET_META;
+  assign ret_data_word = pipe_kind[READ_LATENCY] == RET_DATA;
+  assign ret_remeta    = pipe_kind[READ_LATENCY] == RET_REMETA;
+
+  // A port FIFO that stops accepting (its tx side in reset) ends the copy at
+  // once. The FIFO is flushed behind it, so no trailer is written.
+  assign abandon = !pf_ready && header_written && !(state inside {IDLE, RELEASE, DRAIN});
+  assign starved = drain && (state == SHAPE || state == EXTENT || state == DRAIN);
+
+  // A drained copy ends at its last extent or where the next head begins.
+  // While the store drains for DU loss, new heads are taken and discarded.
+  assign cp_ready = drain || clear
+                 || (state == IDLE && pf_ready)
+                 || state == SHAPE || state == EXTENT
+                 || (state == DRAIN && !extents_done && extent_in.kind == QE_EXTENT);
+
+  always_ff @(posedge clk) busy <= (state != IDLE) || outstanding;
+
+  pf_header_t  header_word;
+  pf_trailer_t trailer_word;
+
+  always_comb begin
+    trailer_word        = '0;
+    trailer_word.kind   = PF_TRAILER;
+    trailer_word.status = (ret_remeta && meta_in.status == MS_GOOD) ? MS_GOOD : MS_BAD;
+  end
+
+  always_comb begin
+    header_word              = '0;
+    header_word.kind         = PF_HEADER;
+    header_word.length       = (head.kind == QE_PARTIAL) ? shape_length : meta_length;
+    header_word.eaxc_index   = meta_eaxc_index;
+    header_word.plane        = meta_plane;
+    header_word.tclass       = head.tclass;
+    header_word.sections     = (head.kind == QE_PARTIAL) ? shape_sections : 8'd0;
+    header_word.partial      = head.kind == QE_PARTIAL;
+    header_word.vlan         = meta_vlan;
+    header_word.air_time     = head.air_time;
+    header_word.extents      = (head.kind == QE_PARTIAL) ? shape_extents : 8'd1;
+    header_word.status_final = meta_status == MS_GOOD;
+  end
+
+  always_ff @(posedge clk) begin
+    pf_write     <= 1'b0;
+    ev_bad_frame <= 1'b0;
+
+    if (issue && state == DATA) begin
+      word_index  <= word_index_next;
+      read_addr   <= read_addr_next;
+      run_first   <= 1'b0;
+      index_fresh <= 1'b0;
+    end else begin
+      index_fresh <= 1'b1;
+    end
+
+    if (ret_data_word) begin
+      pf_write <= 1'b1;
+      pf_data  <= 72'({pipe_lanes[READ_LATENCY], ret_data});
+    end
+
+    case (state)
+      IDLE: begin
+        header_written <= 1'b0;
+        extents_done   <= 1'b0;
+        if (cp_valid && pf_ready && !drain && !clear) begin
+          head        <= head_in;
+          read_addr   <= head_in.addr;
+          index_fresh <= 1'b0;
+          state       <= (head_in.kind == QE_PARTIAL) ? SHAPE : META_ISSUE;
+        end
+      end
+
+      SHAPE:
+        if (cp_valid) begin
+          shape_length   <= shape_in.length;
+          shape_sections <= shape_in.sections;
+          shape_extents  <= shape_in.extents;
+          state          <= META_ISSUE;
+        end
+
+      META_ISSUE:
+        if (issue) state <= META_WAIT;
+
+      META_WAIT:
+        if (ret_meta) begin
+          meta_slot       <= meta_in.slot;
+          meta_length     <= meta_in.length;
+          meta_eaxc_index <= meta_in.eaxc_index;
+          meta_vlan       <= meta_in.vlan;
+          meta_plane      <= meta_in.plane;
+          meta_status     <= meta_in.status;
+          pending         <= meta_in.status == MS_PENDING;
+          if (meta_in.status == MS_BAD) begin
+            ev_bad_frame <= 1'b1;
+            extents_done <= head.kind != QE_PARTIAL;
+            state        <= (head.kind == QE_PARTIAL) ? DRAIN : RELEASE;
+          end else begin
+            state <= BOUND;
+          end
+        end
+
+      BOUND:
+        state <= ROOM;
+
+      ROOM:
+        if (pf_ready && (PF_FREE_W+1)'(pf_free) >= bound) begin
+          pf_write       <= 1'b1;
+          pf_data        <= header_word;
+          header_written <= 1'b1;
+          if (head.kind == QE_PARTIAL) begin
+            state <= EXTENT;
+          end else if (meta_length == '0) begin
+            state <= RETURN_WAIT;
+          end else begin
+            load_run('0, meta_length, 1'b1);
+            state <= DATA;
+          end
+        end
+
+      EXTENT:
+        if (cp_valid) begin
+          extents_done <= extent_in.last;
+          if (extent_in.length != '0) begin
+            load_run(extent_in.offset, extent_in.length, extent_in.last);
+            state <= DATA;
+          end else if (extent_in.last) begin
+            state <= pending ? FINISH_WAIT : RETURN_WAIT;
+          end
+        end
+
+      DATA:
+        if (issue && at_last) begin
+          if (run_is_last) state <= pending ? FINISH_WAIT : RETURN_WAIT;
+          else             state <= EXTENT;
+        end
+
+      FINISH_WAIT: begin
+        read_addr   <= head.addr;
+        index_fresh <= 1'b0;
+        if (finished) state <= REMETA_ISSUE;
+      end
+
+      REMETA_ISSUE:
+        if (issue) state <= REMETA_WAIT;
+
+      REMETA_WAIT:
+        if (ret_remeta) begin
+          pf_write <= 1'b1;
+          pf_data  <= trailer_word;
+          state    <= RELEASE;
+        end
+
+      RETURN_WAIT:
+        if (!outstanding) state <= RELEASE;
+
+      DRAIN:
+        if (extents_done) state <= RELEASE;
+        else if (cp_valid && (extent_in.kind != QE_EXTENT || extent_in.last)) begin
+          extents_done <= 1'b1;
+          state        <= RELEASE;
+        end
+
+      RELEASE:
+        if (rel_ready) state <= IDLE;
+
+      default:
+        state <= IDLE;
+    endcase
+
+    // A lost port FIFO ends the copy with a release, after draining any
+    // extents not yet taken
+    if (abandon) begin
+      pf_write       <= 1'b0;
+      header_written <= 1'b0;
+      state          <= (head.kind == QE_PARTIAL && !extents_done) ? DRAIN : RELEASE;
+    end
+
+    // On DU loss a copy that still waits for descriptor entries gets none,
+    // because the queues are flushed. It is closed with a bad trailer and
+    // not released, since the store is cleared once every engine is idle.
+    // Every other copy runs to its end.
+    if (starved) begin
+      state          <= IDLE;
+      header_written <= 1'b0;
+      if (header_written && pf_ready) begin
+        pf_write <= 1'b1;
+        pf_data  <= trailer_word;
+      end
+    end
+
+    if (clear) begin
+      state          <= IDLE;
+      header_written <= 1'b0;
+      pf_write       <= 1'b0;
+    end
+
+    if (rst) begin
+      state          <= IDLE;
+      pf_write       <= 1'b0;
+      header_written <= 1'b0;
+    end
+  end
+
+  assign rel_valid = state == RELEASE;
+  assign rel_slot  = meta_slot;
+
+endmodule
