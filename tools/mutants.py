@@ -206,11 +206,17 @@ def run(ids):
             result = subprocess.run(["make", "--no-print-directory", "-C", copy, row["check"]],
                                     stdout=handle, stderr=subprocess.STDOUT)
         text = open(log, errors="replace").read()
+        # A lint warning that stops the build counts as a catch; a syntax or
+        # elaboration error means the row does not build.
+        broken = re.search(r"^%Error(-[A-Z]+)?: (?!Exiting due to \d+ warning)(?!.*\$(fatal|stop))",
+                           text, re.M)
         if result.returncode == 0:
             print(f"SURVIVED {label}: {row['check']} passed with the fault ({log})")
             survived += 1
-        elif re.search(r"^%Error(?!.*\$fatal)|^ERROR: .*(syntax|parse)|error: ", text, re.M) \
-                and "passed" not in text:
+        elif re.search(r"Can't write file|No rule to make target", text):
+            print(f"ERROR   {label}: the check could not run ({log})")
+            survived += 1
+        elif broken and not re.search(r"\d+ passed, \d+ failed", text):
             print(f"NOBUILD {label}: the copy does not build, take the row out ({log})")
             survived += 1
         else:

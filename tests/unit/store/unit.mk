@@ -12,6 +12,7 @@ STORE_RTL   := rtl/fh_pkg.sv rtl/fh_store_banks.sv rtl/fh_read_schedule.sv \
 .PHONY: unit-store
 unit-store:
 	@for limit in 2048 24; do \
+	  mkdir -p $(STORE_BUILD)/slots$$limit; \
 	  verilator --binary --timing --timescale 1ns/1ps -Wall -DSIM -GSLOT_LIMIT=$$limit \
 	    --top-module tb_store -Mdir $(STORE_BUILD)/slots$$limit -o tb_store \
 	    $(STORE_RTL) tests/unit/store/tb_store.sv || exit 1; \

@@ -1,0 +1,54 @@
+#!/usr/bin/env bash
+# ============================================================================
+# ooc.sh : each unit placed and routed alone, a third above its clock
+# ============================================================================
+# usage: ooc.sh OUT_DIR [SEED]
+set -uo pipefail
+
+out=$1; seed=${2:-1}
+mkdir -p "$out"
+cells_bb="$(yosys-config --datdir)/ecp5/cells_bb.v"
+files=$(echo rtl/fh_pkg.sv $(ls rtl/*_pkg.sv | grep -v rtl/fh_pkg.sv) $(ls rtl/*.sv | grep -v _pkg.sv))
+
+run_unit() {
+  local unit=$1; shift
+  local dir="$out/$unit"
+  mkdir -p "$dir"
+  : > "$dir/clocks.py"
+  for clock in "$@"; do
+    echo "ctx.addClock(\"${clock%%:*}\", ${clock##*:})" >> "$dir/clocks.py"
+  done
+
+  # The I/O cells need package pins, which a unit placed alone does not have.
+  yosys -l "$dir/synth.log" -p "
+    read_slang -v $cells_bb --top $unit $files
+    synth_ecp5 -nowidelut -top $unit
+    delete t:ODDRX1F t:IDDRX1F t:DELAYG
+    write_json $dir/$unit.json
+  " > /dev/null || { echo "$unit: synthesis failed" > "$dir/result.txt"; return; }
+
+  nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context \
+    --json "$dir/$unit.json" --pre-pack "$dir/clocks.py" \
+    --placer static --seed "$seed" --report "$dir/report.json" \
+    --log "$dir/nextpnr.log" > /dev/null 2>&1
+  python3 tools/pnr_summary.py "$dir/report.json" "$dir/nextpnr.log" > "$dir/result.txt" 2>&1
+}
+
+while read -r unit clocks; do
+  case "$unit" in ''|'#'*) continue ;; esac
+  run_unit "$unit" $clocks &
+done < flow/ooc_units.txt
+wait
+
+status=0
+while read -r unit clocks; do
+  case "$unit" in ''|'#'*) continue ;; esac
+  echo "=== $unit"
+  if [ -f "$out/$unit/result.txt" ]; then
+    grep -E "LUT4|flip-flop|EBR|met|FAIL|failed" "$out/$unit/result.txt"
+    grep -qE "FAIL|failed|ERROR|no .* section" "$out/$unit/result.txt" && status=1
+  else
+    echo "no result"; status=1
+  fi
+done < flow/ooc_units.txt
+exit $status
