@@ -15,7 +15,7 @@ module fh_filter
   input  logic              ctl_clk,
   input  logic              table_write,
   input  logic [5:0]        table_address,   // {FILTER_B, index}
-  input  logic [25:0]       table_data,
+  input  logic [26:0]       table_data,
 
   input  logic              port_enable,
   input  bcast_t            bcast,
@@ -68,12 +68,12 @@ module fh_filter
   // Filter table, written from ctl
   // ==========================================================================
 
-  // Words 0 to 31 hold FILTER_A {enable_c, enable_u, section_hi, section_lo},
-  // words 32 to 63 hold FILTER_B {prb_hi, prb_lo}.
+  // Words 0 to 31 hold FILTER_A {full, enable_c, enable_u, section_hi, section_lo},
+  // words 32 to 63 hold FILTER_B {full, prb_hi, prb_lo}.
   (* ram_style = "block" *)
-  logic [25:0] table_memory [64];
+  logic [26:0] table_memory [64];
   logic [5:0]  table_read_address;
-  logic [25:0] table_read_data;
+  logic [26:0] table_read_data;
 
   initial begin
     for (int i = 0; i < 64; i++)
@@ -98,7 +98,7 @@ module fh_filter
   /* verilator lint_on UNUSEDSIGNAL */
   logic [2:0]  lookup_step;
   logic        lookup_plane;
-  logic [25:0] entry_a;
+  logic [26:0] entry_a;
 
   logic [11:0] section_lo;
   logic [11:0] section_hi;
@@ -127,8 +127,7 @@ module fh_filter
         section_lo <= entry_a[11:0];
         prb_hi     <= table_read_data[19:10];
         prb_lo     <= table_read_data[9:0];
-        whole_by_config <= entry_a[23:0] == {12'd4095, 12'd0}
-                           && table_read_data[19:0] == {10'd1023, 10'd0};
+        whole_by_config <= entry_a[26] && table_read_data[26];
         lookup_candidate <= port_enable && (lookup_plane == PLANE_C ? entry_a[25] : entry_a[24]);
         lookup_valid     <= 1'b1;
       end

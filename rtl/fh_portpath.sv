@@ -68,7 +68,7 @@ module fh_portpath
   table_write_t                table_write_held;
   logic [NUM_PORTS-1:0]        port_table_write;
   logic [5:0]                  port_table_address;
-  logic [25:0]                 port_table_data;
+  logic [26:0]                 port_table_data;
 
   always_ff @(posedge ctl_clk) begin
     if (ctl_rst)
@@ -89,11 +89,17 @@ module fh_portpath
                                  || table_write_held.table_select == TW_FILTER_B);
     port_table_address <= {table_write_held.table_select == TW_FILTER_B,
                            table_write_held.index};
+    // Bit 26 marks a range that covers everything. It is worked out here, on
+    // the slow clock, because the wide compare after the RAM read missed 120 MHz.
     if (table_write_held.table_select == TW_FILTER_A)
-      port_table_data <= {table_write_held.data[31:30], table_write_held.data[27:16],
+      port_table_data <= {table_write_held.data[27:16] == 12'd4095
+                            && table_write_held.data[11:0] == 12'd0,
+                          table_write_held.data[31:30], table_write_held.data[27:16],
                           table_write_held.data[11:0]};
     else
-      port_table_data <= {6'd0, table_write_held.data[25:16], table_write_held.data[9:0]};
+      port_table_data <= {table_write_held.data[25:16] == 10'd1023
+                            && table_write_held.data[9:0] == 10'd0,
+                          6'd0, table_write_held.data[25:16], table_write_held.data[9:0]};
   end
 
   // ==========================================================================

@@ -35,8 +35,16 @@ module fh_seq_ids
     if (advance)
       counter[write_address] <= advance_seq_id + 8'd1;
 
+  // The read takes two cycles, so the 64-way used-bit multiplexer and the RAM
+  // read end in a register of their own. The MAC samples seq_id three cycles
+  // after it sets the index (the launch-gate preparation), which covers it.
+  logic       used_read;
+  logic [7:0] counter_read;
+
   always_ff @(posedge clk) begin
-    seq_id <= used[read_address] ? counter[read_address] : 8'd0;
+    used_read    <= used[read_address];
+    counter_read <= counter[read_address];
+    seq_id       <= used_read ? counter_read : 8'd0;
     if (advance)
       used[write_address] <= 1'b1;
     if (rst)
