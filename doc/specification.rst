@@ -821,8 +821,15 @@ Counter                   Counts
 ``rx_overflow``           frames dropped whole for lack of room in the du_rx FIFOs
 ``rx_cplane``             C-plane messages that passed the header checks of the parser
 ``rx_uplane``             U-plane messages that passed the header checks of the parser
-``rx_sections``           sections of the messages counted in the two counters above
+``rx_sections``           sections received whole, of the messages in the two counters above
 ========================= =================================================================
+
+A frame is counted in ``rx_frames`` and ``rx_bytes`` and then by cause. A receive
+fault at the MAC (FCS or RX_ER, runt, oversize) and the parser's verdict on the
+headers are counted side by side, so a message whose headers passed is counted in
+``rx_cplane`` or ``rx_uplane`` even when its frame ends bad, and a truncated or
+malformed body adds ``rx_truncated`` or ``rx_malformed``. A frame dropped whole at
+the gate counts only ``rx_closed`` or ``rx_overflow``.
 
 The counters of each port are listed below. Every share that a port takes ends in
 exactly one of ``tx_frames``, ``tx_late``, ``tx_bad_frame``, ``tx_time_step``,

@@ -2,10 +2,11 @@
 # ============================================================================
 # ooc.sh : each unit placed and routed alone, a third above its clock
 # ============================================================================
-# usage: ooc.sh OUT_DIR [SEED]
+# usage: ooc.sh OUT_DIR [SEED [UNIT...]]
 set -uo pipefail
 
-out=$1; seed=${2:-1}
+out=$1; seed=${2:-1}; shift $(( $# < 2 ? $# : 2 ))
+only=" $* "
 mkdir -p "$out"
 cells_bb="$(yosys-config --datdir)/ecp5/cells_bb.v"
 files=$(echo rtl/fh_pkg.sv $(ls rtl/*_pkg.sv | grep -v rtl/fh_pkg.sv) $(ls rtl/*.sv | grep -v _pkg.sv))
@@ -34,15 +35,18 @@ run_unit() {
   python3 tools/pnr_summary.py "$dir/report.json" "$dir/nextpnr.log" > "$dir/result.txt" 2>&1
 }
 
+selected() { [ "$only" = "  " ] || [[ "$only" == *" $1 "* ]]; }
+
 while read -r unit clocks; do
   case "$unit" in ''|'#'*) continue ;; esac
-  run_unit "$unit" $clocks &
+  selected "$unit" && run_unit "$unit" $clocks &
 done < flow/ooc_units.txt
 wait
 
 status=0
 while read -r unit clocks; do
   case "$unit" in ''|'#'*) continue ;; esac
+  selected "$unit" || continue
   echo "=== $unit"
   if [ -f "$out/$unit/result.txt" ]; then
     grep -E "LUT4|flip-flop|EBR|met|FAIL|failed" "$out/$unit/result.txt"

@@ -3,20 +3,24 @@
 # pnr.sh : place, route and pack the whole design
 # ============================================================================
 # usage: pnr.sh SYNTH_JSON LPF OUT_DIR SEED
-set -euo pipefail
+set -uo pipefail
 
 json=$1; lpf=$2; out=$3; seed=$4
 mkdir -p "$out"
 
+# A clock that misses its target makes nextpnr exit non-zero after it has
+# written its outputs, so the summary and picture are still made and the
+# script then fails.
+status=0
 nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
   --json "$json" --lpf "$lpf" \
-  --placer static --seed "$seed" \
+  --placer "${PLACER:-static}" --seed "$seed" \
   --report "$out/report.json" --detailed-timing-report \
   --write "$out/routed.json" --textcfg "$out/fh_top.config" \
-  --log "$out/nextpnr.log" > /dev/null
+  --log "$out/nextpnr.log" > /dev/null || status=$?
 
-ecppack --compress "$out/fh_top.config" "$out/fh_top.bit"
-
-python3 tools/pnr_summary.py "$out/report.json" "$out/nextpnr.log" > "$out/summary.txt"
-python3 tools/placement_png.py "$out/routed.json" "$out/placement.png"
+ecppack --compress "$out/fh_top.config" "$out/fh_top.bit" || status=1
+python3 tools/placement_png.py "$out/routed.json" "$out/placement.png" || status=1
+python3 tools/pnr_summary.py "$out/report.json" "$out/nextpnr.log" > "$out/summary.txt" || status=1
 cat "$out/summary.txt"
+exit $status

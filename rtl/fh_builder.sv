@@ -352,6 +352,7 @@ module fh_builder
                                   tclass: tclass, air_time: air_time,
                                   addr: meta_addr, slot: slot, spare: '0});
             eaxc_event[EXC_MESSAGES] <= 1'b1;
+            rx_event[RXC_SEQ_GAP]    <= last_valid && message.seq_id != last_value + 8'd1;
             state            <= S_BODY;
           end
         end
@@ -378,7 +379,6 @@ module fh_builder
                                  spare: '0});
               state         <= S_IDLE;
               if (record_message.kind == REC_END && record_end.status == ST_GOOD) begin
-                rx_event[RXC_SEQ_GAP] <= last_valid && message.seq_id != last_value + 8'd1;
                 last_sequence[sequence_key] <= message.seq_id;
                 last_known[sequence_key]    <= 1'b1;
               end

@@ -386,22 +386,30 @@ module fh_rx
         count_event[RXC_BYTES]  <= 1'b1;
         count_bytes             <= bytes_held;
         count_sections          <= done_sections;
+        // A frame error at the MAC and the parser's verdict on the headers
+        // are counted side by side, so a message whose headers passed is
+        // counted in its plane even when its frame ends bad.
         if (refused_closed || aborted || gate_dropped)
           count_event[RXC_CLOSED] <= 1'b1;
         else if (refused_room)
           count_event[RXC_OVERFLOW] <= 1'b1;
-        else if (done_status != ST_GOOD)
-          count_event <= status_event(done_status)
-                       | (RXC_COUNT'(1) << RXC_FRAMES) | (RXC_COUNT'(1) << RXC_BYTES);
-        else if (done_reason == RSN_NOT_ECPRI)
-          count_event[RXC_NOT_ECPRI] <= 1'b1;
-        else if (done_reason == RSN_UNSUPPORTED)
-          count_event[RXC_UNSUPPORTED] <= 1'b1;
-        else if (done_reason == RSN_FRAGMENT)
-          count_event[RXC_FRAGMENT] <= 1'b1;
         else begin
-          count_event[done_plane == PLANE_C ? RXC_CPLANE : RXC_UPLANE] <= 1'b1;
-          count_event[RXC_SECTIONS] <= 1'b1;
+          if (done_status inside {ST_FCS, ST_RX_ERROR, ST_RUNT, ST_OVERSIZE})
+            count_event <= status_event(done_status)
+                         | (RXC_COUNT'(1) << RXC_FRAMES) | (RXC_COUNT'(1) << RXC_BYTES);
+          unique case (done_reason)
+            RSN_NOT_ECPRI:   count_event[RXC_NOT_ECPRI]   <= 1'b1;
+            RSN_UNSUPPORTED: count_event[RXC_UNSUPPORTED] <= 1'b1;
+            RSN_FRAGMENT:    count_event[RXC_FRAGMENT]    <= 1'b1;
+            RSN_MALFORMED:   count_event[RXC_MALFORMED]   <= 1'b1;
+            RSN_OK: begin
+              count_event[done_plane == PLANE_C ? RXC_CPLANE : RXC_UPLANE] <= 1'b1;
+              count_event[RXC_SECTIONS] <= 1'b1;
+              if (done_status == ST_TRUNCATED) count_event[RXC_TRUNCATED] <= 1'b1;
+              if (done_status == ST_MALFORMED) count_event[RXC_MALFORMED] <= 1'b1;
+            end
+            default: ;
+          endcase
         end
       end else if (burst_valid[BURST_DELAY-1]) begin
         count_event <= status_event(burst_status[BURST_DELAY-1])

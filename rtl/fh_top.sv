@@ -152,10 +152,12 @@ module fh_top
   logic [13:0]          rx_count_bytes;
   logic [7:0]           rx_count_sections;
 
-  rx_word_t             data_word;
+  rx_word_t             data_word, data_word_fifo;
   logic                 data_read, data_empty, data_ready;
-  logic [71:0]          rec_data;
+  logic                 data_read_fifo, data_empty_fifo, data_ready_fifo;
+  logic [71:0]          rec_data, rec_data_fifo;
   logic                 rec_read, rec_empty, rec_ready;
+  logic                 rec_read_fifo, rec_empty_fifo, rec_ready_fifo;
 
   // Quasi-static: numerology changes only while traffic is stopped
   fh_sync_bit #(.WIDTH(2)) sync_du_inputs (
@@ -178,16 +180,42 @@ module fh_top
     .hist_write      (rx_hist_write),
     .hist_data       (rx_hist_data),
     .dp_clk, .dp_rst,
-    .data_rd_en      (data_read),
-    .data_rd_word    (data_word),
-    .data_rd_empty   (data_empty),
+    .data_rd_en      (data_read_fifo),
+    .data_rd_word    (data_word_fifo),
+    .data_rd_empty   (data_empty_fifo),
     .data_rd_count   (),
-    .data_rd_ready   (data_ready),
-    .rec_rd_en       (rec_read),
-    .rec_rd_data     (rec_data),
-    .rec_rd_empty    (rec_empty),
+    .data_rd_ready   (data_ready_fifo),
+    .rec_rd_en       (rec_read_fifo),
+    .rec_rd_data     (rec_data_fifo),
+    .rec_rd_empty    (rec_empty_fifo),
     .rec_rd_count    (),
-    .rec_rd_ready    (rec_ready)
+    .rec_rd_ready    (rec_ready_fifo)
+  );
+
+  // The FIFOs sit by the DU pins and their readers mid-die, so the RAM output
+  // is registered before it travels.
+  fh_pipe #(.WIDTH($bits(rx_word_t))) data_pipe (
+    .clk       (dp_clk),
+    .in_data   (data_word_fifo),
+    .in_empty  (data_empty_fifo),
+    .in_ready  (data_ready_fifo),
+    .in_read   (data_read_fifo),
+    .out_data  (data_word),
+    .out_empty (data_empty),
+    .out_ready (data_ready),
+    .out_read  (data_read)
+  );
+
+  fh_pipe #(.WIDTH(72)) record_pipe (
+    .clk       (dp_clk),
+    .in_data   (rec_data_fifo),
+    .in_empty  (rec_empty_fifo),
+    .in_ready  (rec_ready_fifo),
+    .in_read   (rec_read_fifo),
+    .out_data  (rec_data),
+    .out_empty (rec_empty),
+    .out_ready (rec_ready),
+    .out_read  (rec_read)
   );
 
   localparam logic [RXC_COUNT-1:0] RX_AMOUNT_LINES =

@@ -636,7 +636,8 @@ class Run:
         self.store.reclaim()
 
     def sections_seen(self, frame):
-        return sum(1 for s in frame.msg.sections if s.header_end <= frame.k_avail)
+        # rx_sections counts sections received whole
+        return sum(1 for s in frame.msg.sections if s.offset + s.length <= frame.k_avail)
 
     def message(self, frame, t):
         if frame.flushed:

@@ -427,9 +427,10 @@ module tb_portpath;
     if (accepted) begin
       expect_eaxc[index][EXC_MESSAGES]++;
       expect_eaxc[index][EXC_SECTIONS] += m.sections.size();
+      // a gap is counted at acceptance, the last ID moves only at a good end
+      if (last_known[index][plane_key] && m.seq != ((last_seq[index][plane_key] + 1) % 256))
+        expect_rx[RXC_SEQ_GAP]++;
       if (good_end) begin
-        if (last_known[index][plane_key] && m.seq != ((last_seq[index][plane_key] + 1) % 256))
-          expect_rx[RXC_SEQ_GAP]++;
         last_known[index][plane_key] = 1'b1;
         last_seq[index][plane_key]   = m.seq;
       end

@@ -407,12 +407,20 @@ class Stream:
             ev = event_bits('FRAMES', 'BYTES', 'OVERFLOW')
         elif gate == 'drop':
             ev = event_bits('FRAMES', 'BYTES', 'CLOSED')
-        elif r['status'] != ST_GOOD:
-            ev = event_bits('FRAMES', 'BYTES', STATUS_EVENT[r['status']])
-        elif r['reason'] in REASON_EVENT:
-            ev = event_bits('FRAMES', 'BYTES', REASON_EVENT[r['reason']])
         else:
-            ev = event_bits('FRAMES', 'BYTES', 'CPLANE' if r['plane'] else 'UPLANE', 'SECTIONS')
+            # MAC faults and the parser's verdict are counted side by side
+            names = ['FRAMES', 'BYTES']
+            if r['status'] in (ST_FCS, ST_RX_ERROR, ST_RUNT, ST_OVERSIZE):
+                names.append(STATUS_EVENT[r['status']])
+            if r['reason'] in REASON_EVENT:
+                names.append(REASON_EVENT[r['reason']])
+            elif r['reason'] == RSN_MALFORMED:
+                names.append('MALFORMED')
+            elif r['reason'] == RSN_OK:
+                names += ['CPLANE' if r['plane'] else 'UPLANE', 'SECTIONS']
+                if r['status'] in (ST_TRUNCATED, ST_MALFORMED):
+                    names.append(STATUS_EVENT[r['status']])
+            ev = event_bits(*names)
         sections = r['complete'] if ev & event_bits('SECTIONS') else 0
         self.out.write(f'EXP_C {tag} {ev:06x} {r["count"]} {sections}\n')
         names = [n for n, b in RXC.items() if ev >> b & 1 and n not in ('FRAMES', 'BYTES')]
