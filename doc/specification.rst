@@ -215,9 +215,10 @@ and PRB 0 to 1,023). The copy is then whole, and its shape is fixed at the
 application header. Otherwise the shape is fixed at the last section header. The
 copy is whole if every section passed, partial if some passed, and empty if none
 did. An empty copy releases its share at once and is counted in ``msg_empty``. A
-partial copy consists of the header extent, from the destination address to the
-last byte before the first section, and the passing sections, where consecutive
-passing sections merge into one extent.
+partial copy consists of the header, from the destination address to the last
+byte before the first section, and the passing sections. Its extents are the
+maximal runs of copied bytes, so consecutive passing sections form one extent, and
+a passing first section joins the header's extent.
 
 3.2 Header rewrite and eAxC remap
 ---------------------------------

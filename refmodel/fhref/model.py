@@ -744,8 +744,10 @@ class Run:
             read_words = -(-announced // 8)
         else:
             body = bytearray(data[:msg.sections_start])
+            # extents are maximal runs of copied bytes, so a passing first
+            # section joins the header's run
             extents = 1
-            previous_end = None
+            previous_end = msg.sections_start
             for sec in passing:
                 body += data[sec.offset:sec.offset + sec.length]
                 if sec.offset != previous_end:
