@@ -532,8 +532,15 @@ module tb_store;
   int          pf_drain_count [PORTS];
   bit          pf_stop = 1'b0;
 
+  // pf_room caps the free entries that a port FIFO reports, so that the
+  // room can be set to an exact figure however far the FIFO has drained.
+  int          pf_room    [PORTS];
+  int          pf_words   [PORTS];
+  int          pf_headers [PORTS];
+
   for (genvar p = 0; p < PORTS; p++) begin : g_free
-    assign pf_free[p] = 10'(PF_DEPTH - (pf_tail[p] - pf_head[p]));
+    assign pf_free[p] = 10'((PF_DEPTH - (pf_tail[p] - pf_head[p]) < pf_room[p])
+                            ? PF_DEPTH - (pf_tail[p] - pf_head[p]) : pf_room[p]);
   end
 
   // Parse state per port
@@ -603,8 +610,11 @@ module tb_store;
   logic [PORTS-1:0] pf_ready_seen = '1;
   logic [PORTS-1:0] engine_before_header;
 
+  logic [PORTS-1:0] engine_in_room;
+
   for (genvar p = 0; p < PORTS; p++) begin : g_engine_state
     assign engine_before_header[p] = dut.g_engine[p].u_engine.state inside {1, 2, 3, 4, 5};
+    assign engine_in_room[p]       = dut.g_engine[p].u_engine.state == 5;
   end
   int               port_resets = 0;
 
@@ -640,6 +650,8 @@ module tb_store;
     for (int p = 0; p < PORTS; p++) begin
       if (pf_write[p] && pf_ready[p]) begin
         check(pf_tail[p] - pf_head[p] < PF_DEPTH, $sformatf("port %0d FIFO overrun", p));
+        pf_words[p]++;
+        if (pf_data[p][71:64] == 8'd0 && pf_data[p][63:62] == PF_HEADER) pf_headers[p]++;
         pf_mem[p][pf_tail[p] % PF_DEPTH] = pf_data[p];
         pf_tail[p]++;
       end
@@ -860,6 +872,9 @@ module tb_store;
     end
     for (int p = 0; p < PORTS; p++) begin
       pf_drain_gap[p]   = 5 + p % 3;
+      pf_room[p]        = PF_DEPTH;
+      pf_words[p]       = 0;
+      pf_headers[p]     = 0;
       pf_drain_count[p] = 0;
       entry_stage[p]    = 0;
       parse_active[p]   = 1'b0;
@@ -887,6 +902,9 @@ module tb_store;
       scenario_ring_exact();
       scenario_port_reset();
       scenario_du_loss();
+      scenario_room();
+      scenario_dp_reset();
+      scenario_du_loss_writer();
     end
 
     check(dut.u_writer.protocol_error_count == 0, "builder interface order");
@@ -1298,6 +1316,319 @@ module tb_store;
     for (int i = 0; i < 2 * SLOT_LIMIT; i++) send(whole_plan(64, '1));
     wait_quiet(400000, "slots reuse");
     finish_scenario("slots");
+  endtask
+
+  // ==========================================================================
+  // Port FIFO room at the boundary
+  // ==========================================================================
+
+  // Entries that a whole copy can fill: header, data words and trailer
+  function automatic int whole_room(input int length);
+    return (length + 7) / 8 + 2;
+  endfunction
+
+  // Entries that a partial copy writes, each extent counted by the store
+  // words it spans
+  function automatic int partial_room(input plan_t p);
+    int words;
+    words = 2;
+    for (int e = 0; e < p.extents; e++)
+      words += (p.extent_offset[e] + p.extent_length[e] - 1) / 8 - p.extent_offset[e] / 8 + 1;
+    return words;
+  endfunction
+
+  // Waits until the port writes a header or its engine has waited for room
+  // for hold_cycles in a row, and says whether the header came
+  task automatic wait_start(input int port, input int headers, input int hold_cycles, output bit started);
+    int held;
+    held = 0;
+    for (int waited = 0; waited < 40000 && held < hold_cycles; waited++) begin
+      @(negedge clk);
+      if (pf_headers[port] != headers) break;
+      held = engine_in_room[port] ? held + 1 : 0;
+    end
+    started = pf_headers[port] != headers;
+  endtask
+
+  // A copy finding one entry less than it can fill must wait, and must start
+  // once the room grows to exactly its size. A copy finding exactly its size
+  // at once must start.
+  task automatic scenario_room();
+    int lengths[$];
+    lengths = '{64, 61, 65, 200, 1001, 1518};
+    rx_gap  = 0;
+    foreach (lengths[i]) begin
+      int port, need, headers, words;
+      bit started;
+      port = (3 * i + 1) % PORTS;
+      need = whole_room(lengths[i]);
+
+      // One entry short, then grown by one
+      @(negedge clk);
+      pf_room[port] = need - 1;
+      headers = pf_headers[port];
+      words   = pf_words[port];
+      send(whole_plan(lengths[i], 10'b1 << port));
+      wait_start(port, headers, 300, started);
+      check(!started, $sformatf("room: port %0d started %0d-byte copy with %0d of %0d entries",
+            port, lengths[i], need - 1, need));
+      check(engine_in_room[port], $sformatf("room: port %0d engine not waiting for room", port));
+      @(negedge clk);
+      pf_room[port] = need;
+      wait_start(port, headers, 8, started);
+      check(started, $sformatf("room: port %0d held %0d-byte copy with %0d entries, exactly its size",
+            port, lengths[i], need));
+      @(negedge clk);
+      pf_room[port] = PF_DEPTH;
+      wait_quiet(40000, "room grown");
+      check(pf_words[port] - words == need || pf_words[port] - words == need - 1,
+            $sformatf("room: port %0d wrote %0d words for %0d entries",
+            port, pf_words[port] - words, need));
+
+      // Exactly the size from the outset
+      @(negedge clk);
+      pf_room[port] = need;
+      headers = pf_headers[port];
+      send(whole_plan(lengths[i], 10'b1 << port));
+      wait_start(port, headers, 300, started);
+      check(started, $sformatf("room: port %0d held %0d-byte copy with exactly %0d entries free",
+            port, lengths[i], need));
+      @(negedge clk);
+      pf_room[port] = PF_DEPTH;
+      wait_quiet(40000, "room exact");
+    end
+
+    // A partial copy with one entry less than it writes must wait
+    for (int i = 0; i < 3; i++) begin
+      plan_t p;
+      int    port, need, headers, words;
+      bit    started;
+      port = (7 * i + 2) % PORTS;
+      p    = partial_plan(600 + 300 * i, 10'b1 << port, 11 + 4 * i);
+      need = partial_room(p);
+      @(negedge clk);
+      pf_room[port] = need - 1;
+      headers = pf_headers[port];
+      words   = pf_words[port];
+      send(p);
+      wait_start(port, headers, 300, started);
+      check(!started, $sformatf("room: port %0d started partial copy with %0d of %0d entries", port, need - 1, need));
+      @(negedge clk);
+      pf_room[port] = PF_DEPTH;
+      wait_quiet(40000, "room partial");
+      check(pf_words[port] - words == need, $sformatf("room: port %0d partial copy wrote %0d words, %0d expected",
+            port, pf_words[port] - words, need));
+    end
+    finish_scenario("room");
+  endtask
+
+  // ==========================================================================
+  // dp reset in mid-traffic
+  // ==========================================================================
+
+  int reset_edges = 0;
+  int reset_noise = 0;
+  always @(posedge clk) reset_edges <= rst ? reset_edges + 1 : 0;
+
+  // The first cycle of a reset still shows the state from before it, since
+  // every register is reset synchronously. From the second cycle on, the
+  // store announces nothing and takes no count or metadata word.
+  always @(negedge clk) begin
+    if (rst && reset_edges != 0
+        && (md_done || fi_valid || cw_ready || md_ready || pf_write != '0 || ev_bad_frame != '0)) begin
+      reset_noise++;
+      if (reset_noise <= 10)
+        $display("cycle %0d, reset cycle %0d: md_done %b fi_valid %b cw_ready %b md_ready %b pf_write %b ev_bad_frame %b",
+                 cycle, reset_edges + 1, md_done, fi_valid, cw_ready, md_ready, pf_write, ev_bad_frame);
+    end
+  end
+
+  // First allocation after a reset or a DU loss
+  bit first_watch = 1'b0;
+  int first_slot, first_addr;
+  bit first_stored;
+  always @(negedge clk) begin
+    if (first_watch && fi_valid && fi_ready) begin
+      first_slot   = int'(fi_slot);
+      first_addr   = int'(fi_addr);
+      first_stored = fi_stored;
+      first_watch  = 1'b0;
+    end
+  end
+
+  task automatic arm_first();
+    first_slot  = -1;
+    first_addr  = -1;
+    first_watch = 1'b1;
+  endtask
+
+  task automatic check_first(input string name);
+    check(first_stored && first_slot == 0 && first_addr == 0,
+          $sformatf("%s: first frame after it in slot %0d at word %0d (stored %b)", name, first_slot, first_addr,
+                    first_stored));
+  endtask
+
+  // Everything the builder and the port FIFOs hold is lost with the dp
+  // domain. Copies cut on the wire are completed by the MAC, which is not
+  // modelled here, so every open copy is closed unchecked.
+  task automatic forget_reset();
+    forget_all();
+    for (int k = 1; k < serial_next; k++) close_serial(k);
+    flushed_copies = 0;
+    rx_gap_count   = 0;
+    held_when.delete();
+    for (int p = 0; p < PORTS; p++) begin
+      pf_head[p]      = pf_tail[p];
+      parse_active[p] = 1'b0;
+      sent_head[p]    = sent_tail[p];
+    end
+  endtask
+
+  function automatic plan_t mixed_plan(input int index, input int length);
+    logic [PORTS-1:0] copies;
+    plan_t            p;
+    copies = random_ports(70);
+    if (index % 3 == 1) p = partial_plan(length, copies, 20 + index);
+    else                p = whole_plan(length, copies, random_ports(20) & ~copies);
+    return p;
+  endfunction
+
+  // A long frame is being written while copies of earlier frames are read.
+  // Rounds 0 to 2 start the reset 1 to 3 cycles after the long frame's
+  // metadata handshake, rounds 3 to 5 once its own copies are under way. Odd
+  // rounds offer the next frame in the first cycle after the reset.
+  task automatic scenario_dp_reset();
+    for (int round = 0; round < 6; round++) dp_reset_round(round);
+  endtask
+
+  task automatic dp_reset_round(input int round);
+    int lengths[6];
+    int long_frame;
+    int noise_before;
+    string name;
+    lengths      = '{3, 4, 3, 3, 5, 9};
+    name         = $sformatf("dp reset %0d", round);
+    noise_before = reset_noise;
+    release_go   = 1'b1;
+
+    rx_gap = 2;
+    for (int i = 0; i < 12; i++) send(mixed_plan(i, 400 + 80 * i));
+    rx_gap     = 8;
+    long_frame = frame_next;
+    send(whole_plan(1400, '1));
+
+    if (round < 3) begin
+      forever begin
+        @(negedge clk);
+        if (md_valid && md_ready && current.frame == long_frame) break;
+      end
+      repeat (round + 1) @(posedge clk);
+    end else begin
+      forever begin
+        @(negedge clk);
+        if (dut.holding && slot_of(long_frame) >= 0 && dut.cur_words > 8'(30 + 40 * (round - 3))
+            && dut.g_engine[0].u_engine.header_written) break;
+      end
+    end
+
+    // Reset, with the FIFOs on both sides held off as the crossings do
+    @(negedge clk);
+    check(dut.holding && dut.engine_busy != '0, $sformatf("%s: frame written and copies read at the reset", name));
+    rst      = 1'b1;
+    rx_ready = 1'b0;
+    pf_ready = '0;
+    repeat (lengths[round]) @(posedge clk);
+    @(negedge clk);
+    check(!ingress_open, $sformatf("%s: ingress closed in reset", name));
+    forget_reset();
+    arm_first();
+    rx_gap = 2;
+
+    if (round % 2 == 1) begin
+      for (int i = 0; i < 40; i++) send(mixed_plan(i, 64 + 37 * i));
+      rst      = 1'b0;
+      rx_ready = 1'b1;
+      pf_ready = '1;
+    end else begin
+      rst      = 1'b0;
+      rx_ready = 1'b1;
+      pf_ready = '1;
+      repeat (10) @(posedge clk);
+      check(store_empty, $sformatf("%s: store empty after the reset", name));
+      check(ingress_open, $sformatf("%s: ingress open after the reset", name));
+      for (int i = 0; i < 40; i++) send(mixed_plan(i, 64 + 37 * i));
+    end
+
+    wait_quiet(600000, name);
+    check_first(name);
+    check(reset_noise == noise_before, $sformatf("%s: %0d cycles of output activity in reset", name,
+          reset_noise - noise_before));
+    finish_scenario(name);
+  endtask
+
+  // ==========================================================================
+  // DU loss while the writer holds an unfinished frame
+  // ==========================================================================
+
+  // Variant 0 cuts a frame whose metadata the builder still holds back,
+  // variant 1 a frame that no port takes, so that the clear follows the
+  // writer's padding at once, and variant 2 a frame in the cycle it is
+  // allocated. Ingress reopens with the next frame waiting at the port.
+  task automatic scenario_du_loss_writer();
+    for (int variant = 0; variant < 3; variant++) du_loss_writer_round(variant);
+  endtask
+
+  task automatic du_loss_writer_round(input int variant);
+    int    cut_frame;
+    plan_t cut;
+    string name;
+    name       = $sformatf("du loss writer %0d", variant);
+    release_go = 1'b1;
+
+    rx_gap = 2;
+    for (int i = 0; i < 8; i++) send(whole_plan(300 + 50 * i, (variant == 1) ? '0 : random_ports(60)));
+    rx_gap     = 6;
+    cut_frame  = frame_next;
+    loss_frame = cut_frame;
+    cut        = whole_plan(1400, (variant == 1) ? '0 : '1);
+    if (variant == 0) cut.md_delay = 3000;
+    send(cut);
+
+    forever begin
+      @(negedge clk);
+      if (variant == 0 && dut.holding && builder == B_WAIT && current.frame == cut_frame
+          && dut.cur_words > 8'd20) break;
+      if (variant == 1 && dut.holding && slot_of(cut_frame) >= 0 && dut.cur_words > 8'd20) break;
+      if (variant == 2 && rx_read && rx_data.first && rx_data.data[7:0] == frame_byte(cut_frame, 0)
+          && rx_data.data[15:8] == frame_byte(cut_frame, 1)) break;
+    end
+    if (variant == 1) check(dut.engine_busy == '0, $sformatf("%s: read engines idle at the loss", name));
+
+    // The data FIFO sees the du_rx reset a cycle later, so a first word
+    // offered now is still taken
+    du_loss = 1'b1;
+    @(posedge clk);
+    @(negedge clk);
+    rx_ready = 1'b0;
+    check(dut.holding && dut.closing, $sformatf("%s: writer holds a frame as the loss begins", name));
+    forget_all();
+    for (int i = 0; i < 5000 && !store_empty; i++) @(posedge clk);
+    check(store_empty, $sformatf("%s: store empty during the loss", name));
+    check(!ingress_open, $sformatf("%s: ingress closed", name));
+
+    for (int i = 0; i < 30; i++) send(mixed_plan(i, 64 + 45 * i));
+    arm_first();
+    @(negedge clk);
+    du_loss = 1'b0;
+    forever begin
+      @(negedge clk);
+      if (ingress_open) break;
+    end
+    rx_ready = 1'b1;
+
+    wait_quiet(600000, name);
+    check_first(name);
+    finish_scenario(name);
   endtask
 
 endmodule
