@@ -391,8 +391,10 @@ module fh_top
       for (int k = 1; k < DP_PORT_LINES; k++)
         dp_pulse[DP_PORT_BASE + DP_PORT_LINES * p + k] = dp_port_event[p][TXC_Q_FULL + k - 1];
     end
+    // three lines per index, as a shift and add so that no multiplier is inferred
     for (int k = 0; k < 3; k++)
-      dp_pulse[DP_EAXC_BASE + 3 * int'(eaxc_event_index) + k] = eaxc_event[k];
+      dp_pulse[DP_EAXC_BASE + (int'(eaxc_event_index) << 1) + int'(eaxc_event_index) + k] =
+        eaxc_event[k];
   end
 
   fh_counter_bank #(
