@@ -9,19 +9,22 @@ it (the first component of its hierarchical name). The legend goes to
 LEGEND_TXT, or to OUT_PNG with the suffix .txt.
 """
 
+import colorsys
 import json
 import re
 import struct
 import sys
 import zlib
 
-PALETTE = [
-    (230, 25, 75), (60, 180, 75), (255, 225, 25), (0, 130, 200),
-    (245, 130, 48), (145, 30, 180), (70, 240, 240), (240, 50, 230),
-    (210, 245, 60), (250, 190, 212), (0, 128, 128), (220, 190, 255),
-    (170, 110, 40), (255, 250, 200), (128, 0, 0), (170, 255, 195),
-    (128, 128, 0), (255, 215, 180), (0, 0, 128), (128, 128, 128),
-]
+def palette(count):
+    """Distinct colours, hues spread by the golden ratio, two brightness levels."""
+    colours = []
+    for i in range(count):
+        hue = (i * 0.618033988749895) % 1.0
+        value = 1.0 if i % 2 == 0 else 0.7
+        colours.append(tuple(int(255 * c) for c in colorsys.hsv_to_rgb(hue, 0.85, value)))
+    return colours
+
 SCALE = 4
 BEL = re.compile(r"X(\d+)/Y(\d+)/")
 
@@ -61,7 +64,7 @@ def main(argv):
         sys.exit("placement_png.py: no placed cell found")
 
     owners = sorted({o for _, _, o in cells})
-    colour = {o: PALETTE[i % len(PALETTE)] for i, o in enumerate(owners)}
+    colour = dict(zip(owners, palette(len(owners))))
     # LFE5U-85F tile grid, so every picture shows the whole die
     width = max([127] + [x + 1 for x, _, _ in cells])
     height = max([96] + [y + 1 for _, y, _ in cells])
