@@ -4,43 +4,114 @@ fhmux takes one 1 Gb/s RGMII link from a DU and sends filtered, remapped copies 
 its eCPRI C-plane and U-plane messages (section types 1 and 3) to ten RGMII RU ports
 at full line rate, each copy inside its transmit window. Payloads are written once
 into a shared four-bank store and freed by reference count. The target is an
-LFE5U-85F-8BG381 (speed grade 8).
+LFE5U-85F-8BG381 (speed grade 8). The RTL is SystemVerilog in `rtl/`, with one
+top, `fh_top`, whose ports are the 86 pins of `constraints/fhmux.lpf`.
 
 ## Documents
 
 | Document | Contents |
 |---|---|
 | doc/header_layout.rst | the message subset, byte and bit positions, accept and drop rules |
-| doc/specification.rst | behaviour, figures and their derivations |
+| doc/specification.rst | behaviour, figures and their derivations, model-checking results |
 | doc/interface.rst | pins, registers, tables, SPI protocol, outcomes of colliding requests |
 | doc/design_review.rst | faults found in the plan, their fixes and the tests that cover them |
-| doc/verification_formats.rst | stream, expect and capture file formats |
+| doc/verification_formats.rst | stream, expect and capture files, the reference model's API |
 | runs/ | records of the runs that decided something |
 
 ## Build and test
 
 The FPGA tools come with the machine image and are not installed by the
-project: yosys 0.69 with read_slang, nextpnr-ecp5 0.11, ecppack, Verilator 5.046
-and Icarus Verilog 13. Python 3.11 runs the reference model; pytest is installed by
-`.ci/run`.
+project: yosys 0.69 with `read_slang`, nextpnr-ecp5 0.11.1 with ecppack and the
+Trellis database, Verilator 5.046 and Icarus Verilog 13. `make tools` fails when
+one is missing. Python 3.11 runs the reference model with its standard library;
+`.ci/run` installs pytest.
 
 The test command, which CI runs through `.ci/run`, is
 
     make check
 
+It runs these stages side by side and ends with one line, `N passed, M failed`.
+
+| Stage | What it runs |
+|---|---|
+| pins | the pin plan against the top's ports and the package's banks |
+| lint | `verilator --lint-only -Wall` of the whole design |
+| pytest | the reference model's unit tests (tests/model) |
+| unit-* | one self-checking testbench per unit (tests/unit) |
+| tb | the top-level testbench on the short streams of tests/cases, checked against the model |
+| pack | synthesis of the whole design and `nextpnr-ecp5 --pack-only` |
+| mutants | the planted faults of tests/mutants.tsv, each of which its check must catch |
+
+Full-size runs are make targets outside CI.
+
 | Target | What it runs |
 |---|---|
-| `make check` | lint, reference-model unit tests, unit testbenches, the top-level testbench on the short streams, synthesis, packing, planted-fault checks |
-| `make pnr` | place and route of the whole design on the committed seed |
-| `make pnr-seeds` | the same on seeds 1 to 4, side by side |
-| `make ooc` | out-of-context place and route of each unit |
-| `make model` | the Murphi protocol models (installs rumur) |
-| `make fullrate` | the full-size streams in Verilator |
+| `make fullrate` | the 5 ms full-rate, the long ppm and the lifetime-flood streams |
+| `make pnr` | place and route of the whole design on seed 1 (SEED=n for another) |
+| `make pnr-seeds` | seeds 1 to 4 side by side |
+| `make ooc` | each unit placed and routed alone, a third above its clock |
+| `make model` | the Murphi models of the buffer protocol and the count engine (installs rumur) |
 
-`build/` is a link to a folder outside the checkout. Each stage is redone when the
-content of its inputs changes.
+`build/` is a link to a folder outside the checkout. A stage is redone when the
+content of its inputs changes (tools/stage.py), so a build folder that outlives a
+checkout is reused safely.
 
 ## Status
 
-Work in progress. The status table and the known-issues list are filled in as
-results land, each figure with the run and commit it comes from.
+Each figure names the commit and run it comes from.
+
+| Item | Target | Result | Commit, run |
+|---|---|---|---|
+| Murphi models | complete, no error, planted bugs caught | buffer protocol 15.9 M states in 78 s, count engine 89,755 states; six planted bugs caught | runs/model_checking.md |
+| Reference-model unit tests | pass | 140 passed | fa5b3e4 |
+| Unit testbenches | pass | 9 units pass (cdc, ctl, pipe, portpath, rx, sched, store, timebase, txport) | 8e223a8 |
+| Top-level testbench, CI streams | every case passes | see the known issues | fa5b3e4 |
+| 5 ms at full line rate | every port's bytes, zero on-time drops, empty store | met, 6,638 checks | fa5b3e4, runs/2026-12-20-full-rate.md |
+| DU +100 ppm, reference -100 ppm, 24 ms | no late drop | met, 19,748 checks | fa5b3e4, runs/2026-12-20-full-rate.md |
+| Lifetime flood with queue-full drops | as predicted | missed, 6 late copies per port | fa5b3e4, runs/2026-12-20-full-rate.md |
+| Out-of-context timing of each unit | a third above its clock | every unit met on seed 1 | a127a64, runs/2026-12-20-ooc-units.md |
+| Whole-design timing | tx 125, du_rx 125, dp 90, ctl 50 MHz | 72.8, 72.2, 75.4, 78.0 MHz; three clocks missed | working tree before 92f4584, runs/2026-12-20-pnr-first.md |
+| Device use | fits | 67,163 LUT4 (80 %), 54,224 FF, 146 EBR, 2 PLL, 86 I/O | same run |
+| Pins | 86, every one with LOCATE and IO_TYPE | met | `make pins` |
+
+The LUT and EBR figures of the requirements are estimates. The design uses 146 EBR
+(the plan's 144 plus the two added by the frame table split and the port path) and
+about 67,000 LUT4, well above the 54,700 estimated.
+
+## Known issues
+
+Missed targets, failing tests and parts not yet built, each with its reason.
+
+1. **Whole-design timing is not met.** tx reaches 72.8 MHz of 125, du_rx 72.2 of
+   125 and dp 75.4 of 90 in the one routed run. Legalization at 80 % LUT use
+   scattered the units, and the worst paths are 12 ns of wire to the set/reset
+   pins of wide registers (runs/2026-12-20-pnr-first.md). Fixes made since then
+   have not yet been placed and routed, and the planned ones (fewer configuration
+   flip-flops, placement regions, registered RAM outputs) are not built.
+2. **Selective filters on long multi-section messages miss the 10 µs allowance.**
+   A partial copy waits for its frame's FCS before it starts, so a 1,522-byte
+   frame whose taken section comes first leaves after 12.7 µs. Met for frames up to
+   1,181 bytes (specification, sections 6.7 and 14; design review B3). The test
+   selective_long_message is not written.
+3. **Top-level cases that fail** (tb stage): early_late_dup_corrupt, bad_fcs_queued
+   and du_loss_midframe disagree with the model on the counters rx_malformed,
+   rx_seq_gap, rx_uplane, rx_sections and the per-eAxC section count by one or a
+   few, where the RTL and the model still count differently; reset_du_midtraffic,
+   reset_dp_midtraffic, reset_tx_midtraffic and reset_ctl_midtraffic fail on
+   counters and, for the tx and ctl resets, on missing copies after the reset.
+4. **min_flood_lifetime misses six copies per port.** The model does not time the
+   read of a partial copy with many extents (up to 12 dp cycles of bank wait per
+   extent), so it predicts on time what the RTL launches late.
+5. **Tests named in the design review but not written:** selective_long_message,
+   scattered_sections, truncated_cut_through, pps_loss and time_step at the top
+   level (the time-base unit tests cover PPS loss and steps with a short second),
+   tx_reset_need_sec at the top level, and the six directed tests from the
+   protocol models at the top level (the store unit test covers them).
+6. **Not run:** the smoke test on the synthesized netlist, the four-state run in
+   Icarus, line coverage of the RTL, the RGMII and SPI timing budgets, hold
+   analysis, and a bounded check of every clock crossing in the routed delays.
+7. **The time base has 0.14 MHz in hand** out of context on seed 1 (166.14 against
+   166), and the DU receive unit missed 166 MHz on one of four seeds.
+8. **M02 is caught only inside the reset.** The planted fault in the store writer's
+   clear is seen only as activity in the reset's second and third cycles; once a
+   reset of three or more cycles ends, the behaviour is the same.
