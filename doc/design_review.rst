@@ -311,3 +311,93 @@ through the plan and the decisions taken on it.
      - The soft reset waits until every MAC is between frames, at most 12.4 µs.
        A PLL A unlock still cuts frames, which the RUs discard by their FCS (10).
      - reset_tx_midtraffic
+
+5 Faults found in verification
+==============================
+
+The rows below were found by the unit and top-level testbenches and by comparing
+the RTL with the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 7 33 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - D1
+     - Four partial copies of about 90 extents each are held in the queues, and
+       minimum-size copies are queued behind them in the same window. Every
+       extent waits up to 12 dp cycles for its bank's slot, so each held copy
+       takes about 18 µs to read, the port's read engine is busy that long, and
+       six on-time copies per port leave after their window closes.
+     - medium
+     - None yet. The reference model must time the read of each extent, and the
+       read engine could request the next extent's first word while it reads
+       the current one.
+     - min_flood_lifetime, failing
+   * - D2
+     - The store writer rewrote a frame's metadata word with its final status
+       in the same cycle as a read engine's first read of that word, and the
+       read returned the old word.
+     - high
+     - First metadata reads are held off while the final status is written.
+     - store unit test
+   * - D3
+     - The fix of C12 is not in the RTL: the receive unit reserves 190 records,
+       not 215, so a frame with more than 186 sections is counted malformed.
+     - low
+     - Open. Only udIqWidth 1 without compression reaches it.
+     - dense_sections, not written
+   * - D4
+     - The fix of C14 is not in the RTL: a soft tx reset cuts the frame on every
+       wire at once.
+     - medium
+     - Open. The soft reset must wait until every MAC is between frames.
+     - reset_tx_midtraffic, failing
+
+6 Coverage of the rows
+======================
+
+Each test named above is listed below with where it lives and its result at the
+commit the README names. A test that is not written is part of the known issues.
+
+=========================== ============================== =========================
+Test                        Where                          Result
+=========================== ============================== =========================
+full_rate                   top-level, CI                  pass
+interleaved_classes         top-level, CI                  pass
+latency_idle_1522           top-level, CI                  pass
+corrupt_seqid               top-level, CI                  pass
+du_fast_ref_slow            top-level, CI                  pass
+du_slow                     top-level, CI                  pass
+bad_fcs_queued              top-level, CI                  fail, one counter
+du_loss_midframe            top-level, CI                  fail, one counter
+reset_du_midtraffic         top-level, CI                  fail
+reset_dp_midtraffic         top-level, CI                  fail
+reset_tx_midtraffic         top-level, CI                  fail
+reset_ctl_midtraffic        top-level, CI                  fail
+min_flood_lifetime          top-level, full size           fail (D1)
+sched_10_11                 unit, sched                    pass
+timebase_ref_50ppm          unit, timebase                 pass
+time_step                   unit, timebase (timebase_step) pass, short second
+pps_loss                    unit, timebase                 pass, short second
+tx_reset_need_sec           unit, timebase                 pass, short second
+time_dp_reset, time_dp_step unit, timebase (time_dp)       pass
+timebase_first_interval     unit, timebase (timebase_trim) pass
+bad_fcs_cut_through         unit, store                    pass at unit level only
+truncated_cut_through       unit, store                    pass at unit level only
+du_flush_release_in_flight  unit, store                    pass at unit level only
+selective_long_message      not written                    open (B3)
+scattered_sections          not written
+short_early_copy            not written
+late_beyond_wrap            not written
+partial_flood_q_full        not written
+dense_sections              not written
+pps_glitch                  not written
+timebase_pps_glitch         not written
+du_loss_slow_clock          not written
+read_far_clock_stopped      not written
+=========================== ============================== =========================
