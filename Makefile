@@ -21,7 +21,7 @@ SEED         ?= 1
 RTL_PKG      := rtl/fh_pkg.sv $(filter-out rtl/fh_pkg.sv,$(sort $(wildcard rtl/*_pkg.sv)))
 RTL_FILES    := $(RTL_PKG) $(filter-out $(RTL_PKG),$(sort $(wildcard rtl/*.sv)))
 
-.PHONY: all check tools pins lint pytest unit tb synth pack pnr pnr-seeds ooc model \
+.PHONY: all check tools pins lint pytest unit synth pack pnr pnr-seeds ooc model \
         fullrate mutants clean
 
 all: check
@@ -84,7 +84,7 @@ unit: $(UNIT_TARGETS)
 # Top-level testbench
 # ============================================================================
 
--include tests/top/top.mk
+include tests/top/top.mk
 
 # ============================================================================
 # Synthesis and packing

@@ -1,0 +1,138 @@
+# ============================================================================
+# top.mk : top-level testbench on the reference model's streams
+# ============================================================================
+
+TB_BUILD    := $(BUILD)/tb
+TB_SIM      := $(TB_BUILD)/obj/Vtb_top
+TB_SOURCES  := $(RTL_FILES) tests/top/tb_top.sv
+TB_JOBS     ?= 8
+TB_RUN      := tests/top/run_case.sh
+
+# The PLL model divides the reference period by 10 and 7.2, so the RTL gets
+# femtosecond precision. At 1 ps a 100 ppm offset of the tx clock rounds away.
+TB_VERILATOR := verilator --binary --timing -DSIM --timescale 1ns/1fs --threads 1 \
+                -Wno-fatal -Wno-lint -Wno-style -CFLAGS -O2 -j 8
+
+TB_CASES := full_rate filtered_mix early_late_dup_corrupt interleaved_classes \
+            latency_idle_1522 bad_fcs_queued corrupt_seqid du_fast_ref_slow du_slow \
+            du_loss_midframe
+TB_LIST  := tests/top/ci_cases.txt
+
+.PHONY: tb fullrate tb-smoke-netlist tb-x tb-selftest
+
+# ============================================================================
+# Model build
+# ============================================================================
+
+$(TB_SIM): $(TB_SOURCES) tests/top/top.mk
+	@mkdir -p $(TB_BUILD)
+	$(TB_VERILATOR) --top-module tb_top $(abspath $(TB_SOURCES)) \
+	  -Mdir $(abspath $(TB_BUILD))/obj -o Vtb_top > $(TB_BUILD)/build.log 2>&1 \
+	  || { tail -40 $(TB_BUILD)/build.log; exit 1; }
+
+# ============================================================================
+# Cases: name, stream and plus-arguments, one a line, run side by side
+# ============================================================================
+
+# usage: $(call tb_run,LIST,OUT_DIR)
+define tb_run
+	@xargs -P $(TB_JOBS) -L 1 $(TB_RUN) $(TB_SIM) $(2) < $(1) > $(2).results; \
+	cat $(2).results; \
+	python3 tests/top/tally.py $(1) $(2).results tests/top/known_failures.txt
+endef
+
+tb: $(TB_SIM)
+	@mkdir -p $(TB_BUILD)/cases
+	@for name in $(TB_CASES); do echo "$$name tests/cases/$$name.stream"; done \
+	  > $(TB_BUILD)/cases.list
+	@grep -v '^[[:space:]]*#' $(TB_LIST) | grep . >> $(TB_BUILD)/cases.list || true
+	$(call tb_run,$(TB_BUILD)/cases.list,$(TB_BUILD)/cases)
+
+# The two full-size streams too large to commit are written by the generator
+# into the testbench's own folder
+TB_FULL_CASES := $(TB_BUILD)/full_streams
+
+fullrate: $(TB_SIM)
+	@mkdir -p $(TB_BUILD)/full $(TB_FULL_CASES)
+	@test -f $(TB_FULL_CASES)/full_rate_5ms.expect -a -f $(TB_FULL_CASES)/du_fast_ref_slow_long.expect \
+	  || python3 tools/gen_streams.py --full --out $(TB_FULL_CASES) full_rate_5ms du_fast_ref_slow_long
+	@echo "full_rate_5ms $(TB_FULL_CASES)/full_rate_5ms.stream" > $(TB_BUILD)/full.list
+	@echo "min_flood_lifetime tests/cases/min_flood_lifetime.stream" >> $(TB_BUILD)/full.list
+	@echo "du_fast_ref_slow_long $(TB_FULL_CASES)/du_fast_ref_slow_long.stream" >> $(TB_BUILD)/full.list
+	$(call tb_run,$(TB_BUILD)/full.list,$(TB_BUILD)/full)
+
+# ============================================================================
+# Planted faults, each of which a check must catch
+# ============================================================================
+
+tb-selftest: $(TB_SIM)
+	tests/top/selftest.sh $(TB_SIM) $(TB_BUILD)/selftest tests/cases/latency_idle_1522.stream \
+	  tests/cases/full_rate.stream tests/cases/du_loss_midframe.stream
+
+# ============================================================================
+# Smoke case on the synthesized netlist
+# ============================================================================
+
+# The logic cells come from yosys's own models. Its DP16KD is a black box,
+# so cells_sim.v is left out and ecp5_models.sv supplies the block RAM with
+# the PLL, DDR, delay and multiplier cells. The build takes about twenty
+# minutes, so it is kept at -O1.
+TB_SMOKE       := latency_idle_1522
+TB_SYNTH_JSON  := $(BUILD)/synth/fh_top.json
+TB_NETLIST     := $(TB_BUILD)/netlist/fh_top_netlist.v
+TB_NETLIST_SIM := $(TB_BUILD)/netlist/obj/Vtb_top
+
+$(TB_NETLIST): $(TB_SYNTH_JSON)
+	@mkdir -p $(dir $@)
+	yosys -q -p "read_json $<; write_verilog -noattr $@"
+
+$(TB_NETLIST_SIM): $(TB_NETLIST) tests/top/tb_top.sv tests/top/ecp5_models.sv
+	verilator --binary --timing -DTB_NETLIST --timescale 1ns/1fs --threads 1 \
+	  -Wno-fatal -Wno-lint -Wno-style -CFLAGS -O1 -j 8 -I$(YOSYS_DATDIR)/ecp5 --top-module tb_top \
+	  $(abspath rtl/fh_pkg.sv tests/top/ecp5_models.sv) $(YOSYS_DATDIR)/ecp5/common_sim.vh \
+	  $(YOSYS_DATDIR)/ecp5/ccu2c_sim.vh $(YOSYS_DATDIR)/simcells.v \
+	  $(abspath $(TB_NETLIST) tests/top/tb_top.sv) \
+	  -Mdir $(abspath $(dir $@)) -o Vtb_top > $(TB_BUILD)/netlist/build.log 2>&1 \
+	  || { tail -40 $(TB_BUILD)/netlist/build.log; exit 1; }
+
+tb-smoke-netlist: synth
+	$(MAKE) --no-print-directory $(TB_NETLIST_SIM)
+	$(TB_RUN) $(TB_NETLIST_SIM) $(TB_BUILD)/netlist/cases $(TB_SMOKE) tests/cases/$(TB_SMOKE).stream
+
+# ============================================================================
+# Four-state run in Icarus
+# ============================================================================
+
+# Icarus cannot parse the RTL (typed assignment patterns, packed array
+# parameters), so yosys elaborates it first, without mapping it to cells.
+# The run stops after TB_X_NS of simulated time. The planted X on the RU
+# data, an X on MISO and MISO driven while CS_N is high must each be caught.
+TB_X    := $(TB_BUILD)/x
+TB_X_NS ?= 200000
+
+$(TB_X)/fh_top_elab.v: $(RTL_FILES)
+	@mkdir -p $(TB_X)
+	yosys -q -l $(TB_X)/elaborate.log -p "read_slang -v $(ECP5_BB) --top fh_top $(RTL_FILES); \
+	  hierarchy -top fh_top; proc; flatten; opt_clean; write_verilog -noattr $@" > /dev/null
+
+$(TB_X)/tb_top.vvp: $(TB_X)/fh_top_elab.v tests/top/tb_top.sv tests/top/ecp5_models.sv
+	iverilog -g2012 -DTB_NETLIST -o $@ rtl/fh_pkg.sv tests/top/ecp5_models.sv \
+	  $(YOSYS_DATDIR)/simlib.v $< tests/top/tb_top.sv > $(TB_X)/compile.log 2>&1 \
+	  || { grep -v warning $(TB_X)/compile.log | head -40; exit 1; }
+
+TB_X_RUN = vvp -n $(TB_X)/tb_top.vvp +stream=tests/cases/$(TB_SMOKE).stream \
+           +expect=tests/cases/$(TB_SMOKE).expect +capture=$(TB_X)/$(1).capture \
+           +stop_after=$(TB_X_NS) $(2) > $(TB_X)/$(1).log 2>&1
+
+tb-x: $(TB_X)/tb_top.vvp
+	@$(call TB_X_RUN,clean,) && grep -q 'no unknown output' $(TB_X)/clean.log \
+	  && echo "PASS four-state run, $$(grep 'stopped at' $(TB_X)/clean.log | sed 's/.*stopped/stopped/')" \
+	  || { echo "FAIL four-state run:"; grep -v '^VCD\|warning' $(TB_X)/clean.log | tail -3; exit 1; }
+	@for entry in 'unknown:TXD or TX_CTL unknown' 'miso:MISO is unknown' \
+	              'miso_driven:MISO driven'; do \
+	  fault=$${entry%%:*}; message=$${entry#*:}; \
+	  $(call TB_X_RUN,$$fault,+plant=$$fault); \
+	  if grep -q "FATAL.*$$message" $(TB_X)/$$fault.log; then \
+	    echo "PASS planted $$fault caught: $$message"; \
+	  else echo "FAIL planted $$fault not caught, see $(TB_X)/$$fault.log"; exit 1; fi; \
+	done
