@@ -18,17 +18,19 @@ TB_CASES := full_rate filtered_mix early_late_dup_corrupt interleaved_classes \
             du_loss_midframe
 TB_LIST  := tests/top/ci_cases.txt
 
-.PHONY: tb fullrate tb-smoke-netlist tb-x tb-selftest
+.PHONY: tb tb-build fullrate tb-smoke-netlist tb-x tb-selftest
 
 # ============================================================================
 # Model build
 # ============================================================================
 
-$(TB_SIM): $(TB_SOURCES) tests/top/top.mk
+# The model is rebuilt when the content of a source changes, not its date
+tb-build:
 	@mkdir -p $(TB_BUILD)
-	$(TB_VERILATOR) --top-module tb_top $(abspath $(TB_SOURCES)) \
+	$(STAGE) tb_build_$(subst /,_,$(TB_BUILD)) $(STAMPS) --in $(TB_SOURCES) tests/top/top.mk \
+	  --out $(TB_SIM) -- bash -c '$(TB_VERILATOR) --top-module tb_top $(abspath $(TB_SOURCES)) \
 	  -Mdir $(abspath $(TB_BUILD))/obj -o Vtb_top > $(TB_BUILD)/build.log 2>&1 \
-	  || { tail -40 $(TB_BUILD)/build.log; exit 1; }
+	  || { tail -40 $(TB_BUILD)/build.log; exit 1; }'
 
 # ============================================================================
 # Cases: name, stream and plus-arguments, one a line, run side by side
@@ -41,7 +43,7 @@ define tb_run
 	python3 tests/top/tally.py $(1) $(2).results tests/top/known_failures.txt
 endef
 
-tb: $(TB_SIM)
+tb: tb-build
 	@mkdir -p $(TB_BUILD)/cases
 	@for name in $(TB_CASES); do echo "$$name tests/cases/$$name.stream"; done \
 	  > $(TB_BUILD)/cases.list
@@ -52,10 +54,11 @@ tb: $(TB_SIM)
 # into the testbench's own folder
 TB_FULL_CASES := $(TB_BUILD)/full_streams
 
-fullrate: $(TB_SIM)
+fullrate: tb-build
 	@mkdir -p $(TB_BUILD)/full $(TB_FULL_CASES)
-	@test -f $(TB_FULL_CASES)/full_rate_5ms.expect -a -f $(TB_FULL_CASES)/du_fast_ref_slow_long.expect \
-	  || python3 tools/gen_streams.py --full --out $(TB_FULL_CASES) full_rate_5ms du_fast_ref_slow_long
+	$(STAGE) full_streams $(STAMPS) --in tools/gen_streams.py $(wildcard refmodel/fhref/*.py) \
+	  --out $(TB_FULL_CASES)/full_rate_5ms.expect $(TB_FULL_CASES)/du_fast_ref_slow_long.expect -- \
+	  python3 tools/gen_streams.py --full --out $(TB_FULL_CASES) full_rate_5ms du_fast_ref_slow_long
 	@echo "full_rate_5ms $(TB_FULL_CASES)/full_rate_5ms.stream" > $(TB_BUILD)/full.list
 	@echo "min_flood_lifetime tests/cases/min_flood_lifetime.stream" >> $(TB_BUILD)/full.list
 	@echo "du_fast_ref_slow_long $(TB_FULL_CASES)/du_fast_ref_slow_long.stream" >> $(TB_BUILD)/full.list
@@ -65,7 +68,7 @@ fullrate: $(TB_SIM)
 # Planted faults, each of which a check must catch
 # ============================================================================
 
-tb-selftest: $(TB_SIM)
+tb-selftest: tb-build
 	tests/top/selftest.sh $(TB_SIM) $(TB_BUILD)/selftest tests/cases/latency_idle_1522.stream \
 	  tests/cases/full_rate.stream tests/cases/du_loss_midframe.stream
 
