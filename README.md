@@ -72,6 +72,8 @@ Each figure names the commit and run it comes from.
 | Out-of-context timing of each unit | a third above its clock | every unit met on seed 1 | a127a64, runs/2026-12-20-ooc-units.md |
 | Whole-design timing | tx 125, du_rx 125, dp 90, ctl 50 MHz | 72.8, 72.2, 75.4, 78.0 MHz; three clocks missed | working tree before 92f4584, runs/2026-12-20-pnr-first.md |
 | Device use | fits | 67,163 LUT4 (80 %), 54,224 FF, 146 EBR, 2 PLL, 86 I/O | same run |
+| Place and route of a committed netlist | routes | placement did not legalize (68,573 logic cells, 81 %; 55,069 FF) on four seeds or with the analytic placer | c2b9887, runs/2026-12-20-pnr-seeds.md |
+| CI (`make check` from a clean clone, empty HOME) | passes in about 20 min | 15 stages passed in 17 min, the longest being synthesis and packing (14 min) | 8e223a8 with the testbench not yet committed; repeated at the landing commit |
 | Pins | 86, every one with LOCATE and IO_TYPE | met | `make pins` |
 
 The LUT and EBR figures of the requirements are estimates. The design uses 146 EBR
@@ -82,18 +84,23 @@ about 67,000 LUT4, well above the 54,700 estimated.
 
 Missed targets, failing tests and parts not yet built, each with its reason.
 
-1. **Whole-design timing is not met.** tx reaches 72.8 MHz of 125, du_rx 72.2 of
-   125 and dp 75.4 of 90 in the one routed run. Legalization at 80 % LUT use
-   scattered the units, and the worst paths are 12 ns of wire to the set/reset
-   pins of wide registers (runs/2026-12-20-pnr-first.md). Fixes made since then
-   have not yet been placed and routed, and the planned ones (fewer configuration
-   flip-flops, placement regions, registered RAM outputs) are not built.
+1. **Whole-design timing is not met, and the committed netlist does not place.**
+   tx reaches 72.8 MHz of 125, du_rx 72.2 of 125 and dp 75.4 of 90 in the one
+   routed run, of an earlier netlist. Legalization at 80 % LUT use scattered the
+   units, and the worst paths are 12 ns of wire to the set/reset pins of wide
+   registers (runs/2026-12-20-pnr-first.md). The netlist of c2b9887, 1,427 cells
+   larger, did not legalize at all (runs/2026-12-20-pnr-seeds.md): flip-flops
+   with distinct clock enables cannot share a slice, and the register port holds
+   each configuration value three times. The fix (one configuration copy per side,
+   a write stalled while its crossing is busy) and the later ones (placement
+   regions, registered RAM outputs) are not built.
 2. **Selective filters on long multi-section messages miss the 10 µs allowance.**
    A partial copy waits for its frame's FCS before it starts, so a 1,522-byte
    frame whose taken section comes first leaves after 12.7 µs. Met for frames up to
    1,181 bytes (specification, sections 6.7 and 14; design review B3). The test
    selective_long_message is not written.
-3. **Top-level cases that fail** (tb stage): early_late_dup_corrupt, bad_fcs_queued
+3. **Top-level cases that fail** (tb stage, listed in tests/top/known_failures.txt,
+   where a listed case that starts to pass fails the stage): early_late_dup_corrupt, bad_fcs_queued
    and du_loss_midframe disagree with the model on the counters rx_malformed,
    rx_seq_gap, rx_uplane, rx_sections and the per-eAxC section count by one or a
    few, where the RTL and the model still count differently; reset_du_midtraffic,
