@@ -864,7 +864,7 @@ The counters of each ingress index are listed below.
 Counter                   Counts
 ========================= =================================================================
 messages                  messages of this index accepted by the builder
-sections                  sections of those messages
+sections                  section headers of those messages that reached the builder
 drops                     messages of this index dropped by the builder (duplicate, time
                           invalid, horizon, store full)
 ========================= =================================================================

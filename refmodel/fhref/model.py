@@ -639,6 +639,10 @@ class Run:
         # rx_sections counts sections received whole
         return sum(1 for s in frame.msg.sections if s.offset + s.length <= frame.k_avail)
 
+    def section_headers_seen(self, frame):
+        # the per-eAxC count takes every section header that reached the builder
+        return sum(1 for s in frame.msg.sections if s.header_end <= frame.k_avail)
+
     def message(self, frame, t):
         if frame.flushed:
             return
@@ -671,7 +675,7 @@ class Run:
             return
         frame.accepted = True
         self.count_eaxc(index, "messages")
-        self.count_eaxc(index, "sections", self.sections_seen(frame))
+        self.count_eaxc(index, "sections", self.section_headers_seen(frame))
         if key in self.last_seq and msg.seq_id != (self.last_seq[key] + 1) & 0xFF:
             self.count("rx_seq_gap")
         self.pending_seq[key] = (frame.index, msg.seq_id)
