@@ -2,9 +2,9 @@
 .. header_layout.rst : fronthaul message subset and header layout
 .. ===========================================================================
 
-=========================================
+==========================================
 Fronthaul Message Subset and Header Layout
-=========================================
+==========================================
 
 1 Scope
 =======
@@ -229,6 +229,8 @@ E bit 0 or subsequence ID not 0               seq. field   ``rx_fragment``
 payloadVersion not 1, uplink U-plane,         app. header  ``rx_unsupported``
 section type not 1 or 3
 slotId, subframeId or symbol out of range     app. header  ``rx_malformed``
+payload size ending the message past byte     app. header  ``rx_malformed``
+1,518, or leaving no room for a section
 eAxC ID not in the ingress table              app. header  ``rx_unknown_eaxc``
 same sequence ID as the last accepted one     app. header  ``rx_duplicate``
 air time beyond the horizon                   app. header  ``rx_horizon``

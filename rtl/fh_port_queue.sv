@@ -32,6 +32,7 @@ module fh_port_queue
   output logic                       ev_out_of_order,
   output logic                       ev_msg_empty,
   output logic                       ev_flushed,
+  output logic                       ev_bad_frame,
   output logic                       ev_late_queue
 );
 
@@ -489,6 +490,7 @@ module fh_port_queue
     ev_out_of_order <= 1'b0;
     ev_msg_empty    <= 1'b0;
     ev_flushed      <= 1'b0;
+    ev_bad_frame    <= 1'b0;
     ev_late_queue   <= 1'b0;
 
     if (rst) begin
@@ -712,6 +714,8 @@ module fh_port_queue
             ev_q_full            <= resolution == RESOLVE_FULL;
             ev_msg_empty         <= resolution == RESOLVE_EMPTY;
             ev_flushed           <= resolution == RESOLVE_FLUSHED;
+            // the frame ended bad before the copy's shape was fixed
+            ev_bad_frame         <= resolution == RESOLVE_DROP;
             insert_state         <= I_IDLE;
           end
         end

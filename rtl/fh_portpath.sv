@@ -216,6 +216,7 @@ module fh_portpath
       .ev_out_of_order (port_event[p][TXC_OUT_OF_ORDER]),
       .ev_msg_empty    (port_event[p][TXC_MSG_EMPTY]),
       .ev_flushed      (port_event[p][TXC_FLUSHED]),
+      .ev_bad_frame    (port_event[p][TXC_BAD_FRAME]),
       .ev_late_queue   (port_event[p][TXC_LATE_QUEUE])
     );
 
@@ -223,7 +224,6 @@ module fh_portpath
     assign port_event[p][TXC_FRAMES]       = 1'b0;
     assign port_event[p][TXC_BYTES]        = 1'b0;
     assign port_event[p][TXC_LATE]         = 1'b0;
-    assign port_event[p][TXC_BAD_FRAME]    = 1'b0;
     assign port_event[p][TXC_INVERTED_FCS] = 1'b0;
     assign port_event[p][TXC_UNDERRUN]     = 1'b0;
     assign port_event[p][TXC_TIME_STEP]    = 1'b0;

@@ -648,7 +648,8 @@ def review(name, stream, prediction):
                 "min_flood_lifetime", "bad_fcs_queued", "early_late_dup_corrupt", "latency_idle_1522"):
         require(prediction.store_empty, name, "store not empty at the end")
     if name == "early_late_dup_corrupt":
-        for counter in ("tx_late", "late_queue", "tx_bad_frame", "tx_inverted_fcs", "tx_underrun",
+        # tx_underrun needs a data stop (DU loss or dp reset), which du_loss_midframe has
+        for counter in ("tx_late", "late_queue", "tx_bad_frame", "tx_inverted_fcs",
                         "rx_duplicate", "rx_fcs_error", "rx_truncated", "rx_malformed", "rx_horizon",
                         "rx_unknown_eaxc", "rx_not_ecpri", "rx_fragment", "rx_unsupported", "rx_runt",
                         "rx_oversize"):

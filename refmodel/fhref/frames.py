@@ -288,6 +288,11 @@ def parse(data, uplane_comp_present, uplane_comp_default, mu):
     if not fields_in_range(mu, msg.subframe, msg.slot, msg.symbol):
         msg.reason = "rx_malformed"
         return msg
+    # a payload size that ends the message past the largest frame, or leaves no
+    # room for a section, is malformed at the header
+    if msg.payload_end > 1518 or msg.payload_end <= a + head:
+        msg.reason = "rx_malformed"
+        return msg
     _parse_sections(msg, data, uplane_comp_present, uplane_comp_default)
     return msg
 

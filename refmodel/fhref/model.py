@@ -307,7 +307,9 @@ class Port:
         if copy.frame.rx_error_byte is not None:
             raise StreamError("a copy of the RX_ER frame at %.1f ns would launch; the model does"
                               " not predict its bytes" % copy.frame.t)
-        copy.underrun = copy.frame.aborted or copy.frame.status == "rx_truncated"
+        # the store writer fills a truncated frame with zeros to its announced
+        # length, so only a frame cut by a DU loss starves the port FIFO
+        copy.underrun = copy.frame.aborted
         self.wire_end = t + copy.dur
         self.on_wire = copy
         self.count("tx_frames")
@@ -844,7 +846,7 @@ def race_bounds(run):
     for copy in run.races:
         sent = copy.fate == "sent"
         launch = {"tx_frames": 1, "tx_bytes": len(copy.data) + 4, "tx_inverted_fcs": 1,
-                  "tx_underrun": int(copy.frame.aborted or copy.frame.status == "rx_truncated"),
+                  "tx_underrun": int(copy.frame.aborted),
                   "tx_bad_frame": -1}
         for name, amount in launch.items():
             addr = rm.tx_counter_addr(copy.port, name)

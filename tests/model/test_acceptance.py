@@ -129,7 +129,9 @@ CASES = {
     "bad_fcs":            (lambda s: uplane(s), "rx_fcs_error", "frame"),
     "rx_er":              (lambda s: uplane(s), "rx_fcs_error", "frame"),
     "runt":               (runt_message, "rx_runt", "frame"),
-    "oversize":           (oversize_message, "rx_oversize", "frame"),
+    # its payload size ends the message past byte 1,518, so the parser drops it
+    # at the header as malformed, and the MAC counts the oversize frame as well
+    "oversize":           (oversize_message, "rx_oversize", "parser"),
 }
 
 DROP_COUNTERS = ["rx_fcs_error", "rx_runt", "rx_oversize", "rx_truncated", "rx_malformed",
@@ -171,8 +173,9 @@ def test_drop_reason(bench, case):
     bench.send(t, good_frame)
     result = bench.run()
 
+    reasons = {reason, "rx_malformed"} if case == "oversize" else {reason}
     for name in DROP_COUNTERS:
-        assert result.rx(name) == (1 if name == reason else 0), name
+        assert result.rx(name) == (1 if name in reasons else 0), name
     assert result.rx("rx_frames") == 2
     assert result.rx("rx_bytes") == len(bad_frame) + len(good_frame)
 

@@ -158,7 +158,8 @@ def test_truncated_started_copy_is_filled_and_inverted(bench):
             else:
                 assert text in ("xx", "00"), offset
         assert defined >= 704 - 32
-        assert result.tx(port, "tx_underrun") == 1
+        # the store writer fills the truncated frame, so its copy never runs dry
+        assert result.tx(port, "tx_underrun") == 0
         assert result.tx(port, "tx_inverted_fcs") == 1
         assert result.tx(port, "tx_frames") == 1
         assert result.tx(port, "tx_bytes") == 988

@@ -514,7 +514,9 @@ module tb_portpath;
     end
 
     if (!shape_fixed) begin
+      // the frame ended bad before the shape was fixed
       share.outcome = OUT_DROP;
+      expect_port[p][TXC_BAD_FRAME]++;
     end else if (!whole_config && passing == 0) begin
       share.outcome = OUT_EMPTY;
       expect_port[p][TXC_MSG_EMPTY]++;
