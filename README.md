@@ -63,9 +63,9 @@ Each figure names the commit and run it comes from.
 | Item | Target | Result | Commit, run |
 |---|---|---|---|
 | Murphi models | complete, no error, planted bugs caught | buffer protocol 15.9 M states in 78 s, count engine 89,755 states; six planted bugs caught | runs/model_checking.md |
-| Reference-model unit tests | pass | 140 passed | fa5b3e4 |
+| Reference-model unit tests | pass | 140 passed | edf5d38 |
 | Unit testbenches | pass | 9 units pass (cdc, ctl, pipe, portpath, rx, sched, store, timebase, txport) | 8e223a8 |
-| Top-level testbench, CI streams | every case passes | see the known issues | fa5b3e4 |
+| Top-level testbench, CI streams | every case passes | the ten stream cases pass; the four reset cases fail and are listed | edf5d38 |
 | 5 ms at full line rate | every port's bytes, zero on-time drops, empty store | met, 6,638 checks | fa5b3e4, runs/2026-12-20-full-rate.md |
 | DU +100 ppm, reference -100 ppm, 24 ms | no late drop | met, 19,748 checks | fa5b3e4, runs/2026-12-20-full-rate.md |
 | Lifetime flood with queue-full drops | as predicted | missed, 6 late copies per port | fa5b3e4, runs/2026-12-20-full-rate.md |
@@ -99,13 +99,11 @@ Missed targets, failing tests and parts not yet built, each with its reason.
    frame whose taken section comes first leaves after 12.7 µs. Met for frames up to
    1,181 bytes (specification, sections 6.7 and 14; design review B3). The test
    selective_long_message is not written.
-3. **Top-level cases that fail** (tb stage, listed in tests/top/known_failures.txt,
-   where a listed case that starts to pass fails the stage): early_late_dup_corrupt, bad_fcs_queued
-   and du_loss_midframe disagree with the model on the counters rx_malformed,
-   rx_seq_gap, rx_uplane, rx_sections and the per-eAxC section count by one or a
-   few, where the RTL and the model still count differently; reset_du_midtraffic,
-   reset_dp_midtraffic, reset_tx_midtraffic and reset_ctl_midtraffic fail on
-   counters and, for the tx and ctl resets, on missing copies after the reset.
+3. **Top-level reset cases fail** (tb stage, listed in tests/top/known_failures.txt,
+   where a listed case that starts to pass fails the stage): reset_du_midtraffic
+   and reset_dp_midtraffic differ from the model on counters around the reset;
+   reset_tx_midtraffic shows that a soft tx reset cuts frames on the wire (design
+   review D4); reset_ctl_midtraffic loses copies after the ctl reset.
 4. **min_flood_lifetime misses six copies per port.** The model does not time the
    read of a partial copy with many extents (up to 12 dp cycles of bank wait per
    extent), so it predicts on time what the RTL launches late.
