@@ -13,7 +13,7 @@ to 4, side by side. Two further runs used the analytic placer
 
 | Run | Outcome |
 |---|---|
-| static, seeds 1 to 4 | analytic placement ended at 10 % logic overlap after 8 min; strict legalization of 81,380 cells then ran for more than 55 min without a result. Seeds 2 to 4 were stopped after 55 min; seed 1 was left running and had not legalized after 60 min when this record was written |
+| static, seeds 1 to 4 | analytic placement ended at 10 % logic overlap after 8 min; strict legalization of 81,380 cells then ran for more than 55 min without a result. Seeds 2 to 4 were stopped after 55 min of legalization and seed 1 after 79 min (17:21 to 18:40), none with a result |
 | heap, defaults | `ERROR: Unable to find legal placement for cell 'ctl.registers.port_da_TRELLIS_FF_Q_150' of type 'TRELLIS_FF' after 10001 attempts` |
 | heap, beta 0.8 | the same error on the same cell |
 
