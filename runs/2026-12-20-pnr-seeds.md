@@ -41,7 +41,7 @@ destination copy). Flip-flops with distinct enables cannot share a slice, so at
 legalizer searches without end (static) or gives up (heap). The cell named in the
 error is one of those configuration registers.
 
-A synthesis with ABC9 (`synth_ecp5 -abc9 -nowidelut`, commit edf5d38) was tried
+A synthesis with ABC9 (`synth_ecp5 -abc9 -nowidelut`, commit 9425048) was tried
 to see whether a different mapping would free enough logic cells: it gave 47,832
 LUT4 against 48,030, 0.4 % fewer, which does not change the picture, so it was not
 placed.
