@@ -43,7 +43,8 @@ error is one of those configuration registers.
 
 A synthesis with ABC9 (`synth_ecp5 -abc9 -nowidelut`, commit 9425048) was tried
 to see whether a different mapping would free enough logic cells: it gave 47,832
-LUT4 against 48,030, 0.4 % fewer, which does not change the picture, so it was not
+LUT4 against the 48,030 of the default mapping of c2b9887 (the two commits differ only by
+small fixes), 0.4 % fewer, which does not change the picture, so it was not
 placed.
 
 ## 4. Fix
