@@ -347,10 +347,10 @@ Case                                       Outcome                              
 frame known bad when the read starts       dropped by the read engine                  ``tx_bad_frame``
 trailer reports bad before the start       discarded by the MAC                        ``tx_bad_frame``
 frame found bad after the start            completed, FCS inverted                     ``tx_inverted_fcs``
-truncated frame, copy started              completed by the writer's zero fill, FCS    ``tx_inverted_fcs``
-                                           inverted
-data stop in a started copy (DU loss, dp   completed with 0x00 filler, FCS inverted    ``tx_underrun`` and
-reset)                                                                                 ``tx_inverted_fcs``
+truncated frame, or frame cut by a soft    completed by the writer's zero fill, FCS    ``tx_inverted_fcs``
+du_rx reset, copy started                  inverted
+data stop in a started copy (DU clock      completed with 0x00 filler, FCS inverted    ``tx_underrun`` and
+loss, dp reset)                                                                        ``tx_inverted_fcs``
 trailer of a started whole copy absent     FCS inverted                                ``tx_underrun`` and
 when its FCS is due                                                                    ``tx_inverted_fcs``
 ========================================== =========================================== =====================

@@ -402,6 +402,11 @@ module fh_builder
         default: state <= S_IDLE;
       endcase
     end
+
+    // The DU-loss sequence forgets the last accepted IDs, as a dp reset does,
+    // so the first message of each index and plane after it is no gap.
+    if (flush_all)
+      last_known <= '0;
   end
 
   // ==========================================================================

@@ -62,6 +62,7 @@ class Frame:
     status: str = None           # None for good, else the counter that counts it
     k_avail: int = 0             # bytes that reach the store
     aborted: bool = False
+    soft_abort: bool = False
     accepted: bool = False
     stored: bool = False
     eaxc_index: int = None
@@ -308,8 +309,9 @@ class Port:
             raise StreamError("a copy of the RX_ER frame at %.1f ns would launch; the model does"
                               " not predict its bytes" % copy.frame.t)
         # the store writer fills a truncated frame with zeros to its announced
-        # length, so only a frame cut by a DU loss starves the port FIFO
-        copy.underrun = copy.frame.aborted
+        # length, and so it does a frame cut by a soft du_rx reset at once; only
+        # the DU clock's loss, detected 2 us later, starves the port FIFO
+        copy.underrun = copy.frame.aborted and not copy.frame.soft_abort
         self.wire_end = t + copy.dur
         self.on_wire = copy
         self.count("tx_frames")
@@ -566,6 +568,7 @@ class Run:
             if t0 <= t_abort < self.t_after(frame, frame.wire_len):
                 received = int((t_abort - t0) / self.du_byte_ns) - 8
                 frame.aborted = True
+                frame.soft_abort = t_abort in self.soft_aborts
                 frame.k_avail = max(0, received - ABORT_HOLDBACK)
                 detect = t_abort + (0 if t_abort in self.soft_aborts else DU_LOSS_DETECT_NS)
                 frame.t_finished = detect + self.timing.build_ns
@@ -846,7 +849,7 @@ def race_bounds(run):
     for copy in run.races:
         sent = copy.fate == "sent"
         launch = {"tx_frames": 1, "tx_bytes": len(copy.data) + 4, "tx_inverted_fcs": 1,
-                  "tx_underrun": int(copy.frame.aborted),
+                  "tx_underrun": int(copy.frame.aborted and not copy.frame.soft_abort),
                   "tx_bad_frame": -1}
         for name, amount in launch.items():
             addr = rm.tx_counter_addr(copy.port, name)

@@ -894,6 +894,14 @@ module tb_portpath;
     check(share.resolved, $sformatf("slot %0d resolved in time", share.slot));
   endtask
 
+  // The DU-loss flush clears the last accepted sequence IDs.
+  task automatic forget_sequences();
+    for (int i = 0; i < EAXC_ENTRIES; i++) begin
+      last_known[i][0] = 1'b0;
+      last_known[i][1] = 1'b0;
+    end
+  endtask
+
   task automatic wait_flush_done();
     int cycles = 0;
     while (!flush_done && cycles < 100000) begin
@@ -1365,6 +1373,7 @@ module tb_portpath;
       expect_flush(p, 1'b0);
     @(negedge clk);
     flush_all = 1'b1;
+    forget_sequences();
     wait_flush_done();
     repeat (20) @(posedge clk);
     @(negedge clk);
@@ -1436,6 +1445,7 @@ module tb_portpath;
     expect_port[2][TXC_SEC_FILTERED] -= 1;
     @(negedge clk);
     flush_all = 1'b1;
+    forget_sequences();
     wait_flush_done();
     repeat (20) @(posedge clk);
     held_records.delete();
