@@ -65,7 +65,10 @@ Each figure names the commit and run it comes from.
 | Murphi models | complete, no error, planted bugs caught | buffer protocol 15.9 M states in 78 s, count engine 89,755 states; six planted bugs caught | runs/model_checking.md |
 | Reference-model unit tests | pass | 140 passed | edf5d38 |
 | Unit testbenches | pass | 9 units pass (cdc, ctl, pipe, portpath, rx, sched, store, timebase, txport) | 8e223a8 |
-| Top-level testbench, CI streams | every case passes | the ten stream cases pass; the four reset cases fail and are listed | edf5d38 |
+| Top-level testbench, CI streams | every case passes | the ten stream cases and reset_du_midtraffic pass; three reset cases fail and are listed | ada6660 |
+| Same-bit latency, 1,494- and 1,518-byte frames at an idle port | 10 µs | 1.51 to 1.67 µs (latency_idle_1522) | top-level run during this session, commit before ada6660 |
+| Four-state run (Icarus, `make tb-x`) | no unknown control output after reset | met for 200 µs, on the yosys-elaborated design (Icarus cannot parse the source) | same |
+| Smoke test on the synthesized netlist (`make tb-smoke-netlist`) | passes | latency_idle_1522 passes (288 checks), 16 min build, 7 min run | same, with a synthesis of that working tree |
 | 5 ms at full line rate | every port's bytes, zero on-time drops, empty store | met, 6,638 checks | fa5b3e4, runs/2026-12-20-full-rate.md |
 | DU +100 ppm, reference -100 ppm, 24 ms | no late drop | met, 19,748 checks | fa5b3e4, runs/2026-12-20-full-rate.md |
 | Lifetime flood with queue-full drops | as predicted | missed, 6 late copies per port | fa5b3e4, runs/2026-12-20-full-rate.md |
@@ -99,11 +102,17 @@ Missed targets, failing tests and parts not yet built, each with its reason.
    frame whose taken section comes first leaves after 12.7 µs. Met for frames up to
    1,181 bytes (specification, sections 6.7 and 14; design review B3). The test
    selective_long_message is not written.
-3. **Top-level reset cases fail** (tb stage, listed in tests/top/known_failures.txt,
-   where a listed case that starts to pass fails the stage): reset_du_midtraffic
-   and reset_dp_midtraffic differ from the model on counters around the reset;
-   reset_tx_midtraffic shows that a soft tx reset cuts frames on the wire (design
-   review D4); reset_ctl_midtraffic loses copies after the ctl reset.
+3. **Three top-level reset cases fail** (tb stage, listed in
+   tests/top/known_failures.txt, where a listed case that starts to pass fails the
+   stage). reset_tx_midtraffic: a soft tx reset cuts the frame on every wire,
+   because the reset is not held until every MAC is between frames (design review
+   D4). reset_ctl_midtraffic: after a ctl reset the clock monitor holds du_rx in
+   reset for 100 µs, as the interface document says, while the specification
+   (section 10) says the DU clock is taken as present; the documents contradict
+   each other and the copies in flight are lost. reset_dp_midtraffic: the frame
+   cut by the dp reset is counted in rx_closed, where the model counts it as a
+   U-plane message. The register access in the first ctl cycle after a reset
+   cannot be reached through SPI at the pins; the register-port unit test covers it.
 4. **min_flood_lifetime misses six copies per port.** The model does not time the
    read of a partial copy with many extents (up to 12 dp cycles of bank wait per
    extent), so it predicts on time what the RTL launches late.
@@ -112,9 +121,12 @@ Missed targets, failing tests and parts not yet built, each with its reason.
    level (the time-base unit tests cover PPS loss and steps with a short second),
    tx_reset_need_sec at the top level, and the six directed tests from the
    protocol models at the top level (the store unit test covers them).
-6. **Not run:** the smoke test on the synthesized netlist, the four-state run in
-   Icarus, line coverage of the RTL, the RGMII and SPI timing budgets, hold
-   analysis, and a bounded check of every clock crossing in the routed delays.
+6. **Not run:** line coverage of the RTL (the 90 % target is unmeasured), the
+   RGMII and SPI timing budgets, hold analysis, and a bounded check of every clock
+   crossing in the routed delays. The four-state run covers only reset, start-up
+   and part of the configuration, on the elaborated design rather than the source,
+   and the X checks of the Verilator testbench cannot fire in a two-state
+   simulator.
 7. **The time base has 0.14 MHz in hand** out of context on seed 1 (166.14 against
    166), and the DU receive unit missed 166 MHz on one of four seeds.
 8. **M02 is caught only inside the reset.** The planted fault in the store writer's
