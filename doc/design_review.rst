@@ -357,6 +357,22 @@ the RTL with the specification.
      - medium
      - Open. The soft reset must wait until every MAC is between frames.
      - reset_tx_midtraffic, failing
+   * - D5
+     - After a ctl reset the clock monitor holds du_rx in reset until the DU
+       clock has been seen for 100 µs, as the interface document gives it, while
+       the specification (section 10) takes the DU clock as present. The copy on
+       the wire ends in filler and later copies are lost.
+     - medium
+     - Open. The clock monitor should keep its last verdict through a ctl reset,
+       as the specification says, and the interface document follow.
+     - reset_ctl_midtraffic, failing
+   * - D6
+     - The frame cut by a dp reset is counted in rx_closed by the RTL and as a
+       U-plane message by the model; the specification counts rx_closed only for
+       frames refused at their start.
+     - low
+     - Open. The counting rule for a frame cut in flight must be settled.
+     - reset_dp_midtraffic, failing
 
 6 Coverage of the rows
 ======================
@@ -373,9 +389,9 @@ latency_idle_1522           top-level, CI                  pass
 corrupt_seqid               top-level, CI                  pass
 du_fast_ref_slow            top-level, CI                  pass
 du_slow                     top-level, CI                  pass
-bad_fcs_queued              top-level, CI                  fail, one counter
-du_loss_midframe            top-level, CI                  fail, one counter
-reset_du_midtraffic         top-level, CI                  fail
+bad_fcs_queued              top-level, CI                  pass
+du_loss_midframe            top-level, CI                  pass
+reset_du_midtraffic         top-level, CI                  pass
 reset_dp_midtraffic         top-level, CI                  fail
 reset_tx_midtraffic         top-level, CI                  fail
 reset_ctl_midtraffic        top-level, CI                  fail
