@@ -66,9 +66,9 @@ Each figure names the commit and run it comes from.
 | Reference-model unit tests | pass | 140 passed | edf5d38 |
 | Unit testbenches | pass | 9 units pass (cdc, ctl, pipe, portpath, rx, sched, store, timebase, txport) | 8e223a8 |
 | Top-level testbench, CI streams | every case passes | the ten stream cases and reset_du_midtraffic pass; three reset cases fail and are listed | ada6660 |
-| Same-bit latency, 1,494- and 1,518-byte frames at an idle port | 10 µs | 1.51 to 1.67 µs (latency_idle_1522) | top-level run during this session, commit before ada6660 |
-| Four-state run (Icarus, `make tb-x`) | no unknown control output after reset | met for 200 µs, on the yosys-elaborated design (Icarus cannot parse the source) | same |
-| Smoke test on the synthesized netlist (`make tb-smoke-netlist`) | passes | latency_idle_1522 passes (288 checks), 16 min build, 7 min run | same, with a synthesis of that working tree |
+| Same-bit latency, 1,494- and 1,518-byte frames at an idle port | 10 µs | 1.51 to 1.67 µs (latency_idle_1522) | latency_idle_1522 run on the RTL between 9425048 and ada6660 |
+| Four-state run (Icarus, `make tb-x`) | no unknown control output after reset | met for 200 µs, on the yosys-elaborated design (Icarus cannot parse the source) | RTL between 9425048 and ada6660 |
+| Smoke test on the synthesized netlist (`make tb-smoke-netlist`) | passes | latency_idle_1522 passes (288 checks), 16 min build, 7 min run | RTL between 9425048 and ada6660 |
 | 5 ms at full line rate | every port's bytes, zero on-time drops, empty store | met, 6,638 checks | fa5b3e4, runs/2026-12-20-full-rate.md |
 | DU +100 ppm, reference -100 ppm, 24 ms | no late drop | met, 19,748 checks | fa5b3e4, runs/2026-12-20-full-rate.md |
 | Lifetime flood with queue-full drops | as predicted | missed, 6 late copies per port | fa5b3e4, runs/2026-12-20-full-rate.md |

@@ -53,5 +53,5 @@ The configuration path must hold each value once on the ctl side and once in
 its destination: the register file stalls an SPI write to a slice while that
 slice's crossing is busy, so the crossing needs no hold copy (about 4,000
 flip-flops and their enables). The counter banks' accumulators and the
-per-port configuration copies in tx and dp are the next candidates. Not built in
-this session; the next place and route waits for it.
+per-port configuration copies in tx and dp are the next candidates. Not built yet;
+the next place and route waits for it.
