@@ -391,6 +391,14 @@ package fh_pkg;
   localparam int TXC_LATE_QUEUE   = 13;   // dropped by the retimer, window closed
   localparam int TXC_COUNT        = 14;
 
+  // Counter-bank lines. du_rx: the RXC index. dp: 0 to 5 for RXC_UNKNOWN_EAXC
+  // onwards, 6 for RXC_MALFORMED, CNT_PORT_LINES per port from
+  // CNT_DP_PORT_BASE, three per eAxC index from CNT_DP_EAXC_BASE.
+  // tx: CNT_PORT_LINES per port, TXC index within.
+  localparam int CNT_PORT_LINES   = 8;
+  localparam int CNT_DP_PORT_BASE = 8;
+  localparam int CNT_DP_EAXC_BASE = CNT_DP_PORT_BASE + CNT_PORT_LINES * NUM_PORTS;
+
   // Per-eAxC counter indices (REG_EAXC_COUNTERS + 4 * index + k)
   localparam int EXC_MESSAGES = 0;
   localparam int EXC_SECTIONS = 1;

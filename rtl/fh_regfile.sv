@@ -87,9 +87,6 @@ module fh_regfile
   localparam logic [TXC_COUNT-1:0] TX_IN_TX = 14'h007F;
   localparam logic [TXC_COUNT-1:0] TX_IN_DP = 14'h3F88;
 
-  localparam int DP_PORT_BASE = 8;
-  localparam int DP_EAXC_BASE = DP_PORT_BASE + 8 * NUM_PORTS;
-
   localparam logic [1:0] SELECT_COUNTER = 2'd0;
   localparam logic [1:0] SELECT_TOD_SEC = 2'd1;
   localparam logic [1:0] SELECT_TOD_NS  = 2'd2;
@@ -209,7 +206,7 @@ module fh_regfile
         decoding.counter     = 1'b1;
         decoding.owners      = 3'b010;
         decoding.far_addr[1] = {SELECT_COUNTER,
-                                9'(DP_EAXC_BASE) + {3'd0, address[6:2], 1'b0} + 9'(address[6:2]) +
+                                9'(CNT_DP_EAXC_BASE) + {3'd0, address[6:2], 1'b0} + 9'(address[6:2]) +
                                 9'(address[1:0])};
       end
     end else if (address[15:4] == 12'h030) begin
@@ -244,7 +241,7 @@ module fh_regfile
           decoding.counter     = 1'b1;
           decoding.owners      = {TX_IN_TX[offset[3:0]], TX_IN_DP[offset[3:0]], 1'b0};
           decoding.far_addr[1] = {SELECT_COUNTER,
-                                  9'(DP_PORT_BASE) + {2'd0, port, 3'd0} +
+                                  9'(CNT_DP_PORT_BASE) + {2'd0, port, 3'd0} +
                                   (offset[3:0] == 4'(TXC_BAD_FRAME) ? 9'd0 : 9'(offset[3:0] - 4'd6))};
           decoding.far_addr[2] = {SELECT_COUNTER, {2'd0, port, 3'd0} + 9'(offset[3:0])};
         end

@@ -361,16 +361,12 @@ module fh_top
     .eaxc_event, .eaxc_event_index
   );
 
-  // dp counter lines: 0-5 builder drops (RXC_UNKNOWN_EAXC onwards), 6 malformed,
-  // 8 + 8 * port + k per-port events, 88 + 3 * index + k per-eAxC events
-  localparam int DP_PORT_BASE  = 8;
-  localparam int DP_EAXC_BASE  = DP_PORT_BASE + 8 * NUM_PORTS;
-  localparam int DP_LINES      = DP_EAXC_BASE + 3 * EAXC_ENTRIES;
-  localparam int DP_PORT_LINES = 8;
+  // dp counter bank, lines as fh_pkg lays them out
+  localparam int DP_LINES = CNT_DP_EAXC_BASE + 3 * EAXC_ENTRIES;
 
   function automatic logic [DP_LINES-1:0] dp_bad_frame_lines();
     dp_bad_frame_lines = '0;
-    for (int p = 0; p < NUM_PORTS; p++) dp_bad_frame_lines[DP_PORT_BASE + DP_PORT_LINES * p] = 1'b1;
+    for (int p = 0; p < NUM_PORTS; p++) dp_bad_frame_lines[CNT_DP_PORT_BASE + CNT_PORT_LINES * p] = 1'b1;
   endfunction
 
   localparam logic [DP_LINES-1:0] DP_AMOUNT_MASK = dp_bad_frame_lines();
@@ -384,16 +380,16 @@ module fh_top
     for (int k = 0; k < 6; k++) dp_pulse[k] = dp_rx_event[RXC_UNKNOWN_EAXC + k];
     dp_pulse[6] = dp_rx_event[RXC_MALFORMED];
     for (int p = 0; p < NUM_PORTS; p++) begin
-      dp_pulse[DP_PORT_BASE + DP_PORT_LINES * p] =
+      dp_pulse[CNT_DP_PORT_BASE + CNT_PORT_LINES * p] =
         ev_bad_frame[p] || dp_port_event[p][TXC_BAD_FRAME];
-      dp_amount[DP_PORT_BASE + DP_PORT_LINES * p] =
+      dp_amount[CNT_DP_PORT_BASE + CNT_PORT_LINES * p] =
         2'(ev_bad_frame[p]) + 2'(dp_port_event[p][TXC_BAD_FRAME]);
-      for (int k = 1; k < DP_PORT_LINES; k++)
-        dp_pulse[DP_PORT_BASE + DP_PORT_LINES * p + k] = dp_port_event[p][TXC_Q_FULL + k - 1];
+      for (int k = 1; k < CNT_PORT_LINES; k++)
+        dp_pulse[CNT_DP_PORT_BASE + CNT_PORT_LINES * p + k] = dp_port_event[p][TXC_Q_FULL + k - 1];
     end
     // three lines per index, as a shift and add so that no multiplier is inferred
     for (int k = 0; k < 3; k++)
-      dp_pulse[DP_EAXC_BASE + (int'(eaxc_event_index) << 1) + int'(eaxc_event_index) + k] =
+      dp_pulse[CNT_DP_EAXC_BASE + (int'(eaxc_event_index) << 1) + int'(eaxc_event_index) + k] =
         eaxc_event[k];
   end
 
@@ -418,12 +414,11 @@ module fh_top
   // Transmit ports (tx)
   // ==========================================================================
 
-  localparam int TX_PORT_LINES = 8;
-  localparam int TX_LINES      = TX_PORT_LINES * NUM_PORTS;
+  localparam int TX_LINES = CNT_PORT_LINES * NUM_PORTS;
 
   function automatic logic [TX_LINES-1:0] tx_byte_lines();
     tx_byte_lines = '0;
-    for (int p = 0; p < NUM_PORTS; p++) tx_byte_lines[TX_PORT_LINES * p + TXC_BYTES] = 1'b1;
+    for (int p = 0; p < NUM_PORTS; p++) tx_byte_lines[CNT_PORT_LINES * p + TXC_BYTES] = 1'b1;
   endfunction
 
   localparam logic [TX_LINES-1:0] TX_AMOUNT_MASK = tx_byte_lines();
@@ -464,8 +459,8 @@ module fh_top
     tx_amount = '0;
     for (int p = 0; p < NUM_PORTS; p++) begin
       for (int k = 0; k <= TXC_TIME_STEP; k++)
-        tx_pulse[TX_PORT_LINES * p + k] = tx_event[p][k];
-      tx_amount[TX_PORT_LINES * p + TXC_BYTES] = tx_bytes[p];
+        tx_pulse[CNT_PORT_LINES * p + k] = tx_event[p][k];
+      tx_amount[CNT_PORT_LINES * p + TXC_BYTES] = tx_bytes[p];
     end
   end
 
