@@ -8,7 +8,6 @@ set -uo pipefail
 logs=build/check
 mkdir -p "$logs"
 jobs_max=${CHECK_JOBS:-6}
-declare -A pid_of
 
 for stage in "$@"; do
   while [ "$(jobs -rp | wc -l)" -ge "$jobs_max" ]; do sleep 1; done
@@ -17,7 +16,6 @@ for stage in "$@"; do
     make --no-print-directory "$stage" > "$logs/$stage.log" 2>&1
     status=$?
     echo "$status $(( $(date +%s) - start ))" > "$logs/$stage.status" ) &
-  pid_of[$stage]=$!
 done
 wait
 

@@ -113,6 +113,12 @@ def active_lines(path):
     return active
 
 
+def code_part(text, path):
+    """The part of a line an operator may touch: all of it in the pin file,
+    the part before a comment in the RTL."""
+    return text if path.endswith(".lpf") else text.split("//")[0]
+
+
 def operators_for(path):
     return LPF_OPERATORS if path.endswith(".lpf") else RTL_OPERATORS
 
@@ -121,7 +127,7 @@ def apply(operator, text, path):
     for name, pattern, replacement in operators_for(path):
         if name != operator:
             continue
-        match = re.search(pattern, text.split("//")[0] if not path.endswith(".lpf") else text)
+        match = re.search(pattern, code_part(text, path))
         if not match:
             return None
         if name == "literal-plus-one":
@@ -153,7 +159,7 @@ def draw(count, seed, constraints):
     for path in files:
         for number, text in active_lines(path):
             names = [n for n, p, _ in operators_for(path)
-                     if re.search(p, text.split("//")[0] if not path.endswith(".lpf") else text)]
+                     if re.search(p, code_part(text, path))]
             if names and (path, str(number)) not in taken:
                 candidates.append((path, number, text, names))
     next_id = max([int(r["id"][1:]) for r in rows] + [0]) + 1
