@@ -76,7 +76,7 @@ Each figure names the commit and run it comes from.
 | Whole-design timing | tx 125, du_rx 125, dp 90, ctl 50 MHz | 72.8, 72.2, 75.4, 78.0 MHz; three clocks missed | working tree before 92f4584, runs/2026-12-20-pnr-first.md |
 | Device use | fits | 67,163 LUT4 (80 %), 54,224 FF, 146 EBR, 2 PLL, 86 I/O | same run |
 | Place and route of a committed netlist | routes | placement did not legalize (68,573 logic cells, 81 %; 55,069 FF) on four seeds or with the analytic placer | c2b9887, runs/2026-12-20-pnr-seeds.md |
-| CI (`make check` from a clean clone, empty HOME) | passes in about 20 min | 15 stages passed in 14 min; the longest are synthesis and packing (12 min) and the planted faults (4.5 min) | ada6660 |
+| CI (`make check` from a clean clone, empty HOME) | passes in about 20 min | 15 stages passed in 13 min; the longest are synthesis and packing (12 min) and the planted faults (4 min) | 9a60b25 |
 | Pins | 86, every one with LOCATE and IO_TYPE | met | `make pins` |
 
 The LUT and EBR figures of the requirements are estimates. The design uses 146 EBR
