@@ -2,7 +2,7 @@
 # unit.mk : crossing blocks unit test
 # =============================================================================
 
-CDC_BUILD := build/unit/cdc
+CDC_BUILD := $(BUILD)/unit/cdc
 CDC_RTL   := rtl/fh_pkg.sv rtl/fh_sync_bit.sv rtl/fh_sync_pulse.sv \
              rtl/fh_cfg_sync.sv rtl/fh_async_fifo.sv
 CDC_TB    := tests/unit/cdc/fifo_bench.sv tests/unit/cdc/pulse_bench.sv \

@@ -2,7 +2,7 @@
 # unit.mk : registered FIFO stage unit test
 # ============================================================================
 
-PIPE_BUILD := build/unit/pipe
+PIPE_BUILD := $(BUILD)/unit/pipe
 
 .PHONY: unit-pipe
 unit-pipe:

@@ -2,7 +2,7 @@
 # unit.mk : message builder, filters, queues and retimers unit test
 # =============================================================================
 
-PORTPATH_BUILD := build/unit/portpath
+PORTPATH_BUILD := $(BUILD)/unit/portpath
 PORTPATH_RTL   := rtl/fh_pkg.sv rtl/fh_broadcast_pkg.sv rtl/fh_airtime.sv \
                   rtl/fh_builder.sv rtl/fh_filter.sv rtl/fh_retimer.sv \
                   rtl/fh_port_queue.sv rtl/fh_portpath.sv

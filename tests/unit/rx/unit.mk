@@ -2,7 +2,7 @@
 # unit.mk : DU MAC and section parser unit test
 # =============================================================================
 
-RX_BUILD := build/unit/rx
+RX_BUILD := $(BUILD)/unit/rx
 RX_RTL   := rtl/fh_pkg.sv rtl/fh_sync_bit.sv rtl/fh_async_fifo.sv rtl/fh_crc32.sv \
             rtl/fh_rgmii_rx.sv rtl/fh_rx_mac.sv rtl/fh_rx_parser.sv rtl/fh_rx.sv
 

@@ -2,7 +2,7 @@
 # unit.mk : read schedule unit test, 10 and 11 requesters
 # ============================================================================
 
-SCHED_BUILD := build/unit/sched
+SCHED_BUILD := $(BUILD)/unit/sched
 SCHED_RTL   := rtl/fh_pkg.sv rtl/fh_store_banks.sv rtl/fh_read_schedule.sv rtl/fh_read_engine.sv
 
 .PHONY: unit-sched

@@ -2,7 +2,7 @@
 # unit.mk : time base and dp time unit tests
 # ============================================================================
 
-TIMEBASE_BUILD := build/unit/timebase
+TIMEBASE_BUILD := $(BUILD)/unit/timebase
 TIMEBASE_TESTS := timebase_ref_50ppm timebase_step timebase_pps_loss timebase_need_sec \
                   timebase_trim
 TIMEBASE_FLAGS := --binary --timing --no-sched-zero-delay --timescale 1ns/1fs -j 8 \
