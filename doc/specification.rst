@@ -63,6 +63,20 @@ dp      PLL B                           90 MHz           store, read schedule, b
                                                          filters, queues, retimers
 ======= =============================== ================ ===================================
 
+Configuration for dp and tx is held once in the ctl register file and once in the
+domain that uses it, in slices (the dp globals, each port's dp set, the tx guard
+and each port's tx set). A register write first waits until the previous write
+has been captured in every slice, which takes about 10 ctl cycles, and then
+writes the ctl register and toggles the slice's request. The destination copies
+the whole slice two of its own cycles after it sees the toggle, so a slice changes
+in one destination cycle. The destination copy has no reset and is captured while
+its domain is in reset. If a slice has not answered within 63 ctl cycles, as when
+PLL B has lost lock and the dp clock has stopped, the write goes ahead, and the
+slice is captured again once the open handshake ends, so the last value written
+always arrives. The U-plane compression default for du_rx, TOD_NEXT_SEC and TRIM
+cross with a hold register of their own and are delivered after the destination
+leaves reset.
+
 The design can be built with an eleventh RU port. Where a figure changes with the
 port count, the value for eleven ports is given beside the one for ten.
 
@@ -905,8 +919,9 @@ loses its clock.
 Each domain has a reset that is asserted asynchronously and released
 synchronously. Configuration registers and tables are cleared only at power-on.
 The copies of configuration held in du_rx, dp and tx are kept through a reset of
-their domain and are committed again after it, so every domain resumes with the
-current configuration without host action. Counters and histories are kept. No
+their domain. The dp and tx copies follow every write during the reset, and the
+du_rx copy is committed again after it, so every domain resumes with the current
+configuration without host action. Counters and histories are kept. No
 port accepts a transfer while the logic behind it is in reset. The dual-clock
 FIFOs and bridges hold off both sides until both have left reset and have cleared
 their pointers through a flush handshake.
@@ -972,7 +987,7 @@ read or write in the first ctl cycle after the bridge     carried out, the write
 sees the reset end                                        returns the current value
 read whose answer has not returned when the SPI data      0xDEAD_0000 plus the domain code
 phase begins
-configuration register, whatever the far domain's state   accepted, committed after the far reset ends
+configuration register, whatever the far domain's state   accepted, in place in the far domain when its reset ends
 SPI transfer whose CS_N fell during a ctl reset           ignored until CS_N rises, MISO stays released
 SPI transfer whose CS_N falls in the first ctl cycle      carried out
 after a ctl reset

@@ -118,6 +118,7 @@ module fh_ctl
   logic [31:0]      next_second_source;
   logic [31:0]      trim_source;
   logic             dp_commit, tx_commit, rx_commit, tod_commit, trim_commit;
+  logic             config_busy;
   logic [10:0]      status;
   logic             time_step_ctl;
   logic [2:0]       phy_interrupt_sync;
@@ -148,6 +149,7 @@ module fh_ctl
     .bus_rdata          (bus_rdata),
     .dp_cfg             (dp_cfg_source),
     .dp_commit          (dp_commit),
+    .config_busy        (config_busy),
     .tx_cfg             (tx_cfg_source),
     .tx_commit          (tx_commit),
     .rx_uplane_comp     (uplane_source),
@@ -215,34 +217,32 @@ module fh_ctl
   dp_port_t [NUM_PORTS-1:0] dp_port_source, dp_port;
   logic [NUM_PORTS:0]   dp_updates, tx_updates;
 
-  /* verilator lint_off UNUSEDSIGNAL */
   logic [NUM_PORTS:0]   dp_busy, tx_busy;
-  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign config_busy = |{dp_busy, tx_busy};
 
   assign dp_global_source = {dp_cfg_source.ingress_enable, dp_cfg_source.numerology,
                              dp_cfg_source.horizon, dp_cfg_source.uplane_comp,
                              dp_cfg_source.eaxc_match};
 
-  fh_cfg_sync #(.WIDTH($bits(dp_global_t))) dp_global_crossing (
+  fh_cfg_mirror #(.WIDTH($bits(dp_global_t))) dp_global_crossing (
     .src_clk    (ctl_clk),
     .src_rst    (ctl_rst),
     .src_data   (dp_global_source),
     .src_commit (dp_commit),
     .src_busy   (dp_busy[NUM_PORTS]),
     .dst_clk    (dp_clk),
-    .dst_rst    (dp_rst),
     .dst_data   (dp_global),
     .dst_update (dp_updates[NUM_PORTS])
   );
 
-  fh_cfg_sync #(.WIDTH(16), .INIT(16'd256)) tx_guard_crossing (
+  fh_cfg_mirror #(.WIDTH(16), .INIT(16'd256)) tx_guard_crossing (
     .src_clk    (ctl_clk),
     .src_rst    (ctl_rst),
     .src_data   (tx_cfg_source.guard_ns),
     .src_commit (tx_commit),
     .src_busy   (tx_busy[NUM_PORTS]),
     .dst_clk    (tx_clk),
-    .dst_rst    (tx_rst),
     .dst_data   (tx_cfg.guard_ns),
     .dst_update (tx_updates[NUM_PORTS])
   );
@@ -250,26 +250,24 @@ module fh_ctl
   for (genvar port = 0; port < NUM_PORTS; port++) begin : port_crossings
     assign dp_port_source[port] = {dp_cfg_source.port_enable[port], dp_cfg_source.window[port]};
 
-    fh_cfg_sync #(.WIDTH($bits(dp_port_t))) dp_port_crossing (
+    fh_cfg_mirror #(.WIDTH($bits(dp_port_t))) dp_port_crossing (
       .src_clk    (ctl_clk),
       .src_rst    (ctl_rst),
       .src_data   (dp_port_source[port]),
       .src_commit (dp_commit),
       .src_busy   (dp_busy[port]),
       .dst_clk    (dp_clk),
-      .dst_rst    (dp_rst),
       .dst_data   (dp_port[port]),
       .dst_update (dp_updates[port])
     );
 
-    fh_cfg_sync #(.WIDTH($bits(tx_port_cfg_t))) tx_port_crossing (
+    fh_cfg_mirror #(.WIDTH($bits(tx_port_cfg_t))) tx_port_crossing (
       .src_clk    (ctl_clk),
       .src_rst    (ctl_rst),
       .src_data   (tx_cfg_source.port[port]),
       .src_commit (tx_commit),
       .src_busy   (tx_busy[port]),
       .dst_clk    (tx_clk),
-      .dst_rst    (tx_rst),
       .dst_data   (tx_cfg.port[port]),
       .dst_update (tx_updates[port])
     );

@@ -18,6 +18,7 @@ module fh_regfile
 
   output dp_cfg_t                dp_cfg,
   output logic                   dp_commit,
+  input  logic                   config_busy,
   output tx_cfg_t                tx_cfg,
   output logic                   tx_commit,
   output logic [8:0]             rx_uplane_comp,
@@ -376,10 +377,19 @@ module fh_regfile
   logic [31:0] count_binary;
   logic [31:0] count_gray_selected;
   logic        writing;
+  logic [5:0]  wait_count;
+  logic        config_wait;
+
+  // A configuration write waits until the last one has been captured in dp
+  // and tx, because the registers here are the only source of those copies.
+  // After 63 cycles the destination clock is taken as stopped and the write
+  // goes ahead, since the crossing sends the value again when it finishes.
+  assign config_wait = request_write && decoded.kind == K_SHADOW && config_busy &&
+                       wait_count != '1;
 
   assign bus_ready = state == IDLE;
   assign writing   = state == EXECUTE && request_write && decoded.kind == K_SHADOW &&
-                     decoded.mask != '0;
+                     decoded.mask != '0 && !config_wait;
   assign irq_clear = (state == EXECUTE && request_write && decoded.kind == K_IRQ_STATUS)
                      ? request_data[6:0] : '0;
 
@@ -448,8 +458,9 @@ module fh_regfile
           end
 
         DECODE: begin
-          decoded <= decoding;
-          state   <= EXECUTE;
+          decoded    <= decoding;
+          wait_count <= '0;
+          state      <= EXECUTE;
         end
 
         EXECUTE: begin
@@ -491,6 +502,9 @@ module fh_regfile
             K_SHADOW:
               if (!request_write) begin
                 state <= SHADOW_WAIT;
+              end else if (config_wait) begin
+                wait_count <= wait_count + 6'd1;
+                state      <= EXECUTE;
               end else begin
                 unique case (decoded.target)
                   T_CONTROL: begin

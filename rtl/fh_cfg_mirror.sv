@@ -1,0 +1,94 @@
+// ============================================================================
+// fh_cfg_mirror.sv : copy of a stable source bus in another domain
+// ============================================================================
+
+module fh_cfg_mirror
+  import fh_pkg::*;
+#(
+  parameter int               WIDTH = 32,
+  parameter logic [WIDTH-1:0] INIT  = '0
+) (
+  input  logic             src_clk,
+  input  logic             src_rst,
+  input  logic [WIDTH-1:0] src_data,
+  input  logic             src_commit,
+  output logic             src_busy,
+
+  input  logic             dst_clk,
+  output logic [WIDTH-1:0] dst_data,
+  output logic             dst_update
+);
+
+  // The source register is the only copy on the source side. Its owner must
+  // not change it while src_busy is high, so the capture never sees a torn
+  // value. A commit that arrives while busy is kept and sent again once the
+  // acknowledge returns, which repairs a torn capture if the owner had to
+  // write through a handshake that never finished (destination clock stopped).
+  /* verilator lint_off PROCASSINIT */
+
+  // ==========================================================================
+  // Source side
+  // ==========================================================================
+
+  logic request     = 1'b0;
+  logic pending     = 1'b0;
+  logic acknowledge = 1'b0;
+  logic acknowledge_sync;
+
+  fh_sync_bit sync_acknowledge (
+    .clk (src_clk),
+    .d   (acknowledge),
+    .q   (acknowledge_sync)
+  );
+
+  assign src_busy = (request != acknowledge_sync) || pending;
+
+  always_ff @(posedge src_clk) begin
+    if (request == acknowledge_sync && !src_rst && (src_commit || pending)) begin
+      request <= ~request;
+      pending <= 1'b0;
+    end else if (!src_rst && src_commit) begin
+      pending <= 1'b1;
+    end
+  end
+
+  // ==========================================================================
+  // Destination side
+  // ==========================================================================
+
+  // No destination reset. The copy is configuration, kept through a reset of
+  // its domain, and a handshake must finish while that domain is held.
+  logic             request_sync;
+  logic [1:0]       settle   = '0;
+  logic [WIDTH-1:0] captured = INIT;
+  logic             update   = 1'b0;
+
+  fh_sync_bit sync_request (
+    .clk (dst_clk),
+    .d   (request),
+    .q   (request_sync)
+  );
+
+  // The source has been stable since the toggle left, and the capture waits
+  // two more destination cycles, so its bits have had three cycles to settle.
+  // The capture path is bounded by a maximum delay of one destination period.
+  always_ff @(posedge dst_clk) begin
+    update <= 1'b0;
+    if (request_sync != acknowledge && settle == 2'd0) begin
+      settle <= 2'd1;
+    end else if (settle == 2'd1) begin
+      settle <= 2'd2;
+    end else if (settle == 2'd2) begin
+      settle      <= '0;
+      captured    <= src_data;
+      acknowledge <= request_sync;
+      update      <= 1'b1;
+    end
+  end
+
+  assign dst_data   = captured;
+  assign dst_update = update;
+
+  /* verilator lint_on PROCASSINIT */
+
+endmodule
