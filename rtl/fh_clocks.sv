@@ -11,6 +11,8 @@ module fh_clocks (
   input  logic soft_reset_du,    // ctl pulses
   input  logic soft_reset_dp,
   input  logic soft_reset_tx,
+  input  logic tx_idle,          // tx: every MAC between frames
+  output logic tx_hold,          // tx: MACs start no frame
 
   output logic tx_clk,           // 125 MHz
   output logic tx90_clk,         // 125 MHz, 90 degrees
@@ -166,13 +168,49 @@ module fh_clocks (
   // Reset synchronizers: asserted asynchronously, released on the clock
   // ==========================================================================
 
+  logic soft_tx_apply;
+
   fh_reset_sync sync_ctl (.clk(ctl_clk),   .arst(!reset_n || !pll_a_lock),
                           .rst(ctl_rst));
-  fh_reset_sync sync_tx  (.clk(tx_clk),    .arst(!reset_n || !pll_a_lock || soft_reset_tx),
+  fh_reset_sync sync_tx  (.clk(tx_clk),    .arst(!reset_n || !pll_a_lock || soft_tx_apply),
                           .rst(tx_rst));
   fh_reset_sync sync_dp  (.clk(dp_clk),    .arst(!reset_n || !pll_b_lock || soft_reset_dp),
                           .rst(dp_rst));
   fh_reset_sync sync_du  (.clk(du_rx_clk), .arst(!reset_n || du_reset_request || soft_reset_du),
                           .rst(du_rst));
+
+  // ==========================================================================
+  // Soft tx reset, applied between frames
+  // ==========================================================================
+
+  // The request holds every MAC, and the reset follows once all of them are
+  // between frames. The hold takes three cycles to reach a MAC's decision and
+  // show in its registered idle flag, so the flags count only after that.
+  logic       tx_request;
+  logic [2:0] hold_age;
+  logic       all_idle;
+
+  fh_sync_pulse sync_soft_tx (
+    .src_clk   (ctl_clk),
+    .src_rst   (ctl_rst),
+    .src_pulse (soft_reset_tx),
+    .dst_clk   (tx_clk),
+    .dst_rst   (tx_rst),
+    .dst_pulse (tx_request)
+  );
+
+  always_ff @(posedge tx_clk) begin
+    all_idle <= tx_idle;
+    if (tx_rst) begin
+      tx_hold       <= 1'b0;
+      hold_age      <= '0;
+      soft_tx_apply <= 1'b0;
+    end else begin
+      if (tx_request)
+        tx_hold <= 1'b1;
+      hold_age      <= {hold_age[1:0], tx_hold};
+      soft_tx_apply <= hold_age[2] && all_idle;
+    end
+  end
 
 endmodule

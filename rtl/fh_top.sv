@@ -43,11 +43,15 @@ module fh_top
   logic pll_a_lock, pll_b_lock;
   logic du_rst, dp_rst, tx_rst, ctl_rst;
   logic du_reset_request, soft_reset_du, soft_reset_dp, soft_reset_tx;
+  logic tx_hold;
+  logic [NUM_PORTS-1:0] tx_idle;
 
   fh_clocks clocks (
     .ref_clk, .reset_n,
     .du_rx_clk        (du_rxc),
     .du_reset_request, .soft_reset_du, .soft_reset_dp, .soft_reset_tx,
+    .tx_idle          (&tx_idle),
+    .tx_hold,
     .tx_clk, .tx90_clk, .ctl_clk, .dp_clk, .pll_a_lock, .pll_b_lock,
     .du_rst, .dp_rst, .tx_rst, .ctl_rst
   );
@@ -442,6 +446,8 @@ module fh_top
       .now_ns,
       .time_valid   (time_valid_tx),
       .time_step,
+      .hold         (tx_hold),
+      .idle         (tx_idle[p]),
       .cfg          (tx_cfg.port[p]),
       .guard_ns     (tx_cfg.guard_ns),
       .rgmii_txd    (ru_txd[4*p +: 4]),

@@ -23,6 +23,8 @@ module fh_tx_mac
   input  logic [23:0]           now_ns,
   input  logic                  time_valid,
   input  logic                  time_step,
+  input  logic                  hold,
+  output logic                  idle,
 
   input  tx_port_cfg_t          cfg,
   input  logic [15:0]           guard_ns,
@@ -264,7 +266,12 @@ module fh_tx_mac
 
   logic [10:0] words_seen;
 
+  // A pending soft tx reset holds every decision, so the copy at the head
+  // neither starts nor is counted before the reset flushes it.
+  logic holding;
+
   always_ff @(posedge clk) begin
+    holding         <= hold && !rst;
     record_here     <= !record_empty && records_owed == '0 && copy_state == C_HOLD;
     record_here_bad <= record_bad;
     words_seen      <= words_buffered;
@@ -276,9 +283,9 @@ module fh_tx_mac
   assign discard_time  = !time_valid || time_step;
   assign discard_bad   = !discard_time && record_here && record_here_bad;
   assign discard_late  = !discard_time && !discard_bad && gate_late;
-  assign discard_ready = copy_state == C_HOLD && ready && !decided
+  assign discard_ready = copy_state == C_HOLD && ready && !decided && !holding
                          && (discard_time || discard_bad || discard_late);
-  assign launch_ready  = copy_state == C_HOLD && ready && !decided && !discard_ready
+  assign launch_ready  = copy_state == C_HOLD && ready && !decided && !holding && !discard_ready
                          && startable && !gate_early && wire_free && cfg.enable;
   assign decided       = launch || discard;
 
@@ -679,6 +686,9 @@ module fh_tx_mac
       fcs_invert   <= fcs_bad_now;
       fcs_underrun <= fcs_late_now || frame_underrun;
     end
+
+    // Between frames once the last FCS byte has left the output register
+    idle <= !frame_active && !launch && !tx_en;
 
     // Frame end: counters and history
     if (frame_active && frame_cycle == last_cycle) begin

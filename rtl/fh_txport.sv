@@ -28,6 +28,8 @@ module fh_txport
   input  logic [23:0]            now_ns,
   input  logic                   time_valid,
   input  logic                   time_step,
+  input  logic                   hold,
+  output logic                   idle,
   input  tx_port_cfg_t           cfg,
   input  logic [15:0]            guard_ns,
 
@@ -168,6 +170,8 @@ module fh_txport
     .now_ns       (now_ns),
     .time_valid   (time_valid),
     .time_step    (time_step),
+    .hold         (hold),
+    .idle         (idle),
     .cfg          (cfg),
     .guard_ns     (guard_ns),
     .remap_write  (remap_write),

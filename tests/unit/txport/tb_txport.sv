@@ -71,6 +71,7 @@ module tb_txport;
     .dp_clk, .dp_rst, .pf_write, .pf_data, .pf_free, .pf_ready,
     .ctl_clk, .ctl_rst, .table_write,
     .clk (tx_clk), .rst (tx_rst), .clk90 (tx90_clk), .now_ns, .time_valid, .time_step,
+    .hold (1'b0), .idle (),
     .cfg, .guard_ns (16'(GUARD)),
     .rgmii_txd, .rgmii_tx_ctl, .rgmii_txc,
     .count_event, .count_bytes, .hist_write, .hist_data
