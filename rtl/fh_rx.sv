@@ -37,8 +37,13 @@ module fh_rx
   output logic                 rec_rd_ready
 );
 
-  localparam logic [9:0] DATA_ROOM   = 10'(MAX_FRAME_WORDS);
-  localparam logic [9:0] RECORD_ROOM = 10'd190;
+  // A frame writes at most MAX_SECTIONS section records, its message record
+  // and its end record. The room check asks for two more, because the last
+  // two records of the previous frame may not yet show in the free count
+  // when the next frame follows after a one-byte gap without a preamble.
+  localparam int         MAX_SECTIONS = 213;
+  localparam logic [9:0] DATA_ROOM    = 10'(MAX_FRAME_WORDS);
+  localparam logic [9:0] RECORD_ROOM  = 10'(MAX_SECTIONS + 4);
 
   // ==========================================================================
   // RGMII and MAC
@@ -96,7 +101,7 @@ module fh_rx
   logic        done_plane;
   logic [7:0]  done_sections;
 
-  fh_rx_parser parser (
+  fh_rx_parser #(.MAX_SECTIONS(MAX_SECTIONS)) parser (
     .clk             (rx_clk),
     .rst             (rx_rst),
     .cfg_uplane_comp (cfg_uplane_comp),

@@ -4,7 +4,9 @@
 
 module fh_rx_parser
   import fh_pkg::*;
-(
+#(
+  parameter int MAX_SECTIONS = 213      // most 7-byte sections in a 1,518-byte frame
+) (
   input  logic             clk,
   input  logic             rst,
   input  logic [8:0]       cfg_uplane_comp,
@@ -30,10 +32,6 @@ module fh_rx_parser
   output logic             hist_write,
   output logic [71:0]      hist_data
 );
-
-  // Two records per frame are reserved for MSG and END, and the record FIFO
-  // room check allows for 190 records, with two in hand.
-  localparam logic [7:0] MAX_SECTIONS = 8'd186;
 
   localparam logic [LEN_W-1:0] PAD_LENGTH = LEN_W'(MIN_FRAME - 4);
 
@@ -435,7 +433,7 @@ module fh_rx_parser
                 pos[0]: begin
                   section_start    <= byte_offset;
                   section_id[11:4] <= byte_data;
-                  if (section_count == MAX_SECTIONS
+                  if (section_count == 8'(MAX_SECTIONS)
                       || (plane == PLANE_C && section_count == declared_sections)
                       || past_header_start) begin
                     malformed <= 1'b1;

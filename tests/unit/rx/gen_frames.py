@@ -19,7 +19,7 @@ REC_MSG, REC_SEC, REC_END = 0, 1, 2
 RXC = dict(FRAMES=0, BYTES=1, FCS_ERROR=2, RUNT=3, OVERSIZE=4, TRUNCATED=5,
            MALFORMED=6, NOT_ECPRI=7, UNSUPPORTED=8, FRAGMENT=9, CLOSED=16,
            CPLANE=17, UPLANE=18, SECTIONS=19, OVERFLOW=20)
-MAX_SECTIONS = 186
+MAX_SECTIONS = 213
 MAX_DATA = 1518
 
 
@@ -540,7 +540,11 @@ def main():
         st.frame('uncompressed 16', with_fcs(u_frame(t(), [(1, 0, 2), (2, 2, 3)], data_comp=0x00)))
         st.config(0x010, 1)
         st.frame('one-bit prbs', with_fcs(u_frame(t(), [(i, i, 1) for i in range(10)], data_comp=0x10)))
-        st.frame('187 sections', with_fcs(u_frame(t(), [(i, i, 1) for i in range(200)], data_comp=0x10)))
+        # the most 7-byte sections that fit a frame, and one more in an oversize frame
+        st.frame('213 sections', with_fcs(u_frame(t(), [(i, i, 1) for i in range(213)], vid=None,
+                                                  data_comp=0x10)))
+        st.frame('214 sections', with_fcs(u_frame(t(), [(i, i, 1) for i in range(214)], vid=None,
+                                                  data_comp=0x10)))
         st.config(0x092, 1)
         st.frame('default method 2', with_fcs(u_frame(t(), [(1, 0, 2)], data_comp=0x91)))
         st.config(0x091, 0)
@@ -581,6 +585,23 @@ def main():
         st.command('WAIT_FRAMES')
         st.command('PAUSE_READ 0')
         st.command('WAIT_DRAIN')
+
+        # record room at its limit: 215 records for a frame of 213 sections
+        # and two of the previous frame, 217 in all
+        st.config(0x010, 1)
+        for extra, admitted in ((78, True), (79, False)):
+            st.command('PAUSE_READ 1')
+            st.frame(f'most sections, then {extra}',
+                     with_fcs(u_frame(t(), [(i, i, 1) for i in range(213)], vid=None, data_comp=0x10)))
+            st.frame(f'{extra} sections', with_fcs(u_frame(t(), [(i, i, 1) for i in range(extra)],
+                                                           vid=None, data_comp=0x10)))
+            st.frame(f'{512 - 215 - (extra + 2)} records free',
+                     with_fcs(u_frame(t(), [(i, i, 1) for i in range(6)], vid=None, data_comp=0x10)),
+                     admitted=admitted)
+            st.command('WAIT_FRAMES')
+            st.command('PAUSE_READ 0')
+            st.command('WAIT_DRAIN')
+        st.config(0x091, 1)
 
         # random good traffic
         for i in range(60):
