@@ -16,6 +16,7 @@ from fhref import Item, Stream, read_stream, run_model, write_expect, write_stre
 from fhref import frames as fr  # noqa: E402
 from fhref import regmap as rm  # noqa: E402
 from fhref.airtime import LocalClock, next_symbol  # noqa: E402
+from fhref.model import START_THRESHOLD  # noqa: E402
 
 MID_BUILD_NS = 800.0
 TRAFFIC_AFTER_VALID_NS = 3000.0
@@ -585,6 +586,219 @@ def min_flood_lifetime(seed):
                                                 " held partial copies until every queue is full")
 
 
+# =============================================================================
+# Directed streams for single review rows
+# =============================================================================
+
+IQ_WIDTH_1 = 0x10          # udIqWidth 1 without compression, 7-byte sections of one PRB
+EVERY = ((0, 4095), (0, 1023))
+
+
+def by_prb(lo, hi):
+    return (0, 4095), (lo, hi)
+
+
+def by_section(lo, hi):
+    return (lo, hi), (0, 1023)
+
+
+def take_table(setup, indices, table):
+    for port, choices in zip(setup.ports, table):
+        for index, choice in zip(indices, choices):
+            if choice is not None:
+                sections, prbs = choice
+                port.take(index, sections=sections, prbs=prbs)
+
+
+def scattered_sections(seed):
+    setup = Setup(horizon_us=300.0, comp_default=IQ_WIDTH_1)
+    indices = [setup.add_eaxc(eaxc) for eaxc in (0x1001, 0x1002, 0x1003, 0x1004)]
+
+    # Section codes: the PRB start of section i is 100 x (i mod 5) in the first
+    # C-plane message and 100 x (i mod 2) in the second and in the U-plane one,
+    # so a PRB window picks every fifth, every other or a run of sections.
+    # The last message has one 100-PRB section and then 140 small ones, of which
+    # every twentieth is taken, so its start threshold is below its length.
+    take_table(setup, indices, [
+        (by_prb(100, 199), by_prb(100, 199), by_prb(100, 100), by_prb(0, 299)),
+        (by_prb(0, 99), by_prb(0, 99), by_prb(0, 0), EVERY),
+        (by_prb(100, 299), EVERY, EVERY, by_prb(200, 299)),
+        (by_prb(0, 399), by_prb(100, 199), by_prb(100, 100), by_prb(0, 299)),
+        (by_section(0, 89), by_section(1, 1), by_section(170, 179), EVERY),
+        (by_prb(400, 499), by_prb(0, 99), by_prb(0, 0), by_prb(0, 99)),
+        (EVERY, by_prb(100, 199), by_prb(100, 100), by_prb(200, 299)),
+        (by_prb(300, 399), by_section(0, 178), by_prb(0, 0), by_prb(0, 299)),
+        (((0, 99), (0, 99)), by_prb(0, 99), by_section(0, 99), by_section(1, 141)),
+        (by_prb(200, 299), by_prb(100, 199), by_prb(100, 100), by_prb(0, 299)),
+    ])
+    setup.windows({0: (220.0, 20.0), 1: (220.0, 20.0), 2: (220.0, 20.0)})
+    traffic = Traffic(setup, seed=seed)
+
+    fifth = [fr.CSection(i, 100 * (i % 5), 10) for i in range(180)]
+    other = [fr.CSection(i, 100 * (i % 2), 10) for i in range(180)]
+    small = [fr.USection(i, 100 * (i % 2), 1, IQ_WIDTH_1) for i in range(180)]
+    mixed = [fr.USection(0, 0, 100, IQ_WIDTH_1)] + \
+        [fr.USection(1 + j, 200 if j % 20 == 10 else 300, 1, IQ_WIDTH_1) for j in range(140)]
+    for _ in range(2):
+        traffic.place(traffic.cplane(0x1001, fifth), 255.0)
+        traffic.place(traffic.cplane(0x1002, other), 255.0)
+        traffic.place(traffic.uplane(0x1003, small), 255.0)
+        traffic.place(traffic.uplane(0x1004, mixed), 255.0)
+    return traffic.stream(end_after_us=320.0), ("early partial copies of many scattered"
+                                                " sections, start threshold 64 + 24 bytes per extent")
+
+
+def selective_long_message(seed):
+    setup = Setup(horizon_us=200.0)
+    index = setup.add_eaxc(0x1001)
+    for port in setup.ports:
+        port.take(index, prbs=(0, 44))
+    setup.windows(ON_TIME_WINDOWS)
+    traffic = Traffic(setup, seed=seed)
+    guard = setup.guard_ns
+    close_ns = units(ON_TIME_WINDOWS[2][1]) * rm.UNITS_NS
+
+    # The message of the review row (section A of 45 PRBs, section B of 7 PRBs
+    # with its header at byte 1,290), then a tagged 1,522-byte frame whose
+    # section A is followed by seven one-PRB sections. Every port takes only A.
+    b3 = [fr.USection(1, 0, 45, BFP9), fr.USection(2, 45, 7, BFP9)]
+    longest = [fr.USection(1, 0, 45, BFP9)] + [fr.USection(2 + k, 45 + k, 1, BFP9) for k in range(7)]
+    for sections, vlan in ((b3, None), (longest, (0, 0, 7)), (b3, None)):
+        message = traffic.uplane(0x1001, sections, vlan=vlan)
+        header_end = 30 if vlan else 26
+        copy_length = header_end + 4 + 45 * 28
+        # The window closes so that the copy, started 9.95 us after its frame
+        # began, ends at the close less the guard: the window checks the latency.
+        header_delay = (8 + header_end) * traffic.byte_ns + MID_BUILD_NS
+        wire = (8 + copy_length + 4) * 8
+        delta = (close_ns + guard + wire + 9950 - header_delay) / 1000
+        traffic.place(message, delta, exact=True, at=traffic.t_next + 20000)
+    return traffic.stream(end_after_us=40.0), ("selective filter on long U-plane frames at idle"
+                                               " ports, latency bound by the window")
+
+
+def dense_sections(seed):
+    setup = Setup(horizon_us=300.0, comp_default=IQ_WIDTH_1)
+    index = setup.add_eaxc(0x1001)
+    for port in setup.ports[:5]:
+        port.take(index)
+    for port in setup.ports[5:8]:
+        port.take(index, prbs=(0, 99))
+    for port in setup.ports[8:]:
+        port.take(index, sections=(0, 99))
+    setup.windows({0: (200.0, 20.0), 1: (200.0, 20.0), 2: (200.0, 20.0)})
+    traffic = Traffic(setup, seed=seed)
+
+    # 213 sections of 7 bytes fill an untagged frame to byte 1,517, the most a
+    # frame can hold. 186 and 187 sections sit on either side of what a room
+    # check of 190 records, short of the 215 needed, would admit.
+    def sections(count):
+        return [fr.USection(i, 100 * (i % 2), 1, IQ_WIDTH_1) for i in range(count)]
+    for count, vlan in ((213, None), (186, None), (187, None), (212, (2, 0, 9)), (213, None)):
+        traffic.place(traffic.uplane(0x1001, sections(count), vlan=vlan), 250.0)
+    return traffic.stream(end_after_us=260.0), ("frames with the largest section count, 213"
+                                                " sections of 7 bytes")
+
+
+def short_early_copy(seed):
+    setup = Setup(horizon_us=300.0)
+    u_index = setup.add_eaxc(0x1001)
+    c_index = setup.add_eaxc(0x1002)
+    for port in setup.ports[:5]:
+        port.take(u_index)
+        port.take(c_index)
+    for port in setup.ports[5:]:
+        port.take(u_index, prbs=(0, 1))
+        port.take(c_index, sections=(1, 7))
+    # Downlink windows 3.5 us wide, so a copy that waits for more data than it
+    # has leaves outside its window. The uplink class takes the later traffic.
+    setup.windows({0: (30.0, 26.5), 1: (150.0, 50.0), 2: (30.0, 26.5)})
+    traffic = Traffic(setup, seed=seed)
+
+    def u(*prbs):
+        start = [sum(prbs[:k]) for k in range(len(prbs))]
+        return traffic.uplane(0x1001, [fr.USection(k, start[k], n, BFP9) for k, n in enumerate(prbs)])
+
+    def c(count, direction=1):
+        return traffic.cplane(0x1002, [fr.CSection(i, 20 * i, 20) for i in range(count)],
+                              direction=direction)
+
+    # Copies of 60 to 118 bytes, each alone in its port FIFO and complete when
+    # it is read, so no later word can make up the start threshold
+    for message in (u(1), c(3), c(5), u(2), c(7), c(8), u(1, 1), u(1, 2), c(1)):
+        traffic.place(message, 60.0, exact=True)
+
+    # On-time traffic afterwards shows that the ports still run
+    for count in (3, 8, 12):
+        traffic.place(c(count, direction=0), 70.0, gap_bytes=40)
+    return traffic.stream(end_after_us=80.0), "copies shorter than the 88-byte threshold queued early"
+
+
+def late_beyond_wrap(seed):
+    setup = Setup(horizon_us=300.0)
+    setup.add_eaxc(0x1001)
+    setup.add_eaxc(0x1002)
+    setup.every_port_takes_all()
+    setup.windows(ON_TIME_WINDOWS)
+    traffic = Traffic(setup, seed=seed)
+    u = traffic.uplane(0x1001, [fr.USection(1, 0, 20, BFP9)])
+    c = traffic.cplane(0x1002, [fr.CSection(i, 20 * i, 20) for i in range(3)])
+
+    # 16.5 ms late is the row's Delta of -257,812 units, which modulo 2^18
+    # reads as 277 us early. 16.7 ms would read as 77 us early, inside the
+    # window, and 16.0 ms as 777 us, beyond the horizon.
+    for late_us in (16500.0, 16700.0, 16000.0, 8500.0, 1000.0, 1.0, 1200000.0):
+        traffic.place(u, 70.0, gap_bytes=100)
+        traffic.place(u, -late_us, exact=True, gap_bytes=100)
+        traffic.place(c, -late_us, exact=True, gap_bytes=100)
+    traffic.place(c, 100.0)
+    return traffic.stream(end_after_us=120.0), "messages up to 1.2 s late, beyond the 2^18-unit wrap"
+
+
+def partial_flood_q_full(seed):
+    setup = Setup(horizon_us=420.0)
+    index = setup.add_eaxc(0x1001)
+    for port in setup.ports[:6]:
+        port.take(index, prbs=(100, 199))
+    for port in setup.ports[6:8]:
+        port.take(index, prbs=(0, 99))
+    setup.ports[8].take(index, sections=(0, 89))
+    setup.ports[9].take(index)
+    setup.windows({0: (200.0, 5.0), 1: (200.0, 5.0), 2: (200.0, 5.0)})
+    traffic = Traffic(setup, seed=seed)
+
+    # Every other section costs 93 or 92 entries a copy, so the eleventh copy
+    # fills a queue of 1,024 and the rest are dropped before any window opens.
+    sections = [fr.CSection(i, 100 * (i % 2), 10) for i in range(180)]
+    for _ in range(13):
+        traffic.place(traffic.cplane(0x1001, sections), 380.0)
+    return traffic.stream(end_after_us=420.0), "partial copies of 93 entries at line rate fill the queues"
+
+
+def pps_glitch(seed):
+    setup = Setup(horizon_us=200.0)
+    setup.add_eaxc(0x1001)
+    setup.every_port_takes_all()
+    # Windows 3.5 us wide, so a time off by a few microseconds puts every
+    # early copy outside its window
+    setup.windows({0: (30.0, 26.5), 1: (30.0, 26.5), 2: (30.0, 26.5)})
+    traffic = Traffic(setup, seed=seed)
+    small = traffic.uplane(0x1001, [fr.USection(1, 0, 1, BFP9)])
+
+    # A bounce 5 us after the good edge, before the time is valid
+    traffic.event(Item("pps", 6000.0))
+    for _ in range(4):
+        traffic.place(small, 60.0, exact=True)
+    # Bounces while the last copies above are queued, then more traffic
+    traffic.idle(5.0)
+    for offset in (0.0, 200.0, 400.0):
+        traffic.event(Item("pps", traffic.t_next + offset))
+    traffic.idle(10.0)
+    for _ in range(4):
+        traffic.place(small, 60.0, exact=True)
+    return traffic.stream(end_after_us=80.0), "PPS bounces ignored before and after the time is valid"
+
+
 CI_STREAMS = {
     "full_rate": full_rate,
     "filtered_mix": filtered_mix,
@@ -606,6 +820,22 @@ FULL_STREAMS = {
 
 # full-size streams small enough to commit; the others are written at build time
 COMMITTED_FULL = ("min_flood_lifetime",)
+
+# one review row each; their seeds follow those above, so older streams keep theirs
+DIRECTED_STREAMS = {
+    "scattered_sections": scattered_sections,
+    "dense_sections": dense_sections,
+    "short_early_copy": short_early_copy,
+    "late_beyond_wrap": late_beyond_wrap,
+    "partial_flood_q_full": partial_flood_q_full,
+    "pps_glitch": pps_glitch,
+}
+
+# Streams for a requirement that the design misses. They are written only when
+# named, and the review refuses them until the design and the model meet it.
+OPEN_STREAMS = {
+    "selective_long_message": selective_long_message,
+}
 
 
 # =============================================================================
@@ -677,7 +907,53 @@ def review(name, stream, prediction):
         late = totals(plain, ["tx_late", "late_queue"])
         require(late["tx_late"] + late["late_queue"] > 0, name,
                 "the stream is too short: without gap shortening nothing goes late")
+    if name in DIRECTED_STREAMS or name in OPEN_STREAMS:
+        review_directed(name, prediction, t)
     return t
+
+
+def review_directed(name, prediction, t):
+    slow = prediction.slow
+    copies = list(slow.copies.values())
+    sent = [c for c in copies if c.fate == "sent"]
+    if name in ("scattered_sections", "dense_sections", "short_early_copy", "pps_glitch"):
+        require(len(sent) == len(copies) and t["tx_inverted_fcs"] == 0, name, "copies dropped: %s" % t)
+    # the status is final when such a copy is read, so the start threshold alone holds it
+    early = [c for c in copies if slow.t_after(c.frame, c.frame.wire_len) < c.open_t]
+    if name == "scattered_sections":
+        require(len(early) == len(copies), name, "a frame is still arriving when its window opens")
+        shapes = [(c.entries - 2, len(c.data)) for c in copies if not c.whole]
+        require((37, 318) in shapes, name, "no copy of 37 extents and 318 bytes")
+        require(max(e for e, _ in shapes) >= 90, name, "no copy of 90 extents or more")
+        require(any(1 < e and 64 + 24 * e < length for e, length in shapes), name,
+                "no copy whose start threshold is below its length")
+    if name == "dense_sections":
+        require(max(len(f.msg.sections) for f in slow.frames) == 213 and t["rx_malformed"] == 0,
+                name, "no well-formed frame of 213 sections")
+    if name == "short_early_copy":
+        short = [c for c in early if len(c.data) < START_THRESHOLD]
+        require(len({c.port for c in short if not c.whole}) == 5 and len(short) >= 60, name,
+                "too few early copies below the threshold: %d" % len(short))
+    if name == "late_beyond_wrap":
+        require(t["late_queue"] == 14 * rm.NUM_PORTS and t["tx_late"] == 0 and t["rx_horizon"] == 0,
+                name, str(t))
+    if name == "partial_flood_q_full":
+        dropped = [c.port for c in copies if c.fate == "q_full"]
+        require(set(dropped) == set(range(8)) and t["tx_late"] == t["late_queue"] == 0, name, str(t))
+    if name == "pps_glitch":
+        time = totals(prediction, ["tx_time_step", "rx_time_invalid"])
+        require(time["tx_time_step"] == time["rx_time_invalid"] == 0, name, str(time))
+    if name == "selective_long_message":
+        # the requirement: at most 10 us from the frame's first preamble byte
+        # to the copy's, at an idle port with the window open
+        for run in (prediction.fast, prediction.slow):
+            late = [c for c in run.copies.values() if c.fate != "sent" or c.t_start - c.frame.t > 10_000]
+            if late:
+                ready = min(c.t_ready - c.frame.t for c in late) / 1000
+                require(False, name, "%d of %d copies miss 10 us in the %s run (%s), the earliest"
+                        " ready %.2f us after its frame began" % (
+                            len(late), len(run.copies), run.timing.name,
+                            ", ".join(sorted({c.fate for c in late})), ready))
 
 
 def describe(name, stream, prediction, t):
@@ -715,16 +991,17 @@ def main():
     parser.add_argument("--seed", type=int, default=7)
     args = parser.parse_args()
 
-    table = FULL_STREAMS if args.full else CI_STREAMS
+    ci_table = {**CI_STREAMS, **DIRECTED_STREAMS}
+    table = FULL_STREAMS if args.full else ci_table
     names = args.names or list(table)
     for name in names:
-        if name not in CI_STREAMS and name not in FULL_STREAMS:
+        if name not in ci_table and name not in FULL_STREAMS and name not in OPEN_STREAMS:
             raise SystemExit("gen_streams: unknown stream %s" % name)
-    every = list(CI_STREAMS) + list(FULL_STREAMS)
+    every = list(CI_STREAMS) + list(FULL_STREAMS) + list(DIRECTED_STREAMS) + list(OPEN_STREAMS)
     cases = os.path.join(ROOT, "tests/cases")
     for name in names:
-        function = CI_STREAMS.get(name) or FULL_STREAMS[name]
-        committed = name in CI_STREAMS or name in COMMITTED_FULL
+        function = ci_table.get(name) or OPEN_STREAMS.get(name) or FULL_STREAMS[name]
+        committed = name in ci_table or name in COMMITTED_FULL
         out_dir = args.out or (cases if committed else os.path.join(ROOT, "build/cases"))
         os.makedirs(out_dir, exist_ok=True)
         line, paths = generate(name, function, args.seed + every.index(name), out_dir)
