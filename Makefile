@@ -85,6 +85,7 @@ unit: $(UNIT_TARGETS)
 # ============================================================================
 
 include tests/top/top.mk
+include tests/top/coverage.mk
 
 # ============================================================================
 # Synthesis and packing
