@@ -259,7 +259,9 @@ Address    Name            Access Reset        Contents
 
 The bits of CONTROL are given below. A write with a reset bit set pulses that
 domain's reset once. The reset logic holds the domain in reset for at least
-three of its own clock cycles.
+three of its own clock cycles. A tx reset waits until every transmit MAC is
+between frames (at most 12.4 us), and STATUS.TX_RESET stays clear until it is
+applied.
 
 ===== ============ ====== ===================================================
 Bit   Name         Access Meaning
@@ -313,7 +315,7 @@ Bit   Name             Meaning
 ===== ================ ==================================================
 0     PLL_A_LOCK       PLL A (tx, tx90, ctl) is locked
 1     PLL_B_LOCK       PLL B (dp) is locked
-2     DU_CLOCK         DU receive clock present (edge seen within 2 us)
+2     DU_CLOCK         DU receive clock present (seen for 100 us, no 2 us gap)
 3     INGRESS_OPEN     dp accepts frames from du_rx
 4     TIME_VALID       time of day is valid
 5     TIME_NEED_SEC    time base waits for TOD_NEXT_SEC
@@ -647,8 +649,8 @@ tx      STATUS.TX_RESET is set, tx counters, TOD_SEC, TOD_NS and TRIM read DEAD.
         TIME_NEED_SEC rises again when the time base restarts.
 ctl     The transfer in progress is lost. Configuration, tables, IRQ_STATUS,
         IRQ_MASK, DROPPED and all counters are kept. The DU clock monitor
-        restarts and holds du_rx in reset until it has seen the DU clock for
-        100 us.
+        keeps its verdict, so a DU clock that was present is taken as present
+        and du_rx is not reset.
 ======= ==========================================================================
 
 No counter is cleared by a reset. Events already counted when a domain enters
@@ -659,5 +661,7 @@ reset are kept, and the logic that counts is quiet while it is held in reset.
 
 The DU clock is lost when no edge of it has been seen for 2 us. STATUS.DU_CLOCK
 then falls, IRQ_STATUS.DU_LOSS is set and du_rx is put in reset. du_rx leaves
-reset once the DU clock has been present for 100 us without a 2 us gap, and
-the DU-loss sequence of the specification resumes traffic from there.
+reset and STATUS.DU_CLOCK rises once the DU clock has been present for 100 us
+without a 2 us gap, and the DU-loss sequence of the specification resumes
+traffic from there. A clock that keeps coming back for less than 100 us raises
+DU_LOSS once.

@@ -363,7 +363,6 @@ module fh_ctl
 
   fh_clock_monitor clock_monitor (
     .clk              (ctl_clk),
-    .rst              (ctl_rst),
     .du_clk           (rx_clk),
     .du_clock_present (du_clock_present),
     .du_reset_request (du_reset_request)

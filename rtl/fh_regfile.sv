@@ -385,6 +385,7 @@ module fh_regfile
   // After 63 cycles the destination clock is taken as stopped and the write
   // goes ahead, since the crossing sends the value again when it finishes.
   assign config_wait = request_write && decoded.kind == K_SHADOW && config_busy &&
+                       !(decoded.target inside {T_IRQ_MASK, T_TOD, T_TABLE}) &&
                        wait_count != '1;
 
   assign bus_ready = state == IDLE;

@@ -20,6 +20,7 @@ module tb_ctl;
 
   logic ctl_clk = 1'b0, dp_clk = 1'b0, tx_clk = 1'b0, rx_clk = 1'b0;
   bit   rx_clock_run = 1'b1;
+  int   rx_half_ps = 4_001;
 
   always #10_000 ctl_clk = !ctl_clk;
   always #5_556  dp_clk  = !dp_clk;
@@ -27,7 +28,7 @@ module tb_ctl;
   initial begin
     #1_700;
     forever begin
-      #4_001;
+      #(rx_half_ps);
       if (rx_clock_run) rx_clk = !rx_clk;
     end
   end
@@ -215,6 +216,22 @@ module tb_ctl;
   bank_bench #(.LINES(TX_LINES), .AMOUNT_MASK(tx_amount_lines()), .HALF_PS(4_000), .SEED(5))
   bank_tx_stress (
     .done (bank_tx_done), .passed (bank_tx_passed), .failed (bank_tx_failed));
+
+  // ==========================================================================
+  // Register file alone: configuration writes wait for the crossings
+  // ==========================================================================
+
+  logic wait_done;
+  int   wait_passed, wait_failed;
+
+  wait_bench config_wait (.done (wait_done), .passed (wait_passed), .failed (wait_failed));
+
+  // Cycles a configuration write spends waiting in the register file
+  int config_held = 0;
+
+  always @(posedge ctl_clk)
+    if (int'(u_ctl.registers.state) == 2 && u_ctl.registers.config_wait)
+      config_held++;
 
   // ==========================================================================
   // Scoreboard
@@ -551,6 +568,20 @@ module tb_ctl;
         tx_tod_sec <= tx_tod_sec + 1;
       end else tx_tod_ns <= tx_tod_ns + 30'd8;
     end
+
+  // ==========================================================================
+  // du_rx reset requests from the clock monitor
+  // ==========================================================================
+
+  bit watch_du_request = 1'b0;
+  bit du_request_seen  = 1'b0;
+  bit watch_du_release = 1'b0;
+  bit du_release_seen  = 1'b0;
+
+  always @(posedge ctl_clk) begin
+    if (watch_du_request && du_reset_request) du_request_seen = 1'b1;
+    if (watch_du_release && !du_reset_request) du_release_seen = 1'b1;
+  end
 
   // ==========================================================================
   // Coverage probes: accesses met in the first cycle after a reset
@@ -1164,6 +1195,30 @@ module tb_ctl;
     read_reg('h100 + RXC_FRAMES, value);
     check(value == rx_total[RXC_FRAMES], $sformatf("du_rx counter after resume %0d", value));
 
+    // A PHY whose link drops to 100 Mb/s gives RXC at 25 MHz, which must
+    // count as lost. 40 MHz is above the 32 MHz limit and stays present.
+    // At 25 MHz DU_CLOCK rises briefly at every change of the toggle, so the
+    // du_rx reset request is what is checked.
+    $display("DU clock at 40 MHz and 25 MHz");
+    rx_half_ps = 12_500;
+    du_request_seen = 1'b0;
+    watch_du_request = 1'b1;
+    wait_ns(20_000);
+    watch_du_request = 1'b0;
+    check(!du_request_seen && u_ctl.du_clock_present, "DU clock at 40 MHz taken as lost");
+    rx_half_ps = 20_000;
+    wait_ns(4_000);
+    du_release_seen = 1'b0;
+    watch_du_release = 1'b1;
+    wait_ns(30_000);
+    watch_du_release = 1'b0;
+    read_reg(REG_STATUS, value);
+    check(!du_release_seen && du_reset_request && value[8],
+          $sformatf("DU clock at 25 MHz taken as present, STATUS %08x", value));
+    rx_half_ps = 4_001;
+    wait (!du_reset_request);
+    wait_ns(1_000);
+
     // ------------------------------------------------------------------------
     // Each far domain in reset, then the first cycle after its reset
     // ------------------------------------------------------------------------
@@ -1253,11 +1308,67 @@ module tb_ctl;
     end
 
     // ------------------------------------------------------------------------
+    // dp clock stopped: configuration writes go ahead and land on restart
+    // ------------------------------------------------------------------------
+    $display("dp clock stopped");
+    begin
+      logic [31:0] dropped_before;
+      int          restart_edges;
+      bit          arrived_in_reset;
+      read_reg(REG_DROPPED, dropped_before);
+      force_dp = 1'b1;
+      wait_ns(100);
+      force dp_clk = 1'b0;
+      config_held = 0;
+      model_write(REG_HORIZON, 32'h0000_1111);
+      model_write(REG_HORIZON, 32'h0000_2222);
+      model_write('h1000 + 'h200 * 3 + 8, 32'h0000_0ABC);
+      model_write(REG_GUARD, 32'h0000_0150);
+      wait_ns(2_000);
+      check(u_ctl.config_busy, "configuration not busy with the dp clock stopped");
+      check(config_held == 3 * 63,
+            $sformatf("%0d cycles held over three writes with dp stopped, expected 3 x 63", config_held));
+      check(tx_cfg.guard_ns == 16'h0150 && tx_cfg.port[3].window[0].open_units == 16'h0ABC,
+            "tx configuration written with the dp clock stopped did not arrive");
+      read_reg(REG_HORIZON, value);
+      check(value == 32'h0000_2222, $sformatf("HORIZON reads %08x with dp stopped", value));
+      read_reg(REG_DROPPED, value);
+      check(value == dropped_before, "configuration writes with dp stopped counted as dropped");
+
+      // Clock back first, reset released later, as a PLL relocks
+      release dp_clk;
+      restart_edges = 0;
+      fork
+        begin
+          while (dp_cfg.horizon != 16'h2222 && restart_edges < 1000) begin
+            @(posedge dp_clk);
+            restart_edges++;
+          end
+          arrived_in_reset = dp_cfg.horizon == 16'h2222 && dp_rst;
+        end
+        wait_ns(1_000);
+      join
+      force_dp = 1'b0;
+      wait (!dp_rst);
+      #1;
+      check(dp_cfg.horizon == 16'h2222 && dp_cfg.window[3][0].open_units == 16'h0ABC,
+            $sformatf("dp configuration at the end of its reset: horizon %04x", dp_cfg.horizon));
+      check(arrived_in_reset, "dp configuration not captured while dp was in reset");
+      $display("  last HORIZON value in dp %0d dp cycles after the clock restarted", restart_edges);
+      wait_ns(1_000);
+      check(!u_ctl.config_busy, "configuration still busy after the dp clock restarted");
+      check_config_outputs();
+    end
+
+    // ------------------------------------------------------------------------
     // ctl reset keeps configuration and counters
     // ------------------------------------------------------------------------
     $display("ctl reset");
     // A transfer cut by a ctl reset is ignored to its end, and the first one
-    // after it works.
+    // after it works. The clock monitor keeps its verdict, so du_rx stays out
+    // of reset.
+    du_request_seen = 1'b0;
+    watch_du_request = 1'b1;
     fork
       spi_read(16'(REG_GUARD), 1, words);
       begin
@@ -1272,6 +1383,12 @@ module tb_ctl;
     miso_expected = 1'b1;
     read_reg(REG_ID, value);
     check(value == 32'h4648_4D58, $sformatf("first transfer after a ctl reset read ID %08x", value));
+    read_reg(REG_STATUS, value);
+    check(value[STAT_DU_CLOCK] && !value[8], $sformatf("STATUS after a ctl reset %08x", value));
+    read_reg('h100 + RXC_FRAMES, value);
+    check(value == rx_total[RXC_FRAMES], $sformatf("du_rx counter just after a ctl reset %08x", value));
+    watch_du_request = 1'b0;
+    check(!du_request_seen, "du_rx reset requested after a ctl reset with the DU clock present");
     wait_ns(200_000);
     foreach (model[address]) begin
       if (address >= 'h1080) break;
@@ -1281,6 +1398,11 @@ module tb_ctl;
     end
     check_all_counters("after ctl reset");
     check_config_outputs();
+
+    wait (wait_done);
+    $display("configuration write wait: %0d passed, %0d failed", wait_passed, wait_failed);
+    passed += wait_passed;
+    failed += wait_failed;
 
     wait (bank_rx_done && bank_dp_done && bank_tx_done);
     $display("counter bank stress: du_rx layout %0d/%0d, dp layout %0d/%0d, tx layout %0d/%0d passed/failed",

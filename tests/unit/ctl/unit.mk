@@ -7,7 +7,8 @@ CTL_RTL   := rtl/fh_pkg.sv rtl/fh_sync_bit.sv rtl/fh_sync_pulse.sv rtl/fh_cfg_sy
              rtl/fh_reset_sync.sv rtl/fh_ctl.sv rtl/fh_spi_slave.sv rtl/fh_regfile.sv \
              rtl/fh_reg_bridge.sv rtl/fh_counter_bank.sv rtl/fh_history.sv \
              rtl/fh_history_reader.sv rtl/fh_mdio.sv rtl/fh_clock_monitor.sv
-CTL_TB    := tests/unit/ctl/mdio_phy.sv tests/unit/ctl/bank_bench.sv tests/unit/ctl/tb_ctl.sv
+CTL_TB    := tests/unit/ctl/mdio_phy.sv tests/unit/ctl/bank_bench.sv tests/unit/ctl/wait_bench.sv \
+             tests/unit/ctl/tb_ctl.sv
 
 # The RTL is linted with every warning on. The testbench waivers cover only
 # its own style: timing controls, initial-block assignments, int widths.
