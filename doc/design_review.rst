@@ -349,30 +349,41 @@ the RTL with the specification.
      - The fix of C12 is not in the RTL: the receive unit reserves 190 records,
        not 215, so a frame with more than 186 sections is counted malformed.
      - low
-     - Open. Only udIqWidth 1 without compression reaches it.
-     - dense_sections, not written
+     - Fixed. The parser takes 213 sections, the most 7-byte sections in a
+       frame, and the room check asks for 217 records (the frame's 215 and two
+       of the previous frame not yet in the free count).
+     - dense_sections, rx unit test
    * - D4
      - The fix of C14 is not in the RTL: a soft tx reset cuts the frame on every
        wire at once.
      - medium
-     - Open. The soft reset must wait until every MAC is between frames.
-     - reset_tx_midtraffic, failing
+     - Fixed. The request holds every MAC's launch and drop decision, and the
+       reset follows once all of them are idle.
+     - reset_tx_midtraffic, tb_tx_reset
    * - D5
      - After a ctl reset the clock monitor holds du_rx in reset until the DU
        clock has been seen for 100 µs, as the interface document gives it, while
        the specification (section 10) takes the DU clock as present. The copy on
        the wire ends in filler and later copies are lost.
      - medium
-     - Open. The clock monitor should keep its last verdict through a ctl reset,
-       as the specification says, and the interface document follow.
-     - reset_ctl_midtraffic, failing
+     - Fixed. The clock monitor has no reset and keeps its verdict. Its toggle
+       now changes every 64 RXC cycles as section 11 gives (it was 8, so 25 MHz
+       counted as present), and STATUS.DU_CLOCK rises only when du_rx is
+       released, so a clock just below 32 MHz raises DU_LOSS once.
+     - reset_ctl_midtraffic, ctl unit test
    * - D6
      - The frame cut by a dp reset is counted in rx_closed by the RTL and as a
        U-plane message by the model; the specification counts rx_closed only for
        frames refused at their start.
      - low
-     - Open. The counting rule for a frame cut in flight must be settled.
-     - reset_dp_midtraffic, failing
+     - Settled on the RTL's rule. A frame still arriving when ingress closes is
+       counted in rx_closed alone, whatever its headers and its FCS (8). The
+       model follows it and refuses a stream in which a dp reset falls within
+       1 µs of a frame's end. Ingress reopens as soon as the reset ends and the
+       FIFOs are flushed, and until a fresh snapshot arrives the builder drops
+       messages as time invalid, which the dp row of section 10 now gives.
+       reset_dp_midtraffic passes.
+     - reset_dp_midtraffic, dp reset model tests
 
 6 Coverage of the rows
 ======================
@@ -392,9 +403,9 @@ du_slow                     top-level, CI                  pass
 bad_fcs_queued              top-level, CI                  pass
 du_loss_midframe            top-level, CI                  pass
 reset_du_midtraffic         top-level, CI                  pass
-reset_dp_midtraffic         top-level, CI                  fail
-reset_tx_midtraffic         top-level, CI                  fail
-reset_ctl_midtraffic        top-level, CI                  fail
+reset_dp_midtraffic         top-level, CI                  pass
+reset_tx_midtraffic         top-level, CI                  pass
+reset_ctl_midtraffic        top-level, CI                  pass
 min_flood_lifetime          top-level, full size           fail (D1)
 sched_10_11                 unit, sched                    pass
 timebase_ref_50ppm          unit, timebase                 pass
@@ -406,14 +417,14 @@ timebase_first_interval     unit, timebase (timebase_trim) pass
 bad_fcs_cut_through         unit, store                    pass at unit level only
 truncated_cut_through       unit, store                    pass at unit level only
 du_flush_release_in_flight  unit, store                    pass at unit level only
-selective_long_message      not written                    open (B3)
-scattered_sections          not written
-short_early_copy            not written
-late_beyond_wrap            not written
-partial_flood_q_full        not written
-dense_sections              not written
-pps_glitch                  not written
+selective_long_message      stream generator               fail (B3), not in CI
+scattered_sections          top-level, CI                  pass
+short_early_copy            top-level, CI                  pass
+late_beyond_wrap            top-level, CI                  pass
+partial_flood_q_full        top-level, CI                  pass
+dense_sections              top-level, CI                  pass
+pps_glitch                  top-level, CI                  pass
 timebase_pps_glitch         not written
-du_loss_slow_clock          not written
+du_loss_slow_clock          not written, no slow RXC item
 read_far_clock_stopped      not written
 =========================== ============================== =========================

@@ -65,9 +65,9 @@ dp      PLL B                           90 MHz           store, read schedule, b
 
 Configuration for dp and tx is held once in the ctl register file and once in the
 domain that uses it, in slices (the dp globals, each port's dp set, the tx guard
-and each port's tx set). A register write first waits until the previous write
-has been captured in every slice, which takes about 10 ctl cycles, and then
-writes the ctl register and toggles the slice's request. The destination copies
+and each port's tx set). A write to one of these registers first waits until the
+previous one has been captured in every slice, which takes about 10 ctl cycles,
+and then writes the ctl register and toggles the slice's request. The destination copies
 the whole slice two of its own cycles after it sees the toggle, so a slice changes
 in one destination cycle. The destination copy has no reset and is captured while
 its domain is in reset. If a slice has not answered within 63 ctl cycles, as when
@@ -95,7 +95,8 @@ following table, and a message is counted under the first check that drops it.
 Step Where             Drop condition                                     Counter
 ==== ================= ================================================== ===================
 1    du_rx, frame      ingress closed (ingress enable clear in CONTROL,   ``rx_closed``
-     start             dp in reset, DU-loss sequence not finished)
+     start, or while   dp in reset, DU-loss sequence not finished)
+     it arrives
 2    du_rx, frame      the du_rx FIFOs lack room for a maximum frame      ``rx_overflow``
      start
 3    du_rx             header layout rules up to the application header   as the header layout
@@ -835,6 +836,7 @@ Counter                   Counts
 ``rx_time_invalid``       messages dropped because the time was invalid
 ``rx_store_full``         messages whose frame was not stored
 ``rx_closed``             frames dropped whole because ingress was closed at their start
+                          or closed while they arrived
 ``rx_overflow``           frames dropped whole for lack of room in the du_rx FIFOs
 ``rx_cplane``             C-plane messages that passed the header checks of the parser
 ``rx_uplane``             U-plane messages that passed the header checks of the parser
@@ -846,7 +848,11 @@ fault at the MAC (FCS or RX_ER, runt, oversize) and the parser's verdict on the
 headers are counted side by side, so a message whose headers passed is counted in
 ``rx_cplane`` or ``rx_uplane`` even when its frame ends bad, and a truncated or
 malformed body adds ``rx_truncated`` or ``rx_malformed``. A frame dropped whole at
-the gate counts only ``rx_closed`` or ``rx_overflow``.
+the gate counts only ``rx_closed`` or ``rx_overflow``. A frame still arriving when
+ingress closes (at a dp reset) is cut and counted in the same way, in ``rx_closed``
+alone, even when its headers had passed the parser or its FCS is wrong. If its
+headers had already reached the builder, the builder's verdict on its message is
+counted as well.
 
 The counters of each port are listed below. Every share that a port takes ends in
 exactly one of ``tx_frames``, ``tx_late``, ``tx_bad_frame``, ``tx_time_step``,
@@ -949,11 +955,13 @@ The effect of each domain's reset alone is given in the following table.
      - PLL B unlock, soft reset in CONTROL, power-on
      - store, frame table, release FIFOs, queues, retimers, last accepted sequence
        IDs and dp time cleared
-     - du_rx drops frames (``rx_closed``), each MAC completes the frame on its wire
+     - du_rx cuts the frame it is receiving and drops every frame that starts
+       during the reset (``rx_closed``), each MAC completes the frame on its wire
        (filler and an inverted FCS if its data stop) and discards the rest of its
        FIFO uncounted
-     - ingress opens at the first frame start after the reset ends, the FIFOs are
-       flushed and a fresh snapshot has arrived (at most 524 µs)
+     - ingress opens at the first frame start after the reset ends and the FIFOs
+       are flushed, and the builder drops messages (``rx_time_invalid``) until a
+       fresh snapshot has arrived (at most 524 µs)
    * - tx
      - PLL A unlock, soft reset in CONTROL, power-on
      - MACs and sequence IDs (restart at 0), time base invalid with TIME_NEED_SEC

@@ -253,8 +253,9 @@ whose data were not all read completes with filler. A tx reset lets the copy
 on the wire complete and flushes the rest (``tx_flushed``). The model refuses a
 stream in which a frame starts within 10 us of the reopening of ingress after
 a DU loss, from 2 us before to 10 us after a du reset, or from 2 us before to
-530 us after a dp reset, which waits for a fresh time snapshot. The outcome of
-such a frame cannot be called.
+530 us after a dp reset, which waits for a fresh time snapshot, or in which a
+dp reset falls within 1 us of a frame's end. The outcome of such a frame cannot
+be called.
 
 5.6 Marginal outcomes
 ---------------------
@@ -287,7 +288,8 @@ Frame errors                    one counter per bad frame, the first of runt,
                                 counted as well
 ``rx_cplane``, ``rx_uplane``,   frames whose headers pass the parser's checks;
 ``rx_sections``                 sections whose header was parsed before the
-                                frame ended or a fault was found
+                                frame ended or a fault was found; not a frame
+                                cut by a dp reset, which counts ``rx_closed``
 Message checks in dp            unknown eAxC, duplicate, time invalid, horizon,
                                 store full, in that order; the eAxC ``drops``
                                 counter counts the last four

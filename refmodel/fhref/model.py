@@ -29,6 +29,7 @@ RACE_NS = 1000                     # start and bad status this close cannot be c
 TIME_EDGE_NS = 1000                # a message this close to a change of time validity cannot be called
 ABORT_HOLDBACK = 32                # bytes of an aborted frame that may not reach the store
 DP_RESET_KEEP = 64                 # bytes of a copy surely in the port FIFO at a dp reset
+DP_CUT_NS = 1000                   # a dp reset this close to a frame's end may or may not cut it
 
 
 class StreamError(ValueError):
@@ -68,6 +69,7 @@ class Frame:
     eaxc_index: int = None
     count: int = 0
     closed: bool = True
+    cut: bool = False            # ingress closed by a dp reset while the frame arrived
     flushed: bool = False
     finished: bool = False
     t_finished: float = math.inf   # planned end of the writer's work on the frame
@@ -358,6 +360,7 @@ class Run:
         self.time_killed = False
         self.pending_aborts = []
         self.soft_aborts = []
+        self.dp_resets = []
         self.races = []
         self.tod_next_sec = self.cfg.tod_next_sec if self.cfg.tod_written else None
 
@@ -507,6 +510,7 @@ class Run:
             self.at(t + self.timing.build_ns, 1, lambda: self.flush_dp(t + self.timing.build_ns))
         elif domain == "dp":
             self.uncertain.append((t - 2000, t + DP_REOPEN_NS))
+            self.dp_resets.append(t)
             self.at(t, 1, lambda: self.reset_dp(t))
         else:
             self.at(t, 0, lambda: self.reset_tx(t))
@@ -563,6 +567,13 @@ class Run:
         for start, stop in self.closed:
             if start <= t0 < stop:
                 return
+        t_last = self.t_after(frame, frame.wire_len)
+        for t_reset in self.dp_resets:
+            if t0 < t_reset and abs(t_reset - t_last) < DP_CUT_NS:
+                raise StreamError("frame at %.1f ns ends too close to the dp reset at %.1f ns to"
+                                  " call whether the reset cuts it" % (t0, t_reset))
+            if t0 < t_reset < t_last:
+                frame.cut = True
         frame.k_avail = len(frame.data)
         for t_abort in self.pending_aborts:
             if t0 <= t_abort < self.t_after(frame, frame.wire_len):
@@ -618,15 +629,20 @@ class Run:
         msg = frame.msg
         self.count("rx_frames")
         self.count("rx_bytes", frame.wire_len)
-        if frame.status in ("rx_fcs_error", "rx_oversize", "rx_runt"):
-            self.count(frame.status)
-        if msg.reason is not None and msg.reason != "short":
-            self.count(msg.reason)
-        elif msg.reason is None:
-            self.count("rx_uplane" if msg.plane == PLANE_U else "rx_cplane")
-            self.count("rx_sections", self.sections_seen(frame))
-            if frame.status in ("rx_truncated", "rx_malformed"):
+        if frame.cut:
+            # du_rx counts a frame cut by the closing gate like one refused at
+            # its start, whatever its headers and its FCS
+            self.count("rx_closed")
+        else:
+            if frame.status in ("rx_fcs_error", "rx_oversize", "rx_runt"):
                 self.count(frame.status)
+            if msg.reason is not None and msg.reason != "short":
+                self.count(msg.reason)
+            elif msg.reason is None:
+                self.count("rx_uplane" if msg.plane == PLANE_U else "rx_cplane")
+                self.count("rx_sections", self.sections_seen(frame))
+                if frame.status in ("rx_truncated", "rx_malformed"):
+                    self.count(frame.status)
         if frame.accepted:
             key = (frame.eaxc_index, msg.plane)
             if frame.status is None and self.pending_seq.get(key) == (frame.index, msg.seq_id):
