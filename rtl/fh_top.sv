@@ -73,6 +73,7 @@ module fh_top
 
   dp_cfg_t      dp_cfg;
   logic         dp_ingress_open, dp_store_empty;
+  logic         ingress_gate;
   logic         dp_counter_valid, dp_counter_ready, dp_counter_write, dp_counter_done;
   logic [8:0]   dp_counter_index;
   logic [31:0]  dp_counter_data;
@@ -110,7 +111,7 @@ module fh_top
     .rx_history_data       ({24'd0, rx_hist_data}),
 
     .dp_clk, .dp_rst,
-    .dp_cfg, .dp_cfg_update (), .dp_ingress_open, .dp_store_empty,
+    .dp_cfg, .dp_cfg_update (), .dp_ingress_open (ingress_gate), .dp_store_empty,
     .dp_counter_valid, .dp_counter_ready, .dp_counter_write, .dp_counter_index,
     .dp_counter_done, .dp_counter_data,
 
@@ -166,7 +167,7 @@ module fh_top
   // Quasi-static: numerology changes only while traffic is stopped
   fh_sync_bit #(.WIDTH(2)) sync_du_inputs (
     .clk (du_rxc),
-    .d   ({dp_ingress_open, dp_cfg.numerology}),
+    .d   ({ingress_gate, dp_cfg.numerology}),
     .q   ({ingress_open_du, numerology_du})
   );
 
@@ -338,6 +339,11 @@ module fh_top
     .portpath_flushed (flush_done),
     .ingress_open (dp_ingress_open)
   );
+
+  // Ingress takes frames once the store is open and the host has set
+  // INGRESS_EN. The register keeps logic off the crossing into du_rx.
+  always_ff @(posedge dp_clk)
+    ingress_gate <= dp_ingress_open && dp_cfg.ingress_enable;
 
   logic [RXC_COUNT-1:0]                 dp_rx_event;
   logic [NUM_PORTS-1:0][TXC_COUNT-1:0]  dp_port_event;
