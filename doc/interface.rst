@@ -338,9 +338,9 @@ Bit   Name             Set when
 1     PPS_LOST         STATUS.PPS_LOST rises
 2     TIME_STEP        the time base steps the time
 3     DU_LOSS          STATUS.DU_CLOCK falls
-4     PHY_DU           the DU PHY interrupt input is asserted
-5     PHY_LEFT         the left RU PHY interrupt input is asserted
-6     PHY_RIGHT        the right RU PHY interrupt input is asserted
+4     PHY_DU           the DU PHY interrupt input becomes asserted
+5     PHY_LEFT         the left RU PHY interrupt input becomes asserted
+6     PHY_RIGHT        the right RU PHY interrupt input becomes asserted
 ===== ================ ==================================================
 
 The time base comes out of its reset with TIME_NEED_SEC set, so bit 0 is
@@ -544,7 +544,9 @@ Bits    Field                   Meaning
 47:36   sectionId               of the first section of the copy
 35:26   startPrb                of the first section
 25:18   numPrb                  of the first section
-17:7    length                  bytes of the copy without padding and FCS
+17:7    length                  bytes of the copy without FCS and without
+                                padding added at launch (a whole copy keeps
+                                the DU's padding, so a short frame reads 60)
 6:5     class                   timing class
 4       plane                   1 = C-plane, 0 = U-plane
 3       partial                 the copy carries a subset of the sections

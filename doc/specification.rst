@@ -894,9 +894,9 @@ drops                     messages of this index dropped by the builder (duplica
 9 Header histories
 ==================
 
-Eleven histories of 64 entries each keep the last section headers seen: one at
-ingress, written in du_rx for every section header parsed, and one per RU port,
-written in tx for every section header of every launched copy. Each entry is 128
+Eleven histories of 64 entries each keep the last headers seen: one at ingress,
+written in du_rx for every section header parsed, and one per RU port, written in
+tx for every launched copy with the fields of its first section. Each entry is 128
 bits wide and holds the fields listed below. The bit layout is given in the
 interface document.
 
@@ -906,14 +906,16 @@ Field                               Ingress entry          Egress entry
 record number (32 bits)             yes                    yes
 eAxC ID                             as received            as sent
 sequence ID                         as received            as assigned
-plane, direction, section type      yes                    yes, with the class
-frameId, subframeId, slotId, symbol yes                    yes
-sectionId, startPrb, numPrb         yes                    yes
-section offset in the frame         yes                    no
-FCS inverted                        no                     yes
+plane                               yes                    yes, with the class
+frameId                             no                     yes
+subframeId, slotId, symbol          yes (slotId bit 0)     yes
+sectionId, startPrb, numPrb         yes                    of the first section
+parser count                        yes                    no
+length, partial, VLAN               no                     yes
+FCS inverted, underrun              no                     yes
 =================================== ====================== ======================
 
-The record number counts the entries written since power-on and is not cleared by
+The record number counts the entries written since configuration and is not cleared by
 a reset of the writing domain. Record n is held in entry n modulo 64, and
 HIST_COUNT gives the next record number of each history. The read side runs on
 the ctl clock alone, so the histories stay readable after the datapath hangs or
@@ -971,9 +973,9 @@ The effect of each domain's reset alone is given in the following table.
        (section 5.2)
    * - ctl
      - PLL A unlock, power-on
-     - SPI slave, bridges, MDIO, interrupt logic and clock monitor
-     - The datapath runs on with its configuration. The clock monitor restarts
-       with the DU clock taken as present.
+     - SPI slave, bridges, MDIO and interrupt logic
+     - The datapath runs on with its configuration. The clock monitor has no
+       reset and keeps its verdict on the DU clock.
      - the first SPI transfer whose CS_N falls after the reset ends
 
 A soft tx reset is applied once every MAC is between frames. The MACs start no
