@@ -75,6 +75,9 @@ module tb_top;
   real   drain_limit   = 200_000.0;
   real   timeout_after = 3_000_000.0;
   real   stop_after    = -1.0;      // ns of simulation time, a short run if positive
+  string history_arg   = "";        // histories read entry by entry, e.g. 0,1,6
+  bit    mdio_on       = 1'b0;      // MDIO frames on the three buses
+  bit    irq_on        = 1'b0;      // PHY control, interrupt mask and IRQ_N
 
   // ==========================================================================
   // Stream
@@ -904,6 +907,371 @@ module tb_top;
 `endif
 
   // ==========================================================================
+  // Configuration as written by the stream
+  // ==========================================================================
+
+  localparam logic [15:0] REG_DROPPED     = 16'h0006;
+  localparam logic [15:0] REG_PHY_CONTROL = 16'h0007;
+  localparam logic [15:0] REG_MDIO_CMD    = 16'h0010;   // + 2 x bus
+  localparam logic [15:0] REG_MDIO_DATA   = 16'h0011;   // + 2 x bus
+
+  function automatic logic [31:0] config_value(input int address);
+    logic [31:0] value;
+    value = (address == 32'(REG_GUARD)) ? 32'd256 : 32'd0;
+    for (int i = 0; i < reg_addr.size(); i++)
+      if (reg_addr[i] == address)
+        value = reg_data[i];
+    return value;
+  endfunction
+
+  // Egress eAxC of a message on a port, or -1 if no EAXC_MATCH entry takes it
+  function automatic int egress_eaxc(input int port, input logic [15:0] eaxc);
+    logic [31:0] entry;
+    for (int index = 0; index < 32; index++) begin
+      entry = config_value(32'(REG_EAXC_MATCH) + index);
+      if (entry[16] && entry[15:0] == eaxc)
+        return 32'(config_value(32'(REG_PORT_BASE) + 32'(REG_PORT_STRIDE) * port +
+                                32'h0C0 + index) & 32'hFFFF);
+    end
+    return -1;
+  endfunction
+
+  // ==========================================================================
+  // Message parser, after the header layout
+  // ==========================================================================
+
+  // A frame, destination address to FCS, is copied into the buffer first.
+  // Only well-formed messages are taken. Anything else sets parse_fault.
+  byte unsigned parse_buffer [2048];
+  int           parse_length;
+  string        parse_fault;
+  bit           parsed_vlan;
+  bit           parsed_plane;                 // 1 = C-plane
+  bit           parsed_direction;
+  bit           parsed_fcs_good;
+  bit           parsed_fcs_inverted;
+  logic [15:0]  parsed_eaxc;
+  logic [15:0]  parsed_payload;
+  logic [7:0]   parsed_seq_id;
+  logic [7:0]   parsed_frame_id;
+  logic [3:0]   parsed_subframe;
+  logic [5:0]   parsed_slot;
+  logic [5:0]   parsed_symbol;
+  int           parsed_length;                // message end, without padding and FCS
+  int           parsed_sections;
+  logic [11:0]  parsed_section_id [256];
+  logic [9:0]   parsed_start_prb  [256];
+  logic [7:0]   parsed_num_prb    [256];
+  int           parsed_offset     [256];
+  int           parsed_size       [256];
+
+  function automatic logic [15:0] buffer16(input int offset);
+    return {parse_buffer[offset], parse_buffer[offset + 1]};
+  endfunction
+
+  function automatic logic [31:0] buffer_crc(input int count);
+    logic [31:0] crc;
+    crc = 32'hFFFF_FFFF;
+    for (int i = 0; i < count; i++) begin
+      crc = crc ^ 32'(parse_buffer[i]);
+      for (int k = 0; k < 8; k++)
+        crc = crc[0] ? (crc >> 1) ^ 32'hEDB8_8320 : crc >> 1;
+    end
+    return ~crc;
+  endfunction
+
+  task automatic parse_frame();
+    int          vlan_offset;
+    int          ecpri;
+    int          application;
+    int          section;
+    int          message_end;
+    int          section_bytes;
+    int          iq_width;
+    logic [7:0]  compression;
+    logic [31:0] crc;
+    logic [31:0] fcs;
+    logic [31:0] uplane_comp;
+    logic [31:0] numerology;
+
+    parse_fault     = "";
+    parsed_sections = 0;
+    if (parse_length < 64 || parse_length > 1522) begin
+      parse_fault = $sformatf("frame of %0d bytes", parse_length);
+      return;
+    end
+    crc = buffer_crc(parse_length - 4);
+    fcs = {parse_buffer[parse_length - 1], parse_buffer[parse_length - 2],
+           parse_buffer[parse_length - 3], parse_buffer[parse_length - 4]};
+    parsed_fcs_good     = fcs == crc;
+    parsed_fcs_inverted = fcs == ~crc;
+
+    // Ethernet and eCPRI headers
+    parsed_vlan = buffer16(12) == 16'h8100;
+    vlan_offset = parsed_vlan ? 4 : 0;
+    ecpri       = 14 + vlan_offset;
+    application = ecpri + 8;
+    if (buffer16(12 + vlan_offset) != 16'hAEFE) begin
+      parse_fault = "not eCPRI";
+      return;
+    end
+    if (parse_buffer[ecpri][7:4] != 4'd1 || parse_buffer[ecpri][0] ||
+        !(parse_buffer[ecpri + 1] == 8'd0 || parse_buffer[ecpri + 1] == 8'd2)) begin
+      parse_fault = "unsupported common header";
+      return;
+    end
+    if (parse_buffer[ecpri + 7] != 8'h80) begin
+      parse_fault = "fragment";
+      return;
+    end
+    parsed_plane     = parse_buffer[ecpri + 1] == 8'd2;
+    parsed_payload   = buffer16(ecpri + 2);
+    parsed_eaxc      = buffer16(ecpri + 4);
+    parsed_seq_id    = parse_buffer[ecpri + 6];
+    message_end      = ecpri + 4 + int'(parsed_payload);
+    parsed_length    = message_end;
+
+    // Application header
+    numerology       = config_value(32'(REG_NUMEROLOGY));
+    parsed_direction = parse_buffer[application][7];
+    parsed_frame_id  = parse_buffer[application + 1];
+    parsed_subframe  = parse_buffer[application + 2][7:4];
+    parsed_slot      = {parse_buffer[application + 2][3:0], parse_buffer[application + 3][7:6]};
+    parsed_symbol    = parse_buffer[application + 3][5:0];
+    if (parse_buffer[application][6:4] != 3'd1 || (!parsed_plane && !parsed_direction)) begin
+      parse_fault = "unsupported application header";
+      return;
+    end
+    if (parsed_subframe > 4'd9 || parsed_symbol > 6'd13 ||
+        int'(parsed_slot) >= (numerology[0] ? 2 : 1)) begin
+      parse_fault = "field out of range";
+      return;
+    end
+    if (message_end > 1518 || message_end > parse_length - 4 ||
+        (message_end != parse_length - 4 && !(message_end < 60 && parse_length == 64))) begin
+      parse_fault = $sformatf("payload size %0d in a frame of %0d bytes", parsed_payload,
+                              parse_length);
+      return;
+    end
+
+    // Sections
+    uplane_comp = config_value(32'(REG_UPLANE_COMP));
+    if (parsed_plane) begin
+      if (!(parse_buffer[application + 5] == 8'd1 || parse_buffer[application + 5] == 8'd3)) begin
+        parse_fault = "section type";
+        return;
+      end
+      section_bytes = parse_buffer[application + 5] == 8'd1 ? 8 : 12;
+      section       = application + section_bytes;
+    end else begin
+      section = application + 4;
+    end
+    while (section < message_end) begin
+      if (parsed_sections == 256) begin
+        parse_fault = "more than 255 sections";
+        return;
+      end
+      parsed_section_id[parsed_sections] = {parse_buffer[section], parse_buffer[section + 1][7:4]};
+      parsed_start_prb[parsed_sections]  = {parse_buffer[section + 1][1:0], parse_buffer[section + 2]};
+      parsed_num_prb[parsed_sections]    = parse_buffer[section + 3];
+      parsed_offset[parsed_sections]     = section;
+      if (parse_buffer[section + 3] == 8'd0) begin
+        parse_fault = "numPrb of 0";
+        return;
+      end
+      if (parsed_plane) begin
+        if (parse_buffer[section + 6][7]) begin
+          parse_fault = "section extension";
+          return;
+        end
+      end else begin
+        compression   = uplane_comp[8] ? parse_buffer[section + 4] : uplane_comp[7:0];
+        iq_width      = compression[7:4] == 4'd0 ? 16 : int'(compression[7:4]);
+        if (compression[3:0] > 4'd1) begin
+          parse_fault = "compression method";
+          return;
+        end
+        section_bytes = 4 + (uplane_comp[8] ? 2 : 0) +
+                        int'(parse_buffer[section + 3]) * (3 * iq_width + int'(compression[3:0]));
+      end
+      parsed_size[parsed_sections] = section_bytes;
+      section += section_bytes;
+      parsed_sections++;
+    end
+    if (section != message_end) begin
+      parse_fault = "sections overrun the payload";
+      return;
+    end
+    if (parsed_plane && int'(parse_buffer[application + 4]) != parsed_sections) begin
+      parse_fault = "numberOfSections";
+      return;
+    end
+  endtask
+
+  // ==========================================================================
+  // Header histories, as sent and as captured
+  // ==========================================================================
+
+  // The ingress history holds one record per section of every DU frame, the
+  // egress history of a port one record per copy seen on its wire. Only the
+  // last 64 of each are kept, in entry r mod 64 as the device keeps them.
+  bit           history_on = 1'b0;
+  int           history_list [$];
+  int unsigned  ingress_records = 0;
+  logic [95:0]  ingress_ring [64];
+  logic [95:0]  egress_ring  [NUM_PORTS][64];
+  string        egress_fault [NUM_PORTS][64];
+
+  int           message_plane     [$];
+  int           message_direction [$];
+  int           message_eaxc      [$];
+  int           message_time      [$];     // frame id, subframe, slot and symbol
+  int           message_sections  [$];
+  int           message_item      [$];     // stream item of the frame
+  int           message_first     [$];     // first of its sections below
+  int           section_offset    [$];     // in the frame
+  int           section_size      [$];
+
+  task automatic read_history_list();
+    int         value;
+    int         digits;
+    logic [7:0] character;
+    value  = 0;
+    digits = 0;
+    for (int i = 0; i <= history_arg.len(); i++) begin
+      character = (i < history_arg.len()) ? history_arg[i] : 8'h2C;
+      if (character == 8'h2C) begin
+        if (digits == 0 || value > NUM_PORTS)
+          $fatal(1, "tb_top: +histories=%s: give history numbers 0 to %0d", history_arg, NUM_PORTS);
+        history_list.push_back(value);
+        value  = 0;
+        digits = 0;
+      end else if (character >= CH_ZERO && character <= CH_NINE) begin
+        value = value * 10 + int'(character - CH_ZERO);
+        digits++;
+      end else begin
+        $fatal(1, "tb_top: +histories=%s: give history numbers 0 to %0d", history_arg, NUM_PORTS);
+      end
+    end
+  endtask
+
+  // The parser count in an ingress record restarts at a du_rx reset, and a
+  // frame cut by a DU loss leaves an unknown number of records, so both make
+  // the ingress history unpredictable here.
+  task automatic predict_ingress();
+    for (int i = 0; i < item_kind.size(); i++) begin
+      if (item_kind[i] == IT_LOSS || (item_kind[i] == IT_RESET && item_domain[i] == DOMAIN_DU))
+        $fatal(1, "tb_top: the history check needs a stream without DU loss or du reset");
+      if (item_kind[i] != IT_FRAME)
+        continue;
+      if (item_error[i] >= 0)
+        $fatal(1, "tb_top: the history check needs a stream without RX_ER");
+      for (int k = 0; k < item_length[i]; k++)
+        parse_buffer[k] = frame_bytes[item_offset[i] + k];
+      parse_length = item_length[i];
+      parse_frame();
+      if (parse_fault == "" && !parsed_fcs_good)
+        parse_fault = "bad FCS";
+      if (parse_fault != "")
+        $fatal(1, "tb_top: the history check needs well-formed frames, frame at %.1f ns: %s",
+               item_time[i], parse_fault);
+
+      message_plane.push_back(int'(parsed_plane));
+      message_direction.push_back(int'(parsed_direction));
+      message_eaxc.push_back(int'(parsed_eaxc));
+      message_time.push_back(int'({parsed_frame_id, parsed_subframe, parsed_slot, parsed_symbol}));
+      message_sections.push_back(parsed_sections);
+      message_item.push_back(i);
+      message_first.push_back(section_offset.size());
+      for (int s = 0; s < parsed_sections; s++) begin
+        section_offset.push_back(parsed_offset[s]);
+        section_size.push_back(parsed_size[s]);
+      end
+      for (int s = 0; s < parsed_sections; s++) begin
+        ingress_ring[ingress_records % 64] = {24'd0, 8'(ingress_records), parsed_plane, parsed_eaxc,
+                                              parsed_seq_id, parsed_subframe, parsed_slot[0],
+                                              parsed_symbol[3:0], parsed_section_id[s],
+                                              parsed_start_prb[s], parsed_num_prb[s]};
+        ingress_records++;
+      end
+    end
+  endtask
+
+  // A copy comes from a DU message when the message has the same header
+  // fields and holds each section of the copy byte for byte
+  function automatic bit copy_from(input int port, input int message);
+    int  item;
+    int  base;
+    bit  same;
+    bit  found_section;
+    if (message_plane[message] != int'(parsed_plane) ||
+        message_direction[message] != int'(parsed_direction) ||
+        message_time[message] != int'({parsed_frame_id, parsed_subframe, parsed_slot, parsed_symbol}) ||
+        egress_eaxc(port, 16'(message_eaxc[message])) != int'(parsed_eaxc))
+      return 1'b0;
+    item = message_item[message];
+    for (int k = 0; k < parsed_sections; k++) begin
+      found_section = 1'b0;
+      for (int s = message_first[message]; s < message_first[message] + message_sections[message]; s++)
+        if (section_size[s] == parsed_size[k]) begin
+          base = item_offset[item] + section_offset[s];
+          same = 1'b1;
+          for (int j = 0; j < parsed_size[k]; j++)
+            if (frame_bytes[base + j] != parse_buffer[parsed_offset[k] + j])
+              same = 1'b0;
+          if (same)
+            found_section = 1'b1;
+        end
+      if (!found_section)
+        return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // Record of a copy from its own bytes. Whether it is partial comes from
+  // the DU message it was made from: fewer sections than that message.
+  task automatic note_egress(input int port, input int record);
+    int          source_sections;
+    int          found;
+    bit          partial;
+    logic [1:0]  timing_class;
+    logic [95:0] entry;
+
+    egress_fault[port][record % 64] = "";
+    egress_ring[port][record % 64]  = '0;
+    parse_frame();
+    if (parse_fault != "") begin
+      egress_fault[port][record % 64] = {"copy not parsed: ", parse_fault};
+      return;
+    end
+
+    found         = 0;
+    source_sections = 0;
+    for (int m = 0; m < message_plane.size(); m++)
+      if (copy_from(port, m)) begin
+        if (found > 0 && message_sections[m] != source_sections) begin
+          egress_fault[port][record % 64] = "copy found DU messages of different section counts";
+          return;
+        end
+        source_sections = message_sections[m];
+        found++;
+      end
+    if (found == 0) begin
+      egress_fault[port][record % 64] = "copy found no DU message";
+      return;
+    end
+    partial = parsed_sections < source_sections;
+
+    timing_class = !parsed_plane ? 2'd2 : parsed_direction ? 2'd0 : 2'd1;
+    entry = {parsed_eaxc, parsed_seq_id, parsed_frame_id, parsed_subframe, parsed_slot,
+             parsed_symbol, parsed_section_id[0], parsed_start_prb[0], parsed_num_prb[0],
+             11'(partial ? parsed_length : parse_length - 4), timing_class, parsed_plane,
+             partial, parsed_vlan,
+             !parsed_fcs_good, 1'b0};
+    egress_ring[port][record % 64] = entry;
+  endtask
+
+  // ==========================================================================
   // RU ports
   // ==========================================================================
 
@@ -990,6 +1358,12 @@ module tb_top;
           for (int i = 8; i < length; i++)
             $fwrite(capture_fd, "%02x", bytes[i]);
           $fwrite(capture_fd, "\n");
+          if (history_on) begin
+            for (int i = 8; i < length; i++)
+              parse_buffer[i - 8] = bytes[i];
+            parse_length = length - 8;
+            note_egress(p, port_frames[p]);
+          end
           port_frames[p]++;
           port_busy[p] = 1'b0;
           idle = 0;
@@ -1030,6 +1404,628 @@ module tb_top;
   endtask
 
   // ==========================================================================
+  // Register port: single accesses
+  // ==========================================================================
+
+  real read_from;
+  real read_to;
+
+  task automatic spi_write(input int address, input logic [31:0] value);
+    logic [31:0] ignored;
+    spi_select();
+    spi_shift(32'h02, 8, ignored);
+    spi_shift(32'(address), 16, ignored);
+    spi_shift(value, 32, ignored);
+    spi_deselect();
+  endtask
+
+  // The value is sampled during the dummy clocks, between read_from and read_to
+  task automatic spi_read_timed(input int address, output logic [31:0] value);
+    logic [31:0] ignored;
+    spi_select();
+    spi_shift(32'h03, 8, ignored);
+    spi_shift(32'(address), 16, ignored);
+    read_from = $realtime;
+    spi_shift(32'h0, 16, ignored);
+    read_to = $realtime;
+    spi_shift(32'h0, 32, value);
+    spi_deselect();
+  endtask
+
+  task automatic expect_bits(input string what, input logic [31:0] value, input logic [31:0] mask,
+                             input logic [31:0] wanted);
+    if ((value & mask) !== (wanted & mask))
+      report_error($sformatf("%s reads %08h, expected %08h under mask %08h", what, value,
+                             wanted & mask, mask));
+  endtask
+
+  task automatic check_read(input string what, input int address, input logic [31:0] mask,
+                             input logic [31:0] wanted);
+    logic [31:0] value;
+    spi_read(address, value);
+    expect_bits(what, value, mask, wanted);
+  endtask
+
+  // ==========================================================================
+  // Header histories: read-back and check
+  // ==========================================================================
+
+  // Names of the record fields under a mask of differing bits
+  function automatic string field_names(input int history, input logic [95:0] mask);
+    string names;
+    names = "";
+    if (history == 0) begin
+      if (|mask[95:72]) names = {names, " zero"};
+      if (|mask[71:64]) names = {names, " parser_count"};
+      if (mask[63])     names = {names, " plane"};
+      if (|mask[62:47]) names = {names, " eaxc"};
+      if (|mask[46:39]) names = {names, " sequence_id"};
+      if (|mask[38:35]) names = {names, " subframe"};
+      if (mask[34])     names = {names, " slot"};
+      if (|mask[33:30]) names = {names, " symbol"};
+      if (|mask[29:18]) names = {names, " section_id"};
+      if (|mask[17:8])  names = {names, " start_prb"};
+      if (|mask[7:0])   names = {names, " num_prb"};
+    end else begin
+      if (|mask[95:80]) names = {names, " eaxc"};
+      if (|mask[79:72]) names = {names, " sequence_id"};
+      if (|mask[71:64]) names = {names, " frame_id"};
+      if (|mask[63:60]) names = {names, " subframe"};
+      if (|mask[59:54]) names = {names, " slot"};
+      if (|mask[53:48]) names = {names, " symbol"};
+      if (|mask[47:36]) names = {names, " section_id"};
+      if (|mask[35:26]) names = {names, " start_prb"};
+      if (|mask[25:18]) names = {names, " num_prb"};
+      if (|mask[17:7])  names = {names, " length"};
+      if (|mask[6:5])   names = {names, " class"};
+      if (mask[4])      names = {names, " plane"};
+      if (mask[3])      names = {names, " partial"};
+      if (mask[2])      names = {names, " vlan"};
+      if (mask[1])      names = {names, " inverted_fcs"};
+      if (mask[0])      names = {names, " underrun"};
+    end
+    return names;
+  endfunction
+
+  task automatic check_histories();
+    int          history;
+    int unsigned records [NUM_PORTS + 1];
+    int unsigned number;
+    int          address;
+    int          failures;
+    int          underrun_address;
+    bit          wrapped;
+    logic [31:0] value;
+    logic [95:0] record;
+    logic [95:0] ignore;
+    logic [95:0] difference;
+    logic [95:0] seen;
+    bit          number_differs;
+    string       fault;
+
+    records[0] = ingress_records;
+    for (int p = 0; p < NUM_PORTS; p++)
+      records[p + 1] = port_frames[p];
+    spi_read_burst(REG_HIST_COUNT, NUM_PORTS + 1);
+    if (plant == "history_count")
+      read_value[REG_HIST_COUNT + 16'(history_list[0])] ^= 32'd1;
+    for (int h = 0; h <= NUM_PORTS; h++)
+      if (read_value[REG_HIST_COUNT + 16'(h)] !== records[h])
+        report_error($sformatf("HIST_COUNT[%0d] reads %0d, %0d records were sent", h,
+                               read_value[REG_HIST_COUNT + 16'(h)], records[h]));
+
+    wrapped = 1'b0;
+    foreach (history_list[i]) begin
+      history = history_list[i];
+      address = 32'(REG_HIST_BASE) + 256 * history;
+      spi_read_burst(address, 256);
+      if (plant == "history_record" && i == 0)
+        read_value[address + 4 * 3] ^= 32'h40;
+      if (plant == "history_data" && i == history_list.size() - 1)
+        read_value[address + 4 * 3 + 3] ^= 32'h8;
+
+      // Each port's underrun counter, read back at the end, says whether its
+      // copies may carry the underrun bit
+      ignore = '0;
+      if (history > 0) begin
+        underrun_address = 32'(REG_PORT_BASE) + 32'(REG_PORT_STRIDE) * (history - 1) +
+                           32'(PR_COUNTERS) + TXC_UNDERRUN;
+        if (!wanted[underrun_address] || read_value[underrun_address] != 0)
+          ignore[0] = 1'b1;
+      end
+
+      failures       = 0;
+      difference     = '0;
+      number_differs = 1'b0;
+      for (int e = 0; e < 64; e++) begin
+        // Never written: record 0 with no data, which the validity rule rejects
+        number = 0;
+        record = '0;
+        fault  = "";
+        if (records[history] > e) begin
+          number = e + 64 * ((records[history] - 1 - e) / 64);
+          if (history == 0) begin
+            record = ingress_ring[e];
+          end else begin
+            record = egress_ring[history - 1][e];
+            fault  = egress_fault[history - 1][e];
+          end
+        end
+        if (fault != "") begin
+          report_error($sformatf("history %0d record %0d: %s", history, number, fault));
+          failures++;
+          continue;
+        end
+        seen = {read_value[address + 4 * e + 1], read_value[address + 4 * e + 2],
+                read_value[address + 4 * e + 3]};
+        if (read_value[address + 4 * e] !== number || ((seen ^ record) & ~ignore) != '0) begin
+          failures++;
+          difference = difference | ((seen ^ record) & ~ignore);
+          if (read_value[address + 4 * e] !== number)
+            number_differs = 1'b1;
+          if (failures <= 4)
+            report_error($sformatf("history %0d entry %0d reads record %0d %08h %08h %08h, expected record %0d %08h %08h %08h",
+                                   history, e, read_value[address + 4 * e],
+                                   read_value[address + 4 * e + 1], read_value[address + 4 * e + 2],
+                                   read_value[address + 4 * e + 3], number, record[95:64],
+                                   record[63:32], record[31:0]));
+          else
+            errors++;
+        end
+      end
+      if (records[history] > 64)
+        wrapped = 1'b1;
+      fault = "";
+      if (number_differs)
+        fault = " in the record number";
+      if (difference != '0)
+        fault = {fault, " in fields", field_names(history, difference)};
+      $display("tb_top: history %0d: %0d records, 64 entries read, %0d differ%s", history,
+               records[history], failures, fault);
+    end
+    if (!wrapped)
+      report_error("no history read here holds more than 64 records, so the wrap is unchecked");
+  endtask
+
+  // ==========================================================================
+  // MDIO: one PHY model on each bus
+  // ==========================================================================
+
+  // Bus 0 is the DU PHY's, bus 1 that of RU ports 0 to 4, bus 2 that of RU
+  // ports 5 to 9. A model answers every PHY address from its own register
+  // array. It drives read data phy_read_delay after the rising MDC edge.
+  logic [2:0]  phy_drive  = '0;
+  logic [2:0]  phy_out    = '1;
+  logic [2:0]  plant_mdio = '0;
+  logic [2:0]  plant_mdc  = '0;
+  wire  [2:0]  mdc_pin    = {ru_mdc[1], ru_mdc[0], du_mdc} ^ plant_mdc;
+  wire  [2:0]  seen_mdio  = {ru_mdio[1], ru_mdio[0], du_mdio} ^ plant_mdio;
+  real         phy_read_delay = 250.0;
+
+  assign du_mdio    = phy_drive[0] ? phy_out[0] : 1'bz;
+  assign ru_mdio[0] = phy_drive[1] ? phy_out[1] : 1'bz;
+  assign ru_mdio[1] = phy_drive[2] ? phy_out[2] : 1'bz;
+
+  logic [15:0] phy_registers   [3][1024];   // {PHY address, register}
+  int          mdio_frames     [3];
+  int          mdc_edges       [3];
+  logic [31:0] mdio_bits       [3];         // start to data of the last frame
+  int          mdio_preamble   [3];
+  real         mdio_first_edge [3];
+  real         mdio_last_edge  [3];
+  int          mdio_plant_bit  = -1;        // frame bit whose sample is flipped
+
+  for (genvar b = 0; b < 3; b++) begin : phy
+    int          position    = -1;          // bits after the preamble, -1 inside it
+    int          ones        = 0;
+    logic [31:0] bits        = '0;
+    logic [15:0] answer      = '0;
+    bit          reading     = 1'b0;
+    bit          sample;
+    real         rise_time   = -1.0e9;
+    real         fall_time   = -1.0e9;
+    real         change_time = -1.0e9;
+    real         frame_start = 0.0;
+
+    initial begin
+      mdio_frames[b] = 0;
+      mdc_edges[b]   = 0;
+      for (int i = 0; i < 1024; i++)
+        phy_registers[b][i] = 16'(i * 7 + b);
+    end
+
+    // Setup and hold of 10 ns around the rising edge, while the master drives
+    always @(seen_mdio[b]) begin
+      if (armed && !phy_drive[b] && $realtime - rise_time < 10.0)
+        report_error($sformatf("MDIO bus %0d changed %.1f ns after a rising MDC edge", b,
+                               $realtime - rise_time));
+      change_time = $realtime;
+    end
+
+    always @(negedge mdc_pin[b]) begin
+      if (armed && $realtime - rise_time < 160.0)
+        report_error($sformatf("MDC bus %0d high for %.1f ns", b, $realtime - rise_time));
+      fall_time = $realtime;
+    end
+
+    always @(posedge mdc_pin[b]) begin
+      if (armed) begin
+        mdc_edges[b]++;
+        if ($realtime - fall_time < 160.0)
+          report_error($sformatf("MDC bus %0d low for %.1f ns", b, $realtime - fall_time));
+        if ($realtime - rise_time < 399.9)
+          report_error($sformatf("MDC bus %0d period of %.1f ns", b, $realtime - rise_time));
+        if (!phy_drive[b] && $realtime - change_time < 10.0)
+          report_error($sformatf("MDIO bus %0d changed %.1f ns before a rising MDC edge", b,
+                                 $realtime - change_time));
+        if (has_unknown(seen_mdio[b]))
+          $fatal(1, "tb_top: MDIO bus %0d unknown at a rising MDC edge at %.1f ns", b, $realtime);
+      end
+      rise_time = $realtime;
+      sample    = seen_mdio[b];
+      if (b == 0 && mdio_frames[0] == 0 && position + 1 == mdio_plant_bit)
+        sample = !sample;
+      if (b == 0 && mdio_frames[0] == 0 && position < 0 && ones == 20 && plant == "mdio_preamble")
+        sample = 1'b0;
+      if (b == 0 && plant == "mdio_deaf")
+        sample = 1'b1;
+
+      if (position < 0) begin
+        if (sample) begin
+          if (ones == 0)
+            frame_start = $realtime;
+          ones++;
+        end else begin
+          mdio_preamble[b] = ones;
+          ones     = 0;
+          bits     = '0;
+          position = 1;
+          reading  = 1'b0;
+        end
+      end else begin
+        bits = {bits[30:0], sample};
+        position++;
+        if (position == 14) begin
+          reading = bits[11:10] == 2'b10;
+          answer  = phy_registers[b][bits[9:0]];
+          if (plant == "mdio_read_data" && b == 0)
+            answer ^= 16'h0100;
+        end
+
+        // Turnaround low, then data, each after the edge. The line is let go
+        // after the last data bit.
+        if (reading && position == 15) begin
+          phy_out[b]   <= #(phy_read_delay) 1'b0;
+          phy_drive[b] <= #(phy_read_delay) 1'b1;
+        end else if (reading && position >= 16 && position <= 31) begin
+          phy_out[b]   <= #(phy_read_delay) answer[31 - position];
+        end else if (reading && position == 32) begin
+          phy_drive[b] <= #(phy_read_delay) 1'b0;
+          phy_out[b]   <= #(phy_read_delay) 1'b1;
+        end
+
+        if (position == 32) begin
+          if (bits[29:28] == 2'b01 && bits[17:16] == 2'b10)
+            phy_registers[b][bits[27:18]] = bits[15:0];
+          mdio_bits[b]       = bits;
+          mdio_first_edge[b] = frame_start;
+          mdio_last_edge[b]  = $realtime;
+          mdio_frames[b]++;
+          position = -1;
+        end
+      end
+    end
+
+    // A glitch just after a rising edge, which the hold check must see, and
+    // a short MDC pulse in a low phase
+    initial begin
+      #1;
+      if (b == 0 && plant == "mdio_glitch") begin
+        wait (mdc_edges[0] == 40);
+        #2 plant_mdio[0] = 1'b1;
+        #4 plant_mdio[0] = 1'b0;
+      end else if (b == 0 && plant == "mdc_glitch") begin
+        wait (mdc_edges[0] == 40);
+        @(negedge mdc_pin[0]);
+        #100 plant_mdc[0] = 1'b1;
+        #50  plant_mdc[0] = 1'b0;
+      end
+    end
+  end
+
+  // One frame through MDIO_CMD, with the busy flag polled until it clears.
+  // With try_second, a second command written while busy must be ignored.
+  task automatic mdio_frame(input int bus, input bit read, input int phy_address,
+                            input int register_address, input logic [15:0] data,
+                            input bit try_second);
+    logic [31:0] command;
+    logic [31:0] value;
+    int          frames_before;
+    real         t_command;
+    real         limit;
+    string       frame;
+
+    command       = {15'd0, read, 3'd0, 5'(phy_address), 3'd0, 5'(register_address)};
+    frames_before = mdio_frames[bus];
+    if (read)
+      frame = $sformatf("MDIO bus %0d read of PHY %0d register %0d", bus, phy_address,
+                        register_address);
+    else
+      frame = $sformatf("MDIO bus %0d write of PHY %0d register %0d", bus, phy_address,
+                        register_address);
+
+    spi_write(32'(REG_MDIO_CMD) + 2 * bus, command);
+    t_command = $realtime - 2.0 * spi_half_ns;
+    if (plant == "mdio_early_command")
+      t_command -= 1000.0;
+    if (plant == "mdio_late_command")
+      t_command += 1000.0;
+
+    spi_read_timed(32'(REG_MDIO_CMD) + 2 * bus, value);
+    if (plant == "mdio_busy" && bus == 0 && frames_before == 0)
+      value[31] = 1'b0;
+    expect_bits({frame, ": MDIO_CMD while busy"}, value, 32'h8001_1F1F, {1'b1, command[30:0]});
+    spi_read(32'(REG_MDIO_DATA) + 2 * bus, value);
+    expect_bits({frame, ": MDIO_DATA while busy"}, value, read ? 32'h8000_0000 : 32'h8000_FFFF,
+                {16'h8000, data});
+
+    if (try_second) begin
+      spi_write(32'(REG_MDIO_CMD) + 2 * bus,
+                {15'd0, !read, 3'd0, 5'(phy_address + 1), 3'd0, 5'd31});
+      check_read({frame, ": MDIO_CMD after a command written while busy"},
+                  32'(REG_MDIO_CMD) + 2 * bus, 32'h8001_1F1F, {1'b1, command[30:0]});
+    end
+
+    // Busy must hold until the frame is over and clear within 64 MDC periods
+    // plus one of start-up
+    limit = t_command + 60_000.0;
+    forever begin
+      spi_read_timed(32'(REG_MDIO_CMD) + 2 * bus, value);
+      if (!value[31])
+        break;
+      if (read_from > t_command + 26_400.0) begin
+        report_error($sformatf("%s: busy still set %.1f us after the command", frame,
+                               (read_from - t_command) / 1000.0));
+        if ($realtime > limit)
+          return;
+      end
+    end
+    if (mdio_frames[bus] != frames_before + 1) begin
+      report_error($sformatf("%s: busy clear after %.1f us, but the PHY saw %0d frames", frame,
+                             (read_to - t_command) / 1000.0, mdio_frames[bus] - frames_before));
+      return;
+    end
+    expect_bits({frame, ": MDIO_CMD after the frame"}, value, 32'h8001_1F1F, {1'b0, command[30:0]});
+    if (mdio_first_edge[bus] < t_command)
+      report_error($sformatf("%s: frame began before the command", frame));
+    if (mdio_last_edge[bus] > t_command + 26_000.0)
+      report_error($sformatf("%s: last bit %.1f us after the command", frame,
+                             (mdio_last_edge[bus] - t_command) / 1000.0));
+
+    // Frame bits as the PHY saw them
+    if (mdio_preamble[bus] < 32)
+      report_error($sformatf("%s: preamble of %0d bits", frame, mdio_preamble[bus]));
+    if (mdio_bits[bus][31:30] != 2'b01)
+      report_error($sformatf("%s: start bits %b", frame, mdio_bits[bus][31:30]));
+    if (mdio_bits[bus][29:28] != (read ? 2'b10 : 2'b01))
+      report_error($sformatf("%s: opcode %b", frame, mdio_bits[bus][29:28]));
+    if (mdio_bits[bus][27:23] != 5'(phy_address))
+      report_error($sformatf("%s: PHY address %0d", frame, mdio_bits[bus][27:23]));
+    if (mdio_bits[bus][22:18] != 5'(register_address))
+      report_error($sformatf("%s: register address %0d", frame, mdio_bits[bus][22:18]));
+    if (mdio_bits[bus][17:16] != 2'b10)
+      report_error($sformatf("%s: turnaround %b", frame, mdio_bits[bus][17:16]));
+    if (!read && mdio_bits[bus][15:0] != data)
+      report_error($sformatf("%s: data %04h, MDIO_DATA held %04h", frame, mdio_bits[bus][15:0], data));
+    if (read)
+      check_read({frame, ": MDIO_DATA"}, 32'(REG_MDIO_DATA) + 2 * bus, 32'h8000_FFFF, {16'h0000, data});
+  endtask
+
+  task automatic mdio_checks();
+    int          phy_address;
+    int          write_register;
+    int          read_register;
+    logic [15:0] data;
+    logic [15:0] stored;
+
+    for (int bus = 0; bus < 3; bus++) begin
+      phy_address    = 1 + 6 * bus;
+      write_register = 4 + bus;
+      read_register  = 16 + bus;
+      data           = 16'h3C5A ^ 16'(bus << 12);
+      stored         = 16'hA5C0 | 16'(bus);
+      phy_registers[bus][{5'(phy_address), 5'(read_register)}] = stored;
+
+      spi_write(32'(REG_MDIO_DATA) + 2 * bus, {16'hFFFF, data});
+      check_read($sformatf("MDIO_DATA of bus %0d", bus), 32'(REG_MDIO_DATA) + 2 * bus,
+                  32'hFFFF_FFFF, {16'h0000, data});
+      mdio_frame(bus, 1'b0, phy_address, write_register, data, 1'b1);
+      mdio_frame(bus, 1'b1, phy_address, read_register, stored, 1'b0);
+      mdio_frame(bus, 1'b1, phy_address, write_register, data, 1'b0);
+    end
+    for (int bus = 0; bus < 3; bus++)
+      if (mdio_frames[bus] != 3)
+        report_error($sformatf("MDIO bus %0d carried %0d frames, 3 were commanded", bus,
+                               mdio_frames[bus]));
+    $display("tb_top: MDIO frames on the DU, left and right buses: %0d %0d %0d", mdio_frames[0],
+             mdio_frames[1], mdio_frames[2]);
+  endtask
+
+  // ==========================================================================
+  // PHY control, interrupt status and mask, IRQ_N
+  // ==========================================================================
+
+  logic [2:0] plant_phy_reset = '0;
+  logic       plant_irq       = 1'b0;
+  wire  [2:0] seen_phy_reset_n = {ru_phy_rst_n[1], ru_phy_rst_n[0], du_phy_rst_n} ^ plant_phy_reset;
+  wire        seen_irq_n       = irq_n ^ plant_irq;
+  int         irq_assertions   = 0;
+  bit         phy_reset_moved  = 1'b0;
+
+  always @(negedge seen_irq_n)
+    if (armed)
+      irq_assertions++;
+
+  always @(seen_phy_reset_n)
+    if (armed && seen_phy_reset_n != 3'b111)
+      phy_reset_moved = 1'b1;
+
+  task automatic expect_pins(input string step, input logic [2:0] reset_n, input logic irq_level);
+    #300;
+    if (seen_phy_reset_n !== reset_n)
+      report_error($sformatf("%s: PHY reset pins (right, left, DU) %b, expected %b", step,
+                             seen_phy_reset_n, reset_n));
+    if (seen_irq_n !== irq_level)
+      report_error($sformatf("%s: IRQ_N %b, expected %b", step, seen_irq_n, irq_level));
+  endtask
+
+  task automatic irq_checks();
+    int assertions_before;
+
+    assertions_before = irq_assertions;
+    if (plant == "irq_n")
+      plant_irq = 1'b1;
+    if (plant == "phy_reset_pin")
+      plant_phy_reset[2] = 1'b1;
+
+    // PHY resets: three RW bits, interrupt bits read only
+    expect_pins("after power-on", 3'b111, 1'b1);
+    check_read("PHY_CONTROL after power-on", REG_PHY_CONTROL, 32'hFFFF_FFFF, 32'h0);
+    spi_write(REG_PHY_CONTROL, 32'h0000_0705);
+    expect_pins("PHY_CONTROL 005", 3'b010, 1'b1);
+    check_read("PHY_CONTROL written 705", REG_PHY_CONTROL, 32'hFFFF_FFFF, 32'h005);
+    spi_write(REG_PHY_CONTROL, 32'h0000_0002);
+    expect_pins("PHY_CONTROL 002", 3'b101, 1'b1);
+    check_read("PHY_CONTROL written 002", REG_PHY_CONTROL, 32'hFFFF_FFFF, 32'h002);
+    spi_write(REG_PHY_CONTROL, 32'h0);
+    expect_pins("PHY_CONTROL 000", 3'b111, 1'b1);
+
+    // TIME_NEED_SEC is latched from the tx reset at power-on. Every bit is
+    // then cleared by a write of ones.
+    check_read("IRQ_MASK after power-on", REG_IRQ_MASK, 32'hFFFF_FFFF, 32'h0);
+    check_read("IRQ_STATUS after configuration", REG_IRQ_STATUS, 32'hFFFF_FF79, 32'h1);
+    spi_write(REG_IRQ_STATUS, 32'h7F);
+    check_read("IRQ_STATUS after writing 7f", REG_IRQ_STATUS, 32'hFFFF_FFFF, 32'h0);
+
+    // DU PHY interrupt: latched, masked, unmasked, then cleared
+    du_phy_int_n = 1'b0;
+    expect_pins("DU PHY interrupt, mask 0", 3'b111, 1'b1);
+    check_read("PHY_CONTROL with the DU PHY interrupt", REG_PHY_CONTROL, 32'hFFFF_FFFF, 32'h100);
+    check_read("IRQ_STATUS with the DU PHY interrupt", REG_IRQ_STATUS, 32'hFFFF_FFFF, 32'h10);
+    spi_write(REG_IRQ_MASK, 32'hFF);
+    expect_pins("DU PHY interrupt, mask 7f", 3'b111, 1'b0);
+    check_read("IRQ_MASK written ff", REG_IRQ_MASK, 32'hFFFF_FFFF, 32'h7F);
+    spi_write(REG_IRQ_MASK, 32'h60);
+    expect_pins("DU PHY interrupt, mask 60", 3'b111, 1'b1);
+    du_phy_int_n = 1'b1;
+    check_read("PHY_CONTROL after the DU PHY interrupt", REG_PHY_CONTROL, 32'hFFFF_FFFF, 32'h0);
+    spi_write(REG_IRQ_MASK, 32'h10);
+    expect_pins("DU PHY interrupt gone, mask 10", 3'b111, 1'b0);
+    spi_write(REG_IRQ_STATUS, plant == "irq_write" ? 32'h10 : 32'h00);
+    expect_pins("IRQ_STATUS written 00", 3'b111, 1'b0);
+    check_read("IRQ_STATUS written 00", REG_IRQ_STATUS, 32'hFFFF_FFFF, 32'h10);
+    spi_write(REG_IRQ_STATUS, 32'h6F);
+    expect_pins("IRQ_STATUS written 6f", 3'b111, 1'b0);
+    check_read("IRQ_STATUS written 6f", REG_IRQ_STATUS, 32'hFFFF_FFFF, 32'h10);
+    spi_write(REG_IRQ_STATUS, 32'h10);
+    expect_pins("IRQ_STATUS written 10", 3'b111, 1'b1);
+    check_read("IRQ_STATUS written 10", REG_IRQ_STATUS, 32'hFFFF_FFFF, 32'h0);
+
+    // RU PHY interrupts, left unmasked and right masked
+    spi_write(REG_IRQ_MASK, 32'h20);
+    ru_phy_int_n[1] = 1'b0;
+    expect_pins("right PHY interrupt, mask 20", 3'b111, 1'b1);
+    check_read("IRQ_STATUS with the right PHY interrupt", REG_IRQ_STATUS, 32'hFFFF_FFFF, 32'h40);
+    ru_phy_int_n[0] = 1'b0;
+    expect_pins("left PHY interrupt, mask 20", 3'b111, 1'b0);
+    check_read("PHY_CONTROL with both RU PHY interrupts", REG_PHY_CONTROL, 32'hFFFF_FFFF, 32'h600);
+    ru_phy_int_n = 2'b11;
+    spi_write(REG_IRQ_STATUS, 32'h20);
+    expect_pins("IRQ_STATUS written 20", 3'b111, 1'b1);
+    check_read("IRQ_STATUS written 20", REG_IRQ_STATUS, 32'hFFFF_FFFF, 32'h40);
+    spi_write(REG_IRQ_STATUS, 32'h40);
+    spi_write(REG_IRQ_MASK, 32'h0);
+    check_read("IRQ_STATUS written 40", REG_IRQ_STATUS, 32'hFFFF_FFFF, 32'h0);
+    check_read("IRQ_MASK written 0", REG_IRQ_MASK, 32'hFFFF_FFFF, 32'h0);
+
+    if (irq_assertions - assertions_before != 3)
+      report_error($sformatf("IRQ_N fell %0d times, 3 unmasked interrupts were raised",
+                             irq_assertions - assertions_before));
+    $display("tb_top: PHY control and interrupts checked, IRQ_N asserted %0d times",
+             irq_assertions - assertions_before);
+  endtask
+
+  // ==========================================================================
+  // Accesses while du_rx is held in reset by a DU loss
+  // ==========================================================================
+
+  // 20 us into the loss du_rx has been in reset for 18 us, and it stays there
+  // until the clock has been back for 100 us. Its counters read DEAD, a clear
+  // written to one is dropped and counted, and dp counters answer.
+  task automatic loss_accesses(input real t_loss);
+    logic [31:0] value;
+    real         limit;
+    int          frames_address;
+
+    frames_address = 32'(REG_RX_COUNTERS) + RXC_FRAMES;
+    wait_until(origin + t_loss + 20_000.0);
+    if (plant == "loss_late") begin
+      spi_read(REG_STATUS, value);
+      while (value[8])
+        spi_read(REG_STATUS, value);
+    end
+    $display("tb_top: accesses %.1f us into the DU loss", ($realtime - origin - t_loss) / 1000.0);
+
+    check_read("STATUS in the DU loss", REG_STATUS, 32'h0000_0104, 32'h0000_0100);
+    check_read("IRQ_STATUS in the DU loss", REG_IRQ_STATUS, 32'h0000_0008, 32'h0000_0008);
+    check_read("DROPPED before the write", REG_DROPPED, 32'hFFFF_FFFF, 32'h0);
+    check_read("rx_frames in the DU loss", frames_address, 32'hFFFF_FFFF, 32'hDEAD_0001);
+    check_read("rx_malformed in the DU loss", 32'(REG_RX_COUNTERS) + RXC_MALFORMED,
+                32'hFFFF_FFFF, 32'hDEAD_0001);
+    spi_read(32'(REG_RX_COUNTERS) + RXC_DUPLICATE, value);
+    if (value[31:16] == 16'hDEAD)
+      report_error($sformatf("rx_duplicate, kept in dp, reads %08h in the DU loss", value));
+    spi_write(frames_address, 32'h0);
+    check_read("DROPPED after a clear of rx_frames", REG_DROPPED, 32'hFFFF_FFFF, 32'h1);
+    if (plant != "dropped_keep")
+      spi_write(REG_DROPPED, 32'h1234_5678);
+    check_read("DROPPED after it was written", REG_DROPPED, 32'hFFFF_FFFF, 32'h0);
+    spi_read(REG_STATUS, value);
+    if (!value[8])
+      report_error("du_rx left its reset before the accesses in the DU loss were over");
+
+    // The first read after the reset ends is answered again
+    limit = $realtime + 300_000.0;
+    while (value[8] && $realtime < limit)
+      spi_read(REG_STATUS, value);
+    if (value[8])
+      report_error("du_rx still in reset 300 us after the DU loss accesses");
+    spi_read(frames_address, value);
+    if (value[31:16] == 16'hDEAD)
+      report_error($sformatf("rx_frames reads %08h after the DU loss reset", value));
+    $display("tb_top: DU loss accesses done, rx_frames %0d after the reset", value);
+  endtask
+
+  // ==========================================================================
+  // Pins that no stream moves
+  // ==========================================================================
+
+  // Streams never write IRQ_MASK, PHY_CONTROL or MDIO_CMD, so without the
+  // options IRQ_N, the PHY resets and MDC must stay quiet for the whole run.
+  task automatic check_quiet_pins();
+    if (!irq_on && irq_assertions != 0)
+      report_error($sformatf("IRQ_N asserted %0d times with IRQ_MASK clear", irq_assertions));
+    if (!irq_on && phy_reset_moved)
+      report_error("a PHY reset pin was asserted, but PHY_CONTROL was never written");
+    if (!mdio_on)
+      for (int bus = 0; bus < 3; bus++)
+        if (mdc_edges[bus] != 0)
+          report_error($sformatf("MDC of bus %0d rose %0d times without an MDIO command", bus,
+                                 mdc_edges[bus]));
+  endtask
+
+
+  // ==========================================================================
   // Read-back
   // ==========================================================================
 
@@ -1063,8 +2059,26 @@ module tb_top;
   // Changes are made a nanosecond after a TXC edge, so that the next edge
   // samples them cleanly.
   task automatic plant_fault();
-    if (plant == "" || plant == "early_access" || plant == "late_select" || plant == "timeout")
+    if (plant == "" || plant == "early_access" || plant == "late_select" || plant == "timeout" ||
+        plant.substr(0, 6) == "history" || plant.substr(0, 3) == "mdio" || plant == "irq_n" ||
+        plant == "irq_write" || plant == "loss_late" || plant == "phy_reset_pin" ||
+        plant == "mdc_glitch" || plant == "dropped_keep")
       return;
+    if (plant == "irq_spurious" || plant == "phy_reset" || plant == "mdc_spurious") begin
+      wait (origin_set);
+      #20_000;
+      $display("tb_top: planting '%s' at %.1f ns", plant, $realtime - origin);
+      if (plant == "irq_spurious") begin
+        plant_irq = 1'b1;
+        #100 plant_irq = 1'b0;
+      end else if (plant == "phy_reset") begin
+        plant_phy_reset[0] = 1'b1;
+        #100 plant_phy_reset[0] = 1'b0;
+      end else begin
+        spi_write(32'(REG_MDIO_CMD), 32'h0000_0101);
+      end
+      return;
+    end
     if (plant == "dead_access") begin
       wait (origin_set);
       plant_dead_access();
@@ -1140,6 +2154,10 @@ module tb_top;
   // Main sequence
   // ==========================================================================
 
+  real loss_at              = -1.0;
+  int  reset_items          = 0;
+  bit  register_checks_done = 1'b0;
+
   initial begin
     if (!$value$plusargs("stream=%s", stream_path))
       $fatal(1, "tb_top: +stream=PATH is required");
@@ -1151,11 +2169,35 @@ module tb_top;
     void'($value$plusargs("ctl_reset=%f", ctl_reset_at));
     void'($value$plusargs("spi_half_ns=%f", spi_half_ns));
     void'($value$plusargs("stop_after=%f", stop_after));
+    void'($value$plusargs("histories=%s", history_arg));
+    mdio_on = $test$plusargs("mdio");
+    irq_on  = $test$plusargs("irq");
     if (plant == "timeout")
       timeout_after = 1000.0;
+    if (plant == "mdio_start")  mdio_plant_bit = 2;
+    if (plant == "mdio_opcode") mdio_plant_bit = 3;
+    if (plant == "mdio_phy")    mdio_plant_bit = 5;
+    if (plant == "mdio_reg")    mdio_plant_bit = 10;
+    if (plant == "mdio_ta")     mdio_plant_bit = 15;
+    if (plant == "mdio_data")   mdio_plant_bit = 20;
+    if (plant == "mdio_late")   phy_read_delay = 390.0;
 
     read_stream(stream_path);
     read_expect(expect_path);
+    if (history_arg != "") begin
+      history_on = 1'b1;
+      read_history_list();
+      predict_ingress();
+      timeout_after += 1_000_000.0 * history_list.size();
+    end
+    for (int i = 0; i < item_kind.size(); i++) begin
+      if (item_kind[i] == IT_LOSS && loss_at < 0.0)
+        loss_at = item_time[i];
+      if (item_kind[i] == IT_RESET)
+        reset_items++;
+    end
+    if ((mdio_on || irq_on || loss_at >= 0.0) && (reset_items > 0 || ctl_reset_at >= 0.0))
+      $fatal(1, "tb_top: the register checks share the SPI port, so they cannot run with reset items");
     capture_fd = $fopen(capture_path, "w");
     if (capture_fd == 0)
       $fatal(1, "tb_top: cannot write %s", capture_path);
@@ -1191,6 +2233,15 @@ module tb_top;
         $fatal(1, "tb_top: simulation time-out %.1f us after the end item",
                timeout_after / 1000.0);
       end
+      begin
+        if (mdio_on)
+          mdio_checks();
+        if (irq_on)
+          irq_checks();
+        if (loss_at >= 0.0 && plant != "dead_access")
+          loss_accesses(loss_at);
+        register_checks_done = 1'b1;
+      end
     join_none
 
     for (int i = 0; i < item_kind.size(); i++) begin
@@ -1203,8 +2254,12 @@ module tb_top;
       $fatal(1, "tb_top: ctl reset at %.1f ns lies after the end item", ctl_reset_at);
 
     wait_until(origin + end_time);
+    wait (register_checks_done);
     wait_ports_idle();
     read_back();
+    if (history_on)
+      check_histories();
+    check_quiet_pins();
 
     for (int domain = 0; domain < 3; domain++)
       if (access_done[domain] && wanted[access_address[domain]] &&

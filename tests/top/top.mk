@@ -71,6 +71,7 @@ fullrate: tb-build
 tb-selftest: tb-build
 	tests/top/selftest.sh $(TB_SIM) $(TB_BUILD)/selftest tests/cases/latency_idle_1522.stream \
 	  tests/cases/full_rate.stream tests/cases/du_loss_midframe.stream
+	tests/top/selftest_regs.sh $(TB_SIM) $(TB_BUILD)/selftest_regs
 
 # ============================================================================
 # Smoke case on the synthesized netlist
