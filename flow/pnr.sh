@@ -14,7 +14,7 @@ mkdir -p "$out"
 status=0
 nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
   --json "$json" --lpf "$lpf" \
-  --placer "${PLACER:-static}" --seed "$seed" \
+  --placer "${PLACER:-static}" --router "${ROUTER:-router1}" --seed "$seed" \
   --report "$out/report.json" --detailed-timing-report \
   --write "$out/routed.json" --textcfg "$out/fh_top.config" \
   --log "$out/nextpnr.log" > /dev/null || status=$?

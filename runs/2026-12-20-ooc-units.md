@@ -69,3 +69,24 @@ after it), and the time base has only 0.14 MHz in hand on seed 1.
 Seeds 2 to 4 for most units, the I/O cells, and the fh_pipe stage added after
 this run (commit after a127a64), which sits between the receive unit and the
 store in the top level only.
+
+## 5. Re-run of the changed units at commit 5b84c67
+
+Three units changed after a127a64: the register port (configuration crossings
+without a hold copy, the write wait, the clock monitor without a reset), the
+transmit port (the hold and idle flags of the soft tx reset) and the receive
+unit (213 sections, a room check of 217 records). They were run again with
+`flow/ooc.sh build/ooc3 1 fh_ctl fh_txport fh_rx`, seed 1, the same clocks.
+
+| Unit | Clock | Target MHz | Fmax at a127a64 | Fmax at 5b84c67 | LUT4 | FF | EBR |
+|---|---|---:|---:|---:|---:|---:|---:|
+| fh_rx | rx_clk | 166 | 173.76 | 176.27 | 1,871 | 1,426 | 4 |
+| | dp_clk | 120 | 177.15 | 195.50 | | | |
+| fh_txport (one port) | clk | 166 | 177.12 | 177.24 | 1,958 | 1,307 | 2 |
+| | dp_clk | 120 | 202.02 | 203.79 | | | |
+| fh_ctl | ctl_clk | 66 | 104.42 | 111.58 | 4,993 | 11,065 | 14 |
+| | tx_clk | 166 | 176.99 | 183.69 | | | |
+
+The register port holds 3,620 fewer flip-flops (14,685 before). Its worst ctl
+path runs from the shadow RAM output to the read-result register (8.96 ns at a
+15.15 ns target).
