@@ -131,8 +131,17 @@ module fh_store
   logic [PORTS-1:0]              engine_busy;
 
   for (genvar p = 0; p < PORTS; p++) begin : g_engine
+    // Each engine registers the reset once, as its transmit port does, so the
+    // two see it in the same cycle and the net stays local
+    /* verilator lint_off PROCASSINIT */
+    logic engine_rst = 1'b1;
+    /* verilator lint_on PROCASSINIT */
+
+    (* keep *) always_ff @(posedge clk)
+      engine_rst <= rst;
+
     fh_read_engine #(.READ_LATENCY(READ_LATENCY), .PF_FREE_W(PF_FREE_W)) u_engine (
-      .clk, .rst, .drain(flush_all), .clear,
+      .clk, .rst(engine_rst), .drain(flush_all), .clear,
       .cp_valid(cp_valid[p]), .cp_ready(cp_ready[p]), .cp_entry(cp_entry[p]),
       .offer(offer[p]), .offer_soon(offer_soon[p]), .bank_soon(bank_soon[p]),
       .req_en(req_en[p]), .req_row(req_row[p]), .ret_data(ret_data[p]),

@@ -44,6 +44,25 @@ module fh_txport
 );
 
   // ==========================================================================
+  // Port copies of the domain resets
+  // ==========================================================================
+
+  // Each port registers both domain resets once, a cycle after the domain, so
+  // the reset nets that gate its ready flags stay inside the port instead of
+  // crossing the die from one synchronizer. keep stops synthesis from merging
+  // the ten copies back into one.
+  /* verilator lint_off PROCASSINIT */
+  logic port_rst    = 1'b1;
+  logic port_dp_rst = 1'b1;
+  /* verilator lint_on PROCASSINIT */
+
+  (* keep *) always_ff @(posedge clk)
+    port_rst <= rst;
+
+  (* keep *) always_ff @(posedge dp_clk)
+    port_dp_rst <= dp_rst;
+
+  // ==========================================================================
   // Port FIFO and copy records
   // ==========================================================================
 
@@ -69,14 +88,14 @@ module fh_txport
   /* verilator lint_off PINCONNECTEMPTY */
   fh_async_fifo #(.WIDTH(72), .DEPTH_LOG2(9)) port_fifo (
     .wr_clk   (dp_clk),
-    .wr_rst   (dp_rst),
+    .wr_rst   (port_dp_rst),
     .wr_en    (pf_write),
     .wr_data  (pf_data),
     .wr_full  (),
     .wr_free  (data_free),
     .wr_ready (data_ready_dp),
     .rd_clk   (clk),
-    .rd_rst   (rst),
+    .rd_rst   (port_rst),
     .rd_en    (word_take),
     .rd_data  (word),
     .rd_empty (word_empty),
@@ -86,14 +105,14 @@ module fh_txport
 
   fh_async_fifo #(.WIDTH(1), .DEPTH_LOG2(4)) record_fifo (
     .wr_clk   (dp_clk),
-    .wr_rst   (dp_rst),
+    .wr_rst   (port_dp_rst),
     .wr_en    (record_write),
     .wr_data  (record_bad_dp),
     .wr_full  (),
     .wr_free  (record_free),
     .wr_ready (record_ready_dp),
     .rd_clk   (clk),
-    .rd_rst   (rst),
+    .rd_rst   (port_rst),
     .rd_en    (record_take),
     .rd_data  (record_bad),
     .rd_empty (record_empty),
@@ -109,7 +128,7 @@ module fh_txport
 
   fh_tx_copy_track copy_track (
     .clk          (dp_clk),
-    .rst          (dp_rst),
+    .rst          (port_dp_rst),
     .ready        (pf_ready),
     .write        (pf_write),
     .data         (pf_data),
@@ -138,7 +157,7 @@ module fh_txport
     .src_commit (remap_commit),
     .src_busy   (remap_busy),
     .dst_clk    (clk),
-    .dst_rst    (rst),
+    .dst_rst    (port_rst),
     .dst_data   (remap_bus),
     .dst_update (remap_write)
   );
@@ -158,7 +177,7 @@ module fh_txport
 
   fh_tx_mac #(.GATE_LEAD_NS(GATE_LEAD_NS)) mac (
     .clk          (clk),
-    .rst          (rst),
+    .rst          (port_rst),
     .fifo_ready   (data_ready_tx && record_ready_tx),
     .fifo_word    (word),
     .fifo_empty   (word_empty),

@@ -461,12 +461,13 @@ module tb_txport;
 
   int gaps[$];
 
-  // Synchronous reset, then the DDR register: idle from the third cycle
+  // The port's reset copy, the synchronous reset, then the DDR register: idle
+  // from the fourth cycle
   bit tx_en_idle_in_reset = 1'b1;
   int reset_cycles = 0;
   always @(posedge tx_clk) begin
     reset_cycles = tx_rst ? reset_cycles + 1 : 0;
-    if (reset_cycles > 2 && rgmii_tx_ctl) tx_en_idle_in_reset = 1'b0;
+    if (reset_cycles > 3 && rgmii_tx_ctl) tx_en_idle_in_reset = 1'b0;
   end
 
   task automatic frame_done(input byte unsigned bytes[$], input logic [23:0] start,
