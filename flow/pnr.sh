@@ -12,8 +12,10 @@ mkdir -p "$out"
 # written its outputs, so the summary and picture are still made and the
 # script then fails.
 status=0
+regions=()
+[ -n "${FLOORPLAN:-}" ] && regions=(--pre-place flow/floorplan.py)
 nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
-  --json "$json" --lpf "$lpf" \
+  --json "$json" --lpf "$lpf" "${regions[@]}" \
   --placer "${PLACER:-static}" --router "${ROUTER:-router1}" --seed "$seed" \
   --report "$out/report.json" --detailed-timing-report \
   --write "$out/routed.json" --textcfg "$out/fh_top.config" \
