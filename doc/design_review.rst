@@ -384,6 +384,33 @@ the RTL with the specification.
        messages as time invalid, which the dp row of section 10 now gives.
        reset_dp_midtraffic passes.
      - reset_dp_midtraffic, dp reset model tests
+   * - D7
+     - INGRESS_EN in CONTROL was held in dp but read by nothing, so a host that
+       cleared it still received traffic.
+     - high
+     - Fixed. Ingress is open only when the store is open and INGRESS_EN is set.
+     - ingress_toggle
+   * - D8
+     - The documents disagreed with the RTL on the header histories: one egress
+       record per section header (the RTL writes one per copy), ingress fields the
+       layout does not hold, and an egress length without the DU's padding.
+     - low
+     - Fixed in the documents, which follow the RTL.
+     - register_port, egress_histories
+   * - D9
+     - While a soft tx reset waits for the MACs, the retimers still drop queued
+       copies whose windows close (``late_queue``), where the model counts every
+       queued copy in ``tx_flushed`` at the request.
+     - low
+     - Open. No stream places a window close inside the wait.
+     - none
+   * - D10
+     - The quasi-static captures of the configuration mirror assume a source to
+       capture delay below one destination period, which no constraint imposes.
+     - medium
+     - The routed delay of every crossing is checked against one period of the
+       faster clock (tools/check_crossings.py, run by make pnr).
+     - check_crossings.py on each routed run
 
 6 Coverage of the rows
 ======================
@@ -427,4 +454,5 @@ pps_glitch                  top-level, CI                  pass
 timebase_pps_glitch         not written
 du_loss_slow_clock          not written, no slow RXC item
 read_far_clock_stopped      not written
+ingress_toggle              not written
 =========================== ============================== =========================

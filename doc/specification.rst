@@ -323,7 +323,10 @@ the following holds:
    the FIFO, where L is the copy's length without FCS and E its number of extents
    (1 for a whole copy).
 
-The cap at L lets a short copy whose status was already final, and which has no
+The MAC counts port FIFO words, not bytes. An extent occupies up to two words
+more than its bytes fill, so the MAC waits for 8 + 5 x E words of a partial copy
+and 8 + 3 x E words of a whole copy, which hold at least 64 + 24 x E bytes. The
+cap at L lets a short copy whose status was already final, and which has no
 trailer, start once it is complete. A copy whose trailer reports a bad frame
 before the copy starts is discarded, counted in ``tx_bad_frame`` and takes no
 sequence ID. The threshold is derived in section 6.5.
