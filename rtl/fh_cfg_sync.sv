@@ -64,6 +64,12 @@ module fh_cfg_sync
   logic             request_sync;
   logic [1:0]       settle;
   logic [WIDTH-1:0] captured = INIT;
+  logic             local_rst = 1'b1;
+
+  // A registered copy of the destination reset keeps the reset net local to
+  // the capture, which sits by its user rather than by the source
+  (* keep *) always_ff @(posedge dst_clk)
+    local_rst <= dst_rst;
 
   fh_sync_bit sync_request (
     .clk (dst_clk),
@@ -76,7 +82,7 @@ module fh_cfg_sync
   // maximum delay of one destination period.
   always_ff @(posedge dst_clk) begin
     dst_update <= 1'b0;
-    if (dst_rst) begin
+    if (local_rst) begin
       settle <= '0;
     end else if (request_sync != acknowledge && settle == 2'd0) begin
       settle <= 2'd1;

@@ -172,15 +172,22 @@ module fh_portpath
     logic  flush_all_local;
     logic  flush_release_local;
 
+    // The reset is registered per port too, a cycle after the domain, as the
+    // transmit port and read engine of the same port register theirs
+    /* verilator lint_off PROCASSINIT */
+    logic  port_rst = 1'b1;
+    /* verilator lint_on PROCASSINIT */
+
     (* keep *)
     always_ff @(posedge clk) begin
       flush_all_local     <= flush_all;
       flush_release_local <= flush_release;
+      port_rst            <= rst;
     end
 
     fh_filter #(.PORT(p)) filter (
       .clk              (clk),
-      .rst              (rst),
+      .rst              (port_rst),
       .ctl_clk          (ctl_clk),
       .table_write      (port_table_write[p]),
       .table_address    (port_table_address),
@@ -197,7 +204,7 @@ module fh_portpath
 
     fh_port_queue queue (
       .clk             (clk),
-      .rst             (rst),
+      .rst             (port_rst),
       .cmd_valid       (cmd_valid),
       .cmd             (cmd),
       .busy            (port_busy[p]),
