@@ -852,7 +852,7 @@ headers are counted side by side, so a message whose headers passed is counted i
 ``rx_cplane`` or ``rx_uplane`` even when its frame ends bad, and a truncated or
 malformed body adds ``rx_truncated`` or ``rx_malformed``. A frame dropped whole at
 the gate counts only ``rx_closed`` or ``rx_overflow``. A frame still arriving when
-ingress closes (at a dp reset) is cut and counted in the same way, in ``rx_closed``
+ingress closes (at a dp reset or when INGRESS_EN is cleared) is cut and counted in the same way, in ``rx_closed``
 alone, even when its headers had passed the parser or its FCS is wrong. If its
 headers had already reached the builder, the builder's verdict on its message is
 counted as well.

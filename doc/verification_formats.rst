@@ -46,6 +46,9 @@ Item                                Meaning
 ``du_loss <t> <duration>``          the DU clock stops at ``t`` for that long
 ``reset <domain> <t>``              soft reset of ``du``, ``dp`` or ``tx``
                                     written to CONTROL, completing at ``t``
+``write <t> <addr> <data>``         register write over SPI in traffic, both
+                                    hex, CS_N rising at ``t``; only CONTROL
+                                    without reset bits
 ``end <t>``                         end of traffic, registers are read after it
 =================================== ==========================================
 
@@ -254,8 +257,10 @@ on the wire complete and flushes the rest (``tx_flushed``). The model refuses a
 stream in which a frame starts within 10 us of the reopening of ingress after
 a DU loss, from 2 us before to 10 us after a du reset, or from 2 us before to
 530 us after a dp reset, which waits for a fresh time snapshot, or in which a
-dp reset falls within 1 us of a frame's end. The outcome of such a frame cannot
-be called.
+dp reset falls within 1 us of a frame's end. A write that changes INGRESS_EN
+takes effect at the du_rx gate between 1 us before and 2 us after its ``t``, and
+the model refuses a frame that starts inside that span, or ends inside the span
+of a write that clears the bit. The outcome of such a frame cannot be called.
 
 5.6 Marginal outcomes
 ---------------------

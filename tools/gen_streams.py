@@ -799,6 +799,59 @@ def pps_glitch(seed):
     return traffic.stream(end_after_us=80.0), "PPS bounces ignored before and after the time is valid"
 
 
+def ingress_toggle(seed):
+    setup = Setup(horizon_us=200.0)
+    u_index = setup.add_eaxc(0x1001)
+    c_index = setup.add_eaxc(0x1002)
+    for port in setup.ports[:4]:
+        port.take(u_index)
+    for port in setup.ports[4:8]:
+        port.take(c_index)
+    setup.ports[8].take(u_index, prbs=(0, 29))
+    setup.ports[9].take(c_index, u=False)
+    setup.windows(ON_TIME_WINDOWS)
+    traffic = Traffic(setup, seed=seed)
+    rng = traffic.rng
+
+    def burst(count):
+        for _ in range(count):
+            if rng.random() < 0.5:
+                prbs = rng.randint(10, 50)
+                half = prbs // 2
+                sections = [fr.USection(1, 0, half, BFP9), fr.USection(2, half, prbs - half, BFP9)]
+                traffic.place(traffic.uplane(0x1001, sections), 70.0, gap_bytes=rng.randint(12, 200))
+            else:
+                sections = [fr.CSection(i, 20 * i, 20) for i in range(rng.randint(1, 8))]
+                traffic.place(traffic.cplane(0x1002, sections), 80.0, gap_bytes=rng.randint(12, 200))
+
+    # Writes between frames sit in 5 us of idle line, clear of the span in
+    # which the gate may change.
+    def write_control(enable, at=None):
+        if at is None:
+            traffic.idle(2.0)
+            at = traffic.t_next
+            traffic.idle(3.0)
+        value = int(enable) << rm.CTRL_INGRESS_EN
+        traffic.event(Item("write", at, address=rm.REG_CONTROL, value=value))
+
+    burst(12)
+    write_control(False)
+    burst(8)
+    write_control(True)
+    burst(12)
+
+    # The gate closes under a 1,500-byte frame in its window. Its whole
+    # copies are on the wires by then and end with an inverted FCS, and the
+    # partial copy of port 8 is dropped.
+    long_frame = [fr.USection(1, 0, 26, BFP9), fr.USection(2, 26, 26, BFP9)]
+    t = traffic.place(traffic.uplane(0x1001, long_frame), 70.0)
+    write_control(False, at=t + 5000.0)
+    burst(8)
+    write_control(True)
+    burst(12)
+    return traffic.stream(end_after_us=90.0), "INGRESS_EN cleared between frames and inside one, then set"
+
+
 CI_STREAMS = {
     "full_rate": full_rate,
     "filtered_mix": filtered_mix,
@@ -829,6 +882,7 @@ DIRECTED_STREAMS = {
     "late_beyond_wrap": late_beyond_wrap,
     "partial_flood_q_full": partial_flood_q_full,
     "pps_glitch": pps_glitch,
+    "ingress_toggle": ingress_toggle,
 }
 
 # Streams for a requirement that the design misses. They are written only when
@@ -943,6 +997,8 @@ def review_directed(name, prediction, t):
     if name == "pps_glitch":
         time = totals(prediction, ["tx_time_step", "rx_time_invalid"])
         require(time["tx_time_step"] == time["rx_time_invalid"] == 0, name, str(time))
+    if name == "ingress_toggle":
+        review_ingress_toggle(name, prediction)
     if name == "selective_long_message":
         # the requirement: at most 10 us from the frame's first preamble byte
         # to the copy's, at an idle port with the window open
@@ -954,6 +1010,49 @@ def review_directed(name, prediction, t):
                         " ready %.2f us after its frame began" % (
                             len(late), len(run.copies), run.timing.name,
                             ", ".join(sorted({c.fate for c in late})), ready))
+
+
+def review_ingress_toggle(name, prediction):
+    # The fates follow from the stream alone, with the gate taken to change
+    # at each write.
+    stream = prediction.slow.stream
+    byte_ns = 8.0 / (1.0 + stream.du_ppm * 1e-6)
+    writes = [(item.t, bool(item.value >> rm.CTRL_INGRESS_EN & 1))
+              for item in stream.items if item.kind == "write"]
+    frames = [item for item in stream.items if item.kind in ("frame", "rxerr")]
+    closed, cut, inside = set(), set(), 0
+    for index, frame in enumerate(frames):
+        end = frame.t + (8 + len(frame.data)) * byte_ns
+        before = [enable for t, enable in writes if t < frame.t]
+        if before and not before[-1]:
+            closed.add(index)
+        during = [enable for t, enable in writes if frame.t < t < end]
+        if during:
+            inside += 1
+            if not during[-1] and index not in closed:
+                cut.add(index)
+    require(len(writes) == 4 and inside == 1 and len(cut) == 1, name,
+            "%d writes, %d inside a frame" % (len(writes), inside))
+    require(len(closed) >= 10, name, "only %d frames while ingress is closed" % len(closed))
+
+    rx = totals(prediction, ["rx_frames", "rx_closed", "rx_cplane", "rx_uplane"])
+    require(rx["rx_closed"] == len(closed) + len(cut), name, "rx_closed %d, %d frames closed and %d cut"
+            % (rx["rx_closed"], len(closed), len(cut)))
+    require(rx["rx_frames"] == len(frames) == rx["rx_closed"] + rx["rx_cplane"] + rx["rx_uplane"],
+            name, str(rx))
+
+    for (index, port), copy in prediction.slow.copies.items():
+        require(index not in closed, name, "a copy of frame %d, dropped at the gate" % index)
+        if index in cut:
+            expected = "sent" if copy.whole else "tx_bad_frame"
+            require(copy.fate == expected and copy.inverted == copy.whole, name,
+                    "copy of the cut frame on port %d: %s" % (port, copy.fate))
+        else:
+            require(copy.fate == "sent" and not copy.inverted, name,
+                    "copy of frame %d on port %d: %s" % (index, port, copy.fate))
+    reopened = [index for index in range(len(frames)) if frames[index].t > writes[-1][0]]
+    require(any(key[0] in reopened for key in prediction.slow.copies), name,
+            "no copies after ingress reopens")
 
 
 def describe(name, stream, prediction, t):

@@ -30,6 +30,8 @@ TIME_EDGE_NS = 1000                # a message this close to a change of time va
 ABORT_HOLDBACK = 32                # bytes of an aborted frame that may not reach the store
 DP_RESET_KEEP = 64                 # bytes of a copy surely in the port FIFO at a dp reset
 DP_CUT_NS = 1000                   # a dp reset this close to a frame's end may or may not cut it
+GATE_EARLY_NS = 1000               # the du_rx gate follows a write of INGRESS_EN at t somewhere
+GATE_LATE_NS = 2000                # from t - early to t + late: 1 us delivery, a register, a crossing
 
 
 class StreamError(ValueError):
@@ -69,7 +71,8 @@ class Frame:
     eaxc_index: int = None
     count: int = 0
     closed: bool = True
-    cut: bool = False            # ingress closed by a dp reset while the frame arrived
+    gate_closed: bool = False    # INGRESS_EN clear at its start
+    cut: bool = False            # ingress closed by a dp reset or INGRESS_EN while the frame arrived
     flushed: bool = False
     finished: bool = False
     t_finished: float = math.inf   # planned end of the writer's work on the frame
@@ -361,6 +364,7 @@ class Run:
         self.pending_aborts = []
         self.soft_aborts = []
         self.dp_resets = []
+        self.gate_steps = []       # (time of the write, INGRESS_EN after it)
         self.races = []
         self.tod_next_sec = self.cfg.tod_next_sec if self.cfg.tod_written else None
 
@@ -429,6 +433,8 @@ class Run:
                 self.plan_du_loss(item.t, item.duration)
             elif item.kind == "reset":
                 self.plan_reset(item.domain, item.t)
+            elif item.kind == "write":
+                self.plan_write(item.t, item.address, item.value)
         previous_end = -math.inf
         for item in items:
             if item.kind in ("frame", "rxerr"):
@@ -515,6 +521,43 @@ class Run:
         else:
             self.at(t, 0, lambda: self.reset_tx(t))
 
+    # -------------------------------------------------------------------------
+    # Register writes in traffic
+    # -------------------------------------------------------------------------
+
+    def plan_write(self, t, addr, data):
+        if addr != rm.REG_CONTROL or data & 0x7:
+            raise StreamError("write at %.1f ns: only CONTROL without reset bits can be"
+                              " written during traffic" % t)
+        enable = bool(data >> rm.CTRL_INGRESS_EN & 1)
+        if enable != self.ingress_enable_at(math.inf):
+            self.gate_steps.append((t, enable))
+
+    def ingress_enable_at(self, t):
+        enable = self.cfg.ingress_enable
+        for t_write, after in self.gate_steps:
+            if t_write + GATE_LATE_NS < t:
+                enable = after
+        return enable
+
+    def check_gate(self, frame):
+        """Refuse a frame whose start or end lies where INGRESS_EN may be changing."""
+        t_first = self.t_after(frame, 0)
+        t_last = self.t_after(frame, frame.wire_len)
+        for t_write, enable in self.gate_steps:
+            start, stop = t_write - GATE_EARLY_NS, t_write + GATE_LATE_NS
+            if start <= t_first <= stop:
+                raise StreamError("frame at %.1f ns starts too close to the INGRESS_EN write at"
+                                  " %.1f ns to call" % (frame.t, t_write))
+            if not enable and t_first < start and start <= t_last <= stop:
+                raise StreamError("frame at %.1f ns ends too close to the INGRESS_EN write at"
+                                  " %.1f ns to call whether it is cut" % (frame.t, t_write))
+        frame.gate_closed = not self.ingress_enable_at(t_first)
+        if not frame.gate_closed and not self.ingress_enable_at(t_last):
+            # du_rx lets the frame run to its end, marked as a receive error
+            frame.cut = True
+            frame.status = "rx_closed"
+
     def abort_at(self, t, soft=False):
         self.pending_aborts.append(t)
         if soft:
@@ -564,6 +607,7 @@ class Run:
             if start <= t0 <= stop:
                 raise StreamError("frame at %.1f ns starts too close to a reset or the reopening"
                                   " of ingress to call" % t0)
+        self.check_gate(frame)
         for start, stop in self.closed:
             if start <= t0 < stop:
                 return
@@ -609,7 +653,7 @@ class Run:
         self.at(end, 1, lambda: self.frame_end(frame, end))
 
     def frame_start(self, frame):
-        if not self.cfg.ingress_enable:
+        if frame.gate_closed:
             frame.closed = True
             if not frame.aborted:
                 self.count("rx_frames")

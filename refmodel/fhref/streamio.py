@@ -37,12 +37,14 @@ def _hex_bytes(text, where):
 
 @dataclass
 class Item:
-    kind: str                 # pps, frame, rxerr, du_loss, reset, end
+    kind: str                 # pps, frame, rxerr, du_loss, reset, write, end
     t: float
     data: bytes = None        # frame, rxerr
     byte: int = None          # rxerr
     duration: float = None    # du_loss
     domain: str = None        # reset
+    address: int = None       # write
+    value: int = None         # write
 
 
 @dataclass
@@ -90,6 +92,9 @@ def read_stream(path):
                 if words[1] not in DOMAINS:
                     raise FormatError("%s: unknown reset domain %s" % (where, words[1]))
                 stream.items.append(Item("reset", float(words[2]), domain=words[1]))
+            elif kind == "write" and len(words) == 4:
+                stream.items.append(Item("write", float(words[1]), address=int(words[2], 16),
+                                         value=int(words[3], 16)))
             elif kind == "end" and len(words) == 2:
                 stream.items.append(Item("end", float(words[1])))
                 seen_end = True
@@ -126,6 +131,8 @@ def write_stream(stream, path, header=()):
                 out.write("du_loss %.1f %.1f\n" % (item.t, item.duration))
             elif item.kind == "reset":
                 out.write("reset %s %.1f\n" % (item.domain, item.t))
+            elif item.kind == "write":
+                out.write("write %.1f %04x %08x\n" % (item.t, item.address, item.value & 0xFFFFFFFF))
             else:
                 out.write("%s %.1f\n" % (item.kind, item.t))
 

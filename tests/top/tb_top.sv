@@ -88,6 +88,7 @@ module tb_top;
   localparam int IT_LOSS  = 2;
   localparam int IT_RESET = 3;
   localparam int IT_END   = 4;
+  localparam int IT_WRITE = 5;
 
   localparam int DOMAIN_DU = 0;
   localparam int DOMAIN_DP = 1;
@@ -104,6 +105,8 @@ module tb_top;
   int           item_error    [$];
   real          item_duration [$];
   int           item_domain   [$];
+  int           item_address  [$];
+  int unsigned  item_value    [$];
   byte unsigned frame_bytes   [$];
   real          end_time = -1.0;
   int unsigned  control_value = 0;
@@ -277,6 +280,8 @@ module tb_top;
     int    error_byte;
     real   duration;
     int    length;
+    int    address;
+    int unsigned value;
 
     fd = $fopen(path, "r");
     if (fd == 0)
@@ -321,12 +326,19 @@ module tb_top;
         error_byte = -1;
         duration   = 0.0;
         length     = 0;
+        address    = 0;
+        value      = 0;
         if (kind == "rxerr") begin
           next_word(start, stop);
           error_byte = int'(word_real(start, stop));
         end else if (kind == "du_loss") begin
           next_word(start, stop);
           duration = word_real(start, stop);
+        end else if (kind == "write") begin
+          next_word(start, stop);
+          address = int'(word_hex(start, stop));
+          next_word(start, stop);
+          value = 32'(word_hex(start, stop));
         end
         if (t < last_t)
           line_error("items are not in time order");
@@ -337,6 +349,8 @@ module tb_top;
         item_error.push_back(error_byte);
         item_duration.push_back(duration);
         item_domain.push_back(-1);
+        item_address.push_back(address);
+        item_value.push_back(value);
         if (kind == "pps") begin
           item_kind.push_back(IT_PPS);
         end else if (kind == "end") begin
@@ -344,6 +358,8 @@ module tb_top;
           end_time = t;
         end else if (kind == "du_loss") begin
           item_kind.push_back(IT_LOSS);
+        end else if (kind == "write") begin
+          item_kind.push_back(IT_WRITE);
         end else if (kind == "reset") begin
           item_kind.push_back(IT_RESET);
           if (domain == "du")      item_domain[item_domain.size() - 1] = DOMAIN_DU;
@@ -655,6 +671,26 @@ module tb_top;
   function automatic real spi_write_ns();
     return spi_half_ns * (2 + 2 * (8 + 16 + 32));
   endfunction
+
+  // A write in traffic, with CS_N rising at t. A reset item written later
+  // carries the new CONTROL value.
+  task automatic timed_write(input int address, input logic [31:0] value, input real t);
+    logic [31:0] ignored;
+    if ($realtime > origin + t - spi_write_ns())
+      $fatal(1, "tb_top: the write of %04h at %.1f ns overlaps the SPI access before it",
+             address, t);
+    wait_until(origin + t - spi_write_ns());
+    spi_select();
+    spi_shift(32'h02, 8, ignored);
+    spi_shift(32'(address), 16, ignored);
+    spi_shift(value, 32, ignored);
+    #(spi_half_ns);
+    spi_cs_n = 1'b1;
+    spi_mosi = 1'b0;
+    if (address == 32'(REG_CONTROL))
+      control_value = value;
+    $display("tb_top: wrote %08h to %04h at %.1f ns", value, address, $realtime - origin);
+  endtask
 
   // ==========================================================================
   // Start-up and configuration
@@ -1162,6 +1198,8 @@ module tb_top;
     for (int i = 0; i < item_kind.size(); i++) begin
       if (item_kind[i] == IT_LOSS || (item_kind[i] == IT_RESET && item_domain[i] == DOMAIN_DU))
         $fatal(1, "tb_top: the history check needs a stream without DU loss or du reset");
+      if (item_kind[i] == IT_WRITE)
+        $fatal(1, "tb_top: the history check needs a stream without writes in traffic");
       if (item_kind[i] != IT_FRAME)
         continue;
       if (item_error[i] >= 0)
@@ -2193,11 +2231,11 @@ module tb_top;
     for (int i = 0; i < item_kind.size(); i++) begin
       if (item_kind[i] == IT_LOSS && loss_at < 0.0)
         loss_at = item_time[i];
-      if (item_kind[i] == IT_RESET)
+      if (item_kind[i] == IT_RESET || item_kind[i] == IT_WRITE)
         reset_items++;
     end
     if ((mdio_on || irq_on || loss_at >= 0.0) && (reset_items > 0 || ctl_reset_at >= 0.0))
-      $fatal(1, "tb_top: the register checks share the SPI port, so they cannot run with reset items");
+      $fatal(1, "tb_top: the register checks share the SPI port, so they cannot run with reset or write items");
     capture_fd = $fopen(capture_path, "w");
     if (capture_fd == 0)
       $fatal(1, "tb_top: cannot write %s", capture_path);
@@ -2249,6 +2287,8 @@ module tb_top;
         ctl_reset(ctl_reset_at);
       if (item_kind[i] == IT_RESET)
         domain_reset(item_domain[i], item_time[i]);
+      if (item_kind[i] == IT_WRITE)
+        timed_write(item_address[i], item_value[i], item_time[i]);
     end
     if (ctl_reset_at >= 0.0 && !access_done[3])
       $fatal(1, "tb_top: ctl reset at %.1f ns lies after the end item", ctl_reset_at);
