@@ -41,6 +41,16 @@ module fh_rx
   // and its end record. The room check asks for two more, because the last
   // two records of the previous frame may not yet show in the free count
   // when the next frame follows after a one-byte gap without a preamble.
+  // A registered copy of the du_rx reset keeps the reset net inside the unit.
+  // It follows the domain reset by one cycle, and a clock that has stopped
+  // changes nothing in either case, since every use is synchronous.
+  /* verilator lint_off PROCASSINIT */
+  logic unit_rst = 1'b1;
+  /* verilator lint_on PROCASSINIT */
+
+  (* keep *) always_ff @(posedge rx_clk)
+    unit_rst <= rx_rst;
+
   localparam int         MAX_SECTIONS = 213;
   localparam logic [9:0] DATA_ROOM    = 10'(MAX_FRAME_WORDS);
   localparam logic [9:0] RECORD_ROOM  = 10'(MAX_SECTIONS + 4);
@@ -75,7 +85,7 @@ module fh_rx
 
   fh_rx_mac mac (
     .clk          (rx_clk),
-    .rst          (rx_rst),
+    .rst          (unit_rst),
     .rxd          (rxd),
     .rx_dv        (rx_dv),
     .rx_er        (rx_er),
@@ -103,7 +113,7 @@ module fh_rx
 
   fh_rx_parser #(.MAX_SECTIONS(MAX_SECTIONS)) parser (
     .clk             (rx_clk),
-    .rst             (rx_rst),
+    .rst             (unit_rst),
     .cfg_uplane_comp (cfg_uplane_comp),
     .cfg_numerology  (cfg_numerology),
     .in_valid        (byte_valid),
@@ -157,7 +167,7 @@ module fh_rx
   // that only a flush of either FIFO stops it, and then the rest of the
   // frame is not written because the flush discards its start anyway.
   always_ff @(posedge rx_clk) begin
-    if (rx_rst) begin
+    if (unit_rst) begin
       in_frame <= 1'b0;
       admitted <= 1'b0;
     end else if (byte_valid && byte_first) begin
@@ -211,7 +221,7 @@ module fh_rx
   always_ff @(posedge rx_clk) begin
     word_write <= 1'b0;
 
-    if (rx_rst) begin
+    if (unit_rst) begin
       lane       <= '0;
       held_valid <= 1'b0;
     end else if (byte_valid) begin
@@ -296,7 +306,7 @@ module fh_rx
 
   fh_async_fifo #(.WIDTH(72), .DEPTH_LOG2(9)) data_fifo (
     .wr_clk   (rx_clk),
-    .wr_rst   (rx_rst),
+    .wr_rst   (unit_rst),
     .wr_en    (data_wr_en),
     .wr_data  (data_wr_word),
     .wr_full  (data_wr_full),
@@ -315,7 +325,7 @@ module fh_rx
 
   fh_async_fifo #(.WIDTH(72), .DEPTH_LOG2(9)) record_fifo (
     .wr_clk   (rx_clk),
-    .wr_rst   (rx_rst),
+    .wr_rst   (unit_rst),
     .wr_en    (rec_wr_en),
     .wr_data  (rec_wr_data),
     .wr_full  (rec_wr_full),
@@ -346,7 +356,7 @@ module fh_rx
   logic [13:0]            burst_bytes  [BURST_DELAY];
 
   always_ff @(posedge rx_clk) begin
-    if (rx_rst)
+    if (unit_rst)
       burst_valid <= '0;
     else
       burst_valid <= {burst_valid[BURST_DELAY-2:0], frame_end && !has_bytes};
@@ -375,7 +385,7 @@ module fh_rx
   always_ff @(posedge rx_clk) begin
     count_event <= '0;
 
-    if (rx_rst) begin
+    if (unit_rst) begin
       has_bytes <= 1'b0;
     end else begin
       if (byte_valid && byte_first)

@@ -125,6 +125,7 @@ module fh_rx_parser
   // ==========================================================================
 
   logic             vlan;
+  logic             vlan_offsets;
   logic             plane;
   logic             direction;
   logic             type3;
@@ -234,7 +235,23 @@ module fh_rx_parser
   logic        default_method_bad;
 
   // The application header starts at 22, or 26 behind a tag.
-  assign application_start = vlan ? 12'd26 : 12'd22;
+  assign application_start = vlan_offsets ? 12'd26 : 12'd22;
+
+  // A second tag flag, set and cleared exactly as vlan, feeds the header
+  // offsets and the records, so the flip-flop that decides on the tag keeps
+  // only local loads and can sit by its own logic. keep stops synthesis from
+  // merging the two.
+  (* keep *) always_ff @(posedge clk)
+    if (!rst && byte_valid && byte_first)
+      vlan_offsets <= 1'b0;
+    else if (!rst && byte_valid && state == P_ETH && !vlan && at_type && is_tpid)
+      vlan_offsets <= 1'b1;
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    assert (vlan_offsets === vlan)
+      else $error("fh_rx_parser: tag flags differ");
+`endif
 
   always_ff @(posedge clk) begin
     message_last      <= message_end - 12'd1;
@@ -553,7 +570,7 @@ module fh_rx_parser
     message_record.plane         = plane;
     message_record.direction     = direction;
     message_record.section_type3 = type3;
-    message_record.vlan          = vlan;
+    message_record.vlan          = vlan_offsets;
     message_record.eaxc          = eaxc;
     message_record.seq_id        = seq_id;
     message_record.frame_id      = frame_id;
