@@ -454,5 +454,5 @@ pps_glitch                  top-level, CI                  pass
 timebase_pps_glitch         not written
 du_loss_slow_clock          not written, no slow RXC item
 read_far_clock_stopped      not written
-ingress_toggle              not written
+ingress_toggle              top-level, CI                  pass
 =========================== ============================== =========================
