@@ -219,7 +219,11 @@ module fh_ctl
 
   logic [NUM_PORTS:0]   dp_busy, tx_busy;
 
-  assign config_busy = |{dp_busy, tx_busy};
+  // The 22 busy flags sit by their captures across the die, so their OR is
+  // registered. A commit counts as busy from its own cycle, which covers the
+  // two cycles before the crossing's request shows.
+  always_ff @(posedge ctl_clk)
+    config_busy <= |{dp_busy, tx_busy, dp_commit, tx_commit};
 
   assign dp_global_source = {dp_cfg_source.ingress_enable, dp_cfg_source.numerology,
                              dp_cfg_source.horizon, dp_cfg_source.uplane_comp,
