@@ -21,6 +21,10 @@ simulation-only lines included: 3482 of 3755, 92.7 %
 PASS line coverage 3418 of 3686 RTL lines, 92.7 %, required 90 %
 ```
 
+A third run at 65359f6, after the reset copies and with the ingress_toggle case
+(23 cases), gave 3,440 of 3,708 lines (92.8 %). The new lines are the registered
+reset copies and the parser's second tag flag, all covered.
+
 The files that changed most are listed below. The first column comes from the
 first run of the target, on the working tree of 12639a5 with the reset and
 receive fixes not yet committed (3,301 of 3,684 lines).
