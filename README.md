@@ -47,14 +47,19 @@ Full-size runs are make targets outside CI.
 | Target | What it runs |
 |---|---|
 | `make fullrate` | the 5 ms full-rate, the long ppm and the lifetime-flood streams |
-| `make pnr` | place and route of the whole design on seed 1 (SEED=n for another) |
+| `make pnr` | place and route of the whole design on seed 1 (SEED=n for another), with the crossing check |
 | `make pnr-seeds` | seeds 1 to 4 side by side |
+| `make coverage` | line coverage of the RTL by the CI cases (fails below 90 %) |
+| `make tb-smoke-netlist`, `make tb-x`, `make tb-selftest` | the smoke case on the synthesized netlist, the four-state run, the testbench's planted faults |
 | `make ooc` | each unit placed and routed alone, a third above its clock |
 | `make model` | the Murphi models of the buffer protocol and the count engine (installs rumur) |
 
 `build/` is a link to a folder outside the checkout. A stage is redone when the
 content of its inputs changes (tools/stage.py), so a build folder that outlives a
 checkout is reused safely.
+
+`flow/pnr.sh` also takes `PLACER`, `ROUTER` and `FLOORPLAN=1` (the placement
+regions of `flow/floorplan.py`) from the environment.
 
 ## Status
 
@@ -63,72 +68,85 @@ Each figure names the commit and run it comes from.
 | Item | Target | Result | Commit, run |
 |---|---|---|---|
 | Murphi models | complete, no error, planted bugs caught | buffer protocol 15.9 M states in 78 s, count engine 89,755 states; six planted bugs caught | runs/model_checking.md |
-| Reference-model unit tests | pass | 140 passed | edf5d38 |
-| Unit testbenches | pass | 9 units pass (cdc, ctl, pipe, portpath, rx, sched, store, timebase, txport) | 8e223a8 |
-| Top-level testbench, CI streams | every case passes | the ten stream cases and reset_du_midtraffic pass; three reset cases fail and are listed | ada6660 |
-| Same-bit latency, 1,494- and 1,518-byte frames at an idle port | 10 µs | 1.51 to 1.67 µs (latency_idle_1522) | latency_idle_1522 run on the RTL between 9425048 and ada6660 |
-| Four-state run (Icarus, `make tb-x`) | no unknown control output after reset | met for 200 µs, on the yosys-elaborated design (Icarus cannot parse the source) | RTL between 9425048 and ada6660 |
-| Smoke test on the synthesized netlist (`make tb-smoke-netlist`) | passes | latency_idle_1522 passes (288 checks), 16 min build, 7 min run | RTL between 9425048 and ada6660 |
-| 5 ms at full line rate | every port's bytes, zero on-time drops, empty store | met, 6,638 checks | fa5b3e4, runs/2026-12-20-full-rate.md |
-| DU +100 ppm, reference -100 ppm, 24 ms | no late drop | met, 19,748 checks | fa5b3e4, runs/2026-12-20-full-rate.md |
-| Lifetime flood with queue-full drops | as predicted | missed, 6 late copies per port | fa5b3e4, runs/2026-12-20-full-rate.md |
-| Out-of-context timing of each unit | a third above its clock | every unit met on seed 1 | a127a64, runs/2026-12-20-ooc-units.md |
-| Whole-design timing | tx 125, du_rx 125, dp 90, ctl 50 MHz | 72.8, 72.2, 75.4, 78.0 MHz; three clocks missed | working tree before 92f4584, runs/2026-12-20-pnr-first.md |
-| Device use | fits | 67,163 LUT4 (80 %), 54,224 FF, 146 EBR, 2 PLL, 86 I/O | same run |
-| Place and route of a committed netlist | routes | placement did not legalize (68,573 logic cells, 81 %; 55,069 FF) on four seeds or with the analytic placer | c2b9887, runs/2026-12-20-pnr-seeds.md |
-| CI (`make check` from a clean clone, empty HOME) | passes in about 20 min | 15 stages passed in 13 min; the longest are synthesis and packing (12 min) and the planted faults (4 min) | 9a60b25 |
+| Reference-model unit tests | pass | 165 passed | e8e53a1 |
+| Unit testbenches | pass | 9 units pass (cdc, ctl, pipe, portpath, rx, sched, store, timebase, txport) | a90bdd8 (CI run below) |
+| Top-level testbench, CI cases | every case passes | 23 of 23 pass, no known failure | 165c738 |
+| Line coverage of the RTL by the CI cases (`make coverage`) | 90 % | 92.8 % (3,440 of 3,708 lines) | 65359f6, runs/2026-12-20-line-coverage.md |
+| Same-bit latency, 1,494- and 1,518-byte frames at an idle port | 10 µs | 1.53 to 1.69 µs (latency_idle_1522) | 885c8f8 |
+| Four-state run (Icarus, `make tb-x`) | no unknown control output after reset | met for 200 µs, on the yosys-elaborated design (Icarus cannot parse the source); three planted faults caught | RTL of 65359f6 |
+| Smoke test on the synthesized netlist (`make tb-smoke-netlist`) | passes | latency_idle_1522 passes (288 checks) | netlist of 65359f6 |
+| 5 ms at full line rate | every port's bytes, zero on-time drops, empty store | met, 6,638 checks | aa5ec24 (`make fullrate`) |
+| DU +100 ppm, reference -100 ppm, 24 ms | no late drop | met, 19,748 checks | aa5ec24 (`make fullrate`) |
+| Lifetime flood with queue-full drops | as predicted | missed, 6 late copies per port | aa5ec24 (`make fullrate`) |
+| Out-of-context timing of each unit | a third above its clock | every unit met on seed 1 | a127a64 and, for fh_ctl, fh_txport and fh_rx, 5b84c67; runs/2026-12-20-ooc-units.md |
+| Place and route of the whole design | places, routes, packs | met on four seeds | 5b84c67, runs/2026-12-20-pnr-5b84c67.md |
+| Device use | fits | 68,746 logic cells (82 %), 51,615 FF (62 %), 146 EBR, 2 PLL, 86 I/O | same run |
+| Whole-design timing, seed 1 | tx 125, du_rx 125, dp 90, ctl 50 MHz | 84.0, 97.4, 67.4, 60.0 MHz; ctl met | same run |
+| Whole-design timing, best of seeds 2 to 4 | as above | tx 84.7, du_rx 85.1, dp 84.9 MHz (seed 2); ctl met on all | same run |
+| Whole-design timing after the per-unit reset copies, best run | as above | tx 101.0, du_rx 116.0, dp 84.2 MHz (on different runs); ctl met on all but two runs | aa5ec24 to 165c738, seeds 1 and 2, runs/2026-12-20-pnr-reset-copies.md |
+| Crossing delays against one period of the faster clock (`tools/check_crossings.py`) | every clock pair | met, ten pairs, on four seeds | 5b84c67, same run |
+| CI (`make check` from a clean clone, empty HOME) | passes in about 20 min | 15 stages passed in 15 min 17 s; the longest are synthesis and packing (13 min) and the planted faults (5 min) | a90bdd8 |
 | Pins | 86, every one with LOCATE and IO_TYPE | met | `make pins` |
 
 The LUT and EBR figures of the requirements are estimates. The design uses 146 EBR
 (the plan's 144 plus the two added by the frame table split and the port path) and
-about 67,000 LUT4, well above the 54,700 estimated.
+about 48,000 LUT4 and 7,000 carry cells (68,746 logic cells), above the 54,700
+LUTs estimated.
 
 ## Known issues
 
 Missed targets, failing tests and parts not yet built, each with its reason.
 
-1. **Whole-design timing is not met, and the committed netlist does not place.**
-   tx reaches 72.8 MHz of 125, du_rx 72.2 of 125 and dp 75.4 of 90 in the one
-   routed run, of an earlier netlist. Legalization at 80 % LUT use scattered the
-   units, and the worst paths are 12 ns of wire to the set/reset pins of wide
-   registers (runs/2026-12-20-pnr-first.md). The netlist of c2b9887, 1,427 cells
-   larger, did not legalize at all (runs/2026-12-20-pnr-seeds.md): flip-flops
-   with distinct clock enables cannot share a slice, and the register port holds
-   each configuration value three times. The fix (one configuration copy per side,
-   a write stalled while its crossing is busy) and the later ones (placement
-   regions, registered RAM outputs) are not built.
+1. **Whole-design timing is not met.** At 5b84c67, tx reaches 79 to 85 MHz of
+   125, du_rx 72 to 97 of 125 and dp 66 to 85 of 90 over four seeds; ctl meets
+   50 MHz (runs/2026-12-20-pnr-5b84c67.md). Most worst paths started at a domain
+   reset routed across the die or at the parser's tag flag. After the per-unit
+   reset copies the best runs reach tx 101, du_rx 116 and dp 84 MHz, and the
+   worst paths are cells of one unit placed far apart by legalization, which
+   raises the wire length by about half (runs/2026-12-20-pnr-reset-copies.md).
+   Placement regions (flow/floorplan.py) did not legalize in 25 minutes
+   (runs/2026-12-20-pnr-mirror.md). nextpnr-ecp5 reports no hold analysis, so
+   hold is not checked.
 2. **Selective filters on long multi-section messages miss the 10 µs allowance.**
-   A partial copy waits for its frame's FCS before it starts, so a 1,522-byte
-   frame whose taken section comes first leaves after 12.7 µs. Met for frames up to
-   1,181 bytes (specification, sections 6.7 and 14; design review B3). The test
-   selective_long_message is not written.
-3. **Three top-level reset cases fail** (tb stage, listed in
-   tests/top/known_failures.txt, where a listed case that starts to pass fails the
-   stage). reset_tx_midtraffic: a soft tx reset cuts the frame on every wire,
-   because the reset is not held until every MAC is between frames (design review
-   D4). reset_ctl_midtraffic: after a ctl reset the clock monitor holds du_rx in
-   reset for 100 µs, as the interface document says, while the specification
-   (section 10) says the DU clock is taken as present; the documents contradict
-   each other and the copies in flight are lost. reset_dp_midtraffic: the frame
-   cut by the dp reset is counted in rx_closed, where the model counts it as a
-   U-plane message. The register access in the first ctl cycle after a reset
-   cannot be reached through SPI at the pins; the register-port unit test covers it.
-4. **min_flood_lifetime misses six copies per port.** The model does not time the
-   read of a partial copy with many extents (up to 12 dp cycles of bank wait per
-   extent), so it predicts on time what the RTL launches late.
-5. **Tests named in the design review but not written:** selective_long_message,
-   scattered_sections, truncated_cut_through, pps_loss and time_step at the top
-   level (the time-base unit tests cover PPS loss and steps with a short second),
-   tx_reset_need_sec at the top level, and the six directed tests from the
-   protocol models at the top level (the store unit test covers them).
-6. **Not run:** line coverage of the RTL (the 90 % target is unmeasured), the
-   RGMII and SPI timing budgets, hold analysis, and a bounded check of every clock
-   crossing in the routed delays. The four-state run covers only reset, start-up
-   and part of the configuration, on the elaborated design rather than the source,
-   and the X checks of the Verilator testbench cannot fire in a two-state
-   simulator.
-7. **The time base has 0.14 MHz in hand** out of context on seed 1 (166.14 against
-   166), and the DU receive unit missed 166 MHz on one of four seeds.
-8. **M02 is caught only inside the reset.** The planted fault in the store writer's
-   clear is seen only as activity in the reset's second and third cycles; once a
-   reset of three or more cycles ends, the behaviour is the same.
+   A partial copy's length is known only after its last section header, and it
+   must not carry a good FCS over bytes whose frame may still end bad, so it
+   starts at its frame's end: a 1,522-byte frame whose taken section comes first
+   leaves 12.2 µs after the frame began. Met for frames up to 1,181 bytes
+   (specification, sections 6.7 and 14; design review B3). The stream generator's
+   selective_long_message case fails its 10 µs check and is not in CI.
+3. **min_flood_lifetime misses six copies per port** (listed in
+   tests/top/known_failures.txt, run by `make fullrate`). The model does not time
+   the read of a partial copy with many extents (up to 12 dp cycles of bank wait
+   per extent), so it predicts on time what the RTL launches late (design review
+   D1).
+4. **Tests named in the design review but not written:** timebase_pps_glitch,
+   du_loss_slow_clock (the testbench cannot slow RXC), read_far_clock_stopped,
+   pps_loss, time_step and tx_reset_need_sec at the top level (the testbench has
+   no short second; the time-base unit tests cover them), and the six directed
+   tests from the protocol models at the top level (the store unit test covers
+   them). The register access in the first ctl cycle after a reset cannot be
+   reached through SPI at the pins; the register-port unit test covers it.
+5. **Open review row D9.** While a soft tx reset waits for the MACs to finish
+   their frames (at most 12.4 µs), the retimers still drop copies whose windows
+   close, counted in late_queue, where the model counts every queued copy in
+   tx_flushed. No stream places a window close inside the wait.
+6. **Not run:** the RGMII and SPI timing budgets (not written), hold analysis (see
+   1), and the eleventh RU port (not started). The four-state run covers only
+   reset, start-up and part of the configuration, on the elaborated design rather
+   than the source, and the X checks of the Verilator testbench cannot fire in a
+   two-state simulator. The smoke, four-state and coverage runs are of 65359f6,
+   before the registered busy OR of 165c738.
+7. **Line coverage counts 30 lines that cannot run.** Functions used only to set
+   localparams are evaluated during elaboration (fh_counter_bank, fh_top,
+   fh_read_schedule) and count as missed. The time base after its first PPS edge
+   is the largest gap (51 lines), because every CI stream has one edge.
+8. **The time base has 0.14 MHz in hand** out of context on seed 1 (166.14
+   against 166, a127a64), and the DU receive unit missed 166 MHz on one of four
+   seeds then.
+9. **M02 is caught only inside the reset.** The planted fault in the store
+   writer's clear is seen only as activity in the reset's second and third cycles;
+   once a reset of three or more cycles ends, the behaviour is the same.
+10. **A configuration slice can be torn for a few cycles** if a write has to go
+    ahead through an open handshake after the 63-cycle wait (a stopped dp clock)
+    and the clock restarts during the capture. The crossing sends the slice again
+    at once (specification, section 1); the unit test shows both.
