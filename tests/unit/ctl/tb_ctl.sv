@@ -577,6 +577,7 @@ module tb_ctl;
   bit du_request_seen  = 1'b0;
   bit watch_du_release = 1'b0;
   bit du_release_seen  = 1'b0;
+  bit slow_present_seen = 1'b0;
 
   always @(posedge ctl_clk) begin
     if (watch_du_request && du_reset_request) du_request_seen = 1'b1;
@@ -1196,9 +1197,9 @@ module tb_ctl;
     check(value == rx_total[RXC_FRAMES], $sformatf("du_rx counter after resume %0d", value));
 
     // A PHY whose link drops to 100 Mb/s gives RXC at 25 MHz, which must
-    // count as lost. 40 MHz is above the 32 MHz limit and stays present.
-    // At 25 MHz DU_CLOCK rises briefly at every change of the toggle, so the
-    // du_rx reset request is what is checked.
+    // count as lost. 40 MHz is above the 32 MHz limit and stays present. At
+    // 25 MHz the toggle still changes every 2.56 us, and DU_CLOCK must stay
+    // low throughout, sampled every 100 ns.
     $display("DU clock at 40 MHz and 25 MHz");
     rx_half_ps = 12_500;
     du_request_seen = 1'b0;
@@ -1210,11 +1211,17 @@ module tb_ctl;
     wait_ns(4_000);
     du_release_seen = 1'b0;
     watch_du_release = 1'b1;
-    wait_ns(30_000);
+    slow_present_seen = 1'b0;
+    repeat (300) begin
+      wait_ns(100);
+      if (u_ctl.du_clock_present)
+        slow_present_seen = 1'b1;
+    end
     watch_du_release = 1'b0;
     read_reg(REG_STATUS, value);
     check(!du_release_seen && du_reset_request && value[8],
           $sformatf("DU clock at 25 MHz taken as present, STATUS %08x", value));
+    check(!slow_present_seen, "DU_CLOCK rose while RXC ran at 25 MHz");
     rx_half_ps = 4_001;
     wait (!du_reset_request);
     wait_ns(1_000);
