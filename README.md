@@ -83,7 +83,7 @@ Each figure names the commit and run it comes from.
 | Device use | fits | 68,746 logic cells (82 %), 51,615 FF (62 %), 146 EBR, 2 PLL, 86 I/O | same run |
 | Whole-design timing, seed 1 | tx 125, du_rx 125, dp 90, ctl 50 MHz | 84.0, 97.4, 67.4, 60.0 MHz; ctl met | same run |
 | Whole-design timing, best of seeds 2 to 4 | as above | tx 84.7, du_rx 85.1, dp 84.9 MHz (seed 2); ctl met on all | same run |
-| Whole-design timing after the per-unit reset copies, best run | as above | tx 101.0, du_rx 116.0, dp 84.2 MHz (on different runs); ctl met on all but two runs | aa5ec24 to 165c738, seeds 1 and 2, runs/2026-12-20-pnr-reset-copies.md |
+| Whole-design timing after the per-unit reset copies, best run | as above | tx 101.0, du_rx 116.0, dp 86.0 MHz (on different runs); ctl met on all but two runs | aa5ec24 to 165c738, seeds 1 and 2, runs/2026-12-20-pnr-reset-copies.md |
 | Crossing delays against one period of the faster clock (`tools/check_crossings.py`) | every clock pair | met, ten pairs, on four seeds | 5b84c67, same run |
 | CI (`make check` from a clean clone, empty HOME) | passes in about 20 min | 15 stages passed in 15 min 17 s; the longest are synthesis and packing (13 min) and the planted faults (5 min) | a90bdd8 |
 | Pins | 86, every one with LOCATE and IO_TYPE | met | `make pins` |
@@ -101,7 +101,7 @@ Missed targets, failing tests and parts not yet built, each with its reason.
    125, du_rx 72 to 97 of 125 and dp 66 to 85 of 90 over four seeds; ctl meets
    50 MHz (runs/2026-12-20-pnr-5b84c67.md). Most worst paths started at a domain
    reset routed across the die or at the parser's tag flag. After the per-unit
-   reset copies the best runs reach tx 101, du_rx 116 and dp 84 MHz, and the
+   reset copies the best runs reach tx 101, du_rx 116 and dp 86 MHz, and the
    worst paths are cells of one unit placed far apart by legalization, which
    raises the wire length by about half (runs/2026-12-20-pnr-reset-copies.md).
    Placement regions (flow/floorplan.py) did not legalize in 25 minutes

@@ -34,7 +34,7 @@ The Fmax of each clock in MHz is listed below, with 5b84c67 for comparison.
 | aa5ec24 | 2 | 100.99 | 100.30 | 84.20 | 64.60 |
 | 7263560 | 1 | 77.42 | 108.59 | 73.86 | 56.26 |
 | 7263560 | 2 | 94.99 | 115.97 | 74.96 | **47.56** |
-| 65359f6 | 1 | not finished when this record was written | | | |
+| 65359f6 | 1 | 82.84 | 98.93 | 85.96 | 58.63 |
 | 65359f6 | 2 | 100.20 | 91.84 | 80.20 | 68.81 |
 | 165c738 | 1, 2 | not finished when this record was written | | | |
 
