@@ -69,7 +69,7 @@ Each figure names the commit and run it comes from.
 |---|---|---|---|
 | Murphi models | complete, no error, planted bugs caught | buffer protocol 15.9 M states in 78 s, count engine 89,755 states; six planted bugs caught | runs/model_checking.md |
 | Reference-model unit tests | pass | 165 passed | e8e53a1 |
-| Unit testbenches | pass | 9 units pass (cdc, ctl, pipe, portpath, rx, sched, store, timebase, txport) | a90bdd8 (CI run below) |
+| Unit testbenches | pass | 9 units pass (cdc, ctl, pipe, portpath, rx, sched, store, timebase, txport) | e61f4bc (CI run below) |
 | Top-level testbench, CI cases | every case passes | 23 of 23 pass, no known failure | 165c738 |
 | Line coverage of the RTL by the CI cases (`make coverage`) | 90 % | 92.8 % (3,440 of 3,708 lines) | 65359f6, runs/2026-12-20-line-coverage.md |
 | Same-bit latency, 1,494- and 1,518-byte frames at an idle port | 10 µs | 1.53 to 1.69 µs (latency_idle_1522) | 885c8f8 |
@@ -85,7 +85,7 @@ Each figure names the commit and run it comes from.
 | Whole-design timing, best of seeds 2 to 4 | as above | tx 84.7, du_rx 85.1, dp 84.9 MHz (seed 2); ctl met on all | same run |
 | Whole-design timing after the per-unit reset copies, best run | as above | tx 101.0, du_rx 116.0, dp 86.0 MHz (on different runs); ctl met on all but two runs | aa5ec24 to 165c738, seeds 1 and 2, runs/2026-12-20-pnr-reset-copies.md |
 | Crossing delays against one period of the faster clock (`tools/check_crossings.py`) | every clock pair | met, ten pairs, on four seeds | 5b84c67, same run |
-| CI (`make check` from a clean clone, empty HOME) | passes in about 20 min | 15 stages passed in 15 min 17 s; the longest are synthesis and packing (13 min) and the planted faults (5 min) | a90bdd8 |
+| CI (`make check` from a clean clone, empty HOME) | passes in about 20 min | 15 stages passed in 17 min 0 s, with two place-and-route runs beside it; the longest are synthesis and packing (15 min) and the planted faults (6 min) | e61f4bc |
 | Pins | 86, every one with LOCATE and IO_TYPE | met | `make pins` |
 
 The LUT and EBR figures of the requirements are estimates. The design uses 146 EBR
