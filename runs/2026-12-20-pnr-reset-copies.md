@@ -36,7 +36,8 @@ The Fmax of each clock in MHz is listed below, with 5b84c67 for comparison.
 | 7263560 | 2 | 94.99 | 115.97 | 74.96 | **47.56** |
 | 65359f6 | 1 | 82.84 | 98.93 | 85.96 | 58.63 |
 | 65359f6 | 2 | 100.20 | 91.84 | 80.20 | 68.81 |
-| 165c738 | 1, 2 | not finished when this record was written | | | |
+| 165c738 | 1 | 88.86 | 93.94 | 83.80 | 71.97 |
+| 165c738 | 2 | not finished when this record was written | | | |
 
 ## 3. Worst Paths and Cause
 
@@ -63,7 +64,8 @@ intended. What remains is of two kinds:
 ctl failed on two runs through one path: the busy flags of the configuration
 mirror, which sit by their captures, ORed into the register file's write decode
 and the clock enables of the configuration registers (23.8 ns on aa5ec24 seed 1,
-21.0 ns on 7263560 seed 2). 165c738 registers that OR.
+21.0 ns on 7263560 seed 2). 165c738 registers that OR, and on its seed 1 the
+worst ctl path is the ctl reset into those clock enables (13.9 ns, 72 MHz).
 
 ## 4. Next
 
