@@ -84,6 +84,7 @@ Each figure names the commit and run it comes from.
 | Whole-design timing, seed 1 | tx 125, du_rx 125, dp 90, ctl 50 MHz | 84.0, 97.4, 67.4, 60.0 MHz; ctl met | same run |
 | Whole-design timing, best of seeds 2 to 4 | as above | tx 84.7, du_rx 85.1, dp 84.9 MHz (seed 2); ctl met on all | same run |
 | Whole-design timing after the per-unit reset copies, best run | as above | tx 101.0, du_rx 116.0, dp 86.0 MHz (on different runs); ctl met on all but two runs | aa5ec24 to 165c738, seeds 1 and 2, runs/2026-12-20-pnr-reset-copies.md |
+| Whole-design timing at 165c738, seeds 1 and 2 | as above | tx 88.9 and 93.3, du_rx 93.9 and 104.8, dp 83.8 and 84.1, ctl 72.0 and 72.5 MHz (met) | 165c738, runs/2026-12-20-pnr-reset-copies.md |
 | Crossing delays against one period of the faster clock (`tools/check_crossings.py`) | every clock pair | met, ten pairs, on four seeds | 5b84c67, same run |
 | CI (`make check` from a clean clone, empty HOME) | passes in about 20 min | 15 stages passed in 17 min 0 s, with two place-and-route runs beside it; the longest are synthesis and packing (15 min) and the planted faults (6 min) | e61f4bc |
 | Pins | 86, every one with LOCATE and IO_TYPE | met | `make pins` |

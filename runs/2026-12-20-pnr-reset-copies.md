@@ -37,7 +37,7 @@ The Fmax of each clock in MHz is listed below, with 5b84c67 for comparison.
 | 65359f6 | 1 | 82.84 | 98.93 | 85.96 | 58.63 |
 | 65359f6 | 2 | 100.20 | 91.84 | 80.20 | 68.81 |
 | 165c738 | 1 | 88.86 | 93.94 | 83.80 | 71.97 |
-| 165c738 | 2 | not finished when this record was written | | | |
+| 165c738 | 2 | 93.28 | 104.77 | 84.14 | 72.49 |
 
 ## 3. Worst Paths and Cause
 
