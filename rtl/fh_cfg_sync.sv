@@ -64,12 +64,10 @@ module fh_cfg_sync
   logic             request_sync;
   logic [1:0]       settle;
   logic [WIDTH-1:0] captured = INIT;
-  logic             local_rst = 1'b1;
+  logic             local_rst;
 
-  // A registered copy of the destination reset keeps the reset net local to
-  // the capture, which sits by its user rather than by the source
-  (* keep *) always_ff @(posedge dst_clk)
-    local_rst <= dst_rst;
+  // The capture sits by its user rather than by the source
+  fh_reset_copy reset_copy (.clk(dst_clk), .rst(dst_rst), .local_rst(local_rst));
 
   fh_sync_bit sync_request (
     .clk (dst_clk),

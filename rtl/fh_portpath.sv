@@ -172,18 +172,16 @@ module fh_portpath
     logic  flush_all_local;
     logic  flush_release_local;
 
-    // The reset is registered per port too, a cycle after the domain, as the
-    // transmit port and read engine of the same port register theirs
-    /* verilator lint_off PROCASSINIT */
-    logic  port_rst = 1'b1;
-    /* verilator lint_on PROCASSINIT */
+    logic  port_rst;
 
     (* keep *)
     always_ff @(posedge clk) begin
       flush_all_local     <= flush_all;
       flush_release_local <= flush_release;
-      port_rst            <= rst;
     end
+
+    // The same cycle as the port's read engine and transmit port
+    fh_reset_copy reset_copy (.clk, .rst, .local_rst(port_rst));
 
     fh_filter #(.PORT(p)) filter (
       .clk              (clk),

@@ -41,19 +41,15 @@ module fh_rx
   // and its end record. The room check asks for two more, because the last
   // two records of the previous frame may not yet show in the free count
   // when the next frame follows after a one-byte gap without a preamble.
-  // A registered copy of the du_rx reset keeps the reset net inside the unit.
-  // It follows the domain reset by one cycle, and a clock that has stopped
-  // changes nothing in either case, since every use is synchronous.
-  /* verilator lint_off PROCASSINIT */
-  logic unit_rst = 1'b1;
-  /* verilator lint_on PROCASSINIT */
-
-  (* keep *) always_ff @(posedge rx_clk)
-    unit_rst <= rx_rst;
-
   localparam int         MAX_SECTIONS = 213;
   localparam logic [9:0] DATA_ROOM    = 10'(MAX_FRAME_WORDS);
   localparam logic [9:0] RECORD_ROOM  = 10'(MAX_SECTIONS + 4);
+
+  // A clock that has stopped changes nothing with either reset, since every
+  // use of the copy is synchronous
+  logic unit_rst;
+
+  fh_reset_copy reset_copy (.clk(rx_clk), .rst(rx_rst), .local_rst(unit_rst));
 
   // ==========================================================================
   // RGMII and MAC

@@ -131,14 +131,10 @@ module fh_store
   logic [PORTS-1:0]              engine_busy;
 
   for (genvar p = 0; p < PORTS; p++) begin : g_engine
-    // Each engine registers the reset once, as its transmit port does, so the
-    // two see it in the same cycle and the net stays local
-    /* verilator lint_off PROCASSINIT */
-    logic engine_rst = 1'b1;
-    /* verilator lint_on PROCASSINIT */
+    // The engine sees the reset in the same cycle as its transmit port
+    logic engine_rst;
 
-    (* keep *) always_ff @(posedge clk)
-      engine_rst <= rst;
+    fh_reset_copy reset_copy (.clk, .rst, .local_rst(engine_rst));
 
     fh_read_engine #(.READ_LATENCY(READ_LATENCY), .PF_FREE_W(PF_FREE_W)) u_engine (
       .clk, .rst(engine_rst), .drain(flush_all), .clear,

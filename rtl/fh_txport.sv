@@ -47,20 +47,11 @@ module fh_txport
   // Port copies of the domain resets
   // ==========================================================================
 
-  // Each port registers both domain resets once, a cycle after the domain, so
-  // the reset nets that gate its ready flags stay inside the port instead of
-  // crossing the die from one synchronizer. keep stops synthesis from merging
-  // the ten copies back into one.
-  /* verilator lint_off PROCASSINIT */
-  logic port_rst    = 1'b1;
-  logic port_dp_rst = 1'b1;
-  /* verilator lint_on PROCASSINIT */
+  // They gate the ready flags of the port's FIFOs
+  logic port_rst, port_dp_rst;
 
-  (* keep *) always_ff @(posedge clk)
-    port_rst <= rst;
-
-  (* keep *) always_ff @(posedge dp_clk)
-    port_dp_rst <= dp_rst;
+  fh_reset_copy tx_reset_copy (.clk(clk),    .rst(rst),    .local_rst(port_rst));
+  fh_reset_copy dp_reset_copy (.clk(dp_clk), .rst(dp_rst), .local_rst(port_dp_rst));
 
   // ==========================================================================
   // Port FIFO and copy records

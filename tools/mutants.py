@@ -47,7 +47,7 @@ LPF_OPERATORS = [
 # Which check must catch a fault in which file
 CHECKS = [
     (r"rtl/fh_(rx|rx_mac|rx_parser|rgmii_rx|crc32)\.sv", "unit-rx"),
-    (r"rtl/fh_(async_fifo|sync_bit|sync_pulse|cfg_sync|cfg_mirror)\.sv", "unit-cdc"),
+    (r"rtl/fh_(async_fifo|sync_bit|sync_pulse|cfg_sync|cfg_mirror|reset_copy)\.sv", "unit-cdc"),
     (r"rtl/fh_read_schedule\.sv", "unit-sched"),
     (r"rtl/fh_(store|store_writer|store_banks|read_engine|count_engine|frame_table|"
      r"reclaimer|dp_control)\.sv", "unit-store"),

@@ -4,7 +4,7 @@
 
 CDC_BUILD := $(BUILD)/unit/cdc
 CDC_RTL   := rtl/fh_pkg.sv rtl/fh_sync_bit.sv rtl/fh_sync_pulse.sv \
-             rtl/fh_cfg_sync.sv rtl/fh_cfg_mirror.sv rtl/fh_async_fifo.sv
+             rtl/fh_reset_copy.sv rtl/fh_cfg_sync.sv rtl/fh_cfg_mirror.sv rtl/fh_async_fifo.sv
 CDC_TB    := tests/unit/cdc/fifo_bench.sv tests/unit/cdc/pulse_bench.sv \
              tests/unit/cdc/cfg_bench.sv tests/unit/cdc/mirror_bench.sv \
              tests/unit/cdc/tb_cdc.sv

@@ -3,7 +3,7 @@
 # ============================================================================
 
 CTL_BUILD := $(BUILD)/unit/ctl
-CTL_RTL   := rtl/fh_pkg.sv rtl/fh_sync_bit.sv rtl/fh_sync_pulse.sv rtl/fh_cfg_sync.sv rtl/fh_cfg_mirror.sv \
+CTL_RTL   := rtl/fh_pkg.sv rtl/fh_sync_bit.sv rtl/fh_sync_pulse.sv rtl/fh_reset_copy.sv rtl/fh_cfg_sync.sv rtl/fh_cfg_mirror.sv \
              rtl/fh_reset_sync.sv rtl/fh_ctl.sv rtl/fh_spi_slave.sv rtl/fh_regfile.sv \
              rtl/fh_reg_bridge.sv rtl/fh_counter_bank.sv rtl/fh_history.sv \
              rtl/fh_history_reader.sv rtl/fh_mdio.sv rtl/fh_clock_monitor.sv

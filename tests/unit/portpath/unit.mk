@@ -5,7 +5,7 @@
 PORTPATH_BUILD := $(BUILD)/unit/portpath
 PORTPATH_RTL   := rtl/fh_pkg.sv rtl/fh_broadcast_pkg.sv rtl/fh_airtime.sv \
                   rtl/fh_builder.sv rtl/fh_filter.sv rtl/fh_retimer.sv \
-                  rtl/fh_port_queue.sv rtl/fh_portpath.sv
+                  rtl/fh_port_queue.sv rtl/fh_reset_copy.sv rtl/fh_portpath.sv
 PORTPATH_TB    := tests/unit/portpath/tb_portpath.sv
 
 UNIT_TARGETS += unit-portpath

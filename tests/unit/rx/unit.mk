@@ -4,7 +4,7 @@
 
 RX_BUILD := $(BUILD)/unit/rx
 RX_RTL   := rtl/fh_pkg.sv rtl/fh_sync_bit.sv rtl/fh_async_fifo.sv rtl/fh_crc32.sv \
-            rtl/fh_rgmii_rx.sv rtl/fh_rx_mac.sv rtl/fh_rx_parser.sv rtl/fh_rx.sv
+            rtl/fh_rgmii_rx.sv rtl/fh_rx_mac.sv rtl/fh_rx_parser.sv rtl/fh_reset_copy.sv rtl/fh_rx.sv
 
 .PHONY: unit-rx
 unit-rx:

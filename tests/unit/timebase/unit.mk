@@ -19,7 +19,7 @@ unit-timebase:
 	  tests/unit/timebase/tb_timebase.sv > $(TIMEBASE_BUILD)/build.log 2>&1 \
 	  || (cat $(TIMEBASE_BUILD)/build.log; exit 1)
 	verilator $(TIMEBASE_FLAGS) --top-module tb_time_dp -Mdir $(TIMEBASE_BUILD)/obj_dp \
-	  -o tb_time_dp rtl/fh_pkg.sv rtl/fh_sync_bit.sv rtl/fh_cfg_sync.sv rtl/fh_timebase.sv \
+	  -o tb_time_dp rtl/fh_pkg.sv rtl/fh_sync_bit.sv rtl/fh_reset_copy.sv rtl/fh_cfg_sync.sv rtl/fh_timebase.sv \
 	  rtl/fh_time_dp.sv tests/unit/timebase/tb_time_dp.sv > $(TIMEBASE_BUILD)/build_dp.log 2>&1 \
 	  || (cat $(TIMEBASE_BUILD)/build_dp.log; exit 1)
 	status=0; pids=""; \

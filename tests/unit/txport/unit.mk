@@ -3,7 +3,7 @@
 # ============================================================================
 
 TXPORT_BUILD := $(BUILD)/unit/txport
-TXPORT_RTL   := rtl/fh_pkg.sv rtl/fh_sync_bit.sv rtl/fh_cfg_sync.sv rtl/fh_async_fifo.sv \
+TXPORT_RTL   := rtl/fh_pkg.sv rtl/fh_sync_bit.sv rtl/fh_reset_copy.sv rtl/fh_cfg_sync.sv rtl/fh_async_fifo.sv \
                 rtl/fh_crc32.sv rtl/fh_seq_ids.sv rtl/fh_launch_gate.sv rtl/fh_tx_mac.sv \
                 rtl/fh_tx_copy_track.sv rtl/fh_rgmii_tx.sv rtl/fh_txport.sv
 
