@@ -526,7 +526,8 @@ class Run:
     # -------------------------------------------------------------------------
 
     def plan_write(self, t, addr, data):
-        if addr != rm.REG_CONTROL or data & 0x7:
+        resets = 1 << rm.CTRL_RESET_DU | 1 << rm.CTRL_RESET_DP | 1 << rm.CTRL_RESET_TX
+        if addr != rm.REG_CONTROL or data & resets:
             raise StreamError("write at %.1f ns: only CONTROL without reset bits can be"
                               " written during traffic" % t)
         enable = bool(data >> rm.CTRL_INGRESS_EN & 1)

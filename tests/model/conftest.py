@@ -471,6 +471,16 @@ def read_expect_text(path):
 # Common configurations
 # =============================================================================
 
+def assert_cut_alone(result, frame):
+    """The one frame of the run was cut by closing ingress: rx_closed alone."""
+    assert result.rx("rx_frames") == 1
+    assert result.rx("rx_bytes") == len(frame)
+    assert result.rx("rx_closed") == 1
+    assert result.rx("rx_uplane") == 0
+    assert result.rx("rx_sections") == 0
+    assert result.rx("rx_fcs_error") == 0
+
+
 def simple_ports(count=3, filters=None, windows=((3000, 200), (3000, 200), (3000, 200))):
     """Ports 0 to count-1 enabled, each taking every index whole."""
     ports = {}

@@ -5,7 +5,7 @@
 import pytest
 
 import fhref
-from conftest import Bench, Message, Section, simple_ports
+from conftest import Bench, Message, Section, assert_cut_alone, simple_ports
 
 EARLY = 3500          # window opens 500 units after the application header
 LATER = 3             # subframe of a frame well clear of the reopening of ingress
@@ -64,12 +64,7 @@ def test_cut_frame_counted_closed(reset_bench, bad_fcs):
     reset_bench.reset("dp", t + 6000.0)
     result = reset_bench.run()
 
-    assert result.rx("rx_frames") == 1
-    assert result.rx("rx_bytes") == len(frame)
-    assert result.rx("rx_closed") == 1
-    assert result.rx("rx_uplane") == 0
-    assert result.rx("rx_sections") == 0
-    assert result.rx("rx_fcs_error") == 0
+    assert_cut_alone(result, frame)
 
     # The header reached the builder before the reset, so dp counted the
     # message, and its queued copies were lost uncounted.

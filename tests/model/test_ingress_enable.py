@@ -5,7 +5,8 @@
 import pytest
 
 import fhref
-from conftest import CONTROL, HORIZON, INGRESS_ENABLE, Bench, Message, Section, simple_ports
+from conftest import (CONTROL, HORIZON, INGRESS_ENABLE, Bench, Message, Section, assert_cut_alone,
+                      simple_ports)
 
 EARLY = 3500          # window opens 500 units after the application header
 ON_TIME = 1000        # window already open when the header arrives
@@ -98,12 +99,7 @@ def test_cut_frame_queued_early(write_bench, bad_fcs):
     write_bench.write(t + 6000.0, 0)
     result = write_bench.run()
 
-    assert result.rx("rx_frames") == 1
-    assert result.rx("rx_bytes") == len(frame)
-    assert result.rx("rx_closed") == 1
-    assert result.rx("rx_uplane") == 0
-    assert result.rx("rx_sections") == 0
-    assert result.rx("rx_fcs_error") == 0
+    assert_cut_alone(result, frame)
 
     # The header reached the builder first, so the message was accepted and
     # its copies, still queued at the end of the frame, are dropped as bad.
