@@ -136,7 +136,9 @@ Missed targets, failing tests and parts not yet built, each with its reason.
    reset, start-up and part of the configuration, on the elaborated design rather
    than the source, and the X checks of the Verilator testbench cannot fire in a
    two-state simulator. The smoke, four-state and coverage runs are of 65359f6,
-   before the registered busy OR of 165c738.
+   before the registered busy OR of 165c738. d52ac53 moved the six reset copies
+   into one module (fh_reset_copy) without changing the logic; it was not placed
+   and routed again.
 7. **Line coverage counts 30 lines that cannot run.** Functions used only to set
    localparams are evaluated during elaboration (fh_counter_bank, fh_top,
    fh_read_schedule) and count as missed. The time base after its first PPS edge

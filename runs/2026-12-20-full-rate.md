@@ -49,7 +49,19 @@ prediction. This is listed as a known issue: the model needs the read time of a
 partial copy, and the stream's held copies should not share a window with on-time
 flood copies.
 
-## 4. Not run
+## 4. Re-run at aa5ec24
+
+`make fullrate` was run again at aa5ec24, after the configuration mirror, the
+reset fixes and the per-port reset copies, from a clean worktree. The result is
+unchanged:
+
+```
+PASS full_rate_5ms: checker 6638 passed, 0 failed, 68 s
+PASS du_fast_ref_slow_long: checker 19748 passed, 0 failed, 207 s
+known failure min_flood_lifetime: six flood copies per port leave late behind held partial copies that the model times too fast (design review D1)
+```
+
+## 5. Not run
 
 The 5 ms stream with filtered ports, resets in mid-traffic at full size, and a
 simulated PPS interval of a whole second.

@@ -104,6 +104,10 @@ The fixes, each of which passes the unit tests concerned and all top-level cases
 Each copy is kept apart in synthesis (`keep`), so the ten ports do not share one
 net again.
 
+A fifth run of seed 1 with `ROUTER=router2` was stopped after 34 iterations,
+because its overuse rose from 3,839 to 12,588 wires between iterations 18 and 34
+instead of falling. router1 stays the router of `make pnr`.
+
 ## 6. Not Checked
 
 nextpnr-ecp5 reports no hold analysis, so hold is not checked. The paths from
