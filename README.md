@@ -68,16 +68,16 @@ Each figure names the commit and run it comes from.
 | Item | Target | Result | Commit, run |
 |---|---|---|---|
 | Murphi models | complete, no error, planted bugs caught | buffer protocol 15.9 M states in 78 s, count engine 89,755 states; six planted bugs caught | runs/model_checking.md |
-| Reference-model unit tests | pass | 165 passed | e8e53a1 |
-| Unit testbenches | pass | 9 units pass (cdc, ctl, pipe, portpath, rx, sched, store, timebase, txport) | e61f4bc (CI run below) |
-| Top-level testbench, CI cases | every case passes | 23 of 23 pass, no known failure | 165c738 |
+| Reference-model unit tests | pass | 165 passed | 415bdbf |
+| Unit testbenches | pass | 9 units pass (cdc, ctl, pipe, portpath, rx, sched, store, timebase, txport) | 415bdbf (CI run below) |
+| Top-level testbench, CI cases | every case passes | 23 of 23 pass, no known failure | 415bdbf (CI run below) |
 | Line coverage of the RTL by the CI cases (`make coverage`) | 90 % | 92.8 % (3,440 of 3,708 lines) | 65359f6, runs/2026-12-20-line-coverage.md |
 | Same-bit latency, 1,494- and 1,518-byte frames at an idle port | 10 µs | 1.53 to 1.69 µs (latency_idle_1522) | 885c8f8 |
 | Four-state run (Icarus, `make tb-x`) | no unknown control output after reset | met for 200 µs, on the yosys-elaborated design (Icarus cannot parse the source); three planted faults caught | RTL of 65359f6 |
 | Smoke test on the synthesized netlist (`make tb-smoke-netlist`) | passes | latency_idle_1522 passes (288 checks) | netlist of 65359f6 |
-| 5 ms at full line rate | every port's bytes, zero on-time drops, empty store | met, 6,638 checks | aa5ec24 (`make fullrate`) |
-| DU +100 ppm, reference -100 ppm, 24 ms | no late drop | met, 19,748 checks | aa5ec24 (`make fullrate`) |
-| Lifetime flood with queue-full drops | as predicted | missed, 6 late copies per port | aa5ec24 (`make fullrate`) |
+| 5 ms at full line rate | every port's bytes, zero on-time drops, empty store | met, 6,638 checks | aa5ec24, runs/2026-12-20-full-rate.md |
+| DU +100 ppm, reference -100 ppm, 24 ms | no late drop | met, 19,748 checks | aa5ec24, runs/2026-12-20-full-rate.md |
+| Lifetime flood with queue-full drops | as predicted | missed, 6 late copies per port | aa5ec24, runs/2026-12-20-full-rate.md |
 | Out-of-context timing of each unit | a third above its clock | every unit met on seed 1 | a127a64 and, for fh_ctl, fh_txport and fh_rx, 5b84c67; runs/2026-12-20-ooc-units.md |
 | Place and route of the whole design | places, routes, packs | met on four seeds | 5b84c67, runs/2026-12-20-pnr-5b84c67.md |
 | Device use | fits | 68,746 logic cells (82 %), 51,615 FF (62 %), 146 EBR, 2 PLL, 86 I/O | same run |
@@ -86,7 +86,7 @@ Each figure names the commit and run it comes from.
 | Whole-design timing after the per-unit reset copies, best run | as above | tx 101.0, du_rx 116.0, dp 86.0 MHz (on different runs); ctl met on all but two runs | aa5ec24 to 165c738, seeds 1 and 2, runs/2026-12-20-pnr-reset-copies.md |
 | Whole-design timing at 165c738, seeds 1 and 2 | as above | tx 88.9 and 93.3, du_rx 93.9 and 104.8, dp 83.8 and 84.1, ctl 72.0 and 72.5 MHz (met) | 165c738, runs/2026-12-20-pnr-reset-copies.md |
 | Crossing delays against one period of the faster clock (`tools/check_crossings.py`) | every clock pair | met, ten pairs, on four seeds | 5b84c67, same run |
-| CI (`make check` from a clean clone, empty HOME) | passes in about 20 min | 15 stages passed in 17 min 0 s, with two place-and-route runs beside it; the longest are synthesis and packing (15 min) and the planted faults (6 min) | e61f4bc |
+| CI (`make check` from a clean clone, empty HOME) | passes in about 20 min | 15 stages passed in 16 min 51 s; the longest are synthesis and packing (15 min) and the planted faults (5 min) | 415bdbf |
 | Pins | 86, every one with LOCATE and IO_TYPE | met | `make pins` |
 
 The LUT and EBR figures of the requirements are estimates. The design uses 146 EBR
