@@ -94,6 +94,9 @@ module tb_top;
   localparam int IT_SLOW  = 6;
   localparam int IT_READ  = 7;
 
+  // Declared ahead of the SPI tasks, because Icarus binds names in order
+  int capture_fd;
+
   localparam int DOMAIN_DU = 0;
   localparam int DOMAIN_DP = 1;
   localparam int DOMAIN_TX = 2;
@@ -1392,7 +1395,6 @@ module tb_top;
   wire  [4*NUM_PORTS-1:0] seen_txd  = ru_txd ^ plant_txd;
   wire  [NUM_PORTS-1:0]   seen_ctl  = ru_tx_ctl ^ plant_ctl;
 
-  int  capture_fd;
   real copy_rise   [2048];          // byte of a copy to its first preamble byte
   bit  port_busy   [NUM_PORTS];
   real port_last   [NUM_PORTS];
@@ -2308,7 +2310,10 @@ module tb_top;
   string       frame_where    [$];
   real         port_worst     [NUM_PORTS];
   string       port_where     [NUM_PORTS];
-  int          port_last_item [NUM_PORTS] = '{default: -1};
+  int          port_last_item [NUM_PORTS];
+
+  // Icarus takes no default pattern in a declaration
+  initial foreach (port_last_item[port]) port_last_item[port] = -1;
 
   function automatic longint buffer_key(input int start, input int count);
     logic [31:0] crc;
@@ -2610,7 +2615,7 @@ module tb_top;
     if (plant == "mdio_reg")    mdio_plant_bit = 10;
     if (plant == "mdio_ta")     mdio_plant_bit = 15;
     if (plant == "mdio_data")   mdio_plant_bit = 20;
-    if (plant == "mdio_late")   phy_read_delay = 390.0;
+    if (plant == "mdio_late")   phy_read_delay = 420.0;
 
     read_stream(stream_path);
     read_expect(expect_path);
