@@ -547,7 +547,7 @@ starts 40 us after the end of the one before plus its own wire time, so every
 port is idle when it arrives, and its window opens before it and closes 50 us
 after it.
 
-==== ============================== ======================================
+==== ============================== =============================================
 Port Filter (sectionId, PRB)        Sections taken
 ==== ============================== =============================================
 0    0 to 4095, 0 to 1023           all, whole by configuration
@@ -571,7 +571,7 @@ many sections of one PRB, and one section of up to 255 PRBs first or last
 among sections of one PRB. The narrow stream uses an IQ width of 1, so a
 section of one PRB takes 7 bytes and a 1,522-byte frame holds 213 of them.
 A layout that does not fit a length is left out.
-=======
+
 The streams in the next table test the time base, the DU clock and the
 buffer protocol at the pins. They are committed and run in CI. The first four
 shorten the second to 10 ms and simulate 10 ms to 20 ms each, and
