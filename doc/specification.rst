@@ -382,6 +382,19 @@ everything else.
 4.3 Read engine
 ---------------
 
+Each port queue hands its entries to its read engine through a slice of two
+registered entries placed beside the engine, so every signal between the queue
+and the engine starts at a flip-flop. Inside a copy the slice passes one entry
+per cycle, and an entry reaches the engine no earlier than the cycle after the
+slice takes it. The queue takes its next head from the class lists only when,
+one cycle earlier, the engine was idle or leaving its release, the slice was
+empty and the port FIFO was ready. A copy therefore never leaves the class lists
+while the engine is busy with another, and the retimer can still drop it as late.
+The engine decides its metadata read in the cycle it takes a whole copy's head or
+a partial copy's shape entry, which makes up for the slice's cycle, so
+back-to-back copies meet the same schedule slots as they would over a direct
+connection (section 6.3).
+
 The read engine waits until the port FIFO has room for the whole copy (header
 word, shape word, data words and trailer), so it never stalls in the middle of a
 copy. It then
@@ -407,6 +420,18 @@ The share is released when the last read has returned. A piece that keeps the
 share posts no release, whether it is read, dropped for a bad frame or abandoned.
 For a release marker the engine reads the metadata word for the slot, posts the
 release and writes nothing to the port FIFO.
+
+A dp reset empties the slice, and so do the engine's drain and clear. These
+follow the store's DU-loss flush by one cycle, in the same cycle as the queue's
+registered copy of the flush, from which the queue abandons the entry it presents
+and presents no further one. The engine takes and discards every entry that
+reaches it while it drains. An entry still held in the slice at that point is
+one the engine has not asked for, which a direct connection would have left in
+the queue to be abandoned, so it is discarded with the slice. The slice takes
+nothing while the flush lasts, so no entry from before the flush reaches the
+engine after drain and clear have ended. A tx reset and the flush for invalid
+time leave the slice alone, because in those cases the queue still hands over
+the rest of a copy it has begun.
 
 4.4 Start rule
 --------------
@@ -659,10 +684,10 @@ Extent of n bytes                 k <= n / 8 + 1.75 words, 12 x ceil(k / 4) <= 3
 Copy whose words crowd one bank   one word per round                                    133 ns per word
 Bank queue to port FIFO           decision 2, first word 1, read 8, reorder buffer and  14 cycles
                                   FIFO write 3
-Read of any copy                  shape, metadata read and header 31 cycles, 48 rounds  at most 6.9 µs
+Read of any copy                  shape, metadata read and header 30 cycles, 48 rounds  at most 6.9 µs
                                   over 190 words, pipeline 11 cycles
-Read engine per minimum copy      take and metadata wait 13, metadata to header 9,      51 to 62 cycles
-                                  eight words 27, return 8, release and next head 5
+Read engine per minimum copy      take and metadata wait 12, metadata to header 9,      51 to 62 cycles
+                                  eight words 27, return 8, release and next head 6
 ================================= ===================================================== =================
 
 The requirements' figure of 15.7 Gb/s (11 Gb/s of writes and reads at 70 %
@@ -680,7 +705,10 @@ A copy ends on the slot of its last word's bank. When a port takes consecutive
 frames, the next metadata word lies in the following bank, so back-to-back copies
 of minimum frames take 51 cycles each, 84 % of the 60.5 cycles between minimum
 frames arriving back to back. A single copy of a minimum frame takes up to 62
-cycles from its hand-over to the next hand-over.
+cycles from its hand-over to the next hand-over. The hand-over slice of section
+4.3 adds nothing to either figure. The next head reaches the engine 4 cycles
+after its release instead of 3, and the metadata read is decided as the head
+arrives instead of a cycle later, so the read meets the same slot.
 
 6.4 Release rate
 ----------------
@@ -776,8 +804,8 @@ Preamble and headers up to the application header     38 bytes                30
 MAC and parser to the record FIFO                     8 du_rx cycles          64 ns
 Record FIFO crossing                                  4 dp cycles             44 ns
 Builder checks, air time, count and metadata word     16 dp cycles            178 ns
-Filter, enqueue and hand-over by the retimer          12 dp cycles            133 ns
-Read engine: header word, metadata, first data word   24 dp cycles            267 ns
+Filter, enqueue and hand-over by the retimer          13 dp cycles            144 ns
+Read engine: header word, metadata, first data word   23 dp cycles            256 ns
 Start threshold, 10 more data words                   30 dp cycles            333 ns
 Port FIFO crossing and MAC start                      7 tx cycles             56 ns
 Total                                                                         1.38 µs
@@ -855,8 +883,8 @@ Arrival from p0 to the end of the closing header      680 + 11 bytes          5.
 MAC and parser to the record FIFO                     8 du_rx cycles          64 ns
 Record FIFO crossing                                  4 dp cycles             44 ns
 Builder, section record                               4 dp cycles             44 ns
-Filter, piece commit and hand-over by the retimer     24 dp cycles            267 ns
-Read engine: header and shape words, metadata, data   24 dp cycles            267 ns
+Filter, piece commit and hand-over by the retimer     25 dp cycles            278 ns
+Read engine: header and shape words, metadata, data   23 dp cycles            256 ns
 Start threshold read wait (assumed read rate)         base, 2.16 ns a byte    1.74 µs
 Port FIFO crossing and MAC start                      7 tx cycles             56 ns
 Preamble and the piece's header ahead of p0           8 + 38 bytes            368 ns

@@ -39,7 +39,8 @@ module fh_read_engine
   output logic [SLOT_W-1:0]                rel_slot,
 
   output logic                             ev_bad_frame,
-  output logic                             busy
+  output logic                             busy,
+  output logic                             idle_next
 );
 
   localparam int LAST_WORD = MAX_FRAME_WORDS - 2;   // highest data word index
@@ -175,17 +176,23 @@ module fh_read_engine
   logic                  meta_soon, data_soon;
   logic                  issue_meta, issue_data;
   logic                  meta_phase, data_phase;
+  logic [1:0]            meta_bank;
   logic [1:0]            soon_bank;
   logic [ROW_W-1:0]      soon_row;
   logic [TAG_W-1:0]      soon_tag;
 
-  assign meta_phase = (state == META_ISSUE && !meta_lock) || state == REMETA_ISSUE;
+  // The decision is also taken in the cycle a head or shape entry is taken,
+  // so a copy's metadata read can meet the first offer after it. A partial
+  // head decides for nothing, because SHAPE issues no read.
+  assign meta_phase = ((state == META_ISSUE || (cp_valid && state inside {IDLE, SHAPE})) && !meta_lock)
+                   || state == REMETA_ISSUE;
+  assign meta_bank  = (state == IDLE) ? head_in.addr[1:0] : read_addr[1:0];
   assign data_phase = state inside {EXTENT, DATA, FINISH_WAIT, RETURN_WAIT};
   assign issue_meta = meta_soon && offer && state inside {META_ISSUE, REMETA_ISSUE};
   assign issue_data = data_soon && offer && data_phase;
 
   always_ff @(posedge clk) begin
-    meta_soon <= meta_phase && offer_soon && bank_soon == read_addr[1:0];
+    meta_soon <= meta_phase && offer_soon && bank_soon == meta_bank;
     data_soon <= data_phase && offer_soon && bank_count[bank_soon] != '0;
     soon_bank <= bank_soon;
     {soon_row, soon_tag} <= queue_ram[{bank_soon, bank_head[bank_soon]}];
@@ -344,6 +351,9 @@ module fh_read_engine
                  || (state == DRAIN && !extents_done && extent_in.kind == QE_EXTENT);
 
   always_ff @(posedge clk) busy <= (state != IDLE) || outstanding;
+
+  // Leaves RELEASE or stays in IDLE, for the hand-over's registered ready
+  assign idle_next = state == IDLE || (state == RELEASE && (rel_ready || keep_share));
 
   pf_header_t  header_word;
   pf_trailer_t trailer_word;

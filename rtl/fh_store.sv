@@ -145,15 +145,62 @@ module fh_store
     fh_reset_copy drain_copy (.clk, .rst(flush_all), .local_rst(engine_drain));
     fh_reset_copy clear_copy (.clk, .rst(clear), .local_rst(engine_clear));
 
+    // Hand-over from the port queue
+    // Every signal to and from the queue starts at a flop, because the queue
+    // sits beside its transmit port across the die. Between copies the queue
+    // may take a head only once the engine is idle or leaving RELEASE, behind
+    // an empty slice and a ready port FIFO, so no copy leaves the class lists
+    // while the engine is busy.
+    logic        entry_valid, entry_ready;
+    logic [35:0] entry;
+    logic        slice_valid, slice_ready, slice_flush;
+    logic        accepted, ends_copy;
+    logic        copy_open, head_ready, admit;
+    logic        idle_next;
+    /* verilator lint_off UNUSEDSIGNAL */
+    qe_shape_t   offered_shape;             // kind and extents only
+    qe_extent_t  offered_extent;            // kind and last bit only
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    assign offered_shape  = qe_shape_t'(cp_entry[p]);
+    assign offered_extent = qe_extent_t'(cp_entry[p]);
+    assign ends_copy = offered_extent.kind == QE_WHOLE
+                    || (offered_shape.kind == QE_SHAPE && offered_shape.extents == '0)
+                    || (offered_extent.kind == QE_EXTENT && offered_extent.last);
+
+    assign admit       = copy_open || head_ready;
+    assign slice_valid = cp_valid[p] && admit;
+    assign cp_ready[p] = slice_ready && admit;
+    assign accepted    = slice_valid && slice_ready;
+
+    // Entries held at a drain or clear are discarded with the queue's own,
+    // so none reaches the engine after the flush.
+    assign slice_flush = engine_drain || engine_clear;
+
+    always_ff @(posedge clk) begin
+      if (accepted) copy_open <= !ends_copy;
+      head_ready <= idle_next && pf_ready[p] && !entry_valid && !accepted && !copy_open;
+      if (engine_rst || slice_flush) begin
+        copy_open  <= 1'b0;
+        head_ready <= 1'b0;
+      end
+    end
+
+    fh_entry_slice #(.WIDTH(36)) slice (
+      .clk, .rst(engine_rst), .flush(slice_flush),
+      .in_valid(slice_valid), .in_ready(slice_ready), .in_data(cp_entry[p]),
+      .out_valid(entry_valid), .out_ready(entry_ready), .out_data(entry)
+    );
+
     fh_read_engine #(.READ_LATENCY(READ_LATENCY), .PF_FREE_W(PF_FREE_W)) u_engine (
       .clk, .rst(engine_rst), .drain(engine_drain), .clear(engine_clear),
-      .cp_valid(cp_valid[p]), .cp_ready(cp_ready[p]), .cp_entry(cp_entry[p]),
+      .cp_valid(entry_valid), .cp_ready(entry_ready), .cp_entry(entry),
       .offer(offer[p]), .offer_soon(offer_soon[p]), .bank_soon(bank_soon[p]),
       .req_en(req_en[p]), .req_row(req_row[p]), .ret_data(ret_data[p]),
       .cur_valid, .cur_slot, .cur_words, .meta_lock,
       .pf_write(pf_write[p]), .pf_data(pf_data[p]), .pf_free(pf_free[p]), .pf_ready(pf_ready[p]),
       .rel_valid(engine_rel_valid[p]), .rel_ready(engine_rel_ready[p]), .rel_slot(engine_rel_slot[p]),
-      .ev_bad_frame(ev_bad_frame[p]), .busy(engine_busy[p])
+      .ev_bad_frame(ev_bad_frame[p]), .busy(engine_busy[p]), .idle_next
     );
   end
 

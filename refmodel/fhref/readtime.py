@@ -4,13 +4,14 @@
 """Cycle-level timing of the read engine's word path.
 
 The engine reads the metadata word at its slot for the word's bank, writes the
-header, then turns the copy's runs into store words one per cycle. A word
-waits in its bank's queue for the engine's next slot of that bank, and a
-reorder buffer puts the returned words back in address order before the port
-FIFO. The schedule phase at hand-off is often unknown to the event model, so
+header, then turns the copy's runs into store words one per cycle. Queue
+entries reach it through a two-entry hand-over slice. A word waits in its
+bank's queue for the engine's next slot of that bank, and a reorder buffer puts
+the returned words back in address order before the port FIFO. The schedule phase at hand-off is often unknown to the event model, so
 read_times gives the outcome for every phase.
 """
 
+from collections import deque
 from dataclasses import dataclass
 from functools import lru_cache
 
@@ -24,8 +25,9 @@ LAST_WORD = 190             # highest data word index of a frame
 READ_LATENCY = 7            # issue to the return into the reorder buffer
 SHAPE_AT = 7                # shape entry at the engine, cycles after the head
 ENTRY_CYCLES = 4            # queue entry to the next one
+SLICE_ENTRIES = 2           # entries held between the queue and the engine
 FIFO_DELAY = 2              # reorder buffer or header register to the port FIFO
-TAKE_CYCLES = 2             # engine idle to the next head entry at the engine
+TAKE_CYCLES = 3             # engine idle to the next head entry at the engine
 
 
 @dataclass(frozen=True)
@@ -74,8 +76,8 @@ def simulate(extents, partial, phase, ready=None, finish=None):
             c += 1
         return c
 
-    # metadata read, header
-    issue = meta_issue((SHAPE_AT + 1 if partial else 1) + 1)
+    # metadata read, decided as the head or the shape is taken, header
+    issue = meta_issue((SHAPE_AT if partial else 0) + 1)
     room = issue + READ_LATENCY + 2
     header = room + FIFO_DELAY
 
@@ -88,14 +90,32 @@ def simulate(extents, partial, phase, ready=None, finish=None):
     order = [w for extent in extents for w in extent]
     total = len(order)
 
+    # Extent entries pass a two-entry slice. The queue offers the next entry
+    # ENTRY_CYCLES after the slice took the previous one, the slice takes it
+    # while it holds fewer than two, and the engine sees it a cycle later.
+    in_slice = deque()                        # cycles the slice took its entries
+    offered = 0
+    offer_at = SHAPE_AT - 1 + ENTRY_CYCLES
+
+    def slice_take(c, held_before):
+        nonlocal offered, offer_at
+        if partial and offered < len(extents) and offer_at <= c and held_before < SLICE_ENTRIES:
+            in_slice.append(c)
+            offered += 1
+            offer_at = c + ENTRY_CYCLES
+
+    for c in range(offer_at, room + 1):
+        slice_take(c, len(in_slice))
+
     extent = 0
     index = 0
     state = "EXTENT" if partial else "DATA"
-    entry_valid = SHAPE_AT + ENTRY_CYCLES
     last_pop = -1
     last_generate = -1
     c = room + 1
     while True:
+        held_before = len(in_slice)
+
         # retire in order, one word a cycle
         if len(retired) < generated:
             tag = len(retired)
@@ -111,8 +131,8 @@ def simulate(extents, partial, phase, ready=None, finish=None):
         # generate
         push = False
         if state == "EXTENT":
-            if entry_valid <= c:
-                entry_valid = c + ENTRY_CYCLES
+            if in_slice and in_slice[0] < c:
+                in_slice.popleft()
                 state = "DATA"
         elif state == "DATA":
             word = extents[extent][index]
@@ -137,6 +157,7 @@ def simulate(extents, partial, phase, ready=None, finish=None):
             last_pop = c
         if push is not False:
             pushed[push] += 1
+        slice_take(c, held_before)
 
         c += 1
         if state == "DONE" and len(retired) == total:

@@ -31,7 +31,7 @@ def test_whole_copy_of_eight_words():
     assert time.words == (37, 40, 43, 46, 49, 52, 55, 58)
     assert time.trailer is None
     assert time.release == 58
-    assert time.free == 61
+    assert time.free == 62
 
 
 def test_crowded_bank_one_word_per_round():
@@ -45,6 +45,20 @@ def test_crowded_bank_one_word_per_round():
     assert time.words == (37, 49, 61, 73)
     assert [b - a for a, b in zip(time.words, time.words[1:])] == [12, 12, 12]
     assert time.release == 73
+
+
+def test_slice_holds_two_extents_ahead():
+    # Four one-word runs of consecutive words, then word 5. The slice takes
+    # the extent entries at 10 and 14 and then holds both until the engine
+    # takes the first at 22, after its header. The engine takes an entry
+    # every second cycle (22, 24, 26, 28) while the queue delivers one every
+    # four, so words 0 to 3 are queued at 23, 25, 27 and 29 and leave at the
+    # pace of their banks. The last entry reaches the slice at 31 and word 5
+    # is queued at 33.
+    time = simulate(run_words([(0, 8), (8, 8), (16, 8), (24, 8), (40, 8)]), partial=True, phase=0)
+    assert time.header == 23
+    assert time.words == (37, 40, 43, 46, 52)
+    assert time.release == 52
 
 
 def test_look_ahead_reads_a_later_bank_first():

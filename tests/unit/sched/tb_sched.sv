@@ -76,6 +76,7 @@ module tb_sched;
     .bank_rd_en, .bank_rd_row, .bank_rd_data, .ret_data
   );
 
+  /* verilator lint_off PINCONNECTEMPTY */
   for (genvar r = 0; r < REQUESTERS; r++) begin : g_engine
     fh_read_engine #(.READ_LATENCY(READ_LATENCY)) u_engine (
       .clk, .rst, .drain(1'b0), .clear(1'b0),
@@ -85,9 +86,10 @@ module tb_sched;
       .cur_valid(1'b0), .cur_slot('0), .cur_words('0), .meta_lock(1'b0),
       .pf_write(pf_write[r]), .pf_data(pf_data[r]), .pf_free(10'd512), .pf_ready(1'b1),
       .rel_valid(rel_valid[r]), .rel_ready(1'b1), .rel_slot(rel_slot[r]),
-      .ev_bad_frame(ev_bad_frame[r]), .busy(busy[r])
+      .ev_bad_frame(ev_bad_frame[r]), .busy(busy[r]), .idle_next()
     );
   end
+  /* verilator lint_on PINCONNECTEMPTY */
 
   // ==========================================================================
   // Store contents

@@ -4,7 +4,7 @@
 
 STORE_BUILD := $(BUILD)/unit/store
 STORE_RTL   := rtl/fh_pkg.sv rtl/fh_store_banks.sv rtl/fh_read_schedule.sv \
-               rtl/fh_read_engine.sv rtl/fh_store_writer.sv rtl/fh_frame_table.sv \
+               rtl/fh_entry_slice.sv rtl/fh_read_engine.sv rtl/fh_store_writer.sv rtl/fh_frame_table.sv \
                rtl/fh_count_engine.sv rtl/fh_reclaimer.sv rtl/fh_dp_control.sv rtl/fh_reset_copy.sv rtl/fh_store.sv
 
 # The second build has a frame table of 24 slots, so that slot exhaustion
