@@ -135,10 +135,10 @@ the quantity that must arrive within one destination period are listed below.
      - source toggle, synchronized and edge-detected
      - toggle to the first stage
    * - fh_cfg_mirror
-     - source register held stable while busy, request and acknowledge toggles, capture two destination cycles after the toggle is seen
+     - source register held stable while busy, request toggled one source cycle after the commit, acknowledge toggle, capture two destination cycles after the toggle is seen
      - every captured bit, within three destination cycles
    * - fh_cfg_sync
-     - as fh_cfg_mirror, with a hold register of its own
+     - as fh_cfg_mirror, with a hold register of its own, loaded in the commit cycle
      - as fh_cfg_mirror
    * - fh_async_fifo
      - Gray read and write pointers through fh_sync_bit, level flush handshake, dual-clock RAM
@@ -148,9 +148,12 @@ A Gray pointer or Gray count changes one bit per source cycle, so it stays
 coherent when every bit arrives within one period of the faster clock of the
 pair. The same bound covers a capture, which has three destination cycles, and a
 held bridge request, which is stable from one ctl cycle before its toggle until
-the answer returns. The RAM of a FIFO or history is read only at addresses whose
-write has crossed with the pointer or count, and nextpnr times no path through
-the array.
+the answer returns. The far side of a bridge copies the held request into
+registers of its own clock in the cycle before it asks, when the request has been
+stable for one ctl cycle and two far cycles. The counter banks and the
+time-of-day read then decode it within their own domain. The RAM of a FIFO or
+history is read only at addresses whose write has crossed with the pointer or
+count, and nextpnr times no path through the array.
 
 4 Crossings
 ===========
@@ -262,19 +265,11 @@ instance names are those of the routed netlist.
      - one period
    * - Register bridges, held request
      - ctl → du_rx, dp, tx
-     - request_addr and request_write into the far port
+     - request_addr and request_write into far_request_addr and far_request_write
      - one period
    * - Register bridges, held answer
      - du_rx, dp, tx → ctl
      - answer_data and answer_ok into ctl_data and ctl_ok
-     - one period
-   * - Counter banks, held access
-     - ctl → du_rx, dp, tx
-     - ``rx_counters``, ``dp_counters``, ``tx_counters``: held registers
-     - one period
-   * - Time-of-day read
-     - ctl → tx
-     - ``ctl.tx_local_data``, ``tx_ns_latched``, ``tx_local_done``
      - one period
    * - Header histories, record count
      - du_rx → ctl, tx → ctl

@@ -67,7 +67,8 @@ Configuration for dp and tx is held once in the ctl register file and once in th
 domain that uses it, in slices (the dp globals, each port's dp set, the tx guard
 and each port's tx set). A write to one of these registers first waits until the
 previous one has been captured in every slice, which takes about 10 ctl cycles,
-and then writes the ctl register and toggles the slice's request. The destination copies
+and then writes the ctl register. The slice's request toggles one ctl cycle after
+the write, from a flag registered beside the toggle. The destination copies
 the whole slice two of its own cycles after it sees the toggle, so a slice changes
 in one destination cycle. The destination copy has no reset and is captured while
 its domain is in reset. If a slice has not answered within 63 ctl cycles, as when

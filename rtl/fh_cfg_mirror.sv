@@ -31,9 +31,13 @@ module fh_cfg_mirror
   // ==========================================================================
 
   logic request     = 1'b0;
-  logic pending     = 1'b0;
+  logic waiting     = 1'b0;
   logic acknowledge = 1'b0;
   logic acknowledge_sync;
+  logic local_rst;
+  logic send;
+
+  fh_reset_copy reset_copy (.clk(src_clk), .rst(src_rst), .local_rst(local_rst));
 
   fh_sync_bit sync_acknowledge (
     .clk (src_clk),
@@ -41,15 +45,21 @@ module fh_cfg_mirror
     .q   (acknowledge_sync)
   );
 
-  assign src_busy = (request != acknowledge_sync) || pending;
+  // A commit is first taken into waiting, and the toggle leaves a cycle
+  // later. The commit and the reset come from across the die, so they only
+  // reach waiting's set, while the toggle and the clear of waiting are one
+  // LUT of flops kept here. A commit in the cycle of the toggle is sent again.
+  assign send     = waiting && request == acknowledge_sync && !local_rst;
+  assign src_busy = (request != acknowledge_sync) || waiting;
 
   always_ff @(posedge src_clk) begin
-    if (request == acknowledge_sync && !src_rst && (src_commit || pending)) begin
+    if (src_commit && !src_rst)
+      waiting <= 1'b1;
+    else if (send)
+      waiting <= 1'b0;
+
+    if (send)
       request <= ~request;
-      pending <= 1'b0;
-    end else if (!src_rst && src_commit) begin
-      pending <= 1'b1;
-    end
   end
 
   // ==========================================================================
@@ -61,6 +71,7 @@ module fh_cfg_mirror
   logic             request_sync;
   logic             settle_1 = 1'b0;
   logic             settle_2 = 1'b0;
+  logic             capture  = 1'b0;
   logic [WIDTH-1:0] captured = INIT;
   logic             update   = 1'b0;
 
@@ -74,17 +85,27 @@ module fh_cfg_mirror
   // two more destination cycles, so its bits have had three cycles to settle.
   // The capture path is bounded by a maximum delay of one destination period.
   // The two settle steps are one flip-flop each, so the capture enable of
-  // the whole slice comes straight from a register.
+  // the whole slice comes straight from a register. That register is a copy
+  // of settle_2, which stays with the handshake flops. keep stops synthesis
+  // from merging the two.
   always_ff @(posedge dst_clk) begin
     update   <= 1'b0;
     settle_1 <= request_sync != acknowledge && !settle_1 && !settle_2;
-    settle_2 <= settle_1;
     if (settle_2) begin
-      captured    <= src_data;
       acknowledge <= request_sync;
       update      <= 1'b1;
     end
   end
+
+  (* keep *) always_ff @(posedge dst_clk)
+    settle_2 <= settle_1;
+
+  (* keep *) always_ff @(posedge dst_clk)
+    capture <= settle_1;
+
+  always_ff @(posedge dst_clk)
+    if (capture)
+      captured <= src_data;
 
   assign dst_data   = captured;
   assign dst_update = update;

@@ -33,9 +33,15 @@ module fh_cfg_sync
   // in place and lets a handshake in flight finish.
   logic [WIDTH-1:0] hold        = INIT;
   logic             request     = 1'b0;
-  logic             pending     = 1'b0;
+  logic             waiting     = 1'b0;
+  logic             stale       = 1'b0;
   logic             acknowledge = 1'b0;
   logic             acknowledge_sync;
+  logic             source_rst;
+  logic             idle;
+  logic             send;
+
+  fh_reset_copy source_reset_copy (.clk(src_clk), .rst(src_rst), .local_rst(source_rst));
 
   fh_sync_bit sync_acknowledge (
     .clk (src_clk),
@@ -43,18 +49,32 @@ module fh_cfg_sync
     .q   (acknowledge_sync)
   );
 
-  assign src_busy = (request != acknowledge_sync) || pending;
+  // A commit is first taken into waiting, and the toggle leaves a cycle
+  // later, so the toggle and the clear of waiting are one LUT of flops kept
+  // here. The bus is sampled by an idle commit, which may carry it for one
+  // cycle only. A commit while busy marks hold stale, and the bus is sampled
+  // again with the toggle that sends it, so the last value committed always
+  // arrives.
+  assign idle     = request == acknowledge_sync;
+  assign send     = waiting && idle && !source_rst;
+  assign src_busy = !idle || waiting;
 
-  // A commit while busy is remembered, and the bus is sampled again when the
-  // acknowledge returns, so the last value committed always arrives.
   always_ff @(posedge src_clk) begin
-    if (request == acknowledge_sync && !src_rst && (src_commit || pending)) begin
-      hold    <= src_data;
+    if ((src_commit && !src_rst && idle) || (send && stale))
+      hold <= src_data;
+
+    if (src_commit && !src_rst)
+      waiting <= 1'b1;
+    else if (send)
+      waiting <= 1'b0;
+
+    if (src_commit && !src_rst)
+      stale <= !idle;
+    else if (send)
+      stale <= 1'b0;
+
+    if (send)
       request <= ~request;
-      pending <= 1'b0;
-    end else if (!src_rst && src_commit) begin
-      pending <= 1'b1;
-    end
   end
 
   // ==========================================================================

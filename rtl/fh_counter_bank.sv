@@ -129,25 +129,35 @@ module fh_counter_bank
   // ==========================================================================
 
   logic [INDEX_W-1:0]  drain_line = '0;
+  logic                drain_wrap = 1'b0;
   logic [GROUPS_1-1:0] drain_group = GROUPS_1'(1);
   logic [7:0]          drain_member = 8'd1;
   logic [1:0]          spacing_count = '0;
+  logic                spacing_done = 1'b1;
 
-  assign issue_access = held && spacing_count == 2'd0;
+  // The wrap and the end of the spacing are flags registered a cycle ahead,
+  // so the enables of the drain registers are one LUT of local flops rather
+  // than a compare of drain_line.
+  assign issue_access = held && spacing_done;
 
   always_ff @(posedge clk) begin
-    if (issue_access)
+    if (issue_access) begin
       spacing_count <= 2'(SPACING - 1);
-    else if (spacing_count != 2'd0)
+      spacing_done  <= 1'b0;
+    end else if (spacing_count != 2'd0) begin
       spacing_count <= spacing_count - 2'd1;
+      spacing_done  <= spacing_count == 2'd1;
+    end
 
     if (!issue_access) begin
-      if (drain_line == INDEX_W'(LINES - 1)) begin
+      if (drain_wrap) begin
         drain_line   <= '0;
+        drain_wrap   <= 1'b0;
         drain_group  <= GROUPS_1'(1);
         drain_member <= 8'd1;
       end else begin
         drain_line   <= drain_line + 1'b1;
+        drain_wrap   <= drain_line == INDEX_W'(LINES - 2);
         drain_member <= {drain_member[6:0], drain_member[7]};
         if (drain_member[7])
           drain_group <= drain_group << 1;

@@ -124,9 +124,11 @@ module fh_reg_bridge
   // Far side
   // ==========================================================================
 
-  logic request_toggle_sync;
-  logic accepted = 1'b0;
-  logic asking   = 1'b0;
+  logic                request_toggle_sync;
+  logic                accepted          = 1'b0;
+  logic                asking            = 1'b0;
+  logic                far_request_write = 1'b0;
+  logic [ACCESS_W-1:0] far_request_addr  = '0;
 
   fh_sync_bit sync_request (
     .clk (far_clk),
@@ -134,9 +136,19 @@ module fh_reg_bridge
     .q   (request_toggle_sync)
   );
 
+  // The held request is copied into the far domain in the cycle before
+  // asking rises, with an enable of local flops only. The crossing is then a
+  // plain route into these flops, and the far port decodes the request from
+  // registers of its own clock.
+  always_ff @(posedge far_clk)
+    if (request_toggle_sync != answer_toggle && !asking && !accepted) begin
+      far_request_write <= request_write;
+      far_request_addr  <= request_addr;
+    end
+
   assign far_valid = asking;
-  assign far_write = request_write;
-  assign far_addr  = request_addr;
+  assign far_write = far_request_write;
+  assign far_addr  = far_request_addr;
 
   // Nothing is accepted in reset. An access the far port has already taken
   // is finished and answered even if a reset arrives meanwhile, because the

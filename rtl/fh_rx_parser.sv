@@ -73,7 +73,8 @@ module fh_rx_parser
 
   logic at_type;          // offset 13, the EtherType or TPID
   logic at_tagged_type;   // offset 17, the EtherType behind a tag
-  logic is_tpid;          // previous and this byte are 0x8100
+  logic first_valid;      // byte_valid and byte_first
+  logic tag_found;        // a valid byte at offset 13 ends 0x8100
   logic is_ecpri;         // previous and this byte are 0xAEFE
   logic is_zero;
   logic is_one;
@@ -103,9 +104,11 @@ module fh_rx_parser
     frame_status <= in_status;
     frame_length <= in_length;
 
+    first_valid    <= !rst && in_valid && in_first;
+    tag_found      <= !rst && in_valid && !in_first && in_offset == LEN_W'(13)
+                      && {in_previous, in_data} == 16'h8100;
     at_type        <= in_offset == LEN_W'(13);
     at_tagged_type <= in_offset == LEN_W'(17);
-    is_tpid        <= {in_previous, in_data} == 16'h8100;
     is_ecpri       <= {in_previous, in_data} == 16'hAEFE;
     is_zero        <= in_data == 8'd0;
     is_one         <= in_data == 8'd1;
@@ -237,14 +240,24 @@ module fh_rx_parser
   // The application header starts at 22, or 26 behind a tag.
   assign application_start = vlan_offsets ? 12'd26 : 12'd22;
 
+  // The tag flag is cleared and set from byte tests registered a cycle
+  // early, so its enable and reset are one LUT of the parser's own flops.
+  // Setting a flag that is already set changes nothing, so the flag is not
+  // among its own inputs.
+  (* keep *) always_ff @(posedge clk)
+    if (!rst && first_valid)
+      vlan <= 1'b0;
+    else if (!rst && tag_found && state == P_ETH)
+      vlan <= 1'b1;
+
   // A second tag flag, set and cleared exactly as vlan, feeds the header
   // offsets and the records, so the flip-flop that decides on the tag keeps
   // only local loads and can sit by its own logic. keep stops synthesis from
   // merging the two.
   (* keep *) always_ff @(posedge clk)
-    if (!rst && byte_valid && byte_first)
+    if (!rst && first_valid)
       vlan_offsets <= 1'b0;
-    else if (!rst && byte_valid && state == P_ETH && !vlan && at_type && is_tpid)
+    else if (!rst && tag_found && state == P_ETH)
       vlan_offsets <= 1'b1;
 
 `ifndef SYNTHESIS
@@ -306,7 +319,6 @@ module fh_rx_parser
 
         if (byte_first) begin
           state             <= P_ETH;
-          vlan              <= 1'b0;
           reason            <= RSN_OK;
           malformed         <= 1'b0;
           section_count     <= '0;
@@ -328,8 +340,8 @@ module fh_rx_parser
             P_ETH:
               if (vlan ? at_tagged_type : at_type) begin
                 pos <= 12'd1;
-                if (!vlan && is_tpid) begin
-                  vlan <= 1'b1;
+                if (!vlan && tag_found) begin
+                  // tagged, the type follows at offset 17
                 end else if (is_ecpri) begin
                   state <= P_ECPRI;
                 end else begin

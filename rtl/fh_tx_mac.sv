@@ -315,8 +315,14 @@ module fh_tx_mac
   // four FCS bytes. Data byte i is taken from the FIFO word at frame_cycle
   // 6 + i and passes the rewrite and CRC stages on the way out. The phase
   // flags are registered from equality tests against edges set at launch.
+  // Each test is itself registered a cycle ahead, from frame_cycle + 1, so
+  // every phase flag is set and cleared by one LUT of the MAC's own flops.
   logic              frame_active;
   logic              frame_last;
+  logic              extract_first;
+  logic              extract_last;
+  logic              data_first;
+  logic              data_last;
   logic [11:0]       frame_cycle;
   logic [11:0]       last_extract_cycle;
   logic [11:0]       last_data_cycle;
@@ -671,6 +677,10 @@ module fh_tx_mac
       last_data_cycle    <= 12'd7 + 12'(launch_length);
       last_cycle         <= 12'd11 + 12'(launch_length);
       frame_last         <= 1'b0;
+      extract_first      <= 1'b0;
+      extract_last       <= 1'b0;
+      data_first         <= 1'b0;
+      data_last          <= 1'b0;
       extracting         <= 1'b0;
       extraction_done    <= 1'b0;
       in_data            <= 1'b0;
@@ -683,15 +693,19 @@ module fh_tx_mac
       extract_low        <= 1'b1;
       position           <= copy_vlan ? -LEN_W'(4) : '0;
     end else if (frame_active) begin
-      frame_cycle <= frame_cycle + 12'd1;
-      frame_last  <= frame_cycle + 12'd1 == last_cycle;
-      if (frame_cycle == 12'd5)               extracting <= 1'b1;
-      if (frame_cycle == last_extract_cycle) begin
+      frame_cycle   <= frame_cycle + 12'd1;
+      frame_last    <= frame_cycle + 12'd1 == last_cycle;
+      extract_first <= frame_cycle + 12'd1 == 12'd5;
+      extract_last  <= frame_cycle + 12'd1 == last_extract_cycle;
+      data_first    <= frame_cycle + 12'd1 == 12'd7;
+      data_last     <= frame_cycle + 12'd1 == last_data_cycle;
+      if (extract_first) extracting <= 1'b1;
+      if (extract_last) begin
         extracting      <= 1'b0;
         extraction_done <= 1'b1;
       end
-      if (frame_cycle == 12'd7)               in_data <= 1'b1;
-      if (frame_cycle == last_data_cycle) begin
+      if (data_first) in_data <= 1'b1;
+      if (data_last) begin
         in_data <= 1'b0;
         in_fcs  <= 1'b1;
       end
@@ -719,7 +733,7 @@ module fh_tx_mac
       end else if (in_data) begin
         txd <= stage_c_byte;
       end else begin
-        txd <= (frame_cycle == 12'd7) ? 8'hD5 : 8'h55;
+        txd <= data_first ? 8'hD5 : 8'h55;
       end
     end
 

@@ -89,6 +89,17 @@ module cfg_bench (
     src_commit <= 1'b0;
   endtask
 
+  // The remap table writes drive the bus in the commit cycle only.
+  task automatic commit_pulse();
+    @(negedge src_clk);
+    committed   = committed + 1;
+    src_data   <= value(committed);
+    src_commit <= 1'b1;
+    @(negedge src_clk);
+    src_data   <= 32'h0BAD_0BAD;
+    src_commit <= 1'b0;
+  endtask
+
   task automatic expect_delivered(input string what);
     repeat (30) @(posedge src_clk);
     check(!src_busy, {what, ": still busy"});
@@ -111,6 +122,13 @@ module cfg_bench (
       commit(1'b0);
       expect_delivered("single commit");
     end
+
+    // a bus held for the commit cycle only
+    for (int i = 0; i < 10; i++) begin
+      commit_pulse();
+      expect_delivered("bus held for one cycle");
+    end
+    @(negedge src_clk) src_data <= value(committed);
 
     // commits back to back, most of them while busy
     for (int i = 0; i < 50; i++) begin

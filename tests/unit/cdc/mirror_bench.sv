@@ -149,6 +149,7 @@ module mirror_bench #(
   longint dst_edges [$];
 
   bit     owed_last = 1'b0;
+  bit     toggle_due = 1'b0;
   bit     fall_due  = 1'b0;
   longint fall_from = 0;
 
@@ -175,8 +176,14 @@ module mirror_bench #(
     return 1'b0;
   endfunction
 
-  // Busy is sampled as the previous source edge left it.
+  // Busy is sampled as the previous source edge left it. A commit taken at
+  // one source edge sends its toggle at the next.
   always @(posedge src_clk) begin
+    if (toggle_due) begin
+      toggled.push_back($time);
+      toggle_due = 1'b0;
+    end
+
     if (fall_due) begin
       int edges;
       edges = edges_between(src_edges, fall_from, $time - 1);
@@ -198,7 +205,7 @@ module mirror_bench #(
         uncaptured = 1'b1;
         if (strict) begin
           expected.push_back(source);
-          toggled.push_back($time);
+          toggle_due = 1'b1;
         end
       end else begin
         check(!strict, "bench committed while busy in a phase that obeys the rule");
