@@ -138,14 +138,48 @@ module fh_filter
   // Section compare
   // ==========================================================================
 
+  // A piece closes at the section that carries it SPLIT_SPAN bytes past its
+  // first passing section, so no passing section waits longer for its shape.
+  localparam int SPLIT_SPAN = 680;
+  localparam int MIN_DATA   = 60;
+  // The first piece ends no earlier than 80 bytes after its frame's last FCS
+  // byte would, so its status is at the MAC before its own FCS.
+  localparam int STATUS_LEAD = 80;
+  // Its FCS also follows its last data word by 24 bytes, the time for the
+  // metadata re-read and trailer behind that word.
+  localparam int TRAIL_LEAD  = 24;
+
+  // three terms with one carry chain
+  function automatic logic [12:0] sum3(input logic [12:0] a, input logic [12:0] b,
+                                       input logic [12:0] c);
+    return (a ^ b ^ c) + {a[11:0] & b[11:0] | a[11:0] & c[11:0] | b[11:0] & c[11:0], 1'b0};
+  endfunction
+
   // views of one payload
   /* verilator lint_off UNUSEDSIGNAL */
+  ev_open_t    incoming_open;
   ev_section_t section;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [10:0] section_end;
 
-  assign section     = ev_section_t'(payload);
-  assign section_end = 11'(section.start_prb) + 11'(section.num_prb) - 11'd1;
+  assign incoming_open = ev_open_t'(payload);
+  assign section       = ev_section_t'(payload);
+  assign section_end   = 11'(section.start_prb) + 11'(section.num_prb) - 11'd1;
+
+  // frame length plus each lead, taken from the OPEN ahead of the sections
+  logic [12:0] lead_status;
+  logic [12:0] lead_trail;
+  logic [12:0] lead_trail_less;
+  logic [12:0] lead_short;
+
+  always_ff @(posedge clk) begin
+    if (kind == EV_OPEN) begin
+      lead_status     <= 13'(incoming_open.frame_length) + 13'(STATUS_LEAD);
+      lead_trail      <= 13'(incoming_open.frame_length) + 13'(STATUS_LEAD - TRAIL_LEAD);
+      lead_trail_less <= 13'(incoming_open.frame_length) + 13'(STATUS_LEAD - TRAIL_LEAD + 2);
+      lead_short      <= 13'(incoming_open.frame_length) + 13'(STATUS_LEAD - MIN_DATA);
+    end
+  end
 
   logic [2:0]              compare_kind;
   logic                    compare_candidate;
@@ -154,6 +188,18 @@ module fh_filter
   logic                    prb_inside;
   logic                    overlap;
   logic [LEN_W-1:0]        compare_end;
+
+  // Section terms of the piece-length sums, so the merge adds one more
+  // term at most. Signed values are 13 bits wide.
+  logic                    long_section;
+  logic [LEN_W-1:0]        length_trail;
+  logic [12:0]             room_short;
+  logic [12:0]             room_trail;
+  logic [LEN_W-1:0]        status_length;
+  logic                    status_ahead;
+  logic                    status_long;
+  logic [12:0]             status_room;
+  logic [12:0]             status_room_less;
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -166,22 +212,21 @@ module fh_filter
     in_range <= section.section_id >= section_lo && section.section_id <= section_hi;
     prb_inside   <= section.start_prb >= prb_lo && section_end <= 11'(prb_hi);
     overlap  <= section.start_prb <= prb_hi && section_end >= 11'(prb_lo);
+
+    long_section     <= section.length >= LEN_W'(SPLIT_SPAN);
+    length_trail     <= section.length + LEN_W'(TRAIL_LEAD);
+    room_short       <= 13'(MIN_DATA) - 13'(section.length);
+    room_trail       <= 13'(MIN_DATA - TRAIL_LEAD) - 13'(section.length);
+    status_length    <= lead_status[LEN_W-1:0] - section.offset;
+    status_ahead     <= lead_status > 13'(section.offset);
+    status_long      <= lead_short > 13'(section.offset);
+    status_room      <= lead_trail - 13'(section.offset);
+    status_room_less <= sum3(lead_trail_less, ~13'(section.offset), ~13'(section.length));
   end
 
   // ==========================================================================
   // Pieces and extent merge
   // ==========================================================================
-
-  // A piece closes at the section that carries it SPLIT_SPAN bytes past its
-  // first passing section, so no passing section waits longer for its shape.
-  localparam int SPLIT_SPAN = 680;
-  localparam int MIN_DATA   = 60;
-  // The first piece ends no earlier than 80 bytes after its frame's last FCS
-  // byte would, so its status is at the MAC before its own FCS.
-  localparam int STATUS_LEAD = 80;
-  // Its FCS also follows its last data word by 24 bytes, the time for the
-  // metadata re-read and trailer behind that word.
-  localparam int TRAIL_LEAD  = 24;
 
   /* verilator lint_off UNUSEDSIGNAL */
   ev_open_t    open_event;
@@ -204,9 +249,8 @@ module fh_filter
   logic [LEN_W-1:0] copy_length;
   logic             piece_first;
   logic             piece_header;      // a later piece's header extent is sent
-  logic [LEN_W-1:0] piece_start;       // offset of the piece's first passing section
+  logic [LEN_W:0]   piece_limit;       // split point of the piece's first passing section
   logic [LEN_W-1:0] header_end;
-  logic [LEN_W-1:0] frame_length;
 
   // the header run counts as open before the first section
   logic             run_open;
@@ -215,21 +259,25 @@ module fh_filter
   logic [LEN_W-1:0] run_length;
   logic [LEN_W-1:0] new_start;
   logic [LEN_W-1:0] new_length;
+  logic [LEN_W-1:0] copy_base;
   logic [LEN_W-1:0] copied;
+  logic [LEN_W-1:0] copied_trail;
+  logic             copied_short;
+  logic             trail_short;
+  logic             status_first;
   logic             piece_passes;
-  logic [LEN_W-1:0] span_start;
-  logic [LEN_W-1:0] span;
   logic             split;
   logic             need_header;
-  logic [LEN_W:0]   lead_end;
-  logic [LEN_W:0]   status_length;
   logic [LEN_W-1:0] short_length;
   logic [LEN_W-1:0] first_length;
   logic [LEN_W-1:0] wire_length;
   logic [7:0]       sections_after;
+  logic [6:0]       extents_after;
 
   // The piece holds the header and every passing section, so its length is
-  // summed section by section rather than extent by extent.
+  // summed section by section rather than extent by extent. Each sum or
+  // compare below takes one carry chain, with the section's own terms
+  // prepared in the compare stage, and holds for frames under 2048 bytes.
   always_comb begin
     run_open     = first_section || extent_open;
     run_start    = first_section ? '0 : extent_start;
@@ -237,24 +285,30 @@ module fh_filter
     run_length   = run_end - run_start;
     new_start    = run_open ? run_start : current.offset;
     new_length   = compare_end - new_start;
-    copied       = (first_section ? current.offset : copy_length)
-                   + (pass ? current.length : '0);
     piece_passes = passed != 0 || pass;
-    span_start   = passed == 0 ? current.offset : piece_start;
-    span         = compare_end - span_start;
-    split        = piece_passes && span >= LEN_W'(SPLIT_SPAN) && !current.last;
+    split        = piece_passes && !current.last
+                   && (passed == 0 ? long_section : {1'b0, compare_end} >= piece_limit);
     need_header  = !piece_first && !piece_header;
     sections_after = passed + 8'(pass);
+    extents_after  = extents + {5'd0, (pass || run_open) && need_header,
+                                (pass || run_open) != need_header};
 
-    lead_end      = {1'b0, frame_length} + (LEN_W+1)'(STATUS_LEAD);
-    status_length = lead_end - {1'b0, current.offset};
-    short_length  = copied < LEN_W'(MIN_DATA) ? LEN_W'(MIN_DATA) : copied;
-    first_length  = copied + LEN_W'(TRAIL_LEAD) < short_length ? short_length
-                                                               : copied + LEN_W'(TRAIL_LEAD);
+    // copied, and copied plus the trail, against 60 bytes and the status length
+    copy_base    = first_section ? current.offset : copy_length;
+    copied       = copy_base + (pass ? current.length : '0);
+    copied_trail = copy_base + (pass ? length_trail : LEN_W'(TRAIL_LEAD));
+    copied_short = $signed({2'b0, copy_base}) < $signed(pass ? room_short : 13'(MIN_DATA));
+    trail_short  = $signed({2'b0, copy_base})
+                   < $signed(pass ? room_trail : 13'(MIN_DATA - TRAIL_LEAD));
+    status_first = status_ahead && status_long
+                   && $signed(pass ? status_room_less : status_room) > $signed({2'b0, copy_base});
+
+    short_length = copied_short ? LEN_W'(MIN_DATA) : copied;
+    first_length = trail_short ? LEN_W'(MIN_DATA) : copied_trail;
     if (!piece_first)
       wire_length = short_length;
-    else if (lead_end > {1'b0, current.offset} && status_length > {1'b0, first_length})
-      wire_length = status_length[LEN_W-1:0];
+    else if (status_first)
+      wire_length = status_length;
     else
       wire_length = first_length;
   end
@@ -289,7 +343,6 @@ module fh_filter
             copy_length   <= '0;
             piece_first   <= 1'b1;
             piece_header  <= 1'b0;
-            frame_length  <= open_event.frame_length;
           end
         end
 
@@ -304,7 +357,7 @@ module fh_filter
             if (first_section)
               header_end <= current.offset;
             if (passed == 0 && pass)
-              piece_start <= current.offset;
+              piece_limit <= {1'b0, current.offset} + (LEN_W+1)'(SPLIT_SPAN);
 
             if (pass) begin
               // Sections are contiguous, so a passing section always joins
@@ -334,7 +387,7 @@ module fh_filter
                                  header_end:   header_end,
                                  copy_length:  copied,
                                  sections:     sections_after,
-                                 extents:      extents + 7'(pass || run_open) + 7'(need_header),
+                                 extents:      extents_after,
                                  wire_length:  wire_length,
                                  first_piece:  piece_first,
                                  last_piece:   current.last,
@@ -347,7 +400,7 @@ module fh_filter
                                 offset: run_start, length: run_length,
                                 with_header: need_header, header_end: header_end,
                                 spare: '0});
-              extents      <= extents + 7'd1 + 7'(need_header);
+              extents      <= extents + (need_header ? 7'd2 : 7'd1);
               piece_header <= 1'b1;
             end
 
@@ -390,6 +443,51 @@ module fh_filter
                     current.offset, expected_offset);
     if (compare_kind == EV_SECTION)
       expected_offset <= current.offset + current.length;
+  end
+
+  // piece shape by the plain sums
+  logic [LEN_W-1:0] plain_frame_length;
+  logic [LEN_W-1:0] plain_piece_start;
+  logic [LEN_W-1:0] plain_copied;
+  logic [LEN_W-1:0] plain_span;
+  logic             plain_split;
+  logic [LEN_W:0]   plain_lead_end;
+  logic [LEN_W:0]   plain_status_length;
+  logic [LEN_W-1:0] plain_short_length;
+  logic [LEN_W-1:0] plain_first_length;
+  logic [LEN_W-1:0] plain_wire_length;
+
+  always_comb begin
+    plain_copied = (first_section ? current.offset : copy_length)
+                   + (pass ? current.length : '0);
+    plain_span   = compare_end - (passed == 0 ? current.offset : plain_piece_start);
+    plain_split  = piece_passes && plain_span >= LEN_W'(SPLIT_SPAN) && !current.last;
+
+    plain_lead_end      = {1'b0, plain_frame_length} + (LEN_W+1)'(STATUS_LEAD);
+    plain_status_length = plain_lead_end - {1'b0, current.offset};
+    plain_short_length  = plain_copied < LEN_W'(MIN_DATA) ? LEN_W'(MIN_DATA) : plain_copied;
+    plain_first_length  = plain_copied + LEN_W'(TRAIL_LEAD) < plain_short_length
+                          ? plain_short_length : plain_copied + LEN_W'(TRAIL_LEAD);
+    if (!piece_first)
+      plain_wire_length = plain_short_length;
+    else if (plain_lead_end > {1'b0, current.offset}
+             && plain_status_length > {1'b0, plain_first_length})
+      plain_wire_length = plain_status_length[LEN_W-1:0];
+    else
+      plain_wire_length = plain_first_length;
+  end
+
+  always_ff @(posedge clk) begin
+    if (compare_kind == EV_OPEN && compare_candidate)
+      plain_frame_length <= open_event.frame_length;
+    if (compare_kind == EV_SECTION && building && passed == 0 && pass)
+      plain_piece_start <= current.offset;
+    if (compare_kind == EV_SECTION && building)
+      assert (copied == plain_copied && split == plain_split
+              && wire_length == plain_wire_length)
+        else $error("fh_filter %0d: piece at %0d copied %0d/%0d split %0d/%0d wire %0d/%0d",
+                    PORT, current.offset, copied, plain_copied, split, plain_split,
+                    wire_length, plain_wire_length);
   end
 `endif
 
