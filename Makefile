@@ -22,7 +22,7 @@ RTL_PKG      := rtl/fh_pkg.sv $(filter-out rtl/fh_pkg.sv,$(sort $(wildcard rtl/*
 RTL_FILES    := $(RTL_PKG) $(filter-out $(RTL_PKG),$(sort $(wildcard rtl/*.sv)))
 
 .PHONY: all check tools pins lint pytest tools-test unit synth pack pnr pnr-seeds ooc model \
-        fullrate mutants clean
+        fullrate mutants equiv clean
 
 all: check
 
@@ -141,6 +141,16 @@ ooc: tools
 
 mutants:
 	$(PYTHON) tools/mutants.py run
+
+# ============================================================================
+# Bounded equivalence of units with a released commit, outside CI
+# ============================================================================
+
+EQUIV_COMMIT ?= 4e76c95
+EQUIV_UNITS  ?=
+
+equiv:
+	$(PYTHON) tools/equiv_check.py --commit $(EQUIV_COMMIT) $(EQUIV_UNITS)
 
 # ============================================================================
 # Protocol models, outside CI

@@ -59,6 +59,7 @@ Full-size runs are make targets outside CI.
 | `make tb-smoke-netlist`, `make tb-x`, `make tb-selftest` | the smoke case on the synthesized netlist, the four-state run (with an uninitialized register planted, which it must catch), the testbench's planted faults |
 | `make latency-sweep` | the same-bit latency of every section of 145 selective frames (64 to 1,522 bytes, ten layouts) at idle ports, failing above 10 µs |
 | `make ooc` | each unit placed and routed alone, a third above its clock |
+| `make equiv` | each unit of tests/equiv/units.txt against its sources at release 1.0, 4e76c95 (EQUIV_COMMIT=rev for another), equal outputs after reset up to the unit's depth (SymbiYosys) |
 | `make model` | the Murphi models of the buffer protocol, the split copies and the count engine (installs rumur) |
 
 `build/` is a link to a folder outside the checkout. A stage is redone when the
