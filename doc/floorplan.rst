@@ -135,10 +135,36 @@ the upper half of the die.
 .. image:: ../runs/2026-12-21-pnr-floorplan.png
    :width: 508px
 
-7 Limits
+7 Why Many Regions Do Not Legalise
+==================================
+
+The static placer places every cell analytically over the whole die and knows
+nothing of regions until its strict legalisation. Spreading only clamps
+positions to the die. This was read in the placer's public source
+(``common/place/placer_static.cc`` of the nextpnr repository), at a revision
+that was not compared line by line with the installed 0.11.1. Legalisation then takes the cells largest cluster
+first and, for each, draws random tiles in a square around its analytic
+position, growing the square by one tile after 10 x (radius + 1) draws, and
+tests each bel against the cell's region. A cell whose analytic position lies
+far from its region therefore needs a radius of that distance, and the draws
+grow with its square. Beyond a small radius the legaliser also rips up
+unconstrained cells in the way, which go back into the queue and may land in
+another region's tiles. The cost grows with the number of constrained cells and
+with their distance from their regions, which is why two port regions in the
+corners legalise in minutes and ten do not, and why the larger netlists of
+5b79fb3 and 102a597 (about 4,000 more logic cells) did not legalise with the
+same two regions.
+
+The analytic placer (heap) spreads each region's cells inside their region, but
+its first iteration did not finish on this netlist. A usable floorplan
+therefore needs either region-aware spreading in the static placer or a fixed
+placement of the transmit ports given to it as bel constraints, neither of
+which the flow has.
+
+8 Limits
 ========
 
 No routed run exists with more than four regions, so the gain of a region per
-port is not shown. The cause of the slow legalisation with many regions is not
-located inside nextpnr. ``--tmg-ripup``, router2 and the heap options were not
-tried on this netlist. Hold is not checked, because nextpnr-ecp5 reports none.
+port is not shown. ``--tmg-ripup``, router2 and the heap options were not tried
+on the current netlist. Hold is checked by nextpnr after routing, without
+clock skew.

@@ -27,7 +27,7 @@ from dataclasses import dataclass, field
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[1]
-DEFAULT_COMMIT = "d29ad83"
+DEFAULT_COMMIT = "4e76c95"
 DEFAULT_TABLE = "tests/equiv/units.txt"
 DEFAULT_BUILD = "build/equiv"
 
