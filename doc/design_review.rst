@@ -434,7 +434,7 @@ the RTL with the specification.
 
 The plan that splits selective copies into pieces and reads ahead across extents
 was reviewed in 16 cases, S1 to S16. S17 was found when the status path was
-measured.
+measured, and S18 by the directed tests of the split copies model.
 
 .. list-table::
    :header-rows: 1
@@ -562,8 +562,10 @@ measured.
      - The reservation is made at the first split even when its piece is
        dropped.
      - low
-     - Open.
-     - none
+     - Fixed by rule M15. The port queue reserves the 2 entries only once a
+       keep_share piece is queued, and every keep_share piece must leave them
+       free.
+     - last_piece_room
    * - S17
      - The status path was set at 0.49 µs, while the writer's finish alone
        takes 200 ns after du_rx's frame end and the trailer reached the MAC
@@ -576,6 +578,16 @@ measured.
        the MAC to its launch (3.4, 6.7).
      - test_first_piece_ends_past_its_data, test_padding_shrinks_by_the_wait,
        unit-txport, make tb
+   * - S18
+     - The time steps while a port's first piece waits in the read engine for
+       its frame's end. The copy ends while the queues flush, so the port
+       queue releases the share at once, and the piece then re-reads the
+       metadata word of a freed slot (8 of the 10 ports).
+     - low
+     - Open. Rules M14 and M16 require the release to follow the piece's last
+       read. The freed words are written again only after the ring wraps, so
+       the status read is still right and no wrong byte leaves.
+     - split_reading_time_step, known failure
 
 7 Coverage of the rows
 ======================
@@ -635,6 +647,14 @@ read_far_clock_stopped              top-level, CI                  pass
 tx_reset_window_close               top-level, CI                  pass
 reclaim_against_release             top-level, CI                  pass
 merged_releases                     top-level, CI                  pass
+split_bad_end                       top-level, CI                  pass
+last_piece_room                     top-level, CI                  pass
+split_marker_tx_flush               top-level, CI                  pass
+split_marker_time_step              top-level, CI, short second    pass
+split_build_time_step               top-level, CI, short second    pass
+split_reading_time_step             top-level, CI, short second    known failure (S18)
+read_ahead_1522                     top-level, CI                  pass
+first_piece_status                  top-level, CI                  pass
 =================================== ============================== =======================
 
 The directed tests of the protocol models (specification, section 7) map onto
@@ -644,3 +664,16 @@ reclaim_against_release, which spreads one port's release over the
 reclaimer's reads rather than placing it cycle by cycle. Test 2 cannot be
 built at the pins, because the ring holds 1.036 ms of line rate and a frame
 stays at most 703 µs (section 6.1), so it stays a unit test of the store.
+
+Tests 7 to 11 of the split copies model are split_bad_end, last_piece_room,
+split_marker_tx_flush with split_marker_time_step, read_ahead_1522 and
+first_piece_status. split_build_time_step and split_reading_time_step add a
+time step between a first piece and the end of its copy, with the piece held
+for its window or in the read engine. When a port posts a release, and in which
+order it hands over its entries, cannot be seen at the pins. The testbench
+therefore reads the count engine's tally of releases above a slot's count, and
+it checks every store read against the ring's words in use, from the
+reclaimer's tail to the writer's pointer. A share released twice shows in the tally,
+and a release posted before a piece is read fails once the slot has been freed.
+The reads of read_ahead_1522 must come within one word of the writer at least
+200 times, so that the bound of rule M18 is met at its edge.

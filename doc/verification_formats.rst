@@ -603,7 +603,28 @@ Stream                      Content
                             releasing slots out of allocation order
 ``tx_reset_window_close``   a soft tx reset whose wait for the MACs spans the
                             close of a 4 us window with four copies queued
+``split_bad_end``           split C-plane copies whose frame ends with a bad
+                            FCS or is cut before its last section, with the
+                            first piece queued or in the read engine
+``last_piece_room``         queues filled so that the pieces of one split
+                            message find 3 to 20 free entries
+``split_marker_tx_flush``   first pieces and markers in the C-plane list and
+                            whole copies in the U-plane list at a tx reset
+``split_marker_time_step``  as ``split_marker_tx_flush``, with a time step in
+                            place of the reset
+``split_build_time_step``   a time step after a first piece is queued and
+                            before the last section of its message
+``split_reading_time_step`` as ``split_build_time_step``, with the first piece
+                            in the read engine at the step
+``read_ahead_1522``         1522-byte frames at line rate, copied whole at
+                            every port while they arrive, across the ring wrap
+``first_piece_status``      first pieces read whole while their frame arrives,
+                            which then ends with a bad FCS
 =========================== ===================================================
+
+``split_marker_time_step``, ``split_build_time_step`` and
+``split_reading_time_step`` also shorten the second to 10 ms and have no
+full-second version.
 
 8 Python interface
 ==================

@@ -4,6 +4,7 @@
 # =============================================================================
 
 import argparse
+import math
 import os
 import random
 import sys
@@ -16,7 +17,8 @@ from fhref import Item, Stream, read_stream, run_model, write_expect, write_stre
 from fhref import frames as fr  # noqa: E402
 from fhref import regmap as rm  # noqa: E402
 from fhref.airtime import LocalClock, next_symbol  # noqa: E402
-from fhref.model import DU_STABLE_NS, REOPEN_UNCERTAIN_NS, START_THRESHOLD, expect_copy  # noqa: E402
+from fhref.model import (DU_STABLE_NS, REOPEN_UNCERTAIN_NS, SLOW, START_THRESHOLD, Run,  # noqa: E402
+                         expect_copy)
 from fhref.streamio import Expect  # noqa: E402
 
 MID_BUILD_NS = 800.0
@@ -1570,6 +1572,241 @@ def tx_reset_window_close(seed):
                                                " for the MACs are late drops")
 
 
+# =============================================================================
+# Directed cases from the split copies model
+# =============================================================================
+
+def invert_fcs(frame):
+    data = bytearray(frame)
+    data[-1] ^= 0x01
+    return bytes(data)
+
+
+def split_message(traffic, eaxc, count=150, last_taken=True):
+    # Section 0 and, if asked, the last one carry PRB 0 and the others PRB 100,
+    # so a filter on PRBs 0 to 99 splits the copy 680 bytes past section 0
+    middle = [fr.CSection(i, 100, 10) for i in range(1, count - 1)]
+    last = fr.CSection(count - 1, 0 if last_taken else 100, 10)
+    return traffic.cplane(eaxc, [fr.CSection(0, 0, 10)] + middle + [last])
+
+
+def split_bad_end(seed):
+    # Ports 0 to 4 have their window open when the first piece is queued, so
+    # the piece is in the read engine at the bad end. Ports 5 to 9 hold it
+    # queued until 50 us after the frame.
+    setup = Setup(horizon_us=250.0)
+    index = setup.add_eaxc(0x1001)
+    for port in setup.ports:
+        port.take(index, prbs=(0, 99))
+    for port in setup.ports[:5]:
+        port.windows = {c: (220.0, 20.0) for c in range(rm.NUM_CLASSES)}
+    for port in setup.ports[5:]:
+        port.windows = {c: (150.0, 20.0) for c in range(rm.NUM_CLASSES)}
+    traffic = Traffic(setup, seed=seed)
+
+    # Good, bad FCS, cut at byte 1,100 before the last section, good
+    message = split_message(traffic, 0x1001)
+    for mutate in (None, invert_fcs, truncate(1100), None):
+        traffic.place(message, 200.0, exact=True, gap_bytes=40, mutate=mutate)
+    return traffic.stream(end_after_us=80.0), ("split C-plane copies whose frame ends with a bad"
+                                               " FCS or before its last section")
+
+
+def split_marker_flush(seed, step):
+    # Every port takes section 0 of a long C-plane message, whose first piece
+    # and marker wait in the C-plane list, and whole U-plane copies, which
+    # wait in the U-plane list. All are queued when the tx reset or the time
+    # step comes.
+    setup = Setup(horizon_us=250.0)
+    control = setup.add_eaxc(0x1001)
+    user = setup.add_eaxc(0x1002)
+    for port in setup.ports:
+        port.take(control, c=True, u=False, prbs=(0, 99))
+        port.take(user, c=False, u=True)
+    setup.windows({c: (100.0, 20.0) for c in range(rm.NUM_CLASSES)})
+    if step:
+        traffic = short_second_traffic(setup, seed, SHORT_SECOND_CYCLES)
+        t_event = traffic.items[0].t + SHORT_SECOND_CYCLES * 8 + 5000.0
+    else:
+        traffic = Traffic(setup, seed=seed)
+    split = split_message(traffic, 0x1001, last_taken=False)
+    plain = traffic.uplane(0x1002, [fr.USection(1, 0, 12, BFP9)])
+
+    # One of each in its window, then the held ones
+    traffic.place(split, 70.0, exact=True, gap_bytes=40)
+    traffic.place(plain, 70.0, gap_bytes=40)
+    if step:
+        traffic.t_next = t_event - 50_000.0
+    held = next_symbol(setup.mu, int(traffic.clock.local(traffic.t_next) + 200_000))
+    for message in (split, plain, split, plain, plain):
+        traffic.place(message, 0.0, fields=held[1:], gap_bytes=40)
+    if step:
+        if traffic.t_next > t_event - 5000.0:
+            raise SystemExit("gen_streams: split_marker_time_step: the frames run past the step")
+        pps_edge(traffic, t_event)
+        traffic.t_next = t_event + 20_000.0
+        return short_second_stream(traffic, 30.0, SHORT_SECOND_CYCLES)
+    t_event = traffic.t_next + 10_000.0
+    traffic.event(Item("reset", t_event, domain="tx"))
+    traffic.t_next = t_event + 20_000.0
+    return traffic.stream(end_after_us=30.0)
+
+
+def split_marker_tx_flush(seed):
+    return split_marker_flush(seed, step=False), ("markers and first pieces queued at a tx reset,"
+                                                   " with whole copies in another class")
+
+
+def split_marker_time_step(seed):
+    return split_marker_flush(seed, step=True), ("markers and first pieces queued at a time step,"
+                                                  " with whole copies in another class")
+
+
+def split_step(seed, reading):
+    # The time steps inside a split message, after its first piece is queued
+    # and before its last section, whose empty remainder then ends the copy.
+    # Every port holds the piece for its window, or with its window open is
+    # reading it at the step.
+    setup = Setup(horizon_us=250.0)
+    index = setup.add_eaxc(0x1001)
+    for port in setup.ports:
+        port.take(index, prbs=(0, 99))
+    setup.windows({c: (100.0, 20.0) for c in range(rm.NUM_CLASSES)})
+    traffic = short_second_traffic(setup, seed, SHORT_SECOND_CYCLES)
+    t_step = traffic.items[0].t + SHORT_SECOND_CYCLES * 8 + 5000.0
+    split = split_message(traffic, 0x1001, last_taken=False)
+    traffic.place(split, 70.0, exact=True, gap_bytes=40)
+    if reading:
+        traffic.t_next = t_step - 9500.0
+        traffic.place(split, 70.0, gap_bytes=40)
+    else:
+        traffic.t_next = t_step - 8000.0
+        held = next_symbol(setup.mu, int(traffic.clock.local(traffic.t_next) + 200_000))
+        traffic.place(split, 0.0, fields=held[1:], gap_bytes=40)
+    pps_edge(traffic, t_step)
+    traffic.t_next = t_step + 20_000.0
+    return short_second_stream(traffic, 150.0, SHORT_SECOND_CYCLES)
+
+
+def split_build_time_step(seed):
+    return split_step(seed, reading=False), "a time step between the first piece and the end of a split copy"
+
+
+def split_reading_time_step(seed):
+    return split_step(seed, reading=True), ("a time step while the first piece of a split copy is"
+                                            " read and before the copy ends")
+
+
+# Free queue entries of each port when the split message's first piece is
+# offered, the PRB filter of its sections, the fate of each of its pieces and
+# the markers queued behind them
+ROOM_PORTS = [
+    (5, (0, 19), ("sent", "q_full"), 1),
+    (7, (0, 19), ("sent", "sent"), 0),
+    (4, (0, 19), ("q_full", "sent"), 0),
+    (3, (0, 19), ("q_full", "q_full"), 0),
+    (5, (0, 9), ("sent",), 1),
+    (4, (0, 9), ("q_full",), 0),
+    (20, (0, 39), ("q_full", "sent", "sent"), 0),
+    (6, (0, 39), ("q_full", "sent", "q_full"), 1),
+    (5, (0, 39), ("q_full", "q_full", "sent"), 0),
+    (None, (0, 39), ("sent", "sent", "sent"), 0),
+]
+FLOOD_FREE = 34        # free entries after ten flood messages
+WHOLE_FILLS = (16, 8, 4, 2, 1)
+
+
+def last_piece_room(seed):
+    # The queues are filled by held partial copies of 99 entries and by whole
+    # copies of one entry, which five indices give each port in its own number
+    # (16, 8, 4, 2 and 1 copies). The split message then gives every port a
+    # first piece of 3 entries (PRBs 0 to 19 or 0 to 9) or of 44 entries and a
+    # second one of 4 (PRBs 0 to 39), and a last piece of 4.
+    setup = Setup(horizon_us=420.0)
+    flood = setup.add_eaxc(0x1001)
+    split = setup.add_eaxc(0x1002)
+    fills = [setup.add_eaxc(0x1003 + k) for k in range(len(WHOLE_FILLS))]
+    for port, (free, prbs, _, _) in zip(setup.ports, ROOM_PORTS):
+        port.take(split, prbs=prbs)
+        if free is None:
+            continue
+        port.take(flood, prbs=(100, 199))
+        extra = FLOOD_FREE - free
+        for index, count in zip(fills, WHOLE_FILLS):
+            if extra >= count:
+                port.take(index)
+                extra -= count
+    setup.windows({0: (200.0, 5.0), 1: (200.0, 5.0), 2: (200.0, 5.0)})
+    traffic = Traffic(setup, seed=seed)
+
+    sections = [fr.CSection(i, 100 * (i % 2), 10) for i in range(180)]
+    for _ in range(10):
+        traffic.place(traffic.cplane(0x1001, sections), 380.0)
+    for k, count in enumerate(WHOLE_FILLS):
+        for _ in range(count):
+            traffic.place(traffic.uplane(0x1003 + k, [fr.USection(1, 0, 1, BFP9)]), 380.0)
+
+    # Section 0 (PRBs 0 to 9), the odd sections up to 83 (PRBs 20 to 29),
+    # section 86 (PRBs 30 to 39) and the last (PRBs 10 to 19) can pass
+    codes = {0: 0, 86: 30, 172: 10}
+    codes.update({i: 20 for i in range(1, 84, 2)})
+    body = [fr.CSection(i, codes.get(i, 100), 10) for i in range(173)]
+    traffic.place(traffic.cplane(0x1002, body), 380.0)
+    return traffic.stream(end_after_us=420.0), ("split copies whose pieces find the queue nearly"
+                                                " full")
+
+
+def first_piece_status(seed):
+    # Long U-plane frames whose first section, of 10, 24 or 30 PRBs, closes the
+    # first piece long before the frame ends. Ports 0 to 4 take that section
+    # alone and queue a marker behind the piece; ports 5 to 9 also take the
+    # last five sections and queue a last piece.
+    setup = Setup(horizon_us=200.0)
+    index = setup.add_eaxc(0x1001)
+    for port in setup.ports[:5]:
+        port.take(index, sections=(1, 1))
+    for port in setup.ports[5:]:
+        port.take(index, prbs=(0, 39))
+    setup.windows(ON_TIME_WINDOWS)
+    traffic = Traffic(setup, seed=seed)
+
+    def message(first_prbs):
+        size = 26 + 4 + 4 + first_prbs * 28
+        count = (1518 - 4 - size) // 32
+        sections = [fr.USection(1, 0, first_prbs, BFP9)]
+        sections += [fr.USection(2 + k, 40 + k, 1, BFP9) for k in range(count - 5)]
+        sections += [fr.USection(2 + count - 5 + k, k, 1, BFP9) for k in range(5)]
+        return traffic.uplane(0x1001, sections)
+
+    # The bit flipped in a bad frame is in its FCS, or in a section 200 bytes
+    # before its end
+    for first_prbs in (10, 24, 30):
+        for mutate in (None, invert_fcs, lambda frame: flip_bit(len(frame) - 200)(frame)):
+            traffic.place(message(first_prbs), 70.0, exact=True, gap_bytes=40, mutate=mutate)
+    return traffic.stream(end_after_us=40.0), ("first pieces read whole while their frame arrives,"
+                                               " then a bad FCS")
+
+
+def read_ahead_1522(seed):
+    # Tagged 1,522-byte U-plane frames at line rate. The first 64 have no
+    # candidate port and only move the ring head, so that the 40 copied ones,
+    # which every port takes whole while its window is open, cross the wrap
+    # of the 16,384 words.
+    setup = Setup(horizon_us=200.0)
+    index = setup.add_eaxc(0x1001)
+    setup.add_eaxc(0x1002)
+    for port in setup.ports:
+        port.take(index)
+    setup.windows(ON_TIME_WINDOWS)
+    traffic = Traffic(setup, seed=seed)
+    sections = [fr.USection(1, 0, 53, BFP9)]
+    for k in range(104):
+        eaxc = 0x1002 if k < 64 else 0x1001
+        traffic.place(traffic.uplane(eaxc, sections, vlan=(k % 8, 0, 7)), 70.0, gap_bytes=16)
+    return traffic.stream(end_after_us=30.0), ("1522-byte frames at line rate, copied whole while"
+                                               " they arrive, across the ring wrap")
+
+
 CI_STREAMS = {
     "full_rate": full_rate,
     "filtered_mix": filtered_mix,
@@ -1651,6 +1888,19 @@ LATE_DIRECTED_STREAMS = {
     "one_byte_word_pair": one_byte_word_pair,
 }
 
+# Directed cases of the split copies model, listed last so that older streams
+# keep their seeds
+SPLIT_STREAMS = {
+    "split_bad_end": split_bad_end,
+    "split_marker_tx_flush": split_marker_tx_flush,
+    "split_marker_time_step": split_marker_time_step,
+    "first_piece_status": first_piece_status,
+    "split_build_time_step": split_build_time_step,
+    "last_piece_room": last_piece_room,
+    "read_ahead_1522": read_ahead_1522,
+    "split_reading_time_step": split_reading_time_step,
+}
+
 
 # =============================================================================
 # Checks on the prediction
@@ -1728,6 +1978,8 @@ def review(name, stream, prediction):
         review_sweep(name, stream, prediction, t)
     if name in FULL_SECOND_STREAMS:
         review_pins(name, prediction, t)
+    if name in SPLIT_STREAMS:
+        review_split(name, stream, prediction, t)
     return t
 
 
@@ -1832,6 +2084,204 @@ def review_pins(name, prediction, t):
         require(len(late) == 27 and t["tx_flushed"] == 9 and t["late_queue"] == 36, name, str(t))
 
 
+def recorded_run(stream):
+    """The slow run again, with every queue entry and hand-over of each port
+    in order. The model keeps no record of its markers otherwise."""
+    run = Run(stream, SLOW)
+    run.log = []
+    for port in run.ports:
+        def append(copy, t, port=port, original=port.append):
+            run.log.append((t, "queued", copy))
+            original(copy, t)
+
+        def hand_off(copy, t, port=port, original=port.hand_off):
+            original(copy, t)
+            run.log.append((t, "read", copy, port.re_free))
+
+        def enqueue(copy, t, build=None, port=port, original=port.enqueue):
+            run.log.append((t, "offered", copy, rm.QUEUE_ENTRIES - port.entries))
+            original(copy, t, build)
+        port.append, port.hand_off, port.enqueue = append, hand_off, enqueue
+    return run.run()
+
+
+def queued_behind(run, piece):
+    """Markers queued behind a first piece in its own class list."""
+    order = [entry[2] for entry in run.log if entry[1] == "queued" and entry[2].port == piece.port
+             and entry[2].tclass == piece.tclass]
+    if piece not in order:
+        return []
+    return [c for c in order[order.index(piece) + 1:] if c.marker and c.frame is piece.frame]
+
+
+def review_split(name, stream, prediction, t):
+    run = recorded_run(stream)
+    require(run.counters == prediction.slow.counters, name, "the recorded run differs from the model's")
+    require(prediction.store_empty, name, "store not empty at the end")
+    copies = run.copies
+    reads = {entry[2]: entry[3] for entry in run.log if entry[1] == "read"}
+    frames = [f for f in run.frames if f.accepted]
+    bad = [f for f in frames if f.status is not None]
+
+    def frame_end(frame):
+        return run.t_after(frame, frame.wire_len)
+
+    # no copy of a bad frame leaves with a good FCS, every copy of a good one does
+    for copy in copies.values():
+        if copy.frame.status is not None:
+            require(copy.fate != "sent" or copy.inverted, name, "copy %s of a bad frame sent with a good"
+                    " FCS" % (copy.key,))
+        elif name in ("split_bad_end", "first_piece_status"):
+            require(copy.fate == "sent" and not copy.inverted, name, "copy %s of a good frame: %s"
+                    % (copy.key, copy.fate))
+
+    if name == "split_bad_end":
+        statuses = [f.status for f in bad]
+        require(len(frames) == 4 and statuses == ["rx_fcs_error", "rx_truncated"], name,
+                "frame statuses %s" % statuses)
+        for frame in bad:
+            for p in range(rm.NUM_PORTS):
+                piece = copies.get((frame.index, p, 0))
+                require(piece is not None and piece.keep_share and piece.fate != "q_full"
+                        and piece.t_enq < frame_end(frame), name,
+                        "frame %d port %d: no first piece queued before the bad end" % (frame.index, p))
+                if p < 5:
+                    # in the read engine at the bad end, and sent inverted
+                    require(piece.t_handoff is not None and piece.t_handoff < frame_end(frame) < reads[piece]
+                            and piece.fate == "sent", name, "frame %d port %d: first piece not in the read"
+                            " engine at the bad end" % (frame.index, p))
+                else:
+                    # still queued at the bad end, dropped at its metadata read
+                    require(piece.open_t > frame.t_status and piece.fate == "tx_bad_frame", name,
+                            "frame %d port %d: first piece not held queued (%s)" % (frame.index, p, piece.fate))
+                markers = queued_behind(run, piece)
+                last = copies.get((frame.index, p, 1))
+                if frame.status == "rx_truncated":
+                    require(last is None and len(markers) == 1 and markers[0].fate == "marker", name,
+                            "frame %d port %d: no marker handed over behind the first piece" % (frame.index, p))
+                else:
+                    require(not markers and last is not None and not last.keep_share
+                            and last.fate == "tx_bad_frame", name,
+                            "frame %d port %d: no last piece dropped for the bad frame" % (frame.index, p))
+        require(t["tx_bad_frame"] == 20 and t["tx_inverted_fcs"] == 10, name, str(t))
+
+    if name in ("split_marker_tx_flush", "split_marker_time_step"):
+        resets = [item for item in stream.items if item.kind == "reset"]
+        require(len(resets) == (name == "split_marker_tx_flush"), name, "%d reset items" % len(resets))
+        pieces = [c for c in copies.values() if c.keep_share]
+        held = [c for c in pieces if c.fate != "sent"]
+        require(len(pieces) == 3 * rm.NUM_PORTS and len(held) == 2 * rm.NUM_PORTS, name,
+                "%d first pieces, %d held" % (len(pieces), len(held)))
+        for piece in pieces:
+            markers = queued_behind(run, piece)
+            want = "tx_flushed" if piece in held else "marker"
+            require(piece.fate == ("tx_flushed" if piece in held else "sent") and len(markers) == 1
+                    and markers[0].fate == want, name, "port %d frame %d: piece %s, markers %s"
+                    % (piece.port, piece.frame.index, piece.fate, [m.fate for m in markers]))
+        for p in range(rm.NUM_PORTS):
+            flushed = [c for c in copies.values() if c.port == p and c.fate == "tx_flushed"]
+            classes = {c.tclass for c in flushed}
+            counted = prediction.expect.counters[rm.tx_counter_addr(p, "tx_flushed")]
+            # the markers are flushed but not counted
+            require(counted == (len(flushed), len(flushed)) and len(flushed) == 5 and len(classes) == 2,
+                    name, "port %d: tx_flushed %s for %d flushed copies in classes %s"
+                    % (p, counted, len(flushed), sorted(classes)))
+        time = totals(prediction, ["tx_time_step"])
+        require(time["tx_time_step"] == 0 and t["tx_flushed"] == 5 * rm.NUM_PORTS, name,
+                "tx_time_step %d, tx_flushed %d" % (time["tx_time_step"], t["tx_flushed"]))
+
+    if name in ("split_build_time_step", "split_reading_time_step"):
+        step = [item.t for item in stream.items if item.kind == "pps"][-1]
+        frame = frames[-1]
+        last_header = run.t_after(frame, frame.msg.sections[-1].header_end) + SLOW.build_ns
+        require(len(frames) == 2 and frame.t < step < last_header, name, "the step is not inside the"
+                " last frame's sections")
+        for p in range(rm.NUM_PORTS):
+            piece = copies.get((frame.index, p, 0))
+            require(piece is not None and piece.keep_share and piece.t_enq < step, name,
+                    "port %d: no first piece queued before the step" % p)
+            if name == "split_build_time_step":
+                require(piece.fate == "tx_flushed", name, "port %d: first piece not flushed by the"
+                        " step (%s)" % (p, piece.fate))
+            else:
+                # handed over 1 us before the step at least, its last read after it
+                require(piece.t_handoff is not None and piece.t_handoff + 1000 < step < reads[piece]
+                        and piece.fate == "sent", name, "port %d: first piece not in the read engine"
+                        " at the step (%s)" % (p, piece.fate))
+            markers = queued_behind(run, piece)
+            queued = [entry[0] for entry in run.log if entry[1] == "queued" and entry[2] in markers]
+            require(len(markers) == 1 and queued[0] > step and markers[0].fate == "marker", name,
+                    "port %d: no marker queued after the step and handed over" % p)
+        time = totals(prediction, ["tx_time_step"])
+        flushed = rm.NUM_PORTS if name == "split_build_time_step" else 0
+        require(time["tx_time_step"] == 0 and t["tx_flushed"] == flushed, name,
+                "tx_time_step %d, tx_flushed %d" % (time["tx_time_step"], t["tx_flushed"]))
+
+    if name == "last_piece_room":
+        frame = frames[-1]
+        offered = {entry[2].key: entry[3] for entry in run.log if entry[1] == "offered"}
+        for p, (free, _, fates, marker_count) in enumerate(ROOM_PORTS):
+            pieces = [copies.get((frame.index, p, k)) for k in range(len(fates))]
+            require(None not in pieces and copies.get((frame.index, p, len(fates))) is None, name,
+                    "port %d: %d pieces" % (p, sum(c is not None for c in pieces)))
+            first_free = offered[pieces[0].key]
+            require(free is None and first_free == rm.QUEUE_ENTRIES or first_free == free, name,
+                    "port %d: %d free entries at the first piece" % (p, first_free))
+            markers = {id(m): m for c in pieces for m in queued_behind(run, c)}.values()
+            got = tuple(c.fate for c in pieces)
+            require(got == fates and len(markers) == marker_count
+                    and all(m.fate == "marker" for m in markers), name,
+                    "port %d: pieces %s, %d markers" % (p, got, len(markers)))
+        others = [c for c in copies.values() if c.frame is not frame and c.fate != "sent"]
+        require(not others and t["q_full"] == 10 and t["tx_late"] == t["late_queue"] == 0, name,
+                "%d other copies dropped, %s" % (len(others), t))
+
+    if name == "first_piece_status":
+        require(len(frames) == 9 and len(bad) == 6, name, "%d frames, %d bad" % (len(frames), len(bad)))
+        for frame in bad:
+            for p in range(rm.NUM_PORTS):
+                piece = copies.get((frame.index, p, 0))
+                require(piece is not None and piece.keep_share, name,
+                        "frame %d port %d: no split" % (frame.index, p))
+                # read whole at least 1 us before its frame ends: the engine
+                # takes a word every 3 dp cycles from the hand-over and keeps
+                # up with the writer, and 40 cycles are added for the last read
+                data_end = max(offset + length for offset, length in piece.runs)
+                cycle = 1000 / 90
+                read = max((piece.t_handoff or math.inf) + 3 * piece.read_words * cycle,
+                           run.t_after(frame, data_end) + SLOW.build_ns) + 40 * cycle
+                require(read + 1000 < frame_end(frame), name, "frame %d port %d: first piece not read"
+                        " while its frame arrives" % (frame.index, p))
+                require(piece.fate == "sent" and piece.inverted, name,
+                        "frame %d port %d: first piece %s" % (frame.index, p, piece.fate))
+                later = copies.get((frame.index, p, 1))
+                markers = queued_behind(run, piece)
+                if p < 5:
+                    require(later is None and len(markers) == 1, name,
+                            "frame %d port %d: no marker behind the first piece" % (frame.index, p))
+                else:
+                    require(later is not None and later.fate == "tx_bad_frame" and not markers, name,
+                            "frame %d port %d: no last piece dropped" % (frame.index, p))
+        require(t["tx_inverted_fcs"] == 6 * rm.NUM_PORTS and t["tx_bad_frame"] == 6 * 5, name, str(t))
+
+    if name == "read_ahead_1522":
+        copied = sorted({copy.frame.index for copy in copies.values()})
+        before = sum(f.store_words for f in frames if f.index < copied[0])
+        words = sum(f.store_words for f in frames)
+        require(len(frames) == 104 and {f.wire_len for f in frames} == {1522} and len(copied) == 40
+                and before < rm.BANK_WORDS_TOTAL - 2 * rm.MAX_FRAME_WORDS
+                and words > rm.BANK_WORDS_TOTAL + 2 * rm.MAX_FRAME_WORDS, name,
+                "%d frames of %s bytes, %d copied from word %d to %d" % (
+                    len(frames), sorted({f.wire_len for f in frames}), len(copied), before, words))
+        for copy in copies.values():
+            require(copy.whole and copy.fate == "sent" and not copy.inverted, name,
+                    "copy %s: %s" % (copy.key, copy.fate))
+            # handed over while the frame's last 1,000 bytes are still to come
+            require(copy.t_handoff < run.t_after(copy.frame, copy.frame.wire_len - 1000), name,
+                    "copy %s handed over after most of its frame arrived" % (copy.key,))
+        require(len(copies) == 40 * rm.NUM_PORTS, name, "%d copies" % len(copies))
+
+
 def review_ingress_toggle(name, prediction):
     # The fates follow from the stream alone, with the gate taken to change
     # at each write.
@@ -1919,7 +2369,7 @@ def main():
     args = parser.parse_args()
 
     ci_table = {**CI_STREAMS, **DIRECTED_STREAMS, **PIN_STREAMS, **RESUME_STREAMS, **SWEEP_STREAMS,
-                **LATE_DIRECTED_STREAMS}
+                **LATE_DIRECTED_STREAMS, **SPLIT_STREAMS}
     full_table = {**FULL_STREAMS, **FULL_SECOND_STREAMS}
     table = full_table if args.full else ci_table
     names = args.names or list(table)
@@ -1927,7 +2377,7 @@ def main():
         if name not in ci_table and name not in full_table and name not in OPEN_STREAMS:
             raise SystemExit("gen_streams: unknown stream %s" % name)
     every = list(CI_STREAMS) + list(FULL_STREAMS) + list(DIRECTED_STREAMS) + list(OPEN_STREAMS) + \
-        list(RESUME_STREAMS) + list(SWEEP_STREAMS) + list(LATE_DIRECTED_STREAMS)
+        list(RESUME_STREAMS) + list(SWEEP_STREAMS) + list(LATE_DIRECTED_STREAMS) + list(SPLIT_STREAMS)
     seed_index = {name: index for index, name in enumerate(every)}
     # The pin streams and their full-second versions were first written with
     # seeds that follow the older directed streams, and keep them; a seed shared

@@ -80,6 +80,7 @@ module tb_top;
   bit    irq_on        = 1'b0;      // PHY control, interrupt mask and IRQ_N
   real   latency_limit = -1.0;      // ns, section latency not measured if negative
   bit    resume_on     = 1'b0;      // time to the first copy after a DU loss
+  int    reads_near_writer = 0;     // store reads one word behind the writer, at least
 
   // ==========================================================================
   // Stream
@@ -2584,6 +2585,47 @@ module tb_top;
   endtask
 
   // ==========================================================================
+  // Store reads against the writer
+  // ==========================================================================
+
+  // The engines carry no wrap bit, so a read is placed in the writer's 15-bit
+  // order by its distance from the ring tail. It lies behind the pointer when
+  // that distance is below the words in use, which also keeps it off freed
+  // words. The request and both pointers are registers of one cycle, and a
+  // word written in that cycle reaches its bank before the read does.
+  int read_bound_errors = 0;
+  int reads_checked     = 0;
+  int reads_at_writer   = 0;       // issued one word behind the pointer
+  int closest_read      = 1 << 15;
+
+`ifndef TB_NETLIST
+  for (genvar p = 0; p < NUM_PORTS; p++) begin : g_read_bound
+    always @(posedge dut.store.clk) begin
+      logic [ADDR_W:0]   used, behind;
+      logic [ADDR_W-1:0] address, distance;
+      if (!dut.store.rst)
+        for (int b = 0; b < NUM_BANKS; b++)
+          if (dut.store.g_engine[p].u_engine.req_en[b]) begin
+            address  = {dut.store.g_engine[p].u_engine.req_row[b], 2'(b)};
+            used     = dut.store.ring_head - dut.store.ring_tail;
+            distance = address - dut.store.ring_tail[ADDR_W-1:0];
+            behind   = used - {1'b0, distance};
+            reads_checked++;
+            if ({1'b0, distance} >= used) begin
+              read_bound_errors++;
+              if (read_bound_errors <= 5)
+                report_error($sformatf("port %0d read word %04h outside the ring's words in use %05h to %05h at %.1f ns",
+                                       p, address, dut.store.ring_tail, dut.store.ring_head, $realtime - origin));
+            end else begin
+              if (behind == 1) reads_at_writer++;
+              if (int'(behind) < closest_read) closest_read = int'(behind);
+            end
+          end
+    end
+  end
+`endif
+
+  // ==========================================================================
   // Main sequence
   // ==========================================================================
 
@@ -2604,6 +2646,7 @@ module tb_top;
     void'($value$plusargs("stop_after=%f", stop_after));
     void'($value$plusargs("histories=%s", history_arg));
     void'($value$plusargs("latency=%f", latency_limit));
+    void'($value$plusargs("reads_near_writer=%d", reads_near_writer));
     resume_on = $test$plusargs("resume");
     mdio_on = $test$plusargs("mdio");
     irq_on  = $test$plusargs("irq");
@@ -2718,6 +2761,22 @@ module tb_top;
     if (resume_on)
       check_resume();
     check_quiet_pins();
+
+    // An extra release leaves no trace at the pins when its slot was freed
+    // anyway, so the count engine's own tally is read
+`ifndef TB_NETLIST
+    if (dut.store.u_count.underflows != 0)
+      report_error($sformatf("%0d count engine passes took more releases than the slot's count",
+                             dut.store.u_count.underflows));
+    $display("tb_top: %0d store reads, %0d one word behind the writer, closest %0d, %0d outside the ring",
+             reads_checked, reads_at_writer, closest_read, read_bound_errors);
+    if (reads_at_writer < reads_near_writer)
+      report_error($sformatf("%0d store reads one word behind the writer, %0d asked for", reads_at_writer,
+                             reads_near_writer));
+`else
+    if (reads_near_writer > 0)
+      report_error("+reads_near_writer needs the store's read engines, which a netlist does not name");
+`endif
 
     for (int domain = 0; domain < 3; domain++)
       if (access_done[domain] && wanted[access_address[domain]] &&
