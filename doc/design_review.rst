@@ -484,9 +484,10 @@ measured, and S18 by the directed tests of the split copies model.
      - Open in part. A message that ends before its last section after a
        piece was queued enqueues a marker from the reservation (M14), as read
        in fh_port_queue; a tx flush or time step while such a copy is built
-       still releases at once, which M14 does not allow. No top-level stream
-       truncates a split copy.
-     - none
+       still releases at once, which M14 does not allow, and S18 shows this
+       at the pins. split_bad_end truncates a split copy after its first
+       piece and passes.
+     - split_bad_end, split_reading_time_step (known failure)
    * - S5
      - A look-ahead read issued out of address order passes a check for
        inequality with the writer's pointer and reads stale words.
@@ -584,8 +585,8 @@ measured, and S18 by the directed tests of the split copies model.
        queue releases the share at once, and the piece then re-reads the
        metadata word of a freed slot (8 of the 10 ports).
      - low
-     - Open. Rules M14 and M16 require the release to follow the piece's last
-       read. The freed words are written again only after the ring wraps, so
+     - Open, the time-step case of S4. Rules M14 and M16 require the release
+       to follow the piece's last read. The freed words are written again only after the ring wraps, so
        the status read is still right and no wrong byte leaves.
      - split_reading_time_step, known failure
 
