@@ -12,7 +12,7 @@ cells_bb="$(yosys-config --datdir)/ecp5/cells_bb.v"
 # logic. nextpnr lets the eight flip-flops of a logic tile share one LSR net,
 # so a small reset set costs a tile, and its LUT-driven LSR route was among
 # the worst paths of the routed runs.
-min_reset_users=${MIN_RESET_USERS:-8}
+min_reset_users=8
 
 yosys -l "$log" -p "
   read_slang -v $cells_bb --top $top $*
