@@ -21,7 +21,7 @@ SEED         ?= 1
 RTL_PKG      := rtl/fh_pkg.sv $(filter-out rtl/fh_pkg.sv,$(sort $(wildcard rtl/*_pkg.sv)))
 RTL_FILES    := $(RTL_PKG) $(filter-out $(RTL_PKG),$(sort $(wildcard rtl/*.sv)))
 
-.PHONY: all check tools pins lint pytest tools-test unit synth pack pnr pnr-seeds ooc model \
+.PHONY: all check tools pins lint pytest tools-test unit synth pack control-sets pnr pnr-seeds ooc model \
         fullrate mutants equiv clean
 
 all: check
@@ -111,6 +111,10 @@ pack: synth
 	nextpnr-ecp5 $(DEVICE_FLAGS) --json $(SYNTH_JSON) --lpf $(LPF) --pack-only \
 	  --log $(BUILD)/pack/pack.log > /dev/null
 	@echo "pack: $(TOP) packed for LFE5U-85F-8BG381"
+
+# Tile-level flip-flop control sets of the netlist
+control-sets: synth
+	$(PYTHON) tools/control_sets.py $(SYNTH_JSON)
 
 # ============================================================================
 # Place and route, outside CI
