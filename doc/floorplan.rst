@@ -9,8 +9,9 @@ Floorplan
 1 Design
 ========
 
-The whole design fills 82 % of the logic cells of the LFE5U-85F, and without
-constraints the placer's legalisation pulls units apart: a transmit MAC or the
+The whole design fills 94 % of the logic cells of the LFE5U-85F at release
+1.0 and 96 % after it, and without constraints the placer's legalisation pulls
+units apart: a transmit MAC or the
 parser ends up with cells 60 to 90 columns from each other, and those nets are
 the worst paths of tx and du_rx. The floorplan keeps each transmit port in a
 rectangular region beside the I/O column of its pins, and the DU receive unit
@@ -124,15 +125,33 @@ moved up to the pins, where the design without regions legalises in 2 to 5
 minutes. A set of 22 regions that also held the queues and the store raised the
 HPWL before legalisation from about 430,000 to 935,000.
 
+Synthesis keeps the tile-level control sets few, because they decide
+whether the design legalises at all at this fill. nextpnr lets the eight
+flip-flops of a logic tile use one clock net and one LSR net, with one
+polarity and reset mode, and the two flip-flops of a slice one clock enable.
+A flip-flop with a small reset set of its own therefore needs a tile of its
+own, next to the LUT it is packed with. ``flow/synth.sh`` turns a synchronous
+reset used by fewer than eight flip-flops into D logic (``dfflegalize
+-minsrst 8`` between the flip-flop and LUT stages of ``synth_ecp5``). On the
+sources after release 1.0 this leaves 453 tile-level sets instead of 1,146, of
+which one has a single flip-flop instead of 358, for 485 more LUT4. Strict
+legalisation then finished on all four seeds, where without the setting two
+seeds sat in it for 62 minutes and were stopped. The release netlist, without
+the setting, legalised on seeds 1 and 2 and sat in strict legalisation on
+seeds 3 and 4 for 142 minutes (run records Release 1.0, Commit 4e76c95 and
+Control Sets and Legalisation, 3df76eb and 9f17c9c).
+
 6 Placement
 ===========
 
-The picture shows the placement of seed 1 with the regions ``tx0`` and ``tx5``,
-each tile coloured by its top-level instance. Port 0 fills the top left corner
-and port 5 the top right, while the other eight transmit ports still spread over
-the upper half of the die.
+The picture shows the placement of release 1.0 (commit 4e76c95, seed 2, no
+regions), each tile coloured by its top-level instance. The port path
+(brown) fills the lower half and the store (dark blue) the middle, the
+register port and configuration (light green) spread over the upper half, and
+the ten transmit ports sit in patches across the top rows. The placement of the netlist with the control-set setting
+(run record Control Sets and Legalisation, 3df76eb and 9f17c9c) looks alike.
 
-.. image:: ../runs/2026-12-21-pnr-floorplan.png
+.. image:: ../runs/2026-12-21-release-1.0.png
    :width: 508px
 
 7 Why Many Regions Do Not Legalise

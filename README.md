@@ -41,7 +41,7 @@ It runs these stages side by side and ends with one line, `N passed, M failed`.
 | pins | the pin plan against the top's ports and the package's banks |
 | lint | `verilator --lint-only -Wall` of the whole design |
 | pytest | the reference model's unit tests (tests/model) |
-| tools-test | the place-and-route summary and crossing check on doctored logs and reports, and a routed probe with a hold violation (tests/tools) |
+| tools-test | the place-and-route summary, the crossing check, the equivalence check's parsing and the control-set count on doctored inputs, and a routed probe with a hold violation (tests/tools) |
 | unit-* | one self-checking testbench per unit (tests/unit) |
 | tb | the top-level testbench on the short streams of tests/cases, checked against the model |
 | pack | synthesis of the whole design and `nextpnr-ecp5 --pack-only` |
@@ -59,6 +59,7 @@ Full-size runs are make targets outside CI.
 | `make tb-smoke-netlist`, `make tb-x`, `make tb-selftest` | the smoke case on the synthesized netlist, the four-state run (with an uninitialized register planted, which it must catch), the testbench's planted faults |
 | `make latency-sweep` | the same-bit latency of every section of 145 selective frames (64 to 1,522 bytes, ten layouts) at idle ports, failing above 10 µs |
 | `make ooc` | each unit placed and routed alone, a third above its clock |
+| `make control-sets` | the tile-level flip-flop control sets of the netlist (tools/control_sets.py) |
 | `make equiv` | each unit of tests/equiv/units.txt against its sources at release 1.0, 4e76c95 (EQUIV_COMMIT=rev for another), equal outputs after reset up to the unit's depth (SymbiYosys) |
 | `make model` | the Murphi models of the buffer protocol, the split copies and the count engine (installs rumur) |
 
@@ -71,69 +72,103 @@ regions of `flow/floorplan.py`) and `FLOORPLAN_REGIONS` (the regions to apply)
 from the environment. `make pnr FLOORPLAN=1 FLOORPLAN_REGIONS=tx0,tx5` applies
 the two regions of transmit ports 0 and 5; they are off by default, because
 they did not legalize the netlist of 5b79fb3 (runs/2026-12-21-pnr-closure.md).
+`flow/synth.sh` turns a synchronous reset used by fewer than eight flip-flops
+into D logic, so that the netlist legalises at its fill (floorplan, section 5).
 
 ## Status
 
-Each figure names the commit and run it comes from.
+Release 1.0 is commit 4e76c95. Every figure of the first table comes from a
+run of that commit, from a clean clone with an empty build folder
+(runs/2026-12-21-release-1.0.md), unless its row names another commit.
 
-| Item | Target | Result | Commit, run |
+| Item | Target | Result at 4e76c95 | Run |
 |---|---|---|---|
-| Murphi models | complete, no error, planted bugs caught | buffer protocol 15.9 M states, split copies 6.8 M states in 98 s, count engine 89,755 states; 15 planted bugs caught, four of them faults of the split plan's wording | model files of 1f238f4, runs/model_checking.md |
-| Reference-model unit tests | pass | 218 passed | ea2c601 |
-| Unit testbenches | pass | 9 units pass (cdc, ctl, pipe, portpath, rx, sched, store, timebase, txport) | f627784 (CI run below) |
-| Top-level testbench, CI cases | every case passes | 39 of 41 pass; du_resume_gap and latency_sweep_short are known failures (known issues 2 and 3) | f627784 (CI run below) |
-| Same-bit latency of a section already in its window at an idle port | 10 µs | whole copies 1.66 µs; sections of selective copies up to 11.36 µs, 5 of 145 sweep frames above 10 µs (40 of 145 at 5b79fb3, worst 19.3 µs before the split into pieces and 33.3 µs before the read look-ahead) | efeab18, `make latency-sweep` |
-| Resume after DU loss, clock return to every port's first copy | 1 ms | 112.6 µs at most (102.4 µs with minimum frames), lost between frames and mid-frame | 47801a6, runs/2026-12-21-du-resume.md |
-| 5 ms at full line rate | every port's bytes, zero on-time drops, empty store | met, 6,638 checks | 5b79fb3 and efeab18, `make fullrate` |
+| CI (`make check` from a clean clone, empty HOME) | passes in about 20 min | 16 of 16 stages pass in 23 min 17 s, beside the other release runs | `.ci/run` |
+| Murphi models | complete, no error, planted bugs caught | buffer protocol 15,930,712 states in 91 s, split copies 6,761,872 states in 45 s, count engine 89,755 states; 15 of 15 planted bugs caught | `make model` |
+| Reference-model unit tests | pass | 218 passed | `make pytest` |
+| Unit testbenches | pass | 9 units pass (cdc, ctl, pipe, portpath, rx, sched, store, timebase, txport) | CI |
+| Top-level testbench, CI cases | every case passes | 39 of 41 pass; du_resume_gap and latency_sweep_short are known failures (known issues 2 and 3) | `make tb` |
+| Same-bit latency of a section already in its window at an idle port | 10 µs | sections of selective copies up to 11.363 µs, 5 of 145 sweep frames above 10 µs (known issue 2) | `make latency-sweep` |
+| Resume after DU loss, clock return to every port's first copy | 1 ms | 112.6 µs at most (102.4 µs with minimum frames), lost between frames and mid-frame | `make tb` (du_resume cases) |
+| 5 ms at full line rate | every port's bytes, zero on-time drops, empty store | met, 6,638 checks | `make fullrate` |
 | DU +100 ppm, reference -100 ppm, 24 ms | no late drop | met, 19,748 checks | same run |
-| Lifetime flood with queue-full drops | as predicted | met, 10,018 checks | same run |
-| Line coverage of the RTL by the CI cases (`make coverage`) | 90 % | 94.1 % (3,662 of 3,893 lines) | 102a597 |
-| Four-state run (Icarus, `make tb-x`) | no unknown control output after reset | met for 200 µs, on the yosys-elaborated design; a planted uninitialized register caught | 47801a6 (RTL of 2f85418) |
-| Smoke test on the synthesized netlist (`make tb-smoke-netlist`) | passes | latency_idle_1522 passes (288 checks) | netlist of 102a597 |
-| Out-of-context timing of each unit | a third above its clock | every unit met on seed 1; the store with the read look-ahead at 127.15 MHz against 120 | a127a64 and 5b84c67 (runs/2026-12-20-ooc-units.md); fh_store at f372929 |
-| Place and route of the whole design | places, routes, packs; four seeds of one commit | two seeds each of 4a1943e and deed01e placed, routed and packed; the two-region floorplan did not legalize 5b79fb3 or 102a597, and two seeds of 102a597 without regions were stopped during routing to land; four seeds of one commit not reported | runs/2026-12-21-pnr-closure.md |
-| Device use | fits | 72,585 LUT4 cells (86.8 %), 52,995 FF (63.4 %), 146 EBR, 619 LUT RAM, 2 PLL, 86 I/O | deed01e, seed 2, same record |
-| Whole-design timing | tx 125, du_rx 125, dp 90, ctl 50 MHz on the committed seed and one other | not met: tx 91.03 and 90.53, du_rx 118.05 and 103.25, dp 82.31 and 72.62, ctl 75.64 and 73.21 (met) at 4a1943e, seeds 1 and 2; tx 83.17 and 80.78, du_rx 101.64 and 115.21, dp 88.07 and 73.88, ctl 66.06 and 69.07 at deed01e, seeds 1 and 2 | same record |
-| Best whole-design timing of any run | as above | tx 102.98 (2f85418, four regions, seed 1), du_rx 132.36 and dp 90.35 (2f85418, two regions, seed 2), ctl met on every run | runs/2026-12-21-pnr-floorplan.md |
-| Hold (nextpnr's check after routing) | no violation | no violation on any routed run; least same-clock arrival 0.413 ns against the largest hold figure of 0.323 ns, without clock skew (nextpnr gives global clocks no delay) | the runs above; tools/pnr_summary.py |
-| Crossing delays against one period of the faster clock (`tools/check_crossings.py`) | every crossing | met on 4a1943e (both seeds) and deed01e seed 1 (21 crossings, 11 clock pairs); missed on deed01e seed 2, the bridge's held request at 8.170 ns against 8.000; the floorplan runs of 2f85418 passed the earlier pairwise check | same runs |
+| Lifetime flood with queue-full drops | as predicted | met, 10,058 checks | same run |
+| Line coverage of the RTL by the CI cases | 90 % | 94.2 % (3,676 of 3,903 lines) | `make coverage` |
+| Four-state run (Icarus) | no unknown control output after reset | met for 200 µs on the yosys-elaborated design; four planted faults caught | `make tb-x` |
+| Testbench planted faults | every one caught | 27 of 27 | `make tb-selftest` |
+| Smoke test on the synthesized netlist | passes | latency_idle_1522 passes (288 checks) | `make tb-smoke-netlist` |
+| Synthesis | fits | 53,959 LUT4, 7,762 CCU2C, 679 LUT RAM, 54,899 FF, 146 EBR, 2 PLL | `make synth` |
+| Packing | packs | 73,557 of 83,640 LUT4 (87 %), 78,636 logic cells (94 %) | `make pack` |
+| Out-of-context timing of each unit | a third above its clock | met by fh_rx, fh_txport, fh_timebase, fh_time_dp and fh_ctl; missed by fh_store (113.62 MHz of 120) and fh_portpath (73.10 MHz of 120) | `make ooc`, seed 1 |
+| Place and route, `make pnr-seeds` | places, routes, packs; four seeds reported | seed 2 placed, routed and packed in 4 h 2 min; seed 1 was still routing at 15:00 (25,239 overused wires after 12,478 s of router1); seeds 3 and 4 did not leave strict legalisation in 142 min and were stopped | runs/2026-12-21-release-1.0.md |
+| Device use | fits | 78,636 logic cells (94.0 %), 54,899 FF (65.6 %), 146 EBR, 679 LUT RAM, 2 PLL, 86 I/O | seed 2 |
+| Whole-design timing | tx 125, du_rx 125, dp 90, ctl 50 MHz on the committed seed and one other | not met on seed 2: tx 93.57, du_rx 82.41, dp 69.66; ctl 65.53 (met) | seed 2 |
+| Hold (nextpnr's check after routing) | no violation | none; least same-clock arrival 0.600 ns against the largest hold figure of 0.323 ns, without clock skew (nextpnr gives global clocks no delay) | seed 2, tools/pnr_summary.py |
+| Crossing delays against one period of the faster clock | every crossing | met, 5,210 arcs in 21 crossings, 11 clock pairs | seed 2, tools/check_crossings.py |
 | Interface timing budgets | each interface budgeted | SPI, MDIO, PPS, PHY interrupts and RGMII transmit close; RGMII receive does not (known issue 11) | doc/interface_timing.rst, routed 165c738 |
-| CI (`make check` from a clean clone, empty HOME) | passes in about 20 min | 16 stages passed in 19 min 25 s; the longest stage is synthesis and packing (17.6 min) | f627784 (also 18 min 3 s at f1114e2) |
 | Pins | 86, every one with LOCATE and IO_TYPE | met | `make pins` |
 
 The LUT and EBR figures of the requirements are estimates. The design uses 146 EBR
 (the plan's 144 plus the two added by the frame table split and the port path) and,
-in the netlist of 102a597, 53,599 LUT4, 7,430 carry cells and 679 LUT RAM cells,
-above the 54,700 LUTs estimated once the carry cells are counted.
+at the release, 53,959 LUT4, 7,762 carry cells and 679 LUT RAM cells, above the
+54,700 LUTs estimated once the carry cells are counted.
+
+### Since release 1.0
+
+The commits after 4e76c95 work on timing and tests. Their figures are listed
+below with the commit and run of each.
+
+| Item | Result | Commit, run |
+|---|---|---|
+| CI (`make check` from a clean clone, empty HOME) | 17 of 17 stages pass in 19 min 43 s, with six place-and-route runs beside it | ef57142 |
+| Top-level testbench, CI cases | 46 of 49 pass; the eight new cases of the split copies model's tests 7 to 11 pass except split_reading_time_step, a known failure (known issue 2, S18) | ef57142, CI run |
+| Unit testbenches | 10 units pass (slice added) | ef57142, CI run |
+| Full rate, ppm run and lifetime flood | 3 of 3 pass (6,638, 19,748 and 10,058 checks) | ef57142, `make fullrate` |
+| Selective-latency sweep | unchanged: worst 11.363 µs, 5 of 145 frames above 10 µs | ef57142, `make latency-sweep` |
+| Line coverage | 95.2 % (3,797 of 3,987 lines), required 90 % | ef57142, `make coverage` |
+| Four-state run (Icarus) | passes for 200 µs; four planted faults caught | e96ba8f (testbench of the new cases), `make tb-x` |
+| Out-of-context timing | fh_portpath 123.32 MHz (73.10 at the release), fh_store 118.98 MHz of 120 (113.62), fh_txport 176.21, fh_rx 167.64 of 166; the other units met | a74a1c2, `make ooc`, seed 1 |
+| Equivalence with the release (`make equiv`) | 7 units pass to their depths; fh_cfg_mirror and fh_cfg_sync differ at step 16, the one-cycle later toggle of 76c2fc2 (known issue 12) | 6ec8265, `make equiv` (fh_reg_bridge at depth 28 in 485 s) |
+| Netlist with the control-set setting of synthesis | 55,845 LUT4, 8,000 CCU2C, 56,851 FF, 81,078 logic cells (96 %); smoke case passes (288 checks) | 9f17c9c, `make pack`, `make tb-smoke-netlist` |
+| Place and route | seeds 1 and 2 placed, routed and packed: dp 90.23 and 95.16 MHz and ctl 73.07 and 72.38 MHz meet, tx 101.06 and 101.77 and du_rx 102.71 and 119.57 MHz miss; no hold violation, every crossing met; seeds 3 and 4 legalised and were routing at 15:00 (33,329 and 70,339 overused wires after 3,655 s) | 9f17c9c (runs/2026-12-21-pnr-control-sets.md) |
 
 ## Known issues
 
 Missed targets, failing tests and parts not yet built, each with its reason.
 
-1. **Whole-design timing is not met.** At 4a1943e the two seeds reach tx 91.03 and 90.53,
-   du_rx 118.05 and 103.25 and dp 82.31 and 72.62 MHz; ctl meets 50 MHz
-   (runs/2026-12-21-pnr-closure.md). Three kinds of attempt were made for each
-   missed clock: registered local copies of resets (aa5ec24 to 165c738, best tx
-   101.0, du_rx 116.0, dp 86.0 MHz), placement regions beside the pins with the
-   placer judged on this design (best tx 102.98 MHz, and du_rx 132.36 and dp
-   90.35 MHz on one seed of 2f85418, met on that run only), and registered
-   fan-out of the read engines' drain and clear, the MAC's frame end, the
-   mirror's capture and the rate test (deed01e, 102a597). The causes that
-   remain are flags reset through LUT-driven LSR pins, whose routes take 4 to
-   6 ns, cells of one unit placed apart by legalization (wire length +42 to
-   +55 %), and the hand-over between each queue and its read engine across the
-   die. The regions that legalized on 2f85418 did not legalize the larger
-   netlist of 5b79fb3 (about 90 % of the logic cells). Turning every
-   synchronous reset into logic would add 13 % LUT4 and was not placed. 102a597
-   and the final sources were not routed to the end before this landing. On
-   deed01e seed 2 one crossing, the register bridge's held request from ctl to
-   du_rx, missed its bound by 0.17 ns. Hold is checked by nextpnr-ecp5 after
-   routing and no run reported a violation, but nextpnr gives the global clock
-   nets no delay, so the check includes no clock skew.
+1. **tx and du_rx miss their clocks, and at the release dp too.** At release
+   1.0 (4e76c95) seed 2 reaches tx 93.57, du_rx 82.41 and dp 69.66 MHz and ctl
+   meets 50 MHz; seed 1 was still routing at 15:00 (25,239 overused wires after 12,478 s of router1), and seeds 3 and 4 did not legalise
+   (runs/2026-12-21-release-1.0.md). Five kinds of attempt were made:
+   registered local copies of resets (aa5ec24 to 165c738, best tx 101.0, du_rx
+   116.0, dp 86.0 MHz), placement regions beside the pins with the placer
+   judged on this design (best tx 102.98 MHz, and du_rx 132.36 and dp 90.35
+   MHz on one seed of 2f85418, met on that run only), registered fan-out of the
+   read engines' drain and clear, the MAC's frame end, the mirror's capture and
+   the rate test (deed01e, 102a597, runs/2026-12-21-pnr-closure.md), a
+   registered slice between each queue and its read engine with local control
+   of every flag and a shorter filter path (3df76eb), and the control-set
+   setting of synthesis (9f17c9c, runs/2026-12-21-pnr-control-sets.md). After
+   the release the control-set setting lets the larger netlist legalise, and at
+   9f17c9c dp meets on the committed seed and seed 2 (90.23 and 95.16 MHz) with
+   ctl, while tx reaches 101.06 and 101.77 and du_rx 102.71 and 119.57 MHz. The
+   best figures of any run are tx 102.98 MHz (2f85418, four regions, seed 1),
+   du_rx 132.36 MHz (2f85418, two regions, seed 2, met on that run only) and dp
+   95.16 MHz (9f17c9c, seed 2). The worst paths left are the du_rx register
+   bridge's answer clear, a LUT-driven LSR of 32 flip-flops placed across the
+   die, and seven LUT levels of the MAC's head logic spread over 50 rows. The
+   cause behind both is the fill (94 to 96 % of the logic cells), at which the
+   static legaliser raises the wire length by about 70 % and pulls the cells of
+   one unit apart, and router1 needs two to three and a half hours. The heap
+   placer did not finish its first iteration on this design, and the regions
+   that legalised on 2f85418 did not legalise the larger netlists. Hold is
+   checked by nextpnr-ecp5 after routing and no routed run reported a
+   violation, but nextpnr gives the global clock nets no delay, so the check
+   includes no clock skew.
 2. **Selective copies of long frames miss the 10 µs allowance by up to 1.4 µs.**
    Long selective copies leave as pieces, and the first piece is padded so that
    it never waits for its frame's status (specification, sections 3 and 6.7).
-   The sweep's worst section leaves 11.36 µs after it arrived (the first
+   The sweep's worst section leaves 11.363 µs after it arrived (the first
    sections of a 1,517-byte frame of 213 sections of 7 bytes, every other one
    taken). A first piece of many short extents waits for its whole read (its
    threshold of 8 + 5 x E words), and its padding, counted from the earliest
@@ -142,9 +177,13 @@ Missed targets, failing tests and parts not yet built, each with its reason.
    unsound (design review S1). latency_sweep_short is a known failure. Other
    open rows of that review: a first piece can reach 1,576 bytes (S2), early
    copies are padded too (S9), zero padding after the eCPRI payload must be
-   accepted by the RU (S6), a frame longer than its ecpriPayload (S13), a tx
-   flush or time step while a split copy is built releases the share at once
-   (S4), and the reservation after a dropped first piece (S16).
+   accepted by the RU (S6), a frame longer than its ecpriPayload (S13), and a
+   tx flush or time step while a split copy is built releases the share at
+   once (S4). After the release, split_reading_time_step shows S4 at the pins
+   (S18): when the time steps while a first piece waits in the read engine, the
+   queue releases the share and eight ports re-read the metadata word of a
+   freed slot. No wrong byte leaves, because the words are written again only
+   after the ring wraps, but the case is a known failure.
 3. **du_resume_gap fails.** A frame that ends 48 ns (6 byte times) before the DU
    clock stops is lost in du_rx, while the model counts it received; from 10
    byte times on it is received. Neither the specification nor the model states
@@ -155,10 +194,19 @@ Missed targets, failing tests and parts not yet built, each with its reason.
    section 6.1). The second run of test 1 and the cycle sweep of test 4 need
    cycle placement, so release_at_du_loss and reclaim_against_release only
    spread the releases around those moments; the store unit test covers all
-   three. Tests 7 to 11, from the split-copy model's counterexamples, are listed
-   in section 7 and not written. The register access in the first ctl cycle
-   after a reset cannot be reached through SPI at the pins; the register-port
-   unit test covers it.
+   three. Tests 7 to 11 were written after the release (design review,
+   section 7). At the pins they see a share released twice (the count engine's
+   tally) and a release posted before a piece's last read once its slot has
+   been freed (every store read is bounded by the ring's words in use), but not
+   the order in which a port hands over its entries. Writing them showed three
+   differences of wording that are not settled: section 4.2 lets the retimer
+   drop a late marker and release it from the queue, where rule M16 sends
+   every marker through the read engine; at a flush during a build the model
+   queues a marker where the RTL releases at once (4.1), with the same pins;
+   and test 7 expects a marker behind the first piece also for a bad FCS,
+   where the last piece is already queued and releases the share when it is
+   dropped. The register access in the first ctl cycle after a reset cannot
+   be reached through SPI at the pins; the register-port unit test covers it.
 5. **Full-length time-base runs incomplete.** The CI streams shorten the second
    to 10 ms through the time base's one simulation parameter (+second_cycles).
    `make fullsecond` repeats them with the real second; time_step_full and
@@ -166,20 +214,22 @@ Missed targets, failing tests and parts not yet built, each with its reason.
    tx_reset_need_sec_full were stopped at 80 ms of 2 s and have not run to the
    end (runs/2026-12-21-full-second.md). time_step_full ran before the counting
    rule of design review D11 was settled and was not repeated after it.
-6. **Not run or not built:** the eleventh RU port (not started) and release 1.0
-   (its full set of runs from one clean checkout has not been made). The
+6. **Not run or not built:** the eleventh RU port (not started). The
    four-state run covers only reset, start-up and part of the configuration, on
    the elaborated design rather than the source. The constraints name no reset
    or asynchronous paths, because nextpnr-ecp5 ignores BLOCK RESETPATHS and
    BLOCK ASYNCPATHS; the crossings are bounded on the routed delays instead.
 7. **Line coverage counts lines that cannot run.** Functions used only to set
    localparams are evaluated during elaboration (fh_counter_bank, fh_top,
-   fh_read_schedule) and count as missed. The largest gap is the port queue
-   (61 of 558 lines), whose paths for a split copy that meets a full queue or a
-   flush are reached by no CI stream.
-8. **The time base has 0.14 MHz in hand** out of context on seed 1 (166.14
-   against 166, a127a64), and the DU receive unit missed 166 MHz on one of four
-   seeds then.
+   fh_read_schedule) and count as missed. The largest gap is the port queue,
+   whose paths for a split copy that meets a full queue or a flush were
+   reached by no CI stream at the release.
+8. **Units out of context.** At the release fh_store reached 113.62 MHz and
+   fh_portpath 73.10 MHz against 120 MHz (the filter's piece-length path took
+   three to four carry chains in one cycle). After the release fh_portpath
+   meets at 123.32 MHz and fh_store reaches 118.98 MHz, still short. fh_rx
+   has 1 % in hand (167.64 against 166 MHz). `flow/ooc.sh` synthesizes each
+   unit without the control-set setting of `flow/synth.sh`.
 9. **M02 is caught only inside the reset.** The planted fault in the store
    writer's clear is seen only as activity in the reset's second and third cycles;
    once a reset of three or more cycles ends, the behaviour is the same.
@@ -194,3 +244,8 @@ Missed targets, failing tests and parts not yet built, each with its reason.
     global network no delay). The budget closes only if that insertion is below
     1.35 ns with the PHY's receive delay on, or between 1.66 and 3.25 ns with it
     off (interface timing budgets, section 2).
+12. **`make equiv` fails on two units against the release.** fh_cfg_mirror and
+    fh_cfg_sync take a commit into a waiting flag before the toggle since
+    76c2fc2, so their destination update comes one cycle later and differs from
+    4e76c95 at step 16. Their unit testbenches pass. The register bridge is
+    compared to depth 28, since depth 35 was undecided after 600 s.
