@@ -128,13 +128,20 @@ FLOORPLAN         ?=
 FLOORPLAN_REGIONS ?= tx0,tx5
 export FLOORPLAN FLOORPLAN_REGIONS
 
-pnr: synth
-	flow/pnr.sh $(SYNTH_JSON) $(LPF) $(BUILD)/pnr/seed$(SEED) $(SEED)
+PNR_RUN   ?= flow/pnr.sh
+PNR_SEEDS ?= 1 2 3 4
 
+pnr: synth
+	$(PNR_RUN) $(SYNTH_JSON) $(LPF) $(BUILD)/pnr/seed$(SEED) $(SEED)
+
+# Each seed's own status is collected, so one failed seed fails the target
 pnr-seeds: synth
-	for seed in 1 2 3 4; do \
-	  flow/pnr.sh $(SYNTH_JSON) $(LPF) $(BUILD)/pnr/seed$$seed $$seed & \
-	done; wait
+	status=0; runs=""; \
+	for seed in $(PNR_SEEDS); do \
+	  $(PNR_RUN) $(SYNTH_JSON) $(LPF) $(BUILD)/pnr/seed$$seed $$seed & runs="$$runs $$!"; \
+	done; \
+	for run in $$runs; do wait $$run || status=1; done; \
+	exit $$status
 
 ooc: tools
 	flow/ooc.sh $(BUILD)/ooc

@@ -54,7 +54,7 @@ Full-size runs are make targets outside CI.
 | `make fullrate` | the 5 ms full-rate, the long ppm and the lifetime-flood streams |
 | `make fullsecond` | the four time-base streams again with the real second (1 s or 2 s simulated, hours each) |
 | `make pnr` | place and route of the whole design on seed 1 (SEED=n for another), with the crossing check |
-| `make pnr-seeds` | seeds 1 to 4 side by side |
+| `make pnr-seeds` | seeds 1 to 4 side by side (PNR_SEEDS for others), failing when any seed fails |
 | `make coverage` | line coverage of the RTL by the CI cases (fails below 90 %) |
 | `make tb-smoke-netlist`, `make tb-x`, `make tb-selftest` | the smoke case on the synthesized netlist, the four-state run (with an uninitialized register planted, which it must catch), the testbench's planted faults |
 | `make latency-sweep` | the same-bit latency of every section of 145 selective frames (64 to 1,522 bytes, ten layouts) at idle ports, failing above 10 µs |
@@ -100,11 +100,11 @@ run of that commit, from a clean clone with an empty build folder
 | Synthesis | fits | 53,959 LUT4, 7,762 CCU2C, 679 LUT RAM, 54,899 FF, 146 EBR, 2 PLL | `make synth` |
 | Packing | packs | 73,557 of 83,640 LUT4 (87 %), 78,636 logic cells (94 %) | `make pack` |
 | Out-of-context timing of each unit | a third above its clock | met by fh_rx, fh_txport, fh_timebase, fh_time_dp and fh_ctl; missed by fh_store (113.62 MHz of 120) and fh_portpath (73.10 MHz of 120) | `make ooc`, seed 1 |
-| Place and route, `make pnr-seeds` | places, routes, packs; four seeds reported | seed 2 placed, routed and packed in 4 h 2 min; seed 1 was still routing at 15:00 (25,239 overused wires after 12,478 s of router1); seeds 3 and 4 did not leave strict legalisation in 142 min and were stopped | runs/2026-12-21-release-1.0.md |
-| Device use | fits | 78,636 logic cells (94.0 %), 54,899 FF (65.6 %), 146 EBR, 679 LUT RAM, 2 PLL, 86 I/O | seed 2 |
-| Whole-design timing | tx 125, du_rx 125, dp 90, ctl 50 MHz on the committed seed and one other | not met on seed 2: tx 93.57, du_rx 82.41, dp 69.66; ctl 65.53 (met) | seed 2 |
-| Hold (nextpnr's check after routing) | no violation | none; least same-clock arrival 0.600 ns against the largest hold figure of 0.323 ns, without clock skew (nextpnr gives global clocks no delay) | seed 2, tools/pnr_summary.py |
-| Crossing delays against one period of the faster clock | every crossing | met, 5,210 arcs in 21 crossings, 11 clock pairs | seed 2, tools/check_crossings.py |
+| Place and route, `make pnr-seeds` | places, routes, packs; four seeds reported | seeds 1 and 2 placed, routed and packed in 5 h 3 min and 4 h 2 min; seeds 3 and 4 did not leave strict legalisation in 142 min and were stopped | runs/2026-12-21-release-1.0.md |
+| Device use | fits | 78,636 logic cells (94.0 %), 54,899 FF (65.6 %), 146 EBR, 679 LUT RAM, 2 PLL, 86 I/O | seeds 1 and 2 |
+| Whole-design timing | tx 125, du_rx 125, dp 90, ctl 50 MHz on the committed seed and one other | not met: tx 98.35 and 93.57, du_rx 78.33 and 82.41, dp 63.71 and 69.66; ctl 72.93 and 65.53 (met) | seeds 1 and 2 |
+| Hold (nextpnr's check after routing) | no violation | none; least same-clock arrival 0.413 ns (seed 1) against the largest hold figure of 0.323 ns, without clock skew (nextpnr gives global clocks no delay) | seeds 1 and 2, tools/pnr_summary.py |
+| Crossing delays against one period of the faster clock | every crossing | met, 5,223 and 5,210 arcs in 21 crossings, 11 clock pairs | seeds 1 and 2, tools/check_crossings.py |
 | Interface timing budgets | each interface budgeted | SPI, MDIO, PPS, PHY interrupts and RGMII transmit close; RGMII receive does not (known issue 11) | doc/interface_timing.rst, routed 165c738 |
 | Pins | 86, every one with LOCATE and IO_TYPE | met | `make pins` |
 
@@ -120,7 +120,7 @@ below with the commit and run of each.
 
 | Item | Result | Commit, run |
 |---|---|---|
-| CI (`make check` from a clean clone, empty HOME) | 17 of 17 stages pass in 19 min 43 s, with six place-and-route runs beside it | ef57142 |
+| CI (`make check` from a clean clone, empty HOME) | 17 of 17 stages pass in 19 min 36 s (19 min 43 s at ef57142), with three to six place-and-route runs beside it | d9a24bf |
 | Top-level testbench, CI cases | 46 of 49 pass; the eight new cases of the split copies model's tests 7 to 11 pass except split_reading_time_step, a known failure (known issue 2, S18) | ef57142, CI run |
 | Unit testbenches | 10 units pass (slice added) | ef57142, CI run |
 | Full rate, ppm run and lifetime flood | 3 of 3 pass (6,638, 19,748 and 10,058 checks) | ef57142, `make fullrate` |
@@ -130,16 +130,16 @@ below with the commit and run of each.
 | Out-of-context timing | fh_portpath 123.32 MHz (73.10 at the release), fh_store 118.98 MHz of 120 (113.62), fh_txport 176.21, fh_rx 167.64 of 166; the other units met | a74a1c2, `make ooc`, seed 1 |
 | Equivalence with the release (`make equiv`) | 7 units pass to their depths; fh_cfg_mirror and fh_cfg_sync differ at step 16, the one-cycle later toggle of 76c2fc2 (known issue 12) | 6ec8265, `make equiv` (fh_reg_bridge at depth 28 in 485 s) |
 | Netlist with the control-set setting of synthesis | 55,845 LUT4, 8,000 CCU2C, 56,851 FF, 81,078 logic cells (96 %); smoke case passes (288 checks) | 9f17c9c, `make pack`, `make tb-smoke-netlist` |
-| Place and route | seeds 1 and 2 placed, routed and packed: dp 90.23 and 95.16 MHz and ctl 73.07 and 72.38 MHz meet, tx 101.06 and 101.77 and du_rx 102.71 and 119.57 MHz miss; no hold violation, every crossing met; seeds 3 and 4 legalised and were routing at 15:00 (33,329 and 70,339 overused wires after 3,655 s) | 9f17c9c (runs/2026-12-21-pnr-control-sets.md) |
+| Place and route | seeds 1 to 3 placed, routed and packed: dp 90.23, 95.16 and 95.77 MHz and ctl 73.07, 72.38 and 72.11 MHz meet; du_rx 102.71, 119.57 and 134.28 MHz (met on seed 3 only); tx 101.06, 101.77 and 107.65 MHz miss; no hold violation, every crossing met; seed 4 legalised and was still routing when the runs were stopped to land (SEED4_STATE) | 9f17c9c (runs/2026-12-21-pnr-control-sets.md) |
 
 ## Known issues
 
 Missed targets, failing tests and parts not yet built, each with its reason.
 
-1. **tx and du_rx miss their clocks, and at the release dp too.** At release
-   1.0 (4e76c95) seed 2 reaches tx 93.57, du_rx 82.41 and dp 69.66 MHz and ctl
-   meets 50 MHz; seed 1 was still routing at 15:00 (25,239 overused wires after 12,478 s of router1), and seeds 3 and 4 did not legalise
-   (runs/2026-12-21-release-1.0.md). Five kinds of attempt were made:
+1. **tx misses its clock, du_rx meets on one seed of three, and at the release dp missed too.** At release
+   1.0 (4e76c95) seeds 1 and 2 reach tx 98.35 and 93.57, du_rx 78.33 and 82.41
+   and dp 63.71 and 69.66 MHz and ctl meets 50 MHz, and seeds 3 and 4 did not
+   legalise (runs/2026-12-21-release-1.0.md). Five kinds of attempt were made:
    registered local copies of resets (aa5ec24 to 165c738, best tx 101.0, du_rx
    116.0, dp 86.0 MHz), placement regions beside the pins with the placer
    judged on this design (best tx 102.98 MHz, and du_rx 132.36 and dp 90.35
@@ -150,11 +150,11 @@ Missed targets, failing tests and parts not yet built, each with its reason.
    of every flag and a shorter filter path (3df76eb), and the control-set
    setting of synthesis (9f17c9c, runs/2026-12-21-pnr-control-sets.md). After
    the release the control-set setting lets the larger netlist legalise, and at
-   9f17c9c dp meets on the committed seed and seed 2 (90.23 and 95.16 MHz) with
-   ctl, while tx reaches 101.06 and 101.77 and du_rx 102.71 and 119.57 MHz. The
-   best figures of any run are tx 102.98 MHz (2f85418, four regions, seed 1),
-   du_rx 132.36 MHz (2f85418, two regions, seed 2, met on that run only) and dp
-   95.16 MHz (9f17c9c, seed 2). The worst paths left are the du_rx register
+   9f17c9c dp meets on the committed seed and seeds 2 and 3 (90.23, 95.16 and
+   95.77 MHz) with ctl, du_rx meets on seed 3 only (102.71, 119.57 and 134.28
+   MHz), and tx reaches 101.06, 101.77 and 107.65 MHz. The best figures of any
+   run are tx 107.65 MHz, du_rx 134.28 MHz and dp 95.77 MHz, all on seed 3 of
+   9f17c9c. The worst paths left are the du_rx register
    bridge's answer clear, a LUT-driven LSR of 32 flip-flops placed across the
    die, and seven LUT levels of the MAC's head logic spread over 50 rows. The
    cause behind both is the fill (94 to 96 % of the logic cells), at which the

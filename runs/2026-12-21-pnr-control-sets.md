@@ -32,10 +32,15 @@ targets in the header; times are wall-clock times under load.
 | 3df76eb | 2 | unfinished after 62 min, stopped | | | | | | |
 | 9f17c9c | 1 | finished | 876,036 | 7,277 s | 101.06 | 102.71 | **90.23** | **73.07** |
 | 9f17c9c | 2 | finished | 876,775 | 8,469 s | 101.77 | 119.57 | **95.16** | **72.38** |
-| 9f17c9c | 3 | finished | 886,199 | routing at 15:00, 33,329 overused wires after 3,655 s | | | | |
+| 9f17c9c | 3 | finished | 886,199 | 5,221 s | 107.65 | **134.28** | **95.77** | **72.11** |
 | 9f17c9c | 4 | finished | 928,121 | routing at 15:00, 70,339 overused wires after 3,655 s | | | | |
 
-Seed 1 of 9f17c9c took 2 h 35 min in all (1,188 s of annealing), packed a
+Seeds 1 to 3 of 9f17c9c packed a bitstream, reported no hold violation and
+passed the crossing check. On seed 3, which began at 13:26 and ended at
+15:31, du_rx meets as well, and only tx misses (107.65 MHz), with the MAC's
+remaining-data count into its head-shape flag (9.289 ns) as its worst path.
+
+Seed 1 took 2 h 35 min in all (1,188 s of annealing), packed a
 bitstream, reported no hold violation (least same-clock arrival 0.413 ns
 against 0.323 ns) and passed the crossing check (4,989 arcs in 21 crossings,
 11 clock pairs). It used 81,078 logic cells (96.9 %), 56,851 flip-flops
@@ -105,7 +110,7 @@ dp   11.083  store.u_count.fifo -> store.u_count.merged   (met at 90.23 MHz)
 
 ## 4. Not Done or Not Checked
 
-- Seeds 3 and 4 of 9f17c9c legalised but had not finished routing at 15:00.
+- Seed 4 of 9f17c9c legalised but had not finished routing when the runs were stopped to land (SEED4_STATE).
 - The control-set setting was chosen from the legaliser's rule and the counts above, and only the threshold of eight was run; a threshold for clock enables (`-mince`) was not tried.
 - The smoke case is the only simulation of the netlist with the setting; `make tb-x` and coverage run on the source.
 - `flow/ooc.sh` synthesizes each unit without the setting, so the out-of-context figures are of the plain synthesis.

@@ -39,7 +39,7 @@ The runs on the second machine are listed in the next table.
 | Murphi models | `make model` | three models pass (buffer protocol 15,930,712 states in 91 s, split copies 6,761,872 in 45 s, count engine 89,755 and 90,817), 15 of 15 planted bugs caught | 5 min 24 s |
 | Out-of-context timing, seed 1 | `make ooc` | fh_rx, fh_txport, fh_timebase, fh_time_dp and fh_ctl meet a third above their clocks; fh_store 113.62 MHz and fh_portpath 73.10 MHz miss 120 MHz | 11 min 26 s |
 | Synthesis | `make synth` (within `make pnr-seeds`) | the same netlist as on the first machine | 14 min 44 s |
-| Place and route, four seeds | `make pnr-seeds` | seed 2 placed, routed and packed, clocks missed (section 3); seed 1 was still routing at 15:00 (25,239 overused wires after 12,478 s of router1); seeds 3 and 4 stopped in strict legalisation after 142 min | 4 h 2 min (seed 2) |
+| Place and route, four seeds | `make pnr-seeds` | seeds 1 and 2 placed, routed and packed, clocks missed (section 3); seeds 3 and 4 stopped in strict legalisation after 142 min | 5 h 3 min (seed 1) |
 
 ## 2. Report lines
 
@@ -71,19 +71,28 @@ seed is listed below, with clocks in MHz and their targets in the header.
 
 | Seed | Strict legalisation | HPWL after legalisation | Annealing | Router1 | tx (125) | du_rx (125) | dp (90) | ctl (50) |
 |---:|---|---:|---:|---|---:|---:|---:|---:|
-| 1 | finished | 853,002 | 1,299 s | still routing at 15:00, 25,239 overused wires after 12,478 s | | | | |
+| 1 | finished | 853,002 | 1,299 s | 15,801 s | 98.35 | 78.33 | 63.71 | **72.93** |
 | 2 | finished | 854,436 | 1,136 s | 12,366 s | 93.57 | 82.41 | 69.66 | **65.53** |
 | 3 | unfinished after 142 min (11:04 to 13:26), stopped | | | | | | | |
 | 4 | unfinished after 142 min, stopped | | | | | | | |
 
 On the first machine seeds 3 and 4 had also sat in strict legalisation, for
-over 70 minutes, when it was shut down. Seed 2 packed a bitstream, reported no
-hold violation (least same-clock arrival 0.600 ns against the largest hold
-figure of 0.323 ns) and passed the crossing check. It used 78,636 logic cells
-(94.0 %), 54,899 flip-flops (65.6 %), 146 EBR, 679 LUT RAM, 2 PLL and 86 I/O.
-Its placement is runs/2026-12-21-release-1.0.png.
+over 70 minutes, when it was shut down. Seeds 1 and 2 packed a bitstream,
+reported no hold violation (least same-clock arrival 0.413 and 0.600 ns against the
+largest hold figure of 0.323 ns) and passed the crossing check (5,223 and 5,210
+arcs). Each used 78,636 logic cells (94.0 %), 54,899 flip-flops (65.6 %),
+146 EBR, 679 LUT RAM, 2 PLL and 86 I/O. The placement of seed 2 is
+runs/2026-12-21-release-1.0.png. The summaries of seeds 1 and 2 follow.
 
 ```
+seed 1
+$glbnet$ctl_clk                         72.93      50.00    met
+$glbnet$dp_clk                          63.71      90.00   FAIL
+$glbnet$du_rxc$TRELLIS_IO_IN            78.33     125.00   FAIL
+$glbnet$tx_clk                          98.35     125.00   FAIL
+hold: met, nextpnr reports no violation
+PASS: 5223 arcs in 21 crossings, 11 clock pairs
+seed 2
 $glbnet$ctl_clk                         65.53      50.00    met
 $glbnet$dp_clk                          69.66      90.00   FAIL
 $glbnet$du_rxc$TRELLIS_IO_IN            82.41     125.00   FAIL
@@ -92,9 +101,15 @@ hold: met, nextpnr reports no violation
 PASS: 5210 arcs in 21 crossings, 11 clock pairs
 ```
 
-The worst path of each clock on seed 2 is listed below.
+The worst path of each clock on seeds 1 and 2 is listed below.
 
 ```
+seed 1
+dp    15.697  portpath.port[9].filter.compare_payload -> portpath.port[2].filter.cmd
+du_rx 12.767  rx.parser.vlan -> rx.parser.vlan
+tx    10.168  ports[0].txport.mac.last_data_cycle -> ports[0].txport.mac.in_fcs
+ctl   13.712  ctl.registers.decoded -> ctl.registers.window   (met)
+seed 2
 dp    14.355  portpath.port[9].filter.compare_payload -> portpath.port[5].filter.cmd
 du_rx 12.134  rx.parser.vlan -> rx.parser.vlan
 tx    10.687  ports[5].txport.mac.last_data_cycle -> ports[5].txport.mac.in_fcs
@@ -104,15 +119,17 @@ ctl   15.261  clocks.ctl_rst -> ctl.mdio_masters[2].master.frame   (met)
 The dp path is the filter's piece-length computation, three to four carry
 chains in one cycle, which also kept fh_portpath at 73.10 MHz out of context.
 The du_rx path is the parser's tag flag through its own reset, and the tx path
-the MAC's frame-end compare into its phase flags. The changes after the
+the MAC's last-data compare into its FCS phase flag. The changes after the
 release address each of them (bce59ca, 76c2fc2) and the control sets of
 synthesis (9f17c9c), in the run record Control Sets and Legalisation, 3df76eb
 and 9f17c9c.
 
 ## 4. Not Done or Not Checked
 
-- Place and route did not give the four seeds in full: two did not legalise,
-  and seed 1 was still routing at 15:00 (25,239 overused wires after 12,478 s of router1), so the committed seed has no routed figure.
+- Place and route did not give the four seeds in full: seeds 3 and 4 did not
+  legalise. `make pnr-seeds` ended with status 0 although every routed seed
+  missed its clocks and two were stopped, because its recipe waited without
+  naming the runs; the target now fails when a seed fails.
 - The smoke test on the netlist, coverage, the full-rate runs and the
   four-state run were not repeated on the second machine; the synthesized
   netlist there is the same file by its hash.
