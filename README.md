@@ -130,7 +130,7 @@ below with the commit and run of each.
 | Out-of-context timing | fh_portpath 123.32 MHz (73.10 at the release), fh_store 118.98 MHz of 120 (113.62), fh_txport 176.21, fh_rx 167.64 of 166; the other units met | a74a1c2, `make ooc`, seed 1 |
 | Equivalence with the release (`make equiv`) | 7 units pass to their depths; fh_cfg_mirror and fh_cfg_sync differ at step 16, the one-cycle later toggle of 76c2fc2 (known issue 12) | 6ec8265, `make equiv` (fh_reg_bridge at depth 28 in 485 s) |
 | Netlist with the control-set setting of synthesis | 55,845 LUT4, 8,000 CCU2C, 56,851 FF, 81,078 logic cells (96 %); smoke case passes (288 checks) | 9f17c9c, `make pack`, `make tb-smoke-netlist` |
-| Place and route | seeds 1 to 3 placed, routed and packed: dp 90.23, 95.16 and 95.77 MHz and ctl 73.07, 72.38 and 72.11 MHz meet; du_rx 102.71, 119.57 and 134.28 MHz (met on seed 3 only); tx 101.06, 101.77 and 107.65 MHz miss; no hold violation, every crossing met; seed 4 legalised and was still routing when the runs were stopped to land (SEED4_STATE) | 9f17c9c (runs/2026-12-21-pnr-control-sets.md) |
+| Place and route | seeds 1 to 3 placed, routed and packed: dp 90.23, 95.16 and 95.77 MHz and ctl 73.07, 72.38 and 72.11 MHz meet; du_rx 102.71, 119.57 and 134.28 MHz (met on seed 3 only); tx 101.06, 101.77 and 107.65 MHz miss; no hold violation, every crossing met; seed 4 legalised and was still routing when the runs were stopped to land (34,468 overused wires after 7,127 s of router1 at 15:57) | 9f17c9c (runs/2026-12-21-pnr-control-sets.md) |
 
 ## Known issues
 

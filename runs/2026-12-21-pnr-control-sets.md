@@ -33,7 +33,7 @@ targets in the header; times are wall-clock times under load.
 | 9f17c9c | 1 | finished | 876,036 | 7,277 s | 101.06 | 102.71 | **90.23** | **73.07** |
 | 9f17c9c | 2 | finished | 876,775 | 8,469 s | 101.77 | 119.57 | **95.16** | **72.38** |
 | 9f17c9c | 3 | finished | 886,199 | 5,221 s | 107.65 | **134.28** | **95.77** | **72.11** |
-| 9f17c9c | 4 | finished | 928,121 | routing at 15:00, 70,339 overused wires after 3,655 s | | | | |
+| 9f17c9c | 4 | finished | 928,121 | still routing at 15:57, 34,468 overused wires after 7,127 s | | | | |
 
 Seeds 1 to 3 of 9f17c9c packed a bitstream, reported no hold violation and
 passed the crossing check. On seed 3, which began at 13:26 and ended at
@@ -110,7 +110,7 @@ dp   11.083  store.u_count.fifo -> store.u_count.merged   (met at 90.23 MHz)
 
 ## 4. Not Done or Not Checked
 
-- Seed 4 of 9f17c9c legalised but had not finished routing when the runs were stopped to land (SEED4_STATE).
+- Seed 4 of 9f17c9c legalised but had not finished routing when the runs were stopped to land (34,468 overused wires after 7,127 s of router1 at 15:57).
 - The control-set setting was chosen from the legaliser's rule and the counts above, and only the threshold of eight was run; a threshold for clock enables (`-mince`) was not tried.
 - The smoke case is the only simulation of the netlist with the setting; `make tb-x` and coverage run on the source.
 - `flow/ooc.sh` synthesizes each unit without the setting, so the out-of-context figures are of the plain synthesis.
