@@ -120,7 +120,7 @@ below with the commit and run of each.
 
 | Item | Result | Commit, run |
 |---|---|---|
-| CI (`make check` from a clean clone, empty HOME) | 17 of 17 stages pass in 19 min 36 s (19 min 43 s at ef57142), with three to six place-and-route runs beside it | d9a24bf |
+| CI (`make check` from a clean clone, empty HOME) | 17 of 17 stages pass in 19 min 15 s (19 min 36 s at d9a24bf, 19 min 43 s at ef57142 with place-and-route runs beside it) | 53682e1 |
 | Top-level testbench, CI cases | 46 of 49 pass; the eight new cases of the split copies model's tests 7 to 11 pass except split_reading_time_step, a known failure (known issue 2, S18) | ef57142, CI run |
 | Unit testbenches | 10 units pass (slice added) | ef57142, CI run |
 | Full rate, ppm run and lifetime flood | 3 of 3 pass (6,638, 19,748 and 10,058 checks) | ef57142, `make fullrate` |
