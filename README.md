@@ -159,7 +159,7 @@ Missed targets, failing tests and parts not yet built, each with its reason.
    die, and seven LUT levels of the MAC's head logic spread over 50 rows. The
    cause behind both is the fill (94 to 96 % of the logic cells), at which the
    static legaliser raises the wire length by about 70 % and pulls the cells of
-   one unit apart, and router1 needs two to three and a half hours. The heap
+   one unit apart, and router1 needs one and a half to four and a half hours. The heap
    placer did not finish its first iteration on this design, and the regions
    that legalised on 2f85418 did not legalise the larger netlists. Hold is
    checked by nextpnr-ecp5 after routing and no routed run reported a
