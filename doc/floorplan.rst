@@ -148,8 +148,9 @@ The picture shows the placement of release 1.0 (commit 4e76c95, seed 2, no
 regions), each tile coloured by its top-level instance. The port path
 (brown) fills the lower half and the store (dark blue) the middle, the
 register port and configuration (light green) spread over the upper half, and
-the ten transmit ports sit in patches across the top rows. The placement of the netlist with the control-set setting
-(run record Control Sets and Legalisation, 3df76eb and 9f17c9c) looks alike.
+the ten transmit ports sit in patches across the top rows. The placement of
+the netlist with the control-set setting (run record Control Sets and
+Legalisation, 3df76eb and 9f17c9c) looks alike.
 
 .. image:: ../runs/2026-12-21-release-1.0.png
    :width: 508px

@@ -116,7 +116,8 @@ at the release, 53,959 LUT4, 7,762 carry cells and 679 LUT RAM cells, above the
 ### Since release 1.0
 
 The commits after 4e76c95 work on timing and tests. Their figures are listed
-below with the commit and run of each.
+below with the commit and run of each (runs/2026-12-21-after-release.md and
+runs/2026-12-21-pnr-control-sets.md).
 
 | Item | Result | Commit, run |
 |---|---|---|

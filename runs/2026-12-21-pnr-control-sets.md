@@ -19,6 +19,11 @@ The netlists and their packing are listed in the table below.
 | 3df76eb | 55,360 | 7,997 | 679 | 56,853 | 80,583 (96 %) | 1,146 | 358 |
 | 9f17c9c | 55,845 | 8,000 | 679 | 56,851 | 81,078 (96 %) | 453 | 1 |
 
+A synthesis of the sources of 3df76eb without `-nowidelut` (PFU multiplexers for wide
+functions) was also packed, to see whether fewer LUT4 would lower the fill: it
+gave 57,303 LUT4 with 8,972 PFUMX and 82,510 logic cells (98 %), so it was not
+placed.
+
 A tile-level control set is a clock net with an LSR net and their polarity
 and mode, counted in the synthesized netlist by `make control-sets`
 (tools/control_sets.py).
