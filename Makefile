@@ -54,6 +54,8 @@ IODB         := $(TRELLIS_DB)/ECP5/LFE5U-85F/iodb.json
 
 pins:
 	$(PYTHON) tools/check_pins.py $(LPF) rtl/$(TOP).sv $(IODB)
+	$(PYTHON) tools/pin_table.py --document $(LPF) $(IODB) | diff -u doc/pins_banks.rst - \
+	  || { echo "doc/pins_banks.rst differs from tools/pin_table.py --document"; exit 1; }
 
 # ============================================================================
 # Lint

@@ -107,6 +107,15 @@ The rows below are the faults found in the plan before design work.
      - medium
      - Read-modify-write counter RAMs, one EBR per counting domain (8).
      - counters compared in every top-level stream, ctl out-of-context run
+   * - A10
+     - The requirements place the DU PHY at the bottom edge. The only bottom
+       bank, bank 8, has 13 balls, all configuration pins, none clock-capable,
+       and its VCCIO supplies the configuration port, while the DU PHY needs
+       10 pins with RXC on a primary clock input.
+     - low
+     - Not met. The DU PHY is on the lower balls of bank 3 at the right edge,
+       beside RU 9, with RXC on PCLKT3_0 (pin and bank plan, section 2).
+     - make pins
 
 3 Further cases on the plan
 ===========================

@@ -24,7 +24,8 @@ DU clock monitor and the interrupt line complete the control block.
 
 The device has 86 signal pins. The RU PHYs sit on the left (banks 7 and 6) and
 right (banks 2 and 3) edges, the DU PHY on the lower balls of bank 3 with its
-receive clock on the clock-capable ball PCLKT3_0, and the register port, PPS,
+receive clock on the clock-capable ball PCLKT3_0, not at the bottom edge that
+the requirements ask for (pin and bank plan, section 2), and the register port, PPS,
 reference and reset on bank 0 at the top. Banks 2, 3, 6 and 7 run at 2.5 V and bank
 0 at 3.3 V. Bank 1 is left free at 2.5 V for an added RU port. RU port p uses
 ``ru_txd[4p+3:4p]``, and RU management bus 0 serves ports 0 to 4, bus 1 ports 5 to 9.

@@ -145,6 +145,27 @@ def volts(standard):
     return f"{match.group(1)}.{match.group(2)} V"
 
 
+def bottom_edge(package, meta, last_row, pins):
+    """The requirements' DU PHY edge against the balls of the bottom banks"""
+    balls = [meta[(p["row"], p["col"], p["pio"])] for p in package.values()
+             if p["row"] == last_row and (p["row"], p["col"], p["pio"]) in meta]
+    banks = sorted({m["bank"] for m in balls})
+    functions = sorted(m.get("function", "").split("/")[0] for m in balls)
+    clock_capable = [f for f in functions if f.startswith("PCLK") or "GPLL" in f]
+    du_pins = [p for p in pins if p[0].startswith("du_")]
+    du_banks = sorted({p[2] for p in du_pins})
+    if not balls or not du_pins or not all(functions):
+        raise ValueError("bottom-edge balls or DU pins not as this plan reads them")
+    return (f"The requirements place the DU PHY at the bottom edge. The bottom edge of "
+            f"this package is bank {', '.join(str(b) for b in banks)} alone, with "
+            f"{len(balls)} balls, every one a configuration pin ({', '.join(functions)}) and "
+            f"{len(clock_capable) or 'none'} of them clock-capable, and its VCCIO supplies "
+            f"the configuration port. The DU PHY needs {len(du_pins)} pins with RXC on a "
+            f"primary clock input, so they are on bank "
+            f"{' and '.join(du_banks)} at the right edge, beside RU 9, and the requirement "
+            f"is not met.")
+
+
 def document(lpf, iodb):
     package = iodb["packages"]["CABGA381"]
     meta = {(m["row"], m["col"], m["pio"]): m for m in iodb["pio_metadata"]}
@@ -248,6 +269,8 @@ Each bank's VCCIO follows from the I/O standards of its pins. The banks are
 listed below with the interfaces they hold.
 """)
     print_table(("Bank", "Edge", "VCCIO", "Pins used", "Interfaces"), bank_rows)
+    print()
+    print(textwrap.fill(bottom_edge(package, meta, last_row, pins), 80, break_on_hyphens=False))
     print("""
 3 Clock pins
 ============

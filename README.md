@@ -107,7 +107,7 @@ run of that commit, from a clean clone with an empty build folder
 | Hold (nextpnr's check after routing) | no violation | none; least same-clock arrival 0.413 ns (seed 1) against the largest hold figure of 0.323 ns, without clock skew (nextpnr gives global clocks no delay) | seeds 1 and 2, tools/pnr_summary.py |
 | Crossing delays against one period of the faster clock | every crossing | met, 5,223 and 5,210 arcs in 21 crossings, 11 clock pairs | seeds 1 and 2, tools/check_crossings.py |
 | Interface timing budgets | each interface budgeted | SPI, MDIO, PPS, PHY interrupts and RGMII transmit close; RGMII receive does not (known issue 11) | doc/interface_timing.rst, routed 165c738 |
-| Pins | 86, every one with LOCATE and IO_TYPE | met | `make pins` |
+| Pins | 86, every one with LOCATE and IO_TYPE; RU PHYs five on each of the left and right sides, DU PHY at the bottom, all at 2.5 V | located and typed, RU PHYs on the left and right, all RGMII at 2.5 V; not met for the DU PHY, which is on bank 3 at the right edge (known issue 17) | `make pins` |
 
 The LUT and EBR figures of the requirements are estimates. The design uses 146 EBR
 (the plan's 144 plus the two added by the frame table split and the port path) and,
@@ -275,3 +275,11 @@ Missed targets, failing tests and parts not yet built, each with its reason.
     request or decode is the likely cause, among the register-side changes
     merged before 7e83374; the run passed at e96ba8f. The cause was not found
     before landing.
+17. **The DU PHY is not at the bottom edge.** The requirements place it there,
+    but the bottom edge of the CABGA381 package is bank 8 alone: 13 balls,
+    every one a configuration pin (D0 to D7, CSN, CS1N, WRITEN, DOUT, HOLDN),
+    none clock-capable, with a VCCIO that supplies the configuration port. The
+    DU PHY needs 10 pins with RXC on a primary clock input, so its pins are on
+    the lower balls of bank 3 at the right edge, beside RU 9, with RXC on
+    PCLKT3_0 (pin and bank plan, section 2; design review A10). A board laid
+    out from the requirements alone would expect six PHYs on the right edge.
