@@ -518,8 +518,9 @@ the four words returns one record. A source may offer at most one record per
 six of its clock cycles. A record offered sooner is discarded and takes no
 number.
 
-An ingress record describes one section header as the parser saw it. Its bits
-are listed below. The parser's own 8-bit count lets the host match records to
+An ingress record describes one section header as the parser saw it,
+including the sections of a frame dropped at the ingress gate (``rx_closed``).
+Its bits are listed below. The parser's own 8-bit count lets the host match records to
 frames without the record number.
 
 ======= ======================= ============================================
@@ -637,10 +638,11 @@ Access in the first cycle after  Taken. A read returns the register's value and
 a domain's reset ends            a write takes effect, as at any later time.
 Access that meets the start of   Either taken, or dropped and counted in
 a domain's reset                 DROPPED, never both. A read gives the value or
-                                 DEAD. The one exception is a DU clock that
-                                 stops within a few cycles of an accepted
-                                 write, which then takes effect when the clock
-                                 returns although it was counted dropped.
+                                 DEAD. The one exception is a clear of a du_rx
+                                 counter whose last data bit comes less than
+                                 0.5 us before the DU clock stops, which then
+                                 takes effect when the clock returns although
+                                 it was counted dropped.
 Table write while dp or tx is    Taken. The table RAMs are written from the ctl
 in reset                         side and keep their contents through resets.
 Interrupt event and its clear    The bit stays set.

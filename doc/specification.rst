@@ -116,7 +116,9 @@ dropped has its slot written with a count of zero.
 A frame that ends bad is counted once, under the first of these causes: runt,
 oversize, receive error or FCS error (both ``rx_fcs_error``), truncated,
 malformed. The message drop counters and the frame error counters are independent,
-so a frame can be counted in one of each.
+so a frame can be counted in one of each. A frame whose message is dropped at the application
+header is judged at its end for MAC faults only (runt, oversize, receive error,
+FCS), not for truncation or bytes past its message.
 
 A frame whose message passed the checks of step 3 and which carries bytes after
 its eCPRI payload, other than the padding of a frame to 60 bytes, is malformed.
@@ -508,7 +510,8 @@ where t_start is the start of the first preamble bit and L is the copy's length
 without FCS, padding included. For a first piece L is ``min(W0, 1518)``, its
 longest wire length, with W0 taken from the shape word (section 3.4), while the
 start threshold of section 4.4 counts its data words alone. The piece sent can be
-shorter than that and never longer. A copy that fails the rule is discarded,
+shorter than that and never longer. A first piece sent as a later piece (rule 4
+of section 3.4) uses its own length. A copy that fails the rule is discarded,
 counted in ``tx_late``, and takes no sequence ID. A copy that arrives before
 open + GUARD waits for it.
 
@@ -534,7 +537,8 @@ bad trailer before a whole copy or later piece starts discarded by the MAC      
 frame found bad after a first piece was read          completed, FCS inverted          ``tx_inverted_fcs``
 frame found bad after the start                       completed, FCS inverted          ``tx_inverted_fcs``
 truncated or du_rx-reset frame, copy started          writer's zero fill, FCS inverted ``tx_inverted_fcs``
-data stop in a started copy (DU loss, dp reset)       0x00 filler, FCS inverted        ``tx_underrun``, ``tx_inverted_fcs``
+data stop in a started copy (DU loss, dp reset)       0x00 filler under the fields of  ``tx_underrun``, ``tx_inverted_fcs``
+                                                      section 3.2, FCS inverted
 trailer of a started copy absent at its FCS           FCS inverted                     ``tx_underrun``, ``tx_inverted_fcs``
 ===================================================== ================================ ====================================
 
@@ -565,8 +569,9 @@ that edge. A load on an edge without a measured interval therefore waits one mor
 second, so no copy is timed against an untrimmed reference. TIME_NEED_SEC is not
 set again by a later step or PPS loss, because the seconds carry on.
 
-After a PPS loss the returning edge loads the time, which then becomes valid only
-after the next measured interval. A TRIM written before the first load does not
+After a PPS loss the returning edge steps the time to the nearest whole second,
+which raises TIME_STEP, and the time becomes valid only after the next measured
+interval. A TRIM written before the first load does not
 count again, because the PPS source may have changed while it was missing.
 
 The host can instead write TRIM before the load. A written TRIM counts as a
@@ -688,10 +693,10 @@ A piece costs 2 + E entries (section 4.1). The worst case at line rate is a
 C-plane message of type 1 with n sections of 8 bytes, of which a port takes every
 other one starting with the second. Unsplit, it costs floor(n / 2) + 3 entries for
 (54 + 8n) x 8 ns of wire time. Each split adds 3 entries (the later piece's head,
-shape and header extent) and comes at most once per 784 bytes of the message. The
-untagged message of 186 sections splits at section 98 into pieces of 52 and 47
-entries, 99 entries for 12.34 µs of arrival. That is 8.02 entries per µs, and
-the queue then covers 128 µs of arrivals. While such a message arrives, its copy
+shape and header extent) and comes at most once per 680 bytes of the message. The
+untagged message of 186 sections splits at sections 85 and 171 into pieces of 43,
+43 and 7 sections, which take 46, 46 and 10 entries, 102 entries for 12.34 µs of
+arrival. That is 8.27 entries per µs, so the queue covers 124 µs of arrivals. While such a message arrives, its copy
 also holds the 2 entries reserved for its last piece or marker. A selective
 configuration must keep the entries of the copies arriving at a port within any
 span of ``HORIZON + max(WIN_OPEN) + 25 µs`` at 1,024 or fewer, counting each piece
@@ -1228,7 +1233,10 @@ the following table.
 ========================= =================================================================
 Counter                   Counts
 ========================= =================================================================
-``rx_frames``             frames with a valid preamble and SFD, good or bad
+``rx_frames``             frames with a valid preamble and SFD, good or bad. A valid
+                          preamble is up to seven bytes of 0x55 followed by the SFD
+                          (0xD5). Anything else before the SFD is not a frame and is
+                          counted nowhere.
 ``rx_bytes``              bytes from destination address to FCS of those frames
 ``rx_fcs_error``          frames with an FCS error or a receive error (RX_ER)
 ``rx_runt``               frames shorter than 64 bytes
@@ -1274,14 +1282,16 @@ release markers are not counted.
 Counter                   Counts
 ========================= =================================================================
 ``tx_frames``             copies and pieces launched, including those sent with an
-                          inverted FCS
+                          inverted FCS, counted, with ``tx_bytes``,
+                          ``tx_inverted_fcs`` and ``tx_underrun``, when the copy's
+                          last FCS byte has left
 ``tx_bytes``              bytes from destination address to FCS of launched copies
 ``tx_late``               copies discarded by the launch rule
 ``tx_bad_frame``          copies dropped before launch because their frame ended bad
 ``tx_inverted_fcs``       launched copies sent with an inverted FCS
 ``tx_underrun``           launched copies completed with filler (also in
                           ``tx_inverted_fcs``)
-``tx_time_step``          copies in the port FIFO discarded because the time became
+``tx_time_step``          copies in the port FIFO discarded because the time was
                           invalid
 ``q_full``                copies dropped because the queue lacked entries
 ``out_of_order``          copies queued although their window opens before their class
@@ -1399,7 +1409,9 @@ frame after the request, so the reset follows within one maximum frame (12.4 µs
 The retimers in dp run on during the wait, so a queue head whose window closes
 before the reset is dropped late (``late_queue``), and only the copies still
 queued at the reset are flushed (``tx_flushed``). The copies already in a port
-FIFO are discarded while tx is in reset and are not counted.
+FIFO are discarded while tx is in reset and are not counted. A copy that the
+read engine finishes into the port FIFO after the reset is discarded by the MAC
+while the time is invalid and counted in ``tx_time_step``.
 A PLL A unlock resets tx at once and cuts any frame on the RU wires, which the RUs
 discard by its FCS. In the device a ctl reset comes only with a tx reset, and the
 testbench applies it alone.
@@ -1506,7 +1518,9 @@ correct.
    * - quasi-static configuration (EAXC_MATCH, windows, HORIZON, GUARD)
      - write while in use
      - The whole set changes in one cycle of the using domain, so a message is
-       checked against one consistent set.
+       checked against one consistent set. A queued copy is timed against its
+       port's windows as they stand when the retimer hands it over and when the
+       MAC launches it, not as they stood at its enqueue.
    * - counter
      - read while it increments
      - The read returns the value before or after the increment, never a mix of
