@@ -53,7 +53,9 @@ Item                                Meaning
                                     written to CONTROL, completing at ``t``
 ``write <t> <addr> <data>``         register write over SPI in traffic, both
                                     hex, CS_N rising at ``t``; only CONTROL
-                                    without reset bits, and TOD_NEXT_SEC
+                                    without reset bits, TOD_NEXT_SEC, and a
+                                    port's ENABLE, DA_HI, DA_LO, SA_HI,
+                                    SA_LO and VLAN
 ``read <t> <addr>``                 register read over SPI in traffic, hex,
                                     with the last address bit clocked in at
                                     ``t``
@@ -73,7 +75,10 @@ bytes are never sent, and RX_CTL is low when the clock returns. A slowed
 clock (``du_slow``) is treated in the same way, except that RXC keeps
 toggling at the given rate. At 25 MHz and 2.5 MHz it stands for a PHY whose
 link has dropped. A read item starts its SPI transfer 48 SCLK half periods
-before ``t``, so its data phase begins 16 SCLK periods after ``t``.
+before ``t``, so its data phase begins 16 SCLK periods after ``t``. A write
+item clocks its last data bit in two SCLK half periods before ``t`` (100 ns at
+the testbench's 10 MHz) and starts its transfer 114 half periods before ``t``,
+so two writes must be at least 5.7 us apart.
 
 The model decodes the registers with the field layout below, which follows
 the table-write formats of the RTL package fh_pkg. The reset value of every
@@ -131,21 +136,24 @@ are the local-time window of the port and timing class converted to
 nanoseconds from the traffic origin, before narrowing by the guard band. The
 bytes run from the destination address to the FCS. A byte written ``xx`` has
 no defined value, which happens after the point where the data of a started
-copy stopped, and then the FCS is written ``xxxxxxxx`` too. The sequence ID
+copy stopped, and then the FCS is written ``xxxxxxxx`` too. A field whose port
+register is written close to the copy's launch has its digits written ``x``
+(section 5.8), and its FCS is written ``xxxxxxxx`` as well. The sequence ID
 byte holds the model's value but is not compared.
 
 A first piece whose wire length depends on how long it waited in the MAC
 (specification, section 3.4) is given as a ``padded`` item. Its bytes run from
-the destination address to the end of the eCPRI payload, with no byte written
-``xx`` and no FCS. The captured copy must equal them, hold zero bytes from there
-to its FCS, have a wire length without FCS from ``shortest`` to ``longest`` and
-carry the FCS state given. The longest is the padding counted from the closing
-section's arrival, at most 1,518 bytes, and the shortest takes off the largest
-time from hand-over to launch of the two runs plus 500 ns, but never goes below
-the piece's data length plus 24 bytes (at most 1,518) or 60 bytes. When one run
-finds the frame's status final at the read, the shortest is that run's unpadded
-length. A first piece whose length does not depend on the wait, or whose status
-is final at the read in both runs, is given as a ``copy`` item.
+the destination address to the end of the eCPRI payload, with no digit written
+``x`` outside the fields of section 5.8, and no FCS. The captured copy must
+equal them, hold zero bytes from there to its FCS, have a wire length without
+FCS from ``shortest`` to ``longest`` and carry the FCS state given. The longest
+is the padding counted from the closing section's arrival, at most 1,518 bytes,
+and the shortest takes off the largest time from hand-over to launch of the two
+runs plus 500 ns, but never goes below the piece's data length plus 24 bytes (at
+most 1,518) or 60 bytes. When one run finds the frame's status final at the
+read, the shortest is that run's unpadded length. A first piece whose length
+does not depend on the wait, or whose status is final at the read in both runs,
+is given as a ``copy`` item.
 
 Every counter of the register map is listed. A ``counter_range`` appears
 where the outcome depends on a timing that the model cannot call (section
@@ -474,6 +482,26 @@ RX_ER frame                     the model refuses a stream in which a copy of su
                                 a frame would launch
 =============================== ==================================================
 
+5.8 Port registers written in traffic
+-------------------------------------
+
+A write of a port's ENABLE reaches dp within 1 us of ``t`` (interface, section
+5). The model applies it to every later message whose application header is
+processed more than 1 us after ``t`` in both runs, and refuses a stream in which
+a message's header is processed within 1 us of ``t`` in either run. Copies that
+the port accepted before the write still leave in their windows (specification,
+section 3.1). A write that sets ENABLE must leave the port's windows within the
+limits checked at configuration.
+
+The MAC takes DA, SA and the VLAN ID at the launch of each copy. The model gives
+a copy the register values in force at its launch in each run, a write taking
+effect at its ``t``. A register written within 2.2 us of the launch in either
+run, which is the margin of section 6 plus 1 us for the model's own launch
+times, leaves its field undefined in the expect file. Those are the two bytes
+of DA_HI or SA_HI, the four of DA_LO or SA_LO, and the 12 bits of the VLAN ID,
+whose PCP and DEI digit keeps its value. The checker then decides the field by
+the captured start.
+
 6 Checker
 =========
 
@@ -496,6 +524,31 @@ message of the subset, a counter or register outside its prediction, and a
 ``read_at`` value that differs or was not captured each fail one check. The checker prints one line for each failure and then the
 summary ``N passed, M failed``. It exits with status 1 when any check fails,
 when nothing was checked, or when a file cannot be read.
+
+On a port whose DA_HI, DA_LO, SA_HI, SA_LO or VLAN is written in traffic, every
+captured copy takes one more check. Each of the five registers (the VLAN ID
+only in a tagged copy) must carry a value that the register held whole, chosen
+by the copy's first preamble bit ``t_start`` and each write's ``t`` as given
+below. Several writes within the margin allow every value among them.
+
+=============================== ==============================
+Write                           Value carried by the copy
+=============================== ==============================
+``t < t_start - 1.2 us``        the new value
+``|t - t_start| <= 1.2 us``     the old or the new value
+``t > t_start + 1.2 us``        the old value
+=============================== ==============================
+
+The margin of 1.2 us follows from when a write takes effect. The write takes
+effect in ctl when its 32nd data bit is clocked in (interface, section 3.1),
+0.1 us before ``t``, and its slice is captured in tx within 1 us of the write
+(interface, section 5). The new value therefore reaches tx between
+``t - 0.1 us`` and ``t + 1 us``. The MAC takes the fields at the launch, a few
+tx cycles before the first preamble bit, and the last VLAN ID byte leaves
+192 ns after that bit. A copy that starts more than 1.2 us after ``t`` is
+launched after the capture with 0.2 us to spare for the launch, and one that
+starts more than 1.2 us before ``t`` has sent its header 0.9 us before the last
+data bit.
 
 7 Streams
 =========

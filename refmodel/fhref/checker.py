@@ -3,15 +3,19 @@
 # =============================================================================
 """Comparison of a testbench capture with the model's prediction."""
 
+import math
 from bisect import bisect_left
 from collections import defaultdict
 from dataclasses import dataclass, field
 
 from . import regmap as rm
 from .frames import copy_class, copy_fields, fcs_state
+from .model import ADDRESS_FIELDS, ADDRESS_MARGIN_NS, ADDRESS_MASKS, address_fields, address_registers
 
 TIME_TOLERANCE_NS = 50.0
 LOOKAHEAD = 32                     # copies searched to tell a missing copy from an extra one
+FIELD_NAMES = {rm.PR_DA_HI: "DA_HI", rm.PR_DA_LO: "DA_LO", rm.PR_SA_HI: "SA_HI",
+               rm.PR_SA_LO: "SA_LO", rm.PR_VLAN: "VLAN"}
 
 
 @dataclass
@@ -133,6 +137,8 @@ def check(stream, expect, capture):
                 result.fail("%s: extra copy at %.1f ns" % (where, c[0]))
                 j += 1
 
+    _check_addresses(result, stream, capture)
+
     for addr in sorted(expect.counters):
         lo, hi = expect.counters[addr]
         name = rm.counter_name(addr)
@@ -180,3 +186,47 @@ def _check_copy(result, where, e, c, guard, byte_ns, broken):
         result.fail("%s: copy at %.1f ns: %s" % (where, t, "; ".join(faults)))
     else:
         result.ok_check()
+
+
+def _address_history(stream):
+    """Per port and address register, the value before traffic and each write
+    in traffic, for the ports whose addresses or VLAN ID are written then."""
+    cfg = rm.Config()
+    for addr, data in stream.regs:
+        rm.apply_write(cfg, addr, data)
+    history = {}
+    for item in stream.items:
+        if item.kind != "write":
+            continue
+        port, offset = divmod(item.address - rm.REG_PORT_BASE, rm.REG_PORT_STRIDE)
+        if not 0 <= port < rm.NUM_PORTS or offset not in ADDRESS_FIELDS:
+            continue
+        if port not in history:
+            start = address_registers(cfg.ports[port])
+            history[port] = {o: [(-math.inf, v)] for o, v in start.items()}
+        history[port][offset].append((item.t, item.value & ADDRESS_MASKS[offset]))
+    return history
+
+
+def _check_addresses(result, stream, capture):
+    """Each address register and the VLAN ID of a copy near a write carries the
+    old or the new value whole. Farther than the margin, only one of them."""
+    history = _address_history(stream)
+    if not history:
+        return
+    for port, t, data in capture.copies:
+        if port not in history or copy_class(data) is None or len(data) < 64:
+            continue
+        faults = []
+        for offset, value in address_fields(data):
+            steps = history[port][offset]
+            held = [v for t_write, v in steps if t_write < t - ADDRESS_MARGIN_NS][-1:]
+            near = [v for t_write, v in steps if abs(t_write - t) <= ADDRESS_MARGIN_NS]
+            allowed = held + near
+            if value not in allowed:
+                faults.append("%s %x where %s was due" % (
+                    FIELD_NAMES[offset], value, " or ".join("%x" % v for v in allowed)))
+        if faults:
+            result.fail("port %d: copy at %.1f ns: %s" % (port, t, "; ".join(faults)))
+        else:
+            result.ok_check()

@@ -12,12 +12,13 @@ marginal, and a counter that differs is given as a range.
 import heapq
 import math
 from collections import deque
+from copy import deepcopy
 from dataclasses import dataclass, field
 
 from . import readtime
 from . import regmap as rm
 from .airtime import LocalClock, air_time_ns
-from .frames import PLANE_C, PLANE_U, fcs_bytes, parse
+from .frames import PLANE_C, PLANE_U, TPID, fcs_bytes, parse
 from .streamio import Expect, ExpectCopy
 
 START_THRESHOLD = 64 + 24          # bytes buffered before a whole copy starts
@@ -53,6 +54,15 @@ READ_MAX_NS = 300.0                # hand-off to the read engine's metadata read
 RX_END_CYCLES = 10                 # RXC cycles du_rx needs after a frame's last FCS byte
 RECORD_CYCLES = 7                  # and after the byte that closes a record, FCS delay not counted
 LENGTH_CYCLES = 3                  # more for a U-plane section, whose length is formed first
+PORT_WRITE_NS = 1000               # a port register reaches dp or tx within 1 us of CS_N rising
+ADDRESS_MARGIN_NS = 1200           # a copy launched this close to a write may carry either value
+ADDRESS_SLACK_NS = 1000            # widens the model's own span, since it times launches loosely
+
+# port register: first byte and width of its field in a copy
+ADDRESS_FIELDS = {rm.PR_DA_HI: (0, 2), rm.PR_DA_LO: (2, 4), rm.PR_SA_HI: (6, 2),
+                  rm.PR_SA_LO: (8, 4), rm.PR_VLAN: (14, 2)}
+ADDRESS_MASKS = {rm.PR_DA_HI: 0xFFFF, rm.PR_DA_LO: 0xFFFFFFFF, rm.PR_SA_HI: 0xFFFF,
+                 rm.PR_SA_LO: 0xFFFFFFFF, rm.PR_VLAN: 0xFFF}
 
 
 class StreamError(ValueError):
@@ -156,6 +166,7 @@ class Copy:
     lead: int = None             # and its length before any wait, which may pass MAX_WIRE
     size: int = None             # a piece's bytes before its padding
     wire: int = None             # wire length without FCS in this run, once launched
+    unsettled: frozenset = frozenset()   # port registers a write near the launch may change
 
     @property
     def key(self):
@@ -478,6 +489,8 @@ class Port:
         copy.fate = "sent"
         copy.t_start = t
         copy.inverted = copy.bad
+        if sim.address_writes:
+            sim.launch_addresses(copy, t)
         if copy.frame.rx_error_byte is not None:
             raise StreamError("a copy of the RX_ER frame at %.1f ns would launch; the model does"
                               " not predict its bytes" % copy.frame.t)
@@ -547,6 +560,8 @@ class Run:
         self.soft_aborts = []
         self.dp_resets = []
         self.gate_steps = []       # (time of the write, INGRESS_EN after it)
+        self.enable_steps = []     # (time of the write, port, ENABLE after it)
+        self.address_writes = []   # (time of the write, port, register offset, value)
         self.races = []
         self.tod_next_sec = self.cfg.tod_next_sec if self.cfg.tod_written else None
 
@@ -554,8 +569,8 @@ class Run:
     # Configuration limits
     # -------------------------------------------------------------------------
 
-    def check_config(self):
-        cfg = self.cfg
+    def check_config(self, cfg=None):
+        cfg = cfg or self.cfg
         for p, pc in enumerate(cfg.ports):
             if not pc.enable:
                 continue
@@ -734,12 +749,58 @@ class Run:
         if addr == rm.REG_TOD_NEXT_SEC:
             self.at(t, 0, lambda: self.write_tod(t, data))
             return
+        port, offset = divmod(addr - rm.REG_PORT_BASE, rm.REG_PORT_STRIDE)
+        if 0 <= port < rm.NUM_PORTS and (offset == rm.PR_ENABLE or offset in ADDRESS_FIELDS):
+            self.plan_port_write(t, port, offset, data)
+            return
         if addr != rm.REG_CONTROL or data & resets:
-            raise StreamError("write at %.1f ns: only CONTROL without reset bits and"
-                              " TOD_NEXT_SEC can be written during traffic" % t)
+            raise StreamError("write at %.1f ns: only CONTROL without reset bits, TOD_NEXT_SEC"
+                              " and a port's ENABLE, DA, SA and VLAN can be written during"
+                              " traffic" % t)
         enable = bool(data >> rm.CTRL_INGRESS_EN & 1)
         if enable != self.ingress_enable_at(math.inf):
             self.gate_steps.append((t, enable))
+
+    def plan_port_write(self, t, port, offset, data):
+        if offset in ADDRESS_FIELDS:
+            self.address_writes.append((t, port, offset, data & ADDRESS_MASKS[offset]))
+            return
+        enable = bool(data & 1)
+        if enable:
+            trial = deepcopy(self.cfg)
+            trial.ports[port].enable = True
+            self.check_config(trial)
+        self.enable_steps.append((t, port, enable))
+
+    def port_enabled(self, port, t):
+        """ENABLE of a port for a message whose header step is at t in dp."""
+        enable = self.cfg.ports[port].enable
+        for t_write, p, after in self.enable_steps:
+            if p != port or after == enable:
+                continue
+            if abs(t - t_write) <= PORT_WRITE_NS:
+                raise StreamError("message header at %.1f ns is processed within 1 us of the"
+                                  " ENABLE write of port %d at %.1f ns, too close to call"
+                                  % (t, port, t_write))
+            if t_write < t:
+                enable = after
+        return enable
+
+    def addresses_at(self, port, t):
+        """Register values of a port's addresses and VLAN ID after the writes before t."""
+        values = address_registers(self.cfg.ports[port])
+        for t_write, p, offset, value in self.address_writes:
+            if p == port and t_write <= t:
+                values[offset] = value
+        return values
+
+    def launch_addresses(self, copy, t):
+        """The MAC takes the addresses and the VLAN ID at the launch. A register
+        written within the margin, widened by the model's slack, is unsettled."""
+        set_address_fields(copy.data, self.addresses_at(copy.port, t))
+        near = ADDRESS_MARGIN_NS + ADDRESS_SLACK_NS
+        copy.unsettled = frozenset(offset for t_write, p, offset, _ in self.address_writes
+                                   if p == copy.port and abs(t_write - t) <= near)
 
     def ingress_enable_at(self, t):
         enable = self.cfg.ingress_enable
@@ -1072,7 +1133,7 @@ class Run:
         candidates = []
         for p, pc in enumerate(cfg.ports):
             entry = pc.filters[index]
-            if pc.enable and (entry.enable_c if msg.plane == PLANE_C else entry.enable_u):
+            if (entry.enable_c if msg.plane == PLANE_C else entry.enable_u) and self.port_enabled(p, t):
                 candidates.append(p)
         frame.count = len(candidates)
         seen = [s for s in msg.sections if self.section_sent(frame, s)]
@@ -1369,6 +1430,48 @@ def race_bounds(run):
     return bounds
 
 
+def address_registers(pc):
+    """Register values of a port's addresses and VLAN ID, by register offset."""
+    return {rm.PR_DA_HI: pc.da >> 32, rm.PR_DA_LO: pc.da & 0xFFFFFFFF,
+            rm.PR_SA_HI: pc.sa >> 32, rm.PR_SA_LO: pc.sa & 0xFFFFFFFF,
+            rm.PR_VLAN: pc.vlan_id}
+
+
+def address_fields(data):
+    """(register offset, value) of each address field and the VLAN ID a copy carries."""
+    fields = []
+    for offset, (first, width) in ADDRESS_FIELDS.items():
+        if offset == rm.PR_VLAN and int.from_bytes(data[12:14], "big") != TPID:
+            continue
+        fields.append((offset, int.from_bytes(data[first:first + width], "big") & ADDRESS_MASKS[offset]))
+    return fields
+
+
+def set_address_fields(data, values):
+    for offset, (first, width) in ADDRESS_FIELDS.items():
+        if offset == rm.PR_VLAN:
+            if int.from_bytes(data[12:14], "big") != TPID:
+                continue
+            tci = int.from_bytes(data[14:16], "big") & 0xF000 | values[offset]
+            data[14:16] = tci.to_bytes(2, "big")
+        else:
+            data[first:first + width] = values[offset].to_bytes(width, "big")
+
+
+def unsettled_digits(text, data, offsets):
+    """Writes x for the digits of each unsettled field. PCP and DEI stay."""
+    for offset in offsets:
+        first, width = ADDRESS_FIELDS[offset]
+        if offset == rm.PR_VLAN:
+            if int.from_bytes(data[12:14], "big") != TPID:
+                continue
+            text[first] = text[first][0] + "x"
+            text[first + 1] = "xx"
+        else:
+            for index in range(first, first + width):
+                text[index] = "xx"
+
+
 def settled(copy):
     """Bytes of a sent copy with a defined value, its padding left out."""
     return copy.defined if copy.size is None else min(copy.defined, copy.size)
@@ -1378,11 +1481,14 @@ def pattern_of(copy, padded=False):
     data = bytearray(copy.data)
     data[copy.seq_offset] = copy.seq if copy.seq is not None else 0
     if padded:
-        return data[:copy.payload_end].hex()
+        text = ["%02x" % value for value in data[:copy.payload_end]]
+        unsettled_digits(text, data, copy.unsettled)
+        return "".join(text)
     text = []
     for index, value in enumerate(data):
         text.append("xx" if index >= copy.defined and index != copy.seq_offset else "%02x" % value)
-    if copy.defined >= len(data):
+    unsettled_digits(text, data, copy.unsettled)
+    if copy.defined >= len(data) and not copy.unsettled:
         text.append(fcs_bytes(bytes(data), inverted=copy.inverted).hex())
     else:
         text.append("xx" * 4)
@@ -1437,6 +1543,12 @@ def run_model(stream, shorten_gap=True):
         sent = [c for c in (a, b) if c is not None and c.fate == "sent"]
         if not sent:
             continue
+        unsettled = frozenset().union(*(c.unsettled for c in sent))
+        if len(sent) == 2:
+            unsettled |= {offset for (offset, x), (_, y) in zip(address_fields(a.data),
+                                                                 address_fields(b.data)) if x != y}
+        for c in sent:
+            c.unsettled = unsettled
         agree = (a is not None and b is not None and a.fate == b.fate == "sent"
                  and a.inverted == b.inverted and settled(a) == settled(b)
                  and a not in fast.races and b not in slow.races)

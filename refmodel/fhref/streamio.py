@@ -205,7 +205,15 @@ class ExpectCopy:
             known -= 4
         for index in range(min(len(frame) - 4, known)):
             text = self.pattern[2 * index:2 * index + 2]
-            if index != mask_offset and text != "xx" and int(text, 16) != frame[index]:
+            if index == mask_offset or text == "xx":
+                continue
+            if "x" in text:
+                # one digit without a defined value, as a VLAN ID beside its PCP
+                high, low = text
+                if high != "x" and int(high, 16) != frame[index] >> 4 or \
+                        low != "x" and int(low, 16) != frame[index] & 0xF:
+                    bad.append(index)
+            elif int(text, 16) != frame[index]:
                 bad.append(index)
         if self.wire_range is not None:
             bad.extend(index for index in range(known, len(frame) - 4) if frame[index] != 0)
@@ -238,7 +246,7 @@ def read_expect(path):
                 if words[5] not in ("good", "inverted") or words[6] not in ("0", "1"):
                     raise FormatError("%s: bad copy fields" % where)
                 pattern = words[9].lower()
-                if len(pattern) % 2 or any(c not in "0123456789abcdef" for c in pattern):
+                if len(pattern) % 2 or any(c not in "0123456789abcdefx" for c in pattern):
                     raise FormatError("%s: bad copy bytes" % where)
                 shortest, longest = int(words[7]), int(words[8])
                 if not len(pattern) // 2 <= shortest <= longest:
