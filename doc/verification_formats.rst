@@ -730,6 +730,25 @@ Stream                      Content
 ``split_reading_time_step`` also shorten the second to 10 ms and have no
 full-second version.
 
+The two streams below write port registers in traffic (section 5.8). They are
+committed and run in CI.
+
+========================== ====================================================
+Stream                     Content
+========================== ====================================================
+``enable_clear_queued``    every port takes six messages whose windows open
+                           31 to 65 us after they arrive, ENABLE of ports 2, 5
+                           and 8 is cleared once all six are queued and before
+                           the first window opens, and four later messages
+                           reach the other seven ports only
+``address_write_header``   539 copies of 710 and 738 bytes held for their
+                           windows at port 5 under a 3 us guard, each with a
+                           write of DA_HI, DA_LO, SA_HI, SA_LO or VLAN whose
+                           last data bit lies from 400 ns before to 600 ns
+                           after its first preamble bit, 100 ns apart and
+                           4 ns apart from 300 ns before to 100 ns after
+========================== ====================================================
+
 8 Python interface
 ==================
 

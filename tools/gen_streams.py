@@ -19,6 +19,7 @@ from fhref import regmap as rm  # noqa: E402
 from fhref.airtime import LocalClock, next_symbol  # noqa: E402
 from fhref.model import (DU_LOSS_DETECT_NS, DU_STABLE_NS, FAST, MAX_WIRE, REOPEN_UNCERTAIN_NS,  # noqa: E402
                          SLOW, START_THRESHOLD, Run, expect_copy)
+from fhref.model import ADDRESS_MASKS, address_registers  # noqa: E402
 from fhref.streamio import Expect  # noqa: E402
 
 MID_BUILD_NS = 800.0
@@ -2064,6 +2065,123 @@ def read_ahead_1522(seed):
                                                " they arrive, across the ring wrap")
 
 
+# =============================================================================
+# Port registers written in traffic
+# =============================================================================
+
+# The testbench clocks a write's last data bit two SCLK half periods before
+# CS_N rises, and a one-word write holds the port for 5.7 us at 10 MHz.
+SPI_LAST_BIT_NS = 100.0
+SPI_WRITE_NS = 5700.0
+DISABLED_PORTS = (2, 5, 8)
+
+
+def enable_clear_queued(seed):
+    setup = Setup(horizon_us=200.0)
+    setup.add_eaxc(0x1001)
+    setup.every_port_takes_all()
+    setup.windows({c: (17.0, 2.0) for c in range(rm.NUM_CLASSES)})
+    traffic = Traffic(setup, seed=seed)
+    message = traffic.uplane(0x1001, [fr.USection(1, 0, 4, BFP9)])
+
+    # Six messages for two symbols, queued on every port well before either window opens
+    local = traffic.clock.local(traffic.t_next)
+    first = next_symbol(setup.mu, int(local + 52_000))
+    second = next_symbol(setup.mu, first[0] + 1)
+    for air in (first, first, first, second, second, second):
+        traffic.place(message, 0.0, fields=air[1:], gap_bytes=100)
+
+    # One write a port, each clear of the others' SPI transfers
+    t = traffic.t_next + 4000.0
+    for port in DISABLED_PORTS:
+        traffic.event(Item("write", t, address=rm.port_reg(port, rm.PR_ENABLE), value=0))
+        t += SPI_WRITE_NS + 500.0
+
+    # Later messages find the three ports disabled
+    traffic.t_next = t + 2000.0
+    for _ in range(4):
+        traffic.place(message, 30.0, gap_bytes=100)
+    return traffic.stream(end_after_us=60.0), ("ENABLE of ports 2, 5 and 8 cleared with six copies"
+                                               " queued on every port, before their windows open")
+
+
+ADDRESS_PORT = 5
+ADDRESS_REGISTERS = (rm.PR_DA_HI, rm.PR_DA_LO, rm.PR_SA_HI, rm.PR_SA_LO, rm.PR_VLAN)
+ADDRESS_BATCH = 11                                 # copies sent for one symbol
+
+# Last data bit against the first preamble bit, 100 ns apart over the whole
+# span and 4 ns apart where a commit 100 ns to 250 ns after the bit meets the
+# 16 header bytes. The commit moves in steps of a ctl cycle, so only the fine
+# steps land it between two bytes of one field.
+ADDRESS_OFFSETS_NS = tuple(sorted(set(range(-400, 601, 100)) | set(range(-300, 101, 4))))
+
+
+def fresh_value(rng, offset, old):
+    """A register value that differs from the old one in every byte, so that
+    a copy built from both shows it. A VLAN ID differs in both of its bytes."""
+    width = 2 if offset in (rm.PR_DA_HI, rm.PR_SA_HI, rm.PR_VLAN) else 4
+    while True:
+        value = rng.randrange(1 << 8 * width) & ADDRESS_MASKS[offset]
+        if offset == rm.PR_DA_HI:
+            value = value & 0xFCFF | 0x0200          # a locally administered unicast address
+        if all(value >> 8 * k & 0xFF != old >> 8 * k & 0xFF for k in range(width)):
+            return value
+
+
+def address_write_header(seed):
+    # A 3 us guard holds the first copy of each symbol until open + guard,
+    # past the retimer's hand-over at the opening and the read that follows,
+    # so its launch is the launch gate's alone.
+    setup = Setup(mu=0, horizon_us=300.0, guard_ns=3000)
+    setup.add_eaxc(0x1001)
+    for port in setup.ports:
+        port.enable = port.index == ADDRESS_PORT
+        if port.enable:
+            port.take(0)
+    setup.windows({c: (75.0, 2.0) for c in range(rm.NUM_CLASSES)})
+    traffic = Traffic(setup, seed=seed)
+    rng = traffic.rng
+
+    # Copies of 710 and 738 bytes, so that their preambles fall at several
+    # phases of the 40 ns in which the tx and ctl clocks repeat. Each takes
+    # longer on the wire than a write over SPI.
+    messages = [traffic.uplane(0x1001, [fr.USection(1, 0, prbs, BFP9)], vlan=(5, 1, 0))
+                for prbs in (24, 25)]
+
+    # Batches of copies held for one symbol each, every batch queued before its window opens
+    count = len(ADDRESS_REGISTERS) * len(ADDRESS_OFFSETS_NS)
+    air = next_symbol(setup.mu, int(traffic.clock.local(traffic.t_next) + 150_000))
+    for _ in range(-(-count // ADDRESS_BATCH)):
+        traffic.t_next = max(traffic.t_next, traffic.clock.sim_time(air[0] - 150_000))
+        for index in range(ADDRESS_BATCH):
+            traffic.place(messages[index % 2], 0.0, fields=air[1:])
+        last_air = air[0]
+        air = next_symbol(setup.mu, air[0] + 1)
+    tail_us = (traffic.clock.sim_time(last_air) - traffic.t_next) / 1000 + 5.0
+
+    # The first preamble bit of each copy, which the writes do not move
+    plain = run_model(traffic.stream(end_after_us=tail_us))
+    starts = []
+    for key in sorted(plain.slow.copies):
+        fast, slow = plain.fast.copies[key], plain.slow.copies[key]
+        require(fast.t_start == slow.t_start, "address_write_header",
+                "copy of frame %d starts at %s and %s ns" % (key[0], fast.t_start, slow.t_start))
+        starts.append(slow.t_start)
+
+    config = rm.Config()
+    for addr, data in setup.regs():
+        rm.apply_write(config, addr, data)
+    values = address_registers(config.ports[ADDRESS_PORT])
+    for index, t_start in enumerate(starts[:count]):
+        offset = ADDRESS_REGISTERS[index % len(ADDRESS_REGISTERS)]
+        shift = ADDRESS_OFFSETS_NS[index // len(ADDRESS_REGISTERS)]
+        values[offset] = fresh_value(rng, offset, values[offset])
+        traffic.event(Item("write", t_start + shift + SPI_LAST_BIT_NS,
+                           address=rm.port_reg(ADDRESS_PORT, offset), value=values[offset]))
+    return traffic.stream(end_after_us=tail_us), ("DA, SA and VLAN of port 5 written with the last data"
+                                                  " bit 400 ns before to 600 ns after a copy's preamble")
+
+
 CI_STREAMS = {
     "full_rate": full_rate,
     "filtered_mix": filtered_mix,
@@ -2178,6 +2296,12 @@ PIECE_LENGTH_STREAMS = {
     "frame_past_message": frame_past_message,
 }
 
+# Port registers written in traffic, with seeds of their own
+PORT_WRITE_STREAMS = {
+    "enable_clear_queued": enable_clear_queued,
+    "address_write_header": address_write_header,
+}
+
 
 # =============================================================================
 # Checks on the prediction
@@ -2271,6 +2395,8 @@ def review(name, stream, prediction):
         review_split(name, stream, prediction, t)
     if name in BUILD_STREAMS:
         review_build(name, stream, prediction, t)
+    if name in PORT_WRITE_STREAMS:
+        review_port_writes(name, stream, prediction, t)
     return t
 
 
@@ -2731,6 +2857,36 @@ def review_ingress_toggle(name, prediction):
             "no copies after ingress reopens")
 
 
+def review_port_writes(name, stream, prediction, t):
+    slow = prediction.slow
+    writes = [item for item in stream.items if item.kind == "write"]
+    require(len(slow.sent) == len(slow.copies) and t["tx_late"] == t["late_queue"] == 0, name,
+            "copies dropped: %s" % t)
+    if name == "enable_clear_queued":
+        # every copy queued before the writes leaves, and no later one reaches the three ports
+        require(len(writes) == len(DISABLED_PORTS), name, "%d writes" % len(writes))
+        t_write = writes[0].t
+        before = [c for c in slow.copies.values() if c.frame.t < t_write]
+        require(len(before) == 6 * rm.NUM_PORTS, name, "%d copies queued before the writes" % len(before))
+        require(all(c.open_t > writes[-1].t + 2000 for c in before), name,
+                "a window opens before the last write has been committed")
+        after = [c for c in slow.copies.values() if c.frame.t > writes[-1].t]
+        require(after and not any(c.port in DISABLED_PORTS for c in after), name,
+                "later messages on ports %s" % sorted({c.port for c in after}))
+    if name == "address_write_header":
+        # one copy at port 5 within 400 ns to 600 ns of each write's last data bit
+        starts = sorted(c.t_start for c in slow.sent if c.port == ADDRESS_PORT)
+        for item in writes:
+            bit = item.t - SPI_LAST_BIT_NS
+            near = [s for s in starts if -600.5 <= s - bit <= 400.5]
+            require(len(near) == 1, name, "write at %.1f ns near %d copies" % (item.t, len(near)))
+        require(len(writes) == len(ADDRESS_REGISTERS) * len(ADDRESS_OFFSETS_NS), name,
+                "%d writes" % len(writes))
+        unsettled = [c for c in prediction.expect.copies if "x" in c.pattern[:40]]
+        require(len(unsettled) == len(writes) and all(c.port == ADDRESS_PORT for c in unsettled),
+                name, "%d copies with an unsettled field" % len(unsettled))
+
+
 def describe(name, stream, prediction, t):
     frames = sum(1 for item in stream.items if item.kind in ("frame", "rxerr"))
     span = stream.end_time / 1000
@@ -2775,6 +2931,7 @@ def main():
     ci_table = {**CI_STREAMS, **DIRECTED_STREAMS, **PIN_STREAMS, **RESUME_STREAMS, **SWEEP_STREAMS,
                 **LATE_DIRECTED_STREAMS, **SPLIT_STREAMS, **BUILD_STREAMS, **RESUME_PAIR_STREAMS,
                 **PIECE_LENGTH_STREAMS}
+    ci_table.update(PORT_WRITE_STREAMS)
     full_table = {**FULL_STREAMS, **FULL_SECOND_STREAMS}
     table = full_table if args.full else ci_table
     names = args.names or list(table)
@@ -2795,6 +2952,7 @@ def main():
                        for index, name in enumerate(FULL_SECOND_STREAMS)})
     seed_index["du_resume_gap_kept"] = seed_index["du_resume_gap"]
     seed_index.update({name: 200 + index for index, name in enumerate(PIECE_LENGTH_STREAMS)})
+    seed_index.update({name: 210 + index for index, name in enumerate(PORT_WRITE_STREAMS)})
     cases = os.path.join(ROOT, "tests/cases")
     for name in names:
         function = ci_table.get(name) or OPEN_STREAMS.get(name) or full_table[name]
