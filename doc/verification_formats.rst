@@ -124,6 +124,8 @@ Item                                                                            
                                                                                      must equal the value
 ``read_at <t> <addr> <value>``                                                       the value a ``read`` item must
                                                                                      return, hex
+``read_bits <t> <addr> <mask> <value>``                                              the bits under the mask that a
+                                                                                     ``read`` item must return, hex
 ==================================================================================== ====================================
 
 The copies of a port are listed in predicted launch order. The window edges
@@ -388,7 +390,19 @@ A ``read`` item is predicted only for a counter kept in du_rx (``rx_frames``,
 from 100 ns after a DU loss starts, or from the latest moment a slowed clock
 is declared lost, to 1 us before du_rx leaves its reset. The read then returns
 0xDEAD_0001, either because the answer has not returned when the data phase
-begins or because du_rx is in reset. Any other read item is refused.
+begins or because du_rx is in reset.
+
+A ``read`` of STATUS is predicted as a ``read_bits`` item for STORE_EMPTY
+alone. The register may be sampled from 60 ns before ``t`` (the lag of its
+synchronizer) to 1 us after it, and the model calls the bit only when its store
+holds the same oldest frame, or stays empty with no frame taken, from 1 us
+before that span to 1 us after it. After a DU loss the store is not called from
+1.5 us after the clock stops, the earliest detection, until 32.6 us after it,
+because the sequence may empty it anywhere up to 30 us after a detection that
+comes within 2.6 us. For a slowed clock the 2.6 us become 2 us plus 64 slow
+cycles. A read within 100 us after a reset item or a flush of invalid time is
+refused, and so is a read that ends less than 1 us before ``end``. Any other
+read item is refused.
 
 5.6 Marginal outcomes
 ---------------------
@@ -493,7 +507,8 @@ the following hold:
 
 A missing copy that is not marginal, an extra copy, a frame that is not a
 message of the subset, a counter or register outside its prediction, and a
-``read_at`` value that differs or was not captured each fail one check. The checker prints one line for each failure and then the
+``read_at`` value that differs or was not captured and a ``read_bits`` value
+that differs under its mask or was not captured each fail one check. The checker prints one line for each failure and then the
 summary ``N passed, M failed``. It exits with status 1 when any check fails,
 when nothing was checked, or when a file cannot be read.
 

@@ -160,6 +160,15 @@ def check(stream, expect, capture):
                         % (addr, t, seen[0], value))
         else:
             result.ok_check()
+    for t, addr, mask, value in expect.bit_reads:
+        seen = [v for (tc, a, v) in capture.timed_reads if a == addr and abs(tc - t) < 0.5]
+        if not seen:
+            result.fail("read of %04x at %.1f ns not captured" % (addr, t))
+        elif seen[0] & mask != value:
+            result.fail("read of %04x at %.1f ns returned %08x, predicted %08x under mask %08x"
+                        % (addr, t, seen[0], value, mask))
+        else:
+            result.ok_check()
     return result
 
 

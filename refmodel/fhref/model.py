@@ -53,6 +53,11 @@ READ_MAX_NS = 300.0                # hand-off to the read engine's metadata read
 RX_END_CYCLES = 10                 # RXC cycles du_rx needs after a frame's last FCS byte
 RECORD_CYCLES = 7                  # and after the byte that closes a record, FCS delay not counted
 LENGTH_CYCLES = 3                  # more for a U-plane section, whose length is formed first
+STATUS_LAG_NS = 60.0               # STATUS follows its source through three ctl cycles
+READ_SAMPLE_NS = 1000.0            # a read samples its register within 1 us of its address
+DU_LOSS_LATEST_NS = 2600.0         # a stopped DU clock is declared lost within 2.6 us
+DU_FLUSH_NS = 30_000.0             # and the DU-loss sequence empties the store 30 us after that
+STATUS_QUIET_NS = 100_000.0        # no reset or change of time validity this long before a STATUS read
 
 
 class StreamError(ValueError):
@@ -175,10 +180,12 @@ class Store:
         self.frames = deque()
         self.words = 0
         self.head = 0
+        self.allocated = 0
 
     def allocate(self, frame):
         if len(self.frames) >= rm.SLOTS or rm.BANK_WORDS_TOTAL - self.words < rm.MAX_FRAME_WORDS + 1:
             return False
+        self.allocated += 1
         frame.store_words = -(-len(frame.data) // 8) + 1
         frame.addr = self.head
         self.head = (self.head + frame.store_words) % rm.BANK_WORDS_TOTAL
@@ -543,6 +550,8 @@ class Run:
         self.slow_spans = []       # (start, end) of slowed DU clocks
         self.stopped_spans = []    # (start, reopen, MHz or None) of DU clock stops and slowings
         self.reads = []            # (t, address, value)
+        self.bit_reads = []        # (t, address, mask, value)
+        self.invalid_times = []
         self.pending_aborts = []
         self.soft_aborts = []
         self.dp_resets = []
@@ -661,6 +670,7 @@ class Run:
 
     def time_invalid(self, t):
         # the dp queues flush and the tx MACs discard what is in their FIFOs
+        self.invalid_times.append(t)
         for port in self.ports:
             port.drop_all(t, "tx_time_step", queued_reason="tx_flushed")
         self.flush_builds()
@@ -780,6 +790,9 @@ class Run:
 
     def plan_read(self, t, addr):
         """A read item is predicted only where du_rx has no clock or is held in reset."""
+        if addr == rm.REG_STATUS:
+            self.plan_status_read(t)
+            return
         name = rm.counter_name(addr)
         if name not in DU_RX_COUNTERS:
             raise StreamError("read at %.1f ns: only du_rx counters are predicted" % t)
@@ -792,6 +805,54 @@ class Run:
                 return
         raise StreamError("read at %.1f ns: the model predicts a read only while the DU clock is"
                           " stopped, slowed or held in reset" % t)
+
+    def plan_status_read(self, t):
+        """STORE_EMPTY of a STATUS read, where the store cannot change during the sample.
+
+        The store is left unpredicted from the earliest detection of a DU loss
+        until it must be empty, and after any other flush.
+        """
+        sample = (t - STATUS_LAG_NS, t + READ_SAMPLE_NS)
+        for start, _, mhz in self.stopped_spans:
+            latest = DU_LOSS_LATEST_NS
+            if mhz is not None:
+                latest = DU_LOSS_DETECT_NS + TOGGLE_CYCLES * 1000.0 / mhz
+            emptied = start + latest + DU_FLUSH_NS
+            if sample[0] < emptied - 1e-6 and sample[1] > start + SLOW_DETECT_EARLY_NS:
+                raise StreamError("read of STATUS at %.1f ns: the DU-loss flush may still be under way"
+                                  % t)
+        first = sample[0] - READ_MARGIN_NS
+        last = sample[1] + READ_MARGIN_NS
+        if last > self.end_time:
+            raise StreamError("read of STATUS at %.1f ns: too close to the end item" % t)
+
+        def quiet(events):
+            if any(t - STATUS_QUIET_NS <= event <= last for event in events):
+                raise StreamError("read of STATUS at %.1f ns: a reset or a flush of invalid time is"
+                                  " too close for its STORE_EMPTY to be called" % t)
+
+        quiet([item.t for item in self.stream.items if item.kind == "reset"])
+        seen = {}
+
+        def before():
+            seen["frames"] = set(map(id, self.store.frames))
+            seen["allocated"] = self.store.allocated
+
+        def after():
+            quiet(self.invalid_times)
+            frames = self.store.frames
+            if seen["frames"]:
+                steady = bool(frames) and id(frames[0]) in seen["frames"]
+            else:
+                steady = not frames and self.store.allocated == seen["allocated"]
+            if not steady:
+                raise StreamError("read of STATUS at %.1f ns: the store fills or empties too close"
+                                  " to the read to call" % t)
+            empty = int(not seen["frames"]) << rm.STAT_STORE_EMPTY
+            self.bit_reads.append((t, rm.REG_STATUS, 1 << rm.STAT_STORE_EMPTY, empty))
+
+        self.at(first, 4, before)
+        self.at(last, 4, after)
 
     def abort_at(self, t, soft=False):
         self.pending_aborts.append(t)
@@ -1470,6 +1531,9 @@ def run_model(stream, shorten_gap=True):
     if fast.reads != slow.reads:
         raise StreamError("read items predicted differently by the two runs")
     expect.reads = list(fast.reads)
+    if sorted(fast.bit_reads) != sorted(slow.bit_reads):
+        raise StreamError("STATUS reads predicted differently by the two runs")
+    expect.bit_reads = sorted(fast.bit_reads)
     status_mask = 1 << rm.STAT_STORE_EMPTY | 1 << rm.STAT_TIME_VALID
     if fast.store_empty == slow.store_empty and fast.time_valid_at_end == slow.time_valid_at_end:
         value = int(fast.store_empty) << rm.STAT_STORE_EMPTY | int(fast.time_valid_at_end) << rm.STAT_TIME_VALID

@@ -218,6 +218,7 @@ class Expect:
     counters: dict = field(default_factory=dict)   # addr -> (lo, hi)
     registers: list = field(default_factory=list)  # (addr, mask, value)
     reads: list = field(default_factory=list)      # (t, addr, value) of read items
+    bit_reads: list = field(default_factory=list)  # (t, addr, mask, value) of read items
     comments: list = field(default_factory=list)
 
 
@@ -255,6 +256,9 @@ def read_expect(path):
                 expect.registers.append((int(words[1], 16), int(words[2], 16), int(words[3], 16)))
             elif words[0] == "read_at" and len(words) == 4:
                 expect.reads.append((float(words[1]), int(words[2], 16), int(words[3], 16)))
+            elif words[0] == "read_bits" and len(words) == 5:
+                expect.bit_reads.append((float(words[1]), int(words[2], 16), int(words[3], 16),
+                                         int(words[4], 16)))
             else:
                 raise FormatError("%s: cannot read '%s'" % (where, " ".join(words)[:60]))
         except ValueError as error:
@@ -286,6 +290,8 @@ def write_expect(expect, path, header=()):
             out.write("register %04x %08x %08x\n" % (addr, mask, value))
         for t, addr, value in expect.reads:
             out.write("read_at %.1f %04x %08x\n" % (t, addr, value))
+        for t, addr, mask, value in expect.bit_reads:
+            out.write("read_bits %.1f %04x %08x %08x\n" % (t, addr, mask, value))
 
 
 # =============================================================================
