@@ -750,6 +750,8 @@ module tb_top;
     if ($realtime > start || spi_busy)
       $fatal(1, "tb_top: the read of %04h at %.1f ns overlaps another SPI access", address, t);
     wait_until(start);
+    if (spi_busy)
+      $fatal(1, "tb_top: the read of %04h at %.1f ns meets the testbench's own accesses", address, t);
     spi_busy = 1'b1;
     spi_select();
     spi_shift(32'h03, 8, ignored);
@@ -2097,10 +2099,19 @@ module tb_top;
   task automatic loss_accesses(input real t_loss);
     logic [31:0] value;
     real         limit;
+    real         begin_at;
     int          frames_address;
 
+    // Read items of the stream inside the loss keep their times, so the
+    // accesses start once the last of them has ended
+    begin_at = t_loss + 20_000.0;
+    for (int i = 0; i < item_kind.size(); i++)
+      if (item_kind[i] == IT_READ && item_time[i] > t_loss && item_time[i] < t_loss + 100_000.0)
+        begin_at = item_time[i] + 110.0 * spi_half_ns > begin_at ?
+                   item_time[i] + 110.0 * spi_half_ns : begin_at;
+
     frames_address = 32'(REG_RX_COUNTERS) + RXC_FRAMES;
-    wait_until(origin + t_loss + 20_000.0);
+    wait_until(origin + begin_at);
     wait (!spi_busy);
     spi_busy = 1'b1;
     if (plant == "loss_late") begin
