@@ -2863,8 +2863,9 @@ def review_du_loss(name, stream, prediction):
             held = [c for c in run.copies.values() if c.port == p]
             pieces = [c for c in held if not c.whole]
             entries = sum(c.entries for c in held)
+            # every window still closed when the read after the flush has ended
             require(all(c.t_enq < loss and c.fate == "tx_flushed" and c.t_handoff is None
-                        and c.open_t > loss + FULL_OPEN_AFTER_LOSS_US * 1000 - 1000.0 for c in held)
+                        and c.open_t > loss + FULL_EMPTY_AFTER_NS + 5000.0 for c in held)
                     and 790 <= entries <= 1020 and run.ports[p].peak_entries == entries, name,
                     "port %d in the %s run: %d entries, fates %s" % (
                         p, run.timing.name, entries, sorted({c.fate for c in held})))
