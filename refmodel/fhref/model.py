@@ -57,7 +57,7 @@ STATUS_LAG_NS = 60.0               # STATUS follows its source through three ctl
 READ_SAMPLE_NS = 1000.0            # a read samples its register within 1 us of its address
 DU_LOSS_LATEST_NS = 2600.0         # a stopped DU clock is declared lost within 2.6 us
 DU_FLUSH_NS = 30_000.0             # and the DU-loss sequence empties the store 30 us after that
-STATUS_QUIET_NS = 100_000.0        # no reset or change of time validity this long before a STATUS read
+STATUS_QUIET_NS = 100_000.0        # no reset or flush of invalid time this long before a STATUS read
 
 
 class StreamError(ValueError):
@@ -807,7 +807,8 @@ class Run:
                           " stopped, slowed or held in reset" % t)
 
     def plan_status_read(self, t):
-        """STORE_EMPTY of a STATUS read, where the store cannot change during the sample.
+        """STORE_EMPTY of a STATUS read, where the store keeps its oldest frame, or
+        stays empty, through the sample.
 
         The store is left unpredicted from the earliest detection of a DU loss
         until it must be empty, and after any other flush.
