@@ -688,37 +688,27 @@ Stream                      Content
                             after the return
 ``split_handover_du_loss``  the DU clock lost while every port drains a
                             backlog of split copies, its port FIFO full
+``du_loss_waiting_copy``    GUARD of 5 us and one short copy on every port
+                            queued 10 us before its window opens, three times,
+                            the DU clock stopping 0.3, 0.8 and 1.3 us after
+                            the opening, so that the loss is declared while
+                            the copy waits in the port FIFO and no copy may
+                            start, and a last copy after the final return
+``du_loss_full_queues``     860 whole copies of minimum frames on every port
+                            for one air time, HORIZON + WIN_OPEN at 10,356
+                            units, the DU clock stopping 2 us after the last
+                            frame and 40 us before the windows open, STATUS
+                            read 3 us before the stop and 32.66 us after it,
+                            where STORE_EMPTY must be set
+``du_loss_full_pieces``     as ``du_loss_full_queues``, with HORIZON at 7,200
+                            units, 15 C-plane copies of two pieces each (22
+                            and 23 extents) and 255 whole copies, 990 entries
+                            on every port
 =========================== ===================================================
 
 ``split_marker_time_step``, ``split_build_time_step`` and
 ``split_reading_time_step`` also shorten the second to 10 ms and have no
 full-second version.
-
-The streams below test the DU-loss sequence at the transmit MACs and the time
-the queues take to empty. They are committed and run in CI.
-
-============================== ================================================
-Stream                         Content
-============================== ================================================
-``du_loss_waiting_copy``       GUARD of 5 us, and one short copy on every port
-                               queued 10 us before its window opens, three
-                               times. The DU clock stops 0.3, 0.8 and 1.3 us
-                               after the opening, so the loss is declared while
-                               the copy waits in the port FIFO, and no copy may
-                               start. A last copy after the final return is
-                               sent.
-``du_loss_full_queues``        860 whole copies of minimum frames on every
-                               port, all for one air time, with HORIZON +
-                               WIN_OPEN at 10,356 units. The DU clock stops
-                               2 us after the last frame and 40 us before the
-                               windows open. STATUS is read 3 us before the
-                               stop and 32.66 us after it, where STORE_EMPTY
-                               must be set.
-``du_loss_full_queues_pieces`` as ``du_loss_full_queues``, with HORIZON at
-                               7,200 units, 15 C-plane copies of two pieces
-                               each (22 and 23 extents) and 255 whole copies,
-                               990 entries on every port
-============================== ================================================
 
 8 Python interface
 ==================

@@ -19,8 +19,8 @@ from fhref import regmap as rm  # noqa: E402
 from fhref.airtime import LocalClock, next_symbol  # noqa: E402
 from fhref.model import (DU_LOSS_DETECT_NS, DU_STABLE_NS, FAST, MAX_WIRE, REOPEN_UNCERTAIN_NS,  # noqa: E402
                          SLOW, START_THRESHOLD, Run, expect_copy)
-from fhref.model import DU_LOSS_LATEST_NS, RX_END_CYCLES  # noqa: E402
 from fhref.streamio import Expect  # noqa: E402
+from fhref.model import DU_LOSS_LATEST_NS, RX_END_CYCLES  # noqa: E402
 
 MID_BUILD_NS = 800.0
 TRAFFIC_AFTER_VALID_NS = 3000.0
@@ -1493,6 +1493,128 @@ def read_far_clock_stopped(seed):
 
 
 # =============================================================================
+# DU-loss flush at the MACs and in the queues
+# =============================================================================
+
+# A guard of 5 us holds each port's copy in its port FIFO from the opening of
+# its window. The DU clock stops this long after the opening.
+WAITING_GUARD_NS = 5000
+WAITING_LOSS_NS = (300.0, 800.0, 1300.0)
+WAITING_OPEN_US = 96.0
+WAITING_LOSS_US = 10.0
+
+
+def du_loss_waiting_copy(seed):
+    # One short copy on every port, queued 10 us before its window opens. The
+    # DU clock stops 0.3, 0.8 and 1.3 us after the opening, so the loss is
+    # declared while the copy waits for the guard. A last copy after the
+    # final return leaves as usual.
+    setup = Setup(horizon_us=200.0, guard_ns=WAITING_GUARD_NS)
+    setup.add_eaxc(0x1001)
+    setup.every_port_takes_all()
+    setup.windows({c: (WAITING_OPEN_US, 16.0) for c in range(rm.NUM_CLASSES)})
+    traffic = Traffic(setup, seed=seed)
+    message = traffic.uplane(0x1001, [fr.USection(1, 0, 4, BFP9)])
+    for after_open in WAITING_LOSS_NS:
+        traffic.place(message, WAITING_OPEN_US + 10.0, exact=True)
+        t_open = traffic.clock.sim_time(traffic.last_air - WAITING_OPEN_US * 1000)
+        t_loss = t_open + after_open
+        traffic.event(Item("du_loss", t_loss, duration=WAITING_LOSS_US * 1000))
+        traffic.t_next = t_loss + WAITING_LOSS_US * 1000 + DU_STABLE_NS + 15_000.0
+    traffic.place(message, WAITING_OPEN_US + 10.0, exact=True)
+    return traffic.stream(end_after_us=25.0), ("the DU clock lost while every port's copy waits"
+                                               " in its port FIFO for the guard")
+
+
+# Queues filled for one window. HORIZON + WIN_OPEN of 10,356 units keeps
+# configuration rule 1, and the windows open 40 us after the clock stops.
+FULL_OPEN_UNITS = 200
+FULL_CLOSE_UNITS = 50
+FULL_LIMIT_UNITS = 10_359
+FULL_OPEN_AFTER_LOSS_US = 40.0
+FULL_LOSS_US = 50.0
+FULL_EMPTY_AFTER_NS = 32_660.0     # 2.6 us to detect, 30 us to empty, 60 ns of STATUS lag
+FULL_CLEAR_BEFORE_NS = 3000.0
+
+
+def full_queue_setup(horizon_units):
+    setup = Setup(horizon_us=horizon_units * rm.UNITS_NS / 1000)
+    open_us = FULL_OPEN_UNITS * rm.UNITS_NS / 1000
+    close_us = FULL_CLOSE_UNITS * rm.UNITS_NS / 1000
+    setup.windows({c: (open_us, close_us) for c in range(rm.NUM_CLASSES)})
+    return setup
+
+
+def full_queue_traffic(setup, seed, make_messages):
+    """Frames for one air time, the last ending so that the windows open
+    40 us after the DU clock stops, 2 us after the last frame."""
+    traffic = Traffic(setup, seed=seed)
+    messages = make_messages(traffic)
+    horizon_ns = units(setup.horizon_us) * rm.UNITS_NS
+    open_ns = FULL_OPEN_UNITS * rm.UNITS_NS
+    wire = sum((8 + len(fr.pad60(build((0, 0, 0, 0), 0))) + 4 + 12) * traffic.byte_ns
+               for build, _ in messages)
+    held = next_symbol(setup.mu, int(traffic.clock.local(traffic.t_next) + wire + 2000.0 +
+                                     (FULL_OPEN_AFTER_LOSS_US + 3.0) * 1000 + open_ns))
+    t_open = traffic.clock.sim_time(held[0] - open_ns)
+    t_loss = t_open - FULL_OPEN_AFTER_LOSS_US * 1000
+    traffic.t_next = t_loss - 2000.0 - wire
+    require(traffic.clock.local(traffic.t_next) > held[0] - horizon_ns + 3000.0, "full queue",
+            "the frames do not fit between the horizon and the opening")
+    for message in messages:
+        traffic.place(message, 0.0, fields=held[1:])
+    require(traffic.t_next < t_loss - 1000.0, "full queue", "the frames run into the loss")
+    traffic.event(Item("read", t_loss - FULL_CLEAR_BEFORE_NS, address=rm.REG_STATUS))
+    traffic.event(Item("du_loss", t_loss, duration=FULL_LOSS_US * 1000))
+    traffic.event(Item("read", t_loss + FULL_EMPTY_AFTER_NS, address=rm.REG_STATUS))
+    traffic.t_next = t_loss + FULL_LOSS_US * 1000 + DU_STABLE_NS
+    return traffic
+
+
+FULL_WHOLE_COPIES = 860
+
+
+def du_loss_full_queues(seed):
+    # Minimum frames at line rate, each a whole copy on every port, all for one
+    # air time, so that every queue holds 860 entries when the clock stops
+    setup = full_queue_setup(FULL_LIMIT_UNITS - FULL_OPEN_UNITS - 3)
+    setup.add_eaxc(0x1001)
+    setup.every_port_takes_all()
+    traffic = full_queue_traffic(setup, seed, lambda traffic: [
+        traffic.uplane(0x1001, [fr.USection(1, 0, 1, BFP9)])] * FULL_WHOLE_COPIES)
+    return traffic.stream(end_after_us=10.0), ("the DU clock lost with 860 whole copies of minimum"
+                                               " frames queued on every port")
+
+
+FULL_SPLIT_FRAMES = 15
+FULL_SPLIT_SECTIONS = 173
+FULL_WHOLE_BETWEEN = 17
+
+
+def du_loss_full_pieces(seed):
+    # C-plane messages of 173 sections of 8 bytes, of which every port takes
+    # every fourth from section 0, so each copy leaves as two pieces of 22 and
+    # 23 extents. Minimum frames taken whole come between them, and every
+    # queue holds 30 pieces and 255 whole copies, 990 entries.
+    setup = full_queue_setup(7200)
+    split = setup.add_eaxc(0x1001)
+    whole = setup.add_eaxc(0x1002)
+    for port in setup.ports:
+        port.take(split, prbs=(0, 99))
+        port.take(whole)
+    sections = [fr.CSection(i, 0 if i % 4 == 0 else 100, 1) for i in range(FULL_SPLIT_SECTIONS)]
+
+    def messages(traffic):
+        split_message = traffic.cplane(0x1001, sections)
+        whole_message = traffic.uplane(0x1002, [fr.USection(1, 0, 1, BFP9)])
+        return ([split_message] + [whole_message] * FULL_WHOLE_BETWEEN) * FULL_SPLIT_FRAMES
+
+    traffic = full_queue_traffic(setup, seed, messages)
+    return traffic.stream(end_after_us=10.0), ("the DU clock lost with 30 pieces of many extents and"
+                                               " 255 whole copies queued on every port")
+
+
+# =============================================================================
 # Directed cases from the buffer protocol model
 # =============================================================================
 
@@ -2065,128 +2187,6 @@ def read_ahead_1522(seed):
                                                " they arrive, across the ring wrap")
 
 
-# =============================================================================
-# DU-loss flush at the MACs and in the queues
-# =============================================================================
-
-# A guard of 5 us holds each port's copy in its port FIFO from the opening of
-# its window. The DU clock stops this long after the opening.
-WAITING_GUARD_NS = 5000
-WAITING_LOSS_NS = (300.0, 800.0, 1300.0)
-WAITING_OPEN_US = 96.0
-WAITING_LOSS_US = 10.0
-
-
-def du_loss_waiting_copy(seed):
-    # One short copy on every port, queued 10 us before its window opens. The
-    # DU clock stops 0.3, 0.8 and 1.3 us after the opening, so the loss is
-    # declared while the copy waits for the guard. A last copy after the
-    # final return leaves as usual.
-    setup = Setup(horizon_us=200.0, guard_ns=WAITING_GUARD_NS)
-    setup.add_eaxc(0x1001)
-    setup.every_port_takes_all()
-    setup.windows({c: (WAITING_OPEN_US, 16.0) for c in range(rm.NUM_CLASSES)})
-    traffic = Traffic(setup, seed=seed)
-    message = traffic.uplane(0x1001, [fr.USection(1, 0, 4, BFP9)])
-    for after_open in WAITING_LOSS_NS:
-        traffic.place(message, WAITING_OPEN_US + 10.0, exact=True)
-        t_open = traffic.clock.sim_time(traffic.last_air - WAITING_OPEN_US * 1000)
-        t_loss = t_open + after_open
-        traffic.event(Item("du_loss", t_loss, duration=WAITING_LOSS_US * 1000))
-        traffic.t_next = t_loss + WAITING_LOSS_US * 1000 + DU_STABLE_NS + 15_000.0
-    traffic.place(message, WAITING_OPEN_US + 10.0, exact=True)
-    return traffic.stream(end_after_us=25.0), ("the DU clock lost while every port's copy waits"
-                                               " in its port FIFO for the guard")
-
-
-# Queues filled for one window. HORIZON + WIN_OPEN of 10,356 units keeps
-# configuration rule 1, and the windows open 40 us after the clock stops.
-FULL_OPEN_UNITS = 200
-FULL_CLOSE_UNITS = 50
-FULL_LIMIT_UNITS = 10_359
-FULL_OPEN_AFTER_LOSS_US = 40.0
-FULL_LOSS_US = 50.0
-FULL_EMPTY_AFTER_NS = 32_660.0     # 2.6 us to detect, 30 us to empty, 60 ns of STATUS lag
-FULL_CLEAR_BEFORE_NS = 3000.0
-
-
-def full_queue_setup(horizon_units):
-    setup = Setup(horizon_us=horizon_units * rm.UNITS_NS / 1000)
-    open_us = FULL_OPEN_UNITS * rm.UNITS_NS / 1000
-    close_us = FULL_CLOSE_UNITS * rm.UNITS_NS / 1000
-    setup.windows({c: (open_us, close_us) for c in range(rm.NUM_CLASSES)})
-    return setup
-
-
-def full_queue_traffic(setup, seed, make_messages):
-    """Frames for one air time, the last ending so that the windows open
-    40 us after the DU clock stops, 2 us after the last frame."""
-    traffic = Traffic(setup, seed=seed)
-    messages = make_messages(traffic)
-    horizon_ns = units(setup.horizon_us) * rm.UNITS_NS
-    open_ns = FULL_OPEN_UNITS * rm.UNITS_NS
-    wire = sum((8 + len(fr.pad60(build((0, 0, 0, 0), 0))) + 4 + 12) * traffic.byte_ns
-               for build, _ in messages)
-    held = next_symbol(setup.mu, int(traffic.clock.local(traffic.t_next) + wire + 2000.0 +
-                                     (FULL_OPEN_AFTER_LOSS_US + 3.0) * 1000 + open_ns))
-    t_open = traffic.clock.sim_time(held[0] - open_ns)
-    t_loss = t_open - FULL_OPEN_AFTER_LOSS_US * 1000
-    traffic.t_next = t_loss - 2000.0 - wire
-    require(traffic.clock.local(traffic.t_next) > held[0] - horizon_ns + 3000.0, "full queue",
-            "the frames do not fit between the horizon and the opening")
-    for message in messages:
-        traffic.place(message, 0.0, fields=held[1:])
-    require(traffic.t_next < t_loss - 1000.0, "full queue", "the frames run into the loss")
-    traffic.event(Item("read", t_loss - FULL_CLEAR_BEFORE_NS, address=rm.REG_STATUS))
-    traffic.event(Item("du_loss", t_loss, duration=FULL_LOSS_US * 1000))
-    traffic.event(Item("read", t_loss + FULL_EMPTY_AFTER_NS, address=rm.REG_STATUS))
-    traffic.t_next = t_loss + FULL_LOSS_US * 1000 + DU_STABLE_NS
-    return traffic
-
-
-FULL_WHOLE_COPIES = 860
-
-
-def du_loss_full_queues(seed):
-    # Minimum frames at line rate, each a whole copy on every port, all for one
-    # air time, so that every queue holds 860 entries when the clock stops
-    setup = full_queue_setup(FULL_LIMIT_UNITS - FULL_OPEN_UNITS - 3)
-    setup.add_eaxc(0x1001)
-    setup.every_port_takes_all()
-    traffic = full_queue_traffic(setup, seed, lambda traffic: [
-        traffic.uplane(0x1001, [fr.USection(1, 0, 1, BFP9)])] * FULL_WHOLE_COPIES)
-    return traffic.stream(end_after_us=10.0), ("the DU clock lost with 860 whole copies of minimum"
-                                               " frames queued on every port")
-
-
-FULL_SPLIT_FRAMES = 15
-FULL_SPLIT_SECTIONS = 173
-FULL_WHOLE_BETWEEN = 17
-
-
-def du_loss_full_queues_pieces(seed):
-    # C-plane messages of 173 sections of 8 bytes, of which every port takes
-    # every fourth from section 0, so each copy leaves as two pieces of 22 and
-    # 23 extents. Minimum frames taken whole come between them, and every
-    # queue holds 30 pieces and 255 whole copies, 990 entries.
-    setup = full_queue_setup(7200)
-    split = setup.add_eaxc(0x1001)
-    whole = setup.add_eaxc(0x1002)
-    for port in setup.ports:
-        port.take(split, prbs=(0, 99))
-        port.take(whole)
-    sections = [fr.CSection(i, 0 if i % 4 == 0 else 100, 1) for i in range(FULL_SPLIT_SECTIONS)]
-
-    def messages(traffic):
-        split_message = traffic.cplane(0x1001, sections)
-        whole_message = traffic.uplane(0x1002, [fr.USection(1, 0, 1, BFP9)])
-        return ([split_message] + [whole_message] * FULL_WHOLE_BETWEEN) * FULL_SPLIT_FRAMES
-
-    traffic = full_queue_traffic(setup, seed, messages)
-    return traffic.stream(end_after_us=10.0), ("the DU clock lost with 30 pieces of many extents and"
-                                               " 255 whole copies queued on every port")
-
-
 CI_STREAMS = {
     "full_rate": full_rate,
     "filtered_mix": filtered_mix,
@@ -2295,7 +2295,7 @@ BUILD_STREAMS = {
 DU_LOSS_STREAMS = {
     "du_loss_waiting_copy": du_loss_waiting_copy,
     "du_loss_full_queues": du_loss_full_queues,
-    "du_loss_full_queues_pieces": du_loss_full_queues_pieces,
+    "du_loss_full_pieces": du_loss_full_pieces,
 }
 
 # The other side of du_resume_gap's margin, on the same traffic and seed

@@ -43,6 +43,11 @@ SLOW_DETECT_EARLY_NS = 1500        # earliest loss of a slowed DU clock, 2 us af
 TOGGLE_CYCLES = 64                 # RXC cycles between changes of the activity toggle
 TX_APPLY_NS = {"fast": 100.0, "slow": 500.0}   # last MAC idle to the tx reset and the flush
 READ_MARGIN_NS = 1000              # a read this close to a change of its domain cannot be called
+STATUS_LAG_NS = 60.0               # STATUS follows its source through three ctl cycles
+READ_SAMPLE_NS = 1000.0            # a read samples its register within 1 us of its address
+DU_LOSS_LATEST_NS = 2600.0         # a stopped DU clock is declared lost within 2.6 us
+DU_FLUSH_NS = 30_000.0             # and the DU-loss sequence empties the store 30 us after that
+STATUS_QUIET_NS = 100_000.0        # no reset or flush of invalid time this long before a STATUS read
 DEAD_CODE = 0xDEAD_0000
 DU_RX_COUNTERS = ("rx_frames", "rx_bytes", "rx_fcs_error", "rx_runt", "rx_oversize",
                   "rx_truncated", "rx_not_ecpri", "rx_unsupported", "rx_fragment")
@@ -53,11 +58,6 @@ READ_MAX_NS = 300.0                # hand-off to the read engine's metadata read
 RX_END_CYCLES = 10                 # RXC cycles du_rx needs after a frame's last FCS byte
 RECORD_CYCLES = 7                  # and after the byte that closes a record, FCS delay not counted
 LENGTH_CYCLES = 3                  # more for a U-plane section, whose length is formed first
-STATUS_LAG_NS = 60.0               # STATUS follows its source through three ctl cycles
-READ_SAMPLE_NS = 1000.0            # a read samples its register within 1 us of its address
-DU_LOSS_LATEST_NS = 2600.0         # a stopped DU clock is declared lost within 2.6 us
-DU_FLUSH_NS = 30_000.0             # and the DU-loss sequence empties the store 30 us after that
-STATUS_QUIET_NS = 100_000.0        # no reset or flush of invalid time this long before a STATUS read
 
 
 class StreamError(ValueError):
