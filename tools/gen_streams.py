@@ -2398,12 +2398,12 @@ def review(name, stream, prediction):
         review_sweep(name, stream, prediction, t)
     if name in FULL_SECOND_STREAMS:
         review_pins(name, prediction, t)
+    if name in DU_LOSS_STREAMS:
+        review_du_loss(name, stream, prediction)
     if name in SPLIT_STREAMS:
         review_split(name, stream, prediction, t)
     if name in BUILD_STREAMS:
         review_build(name, stream, prediction, t)
-    if name in DU_LOSS_STREAMS:
-        review_du_loss(name, stream, prediction)
     return t
 
 
@@ -2973,8 +2973,9 @@ def main():
 
     ci_table = {**CI_STREAMS, **DIRECTED_STREAMS, **PIN_STREAMS, **RESUME_STREAMS, **SWEEP_STREAMS,
                 **LATE_DIRECTED_STREAMS, **SPLIT_STREAMS, **BUILD_STREAMS, **RESUME_PAIR_STREAMS,
-                **PIECE_LENGTH_STREAMS, **DU_LOSS_STREAMS}
+                **PIECE_LENGTH_STREAMS}
     full_table = {**FULL_STREAMS, **FULL_SECOND_STREAMS}
+    ci_table.update(DU_LOSS_STREAMS)
     table = full_table if args.full else ci_table
     names = args.names or list(table)
     for name in names:
@@ -2992,9 +2993,9 @@ def main():
     first_full_second = first_pin + len(PIN_STREAMS) + 1
     seed_index.update({name: first_full_second + index
                        for index, name in enumerate(FULL_SECOND_STREAMS)})
+    seed_index.update({name: 300 + index for index, name in enumerate(DU_LOSS_STREAMS)})
     seed_index["du_resume_gap_kept"] = seed_index["du_resume_gap"]
     seed_index.update({name: 200 + index for index, name in enumerate(PIECE_LENGTH_STREAMS)})
-    seed_index.update({name: 300 + index for index, name in enumerate(DU_LOSS_STREAMS)})
     cases = os.path.join(ROOT, "tests/cases")
     for name in names:
         function = ci_table.get(name) or OPEN_STREAMS.get(name) or full_table[name]
