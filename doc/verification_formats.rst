@@ -129,6 +129,8 @@ Item                                                                            
                                                                                      must equal the value
 ``read_at <t> <addr> <value>``                                                       the value a ``read`` item must
                                                                                      return, hex
+``read_bits <t> <addr> <mask> <value>``                                              the bits under the mask that a
+                                                                                     ``read`` item must return, hex
 ==================================================================================== ====================================
 
 The copies of a port are listed in predicted launch order. The window edges
@@ -178,7 +180,9 @@ Item                                Meaning
 =================================== ==========================================
 
 Every frame that leaves a port is written, including frames with a bad FCS.
-After ``end`` the testbench reads every counter address and STATUS.
+After ``end`` the testbench reads every counter address and STATUS. In the
+first DU loss of a stream it makes register accesses of its own, which start
+20 us into the loss, or once the last ``read`` item inside it has ended.
 
 4.1 Measurements
 ----------------
@@ -396,7 +400,19 @@ A ``read`` item is predicted only for a counter kept in du_rx (``rx_frames``,
 from 100 ns after a DU loss starts, or from the latest moment a slowed clock
 is declared lost, to 1 us before du_rx leaves its reset. The read then returns
 0xDEAD_0001, either because the answer has not returned when the data phase
-begins or because du_rx is in reset. Any other read item is refused.
+begins or because du_rx is in reset.
+
+A ``read`` of STATUS is predicted as a ``read_bits`` item for STORE_EMPTY
+alone. The register may be sampled from 60 ns before ``t`` (the lag of its
+synchronizer) to 1 us after it, and the model calls the bit only when its store
+holds the same oldest frame, or stays empty with no frame taken, from 1 us
+before that span to 1 us after it. After a DU loss the store is not called from
+1.5 us after the clock stops, the earliest detection, until 32.6 us after it,
+because the sequence may empty it anywhere up to 30 us after a detection that
+comes within 2.6 us. For a slowed clock the 2.6 us become 2 us plus 64 slow
+cycles. A read within 100 us after a reset item or a flush of invalid time is
+refused, and so is a read that ends less than 1 us before ``end``. Any other
+read item is refused.
 
 5.6 Marginal outcomes
 ---------------------
@@ -521,7 +537,8 @@ the following hold:
 
 A missing copy that is not marginal, an extra copy, a frame that is not a
 message of the subset, a counter or register outside its prediction, and a
-``read_at`` value that differs or was not captured each fail one check. The checker prints one line for each failure and then the
+``read_at`` value that differs or was not captured and a ``read_bits`` value
+that differs under its mask or was not captured each fail one check. The checker prints one line for each failure and then the
 summary ``N passed, M failed``. It exits with status 1 when any check fails,
 when nothing was checked, or when a file cannot be read.
 
@@ -724,6 +741,22 @@ Stream                      Content
                             after the return
 ``split_handover_du_loss``  the DU clock lost while every port drains a
                             backlog of split copies, its port FIFO full
+``du_loss_waiting_copy``    GUARD of 5 us and one short copy on every port
+                            queued 10 us before its window opens, three times,
+                            the DU clock stopping 0.3, 0.8 and 1.3 us after
+                            the opening, so that the loss is declared while
+                            the copy waits in the port FIFO and no copy may
+                            start, and a last copy after the final return
+``du_loss_full_queues``     860 whole copies of minimum frames on every port
+                            for one air time, HORIZON + WIN_OPEN at 10,356
+                            units, the DU clock stopping 2 us after the last
+                            frame and 40 us before the windows open, STATUS
+                            read 3 us before the stop and 32.66 us after it,
+                            where STORE_EMPTY must be set
+``du_loss_full_pieces``     as ``du_loss_full_queues``, with HORIZON at 7,200
+                            units, 15 C-plane copies of two pieces each (22
+                            and 23 extents) and 255 whole copies, 990 entries
+                            on every port
 =========================== ===================================================
 
 ``split_marker_time_step``, ``split_build_time_step`` and
