@@ -256,6 +256,14 @@ module fh_port_queue
   logic [NUM_CLASSES-1:0]             head_valid;
   logic [NUM_CLASSES-1:0][AIR_W-1:0]  head_air;
 
+  // Copies in the class lists that a flush counts, so markers are left out.
+  // A piece stays in the count until the walker passes its shape.
+  logic [QIDX_W:0]   queued_copies;
+  logic              copy_queued;
+  logic              copy_taken;
+  logic              lists_drop;
+  logic              drop_count;
+
   // walker
   logic [1:0]        chosen_class;
   walk_mode_t        chosen_mode;
@@ -543,8 +551,8 @@ module fh_port_queue
     take       = 1'b0;
     take_class = 2'd0;
     take_mode  = MODE_SERVE;
-    if (walk_state == W_IDLE && !free_request && !walk_release_valid) begin
-      if (flush_any) begin
+    if (walk_state == W_IDLE && !free_request && !walk_release_valid && !flush_all) begin
+      if (flush_release) begin
         take_mode = MODE_FLUSH;
         if (head_valid[0]) begin
           take = 1'b1; take_class = 2'd0;
@@ -566,6 +574,26 @@ module fh_port_queue
 
     walk_read      = walk_state == W_READ;
     link_address_b = pop_read ? free_head : walk_address;
+  end
+
+  // ==========================================================================
+  // Flush count
+  // ==========================================================================
+
+  // A DU loss resets the store, so no entry needs a walk to be freed. Once
+  // the walker is idle the class lists are dropped whole and their copies
+  // are counted at one a cycle, where a walk takes nine cycles for each
+  // whole copy. The count waits out I_RESOLVE, whose own flush count shares
+  // the strobe.
+  always_comb begin
+    copy_queued = commit_go && (!chain_partial || (!marker_build && shape.extents != '0));
+    copy_taken  = (walk_state == W_TAKE && insert_state != I_COMMIT
+                   && insert_state != I_RESOLVE && !chosen_head.partial)
+                  || (walk_state == W_STEP && !walk_refill && !walk_first && walk_is_shape
+                      && walk_shape.extents != '0
+                      && !(walk_defer && (insert_state == I_RESOLVE || release_waits)));
+    lists_drop  = flush_all && walk_state == W_IDLE && !free_request;
+    drop_count  = lists_drop && queued_copies != '0 && insert_state != I_RESOLVE;
   end
 
   // ==========================================================================
@@ -644,6 +672,7 @@ module fh_port_queue
       insert_release_valid <= 1'b0;
       cp_valid             <= 1'b0;
       settle               <= '0;
+      queued_copies        <= '0;
     end else begin
 
       if (settle != 2'd3)
@@ -654,6 +683,15 @@ module fh_port_queue
           class_empty[c] <= 1'b0;
         else if (class_remove[c])
           class_empty[c] <= head_single;
+
+      queued_copies <= queued_copies + (QIDX_W+1)'(copy_queued) - (QIDX_W+1)'(copy_taken)
+                       - (QIDX_W+1)'(drop_count);
+      if (lists_drop) begin
+        class_empty <= '1;
+        head_valid  <= '0;
+      end
+      if (drop_count)
+        ev_flushed <= 1'b1;
 
       if (!flush_any)
         reset_done <= 1'b0;
@@ -1165,7 +1203,7 @@ module fh_port_queue
 
   assign flushed = flush_any && reset_done && !cmd_present && cmd_stored == 0
                    && insert_state == I_IDLE
-                   && !building && walk_state == W_IDLE && !free_request
+                   && !building && walk_state == W_IDLE && !free_request && queued_copies == '0
                    && release_empty && !walk_release_valid && !insert_release_valid;
 
 `ifndef SYNTHESIS
@@ -1198,6 +1236,8 @@ module fh_port_queue
     for (int c = 0; c < NUM_CLASSES; c++)
       class_count[c] <= class_count[c] + (QIDX_W+1)'(class_add[c])
                         - (QIDX_W+1)'(class_remove[c]);
+    if (lists_drop)
+      class_count <= '0;
 
     if (pool_reset_go)
       free_count <= '0;
@@ -1239,6 +1279,8 @@ module fh_port_queue
         for (int c = 0; c < NUM_CLASSES; c++)
           assert (head_valid[c] == (class_count[c] != 0))
             else $error("fh_port_queue: class %0d head cache out of step", c);
+      assert (!(walk_state == W_IDLE && !flush_all && &class_empty && queued_copies != 0))
+        else $error("fh_port_queue: %0d copies counted in empty class lists", queued_copies);
     end
   end
 `endif

@@ -1733,6 +1733,89 @@ module tb_portpath;
     finish_test();
   endtask
 
+  // DU loss with every pool full: ports 0 to 4 hold whole copies of one
+  // section, ports 5 to 9 pieces of many extents and their markers. Every
+  // copy is counted once in tx_flushed, nothing is released, and the flush
+  // ends within DU_FLUSH_CYCLES of the request.
+  //   walker's copy       129 entries (127 extents) x 3 cycles + 10    397
+  //   rest of the pool    1,024 - 129 copies, one a cycle             895
+  //   commands resolved   16 in the FIFO, 7 in the filter, 1 closing    24
+  //   request, count and result registers                               3
+  localparam int DU_FLUSH_CYCLES = 1319;
+
+  // 100 sections of 8 bytes, every other one inside PRBs 0 to 100
+  function automatic Message alternate_sections(int seq, longint target);
+    Message m = c_plane('h101, seq, target, 100);
+    foreach (m.sections[i])
+      m.sections[i].start_prb = i % 2 == 0 ? 0 : 500;
+    return m;
+  endfunction
+
+  task automatic test_du_loss_full_pools();
+    filter_t f;
+    longint  target;
+    int      cycles;
+    int      sent;
+    start_test("DU loss with every pool full", 64'd53_000_000);
+    base_config();
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      for (int c = 0; c < NUM_CLASSES; c++)
+        set_window(p, c, 6000, 0);
+      cp_hold[p] = 1'b1;
+    end
+    record_gaps = 1'b0;
+
+    // eAxC index 0 whole at ports 0 to 4, index 1 every other section at 5 to 9
+    f = full_entry(1'b1, 1'b1); f.prb_hi = 100;
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      write_table(p, p < 5 ? 1 : 0, full_entry(1'b0, 1'b0));
+      if (p >= 5)
+        write_table(p, 1, f);
+    end
+    target = on_time(30000);
+
+    // pieces until the pools refuse them
+    sent = 0;
+    while (sent < 40 && (sent < 4 || expect_port[5][TXC_Q_FULL] < 3)) begin
+      send(alternate_sections(sent, target));
+      sent++;
+    end
+    check(entries_in_use[5] > QUEUE_ENTRIES - 60,
+          $sformatf("port 5 pool nearly full, %0d entries", entries_in_use[5]));
+
+    for (int k = 0; k < QUEUE_ENTRIES + 2; k++)
+      send(c_plane('h100, k % 256, target, 1));
+    settle_input();
+    for (int p = 0; p < 5; p++)
+      check(entries_in_use[p] == QUEUE_ENTRIES && expect_port[p][TXC_Q_FULL] == 2,
+            $sformatf("port %0d pool full", p));
+    check(dut.port[0].queue.fresh == 11'(QUEUE_ENTRIES), "port 0 pool used to the last entry");
+
+    for (int p = 0; p < NUM_PORTS; p++)
+      expect_flush(p, 1'b0);
+    @(negedge clk);
+    flush_all = 1'b1;
+    forget_sequences();
+    cycles = 0;
+    while (!flush_done && cycles < 20 * DU_FLUSH_CYCLES) begin
+      @(posedge clk);
+      cycles++;
+    end
+    check(flush_done && cycles <= DU_FLUSH_CYCLES,
+          $sformatf("DU-loss flush of full pools took %0d cycles, bound %0d", cycles,
+                    DU_FLUSH_CYCLES));
+    $display("    DU-loss flush: %0d cycles", cycles);
+    repeat (20) @(posedge clk);
+    @(negedge clk);
+    flush_all = 1'b0;
+    for (int p = 0; p < NUM_PORTS; p++)
+      cp_hold[p] = 1'b0;
+    record_gaps = 1'b1;
+    send(c_plane('h100, 1, on_time(1500), 1));
+    send(alternate_sections(1, on_time(1500)));
+    finish_test();
+  endtask
+
   // Random traffic over random filters, with recycled pool entries
   task automatic test_random();
     Message  m;
@@ -1806,6 +1889,7 @@ module tb_portpath;
     test_late_and_flushed_pieces();
     test_piece_in_engine();
     test_queue_full();
+    test_du_loss_full_pools();
     test_random();
 
     $display("%0d passed, %0d failed", passed, failed);
