@@ -1451,6 +1451,33 @@ Step Action                                                                     
                                                                                     clock returns
 ==== ============================================================================== =================
 
+Step 3 ends once the read engines and the port queues are done. The store is
+cleared without a release, so the DU-loss flush of a queue walks no entry. The
+walker finishes the copy it holds, then the class lists are dropped whole and
+their copies are counted in ``tx_flushed`` at one per dp cycle, in every port at
+once. The queue's worst case is a full pool of 1,024 entries with the longest
+piece in the walker, as derived in the following table.
+
+==================================== ======================================================= ==============
+Figure                               Derivation                                              Value
+==================================== ======================================================= ==============
+Copy held by the walker              head, shape and 127 extents (the shape word's largest   397 cycles
+                                     count) at 3 cycles an entry, and 10 cycles to take,
+                                     end and refill
+Rest of the pool                     1,024 - 129 copies at one per cycle                     895 cycles
+Commands resolved meanwhile          16 in the command FIFO, 7 in the filter and the         24 cycles
+                                     builder's closing one, one cycle each
+Request, count and result registers                                                          3 cycles
+Queue flush                          1,319 cycles at 90 MHz                                  14.7 µs
+==================================== ======================================================= ==============
+
+A full pool of whole copies flushes in 1,024 cycles (11.4 µs). A read engine
+waits for room in its port FIFO at most until step 2 has emptied it (12.4 µs) and
+then reads its copy within 6.9 µs (section 6.3), 19.3 µs in all. The crossings of
+the loss into dp and of STORE_EMPTY into ctl, the DU-loss control and the store
+clear add less than 0.3 µs, so STORE_EMPTY is set within 19.6 µs of the
+detection.
+
 Step 4 cannot end before step 3, because the clock must be present for 100 µs. A
 frame whose preamble starts 110 µs or more after the first RXC edge of the
 returned clock is received normally. Against the requirement of 1 ms this leaves
