@@ -263,6 +263,8 @@ module fh_port_queue
   logic              copy_taken;
   logic              lists_drop;
   logic              drop_count;
+  logic              copy_more;
+  logic              copy_fewer;
 
   // walker
   logic [1:0]        chosen_class;
@@ -594,6 +596,8 @@ module fh_port_queue
                       && !(walk_defer && (insert_state == I_RESOLVE || release_waits)));
     lists_drop  = flush_all && walk_state == W_IDLE && !free_request;
     drop_count  = lists_drop && queued_copies != '0 && insert_state != I_RESOLVE;
+    copy_more   = copy_queued && !copy_taken;
+    copy_fewer  = !copy_queued && (copy_taken || drop_count);
   end
 
   // ==========================================================================
@@ -684,8 +688,8 @@ module fh_port_queue
         else if (class_remove[c])
           class_empty[c] <= head_single;
 
-      queued_copies <= queued_copies + (QIDX_W+1)'(copy_queued) - (QIDX_W+1)'(copy_taken)
-                       - (QIDX_W+1)'(drop_count);
+      // one adder for plus or minus one, since a drop never meets the others
+      queued_copies <= queued_copies + {{QIDX_W{copy_fewer}}, copy_more || copy_fewer};
       if (lists_drop) begin
         class_empty <= '1;
         head_valid  <= '0;
