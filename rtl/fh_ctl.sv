@@ -64,6 +64,7 @@ module fh_ctl
   input  logic                        tx_rst,
   output tx_cfg_t                     tx_cfg,
   output logic                        tx_cfg_update,
+  input  logic [NUM_PORTS-1:0]        tx_header_busy,
   output logic [31:0]                 tx_tod_next_sec,
   output logic                        tx_tod_next_sec_write,
   output logic [31:0]                 tx_trim_write_value,
@@ -222,7 +223,8 @@ module fh_ctl
   } dp_port_t;
 
   dp_global_t           dp_global_source, dp_global;
-  dp_port_t [NUM_PORTS-1:0] dp_port_source, dp_port, tx_port;
+  dp_port_t [NUM_PORTS-1:0] dp_port_source, dp_port;
+  window_t [NUM_PORTS-1:0][NUM_CLASSES-1:0] tx_window;
   logic [NUM_PORTS-1:0] tx_captures;
 
   localparam int FIELD_DA_HI = 0;
@@ -286,29 +288,41 @@ module fh_ctl
       .dst_update (dp_updates[port])
     );
 
-    fh_cfg_mirror #(.WIDTH($bits(dp_port_t))) tx_port_crossing (
+    fh_cfg_mirror #(.WIDTH($bits(window_t) * NUM_CLASSES)) tx_port_crossing (
       .src_clk    (ctl_clk),
       .src_rst    (ctl_rst),
-      .src_data   (dp_port_source[port]),
+      .src_data   (dp_cfg_source.window[port]),
       .src_commit (tx_commit[port]),
       .src_busy   (tx_busy[port]),
       .dst_clk    (tx_clk),
-      .dst_data   (tx_port[port]),
+      .dst_data   (tx_window[port]),
       .dst_capture(tx_captures[port]),
       .dst_update (tx_updates[port])
     );
 
     // DA, SA and VLAN exist only here and in the shadow RAM. A write sends one
-    // field through the held word, taken with the port's capture, while
-    // enable and windows come whole from the ctl registers that dp uses.
+    // field through the held word, taken with the port's capture, while the
+    // windows come whole from the ctl registers that dp uses.
+    //
+    // A capture that meets the port's header waits until the MAC has read
+    // the last address and VLAN byte, at most about 30 tx cycles. The held
+    // word cannot change in that time, because the next register write needs
+    // a whole SPI data word (2.56 us at 12.5 MHz).
     /* verilator lint_off PROCASSINIT */
-    logic [47:0] da      = '0;
-    logic [47:0] sa      = '0;
-    logic [11:0] vlan_id = '0;
+    logic [47:0] da            = '0;
+    logic [47:0] sa            = '0;
+    logic [11:0] vlan_id       = '0;
+    logic        capture_waits = 1'b0;
     /* verilator lint_on PROCASSINIT */
+    logic        field_load;
+
+    assign field_load = (tx_captures[port] || capture_waits) && !tx_header_busy[port];
 
     always_ff @(posedge tx_clk)
-      if (tx_captures[port]) begin
+      capture_waits <= (tx_captures[port] || capture_waits) && tx_header_busy[port];
+
+    always_ff @(posedge tx_clk)
+      if (field_load) begin
         if (tx_fields[FIELD_DA_HI]) da[47:32] <= tx_word[15:0];
         if (tx_fields[FIELD_DA_LO]) da[31:0]  <= tx_word;
         if (tx_fields[FIELD_SA_HI]) sa[47:32] <= tx_word[15:0];
@@ -319,8 +333,7 @@ module fh_ctl
     assign tx_cfg.port[port].da      = da;
     assign tx_cfg.port[port].sa      = sa;
     assign tx_cfg.port[port].vlan_id = vlan_id;
-    assign tx_cfg.port[port].enable  = tx_port[port].enable;
-    assign tx_cfg.port[port].window  = tx_port[port].window;
+    assign tx_cfg.port[port].window  = tx_window[port];
 
     assign dp_cfg.port_enable[port] = dp_port[port].enable;
     assign dp_cfg.window[port]      = dp_port[port].window;

@@ -271,7 +271,6 @@ package fh_pkg;
     logic [47:0] da;
     logic [47:0] sa;
     logic [11:0] vlan_id;
-    logic        enable;
     window_t [NUM_CLASSES-1:0] window;
   } tx_port_cfg_t;
 
@@ -408,8 +407,10 @@ package fh_pkg;
   // Counter-bank lines. du_rx: the RXC index. dp: 0 to 5 for RXC_UNKNOWN_EAXC
   // onwards, 6 for RXC_MALFORMED, CNT_PORT_LINES per port from
   // CNT_DP_PORT_BASE, three per eAxC index from CNT_DP_EAXC_BASE.
-  // tx: CNT_PORT_LINES per port, TXC index within.
+  // tx: CNT_PORT_LINES per port, TXC index within, and the MACs' share of
+  // tx_flushed on the spare line.
   localparam int CNT_PORT_LINES   = 8;
+  localparam int TX_LINE_FLUSHED  = 7;
   localparam int CNT_DP_PORT_BASE = 8;
   localparam int CNT_DP_EAXC_BASE = CNT_DP_PORT_BASE + CNT_PORT_LINES * NUM_PORTS;
 

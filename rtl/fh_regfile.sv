@@ -89,7 +89,7 @@ module fh_regfile
   // sum of both lines and is cleared in both.
   localparam logic [RXC_COUNT-1:0] RX_IN_DU = 21'h1F_03FF;
   localparam logic [RXC_COUNT-1:0] RX_IN_DP = 21'h00_FC40;
-  localparam logic [TXC_COUNT-1:0] TX_IN_TX = 14'h007F;
+  localparam logic [TXC_COUNT-1:0] TX_IN_TX = 14'h107F;
   localparam logic [TXC_COUNT-1:0] TX_IN_DP = 14'h3F88;
 
   localparam logic [1:0] SELECT_COUNTER = 2'd0;
@@ -248,7 +248,8 @@ module fh_regfile
           decoding.far_addr[1] = {SELECT_COUNTER,
                                   9'(CNT_DP_PORT_BASE) + {2'd0, port, 3'd0} +
                                   (offset[3:0] == 4'(TXC_BAD_FRAME) ? 9'd0 : 9'(offset[3:0] - 4'd6))};
-          decoding.far_addr[2] = {SELECT_COUNTER, {2'd0, port, 3'd0} + 9'(offset[3:0])};
+          decoding.far_addr[2] = {SELECT_COUNTER, {2'd0, port, 3'd0} +
+                                  (offset[3:0] == 4'(TXC_FLUSHED) ? 9'(TX_LINE_FLUSHED) : 9'(offset[3:0]))};
         end
       end else if (offset[8:5] == 4'h4 || offset[8:5] == 4'h5 || offset[8:5] == 4'h6) begin
         decoding.kind         = K_SHADOW;

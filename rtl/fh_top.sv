@@ -91,6 +91,7 @@ module fh_top
   logic [31:0]  tx_counter_data;
   logic [NUM_PORTS-1:0]       tx_hist_write;
   logic [NUM_PORTS-1:0][95:0] tx_hist_data;
+  logic [NUM_PORTS-1:0]       tx_header_busy;
 
   fh_ctl ctl (
     .ctl_clk, .ctl_rst,
@@ -116,7 +117,7 @@ module fh_top
     .dp_counter_done, .dp_counter_data,
 
     .tx_clk, .tx_rst,
-    .tx_cfg, .tx_cfg_update (),
+    .tx_cfg, .tx_cfg_update (), .tx_header_busy,
     .tx_tod_next_sec       (tod_next_sec),
     .tx_tod_next_sec_write (tod_next_sec_write),
     .tx_trim_write_value   (trim_write_value),
@@ -342,6 +343,17 @@ module fh_top
     .ingress_open (dp_ingress_open)
   );
 
+  // DU-loss flush for the MACs
+  // It covers the sequence from the loss until the clock is back, and not a
+  // dp reset alone, whose state is also closed but whose copies are dropped
+  // uncounted.
+  /* verilator lint_off PROCASSINIT */
+  logic du_flush = 1'b1;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge dp_clk)
+    du_flush <= flush_all && du_loss_dp && !dp_rst;
+
   // Ingress takes frames once the store is open and the host has set
   // INGRESS_EN. The register keeps logic off the crossing into du_rx.
   always_ff @(posedge dp_clk)
@@ -436,14 +448,14 @@ module fh_top
 
   localparam logic [TX_LINES-1:0] TX_AMOUNT_MASK = tx_byte_lines();
 
-  logic [NUM_PORTS-1:0][TXC_TIME_STEP:0] tx_event;
+  logic [NUM_PORTS-1:0][TX_LINE_FLUSHED:0] tx_event;
   logic [NUM_PORTS-1:0][LEN_W-1:0]       tx_bytes;
   logic [TX_LINES-1:0]                   tx_pulse;
   logic [TX_LINES-1:0][LEN_W-1:0]        tx_amount;
 
   for (genvar p = 0; p < NUM_PORTS; p++) begin : ports
     fh_txport #(.PORT(p)) txport (
-      .dp_clk, .dp_rst,
+      .dp_clk, .dp_rst, .du_flush,
       .pf_write     (pf_write[p]),
       .pf_data      (pf_data[p]),
       .pf_free      (pf_free[p]),
@@ -458,6 +470,7 @@ module fh_top
       .hold         (tx_hold),
       .idle         (tx_idle[p]),
       .cfg          (tx_cfg.port[p]),
+      .header_busy  (tx_header_busy[p]),
       .guard_ns     (tx_cfg.guard_ns),
       .rgmii_txd    (ru_txd[4*p +: 4]),
       .rgmii_tx_ctl (ru_tx_ctl[p]),
@@ -473,7 +486,7 @@ module fh_top
     tx_pulse  = '0;
     tx_amount = '0;
     for (int p = 0; p < NUM_PORTS; p++) begin
-      for (int k = 0; k <= TXC_TIME_STEP; k++)
+      for (int k = 0; k <= TX_LINE_FLUSHED; k++)
         tx_pulse[CNT_PORT_LINES * p + k] = tx_event[p][k];
       tx_amount[CNT_PORT_LINES * p + TXC_BYTES] = tx_bytes[p];
     end

@@ -24,9 +24,11 @@ module fh_tx_mac
   input  logic                  time_valid,
   input  logic                  time_step,
   input  logic                  hold,
+  input  logic                  du_flush,
   output logic                  idle,
 
   input  tx_port_cfg_t          cfg,
+  output logic                  header_busy,
   input  logic [15:0]           guard_ns,
   input  logic                  remap_write,
   input  logic [EAXC_IDX_W-1:0] remap_index,
@@ -35,7 +37,7 @@ module fh_tx_mac
   output logic                  tx_en,
   output logic [7:0]            txd,
 
-  output logic [TXC_TIME_STEP:0] count_event,
+  output logic [TX_LINE_FLUSHED:0] count_event,
   output logic [LEN_W-1:0]      count_bytes,
   output logic                  hist_write,
   output logic [95:0]           hist_data
@@ -354,13 +356,14 @@ module fh_tx_mac
   logic       enough_data;
   logic       startable;
   logic       wire_free;
+  logic       discard_flush;
   logic       discard_time;
   logic       discard_bad;
   logic       discard_late;
   logic       launch_ready;
   logic       discard_ready;
   logic       decided;
-  logic [2:0] discard_reason;
+  logic [3:0] discard_reason;
 
   logic [10:0] words_seen;
 
@@ -378,13 +381,16 @@ module fh_tx_mac
 
   assign startable    = record_here ? !record_here_bad : enough_data;
 
-  assign discard_time  = !time_valid || time_step;
-  assign discard_bad   = !discard_time && record_here && record_here_bad;
-  assign discard_late  = !discard_time && !discard_bad && gate_late;
+  // While dp runs its DU-loss sequence every copy not yet launched is
+  // dropped, the one waiting for its window included.
+  assign discard_flush = du_flush;
+  assign discard_time  = !discard_flush && (!time_valid || time_step);
+  assign discard_bad   = !discard_flush && !discard_time && record_here && record_here_bad;
+  assign discard_late  = !discard_flush && !discard_time && !discard_bad && gate_late;
   assign discard_ready = copy_state == C_HOLD && ready && !decided && !holding
-                         && (discard_time || discard_bad || discard_late);
+                         && (discard_flush || discard_time || discard_bad || discard_late);
   assign launch_ready  = copy_state == C_HOLD && ready && !decided && !holding && !discard_ready
-                         && startable && !gate_early && wire_free && cfg.enable
+                         && startable && !gate_early && wire_free
                          && (!copy_first || copy_fits);
   assign decided       = launch || discard;
 
@@ -393,7 +399,7 @@ module fh_tx_mac
   always_ff @(posedge clk) begin
     launch         <= launch_ready;
     discard        <= discard_ready;
-    discard_reason <= {discard_time, discard_bad, discard_late};
+    discard_reason <= {discard_flush, discard_time, discard_bad, discard_late};
     if (rst || !ready) begin
       launch  <= 1'b0;
       discard <= 1'b0;
@@ -839,6 +845,19 @@ module fh_tx_mac
     rewrite_slot[SLOT_SECTIONS] <= count_ahead == 6'd26 + tag_shift;
   end
 
+  // Address and VLAN reads
+  // DA and SA are read from cfg at count_ahead 0 to 11 and the VLAN ID at 15
+  // and 16. The flag holds off the port's register captures from the launch
+  // decision until after those reads, so a copy carries each register whole.
+  /* verilator lint_off PROCASSINIT */
+  logic header_reading = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk)
+    header_reading <= launch_ready || launch || (frame_active && count_ahead <= 6'd16);
+
+  assign header_busy = header_reading;
+
   // The slots are exclusive, so the masks and values are ORed
   always_comb begin
     rewrite_mask  = {8{rewrite_slot[SLOT_ADDRESS]}}
@@ -1009,10 +1028,12 @@ module fh_tx_mac
       gap_count <= gap_count + 4'd1;
     end
 
-    count_event[TXC_LATE]      <= discard && discard_reason[0];
-    count_event[TXC_BAD_FRAME] <= (discard && discard_reason[1])
-                                  || (!ready && copy_waiting);
-    count_event[TXC_TIME_STEP] <= discard && discard_reason[2];
+    count_event[TXC_LATE]        <= discard && discard_reason[0];
+    count_event[TXC_BAD_FRAME]   <= (discard && discard_reason[1])
+                                    || (!ready && copy_waiting && !du_flush);
+    count_event[TXC_TIME_STEP]   <= discard && discard_reason[2];
+    count_event[TX_LINE_FLUSHED] <= (discard && discard_reason[3])
+                                    || (!ready && copy_waiting && du_flush);
 
     if (rst) begin
       frame_active    <= 1'b0;

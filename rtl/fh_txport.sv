@@ -11,6 +11,7 @@ module fh_txport
   // dp: read engine side of the port FIFO
   input  logic                   dp_clk,
   input  logic                   dp_rst,
+  input  logic                   du_flush,
   input  logic                   pf_write,
   input  logic [71:0]            pf_data,
   output logic [9:0]             pf_free,
@@ -31,13 +32,14 @@ module fh_txport
   input  logic                   hold,
   output logic                   idle,
   input  tx_port_cfg_t           cfg,
+  output logic                   header_busy,
   input  logic [15:0]            guard_ns,
 
   output logic [3:0]             rgmii_txd,
   output logic                   rgmii_tx_ctl,
   output logic                   rgmii_txc,
 
-  output logic [TXC_TIME_STEP:0] count_event,
+  output logic [TX_LINE_FLUSHED:0] count_event,
   output logic [LEN_W-1:0]       count_bytes,
   output logic                   hist_write,
   output logic [95:0]            hist_data
@@ -190,6 +192,14 @@ module fh_txport
   logic        time_valid_local;
   logic        time_step_local;
   logic [15:0] guard_local;
+  logic        du_flush_local;
+
+  // The DU-loss flush comes from dp, one synchronizer per port
+  fh_sync_bit #(.INIT(1'b1)) sync_du_flush (
+    .clk (clk),
+    .d   (du_flush),
+    .q   (du_flush_local)
+  );
 
   (* keep *)
   always_ff @(posedge clk) begin
@@ -214,8 +224,10 @@ module fh_txport
     .time_valid   (time_valid_local),
     .time_step    (time_step_local),
     .hold         (hold),
+    .du_flush     (du_flush_local),
     .idle         (idle),
     .cfg          (cfg),
+    .header_busy  (header_busy),
     .guard_ns     (guard_local),
     .remap_write  (remap_write),
     .remap_index  (remap_bus[EAXC_IDX_W+15:16]),

@@ -74,6 +74,7 @@ module tb_ctl;
   dp_cfg_t     dp_cfg;
   tx_cfg_t     tx_cfg;
   logic        dp_cfg_update, tx_cfg_update;
+  logic [NUM_PORTS-1:0] tx_header_busy = '0;
   logic [31:0] tx_tod_next_sec;
   logic        tx_tod_next_sec_write;
   logic [31:0] tx_trim_write_value;
@@ -138,6 +139,7 @@ module tb_ctl;
     .tx_rst                (tx_rst),
     .tx_cfg                (tx_cfg),
     .tx_cfg_update         (tx_cfg_update),
+    .tx_header_busy        (tx_header_busy),
     .tx_tod_next_sec       (tx_tod_next_sec),
     .tx_tod_next_sec_write (tx_tod_next_sec_write),
     .tx_trim_write_value   (tx_trim_write_value),
@@ -384,6 +386,7 @@ module tb_ctl;
       automatic int port = (address - 'h1000) / 'h200;
       automatic int index = address & 'hF;
       if (index <= TXC_TIME_STEP) places.push_back('{2, 8 * port + index});
+      if (index == TXC_FLUSHED) places.push_back('{2, 8 * port + TX_LINE_FLUSHED});
       if (dp_line_of_port(index) >= 0) places.push_back('{1, 8 + 8 * port + dp_line_of_port(index)});
     end
   endfunction
@@ -752,7 +755,6 @@ module tb_ctl;
       check(tx_cfg.port[port].da == da && tx_cfg.port[port].sa == sa,
             $sformatf("tx addresses port %0d", port));
       check(tx_cfg.port[port].vlan_id == model_value(base + 5)[11:0], $sformatf("tx vlan %0d", port));
-      check(tx_cfg.port[port].enable == model_value(base)[0], $sformatf("tx enable %0d", port));
       for (int tclass = 0; tclass < NUM_CLASSES; tclass++)
         check(tx_cfg.port[port].window[tclass] == dp_cfg.window[port][tclass],
               $sformatf("tx window %0d class %0d", port, tclass));
@@ -893,6 +895,32 @@ module tb_ctl;
     spi_read(16'(REG_EAXC_MATCH), 32, words);
     for (int i = 0; i < 32; i++)
       check(words[i] == model_value(REG_EAXC_MATCH + i), $sformatf("eAxC burst %0d", i));
+    check_config_outputs();
+
+    // ------------------------------------------------------------------------
+    // Address write while the port's header leaves
+    // ------------------------------------------------------------------------
+    $display("address write during a header");
+    for (int step = 0; step < 2; step++) begin
+      logic [47:0] da_before;
+      logic [11:0] vlan_before;
+      automatic int base = 'h1000 + 'h200 * 4;
+      @(negedge tx_clk);
+      tx_header_busy[4] = 1'b1;
+      da_before   = tx_cfg.port[4].da;
+      vlan_before = tx_cfg.port[4].vlan_id;
+      if (step == 0) model_write(base + 2, 32'h5A5A_0F0F);
+      else           model_write(base + 5, 32'h0000_0123);
+      wait_ns(1000);
+      check(tx_cfg.port[4].da == da_before && tx_cfg.port[4].vlan_id == vlan_before,
+            $sformatf("write %0d held while the header leaves", step));
+      @(negedge tx_clk);
+      tx_header_busy[4] = 1'b0;
+      repeat (2) @(posedge tx_clk);
+      check(tx_cfg.port[4].da == {da_before[47:32], step == 0 ? 32'h5A5A_0F0F : da_before[31:0]}
+            && tx_cfg.port[4].vlan_id == (step == 0 ? vlan_before : 12'h123),
+            $sformatf("write %0d taken once the header has left", step));
+    end
     check_config_outputs();
 
     model_write(REG_TOD_NEXT_SEC, 32'd1_700_000_123);

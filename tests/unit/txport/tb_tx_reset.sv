@@ -71,7 +71,6 @@ module tb_tx_reset;
     cfg.da      = 48'h02_AA_BB_CC_DD_01;
     cfg.sa      = 48'h02_11_22_33_44_55;
     cfg.vlan_id = 12'h123;
-    cfg.enable  = 1'b1;
     for (int c = 0; c < NUM_CLASSES; c++) begin
       cfg.window[c].open_units  = 16'd1000;   // 64 us before the air time
       cfg.window[c].close_units = 16'd100;    // 6.4 us before the air time
@@ -82,6 +81,7 @@ module tb_tx_reset;
   for (genvar p = 0; p < PORTS; p++) begin : ports
     fh_txport #(.PORT(p)) port (
       .dp_clk, .dp_rst,
+      .du_flush     (1'b0),
       .pf_write     (pf_write[p]),
       .pf_data      (pf_data[p]),
       .pf_free      (pf_free[p]),
@@ -97,6 +97,7 @@ module tb_tx_reset;
       .hold         (tx_hold),
       .idle         (port_idle[p]),
       .cfg,
+      .header_busy  (),
       .guard_ns     (16'd256),
       .rgmii_txd    (rgmii_txd[p]),
       .rgmii_tx_ctl (rgmii_tx_ctl[p]),

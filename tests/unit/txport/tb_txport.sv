@@ -46,7 +46,9 @@ module tb_txport;
   tx_port_cfg_t       cfg;
   logic [3:0]         rgmii_txd;
   logic               rgmii_tx_ctl, rgmii_txc;
-  logic [TXC_TIME_STEP:0] count_event;
+  logic [TX_LINE_FLUSHED:0] count_event;
+  logic               du_flush = 1'b0;
+  logic               header_busy;
   logic [LEN_W-1:0]   count_bytes;
   logic               hist_write;
   logic [95:0]        hist_data;
@@ -60,7 +62,6 @@ module tb_txport;
     cfg.da      = PORT_DA;
     cfg.sa      = PORT_SA;
     cfg.vlan_id = PORT_VLAN;
-    cfg.enable  = 1'b1;
     for (int c = 0; c < NUM_CLASSES; c++) begin
       cfg.window[c].open_units  = 16'd1000;   // 64 us before the air time
       cfg.window[c].close_units = 16'd100;    // 6.4 us before the air time
@@ -68,11 +69,11 @@ module tb_txport;
   end
 
   fh_txport #(.PORT(3)) dut (
-    .dp_clk, .dp_rst, .pf_write, .pf_data, .pf_free, .pf_ready,
+    .dp_clk, .dp_rst, .du_flush, .pf_write, .pf_data, .pf_free, .pf_ready,
     .ctl_clk, .ctl_rst, .table_write,
     .clk (tx_clk), .rst (tx_rst), .clk90 (tx90_clk), .now_ns, .time_valid, .time_step,
     .hold (1'b0), .idle (),
-    .cfg, .guard_ns (16'(GUARD)),
+    .cfg, .header_busy, .guard_ns (16'(GUARD)),
     .rgmii_txd, .rgmii_tx_ctl, .rgmii_txc,
     .count_event, .count_bytes, .hist_write, .hist_data
   );
@@ -106,9 +107,10 @@ module tb_txport;
   // Copies
   // ==========================================================================
 
-  // OUT_LOST is cut on the wire by a tx reset, OUT_NONE is flushed unseen
+  // OUT_LOST is cut on the wire by a tx reset, OUT_NONE is flushed unseen,
+  // OUT_FLUSHED is dropped and counted during a DU loss
   typedef enum int {OUT_LAUNCH, OUT_LATE, OUT_BAD, OUT_TIME, OUT_INVERTED, OUT_UNDERRUN, OUT_LOST,
-                    OUT_NONE} outcome_t;
+                    OUT_NONE, OUT_FLUSHED} outcome_t;
 
   class Copy;
     byte unsigned bytes[$];        // copy as the read engine delivers it
@@ -130,14 +132,15 @@ module tb_txport;
     int           header_delay = 0;      // dp cycles before the header
     outcome_t     outcome = OUT_LAUNCH;
     bit           prompt = 1'b0;         // must leave in the first cycle its window allows
+    bit           either_address = 1'b0; // addresses and VLAN of the first or the second set
     int           seq_id;
     logic [15:0]  egress_eaxc;
   endclass
 
   Copy to_write[$];
   Copy to_see[$];
-  int  expected_events[TXC_TIME_STEP+1];
-  int  seen_events[TXC_TIME_STEP+1];
+  int  expected_events[TX_LINE_FLUSHED+1];
+  int  seen_events[TX_LINE_FLUSHED+1];
   longint seen_bytes = 0;
   longint expected_bytes = 0;
 
@@ -232,17 +235,27 @@ module tb_txport;
     c.sections = kept;
   endfunction
 
+  // Second address set, written while copies leave
+  localparam logic [47:0] OTHER_DA   = 48'h02_5A_C3_0F_96_E1;
+  localparam logic [47:0] OTHER_SA   = 48'h02_E7_18_6B_D4_2C;
+  localparam logic [11:0] OTHER_VLAN = 12'h3B6;
+
   // Expected wire bytes, FCS excluded
-  function automatic void expected_frame(Copy c, output byte unsigned frame[$]);
+  function automatic void expected_frame(Copy c, output byte unsigned frame[$], input bit other = 1'b0);
     int v;
     int payload;
+    logic [47:0] da, sa;
+    logic [11:0] vlan_id;
+    da      = other ? OTHER_DA : PORT_DA;
+    sa      = other ? OTHER_SA : PORT_SA;
+    vlan_id = other ? OTHER_VLAN : PORT_VLAN;
     frame = c.bytes;
     v = c.vlan ? 4 : 0;
-    for (int i = 0; i < 6; i++) frame[i]     = PORT_DA[8*(5-i) +: 8];
-    for (int i = 0; i < 6; i++) frame[6 + i] = PORT_SA[8*(5-i) +: 8];
+    for (int i = 0; i < 6; i++) frame[i]     = da[8*(5-i) +: 8];
+    for (int i = 0; i < 6; i++) frame[6 + i] = sa[8*(5-i) +: 8];
     if (c.vlan) begin
-      frame[14] = (frame[14] & 8'hF0) | 8'(PORT_VLAN[11:8]);
-      frame[15] = PORT_VLAN[7:0];
+      frame[14] = (frame[14] & 8'hF0) | 8'(vlan_id[11:8]);
+      frame[15] = vlan_id[7:0];
     end
     if (c.partial) begin
       payload = c.bytes.size() - 18 - v;
@@ -306,6 +319,7 @@ module tb_txport;
       OUT_LATE: expected_events[TXC_LATE]++;
       OUT_BAD:  expected_events[TXC_BAD_FRAME]++;
       OUT_TIME: expected_events[TXC_TIME_STEP]++;
+      OUT_FLUSHED: expected_events[TX_LINE_FLUSHED]++;
       default: ;
     endcase
     to_write.push_back(c);
@@ -526,6 +540,8 @@ module tb_txport;
     end
   endtask
 
+  int other_frames = 0;
+
   task automatic frame_done(input byte unsigned bytes[$], input logic [23:0] start,
                             input int gap);
     Copy c;
@@ -552,6 +568,10 @@ module tb_txport;
     end
     c = to_see.pop_front();
     expected_frame(c, expected);
+    if (c.either_address && body != expected) begin
+      expected_frame(c, expected, 1'b1);
+      other_frames++;
+    end
     if (c.first_piece && c.partial && c.outcome != OUT_LOST)
       trim_padding(c, start, body.size(), expected);
     last_frame_end = start + 24'(8 * bytes.size());
@@ -622,7 +642,7 @@ module tb_txport;
   hist_t history[$];
 
   always @(posedge tx_clk) begin
-    for (int e = 0; e <= TXC_TIME_STEP; e++) if (count_event[e]) seen_events[e]++;
+    for (int e = 0; e <= TX_LINE_FLUSHED; e++) if (count_event[e]) seen_events[e]++;
     if (count_event[TXC_BYTES]) seen_bytes += count_bytes;
     if (hist_write) history.push_back(hist_t'(hist_data));
   end
@@ -642,14 +662,15 @@ module tb_txport;
       if (to_write.size() != 0 || writer_busy || in_frame || to_see.size() != 0
           || seen_events[TXC_LATE] != expected_events[TXC_LATE]
           || seen_events[TXC_BAD_FRAME] != expected_events[TXC_BAD_FRAME]
-          || seen_events[TXC_TIME_STEP] != expected_events[TXC_TIME_STEP]) quiet = 0;
+          || seen_events[TXC_TIME_STEP] != expected_events[TXC_TIME_STEP]
+          || seen_events[TX_LINE_FLUSHED] != expected_events[TX_LINE_FLUSHED]) quiet = 0;
       else quiet++;
     end
   endtask
 
   task automatic check_counts(input string what);
     check(to_see.size() == 0, $sformatf("%s: %0d expected frames never seen", what, to_see.size()));
-    for (int e = 0; e <= TXC_TIME_STEP; e++)
+    for (int e = 0; e <= TX_LINE_FLUSHED; e++)
       if (e != TXC_BYTES)
         check(seen_events[e] == expected_events[e],
               $sformatf("%s: event %0d counted %0d, expected %0d", what, e, seen_events[e],
@@ -1106,19 +1127,67 @@ module tb_txport;
     check_counts("tx reset");
   endtask
 
-  task automatic test_port_disabled();
+  // DU loss: copies waiting for their windows and those written during the
+  // flush are dropped and counted, the frame on the wire completes, and
+  // copies flow again once the flush ends
+  task automatic test_du_flush();
     Copy c;
-    // A disabled port launches nothing, so a waiting copy goes late
-    cfg.enable = 1'b0;
-    c = whole(0, PLANE_U, 0, 1, 22, CLASS_U_DL, -50_000);
-    c.outcome = OUT_LATE;
+    Copy on_wire;
+    on_wire = whole(1, PLANE_U, 0, 12, 5, CLASS_U_DL, -10_000);
+    send(on_wire);
+    for (int n = 0; n < 3; n++) begin
+      c = whole(n % 2, PLANE_C, n == 1, 2, 6 + n, CLASS_C_DL, 20_000 + 1_000 * n);
+      c.outcome = OUT_FLUSHED;
+      send(c);
+    end
+    wait (to_write.size() == 0 && !writer_busy && in_frame);
+    @(negedge dp_clk);
+    du_flush = 1'b1;
+    c = whole(0, PLANE_U, 0, 1, 9, CLASS_U_DL, -10_000);
+    c.outcome = OUT_FLUSHED;
     send(c);
     settle();
-    cfg.enable = 1'b1;
-    c = whole(0, PLANE_U, 0, 1, 22, CLASS_U_DL, -10_000);
+    check(frames_seen > 0 && history.size() > 0, "frame on the wire completed");
+    @(negedge dp_clk);
+    du_flush = 1'b0;
+    repeat (10) @(posedge tx_clk);
+    c = whole(1, PLANE_C, 0, 1, 10, CLASS_C_DL, -10_000);
     send(c);
     settle();
-    check_counts("port disabled");
+    check_counts("DU-loss flush");
+  endtask
+
+  // Addresses and VLAN take a random set in every cycle the port allows, so
+  // a read outside its flag shows as a frame of mixed sets
+  bit change_addresses = 1'b0;
+
+  always @(posedge tx_clk)
+    if (change_addresses && !header_busy) begin
+      automatic bit other = 1'($urandom_range(0, 1));
+      cfg.da      <= other ? OTHER_DA : PORT_DA;
+      cfg.sa      <= other ? OTHER_SA : PORT_SA;
+      cfg.vlan_id <= other ? OTHER_VLAN : PORT_VLAN;
+    end
+
+  task automatic test_address_writes();
+    Copy c;
+    change_addresses = 1'b1;
+    other_frames = 0;
+    for (int n = 0; n < 16; n++) begin
+      c = whole(n % 2, n % 3 == 0 ? PLANE_U : PLANE_C, 0, 1 + n % 3, 11 + n % 4,
+                n % 3 == 0 ? CLASS_U_DL : CLASS_C_DL, -10_000);
+      c.either_address = 1'b1;
+      send(c);
+    end
+    settle();
+    check(other_frames > 0 && other_frames < 16,
+          $sformatf("%0d of 16 copies with the second set, both sets expected", other_frames));
+    change_addresses = 1'b0;
+    @(posedge tx_clk);
+    cfg.da      = PORT_DA;
+    cfg.sa      = PORT_SA;
+    cfg.vlan_id = PORT_VLAN;
+    check_counts("address writes");
   endtask
 
   // ==========================================================================
@@ -1152,7 +1221,8 @@ module tb_txport;
     test_time_invalid();
     test_remap_and_history();
     test_many_copies();
-    test_port_disabled();
+    test_du_flush();
+    test_address_writes();
     test_dp_reset();
     test_tx_reset();
 
