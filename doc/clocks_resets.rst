@@ -208,7 +208,7 @@ instance names are those of the routed netlist.
    * - Configuration mirror, per port
      - ctl → dp, ctl → tx
      - ``ctl.port_crossings[0..9]``: dp_port_crossing, tx_port_crossing, and beside it da, sa and vlan_id, loaded from the held tx word under its field bits
-     - one period
+     - one period (note 1)
    * - U-plane compression default
      - ctl → du_rx
      - ``ctl.rx_cfg_crossing`` (fh_cfg_sync)
@@ -232,6 +232,10 @@ instance names are those of the routed netlist.
    * - du_rx and tx resets into dp
      - du_rx → dp, tx → dp
      - ``sync_dp_inputs``
+     - one period
+   * - DU-loss flush into the ports
+     - dp → tx
+     - ``ports[0..9].txport.sync_du_flush``, from ``du_flush``
      - one period
    * - Ingress gate and numerology into du_rx
      - dp → du_rx
@@ -297,6 +301,12 @@ instance names are those of the routed netlist.
      - pins → tx, pins → ctl
      - ``sync_pps``, ``ctl.spi.sync_pins``, ``ctl.mdio_masters[0..2].master.sync_mdio``
      - none, asynchronous inputs
+
+Note 1. A load of da, sa or vlan_id waits while the port's MAC reads them for
+a copy's header, so the held tx word is taken up to 0.3 us after the capture.
+It stays stable for that long, because the register file changes it only for
+the next register write, and a write needs a whole SPI data word (2.56 us at
+12.5 MHz). The bound of the path is unchanged.
 
 The history RAMs are 36 bits wide, so they are used as pseudo-dual-port RAMs,
 and nextpnr times their RSTB input against the write clock, although the speed

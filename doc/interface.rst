@@ -473,7 +473,7 @@ Offset Name              Domain       Offset  Name              Domain
 2      tx_late           tx           9       sec_straddle      dp
 3      tx_bad_frame      tx, dp       10      sec_filtered      dp
 4      tx_inverted_fcs   tx           11      msg_empty         dp
-5      tx_underrun       tx           12      tx_flushed        dp
+5      tx_underrun       tx           12      tx_flushed        tx, dp
 6      tx_time_step      tx           13      late_queue        dp
 ====== ================= ============ ======= ================= ============
 
@@ -582,14 +582,18 @@ Registers                               Delivered to
 CONTROL.INGRESS_EN, NUMEROLOGY, HORIZON dp, as one slice
 EAXC_MATCH
 UPLANE_COMP                             dp and du_rx
-ENABLE and windows of port p            dp, as the slice of port p, and tx
+ENABLE of port p                        dp, as part of the slice of port p
+Windows of port p                       dp, as part of the slice of port p, and tx
 DA, SA, VLAN of port p                  tx, as the slice of port p
 GUARD                                   tx
 TOD_NEXT_SEC                            tx, with a write strobe to the time base
 TRIM                                    tx, with a write strobe to the time base
 ======================================= =========================================
 
-A slice is captured whole by its domain within 1 us of the write. Commits of
+A slice is captured whole by its domain within 1 us of the write. A write of
+DA_HI, DA_LO, SA_HI, SA_LO or VLAN that reaches a port while a copy's header
+leaves is taken once the copy's last address and VLAN bytes have been read,
+at most 0.3 us later and still within that time. Commits of
 different slices arrive independently. A domain in
 reset keeps its last copy and takes the newest one when its reset ends.
 
@@ -614,7 +618,11 @@ datapath reads it                filter entry is two words, so a lookup between
 Register of a port written       Each write is one commit, so a change spread
 during traffic                   over DA_HI and DA_LO, or over a window's
                                  opening and closing, is seen in two steps.
-                                 Disable the port first where that matters.
+                                 Every copy carries the old or the new value of
+                                 each register whole. Disable the port first
+                                 where a two-step change matters. Copies the
+                                 port accepted before it was disabled still
+                                 leave in their windows.
 Counter read while it counts     One value the counter held at some instant, not
                                  torn. It includes every event more than 3 us
                                  (dp), 1 us (tx) or 0.3 us (du_rx) old.

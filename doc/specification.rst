@@ -531,6 +531,7 @@ Case                                                  Outcome                   
 ===================================================== ================================ ====================================
 frame known bad when the read starts                  dropped by the read engine       ``tx_bad_frame``
 bad trailer before a whole copy or later piece starts discarded by the MAC             ``tx_bad_frame``
+copy not yet started during a DU loss (section 11)    discarded by the MAC             ``tx_flushed``
 frame found bad after a first piece was read          completed, FCS inverted          ``tx_inverted_fcs``
 frame found bad after the start                       completed, FCS inverted          ``tx_inverted_fcs``
 truncated or du_rx-reset frame, copy started          writer's zero fill, FCS inverted ``tx_inverted_fcs``

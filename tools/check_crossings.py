@@ -91,6 +91,8 @@ CROSSINGS = [
      r"sync_du_inputs" + META, None),
     ("du_rx and tx resets into dp", "sync", "du_rx>dp tx>dp",
      r"sync_dp_inputs" + META, None),
+    ("DU-loss flush into the ports", "sync", "dp>tx",
+     PORTS + r"sync_du_flush" + META, None),
     ("Gray time and valid flag into dp", "sync", "tx>dp",
      r"time_dp\.sync_(?:t64|valid)" + META, None),
     ("reset synchronizers, asynchronous assertion", "reset",

@@ -331,6 +331,19 @@ def test_crossings_classify_and_bound(tmp_path):
     assert status == 1 and required_crossings_only(output), output
 
 
+def test_crossings_classify_du_flush(tmp_path):
+    report = clean_report()
+    report["fmax"]["$glbnet$dp_clk"] = {"achieved": 90.0, "constraint": 90.0}
+    report["detailed_net_timings"].append(
+        {"driver": "du_flush_TRELLIS_FF_Q", "port": "Q", "event": "posedge $glbnet$dp_clk",
+         "net": "du_flush", "sources": [],
+         "endpoints": [endpoint("ports[4].txport.sync_du_flush.meta_TRELLIS_FF_Q", "posedge " + TX,
+                                2.0, 2.1)]})
+    status, output = run("check_crossings.py", tmp_path, report)
+    assert "DU-loss flush into the ports" in output and "unclassified" not in output, output
+    assert status == 1 and required_crossings_only(output), output
+
+
 def test_crossings_fail_on_unclassified_arc(tmp_path):
     report = clean_report()
     report["detailed_net_timings"][0]["endpoints"].append(

@@ -1157,6 +1157,52 @@ module tb_txport;
     check_counts("DU-loss flush");
   endtask
 
+  // Time from the flush to the last copy of a full FIFO counted, against
+  // the 12.4 us of the DU-loss sequence's step 2. With a frame of 1,482
+  // bytes on the wire, flushed 6 us after its start, the copies behind it are
+  // still being written at the read engine's pace, so that time is reported
+  // only.
+  task automatic flush_full_fifo(input bit behind_frame, output realtime taken);
+    Copy c;
+    realtime flush_at;
+    int target;
+    if (behind_frame) begin
+      c = whole(0, PLANE_U, 0, 14, 5, CLASS_U_DL, -10_000);
+      send(c);
+    end
+    for (int n = 0; n < (behind_frame ? 7 : 11); n++) begin
+      c = whole(0, PLANE_U, 0, 3, 12 + n % 4, CLASS_U_DL, 40_000);
+      c.outcome = OUT_FLUSHED;
+      send(c);
+    end
+    target = expected_events[TX_LINE_FLUSHED];
+    if (behind_frame) begin
+      wait (in_frame);
+      #6us;
+    end else begin
+      wait (to_write.size() == 0 && !writer_busy);
+    end
+    @(negedge dp_clk);
+    du_flush = 1'b1;
+    flush_at = $realtime;
+    wait (seen_events[TX_LINE_FLUSHED] == target);
+    taken = $realtime - flush_at;
+    settle();
+    @(negedge dp_clk);
+    du_flush = 1'b0;
+    repeat (10) @(posedge tx_clk);
+  endtask
+
+  task automatic test_flush_time();
+    realtime alone, behind;
+    flush_full_fifo(1'b0, alone);
+    $display("DU-loss flush of 11 copies (462 words) waiting for their windows: %0.2f us", alone / 1us);
+    check(alone < 12.4us, $sformatf("full FIFO discarded in %0.2f us, above 12.4 us", alone / 1us));
+    flush_full_fifo(1'b1, behind);
+    $display("DU-loss flush of 7 copies behind a 1,482-byte frame, 6 us into it: %0.2f us", behind / 1us);
+    check_counts("flush time");
+  endtask
+
   // Addresses and VLAN take a random set in every cycle the port allows, so
   // a read outside its flag shows as a frame of mixed sets
   bit change_addresses = 1'b0;
@@ -1222,6 +1268,7 @@ module tb_txport;
     test_remap_and_history();
     test_many_copies();
     test_du_flush();
+    test_flush_time();
     test_address_writes();
     test_dp_reset();
     test_tx_reset();
