@@ -235,7 +235,7 @@ instance names are those of the routed netlist.
      - one period
    * - DU-loss flush into the ports
      - dp → tx
-     - ``ports[0..9].txport.sync_du_flush``, from ``du_flush``
+     - ``ports[n].txport.sync_du_flush`` from ``du_flush``, one for all ports after synthesis merges them
      - one period
    * - Ingress gate and numerology into du_rx
      - dp → du_rx

@@ -192,13 +192,17 @@ module fh_txport
   logic        time_valid_local;
   logic        time_step_local;
   logic [15:0] guard_local;
-  logic        du_flush_local;
+  logic        du_flush_sync;
+  /* verilator lint_off PROCASSINIT */
+  logic        du_flush_local = 1'b1;
+  /* verilator lint_on PROCASSINIT */
 
-  // The DU-loss flush comes from dp, one synchronizer per port
+  // DU-loss flush from dp. Synthesis merges the ports' synchronizers into
+  // one, so the flag is copied here like the time.
   fh_sync_bit #(.INIT(1'b1)) sync_du_flush (
     .clk (clk),
     .d   (du_flush),
-    .q   (du_flush_local)
+    .q   (du_flush_sync)
   );
 
   (* keep *)
@@ -207,6 +211,7 @@ module fh_txport
     time_valid_local <= time_valid;
     time_step_local  <= time_step;
     guard_local      <= guard_ns;
+    du_flush_local   <= du_flush_sync;
   end
 
   fh_tx_mac #(.GATE_LEAD_NS(GATE_LEAD_NS + TX_PERIOD_NS)) mac (
