@@ -207,6 +207,27 @@ as ``tb_top: latency <t> us, worst of the frame at <t> us``, followed by the
 port, the section and its byte offset, and once for the run, as ``tb_top:
 latency of <n> sections in <m> copies: worst <t> us``.
 
+4.2 Start state
+---------------
+
+The Verilator model of the testbench takes the start value of every variable
+without a declared initial value and of every memory word, and the value of
+every X assignment, from the plus-arguments below. The device powers up with
+every flip-flop and memory at 0, which the default start reproduces. A random
+start shows state without a power-on value or a reset that reaches a register,
+a counter, an output or a design assertion.
+
+================================================ =============================
+Plus-arguments                                   Start
+================================================ =============================
+none, or ``+verilator+rand+reset+0``             every value 0
+``+verilator+rand+reset+2 +verilator+seed+N``    every value random, seed N
+================================================ =============================
+
+The RU pins are watched from 2 us after RESET_N is released, the moment from
+which the four-state run also checks them. A design assertion that fires stops
+the run, which then fails.
+
 5 Model
 =======
 

@@ -124,6 +124,7 @@ module tb_top;
   real          du_return = -1.0;        // first RXC edge after the last DU loss
 
   bit           wanted     [0:65535];
+  int           wanted_count = 0;
   logic [31:0]  read_value [0:65535];
 
   // ==========================================================================
@@ -463,6 +464,7 @@ module tb_top;
     $fclose(fd);
     if (count == 0)
       $fatal(1, "tb_top: %s names no counter or register", path);
+    wanted_count = count;
   endtask
 
   // ==========================================================================
@@ -1433,14 +1435,16 @@ module tb_top;
       rise_time = $realtime;
     end
 
+    // The pins are watched from the end of the power-on reset, because a
+    // random start can leave TX_CTL high until the first edges of the reset.
     always @(negedge ru_txc[p]) begin
       if (armed && has_unknown({seen_txd[4*p +: 4], seen_ctl[p]}))
         $fatal(1, "tb_top: port %0d TXD or TX_CTL unknown at %.1f ns", p, $realtime);
-      if (seen_ctl[p] !== rise_ctl)
+      if (armed && seen_ctl[p] !== rise_ctl)
         $fatal(1, "tb_top: port %0d TX_CTL differs between the halves of a cycle at %.1f ns",
                p, $realtime);
 
-      if (rise_ctl) begin
+      if (armed && rise_ctl) begin
         if (!port_busy[p]) begin
           port_busy[p] = 1'b1;
           length       = 0;
@@ -2679,6 +2683,10 @@ module tb_top;
     end
     if (latency_limit >= 0.0)
       index_sections();
+
+    // The read-back after the end item takes one word time for each address
+    if (plant != "timeout")
+      timeout_after += 64.0 * spi_half_ns * wanted_count;
     for (int i = 0; i < item_kind.size(); i++) begin
       if (item_kind[i] == IT_LOSS && loss_at >= 0.0 && resume_on)
         $fatal(1, "tb_top: +resume needs a stream with one DU loss");

@@ -10,7 +10,11 @@ TB_RUN      := tests/top/run_case.sh
 
 # The PLL model divides the reference period by 10 and 7.2, so the RTL gets
 # femtosecond precision. At 1 ps a 100 ppm offset of the tx clock rounds away.
+# Every variable without a declared initial value, and every X assignment,
+# takes its value from +verilator+rand+reset at run time: 0 by default, random
+# with +verilator+rand+reset+2 and +verilator+seed+N.
 TB_VERILATOR := verilator --binary --timing -DSIM --timescale 1ns/1fs --threads 1 \
+                --x-initial unique --x-assign unique \
                 -Wno-fatal -Wno-lint -Wno-style -CFLAGS -O2 -j 8
 
 TB_CASES := full_rate filtered_mix early_late_dup_corrupt interleaved_classes \
