@@ -152,6 +152,8 @@ where the outcome depends on a timing that the model cannot call (section
 5.6), and for ``tx_bytes`` of a port that sends ``padded`` items, whose range
 adds up their shortest and longest lengths. The STATUS register is listed with
 the STORE_EMPTY and TIME_VALID bits under its mask.
+The expect file of ``power_on`` also lists every register and table word at
+its reset value (section 7).
 
 4 Capture file
 ==============
@@ -419,9 +421,10 @@ whose FCS or defined bytes differ between them, is marginal. So is a whole
 copy of a bad frame whose start lies within 1 us of the moment its frame's
 status reaches the MAC, because the start and the status race in the RTL. A
 partial copy never races, because it starts only with its trailer. The checker
-accepts it present or absent. A counter that differs between the runs is
-written as a range. The generator refuses a stream with any marginal copy or
-counter range, so the committed streams have none.
+accepts it present or absent, and checks its window when it is present. A
+counter that differs between the runs is written as a range. The generator
+refuses a stream with any marginal copy or counter range, except the
+``du_resume`` streams and ``guard_at_close`` (section 7).
 
 5.7 Rules the model settles
 ---------------------------
@@ -697,6 +700,38 @@ Stream                      Content
 ``split_marker_time_step``, ``split_build_time_step`` and
 ``split_reading_time_step`` also shorten the second to 10 ms and have no
 full-second version.
+
+The two streams below test the state after power-on. They are committed and
+run in CI with the default start and with a random start on four seeds
+(section 4.2), and so are ``full_rate`` and the three ``reset_*_midtraffic``
+streams of ``tests/top/reset_streams.py``.
+
+=========================== ===================================================
+Stream                      Content
+=========================== ===================================================
+``power_on``                no register write and no traffic, every register
+                            and counter read back
+``guard_at_close``          U-plane frames held for windows from their copy's
+                            length to 2.5 us longer, GUARD never written
+=========================== ===================================================
+
+The expect file of ``power_on`` adds the reset value of every register and
+table word of the interface's register map (section 4), apart from TOD_SEC,
+TOD_NS and the histories, which have none. IRQ_STATUS must hold TIME_NEED_SEC
+alone, and STATUS must show both PLLs locked, the DU clock present,
+TIME_NEED_SEC and STORE_EMPTY set, and TIME_VALID, PPS_LOST and the three
+domain resets clear. INGRESS_OPEN is not compared.
+
+In ``guard_at_close`` every port takes one eAxC, and eight frames of 48 PRBs
+in one to eight sections arrive 40 us apart, each long before its window
+opens. Port p's U-plane window is 4p units longer than the longest copy, and
+each frame is one section header shorter than the one before, so the time a
+window leaves over its copy runs from 0 to 2.5 us in steps of 32 ns. A copy
+leaves only when that time covers its start after the opening and GUARD at the
+close. The FAST run starts a copy 672 ns after the opening and the SLOW run
+1.5 us after it, so with the default GUARD of 256 ns the copies with 928 ns to
+1.756 us to spare are marginal. A tx guard band of 0 sends copies that both
+runs drop, and copies that end after ``close - guard``.
 
 8 Python interface
 ==================

@@ -2064,6 +2064,72 @@ def read_ahead_1522(seed):
                                                " they arrive, across the ring wrap")
 
 
+# =============================================================================
+# Power-on state
+# =============================================================================
+
+POWER_ON_END_NS = 20_000.0
+
+
+def power_on(seed):
+    # Nothing is written, so every register keeps its reset value. The time
+    # base has seen no PPS edge and waits for TOD_NEXT_SEC.
+    stream = Stream()
+    stream.items = [Item("end", POWER_ON_END_NS)]
+    return stream, "no configuration and no traffic, every register read at its reset value"
+
+
+def power_on_registers():
+    status = [(rm.STAT_PLL_A_LOCK, 1), (rm.STAT_PLL_B_LOCK, 1), (rm.STAT_DU_CLOCK, 1),
+              (rm.STAT_TIME_VALID, 0), (rm.STAT_TIME_NEED_SEC, 1), (rm.STAT_PPS_LOST, 0),
+              (rm.STAT_STORE_EMPTY, 1), (rm.STAT_DU_RESET, 0), (rm.STAT_DP_RESET, 0),
+              (rm.STAT_TX_RESET, 0)]
+    mask = sum(1 << bit for bit, _ in status)
+    value = sum(level << bit for bit, level in status)
+    return rm.reset_registers() + [(rm.REG_STATUS, mask, value),
+                                   (rm.REG_IRQ_STATUS, 0xFFFFFFFF, 1 << rm.IRQ_TIME_NEED_SEC)]
+
+
+# Each port's U-plane window is 4 units longer than the previous port's, and
+# each frame one section header (32 ns on the wire) shorter than the previous
+# frame, so the spare time of a window over its copy runs from 0 to 2.5 us in
+# steps of 32 ns. Every frame is held for its window, so the launch rule alone
+# decides which copies leave.
+GUARD_FRAMES = 8
+GUARD_PRBS = 48
+GUARD_CLOSE_US = 20.0
+GUARD_STEP_UNITS = 4
+GUARD_SYMBOL_US = 40.0
+
+
+def guard_at_close(seed):
+    setup = Setup(horizon_us=200.0)
+    setup.add_eaxc(0x2001)
+    setup.every_port_takes_all()
+    traffic = Traffic(setup, seed=seed)
+
+    def message(count):
+        per_section = [GUARD_PRBS // count + (i < GUARD_PRBS % count) for i in range(count)]
+        starts = [sum(per_section[:i]) for i in range(count)]
+        return traffic.uplane(0x2001, [fr.USection(i, starts[i], n, BFP9)
+                                       for i, n in enumerate(per_section)])
+
+    messages = [message(GUARD_FRAMES - f) for f in range(GUARD_FRAMES)]
+    longest = len(fr.with_fcs(fr.pad60(messages[0][0]((0, 0, 0, 0), 0))))
+    wire_ns = (8 + longest) * 8
+    close = units(GUARD_CLOSE_US)
+    shortest_window = math.ceil(wire_ns / rm.UNITS_NS)
+    for port in setup.ports:
+        length = shortest_window + GUARD_STEP_UNITS * port.index
+        port.windows = {c: ((close + length) * rm.UNITS_NS / 1000, close * rm.UNITS_NS / 1000)
+                        for c in range(rm.NUM_CLASSES)}
+
+    for build in messages:
+        traffic.place(build, 60.0, at=traffic.t_next + GUARD_SYMBOL_US * 1000)
+    return traffic.stream(end_after_us=60.0), ("copies held for windows from their own length to"
+                                               " 2.5 us longer, GUARD at its reset value")
+
+
 CI_STREAMS = {
     "full_rate": full_rate,
     "filtered_mix": filtered_mix,
@@ -2178,6 +2244,14 @@ PIECE_LENGTH_STREAMS = {
     "frame_past_message": frame_past_message,
 }
 
+# Reset values and the guard band after power-on, with seeds of their own. The
+# copies of guard_at_close that leave in one run and not in the other are
+# marginal, so the launch rule is checked on whichever of them the RTL sends.
+POWER_ON_STREAMS = {
+    "power_on": power_on,
+    "guard_at_close": guard_at_close,
+}
+
 
 # =============================================================================
 # Checks on the prediction
@@ -2202,9 +2276,12 @@ def require(condition, name, text):
 def review(name, stream, prediction):
     """Stream-specific conditions that the prediction must meet."""
     marginal = len(prediction.marginal)
-    require(not prediction.ranges, name, "counters too close to call: %s"
-            % ", ".join(rm.counter_name(a) for a in prediction.ranges[:6]))
-    require(marginal == 0, name, "%d marginal copies" % marginal)
+    if name == "guard_at_close":
+        review_guard(name, prediction)
+    else:
+        require(not prediction.ranges, name, "counters too close to call: %s"
+                % ", ".join(rm.counter_name(a) for a in prediction.ranges[:6]))
+        require(marginal == 0, name, "%d marginal copies" % marginal)
     t = totals(prediction, ["tx_frames", "tx_late", "late_queue", "tx_bad_frame", "q_full",
                             "tx_inverted_fcs", "tx_underrun", "tx_flushed", "out_of_order",
                             "sec_straddle", "sec_filtered", "msg_empty", "rx_duplicate",
@@ -2272,6 +2349,27 @@ def review(name, stream, prediction):
     if name in BUILD_STREAMS:
         review_build(name, stream, prediction, t)
     return t
+
+
+def review_guard(name, prediction):
+    # Copies the window holds with 0 to 2 x GUARD to spare, which only a
+    # guard band of 0 would send, and copies sent in one run and in both
+    fates = {}
+    for key, fast in prediction.fast.copies.items():
+        slow = prediction.slow.copies[key]
+        spare = fast.close_t - fast.open_t - fast.dur
+        arrived = prediction.fast.t_after(fast.frame, fast.frame.wire_len)
+        require({fast.fate, slow.fate} <= {"sent", "tx_late"} and arrived < fast.open_t,
+                name, "a copy %s or not held for its window" % fast.fate)
+        if fast.fate == slow.fate == "tx_late" and spare >= 0:
+            fates.setdefault("late", []).append(spare)
+        elif fast.fate != slow.fate:
+            fates.setdefault("marginal", []).append(spare)
+        elif fast.fate == "sent":
+            fates.setdefault("sent", []).append(spare)
+    short = [spare for spare in fates.get("late", []) if spare < 2 * rm.GUARD_DEFAULT_NS]
+    require(len(short) >= 10 and len(fates.get("marginal", [])) >= 10 and len(fates.get("sent", [])) >= 10,
+            name, "copies late, marginal and sent: %s" % {k: len(v) for k, v in fates.items()})
 
 
 def review_directed(name, prediction, t):
@@ -2759,6 +2857,8 @@ def generate(name, function, seed, out_dir):
         return describe(name, stream, predictions[0], t), [stream_path, expect_path]
     prediction = run_model(stream)
     t = review(name, stream, prediction)
+    if name == "power_on":
+        prediction.expect.registers += power_on_registers()
     write_expect(prediction.expect, expect_path, header)
     return describe(name, stream, prediction, t), [stream_path, expect_path]
 
@@ -2774,7 +2874,7 @@ def main():
 
     ci_table = {**CI_STREAMS, **DIRECTED_STREAMS, **PIN_STREAMS, **RESUME_STREAMS, **SWEEP_STREAMS,
                 **LATE_DIRECTED_STREAMS, **SPLIT_STREAMS, **BUILD_STREAMS, **RESUME_PAIR_STREAMS,
-                **PIECE_LENGTH_STREAMS}
+                **PIECE_LENGTH_STREAMS, **POWER_ON_STREAMS}
     full_table = {**FULL_STREAMS, **FULL_SECOND_STREAMS}
     table = full_table if args.full else ci_table
     names = args.names or list(table)
@@ -2795,6 +2895,7 @@ def main():
                        for index, name in enumerate(FULL_SECOND_STREAMS)})
     seed_index["du_resume_gap_kept"] = seed_index["du_resume_gap"]
     seed_index.update({name: 200 + index for index, name in enumerate(PIECE_LENGTH_STREAMS)})
+    seed_index.update({name: 210 + index for index, name in enumerate(POWER_ON_STREAMS)})
     cases = os.path.join(ROOT, "tests/cases")
     for name in names:
         function = ci_table.get(name) or OPEN_STREAMS.get(name) or full_table[name]

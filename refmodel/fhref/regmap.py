@@ -43,6 +43,8 @@ REG_CONTROL = 0x0002
 REG_STATUS = 0x0003
 REG_IRQ_STATUS = 0x0004
 REG_IRQ_MASK = 0x0005
+REG_DROPPED = 0x0006
+REG_PHY_CONTROL = 0x0007
 REG_NUMEROLOGY = 0x0008
 REG_HORIZON = 0x0009
 REG_GUARD = 0x000A
@@ -51,9 +53,11 @@ REG_TOD_NEXT_SEC = 0x000C
 REG_TOD_SEC = 0x000D
 REG_TOD_NS = 0x000E
 REG_TRIM = 0x000F
+REG_MDIO = 0x0010                 # command and data of the DU, left and right buses
 REG_EAXC_MATCH = 0x0020
 REG_RX_COUNTERS = 0x0100
 REG_EAXC_COUNTERS = 0x0200
+REG_HIST_COUNT = 0x0300
 REG_PORT_BASE = 0x1000
 REG_PORT_STRIDE = 0x0200
 
@@ -74,10 +78,25 @@ CTRL_RESET_DP = 1
 CTRL_RESET_TX = 2
 CTRL_INGRESS_EN = 8
 
+STAT_PLL_A_LOCK = 0
+STAT_PLL_B_LOCK = 1
+STAT_DU_CLOCK = 2
+STAT_INGRESS_OPEN = 3
 STAT_TIME_VALID = 4
+STAT_TIME_NEED_SEC = 5
+STAT_PPS_LOST = 6
 STAT_STORE_EMPTY = 7
+STAT_DU_RESET = 8
+STAT_DP_RESET = 9
+STAT_TX_RESET = 10
 
+IRQ_TIME_NEED_SEC = 0
+
+ID_VALUE = 0x46484D58
+VERSION_VALUE = 0x00010000
 GUARD_DEFAULT_NS = 256
+NUM_HISTORIES = 11
+MDIO_REGISTERS = 6
 
 # =============================================================================
 # Counter indices
@@ -273,6 +292,27 @@ def eaxc_match(eaxc):
 
 def mac_words(mac):
     return mac >> 32 & 0xFFFF, mac & 0xFFFFFFFF
+
+
+def reset_registers():
+    """(address, mask, value) of every register and table word with a reset
+    value, counters apart. TOD_SEC, TOD_NS and the history entries have none,
+    and STATUS depends on the clocks and the time base."""
+    rows = [(REG_ID, ID_VALUE), (REG_VERSION, VERSION_VALUE), (REG_GUARD, GUARD_DEFAULT_NS)]
+    rows += [(addr, 0) for addr in (REG_CONTROL, REG_IRQ_MASK, REG_DROPPED, REG_PHY_CONTROL,
+                                     REG_NUMEROLOGY, REG_HORIZON, REG_UPLANE_COMP,
+                                     REG_TOD_NEXT_SEC, REG_TRIM)]
+    rows += [(REG_MDIO + i, 0) for i in range(MDIO_REGISTERS)]
+    rows += [(REG_EAXC_MATCH + i, 0) for i in range(EAXC_ENTRIES)]
+    rows += [(REG_EAXC_COUNTERS + 4 * i + len(EAXC_COUNTERS), 0) for i in range(EAXC_ENTRIES)]
+    rows += [(REG_HIST_COUNT + h, 0) for h in range(NUM_HISTORIES)]
+    for port in range(NUM_PORTS):
+        offsets = [PR_ENABLE, PR_DA_HI, PR_DA_LO, PR_SA_HI, PR_SA_LO, PR_VLAN]
+        offsets += [PR_WIN + i for i in range(2 * NUM_CLASSES)]
+        for table in (PR_FILTER_A, PR_FILTER_B, PR_REMAP):
+            offsets += [table + i for i in range(EAXC_ENTRIES)]
+        rows += [(port_reg(port, offset), 0) for offset in offsets]
+    return sorted((addr, 0xFFFFFFFF, value) for addr, value in rows)
 
 
 def all_counter_addrs():
