@@ -716,17 +716,18 @@ Stream                      Content
 =========================== ===================================================
 
 The expect file of ``power_on`` adds the reset value of every register and
-table word of the interface's register map (section 4), apart from TOD_SEC,
-TOD_NS and the histories, which have none. IRQ_STATUS must hold TIME_NEED_SEC
-alone, and STATUS must show both PLLs locked, the DU clock present,
-TIME_NEED_SEC and STORE_EMPTY set, and TIME_VALID, PPS_LOST and the three
-domain resets clear. INGRESS_OPEN is not compared.
+table word of the register map in the interface document (section 4), apart
+from TOD_SEC, TOD_NS and the histories, which have none. IRQ_STATUS must hold
+TIME_NEED_SEC alone, and STATUS must show both PLLs locked, the DU clock
+present, TIME_NEED_SEC and STORE_EMPTY set, and TIME_VALID, PPS_LOST and the
+three domain resets clear. INGRESS_OPEN is not compared.
 
 In ``guard_at_close`` every port takes one eAxC, and eight frames of 48 PRBs
-in one to eight sections arrive 40 us apart, each long before its window
-opens. Port p's U-plane window is 4p units longer than the longest copy, and
-each frame is one section header shorter than the one before, so the time a
-window leaves over its copy runs from 0 to 2.5 us in steps of 32 ns. A copy
+in eight down to one sections arrive at least 40 us apart, each long before
+its window opens. Port p's U-plane window is the longest copy's wire time,
+rounded up to whole units, plus 4p units, and each frame is one section header
+shorter than the one before, so the time a window leaves over its copy runs
+from 0 to 2.5 us in steps of 32 ns. A copy
 leaves only when that time covers its start after the opening and GUARD at the
 close. The FAST run starts a copy 672 ns after the opening and the SLOW run
 1.5 us after it, so with the default GUARD of 256 ns the copies with 928 ns to
