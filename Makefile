@@ -59,8 +59,15 @@ pins:
 # Lint
 # ============================================================================
 
+MEM_JSON     := $(BUILD)/lint/$(TOP).mem.json
+
+# Memories written and read on different clocks, from the elaborated design
 lint: tools
 	verilator --lint-only -Wall -DSIM $(RTL_FILES) --top-module $(TOP)
+	@mkdir -p $(BUILD)/lint && rm -f $(MEM_JSON)
+	yosys -q -l $(BUILD)/lint/mem_clocks.log -p "read_slang -v $(ECP5_BB) --top $(TOP) $(RTL_FILES); \
+	  hierarchy -top $(TOP); proc; flatten; opt_clean; memory_dff; memory_collect; write_json $(MEM_JSON)"
+	$(PYTHON) tools/check_mem_clocks.py $(MEM_JSON) $(TOP)
 
 # ============================================================================
 # Reference model unit tests

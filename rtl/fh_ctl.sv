@@ -50,6 +50,7 @@ module fh_ctl
   input  logic                        dp_rst,
   output dp_cfg_t                     dp_cfg,
   output logic                        dp_cfg_update,
+  output table_write_t                dp_table_write,
   input  logic                        dp_ingress_open,
   input  logic                        dp_store_empty,
   output logic                        dp_counter_valid,
@@ -234,12 +235,13 @@ module fh_ctl
   logic [NUM_PORTS:0]   dp_updates, tx_updates;
 
   logic [NUM_PORTS:0]   dp_busy, tx_busy;
+  logic                 filter_commit, filter_busy;
 
   // The 22 busy flags sit by their captures across the die, so their OR is
   // registered. A commit counts as busy from its own cycle, which covers the
   // two cycles before the crossing's request shows.
   always_ff @(posedge ctl_clk)
-    config_busy <= |{dp_busy, tx_busy, dp_commit, tx_commit};
+    config_busy <= |{dp_busy, tx_busy, dp_commit, tx_commit, filter_busy, filter_commit};
 
   assign dp_global_source = {dp_cfg_source.ingress_enable, dp_cfg_source.numerology,
                              dp_cfg_source.horizon, dp_cfg_source.uplane_comp,
@@ -374,6 +376,38 @@ module fh_ctl
     .dst_data   (tx_trim_write_value),
     .dst_update (tx_trim_write)
   );
+
+  // ==========================================================================
+  // Filter table writes, ctl to dp
+  // ==========================================================================
+
+  // One FILTER_A or FILTER_B word crosses at a time, and the filters write it
+  // on dp_clk. The register file holds the next table write on config_busy
+  // until this word has been captured. Data bits that neither word uses are
+  // left behind.
+  logic [35:0] filter_source, filter_word;
+
+  assign filter_commit = table_write.valid && table_write.table_select != TW_REMAP;
+  assign filter_source = {table_write.table_select[0], table_write.port, table_write.index,
+                          table_write.data[31:30], table_write.data[27:16], table_write.data[11:0]};
+
+  fh_cfg_sync #(.WIDTH(36)) filter_crossing (
+    .src_clk    (ctl_clk),
+    .src_rst    (ctl_rst),
+    .src_data   (filter_source),
+    .src_commit (filter_commit),
+    .src_busy   (filter_busy),
+    .dst_clk    (dp_clk),
+    .dst_rst    (dp_rst),
+    .dst_data   (filter_word),
+    .dst_update (dp_table_write.valid)
+  );
+
+  assign dp_table_write.table_select = filter_word[35] ? TW_FILTER_B : TW_FILTER_A;
+  assign dp_table_write.port         = filter_word[34:31];
+  assign dp_table_write.index        = filter_word[30:26];
+  assign dp_table_write.data         = {filter_word[25:24], 2'b00, filter_word[23:12],
+                                        4'h0, filter_word[11:0]};
 
   // ==========================================================================
   // Status into ctl

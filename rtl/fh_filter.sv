@@ -11,8 +11,6 @@ module fh_filter
   input  logic              clk,
   input  logic              rst,
 
-  // table write, ctl clock
-  input  logic              ctl_clk,
   input  logic              table_write,
   input  logic [5:0]        table_address,   // {FILTER_B, index}
   input  logic [26:0]       table_data,
@@ -65,23 +63,37 @@ module fh_filter
   assign payload   = lag_payload[1];
 
   // ==========================================================================
-  // Filter table, written from ctl
+  // Filter table
   // ==========================================================================
 
   // Words 0 to 31 hold FILTER_A {full, enable_c, enable_u, section_hi, section_lo},
   // words 32 to 63 hold FILTER_B {full, prb_hi, prb_lo}.
-  (* ram_style = "block" *)
+  (* ram_style = "block", no_rw_check *)
   logic [26:0] table_memory [64];
   logic [5:0]  table_read_address;
   logic [26:0] table_read_data;
+  logic [2:0]  lookup_step;
 
   initial begin
     for (int i = 0; i < 64; i++)
       table_memory[i] = '0;
   end
 
-  always_ff @(posedge ctl_clk) begin
-    if (table_write)
+  // A write waits while a look-up reads the table, because a read in the
+  // cycle of a write to the same word returns undefined data on this RAM.
+  // The look-up then also reads both words of its index between two writes.
+  // Address and data hold until the next write, which the crossing from ctl
+  // delivers nine cycles later at the earliest.
+  /* verilator lint_off PROCASSINIT */
+  logic write_waiting = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+  logic write_now;
+
+  assign write_now = (table_write || write_waiting) && lookup_step[1:0] == '0;
+
+  always_ff @(posedge clk) begin
+    write_waiting <= (table_write || write_waiting) && !write_now;
+    if (write_now)
       table_memory[table_address] <= table_data;
   end
 
@@ -96,7 +108,6 @@ module fh_filter
   /* verilator lint_off UNUSEDSIGNAL */
   ev_lookup_t  lookup;                 // spare bits unused
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [2:0]  lookup_step;
   logic        lookup_plane;
   logic [26:0] entry_a;
 

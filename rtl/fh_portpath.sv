@@ -50,9 +50,7 @@ module fh_portpath
   output logic [NUM_PORTS-1:0][35:0]         cp_entry,
   input  logic [NUM_PORTS-1:0]               engine_idle,
 
-  // filter tables, ctl clock
-  input  logic                               ctl_clk,
-  input  logic                               ctl_rst,
+  // filter table writes, crossed from ctl
   input  table_write_t                       table_write,
 
   // counter events
@@ -63,44 +61,30 @@ module fh_portpath
 );
 
   // ==========================================================================
-  // Table writes, ctl domain
+  // Table writes
   // ==========================================================================
 
-  table_write_t                table_write_held;
-  logic [NUM_PORTS-1:0]        port_table_write;
-  logic [5:0]                  port_table_address;
-  logic [26:0]                 port_table_data;
+  /* verilator lint_off PROCASSINIT */
+  logic [NUM_PORTS-1:0]        port_table_write   = '0;
+  logic [5:0]                  port_table_address = '0;
+  logic [26:0]                 port_table_data    = '0;
+  /* verilator lint_on PROCASSINIT */
 
-  always_ff @(posedge ctl_clk) begin
-    if (ctl_rst)
-      table_write_held.valid <= 1'b0;
-    else
-      table_write_held.valid <= table_write.valid;
-    table_write_held.table_select <= table_write.table_select;
-    table_write_held.port         <= table_write.port;
-    table_write_held.index        <= table_write.index;
-    table_write_held.data         <= table_write.data;
-  end
-
-  always_ff @(posedge ctl_clk) begin
+  // The crossing's fields hold from its write strobe until the next one.
+  always_ff @(posedge clk) begin
     for (int p = 0; p < NUM_PORTS; p++)
-      port_table_write[p] <= !ctl_rst && table_write_held.valid
-                             && table_write_held.port == PORT_W'(p)
-                             && (table_write_held.table_select == TW_FILTER_A
-                                 || table_write_held.table_select == TW_FILTER_B);
-    port_table_address <= {table_write_held.table_select == TW_FILTER_B,
-                           table_write_held.index};
-    // Bit 26 marks a range that covers everything. It is worked out here, on
-    // the slow clock, because the wide compare after the RAM read missed 120 MHz.
-    if (table_write_held.table_select == TW_FILTER_A)
-      port_table_data <= {table_write_held.data[27:16] == 12'd4095
-                            && table_write_held.data[11:0] == 12'd0,
-                          table_write_held.data[31:30], table_write_held.data[27:16],
-                          table_write_held.data[11:0]};
+      port_table_write[p] <= table_write.valid && table_write.port == PORT_W'(p)
+                             && (table_write.table_select == TW_FILTER_A
+                                 || table_write.table_select == TW_FILTER_B);
+    port_table_address <= {table_write.table_select == TW_FILTER_B, table_write.index};
+    // Bit 26 marks a range that covers everything. It is worked out before
+    // the RAM, because the wide compare after the read missed 120 MHz.
+    if (table_write.table_select == TW_FILTER_A)
+      port_table_data <= {table_write.data[27:16] == 12'd4095 && table_write.data[11:0] == 12'd0,
+                          table_write.data[31:30], table_write.data[27:16], table_write.data[11:0]};
     else
-      port_table_data <= {table_write_held.data[25:16] == 10'd1023
-                            && table_write_held.data[9:0] == 10'd0,
-                          6'd0, table_write_held.data[25:16], table_write_held.data[9:0]};
+      port_table_data <= {table_write.data[25:16] == 10'd1023 && table_write.data[9:0] == 10'd0,
+                          6'd0, table_write.data[25:16], table_write.data[9:0]};
   end
 
   // ==========================================================================
@@ -187,7 +171,6 @@ module fh_portpath
     fh_filter #(.PORT(p)) filter (
       .clk              (clk),
       .rst              (port_rst),
-      .ctl_clk          (ctl_clk),
       .table_write      (port_table_write[p]),
       .table_address    (port_table_address),
       .table_data       (port_table_data),

@@ -391,8 +391,10 @@ module fh_regfile
   // and tx, because the registers here are the only source of those copies.
   // After 63 cycles the destination clock is taken as stopped and the write
   // goes ahead, since the crossing sends the value again when it finishes.
+  // A filter table write waits as well, because its crossing holds one word.
   assign config_wait = request_write && decoded.kind == K_SHADOW && config_busy &&
-                       !(decoded.target inside {T_IRQ_MASK, T_TOD, T_TABLE}) &&
+                       !(decoded.target inside {T_IRQ_MASK, T_TOD}) &&
+                       !(decoded.target == T_TABLE && decoded.table_select == TW_REMAP) &&
                        wait_count != '1;
 
   assign bus_ready = state == IDLE;

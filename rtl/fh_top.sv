@@ -62,6 +62,7 @@ module fh_top
 
   logic         spi_miso_out, spi_miso_oe, irq_active;
   table_write_t table_write;
+  table_write_t dp_table_write;
   logic [2:0]   mdc, mdio_out, mdio_oe, mdio_in, phy_reset, phy_interrupt;
 
   logic [8:0]   rx_uplane_comp;
@@ -112,6 +113,7 @@ module fh_top
 
     .dp_clk, .dp_rst,
     .dp_cfg, .dp_cfg_update (), .dp_ingress_open (ingress_gate), .dp_store_empty,
+    .dp_table_write,
     .dp_counter_valid, .dp_counter_ready, .dp_counter_write, .dp_counter_index,
     .dp_counter_done, .dp_counter_data,
 
@@ -367,7 +369,7 @@ module fh_top
     .md_valid, .md_ready, .md_present, .md_word, .md_done,
     .rel_valid, .rel_ready, .rel_slot,
     .cp_valid, .cp_ready, .cp_entry, .engine_idle,
-    .ctl_clk, .ctl_rst, .table_write,
+    .table_write  (dp_table_write),
     .rx_event     (dp_rx_event),
     .port_event   (dp_port_event),
     .eaxc_event, .eaxc_event_index

@@ -38,7 +38,7 @@ FF = r"_TRELLIS_FF_Q(?:_\d+)?"
 META = r"\.meta" + FF + r"\.(?:M|DI)"
 PORTS = r"ports\[\d+\]\.txport\."
 MIRRORS = r"ctl\.(?:dp_global_crossing|tx_guard_crossing|port_crossings\[\d+\]\.(?:dp|tx)_port_crossing)"
-SYNCS = r"(?:ctl\.(?:rx_cfg|tod|trim)_crossing|" + PORTS + r"remap_sync|time_dp\.sync_snapshot)"
+SYNCS = r"(?:ctl\.(?:rx_cfg|tod|trim|filter)_crossing|" + PORTS + r"remap_sync|time_dp\.sync_snapshot)"
 COUNTERS = r"(?:rx|dp|tx)_counters\.held(?:_kind|_index|_group|_member)?" + FF
 
 # Crossings: name, kind, clock pairs (launch>capture), sink pattern, driver
@@ -55,9 +55,9 @@ CROSSINGS = [
      r".*\.(?:M|DI|CE)", r"ctl\.registers\.\w+" + FF),
     ("transmit addresses and VLAN, capture", "capture", "ctl>tx",
      r"ctl\.port_crossings\[\d+\]\.(?:da|sa|vlan_id)" + FF + r"\.(?:M|DI|CE)", None),
-    ("configuration syncs, handshake", "sync", "ctl>du_rx du_rx>ctl ctl>tx tx>ctl tx>dp dp>tx",
+    ("configuration syncs, handshake", "sync", "ctl>du_rx du_rx>ctl ctl>dp dp>ctl ctl>tx tx>ctl tx>dp dp>tx",
      SYNCS + r"\.sync_(?:request|acknowledge)" + META, None),
-    ("configuration syncs, capture", "capture", "ctl>du_rx ctl>tx tx>dp",
+    ("configuration syncs, capture", "capture", "ctl>du_rx ctl>dp ctl>tx tx>dp",
      r".*\.(?:M|DI)", SYNCS + r"\.hold" + FF),
     ("register bridges, toggles and far reset", "sync",
      "ctl>du_rx ctl>dp ctl>tx du_rx>ctl dp>ctl tx>ctl",

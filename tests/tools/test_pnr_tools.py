@@ -341,6 +341,20 @@ def test_crossings_fail_on_unclassified_arc(tmp_path):
            "ports[3].txport.mac.state_TRELLIS_FF_Q.M" in output
 
 
+def test_crossings_classify_filter_table_crossing(tmp_path):
+    report = clean_report()
+    report["fmax"]["$glbnet$dp_clk"] = {"achieved": 95.0, "constraint": 90.0}
+    crossing = "ctl.filter_crossing."
+    for driver, sink in (("request", "sync_request.meta"), ("hold", "captured")):
+        report["detailed_net_timings"].append(
+            {"driver": crossing + driver + "_TRELLIS_FF_Q", "port": "Q", "event": "posedge " + CTL,
+             "net": driver, "sources": [],
+             "endpoints": [endpoint(crossing + sink + "_TRELLIS_FF_Q", "posedge $glbnet$dp_clk", 2.0, 2.4)]})
+    status, output = run("check_crossings.py", tmp_path, report)
+    assert "configuration syncs, handshake" in output and "configuration syncs, capture" in output
+    assert status == 1 and required_crossings_only(output), output
+
+
 def test_crossings_fail_on_exceeded_bound(tmp_path):
     report = clean_report()
     report["detailed_net_timings"][0]["endpoints"][0]["delay"] = [7.9, 8.2]

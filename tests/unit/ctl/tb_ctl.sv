@@ -57,6 +57,7 @@ module tb_ctl;
   logic spi_miso, spi_miso_oe, irq_active;
   logic pll_a_lock = 1'b1, pll_b_lock = 1'b1;
   table_write_t table_write;
+  table_write_t dp_table_write;
   logic [2:0] mdc, mdio_out, mdio_oe, mdio_in, phy_reset;
   logic [2:0] phy_interrupt = '0;
 
@@ -126,6 +127,7 @@ module tb_ctl;
     .dp_rst                (dp_rst),
     .dp_cfg                (dp_cfg),
     .dp_cfg_update         (dp_cfg_update),
+    .dp_table_write        (dp_table_write),
     .dp_ingress_open       (dp_ingress_open),
     .dp_store_empty        (dp_store_empty),
     .dp_counter_valid      (dp_counter_valid),
@@ -510,6 +512,20 @@ module tb_ctl;
     if (soft_reset_du) soft_pulses[0]++;
     if (soft_reset_dp) soft_pulses[1]++;
     if (soft_reset_tx) soft_pulses[2]++;
+  end
+
+  // Filter words as dp takes them, and the fewest dp cycles between two
+  table_write_t dp_table_writes [$];
+  int dp_write_gap = 0;
+  int dp_write_gap_least = 1_000_000;
+
+  always @(posedge dp_clk) begin
+    dp_write_gap++;
+    if (dp_table_write.valid) begin
+      dp_table_writes.push_back(dp_table_write);
+      if (dp_write_gap < dp_write_gap_least) dp_write_gap_least = dp_write_gap;
+      dp_write_gap = 0;
+    end
   end
 
   always @(posedge tx_clk)
@@ -905,8 +921,10 @@ module tb_ctl;
     // ------------------------------------------------------------------------
     $display("tables");
     table_writes = {};
+    dp_table_writes = {};
     begin
       table_write_t expected [$];
+      table_write_t expected_dp [$];
       for (int n = 0; n < 40; n++) begin
         automatic int port = $urandom_range(0, NUM_PORTS - 1);
         automatic int which = $urandom_range(0, 2);
@@ -915,6 +933,21 @@ module tb_ctl;
         automatic logic [31:0] data = $urandom();
         model_write(address, data);
         expected.push_back('{1'b1, 2'(which), 4'(port), 5'(index), data & write_mask(address)});
+        if (which != 2)
+          expected_dp.push_back(expected[$]);
+      end
+      // A burst over a whole FILTER_A table
+      begin
+        logic [31:0] burst [$];
+        automatic int base = 'h1000 + 'h200 * 2 + 'h80;
+        burst = {};
+        for (int index = 0; index < 32; index++) burst.push_back($urandom());
+        spi_write(16'(base), burst);
+        foreach (burst[index]) begin
+          model[base + index] = burst[index] & write_mask(base);
+          expected.push_back('{1'b1, TW_FILTER_A, 4'd2, 5'(index), model[base + index]});
+          expected_dp.push_back(expected[$]);
+        end
       end
       // A burst over a whole REMAP table
       begin
@@ -933,6 +966,17 @@ module tb_ctl;
       foreach (expected[i])
         if (i < table_writes.size())
           check(table_writes[i] == expected[i], $sformatf("table write %0d", i));
+      wait_ns(1000);
+      check(dp_table_writes.size() == expected_dp.size(),
+            $sformatf("%0d filter words reached dp, expected %0d", dp_table_writes.size(),
+                      expected_dp.size()));
+      foreach (expected_dp[i])
+        if (i < dp_table_writes.size())
+          check(dp_table_writes[i] == expected_dp[i],
+                $sformatf("filter word %0d in dp: port %0d index %0d data %08x, expected %0d %0d %08x",
+                          i, dp_table_writes[i].port, dp_table_writes[i].index,
+                          dp_table_writes[i].data, expected_dp[i].port, expected_dp[i].index,
+                          expected_dp[i].data));
       for (int port = 0; port < NUM_PORTS; port++) begin
         automatic int base = 'h1000 + 'h200 * port + 'h80;
         spi_read(16'(base), 96, words);
@@ -941,6 +985,31 @@ module tb_ctl;
                 $sformatf("table read-back %04x = %08x, expected %08x", base + i, words[i],
                           model_value(base + i)));
       end
+    end
+
+    // Two filter words written while dp is held in reset wait for its end.
+    // The second goes ahead after the register file's wait and crosses one
+    // handshake after the first.
+    begin
+      table_write_t expected [2];
+      dp_table_writes = {};
+      force_dp = 1'b1;
+      wait_ns(200);
+      for (int n = 0; n < 2; n++) begin
+        automatic int address = 'h1000 + 'h200 * (5 + n) + 'hA0 + 9 * n;
+        model_write(address, 32'h0155_02AA + n);
+        expected[n] = '{1'b1, TW_FILTER_B, 4'(5 + n), 5'(9 * n), (32'h0155_02AA + n) & write_mask(address)};
+      end
+      wait_ns(2000);
+      check(dp_table_writes.size() == 0,
+            $sformatf("%0d filter words reached dp in reset", dp_table_writes.size()));
+      force_dp = 1'b0;
+      wait_ns(2000);
+      check(dp_table_writes.size() == 2 && dp_table_writes[0] == expected[0]
+            && dp_table_writes[1] == expected[1],
+            $sformatf("%0d filter words reached dp after its reset, expected 2", dp_table_writes.size()));
+      check(dp_write_gap_least >= 9,
+            $sformatf("filter words %0d dp cycles apart, the filters need 9", dp_write_gap_least));
     end
 
     // ------------------------------------------------------------------------

@@ -147,16 +147,24 @@ module wait_bench (
   int edge_count = 0;
   int commit_edges [$];
   int change_edges [$];
-  // DA, SA, VLAN and GUARD leave as a held word with its field bits
-  logic [$bits(dp_cfg_t) + 37 - 1:0] outputs_last;
+  // DA, SA, VLAN and GUARD leave as a held word with its field bits, and
+  // table words as a table write, whose valid is the commit of a filter word.
+  localparam int TABLE_FIELDS = $bits(table_write_t) - 1;
+
+  logic [$bits(dp_cfg_t) + 37 + TABLE_FIELDS - 1:0] outputs_last;
+  logic [TABLE_FIELDS-1:0] table_fields;
+  logic                    filter_commit;
+
+  assign table_fields  = TABLE_FIELDS'(table_write);
+  assign filter_commit = table_write.valid && table_write.table_select != TW_REMAP;
 
   // Outputs are sampled as the previous edge left them.
   always @(posedge clk) begin
-    if (dp_commit || tx_commit != '0)
+    if (dp_commit || tx_commit != '0 || filter_commit)
       commit_edges.push_back(edge_count - 1);
-    if ({dp_cfg, tx_word, tx_fields} != outputs_last)
+    if ({dp_cfg, tx_word, tx_fields, table_fields} != outputs_last)
       change_edges.push_back(edge_count - 1);
-    outputs_last = {dp_cfg, tx_word, tx_fields};
+    outputs_last = {dp_cfg, tx_word, tx_fields, table_fields};
     edge_count++;
   end
 
@@ -252,13 +260,15 @@ module wait_bench (
       hold(base + 5, $sformatf("VLAN %0d", port));
       for (int offset = 8; offset < 14; offset++)
         hold(base + offset, $sformatf("WIN %0d word %0d", port, offset - 8));
+      hold(base + 'h80, $sformatf("FILTER_A %0d", port));
+      hold(base + 'hBF, $sformatf("FILTER_B %0d word 31", port));
     end
 
-    free_writes = '{REG_IRQ_MASK, REG_TOD_NEXT_SEC, REG_PORT_BASE + 'h80, REG_PORT_BASE + 'hA0,
+    free_writes = '{REG_IRQ_MASK, REG_TOD_NEXT_SEC,
                     REG_PORT_BASE + 'hC0, REG_IRQ_STATUS, 'h0006, 'h0007, 'h0010, 'h0011,
                     REG_TRIM, REG_ID, REG_RX_COUNTERS, REG_EAXC_COUNTERS, REG_PORT_BASE + 'h40,
                     REG_HIST_COUNT, 'h0050, REG_PORT_BASE + 6};
-    free_write_names = '{"IRQ_MASK", "TOD_NEXT_SEC", "FILTER_A", "FILTER_B", "REMAP",
+    free_write_names = '{"IRQ_MASK", "TOD_NEXT_SEC", "REMAP",
                          "IRQ_STATUS", "DROPPED", "PHY_CONTROL", "MDIO_CMD", "MDIO_DATA",
                          "TRIM", "ID", "global counter", "eAxC counter", "port counter",
                          "HIST_COUNT", "unmapped", "reserved port word"};

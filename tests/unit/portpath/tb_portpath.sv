@@ -13,16 +13,12 @@ module tb_portpath;
   // ==========================================================================
 
   localparam time DP_HALF  = 5556;    // 90 MHz
-  localparam time CTL_HALF = 10000;   // 50 MHz
   localparam longint UNIT_PS = 64000;
 
   logic clk = 1'b0;
-  logic ctl_clk = 1'b0;
   logic rst = 1'b1;
-  logic ctl_rst = 1'b1;
 
   always #(DP_HALF) clk = ~clk;
-  always #(CTL_HALF) ctl_clk = ~ctl_clk;
 
   // Units of 64 ns since an epoch. The offset is moved by each test to put
   // the frame number where the test wants it.
@@ -162,19 +158,25 @@ module tb_portpath;
   int open_units  [NUM_PORTS][NUM_CLASSES];
   int close_units [NUM_PORTS][NUM_CLASSES];
 
+  // Words arrive as the crossing from ctl delivers them, one dp cycle each
+  // and at least nine cycles apart.
   task automatic write_table(int port, int index, filter_t entry);
-    @(negedge ctl_clk);
+    @(negedge clk);
     table_write.valid        = 1'b1;
     table_write.table_select = TW_FILTER_A;
     table_write.port         = PORT_W'(port);
     table_write.index        = EAXC_IDX_W'(index);
     table_write.data         = {entry.enable_c, entry.enable_u, 2'b00, 12'(entry.section_hi),
                                 4'b0000, 12'(entry.section_lo)};
-    @(negedge ctl_clk);
+    @(negedge clk);
+    table_write.valid        = 1'b0;
+    repeat (8) @(negedge clk);
+    table_write.valid        = 1'b1;
     table_write.table_select = TW_FILTER_B;
     table_write.data         = {6'd0, 10'(entry.prb_hi), 6'd0, 10'(entry.prb_lo)};
-    @(negedge ctl_clk);
+    @(negedge clk);
     table_write.valid        = 1'b0;
+    repeat (8) @(negedge clk);
     filters[port][index] = entry;
   endtask
 
@@ -1789,8 +1791,7 @@ module tb_portpath;
       cp_hold[p]     = 1'b0;
       engine_hold[p] = 1'b0;
     end
-    repeat (4) @(posedge ctl_clk);
-    ctl_rst = 1'b0;
+    repeat (4) @(posedge clk);
 
     test_whole_copies();
     test_partial_copies();
