@@ -156,6 +156,10 @@ count is requested the same way: the history number is held from one ctl cycle
 before the request toggle, and the count sampled in tx is held until the next
 request. The RAM of a FIFO or history is read only at addresses whose write has
 crossed with the pointer or count, and nextpnr times no path through the array.
+Every other RAM is written and read on one clock. The lint stage checks this on
+the elaborated design with ``tools/check_mem_clocks.py``, which fails on a RAM
+whose write and read clocks differ unless it is one of the FIFOs and histories
+of section 4.
 
 4 Crossings
 ===========
@@ -220,6 +224,10 @@ instance names are those of the routed netlist.
    * - eAxC remap table writes
      - ctl → tx
      - ``ports[0..9].txport.remap_sync`` (fh_cfg_sync)
+     - one period
+   * - Filter table writes
+     - ctl → dp
+     - ``ctl.filter_crossing`` (fh_cfg_sync, 36 bits), one FILTER_A or FILTER_B word
      - one period
    * - Time snapshot
      - tx → dp

@@ -587,11 +587,21 @@ DA, SA, VLAN of port p                  tx, as the slice of port p
 GUARD                                   tx
 TOD_NEXT_SEC                            tx, with a write strobe to the time base
 TRIM                                    tx, with a write strobe to the time base
+FILTER_A, FILTER_B of port p            dp, one word at a time
+REMAP of port p                         tx, one word at a time
 ======================================= =========================================
 
 A slice is captured whole by its domain within 1 us of the write. Commits of
 different slices arrive independently. A domain in
 reset keeps its last copy and takes the newest one when its reset ends.
+
+A configuration or filter table write that arrives before the previous one has
+been captured waits in the register port for up to 63 ctl cycles (1.26 us). The
+capture takes about 10 ctl cycles, less than one SPI data word, so the wait is seen
+only while the dp or tx clock is stopped or, for a filter table word, while dp is
+held in reset. A write then goes ahead after the 63 cycles, and of the filter table
+words written in that time only the first and the last reach the table. The
+register port still reads back every word written.
 
 6 Requests that meet
 ====================
@@ -606,10 +616,11 @@ entry or resource is given in the following table.
 Requests                         Outcome
 ================================ ===============================================
 Table word written while the     The datapath sees the old or the new word. A
-datapath reads it                filter entry is two words, so a lookup between
-                                 the writes of FILTER_A and FILTER_B can see a
-                                 mix. To change an entry in use, clear both
-                                 enables in FILTER_A, write FILTER_B, then write
+datapath reads it                filter entry is two words, read together but
+                                 written separately, so a lookup between the
+                                 writes of FILTER_A and FILTER_B can see a mix.
+                                 To change an entry in use, clear both enables
+                                 in FILTER_A, write FILTER_B, then write
                                  FILTER_A.
 Register of a port written       Each write is one commit, so a change spread
 during traffic                   over DA_HI and DA_LO, or over a window's

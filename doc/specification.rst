@@ -78,6 +78,17 @@ always arrives. The U-plane compression default for du_rx, TOD_NEXT_SEC and TRIM
 cross with a hold register of their own and are delivered after the destination
 leaves reset.
 
+The filter tables (FILTER_A and FILTER_B) cross to dp one word at a time, through a
+hold register of their own, and each port's filter writes its table RAM on the dp
+clock. A table write waits like a configuration write until the previous word has
+been captured in dp. The filter writes a word in the first cycle in which no look-up
+reads its table, at most two dp cycles after the word arrives, and a word reaches
+the RAM within 0.3 µs of the register write. A word that goes ahead after the
+63-cycle wait, because the dp clock is stopped or dp is held in reset, replaces the
+one that waits in the hold register. Of the words written in that time only the
+first and the last reach the table, so the host writes the table again after such
+an event. REMAP words cross to each port's tx side on their own and do not wait.
+
 The design can be built with an eleventh RU port. Where a figure changes with the
 port count, the value for eleven ports is given beside the one for ten.
 
@@ -1491,10 +1502,13 @@ correct.
    * - filter entry (FILTER_A, FILTER_B)
      - SPI write while the builder reads the entry
      - Each message uses the old or the new entry as a whole, read once for the
-       message. A message whose application header is processed after the write
-       has been committed in dp, at most 1 µs after the write ends, uses the new
-       entry. The two words of an entry are committed separately, so an entry is
-       changed atomically by clearing its enable bits first.
+       message. FILTER_A and FILTER_B of its index are read in consecutive dp
+       cycles with no table write between them. A message whose application
+       header is processed after the write has been committed in dp, at most 1 µs
+       after the write ends, uses the new entry. The two words of an entry are
+       committed separately, so a message processed between the two writes uses
+       one new word and one old word. An entry is therefore changed atomically by
+       clearing its enable bits in FILTER_A first (interface, section 6.1).
    * - REMAP entry
      - write while a MAC launches a copy
      - The copy carries the old or the new egress eAxC, and later copies the new
