@@ -1735,6 +1735,52 @@ module tb_portpath;
     finish_test();
   endtask
 
+  // ==========================================================================
+  // Table writes against look-ups
+  // ==========================================================================
+
+  // A read that a look-up uses must never meet a write of the same word, as
+  // the RAM returns undefined data then. Writes that had to wait are counted.
+  int table_waits = 0;
+
+  for (genvar p = 0; p < NUM_PORTS; p++) begin : table_watch
+    always @(posedge clk) begin
+      if (dut.port[p].filter.write_now && dut.port[p].filter.lookup_step[1:0] != 0
+          && dut.port[p].filter.table_address == dut.port[p].filter.table_read_address)
+        check(1'b0, $sformatf("port %0d table word %0d written as a look-up reads it",
+                              p, dut.port[p].filter.table_address));
+      if (dut.port[p].filter.write_waiting)
+        table_waits++;
+    end
+  end
+
+  // Both words of index 1 of port 3 are written at each cycle offset from a
+  // C-plane message of that index. Only enable_u changes, so the copies are
+  // the same whichever word the look-up reads, and every write must land.
+  task automatic test_table_race();
+    filter_t entry;
+    logic [26:0] word;
+    start_test("table writes around look-ups", 64'd53_000_000);
+    base_config();
+    table_waits = 0;
+    for (int k = 0; k < 48; k++) begin
+      entry = full_entry(1'b1, k % 2 == 0);
+      fork
+        send(c_plane('h101, k, on_time(1500), 2));
+        begin
+          repeat (k) @(negedge clk);
+          write_table(3, 1, entry);
+        end
+      join
+      word = dut.port[3].filter.table_memory[1];
+      check(word == {1'b1, 1'b1, k % 2 == 0, 12'd4095, 12'd0},
+            $sformatf("FILTER_A word %07x after the write at offset %0d", word, k));
+    end
+    check(table_waits != 0, "no table write met a look-up");
+    $display("    table writes that waited for a look-up: %0d cycles", table_waits);
+    finish_test();
+  endtask
+
   // Random traffic over random filters, with recycled pool entries
   task automatic test_random();
     Message  m;
@@ -1807,6 +1853,7 @@ module tb_portpath;
     test_late_and_flushed_pieces();
     test_piece_in_engine();
     test_queue_full();
+    test_table_race();
     test_random();
 
     $display("%0d passed, %0d failed", passed, failed);
