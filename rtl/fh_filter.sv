@@ -72,29 +72,10 @@ module fh_filter
   logic [26:0] table_memory [64];
   logic [5:0]  table_read_address;
   logic [26:0] table_read_data;
-  logic [2:0]  lookup_step;
 
   initial begin
     for (int i = 0; i < 64; i++)
       table_memory[i] = '0;
-  end
-
-  // A write waits while a look-up reads the table, because a read in the
-  // cycle of a write to the same word returns undefined data on this RAM.
-  // The look-up then also reads both words of its index between two writes.
-  // Address and data hold until the next write, which the crossing from ctl
-  // delivers nine cycles later at the earliest.
-  /* verilator lint_off PROCASSINIT */
-  logic write_waiting = 1'b0;
-  /* verilator lint_on PROCASSINIT */
-  logic write_now;
-
-  assign write_now = (table_write || write_waiting) && lookup_step[1:0] == '0;
-
-  always_ff @(posedge clk) begin
-    write_waiting <= (table_write || write_waiting) && !write_now;
-    if (write_now)
-      table_memory[table_address] <= table_data;
   end
 
   always_ff @(posedge clk) begin
@@ -108,6 +89,7 @@ module fh_filter
   /* verilator lint_off UNUSEDSIGNAL */
   ev_lookup_t  lookup;                 // spare bits unused
   /* verilator lint_on UNUSEDSIGNAL */
+  logic [2:0]  lookup_step;
   logic        lookup_plane;
   logic [26:0] entry_a;
 
@@ -143,6 +125,28 @@ module fh_filter
         lookup_valid     <= 1'b1;
       end
     end
+  end
+
+  // ==========================================================================
+  // Table writes
+  // ==========================================================================
+
+  // A write waits while a look-up reads the table, because a read in the
+  // cycle of a write to the same word returns undefined data on this RAM.
+  // The look-up then also reads both words of its index between two writes.
+  // Address and data hold until the next write, which the crossing from ctl
+  // delivers nine cycles later at the earliest.
+  /* verilator lint_off PROCASSINIT */
+  logic write_waiting = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+  logic write_now;
+
+  assign write_now = (table_write || write_waiting) && lookup_step[1:0] == '0;
+
+  always_ff @(posedge clk) begin
+    write_waiting <= (table_write || write_waiting) && !write_now;
+    if (write_now)
+      table_memory[table_address] <= table_data;
   end
 
   // ==========================================================================
