@@ -82,8 +82,9 @@ The filter tables (FILTER_A and FILTER_B) cross to dp one word at a time, throug
 hold register of their own, and each port's filter writes its table RAM on the dp
 clock. A table write waits like a configuration write until the previous word has
 been captured in dp. The filter writes a word in the first cycle in which no look-up
-reads its table, at most two dp cycles after the word arrives, and a word reaches
-the RAM within 0.3 µs of the register write. A word that goes ahead after the
+reads its table, at most two dp cycles after the word arrives. A word is in the RAM
+at most 0.2 µs after the register file takes it, two ctl cycles to the request toggle
+and at most ten dp cycles from there to the write. A word that goes ahead after the
 63-cycle wait, because the dp clock is stopped or dp is held in reset, replaces the
 one that waits in the hold register. Of the words written in that time only the
 first and the last reach the table, so the host writes the table again after such
