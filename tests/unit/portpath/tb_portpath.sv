@@ -13,16 +13,12 @@ module tb_portpath;
   // ==========================================================================
 
   localparam time DP_HALF  = 5556;    // 90 MHz
-  localparam time CTL_HALF = 10000;   // 50 MHz
   localparam longint UNIT_PS = 64000;
 
   logic clk = 1'b0;
-  logic ctl_clk = 1'b0;
   logic rst = 1'b1;
-  logic ctl_rst = 1'b1;
 
   always #(DP_HALF) clk = ~clk;
-  always #(CTL_HALF) ctl_clk = ~ctl_clk;
 
   // Units of 64 ns since an epoch. The offset is moved by each test to put
   // the frame number where the test wants it.
@@ -162,19 +158,25 @@ module tb_portpath;
   int open_units  [NUM_PORTS][NUM_CLASSES];
   int close_units [NUM_PORTS][NUM_CLASSES];
 
+  // Words arrive as the crossing from ctl delivers them, one dp cycle each
+  // and at least nine cycles apart.
   task automatic write_table(int port, int index, filter_t entry);
-    @(negedge ctl_clk);
+    @(negedge clk);
     table_write.valid        = 1'b1;
     table_write.table_select = TW_FILTER_A;
     table_write.port         = PORT_W'(port);
     table_write.index        = EAXC_IDX_W'(index);
     table_write.data         = {entry.enable_c, entry.enable_u, 2'b00, 12'(entry.section_hi),
                                 4'b0000, 12'(entry.section_lo)};
-    @(negedge ctl_clk);
+    @(negedge clk);
+    table_write.valid        = 1'b0;
+    repeat (8) @(negedge clk);
+    table_write.valid        = 1'b1;
     table_write.table_select = TW_FILTER_B;
     table_write.data         = {6'd0, 10'(entry.prb_hi), 6'd0, 10'(entry.prb_lo)};
-    @(negedge ctl_clk);
+    @(negedge clk);
     table_write.valid        = 1'b0;
+    repeat (8) @(negedge clk);
     filters[port][index] = entry;
   endtask
 
@@ -1816,6 +1818,52 @@ module tb_portpath;
     finish_test();
   endtask
 
+  // ==========================================================================
+  // Table writes against look-ups
+  // ==========================================================================
+
+  // A read that a look-up uses must never meet a write of the same word, as
+  // the RAM returns undefined data then. Writes that had to wait are counted.
+  int table_waits = 0;
+
+  for (genvar p = 0; p < NUM_PORTS; p++) begin : table_watch
+    always @(posedge clk) begin
+      if (dut.port[p].filter.write_now && dut.port[p].filter.lookup_step[1:0] != 0
+          && dut.port[p].filter.table_address == dut.port[p].filter.table_read_address)
+        check(1'b0, $sformatf("port %0d table word %0d written as a look-up reads it",
+                              p, dut.port[p].filter.table_address));
+      if (dut.port[p].filter.write_waiting)
+        table_waits++;
+    end
+  end
+
+  // Both words of index 1 of port 3 are written at each cycle offset from a
+  // C-plane message of that index. Only enable_u changes, so the copies are
+  // the same whichever word the look-up reads, and every write must land.
+  task automatic test_table_race();
+    filter_t entry;
+    logic [26:0] word;
+    start_test("table writes around look-ups", 64'd53_000_000);
+    base_config();
+    table_waits = 0;
+    for (int k = 0; k < 48; k++) begin
+      entry = full_entry(1'b1, k % 2 == 0);
+      fork
+        send(c_plane('h101, k, on_time(1500), 2));
+        begin
+          repeat (k) @(negedge clk);
+          write_table(3, 1, entry);
+        end
+      join
+      word = dut.port[3].filter.table_memory[1];
+      check(word == {1'b1, 1'b1, k % 2 == 0, 12'd4095, 12'd0},
+            $sformatf("FILTER_A word %07x after the write at offset %0d", word, k));
+    end
+    check(table_waits != 0, "no table write met a look-up");
+    $display("    table writes that waited for a look-up: %0d cycles", table_waits);
+    finish_test();
+  endtask
+
   // Random traffic over random filters, with recycled pool entries
   task automatic test_random();
     Message  m;
@@ -1872,8 +1920,7 @@ module tb_portpath;
       cp_hold[p]     = 1'b0;
       engine_hold[p] = 1'b0;
     end
-    repeat (4) @(posedge ctl_clk);
-    ctl_rst = 1'b0;
+    repeat (4) @(posedge clk);
 
     test_whole_copies();
     test_partial_copies();
@@ -1890,6 +1937,7 @@ module tb_portpath;
     test_piece_in_engine();
     test_queue_full();
     test_du_loss_full_pools();
+    test_table_race();
     test_random();
 
     $display("%0d passed, %0d failed", passed, failed);
