@@ -53,12 +53,14 @@ module fh_cfg_mirror
   // set, while the toggle and the clear of waiting are one LUT of flops kept
   // here. A commit in the cycle of the toggle is sent again. A commit in the
   // first cycle of a source reset is kept as well and sent once the reset
-  // ends, because a held field may have no other write to repair it.
+  // ends, because a held field may have no other write to repair it. Later in
+  // the reset and from power-on until the first release, the registered copy
+  // of the reset refuses commits, so only a write of the owner is ever sent.
   assign send     = waiting && request == acknowledge_sync && !local_rst;
   assign src_busy = (request != acknowledge_sync) || waiting;
 
   always_ff @(posedge src_clk) begin
-    if (src_commit)
+    if (src_commit && !local_rst)
       waiting <= 1'b1;
     else if (send)
       waiting <= 1'b0;

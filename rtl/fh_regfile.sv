@@ -5,6 +5,9 @@
 module fh_regfile
   import fh_pkg::*;
 (
+  // The pulse outputs start low, so that nothing is committed or started at
+  // the first ctl edge, before the reset has cleared them.
+  /* verilator lint_off PROCASSINIT */
   input  logic                   clk,
   input  logic                   rst,
 
@@ -13,52 +16,52 @@ module fh_regfile
   input  logic                   bus_write,
   input  logic [15:0]            bus_addr,
   input  logic [31:0]            bus_wdata,
-  output logic                   bus_rvalid,
+  output logic                   bus_rvalid    = 1'b0,
   output logic [31:0]            bus_rdata,
 
   output dp_cfg_t                dp_cfg,
-  output logic                   dp_commit,
+  output logic                   dp_commit     = 1'b0,
   input  logic                   config_busy,
   output logic [31:0]            tx_word,
   output logic [4:0]             tx_fields,
-  output logic [NUM_PORTS:0]     tx_commit,
+  output logic [NUM_PORTS:0]     tx_commit     = '0,
   output logic [8:0]             rx_uplane_comp,
-  output logic                   rx_commit,
+  output logic                   rx_commit     = 1'b0,
   output logic [31:0]            tod_next_sec,
-  output logic                   tod_commit,
+  output logic                   tod_commit    = 1'b0,
   output logic [31:0]            trim_value,
-  output logic                   trim_commit,
-  output table_write_t           table_write,
+  output logic                   trim_commit   = 1'b0,
+  output table_write_t           table_write   = '0,
 
-  output logic                   soft_reset_du,
-  output logic                   soft_reset_dp,
-  output logic                   soft_reset_tx,
+  output logic                   soft_reset_du = 1'b0,
+  output logic                   soft_reset_dp = 1'b0,
+  output logic                   soft_reset_tx = 1'b0,
   output logic [2:0]             phy_reset,
-  output logic                   irq_active,
+  output logic                   irq_active    = 1'b0,
 
   input  logic [10:0]            status,
   input  logic                   time_step,
   input  logic [2:0]             phy_interrupt,
 
-  output logic [2:0]             bridge_start,
+  output logic [2:0]             bridge_start  = '0,
   output logic                   bridge_write,
   output logic [2:0][10:0]       bridge_addr,
   input  logic [2:0]             bridge_done,
   input  logic [2:0]             bridge_ok,
   input  logic [2:0][31:0]       bridge_data,
 
-  output logic                   history_start,
+  output logic                   history_start = 1'b0,
   output logic [3:0]             history_select,
   output logic [5:0]             history_entry,
   output logic [1:0]             history_word,
   input  logic                   history_done,
   input  logic [31:0]            history_data,
-  output logic                   count_start,
+  output logic                   count_start   = 1'b0,
   output logic [3:0]             count_history,
   input  logic                   count_done,
   input  logic [31:0]            count_data,
 
-  output logic [2:0]             mdio_start,
+  output logic [2:0]             mdio_start    = '0,
   output logic                   mdio_read,
   output logic [4:0]             mdio_phy,
   output logic [4:0]             mdio_reg,
@@ -66,6 +69,7 @@ module fh_regfile
   input  logic [2:0]             mdio_busy,
   input  logic [2:0]             mdio_done,
   input  logic [2:0][15:0]       mdio_rdata
+  /* verilator lint_on PROCASSINIT */
 );
 
   // ==========================================================================
@@ -378,7 +382,10 @@ module fh_regfile
 
   typedef enum logic [2:0] {IDLE, DECODE, EXECUTE, SHADOW_WAIT, BRIDGE_WAIT,
                             HISTORY_WAIT, RESPOND} state_t;
-  state_t state;
+  // The sequencer starts idle, so no shadow write is made at the first edge
+  /* verilator lint_off PROCASSINIT */
+  state_t state = IDLE;
+  /* verilator lint_on PROCASSINIT */
 
   logic [2:0]  waiting;
   logic [2:0]  failed;

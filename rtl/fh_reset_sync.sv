@@ -10,7 +10,11 @@ module fh_reset_sync #(
   output logic rst
 );
 
-  (* keep *) logic [STAGES-1:0] chain;
+  // The chain starts set, as the device's set flops do after configuration,
+  // so the reset is held from the first edge.
+  /* verilator lint_off PROCASSINIT */
+  (* keep *) logic [STAGES-1:0] chain = '1;
+  /* verilator lint_on PROCASSINIT */
 
   always_ff @(posedge clk or posedge arst) begin
     if (arst) chain <= '1;

@@ -11,7 +11,9 @@ module fh_sync_pulse
 
   input  logic dst_clk,
   input  logic dst_rst,
-  output logic dst_pulse
+  /* verilator lint_off PROCASSINIT */
+  output logic dst_pulse = 1'b0
+  /* verilator lint_on PROCASSINIT */
 );
 
   // Power-on values stand in for a reset on the crossing flops, which no
