@@ -44,15 +44,19 @@ module fh_builder
   input  logic                    md_done,
 
   // port filters
-  output bcast_t                  bcast,
+  /* verilator lint_off PROCASSINIT */
+  output bcast_t                  bcast      = '0,
+  /* verilator lint_on PROCASSINIT */
   input  logic                    lookup_valid,
   input  logic [NUM_PORTS-1:0]    lookup_candidates,
   input  logic                    stall,
   output logic                    idle,
 
   // counter events
-  output logic [RXC_COUNT-1:0]    rx_event,
-  output logic [2:0]              eaxc_event,
+  /* verilator lint_off PROCASSINIT */
+  output logic [RXC_COUNT-1:0]    rx_event   = '0,
+  output logic [2:0]              eaxc_event = '0,
+  /* verilator lint_on PROCASSINIT */
   output logic [EAXC_IDX_W-1:0]   eaxc_event_index
 );
 

@@ -23,11 +23,13 @@ module fh_filter
   output logic              lookup_valid,
   output logic              lookup_candidate,
 
-  output logic              cmd_valid,
+  /* verilator lint_off PROCASSINIT */
+  output logic              cmd_valid    = 1'b0,
   output qcmd_t             cmd,
 
-  output logic              sec_straddle,
-  output logic              sec_filtered
+  output logic              sec_straddle = 1'b0,
+  output logic              sec_filtered = 1'b0
+  /* verilator lint_on PROCASSINIT */
 );
 
   // ==========================================================================
@@ -37,7 +39,9 @@ module fh_filter
   // Two registers per port let the placer stretch the broadcast across the
   // die. Every port lags the builder by the same number of cycles. keep
   // stops synthesis merging the ten identical copies into one.
-  logic [2:0]              lag_kind [2];
+  /* verilator lint_off PROCASSINIT */
+  logic [2:0]              lag_kind [2] = '{EV_NONE, EV_NONE};
+  /* verilator lint_on PROCASSINIT */
   logic                    lag_candidate [2];
   logic [EV_PAYLOAD_W-1:0] lag_payload [2];
 
@@ -181,7 +185,9 @@ module fh_filter
     end
   end
 
-  logic [2:0]              compare_kind;
+  /* verilator lint_off PROCASSINIT */
+  logic [2:0]              compare_kind = EV_NONE;
+  /* verilator lint_on PROCASSINIT */
   logic                    compare_candidate;
   logic [EV_PAYLOAD_W-1:0] compare_payload;
   logic                    in_range;

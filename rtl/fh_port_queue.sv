@@ -20,7 +20,9 @@ module fh_port_queue
   input  window_t [NUM_CLASSES-1:0]  window,
   input  logic [AIR_W-1:0]           now,
 
-  output logic                       cp_valid,
+  /* verilator lint_off PROCASSINIT */
+  output logic                       cp_valid        = 1'b0,
+  /* verilator lint_on PROCASSINIT */
   input  logic                       cp_ready,
   output logic [35:0]                cp_entry,
   input  logic                       engine_idle,
@@ -29,12 +31,14 @@ module fh_port_queue
   input  logic                       rel_ready,
   output logic [SLOT_W-1:0]          rel_slot,
 
-  output logic                       ev_q_full,
-  output logic                       ev_out_of_order,
-  output logic                       ev_msg_empty,
-  output logic                       ev_flushed,
-  output logic                       ev_bad_frame,
-  output logic                       ev_late_queue
+  /* verilator lint_off PROCASSINIT */
+  output logic                       ev_q_full       = 1'b0,
+  output logic                       ev_out_of_order = 1'b0,
+  output logic                       ev_msg_empty    = 1'b0,
+  output logic                       ev_flushed      = 1'b0,
+  output logic                       ev_bad_frame    = 1'b0,
+  output logic                       ev_late_queue   = 1'b0
+  /* verilator lint_on PROCASSINIT */
 );
 
   localparam int CMD_DEPTH  = 16;
@@ -1211,8 +1215,9 @@ module fh_port_queue
       free_count <= free_count + chain_entries;
 
     if (rst) begin
-      free_count  <= '0;
-      class_count <= '0;
+      free_count   <= '0;
+      class_count  <= '0;
+      walk_entries <= '0;
     end
   end
 

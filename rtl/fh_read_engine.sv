@@ -30,7 +30,9 @@ module fh_read_engine
   input  logic [7:0]                       cur_words,
   input  logic                             meta_lock,
 
-  output logic                             pf_write,
+  /* verilator lint_off PROCASSINIT */
+  output logic                             pf_write     = 1'b0,
+  /* verilator lint_on PROCASSINIT */
   output logic [71:0]                      pf_data,
   input  logic [PF_FREE_W-1:0]             pf_free,
   input  logic                             pf_ready,
@@ -39,7 +41,9 @@ module fh_read_engine
   input  logic                             rel_ready,
   output logic [SLOT_W-1:0]                rel_slot,
 
-  output logic                             ev_bad_frame,
+  /* verilator lint_off PROCASSINIT */
+  output logic                             ev_bad_frame = 1'b0,
+  /* verilator lint_on PROCASSINIT */
   output logic                             busy,
   output logic                             idle_next
 );
@@ -51,7 +55,9 @@ module fh_read_engine
     FINISH_WAIT, REMETA_ISSUE, REMETA_WAIT, RETURN_WAIT, DRAIN, RELEASE, TRAILER
   } state_t;
 
-  state_t      state;
+  /* verilator lint_off PROCASSINIT */
+  state_t      state = IDLE;
+  /* verilator lint_on PROCASSINIT */
 
   qe_head_t    head;
   qe_head_t    head_in;
@@ -622,6 +628,7 @@ module fh_read_engine
       pf_write        <= 1'b0;
       header_written  <= 1'b0;
       starved_trailer <= 1'b0;
+      ev_bad_frame    <= 1'b0;
     end
   end
 

@@ -13,7 +13,9 @@ module fh_rx
   input  logic                 cfg_numerology,
   input  logic                 ingress_open,
 
-  output logic [RXC_COUNT-1:0] count_event,
+  /* verilator lint_off PROCASSINIT */
+  output logic [RXC_COUNT-1:0] count_event = '0,
+  /* verilator lint_on PROCASSINIT */
   output logic [13:0]          count_bytes,
   output logic [7:0]           count_sections,
 

@@ -34,7 +34,9 @@ module fh_rx_parser
   output logic             cut_armed,
   output logic [LEN_W-1:0] cut_last,
 
-  output logic             hist_write,
+  /* verilator lint_off PROCASSINIT */
+  output logic             hist_write = 1'b0,
+  /* verilator lint_on PROCASSINIT */
   output logic [71:0]      hist_data
 );
 
@@ -132,8 +134,10 @@ module fh_rx_parser
   // Message fields
   // ==========================================================================
 
-  logic             vlan;
-  logic             vlan_offsets;
+  /* verilator lint_off PROCASSINIT */
+  logic             vlan         = 1'b0;
+  logic             vlan_offsets = 1'b0;
+  /* verilator lint_on PROCASSINIT */
   logic             plane;
   logic             direction;
   logic             type3;
