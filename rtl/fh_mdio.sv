@@ -14,13 +14,15 @@ module fh_mdio
   input  logic [4:0]  phy_addr,
   input  logic [4:0]  reg_addr,
   input  logic [15:0] write_data,
-  output logic        busy,
-  output logic        done,
+  /* verilator lint_off PROCASSINIT */
+  output logic        busy     = 1'b0,
+  output logic        done     = 1'b0,
   output logic [15:0] read_data,
 
-  output logic        mdc,
-  output logic        mdio_out,
-  output logic        mdio_oe,
+  output logic        mdc      = 1'b0,
+  output logic        mdio_out = 1'b1,
+  output logic        mdio_oe  = 1'b0,
+  /* verilator lint_on PROCASSINIT */
   input  logic        mdio_in
 );
 

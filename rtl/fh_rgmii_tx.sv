@@ -21,9 +21,12 @@ module fh_rgmii_tx
   // Behavioral DDR registers
   // ==========================================================================
 
-  logic [3:0] rise_data;
-  logic [3:0] fall_data;
-  logic       rise_ctl;
+  // The output registers start low, as the ODDRX1F flops do
+  /* verilator lint_off PROCASSINIT */
+  logic [3:0] rise_data = '0;
+  logic [3:0] fall_data = '0;
+  logic       rise_ctl  = 1'b0;
+  /* verilator lint_on PROCASSINIT */
 
   always_ff @(posedge clk) begin
     rise_data <= txd[3:0];

@@ -32,7 +32,9 @@ module fh_spi_slave
 
   logic sclk, cs_n, mosi;
   logic sclk_last;
-  logic armed;
+  /* verilator lint_off PROCASSINIT */
+  logic armed = 1'b0;
+  /* verilator lint_on PROCASSINIT */
   logic rise;
 
   fh_sync_bit #(.WIDTH(3), .INIT(3'b010)) sync_pins (

@@ -32,12 +32,14 @@ module fh_tx_mac
   input  logic [EAXC_IDX_W-1:0] remap_index,
   input  logic [15:0]           remap_eaxc,
 
-  output logic                  tx_en,
-  output logic [7:0]            txd,
+  /* verilator lint_off PROCASSINIT */
+  output logic                  tx_en       = 1'b0,
+  output logic [7:0]            txd         = 8'h00,
 
-  output logic [TXC_TIME_STEP:0] count_event,
+  output logic [TXC_TIME_STEP:0] count_event = '0,
   output logic [LEN_W-1:0]      count_bytes,
-  output logic                  hist_write,
+  output logic                  hist_write  = 1'b0,
+  /* verilator lint_on PROCASSINIT */
   output logic [95:0]           hist_data
 );
 
@@ -296,6 +298,10 @@ module fh_tx_mac
 
   // Remap table, written from ctl through the crossing in fh_txport
   logic [15:0] remap_table [EAXC_ENTRIES];
+
+  initial
+    for (int entry = 0; entry < EAXC_ENTRIES; entry++)
+      remap_table[entry] = '0;
 
   always_ff @(posedge clk)
     if (remap_write)
