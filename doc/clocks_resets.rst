@@ -73,7 +73,8 @@ clocked by tx. nextpnr reports tx90 as a clock without interior paths.
 
 Each domain has one reset synchronizer of three flip-flops. Its input is
 asserted asynchronously and sets the whole chain at once, and the chain releases
-the reset on the third edge of its clock after the input falls. The output is a
+the reset on the third edge of its clock after the input falls. The chain is
+also set by configuration, so every domain is in reset from its first edge. The output is a
 register of the domain, so both edges of the reset reach the logic through paths
 that nextpnr times in the domain's own clock. Units far from the synchronizer
 take a registered copy of the reset one cycle later, which is also a path of the
@@ -114,6 +115,13 @@ synchronizer input. It has no timing requirement, because the chain sets without
 the clock and releases through two further flip-flops. The flip-flops of the
 crossings themselves have no reset, so a reset of one side never clears a value
 that the other side is sampling.
+
+Every flip-flop and RAM whose first value can reach a register, a counter, a
+history, a pin or a design assertion is either reset or given a power-on value
+equal to the one configuration gives it (0 unless stated). Event flags, commit
+and start pulses start low. A configuration mirror takes no commit while the
+registered copy of its source reset is set, which holds from configuration to
+the first release, so only a host write is ever sent.
 
 3 Crossing Blocks
 =================
