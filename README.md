@@ -120,8 +120,8 @@ The commits after 4e76c95 reduce the logic, close timing, fix open faults of
 the design review and add tests. At ac85c67 every clock meets on the
 committed seed and on two others. No later commit is a release: release 1.1
 is not cut, because hold with the assumed clock skew does not meet (known
-issue 3), the four-state run fails (known issue 16), and the release runs were
-not made at one commit from a clean checkout. Each figure below names the commit and run that made it; the newest
+issue 3) and the release runs were not made at one commit from a clean
+checkout. Each figure below names the commit and run that made it; the newest
 run of each item is given.
 
 | Item | Target | Result | Commit, run |
@@ -142,7 +142,7 @@ run of each item is given.
 | Time-base streams with the real second | pass | pps_loss_full, tx_reset_need_sec_full and time_step_full pass (498, 488 and 498 checks) | ba8f536, `make fullsecond` (runs/2026-12-21-full-second.md) |
 | Selective-latency sweep | 10 µs | worst 11.363 µs, 5 of 145 frames above 10 µs | f02ed2a (merged in 2c06a9b), `make latency-sweep` |
 | Line coverage | 90 % | 95.8 % (3,821 of 3,987 lines); the port queue 97.1 % | a7a6315 (merged in 98f16ae), `make coverage` |
-| Four-state run (Icarus) | no unknown control output | not met: IRQ_N and the PHY resets turn unknown at 123.74 µs (known issue 16); it passed for 200 µs at e96ba8f | 490e053 and 7e83374, `make tb-x` |
+| Four-state run (Icarus) | no unknown control output | met for 200 µs on the elaborated design, four planted faults caught | 2a09629, `make tb-x` |
 | Equivalence with the release (`make equiv`) | | 7 units pass; fh_cfg_mirror and fh_cfg_sync differ by the intended one-cycle toggle (known issue 12); fh_reg_bridge and fh_counter_bank passed again after the register-side changes (the bank through a wrapper that ties its new ports off) | 6ec8265; dc6ada6 and 931440c for the two units |
 | Planted faults in CI | every row caught or listed | M02, M03, M04, M05 (constraints) and M10 caught; M07, M08 and M09 listed as equivalent by reading; M06 left the table when its line was rewritten | c90d1a8, CI |
 
@@ -224,7 +224,7 @@ Missed targets, failing tests and parts not yet built, each with its reason.
    from a clean checkout with an empty build folder: the place and route of
    ac85c67 ran from the working build folder, full rate, coverage, the
    latency sweep and the netlist smoke test were last run on earlier commits
-   (table above), and the four-state run fails (known issue 16). Every unit meets its out-of-context
+   (table above). Every unit meets its out-of-context
    target with the whole design's settings, and the whole device takes back
    21 to 25 % in tx at ac85c67 (174.28 MHz alone, 131.46 to 138.54 MHz in
    the design), against 35 % at f7c3cc0 before each port had its own copies
@@ -268,10 +268,3 @@ Missed targets, failing tests and parts not yet built, each with its reason.
 15. **56 tx endpoints have five or six LUT levels.** The synthesis maps with
     ABC9, which merges logic up to the depth of a module's longest path, so a
     four-level bound cannot be set from the RTL alone.
-16. **The four-state run fails.** At 490e053, and already at 7e83374, the
-    Icarus run of the elaborated design stops at 123.74 µs with IRQ_N and the
-    three PHY resets unknown, while TXC, MDC and MDIO are known. Both outputs
-    are written by the register file's execute step, so an unknown register
-    request or decode is the likely cause, among the register-side changes
-    merged before 7e83374; the run passed at e96ba8f. The cause was not found
-    before landing.
