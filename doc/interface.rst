@@ -229,7 +229,7 @@ Address    Name            Access Reset        Contents
 0x0001     VERSION         RO     0x00010000   register map version 1.0
 0x0002     CONTROL         RW/WP  0x00000000   soft resets, ingress enable
 0x0003     STATUS          RO     see 4.3      clocks, time, store, resets
-0x0004     IRQ_STATUS      W1C    0x00000000   latched interrupt events
+0x0004     IRQ_STATUS      W1C    0x00000001   latched interrupt events (see 4.3)
 0x0005     IRQ_MASK        RW     0x00000000   interrupt enables
 0x0006     DROPPED         WC     0x00000000   writes dropped at a domain in
                                                reset
