@@ -1497,11 +1497,14 @@ Queue flush                          1,319 cycles at 90 MHz                     
 ==================================== ======================================================= ==============
 
 A full pool of whole copies flushes in 1,024 cycles (11.4 µs). A read engine
-waits for room in its port FIFO at most until step 2 has emptied it (12.4 µs) and
-then reads its copy within 6.9 µs (section 6.3), 19.3 µs in all. The crossings of
-the loss into dp and of STORE_EMPTY into ctl, the DU-loss control and the store
-clear add less than 0.3 µs, so STORE_EMPTY is set within 19.6 µs of the
-detection.
+waits for room in its port FIFO at most until step 2 has emptied it and then
+reads its copy within 6.9 µs (section 6.3). The MAC reaches the copies behind the
+frame on its wire only after that frame's last word (12.24 µs for 1,518 bytes),
+and then discards about one word a tx cycle, so a full FIFO of 512 words behind
+it is empty about 16.6 µs after the detection. Step 2 therefore misses its 12.4 µs
+in that case, and the read engine is done within 23.5 µs. The crossings of the
+loss into dp and of STORE_EMPTY into ctl, the DU-loss control and the store clear
+add less than 0.3 µs, so STORE_EMPTY is set within 23.8 µs of the detection.
 
 Step 4 cannot end before step 3, because the clock must be present for 100 µs. A
 frame whose preamble starts 110 µs or more after the first RXC edge of the
