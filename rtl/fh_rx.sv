@@ -47,8 +47,13 @@ module fh_rx
   // A clock that has stopped changes nothing with either reset, since every
   // use of the copy is synchronous
   logic unit_rst;
+  logic parser_rst;
 
   fh_reset_copy reset_copy (.clk(rx_clk), .rst(rx_rst), .local_rst(unit_rst));
+
+  // The parser takes its own copy, placed beside it, because one copy for the
+  // whole unit crossed the die into the parser's state logic
+  fh_reset_copy parser_reset_copy (.clk(rx_clk), .rst(rx_rst), .local_rst(parser_rst));
 
   // ==========================================================================
   // RGMII and MAC
@@ -135,7 +140,7 @@ module fh_rx
 
   fh_rx_parser #(.MAX_SECTIONS(MAX_SECTIONS)) parser (
     .clk             (rx_clk),
-    .rst             (unit_rst),
+    .rst             (parser_rst),
     .cfg_uplane_comp (cfg_uplane_comp),
     .cfg_numerology  (cfg_numerology),
     .in_valid        (parse_valid),
