@@ -662,8 +662,11 @@ a domain's reset                 DROPPED, never both. A read gives the value or
                                  0.5 us before the DU clock stops, which then
                                  takes effect when the clock returns although
                                  it was counted dropped.
-Table write while dp or tx is    Taken. The table RAMs are written from the ctl
-in reset                         side and keep their contents through resets.
+Table write while dp or tx is    Taken by the register port, which reads it
+in reset                         back. Of the filter table words written while
+                                 dp is in reset only the first and the last
+                                 reach the table (section 5). The tables keep
+                                 their contents through resets.
 Interrupt event and its clear    The bit stays set.
 in one cycle
 MDIO command while busy          Ignored, the frame in progress completes.

@@ -38,12 +38,12 @@ It runs these stages side by side and ends with one line, `N passed, M failed`.
 
 | Stage | What it runs |
 |---|---|
-| pins | the pin plan against the top's ports and the package's banks |
+| pins | the pin plan against the top's ports and the package's banks, and doc/pins_banks.rst against its generator |
 | lint | `verilator --lint-only -Wall` of the whole design, and the clocks of every memory of the elaborated design (tools/check_mem_clocks.py) |
 | pytest | the reference model's unit tests (tests/model) |
 | tools-test | the place-and-route summary with its hold rule, the crossing check, the memory clock check, the equivalence check's parsing, the control-set count and the per-unit use on doctored inputs, a routed probe with a hold violation, and the DU receive inputs placed and routed alone with their delay taps read back from the configuration (tests/tools) |
 | unit-* | one self-checking testbench per unit (tests/unit) |
-| tb | the top-level testbench on the short streams of tests/cases, checked against the model |
+| tb | the top-level testbench on the short streams of tests/cases, checked against the model; six of them also with every flip-flop and memory started at random, on four seeds each |
 | pack | synthesis of the whole design and `nextpnr-ecp5 --pack-only` |
 | mutants | the planted faults of tests/mutants.tsv, each of which its check must catch |
 
@@ -116,52 +116,59 @@ at the release, 53,959 LUT4, 7,762 carry cells and 679 LUT RAM cells, above the
 
 ### Since release 1.0
 
-The commits after 4e76c95 reduce the logic, close timing, fix open faults of
-the design review and add tests. At ac85c67 every clock meets on the
-committed seed and on two others. No later commit is a release: release 1.1
-is not cut, because hold with the assumed clock skew does not meet (known
-issue 3) and the release runs were not made at one commit from a clean
-checkout. Each figure below names the commit and run that made it; the newest
+The commits after 4e76c95 reduce the logic, close timing, mend the faults
+found since, and add tests. ad05f71 mends five RTL faults in one change
+(power-on state, PORT_ENABLE, torn addresses, the DU-loss flush and the filter
+table crossing, runs/2026-12-23-rtl-faults.md) and was laid out once with
+four seeds (runs/2026-12-23-pnr-ad05f71.md). No ECO or layout patch was made,
+so none is kept. No later commit is a release: release 1.1 is not cut (known
+issue 8). Each figure below names the commit and run that made it; the newest
 run of each item is given.
 
 | Item | Target | Result | Commit, run |
 |---|---|---|---|
-| CI (`make check` from a clean clone, empty HOME) | passes in about 20 min | 17 of 17 stages pass in 16 min 21 s (14 min 34 s at c90d1a8) | d3f7c3d, `.ci/run`; the later commit changes only this README |
-| Top-level testbench, CI cases | every case passes | 54 of 56 pass; latency_sweep_short and split_handover_du_loss are known failures (known issues 2 and 14) | ac85c67, `make tb` |
-| Reference-model unit tests | pass | 237 passed | 2c06a9b, `make pytest` |
+| CI (`make check` from a clean clone, empty HOME) | passes in about 20 min | 17 of 17 stages pass in 15 min 32 s | 41fd928, `.ci/run`; the later commits change only this README and runs/ |
+| Top-level testbench, CI cases | every case passes | 86 of 87 pass, 24 of them with every flip-flop and memory started at random (power_on, guard_at_close, full_rate and the three soft-reset streams, four seeds each); latency_sweep_short is the known failure (known issue 2) | ad05f71, `make tb` |
+| State after power-on | every register and counter at its reset value, GUARD in force at the close, no design assertion | met on every random-start seed run (power_on seeds 5 to 8, the other five streams seeds 1 to 4) | ad05f71, `make tb` |
+| Copies queued before PORT_ENABLE is cleared | leave in their windows | met, enable_clear_queued | ad05f71, `make tb` |
+| DA, SA and VLAN written while a header leaves | old or new value of each register whole | met, address_write_header (539 copies, writes 400 ns before to 600 ns after the preamble) | ad05f71, `make tb` |
+| DU loss, MACs (specification 11, step 2) | nothing more started, FIFO discarded and counted, within 12.4 µs | nothing started and every copy counted (du_loss_waiting_copy, split_handover_du_loss); a full FIFO behind a frame on the wire is derived at about 16.6 µs, not met (known issue 14) | ad05f71, `make tb`, unit-txport |
+| DU loss, STORE_EMPTY (step 3) | within 30 µs of the detection | met with 860 whole copies and with 990 entries of pieces in every queue (read set 32.66 µs after the clock stopped); queue flush 1,027 dp cycles for full pools, 1,319 derived | ad05f71, `make tb`, unit-portpath |
+| Memories written and read on two clocks | only on listed crossings | met, 33 memories on listed crossings; the filter tables are written on dp_clk | ad05f71, `make lint` (tools/check_mem_clocks.py) |
+| Reference-model unit tests | pass | 273 passed | ffbd62d, `make pytest` |
 | Murphi models | complete, planted bugs caught | buffer protocol 15,930,712 states, split copies 6,761,872, count engine 89,755; 17 of 17 planted bugs caught, two of them the release rules that S4 and S18 replace | 3ed77e7, `make model` (runs/model_checking.md) |
-| Logic cells after packing, ten ports | at most 66,912 (80 %, specification 6.8) | 66,091 (79.0 %) at f7c3cc0; 68,432 (81.8 %) at ac85c67, after the piece-length and status fixes | f7c3cc0 and ac85c67, `make pack` (runs/2026-12-21-size-reductions.md) |
+| Logic cells after packing, ten ports | at most 66,912 (80 %, specification 6.8) | not met: 68,865 (82.3 %), 45,403 FF, 149 EBR, 1,139 LUT RAM; 66,091 (79.0 %) at f7c3cc0 (known issue 13) | ad05f71, `make pnr-seeds` |
 | Logic per unit against the requirements' estimates | | 58,587 LUT (LUT4 + 2 CCU2C) with the hierarchy kept, 76,611 at 49347bb | f7c3cc0, `make unit-use` |
-| Place and route, four seeds | every clock on the committed seed and one other | met on seeds 1, 2 and 3: tx 134.46, 138.54, 134.07, du_rx 130.80, 139.26, 143.95, dp 99.79, 98.22, 95.71, ctl 92.34, 88.28, 94.54 MHz; seed 4 meets all but du_rx (111.46 MHz); 30 to 35 min a seed; bitstream packed on each | ac85c67 (runs/2026-12-21-pnr-ac85c67.md) |
-| Place and route of f7c3cc0 | as above | du_rx (129.40 to 149.75 MHz) and ctl met on seeds 1 to 4, dp met on seeds 3 and 4 (92.99, 95.90), missed on 1 and 2 (87.72, 87.47); tx 113.38 to 116.05 MHz; 33 to 35 min a seed | f7c3cc0 (runs/2026-12-21-pnr-f7c3cc0.md) |
-| Hold with the assumed primary clock skew | every same-clock input above its hold figure plus 0.45 ns | not met: 4 to 15 block RAM address inputs a seed at 0.413 ns against 0.773 ns; nextpnr's own check, without skew, reports no violation | ac85c67, seeds 1 to 4 |
-| Crossing delays against one period of the faster clock | every crossing | met, 6,894 to 6,924 arcs in 25 crossings, 11 clock pairs | ac85c67, seeds 1 to 4, tools/check_crossings.py of 3c46121 |
-| DU receive delay taps | 39 taps on all five inputs, read from the routed configuration | met in the routed probe of `make tools-test`, and in the whole design's configuration of seed 1 (tools/rx_delay_taps.py) | 9a94cd6, ac85c67 seed 1 |
-| Out-of-context timing, whole-design synthesis settings | a third above each clock | met by all seven units: fh_rx 175.10 (166), fh_store 136.22 (120), fh_portpath 132.36 (120), fh_txport 174.28 (166), fh_timebase 193.61 (166), fh_time_dp 176.55 and 373.00, fh_ctl 121.76 (66) MHz | ac85c67, `make ooc`, seed 1 |
+| Place and route, four seeds | every clock on the committed seed and one other | met on all four seeds: tx 144.09, 143.51, 133.55, 135.45, du_rx 136.76, 143.70, 130.91, 129.25, dp 98.17, 97.82, 91.95, 92.86, ctl 96.71, 94.49, 97.82, 93.54 MHz (seeds 1 to 4); about 37 min a seed; bitstream written on each | ad05f71 (runs/2026-12-23-pnr-ad05f71.md) |
+| Place and route of ffbd62d | as above | met on seeds 2 and 3; seed 1 missed du_rx (119.27) and tx (124.18), seed 4 du_rx (123.93) | ffbd62d (same record) |
+| Hold with the assumed primary clock skew | every same-clock input above its hold figure plus 0.45 ns | not met: 2 to 6 inputs a seed, block RAM address inputs at 0.413 ns against 0.773 ns; nextpnr's own check, without skew, reports no violation (known issue 3) | ad05f71, seeds 1 to 4 |
+| Crossing delays against one period of the faster clock | every crossing | met, 6,872 to 6,955 arcs in 26 crossings, 11 clock pairs | ad05f71, seeds 1 to 4, tools/check_crossings.py |
+| DU receive delay taps | 39 taps on all five inputs, read from the routed configuration | met in the routed probe of `make tools-test`, and in the whole design's configuration of seed 1 (tools/rx_delay_taps.py) | ad05f71 seed 1 |
+| Out-of-context timing, whole-design synthesis settings | a third above each clock | met by all seven units: fh_rx 175.10 (166), fh_store 136.22 (120), fh_portpath 132.36 (120), fh_txport 174.28 (166), fh_timebase 193.61 (166), fh_time_dp 176.55 and 373.00, fh_ctl 121.76 (66) MHz; not repeated after the mends | ac85c67, `make ooc`, seed 1 |
 | Full rate, ppm run and lifetime flood | 3 of 3 | 3 of 3 pass (6,638, 19,748 and 10,058 checks) | ef57142, `make fullrate`, not repeated since |
 | Time-base streams with the real second | pass | pps_loss_full, tx_reset_need_sec_full and time_step_full pass (498, 488 and 498 checks) | ba8f536, `make fullsecond` (runs/2026-12-21-full-second.md) |
 | Selective-latency sweep | 10 µs | worst 11.363 µs, 5 of 145 frames above 10 µs | f02ed2a (merged in 2c06a9b), `make latency-sweep` |
-| Line coverage | 90 % | 95.8 % (3,821 of 3,987 lines); the port queue 97.1 % | a7a6315 (merged in 98f16ae), `make coverage` |
-| Four-state run (Icarus) | no unknown control output | met for 200 µs on the elaborated design, four planted faults caught | 2a09629, `make tb-x` |
-| Equivalence with the release (`make equiv`) | | 7 units pass; fh_cfg_mirror and fh_cfg_sync differ by the intended one-cycle toggle (known issue 12); fh_reg_bridge and fh_counter_bank passed again after the register-side changes (the bank through a wrapper that ties its new ports off) | 6ec8265; dc6ada6 and 931440c for the two units |
-| Planted faults in CI | every row caught or listed | M02, M03, M04, M05 (constraints) and M10 caught; M07, M08 and M09 listed as equivalent by reading; M06 left the table when its line was rewritten | c90d1a8, CI |
+| Line coverage | 90 % | 95.4 %; the port queue 97.3 % (548 of 563 lines) | 0e0f8af, the queue flush alone before the other mends were merged, `make coverage` |
+| Four-state run (Icarus) | no unknown control output | met for 200 µs on the elaborated design, four planted faults caught | ad05f71, `make tb-x`, `make tb-x-planted` |
+| Equivalence with the release (`make equiv`) | | 7 units pass; fh_cfg_mirror and fh_cfg_sync differ by the intended one-cycle toggle (known issue 12); fh_reg_bridge and fh_counter_bank passed again after the register-side changes (the bank through a wrapper that ties its new ports off); not run after the mends | 6ec8265; dc6ada6 and 931440c for the two units |
+| Planted faults in CI | every row caught or listed | M02, M04, M05 (constraints), M12 and M13 caught; M07, M08 and M09 listed as equivalent by reading; M03 and M10 left the table when their lines moved | 41fd928, CI |
 
 ## Known issues
 
 Missed targets, failing tests and parts not yet built, each with its reason.
 
-1. **du_rx misses on one seed of four.** At ac85c67 every clock meets on seeds 1,
-   2 and 3, and seed 4 reaches du_rx 111.46 MHz with the rest met
-   (runs/2026-12-21-pnr-ac85c67.md). At release 1.0 tx reached 98.35 MHz,
-   du_rx 82.41 and dp 69.66 at 94 % of the logic cells, and six kinds of
-   attempt at that fill gave at best tx 107.65 MHz
-   (runs/2026-12-21-pnr-control-sets.md). What closed it was the lower fill
-   (96.9 % to 79.0 %, runs/2026-12-21-size-reductions.md), which halved the
-   wire length and the run time, and then two path fixes from the worst
-   paths of f7c3cc0: each transmit port takes its own copy of the values all
-   ports share, which synthesis had merged across ports (add71b6), and the
-   port FIFO's ready to the read engine is registered (ac85c67). The netlist
-   of the commits after ac85c67 changes only in tests and documents.
+1. **Timing closure depends on the fill and the seed.** At ad05f71 every
+   clock meets on all four seeds (runs/2026-12-23-pnr-ad05f71.md). At ffbd62d
+   seeds 1 and 4 missed du_rx (119.27 and 123.93 MHz) on the receive unit's
+   one reset copy crossing the die into the parser, which ad05f71 mends, and
+   seed 1 missed tx at 124.18 MHz on a port FIFO block RAM placed far from its
+   MAC. At release 1.0 tx reached 98.35 MHz, du_rx 82.41 and dp 69.66 at 94 %
+   of the logic cells, and six kinds of attempt at that fill gave at best tx
+   107.65 MHz (runs/2026-12-21-pnr-control-sets.md). What closed it was the
+   lower fill (96.9 % to 79.0 %, runs/2026-12-21-size-reductions.md) and the
+   path fixes that followed from the worst paths (add71b6, ac85c67, ad05f71).
+   The margin left is small on some seeds (dp 91.95 MHz on seed 3, du_rx
+   129.25 MHz on seed 4).
 2. **Selective copies of long frames miss the 10 µs allowance by up to 1.4 µs.**
    Long selective copies leave as pieces, and the first piece is padded so that
    it never waits for its frame's status (specification, sections 3 and 6.7).
@@ -185,7 +192,8 @@ Missed targets, failing tests and parts not yet built, each with its reason.
    the device's data sheet could not be read here, so 0.45 ns is assumed
    (clock and reset plan, section 6). With it, a block RAM address input driven
    by a flip-flop in the next tile misses by 0.36 ns (0.413 ns against 0.773
-   ns), 4 to 15 inputs on each seed of ac85c67. nextpnr's own hold check, which has no skew, reports no
+   ns), 2 to 6 inputs on each seed of ad05f71, most of them the filter tables'
+   read addresses. nextpnr's own hold check, which has no skew, reports no
    violation on any run. nextpnr cannot repair hold, and no delay was added.
 4. **Directed model tests not reached at the pins.** Test 2 of the protocol
    models (ring filled exactly) cannot be built from the pins, because the ring
@@ -216,19 +224,17 @@ Missed targets, failing tests and parts not yet built, each with its reason.
    the routed delays instead.
 7. **Line coverage counts lines that cannot run.** Functions used only to set
    localparams are evaluated during elaboration and count as missed. The port
-   queue's 16 missed lines are case defaults, a marker without a free entry
+   queue's 15 missed lines at 0e0f8af are case defaults, a marker without a free entry
    (which the reservation prevents), a piece without a final extent (which the
    filter never sends), and flushes within a few cycles of a copy opening or
    committing, which the model refuses to place.
-8. **Release 1.1 is not cut.** The release runs were not made at one commit
-   from a clean checkout with an empty build folder: the place and route of
-   ac85c67 ran from the working build folder, full rate, coverage, the
-   latency sweep and the netlist smoke test were last run on earlier commits
-   (table above). Every unit meets its out-of-context
-   target with the whole design's settings, and the whole device takes back
-   21 to 25 % in tx at ac85c67 (174.28 MHz alone, 131.46 to 138.54 MHz in
-   the design), against 35 % at f7c3cc0 before each port had its own copies
-   of the shared time and guard.
+8. **Release 1.1 is not cut.** Hold with the assumed skew is not met (known
+   issue 3), and the release runs were not made at one commit from a clean
+   checkout with an empty build folder: the place and route of ad05f71 ran
+   from the working build folder, and full rate, the full second, coverage,
+   the latency sweep, the netlist smoke test and the out-of-context runs were
+   last made on earlier commits (table above). The four-state run passes since
+   the power-on values (2a09629, and again at ad05f71).
 9. **M02 is caught only inside the reset.** The planted fault in the store
    writer's clear is seen only as activity in the reset's second and third
    cycles. M07 and M08 are listed as equivalent by reading, not by proof.
@@ -242,29 +248,33 @@ Missed targets, failing tests and parts not yet built, each with its reason.
     ns on setup and hold (interface timing budgets, section 2), on 25 ps per
     tap and 0.52 ns of receive setup and hold, which are assumptions: the
     data sheet could not be read here. The routed configuration of the whole
-    design (ac85c67, seed 1) holds the 39 taps on all five inputs.
+    design (ad05f71, seed 1) holds the 39 taps on all five inputs.
 12. **`make equiv` differs on two units against the release.** fh_cfg_mirror
     and fh_cfg_sync take a commit into a waiting flag before the toggle since
-    76c2fc2, so their destination update comes one cycle later. The register
-    bridge is compared to depth 28, since depth 35 was undecided after 600 s.
-    `make equiv` was not run on the whole table after the register-side
-    changes.
+    76c2fc2, so their destination update comes one cycle later, and since
+    e34064e fh_cfg_mirror also refuses a commit while its source reset is
+    held. The register bridge is compared to depth 28, since depth 35 was
+    undecided after 600 s. `make equiv` was not run on the whole table after
+    the register-side changes, nor after the mends of ad05f71.
 13. **The ten-port build is above its logic budget.** The reductions reached
     66,091 cells (79.0 %) at f7c3cc0, inside the 66,912 of the specification
-    (section 6.8). The fixes of S2, S9 and S13 that followed (the MAC's hold of
-    a first piece until it fits, its length cap, the read engine's unpadded
-    piece, du_rx's end of a frame past its message) and the local copies of
-    the time in each port add 2,341 cells, 68,432 (81.8 %) at ac85c67. The
-    register side fell short of its share (runs/2026-12-21-size-reductions.md,
-    section 4). The eleven-port budget (71,094 cells) leaves 2,662 cells for
-    the eleventh port, against a share of 4,182.
-14. **split_handover_du_loss fails.** At a DU loss each MAC still launches the
-    whole copy left in its port FIFO, 1.7 µs after the flush starts, and counts
-    the piece its read engine abandons in tx_bad_frame, where section 11 step 2
-    of the specification starts nothing more and counts both in tx_flushed.
-    The bytes that leave are correct. The MAC has no DU-loss input yet. The DU-loss flush of about
-    1,000 queue entries was measured at about 38 µs by a probe that was not
-    kept, above the 30 µs of section 11 step 3; no case checks it.
+    (section 6.8). The fixes of S2, S9 and S13 that followed and the local
+    copies of the time in each port brought it to 68,432 (81.8 %) at ac85c67,
+    and the mends of ad05f71 (the queue's copy count and flush, the MAC's
+    DU-loss flush and header hold, the filter table crossing, the power-on
+    values) to 68,865 (82.3 %), 1,953 above the budget. The register side fell
+    short of its share (runs/2026-12-21-size-reductions.md, section 4). One
+    reduction round was made, not three. The eleven-port budget (71,094 cells)
+    leaves 2,229 cells for the eleventh port, against a share of 4,182.
+14. **Step 2 of the DU-loss sequence can exceed its 12.4 µs.** A MAC reaches
+    the copies behind the frame on its wire only after that frame's last word,
+    then discards about one word a tx cycle, so a full FIFO of 512 words behind
+    a 1,518-byte frame is empty about 16.6 µs after the detection (derived,
+    specification section 11; measured 8.13 µs for 7 copies behind a
+    1,482-byte frame in the txport bench, the 16.6 µs case not run).
+    STORE_EMPTY is still derived within 23.8 µs, inside the 30 µs of step 3.
+    One design was tried. A launch decided in the 60 ns between the detection
+    and the port's view of the flag (3 dp and 3 tx cycles) still goes out.
 15. **56 tx endpoints have five or six LUT levels.** The synthesis maps with
     ABC9, which merges logic up to the depth of a module's longest path, so a
     four-level bound cannot be set from the RTL alone.
@@ -276,3 +286,17 @@ Missed targets, failing tests and parts not yet built, each with its reason.
     the lower balls of bank 3 at the right edge, beside RU 9, with RXC on
     PCLKT3_0 (pin and bank plan, section 2; design review A10). A board laid
     out from the requirements alone would expect six PHYs on the right edge.
+17. **Table writes while dp or tx stands still.** A FILTER_A or FILTER_B write
+    waits for the previous word to cross into dp, up to the 63-cycle limit of
+    configuration writes. If the dp clock is stopped, or dp is held in reset,
+    for longer, only the first and the last table word written in that time
+    reach the table; the shadow RAM keeps every word for read-back. REMAP
+    writes are not held at all: a REMAP write that meets its port's crossing
+    still busy, as with the tx clock stopped, can lose the earlier word, and
+    only a simulation error reports it.
+18. **Weak points of the testbench.** The tally counts any failure of a listed
+    case as the known failure, including an unrelated one. The testbench's
+    in-traffic write item does not wait for the testbench's own register
+    accesses during a DU loss, so a write placed there would collide
+    unreported (no committed stream does). The random start was run on six
+    streams; the history and register-port cases were not run with it.
