@@ -73,8 +73,9 @@ The skew figure is an assumption (clock and reset plan, section 6), so
 ## 4. Not done
 
 - The release runs at one commit from a clean checkout (full rate, latency
-  sweep, coverage, full second and the netlist smoke test) were not made.
-- `make ooc` was not repeated after the mends.
+  sweep, full second and the netlist smoke test) were not made. `make ooc`
+  and `make coverage` were repeated at ad05f71 from the same build folder (every
+  unit met, 96.3 % of the lines).
 - The netlist stays above the ten-port logic budget of 66,912 cells.
 
 The placement picture of seed 1 of ad05f71 is runs/2026-12-23-pnr-ad05f71.png.
