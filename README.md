@@ -147,7 +147,7 @@ run of each item is given.
 | Out-of-context timing, whole-design synthesis settings | a third above each clock | met by all seven units: fh_rx 173.61 (166), fh_store 124.61 (120), fh_portpath 127.81 (120), fh_txport 175.53 (166), fh_timebase 193.61 (166), fh_time_dp 176.55 and 373.00, fh_ctl 124.67 (66) MHz | ad05f71, `make ooc`, seed 1 |
 | Full rate, ppm run and lifetime flood | 3 of 3 | 3 of 3 pass (6,638, 19,748 and 10,058 checks) | ef57142, `make fullrate`, not repeated since |
 | Time-base streams with the real second | pass | pps_loss_full, tx_reset_need_sec_full and time_step_full pass (498, 488 and 498 checks) | ba8f536, `make fullsecond` (runs/2026-12-21-full-second.md) |
-| Selective-latency sweep | 10 µs | worst 11.363 µs, 5 of 145 frames above 10 µs | f02ed2a (merged in 2c06a9b), `make latency-sweep` |
+| Selective-latency sweep | 10 µs | not met: worst 11.363 µs, 5 of 145 frames above 10 µs, every capture check passed (known issue 2) | ad05f71, `make latency-sweep` |
 | Line coverage | 90 % | 96.3 % (4,035 of 4,188 lines); the port queue 97.4 % (555 of 570) | ad05f71, `make coverage` |
 | Four-state run (Icarus) | no unknown control output | met for 200 µs on the elaborated design, four planted faults caught | ad05f71, `make tb-x`, `make tb-x-planted` |
 | Equivalence with the release (`make equiv`) | | 7 units pass; fh_cfg_mirror and fh_cfg_sync differ by the intended one-cycle toggle (known issue 12); fh_reg_bridge and fh_counter_bank passed again after the register-side changes (the bank through a wrapper that ties its new ports off); not run after the mends | 6ec8265; dc6ada6 and 931440c for the two units |
@@ -231,9 +231,8 @@ Missed targets, failing tests and parts not yet built, each with its reason.
 8. **Release 1.1 is not cut.** Hold with the assumed skew is not met (known
    issue 3), and the release runs were not made at one commit from a clean
    checkout with an empty build folder: the place and route of ad05f71 ran
-   from the working build folder, and full rate, the full second, the latency
-   sweep and the netlist smoke test were last made on earlier commits (table
-   above). The four-state run passes since
+   from the working build folder, and full rate, the full second and the
+   netlist smoke test were last made on earlier commits (table above). The four-state run passes since
    the power-on values (2a09629, and again at ad05f71).
 9. **M02 is caught only inside the reset.** The planted fault in the store
    writer's clear is seen only as activity in the reset's second and third
