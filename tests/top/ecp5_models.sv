@@ -301,6 +301,11 @@ module DP16KD #(
   wire [17:0] in_b      = {DIB17, DIB16, DIB15, DIB14, DIB13, DIB12, DIB11, DIB10, DIB9, DIB8, DIB7, DIB6, DIB5, DIB4, DIB3, DIB2, DIB1, DIB0};
 
   reg  [W-1:0]  memory [0:WORDS-1];
+
+  // Ports of 9 and 18 bits on one block are kept as 9-bit lanes, the
+  // 18-bit word k holding lanes 2k (low) and 2k+1 (high)
+  localparam bit MIXED = DATA_WIDTH_A != DATA_WIDTH_B;
+  reg  [8:0]    lanes [0:2047];
   reg  [35:0]   out_a = 36'd0;
   reg  [35:0]   out_b = 36'd0;
 
@@ -381,10 +386,12 @@ module DP16KD #(
   endfunction
 
   initial begin
-    if (DATA_WIDTH_A != DATA_WIDTH_B || REGMODE_A != "NOREG" || REGMODE_B != "NOREG" ||
-        CLKAMUX != "CLKA" || CLKBMUX != "CLKB")
+    if ((MIXED && !((DATA_WIDTH_A == 9 || DATA_WIDTH_A == 18) && (DATA_WIDTH_B == 9 || DATA_WIDTH_B == 18)))
+        || REGMODE_A != "NOREG" || REGMODE_B != "NOREG" || CLKAMUX != "CLKA" || CLKBMUX != "CLKB")
       $fatal(1, "DP16KD: width %0d/%0d or an output register or clock inversion is not modelled",
              DATA_WIDTH_A, DATA_WIDTH_B);
+    for (int lane = 0; lane < 2048; lane++)
+      lanes[lane] = 9'(init_unit(lane / 2) >> ((lane % 2) * 9));
     for (int word = 0; word < WORDS; word++) begin
       if (W == 36)
         memory[word] = W'({init_unit(2 * word + 1), init_unit(2 * word)});
@@ -410,12 +417,33 @@ module DP16KD #(
         memory[address[13:LOW]][lane * LANE_W +: LANE_W] = data[lane * LANE_W +: LANE_W];
   endtask
 
+  function automatic [17:0] lane_read(input int width, input [13:0] address);
+    if (width == 18)
+      return {lanes[{address[13:4], 1'b1}], lanes[{address[13:4], 1'b0}]};
+    return {9'd0, lanes[address[13:3]]};
+  endfunction
+
+  task automatic lane_write(input int width, input [13:0] address, input [17:0] data, input bit write);
+    if (write && width == 18) begin
+      if (address[0]) lanes[{address[13:4], 1'b0}] = data[8:0];
+      if (address[1]) lanes[{address[13:4], 1'b1}] = data[17:9];
+    end else if (write) begin
+      lanes[address[13:3]] = data[8:0];
+    end
+  endtask
+
   // Port A: the write port at 36, a read and write port otherwise
   task automatic step_a();
     if (RSTA) begin
       out_a <= 36'd0;
     end else if (CEA) begin
-      if (W == 36) begin
+      if (MIXED) begin
+        if (!WEA || WRITEMODE_A == "READBEFOREWRITE")
+          out_a <= 36'(lane_read(DATA_WIDTH_A, address_a));
+        lane_write(DATA_WIDTH_A, address_a, in_a, WEA);
+        if (WEA && WRITEMODE_A == "WRITETHROUGH")
+          out_a <= 36'(lane_read(DATA_WIDTH_A, address_a));
+      end else if (W == 36) begin
         write_port(address_a, {in_b, in_a}, WEA);
       end else begin
         if (!WEA || WRITEMODE_A == "READBEFOREWRITE")
@@ -431,6 +459,12 @@ module DP16KD #(
   task automatic step_b();
     if (RSTB) begin
       out_b <= 36'd0;
+    end else if (CEB && MIXED) begin
+      if (!WEB || WRITEMODE_B == "READBEFOREWRITE")
+        out_b <= 36'(lane_read(DATA_WIDTH_B, address_b));
+      lane_write(DATA_WIDTH_B, address_b, in_b, WEB);
+      if (WEB && WRITEMODE_B == "WRITETHROUGH")
+        out_b <= 36'(lane_read(DATA_WIDTH_B, address_b));
     end else if (CEB) begin
       if (W == 36 || !WEB || WRITEMODE_B == "READBEFOREWRITE")
         out_b <= 36'(memory[address_b[13:LOW]]);

@@ -145,6 +145,7 @@ run of each item is given.
 | Crossing delays against one period of the faster clock | every crossing | met, 6,872 to 6,955 arcs in 26 crossings, 11 clock pairs | ad05f71, seeds 1 to 4, tools/check_crossings.py |
 | DU receive delay taps | 39 taps on all five inputs, read from the routed configuration | met in the routed probe of `make tools-test`, and in the whole design's configuration of seed 1 (tools/rx_delay_taps.py) | ad05f71 seed 1 |
 | Out-of-context timing, whole-design synthesis settings | a third above each clock | met by all seven units: fh_rx 173.61 (166), fh_store 124.61 (120), fh_portpath 127.81 (120), fh_txport 175.53 (166), fh_timebase 193.61 (166), fh_time_dp 176.55 and 373.00, fh_ctl 124.67 (66) MHz | ad05f71, `make ooc`, seed 1 |
+| Smoke test on the synthesized netlist | passes | latency_idle_1522 passes (288 checks); the testbench's block RAM model now keeps 9- and 18-bit ports of one block as 9-bit lanes, which the three counter tables use | ad05f71, `make tb-smoke-netlist` |
 | Full rate, ppm run and lifetime flood | 3 of 3 | 3 of 3 pass (6,638, 19,748 and 10,058 checks) | ef57142, `make fullrate`, not repeated since |
 | Time-base streams with the real second | pass | pps_loss_full, tx_reset_need_sec_full and time_step_full pass (498, 488 and 498 checks) | ba8f536, `make fullsecond` (runs/2026-12-21-full-second.md) |
 | Selective-latency sweep | 10 µs | not met: worst 11.363 µs, 5 of 145 frames above 10 µs, every capture check passed (known issue 2) | ad05f71, `make latency-sweep` |
@@ -231,8 +232,8 @@ Missed targets, failing tests and parts not yet built, each with its reason.
 8. **Release 1.1 is not cut.** Hold with the assumed skew is not met (known
    issue 3), and the release runs were not made at one commit from a clean
    checkout with an empty build folder: the place and route of ad05f71 ran
-   from the working build folder, and full rate, the full second and the
-   netlist smoke test were last made on earlier commits (table above). The four-state run passes since
+   from the working build folder, and full rate and the full second were last
+   made on earlier commits (table above). The four-state run passes since
    the power-on values (2a09629, and again at ad05f71).
 9. **M02 is caught only inside the reset.** The planted fault in the store
    writer's clear is seen only as activity in the reset's second and third
