@@ -127,7 +127,7 @@ run of each item is given.
 
 | Item | Target | Result | Commit, run |
 |---|---|---|---|
-| CI (`make check` from a clean clone, empty HOME) | passes in about 20 min | 17 of 17 stages pass in 15 min 32 s | 41fd928, `.ci/run`; the later commits change only this README and runs/ |
+| CI (`make check` from a clean clone, empty HOME) | passes in about 20 min | 17 of 17 stages pass in 15 min 32 s | 41fd928, `.ci/run`; the later commits change documents, runs/ and the block RAM model of the netlist and four-state runs, which no CI stage uses |
 | Top-level testbench, CI cases | every case passes | 86 of 87 pass, 24 of them with every flip-flop and memory started at random (power_on, guard_at_close, full_rate and the three soft-reset streams, four seeds each); latency_sweep_short is the known failure (known issue 2) | ad05f71, `make tb` |
 | State after power-on | every register and counter at its reset value, GUARD in force at the close, no design assertion | met on every random-start seed run (power_on seeds 5 to 8, the other five streams seeds 1 to 4) | ad05f71, `make tb` |
 | Copies queued before PORT_ENABLE is cleared | leave in their windows | met, enable_clear_queued | ad05f71, `make tb` |
