@@ -117,10 +117,10 @@ at the release, 53,959 LUT4, 7,762 carry cells and 679 LUT RAM cells, above the
 ### Since release 1.0
 
 The commits after 4e76c95 reduce the logic, close timing, mend the faults
-found since, and add tests. ad05f71 mends five RTL faults in one change
-(power-on state, PORT_ENABLE, torn addresses, the DU-loss flush and the filter
-table crossing, runs/2026-12-23-rtl-faults.md) and was laid out once with
-four seeds (runs/2026-12-23-pnr-ad05f71.md). No ECO or layout patch was made,
+found since, and add tests. The commits from 36a7c81 to ffbd62d mend five
+RTL faults (power-on state, PORT_ENABLE, torn addresses, the DU-loss flush and
+the filter table crossing, runs/2026-12-23-rtl-faults.md). ffbd62d and
+ad05f71, which adds one path fix, were each laid out with four seeds (runs/2026-12-23-pnr-ad05f71.md). No ECO or layout patch was made,
 so none is kept. No later commit is a release: release 1.1 is not cut (known
 issue 8). Each figure below names the commit and run that made it; the newest
 run of each item is given.

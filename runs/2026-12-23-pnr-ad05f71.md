@@ -78,4 +78,5 @@ The skew figure is an assumption (clock and reset plan, section 6), so
   unit met, 96.3 % of the lines).
 - The netlist stays above the ten-port logic budget of 66,912 cells.
 
-The placement picture of seed 1 of ad05f71 is runs/2026-12-23-pnr-ad05f71.png.
+The placement pictures of seed 1 are runs/2026-12-23-pnr-ffbd62d.png and
+runs/2026-12-23-pnr-ad05f71.png.

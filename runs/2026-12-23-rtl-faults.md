@@ -58,3 +58,14 @@ caught.
   look-up reads.
 - `make equiv` was not run; fh_cfg_mirror now also differs from the release
   in refusing a commit during its source reset.
+
+## 4. Later runs at ad05f71
+
+- `make tb-smoke-netlist` first stopped with `DP16KD: width 9/18 or an output
+  register or clock inversion is not modelled` at the dp counter table, whose
+  9- and 18-bit ports the counter-bank change of 931440c introduced. The
+  testbench's block RAM model now keeps such ports as 9-bit lanes (e43ffa3),
+  and latency_idle_1522 passes on the netlist (288 checks, 458 s).
+- `make latency-sweep`: unchanged, worst 11.363 µs, 5 of 145 frames above
+  10 µs, every capture check passed.
+- `make coverage`: 96.3 % (4,035 of 4,188 lines); `make ooc`: every unit met.
