@@ -249,9 +249,9 @@ instance names are those of the routed netlist.
      - du_rx → dp, tx → dp
      - ``sync_dp_inputs``
      - one period
-   * - DU-loss flush into the ports
+   * - DU-loss flush and Gray epoch, 4 bits, into the ports
      - dp → tx
-     - ``ports[n].txport.sync_du_flush`` from ``du_flush``, one for all ports after synthesis merges them
+     - ``ports[n].txport.sync_du_flush`` from ``du_flush`` and ``flush_epoch``, one for all ports after synthesis merges them. The flag falls five dp cycles after the epoch moves, so no port sees it low with the old epoch.
      - one period
    * - Ingress gate and numerology into du_rx
      - dp → du_rx

@@ -1476,6 +1476,23 @@ Step Action                                                                     
                                                                                     clock returns
 ==== ============================================================================== =================
 
+A MAC tells the copies of step 2 by their epoch. dp counts the DU-loss
+sequences that have ended in a four-bit Gray epoch, which the read engine writes
+into each copy's header and which reaches every port beside the sequence's flag.
+The flag drops every copy that reaches its start decision from the start of the
+sequence until five dp cycles after its end, and from then on a MAC drops every
+copy of an earlier epoch. A copy met by a short sequence (about 0.15 µs for a soft
+du_rx reset) is therefore still discarded when the MAC reaches it behind the frame
+on its wire. Sequences start at least 2 µs apart (the loss detection, or a CONTROL
+write of 56 SCLK cycles, 4.5 µs at 12.5 MHz), and the MAC reaches a copy within
+16.6 µs of the start (below), so a copy meets at most nine sequences and the epoch
+never wraps under it.
+
+A copy that the sequence meets while it is handed to its read engine is counted
+once. The queue counts a whole copy whose head, or a piece whose shape, the
+engine has not taken. The engine counts such an entry that it takes and drops
+while it drains, and the MAC counts every copy that has reached the port FIFO.
+
 Step 3 ends once the read engines and the port queues are done. The store is
 cleared without a release, so the DU-loss flush of a queue walks no entry. The
 walker finishes the copy it holds, then the class lists are dropped whole and

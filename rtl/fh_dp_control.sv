@@ -20,7 +20,12 @@ module fh_dp_control
   output logic clear,
   output logic flush_all,
   output logic flush_tx,
-  output logic ingress_open
+  output logic ingress_open,
+
+  /* verilator lint_off PROCASSINIT */
+  output logic       du_flush    = 1'b0,
+  output logic [3:0] flush_epoch = '0
+  /* verilator lint_on PROCASSINIT */
 );
 
   typedef enum logic [1:0] {OPEN, CLOSING, CLEARING, CLOSED} state_t;
@@ -61,6 +66,45 @@ module fh_dp_control
     endcase
 
     if (rst) state <= CLOSED;
+  end
+
+  // DU-loss sequence and its epoch
+  // A sequence started by du_loss, not by a dp reset, drops every copy that
+  // is in a port FIFO or on its way there, and the MACs may reach those copies
+  // long after a short sequence has ended. Each copy's header carries the
+  // epoch of its write, and a MAC drops a copy of an earlier epoch. du_flush
+  // covers the sequence itself and falls five cycles after the epoch moves,
+  // so a port never sees the flag low with the epoch not yet moved.
+  logic       du_run;
+  /* verilator lint_off PROCASSINIT */
+  logic [3:0] epoch_count = '0;
+  /* verilator lint_on PROCASSINIT */
+  logic [3:0] epoch_next;
+  logic [2:0] flush_tail;
+
+  assign epoch_next = epoch_count + 4'd1;
+
+  always_ff @(posedge clk) begin
+    if (state == OPEN && du_loss)
+      du_run <= 1'b1;
+
+    if (flush_tail != '0)
+      flush_tail <= flush_tail - 3'd1;
+
+    if (state == CLOSED && !du_loss && du_run) begin
+      du_run      <= 1'b0;
+      flush_tail  <= 3'd4;
+      epoch_count <= epoch_next;
+      flush_epoch <= epoch_next ^ (epoch_next >> 1);
+    end
+
+    du_flush <= du_run || flush_tail != '0;
+
+    if (rst) begin
+      du_run     <= 1'b0;
+      flush_tail <= '0;
+      du_flush   <= 1'b0;
+    end
   end
 
   assign closing        = state == CLOSING;

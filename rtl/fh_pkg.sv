@@ -204,7 +204,8 @@ package fh_pkg;
     logic [AIR_W-1:0] air_time;
     logic [7:0]  extents;
     logic        status_final; // frame already known good, no trailer follows
-    logic [5:0]  spare;
+    logic [3:0]  epoch;       // DU-loss sequences ended before the write, Gray
+    logic [1:0]  spare;
   } pf_header_t;
 
   typedef struct packed {

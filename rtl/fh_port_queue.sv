@@ -578,7 +578,9 @@ module fh_port_queue
       end
     end
 
-    walk_read      = walk_state == W_READ;
+    // A class tail can be the entry the commit links, so no walker read
+    // shares a cycle with I_COMMIT
+    walk_read      = walk_state == W_READ && insert_state != I_COMMIT;
     link_address_b = pop_read ? free_head : walk_address;
   end
 
@@ -1061,19 +1063,25 @@ module fh_port_queue
           end
         end
 
-        // A DU loss resets the store, so a copy it has not taken is walked
-        // off without it.
+        // A DU loss resets the store, so a copy is walked off without the
+        // engine. A whole copy the engine has not taken is counted here, and
+        // a piece at its shape, which the engine never gets.
         W_HEAD_OUT: begin
-          if (cp_ready || flush_all) begin
+          if (cp_ready || (flush_all && insert_state != I_RESOLVE)) begin
             cp_valid   <= 1'b0;
             walk_state <= W_READ;
-            if (flush_all)
-              walk_mode <= MODE_FLUSH;
+            if (flush_all) begin
+              walk_mode  <= MODE_FLUSH;
+              walk_defer <= taken_partial;
+            end
+            if (!cp_ready)
+              ev_flushed <= !taken_partial;
           end
         end
 
         W_READ: begin
-          walk_state <= W_CAPTURE;
+          if (walk_read)
+            walk_state <= W_CAPTURE;
         end
 
         W_CAPTURE: begin
@@ -1129,10 +1137,12 @@ module fh_port_queue
         end
 
         W_OUT: begin
-          if (cp_ready || flush_all) begin
+          if (cp_ready || (flush_all && insert_state != I_RESOLVE)) begin
             cp_valid <= 1'b0;
             if (flush_all)
               walk_mode <= MODE_FLUSH;
+            if (!cp_ready)
+              ev_flushed <= walk_is_shape && walk_shape.extents != '0;
             if (walk_is_last) begin
               walk_last  <= walk_address;
               walk_state <= W_DONE;
@@ -1272,8 +1282,9 @@ module fh_port_queue
       assert (walk_entries <= (QIDX_W+1)'(QUEUE_ENTRIES))
         else $error("fh_port_queue: runaway walk");
       // A port-B read never meets a port-A write of the same entry, because
-      // the walker reads only queued entries and port A writes only the
-      // copy in build, a class tail the walker is not reading, or free ones.
+      // the walker reads only queued entries and never in I_COMMIT, and port
+      // A writes only the copy in build, a class tail in I_COMMIT, or free
+      // ones.
       assert (!(link_write && link_address_a == link_address_b && (walk_read || pop_read)))
         else $error("fh_port_queue: link RAM read and write meet at %0d", link_address_b);
       assert (!(pool_write && pool_write_address == walk_address && walk_read))

@@ -41,8 +41,11 @@ module fh_read_engine
   input  logic                             rel_ready,
   output logic [SLOT_W-1:0]                rel_slot,
 
+  input  logic [3:0]                       epoch,
+
   /* verilator lint_off PROCASSINIT */
   output logic                             ev_bad_frame = 1'b0,
+  output logic                             ev_flushed   = 1'b0,
   /* verilator lint_on PROCASSINIT */
   output logic                             busy,
   output logic                             idle_next
@@ -428,6 +431,7 @@ module fh_read_engine
     header_word.air_time     = head.air_time;
     header_word.extents      = (head.kind == QE_PARTIAL) ? shape_extents : 8'd1;
     header_word.status_final = meta_status == MS_GOOD;
+    header_word.epoch        = epoch;
   end
 
   // Only one source writes in any cycle: the reorder buffer is empty while
@@ -443,9 +447,20 @@ module fh_read_engine
                        | (write_shape   ? shape_word   : '0)
                        | (write_trailer ? trailer_word : '0);
 
+  // Copies dropped at a drain
+  // A whole copy's head or a piece's shape taken and thrown away here
+  // carries the copy's flush count, because the queue saw it taken.
+  logic entry_counted;
+  logic entry_dropped;
+
+  assign entry_counted = head_in.kind == QE_WHOLE
+                         || (shape_in.kind == QE_SHAPE && shape_in.extents != '0);
+  assign entry_dropped = cp_valid && (drain || clear) && (state == IDLE || state == SHAPE);
+
   always_ff @(posedge clk) begin
     pf_write     <= 1'b0;
     ev_bad_frame <= 1'b0;
+    ev_flushed   <= entry_dropped && entry_counted;
 
     // A returned word lands a cycle before its return is acted on. A data
     // word goes into the reorder buffer, and the metadata fields into these
@@ -629,6 +644,7 @@ module fh_read_engine
       header_written  <= 1'b0;
       starved_trailer <= 1'b0;
       ev_bad_frame    <= 1'b0;
+      ev_flushed      <= 1'b0;
     end
   end
 

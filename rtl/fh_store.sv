@@ -50,6 +50,7 @@ module fh_store
   input  logic [PORTS-1:0]                pf_ready,
 
   output logic [PORTS-1:0]                ev_bad_frame,
+  output logic [PORTS-1:0]                ev_flushed,
   output logic                            store_empty,
 
   input  logic                            du_loss,
@@ -57,6 +58,8 @@ module fh_store
   input  logic                            portpath_flushed,
   output logic                            flush_all,
   output logic                            flush_tx,
+  output logic                            du_flush,
+  output logic [3:0]                      flush_epoch,
   output logic                            ingress_open
 );
 
@@ -175,9 +178,18 @@ module fh_store
     assign cp_ready[p] = slice_ready && admit;
     assign accepted    = slice_valid && slice_ready;
 
-    // Entries held at a drain or clear are discarded with the queue's own,
-    // so none reaches the engine after the flush.
+    // A drain stops the hand-over of further heads. Entries already in the
+    // slice go on to the engine, which takes every entry while it drains, so
+    // a copy lost there is counted in exactly one place.
     assign slice_flush = engine_drain || engine_clear;
+
+    // The epoch changes only with every engine idle, so a copy of one cycle
+    // later is enough
+    logic [3:0] engine_epoch;
+
+    (* keep *)
+    always_ff @(posedge clk)
+      engine_epoch <= flush_epoch;
 
     always_ff @(posedge clk) begin
       if (accepted) copy_open <= !ends_copy;
@@ -195,7 +207,7 @@ module fh_store
       engine_idle[p] <= idle_next && !entry_valid && !accepted && !copy_open;
 
     fh_entry_slice #(.WIDTH(36)) slice (
-      .clk, .rst(engine_rst), .flush(slice_flush),
+      .clk, .rst(engine_rst), .flush(engine_clear),
       .in_valid(slice_valid), .in_ready(slice_ready), .in_data(cp_entry[p]),
       .out_valid(entry_valid), .out_ready(entry_ready), .out_data(entry)
     );
@@ -208,7 +220,8 @@ module fh_store
       .cur_valid, .cur_slot, .cur_words, .meta_lock,
       .pf_write(pf_write[p]), .pf_data(pf_data[p]), .pf_free(pf_free[p]), .pf_ready(pf_ready[p]),
       .rel_valid(engine_rel_valid[p]), .rel_ready(engine_rel_ready[p]), .rel_slot(engine_rel_slot[p]),
-      .ev_bad_frame(ev_bad_frame[p]), .busy(engine_busy[p]), .idle_next
+      .epoch(engine_epoch),
+      .ev_bad_frame(ev_bad_frame[p]), .ev_flushed(ev_flushed[p]), .busy(engine_busy[p]), .idle_next
     );
   end
 
@@ -263,7 +276,8 @@ module fh_store
     .clk, .rst,
     .du_loss, .tx_in_reset,
     .writer_idle(!holding), .engines_busy, .portpath_flushed,
-    .closing, .clear, .flush_all, .flush_tx, .ingress_open
+    .closing, .clear, .flush_all, .flush_tx, .ingress_open,
+    .du_flush, .flush_epoch
   );
 
   always_ff @(posedge clk) begin

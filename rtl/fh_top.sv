@@ -314,7 +314,10 @@ module fh_top
   logic [NUM_PORTS-1:0][71:0]        pf_data;
   logic [NUM_PORTS-1:0][9:0]         pf_free;
   logic [NUM_PORTS-1:0]              ev_bad_frame;
+  logic [NUM_PORTS-1:0]              ev_engine_flushed;
   logic                              flush_all, flush_tx, flush_done;
+  logic                              du_flush;
+  logic [3:0]                        flush_epoch;
   logic                              du_loss_dp, tx_in_reset_dp;
 
   fh_sync_bit #(.WIDTH(2), .INIT(2'b11)) sync_dp_inputs (
@@ -337,24 +340,15 @@ module fh_top
     .cp_valid, .cp_ready, .cp_entry, .engine_idle,
     .pf_write, .pf_data, .pf_free, .pf_ready,
     .ev_bad_frame,
+    .ev_flushed   (ev_engine_flushed),
     .store_empty  (dp_store_empty),
     .du_loss      (du_loss_dp),
     .tx_in_reset  (tx_in_reset_dp),
     .flush_all, .flush_tx,
+    .du_flush, .flush_epoch,
     .portpath_flushed (flush_done),
     .ingress_open (dp_ingress_open)
   );
-
-  // DU-loss flush for the MACs
-  // It covers the sequence from the loss until the clock is back, and not a
-  // dp reset alone, whose state is also closed but whose copies are dropped
-  // uncounted.
-  /* verilator lint_off PROCASSINIT */
-  logic du_flush = 1'b1;
-  /* verilator lint_on PROCASSINIT */
-
-  always_ff @(posedge dp_clk)
-    du_flush <= flush_all && du_loss_dp && !dp_rst;
 
   // Ingress takes frames once the store is open and the host has set
   // INGRESS_EN. The register keeps logic off the crossing into du_rx.
@@ -390,12 +384,18 @@ module fh_top
   // dp counter bank, lines as fh_pkg lays them out
   localparam int DP_LINES = CNT_DP_EAXC_BASE + 3 * EAXC_ENTRIES;
 
-  function automatic logic [DP_LINES-1:0] dp_bad_frame_lines();
-    dp_bad_frame_lines = '0;
-    for (int p = 0; p < NUM_PORTS; p++) dp_bad_frame_lines[CNT_DP_PORT_BASE + CNT_PORT_LINES * p] = 1'b1;
+  // The queue and the read engine both count bad frames and flushed copies
+  localparam int DP_FLUSHED_LINE = TXC_FLUSHED - TXC_Q_FULL + 1;
+
+  function automatic logic [DP_LINES-1:0] dp_two_source_lines();
+    dp_two_source_lines = '0;
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      dp_two_source_lines[CNT_DP_PORT_BASE + CNT_PORT_LINES * p]                   = 1'b1;
+      dp_two_source_lines[CNT_DP_PORT_BASE + CNT_PORT_LINES * p + DP_FLUSHED_LINE] = 1'b1;
+    end
   endfunction
 
-  localparam logic [DP_LINES-1:0] DP_AMOUNT_MASK = dp_bad_frame_lines();
+  localparam logic [DP_LINES-1:0] DP_AMOUNT_MASK = dp_two_source_lines();
 
   logic [DP_LINES-1:0]        dp_pulse;
   logic [DP_LINES-1:0][1:0]   dp_amount;
@@ -412,6 +412,10 @@ module fh_top
         2'(ev_bad_frame[p]) + 2'(dp_port_event[p][TXC_BAD_FRAME]);
       for (int k = 1; k < CNT_PORT_LINES; k++)
         dp_pulse[CNT_DP_PORT_BASE + CNT_PORT_LINES * p + k] = dp_port_event[p][TXC_Q_FULL + k - 1];
+      dp_pulse[CNT_DP_PORT_BASE + CNT_PORT_LINES * p + DP_FLUSHED_LINE] =
+        ev_engine_flushed[p] || dp_port_event[p][TXC_FLUSHED];
+      dp_amount[CNT_DP_PORT_BASE + CNT_PORT_LINES * p + DP_FLUSHED_LINE] =
+        2'(ev_engine_flushed[p]) + 2'(dp_port_event[p][TXC_FLUSHED]);
     end
   end
 
@@ -457,7 +461,7 @@ module fh_top
 
   for (genvar p = 0; p < NUM_PORTS; p++) begin : ports
     fh_txport #(.PORT(p)) txport (
-      .dp_clk, .dp_rst, .du_flush,
+      .dp_clk, .dp_rst, .du_flush, .flush_epoch,
       .pf_write     (pf_write[p]),
       .pf_data      (pf_data[p]),
       .pf_free      (pf_free[p]),

@@ -25,6 +25,7 @@ module fh_tx_mac
   input  logic                  time_step,
   input  logic                  hold,
   input  logic                  du_flush,
+  input  logic [3:0]            flush_epoch,
   output logic                  idle,
 
   input  tx_port_cfg_t          cfg,
@@ -278,6 +279,8 @@ module fh_tx_mac
   logic [1:0]            copy_tclass;
   logic [AIR_W-1:0]      copy_air;
   logic [7:0]            copy_extents;
+  logic [3:0]            copy_epoch;
+  logic                  copy_stale;       // written before a DU-loss sequence ended
   logic                  copy_final;
   logic                  copy_first;       // first piece, padded past its frame's status
   logic [LEN_W-1:0]      copy_wire_length;
@@ -388,8 +391,15 @@ module fh_tx_mac
   assign startable    = record_here ? !record_here_bad : enough_data;
 
   // While dp runs its DU-loss sequence every copy not yet launched is
-  // dropped, the one waiting for its window included.
-  assign discard_flush = du_flush;
+  // dropped, the one waiting for its window included, and so is every copy
+  // written before a sequence that has ended since.
+  always_ff @(posedge clk)
+    if (copy_state == C_IDLE && head_available && head_is_header)
+      copy_stale <= head_header.epoch != flush_epoch;
+    else
+      copy_stale <= copy_epoch != flush_epoch;
+
+  assign discard_flush = du_flush || copy_stale;
   assign discard_time  = !discard_flush && (!time_valid || time_step);
   assign discard_bad   = !discard_flush && !discard_time && record_here && record_here_bad;
   assign discard_late  = !discard_flush && !discard_time && !discard_bad && gate_late;
@@ -716,6 +726,7 @@ module fh_tx_mac
           copy_tclass   <= head_header.tclass;
           copy_air      <= head_header.air_time;
           copy_extents  <= head_header.extents;
+          copy_epoch    <= head_header.epoch;
           copy_first    <= 1'b0;
           copy_wire_length <= (head_header.length < LEN_W'(MIN_DATA)) ? LEN_W'(MIN_DATA)
                                                                       : head_header.length;
@@ -1036,10 +1047,10 @@ module fh_tx_mac
 
     count_event[TXC_LATE]        <= discard && discard_reason[0];
     count_event[TXC_BAD_FRAME]   <= (discard && discard_reason[1])
-                                    || (!ready && copy_waiting && !du_flush);
+                                    || (!ready && copy_waiting && !discard_flush);
     count_event[TXC_TIME_STEP]   <= discard && discard_reason[2];
     count_event[TX_LINE_FLUSHED] <= (discard && discard_reason[3])
-                                    || (!ready && copy_waiting && du_flush);
+                                    || (!ready && copy_waiting && discard_flush);
 
     if (rst) begin
       frame_active    <= 1'b0;

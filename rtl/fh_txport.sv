@@ -12,6 +12,7 @@ module fh_txport
   input  logic                   dp_clk,
   input  logic                   dp_rst,
   input  logic                   du_flush,
+  input  logic [3:0]             flush_epoch,
   input  logic                   pf_write,
   input  logic [71:0]            pf_data,
   output logic [9:0]             pf_free,
@@ -193,16 +194,20 @@ module fh_txport
   logic        time_step_local;
   logic [15:0] guard_local;
   logic        du_flush_sync;
+  logic [3:0]  epoch_sync;
   /* verilator lint_off PROCASSINIT */
   logic        du_flush_local = 1'b1;
+  logic [3:0]  epoch_local    = '0;
   /* verilator lint_on PROCASSINIT */
 
-  // DU-loss flush from dp. Synthesis merges the ports' synchronizers into
-  // one, so the flag is copied here like the time.
-  fh_sync_bit #(.INIT(1'b1)) sync_du_flush (
+  // DU-loss flush and epoch from dp. The epoch is Gray coded and moves at
+  // most once a sequence, far apart, so each bit is synchronized alone.
+  // Synthesis merges the ports' synchronizers into one, so the values are
+  // copied here like the time.
+  fh_sync_bit #(.WIDTH(5), .INIT(5'b10000)) sync_du_flush (
     .clk (clk),
-    .d   (du_flush),
-    .q   (du_flush_sync)
+    .d   ({du_flush, flush_epoch}),
+    .q   ({du_flush_sync, epoch_sync})
   );
 
   (* keep *)
@@ -212,6 +217,7 @@ module fh_txport
     time_step_local  <= time_step;
     guard_local      <= guard_ns;
     du_flush_local   <= du_flush_sync;
+    epoch_local      <= epoch_sync;
   end
 
   fh_tx_mac #(.GATE_LEAD_NS(GATE_LEAD_NS + TX_PERIOD_NS)) mac (
@@ -230,6 +236,7 @@ module fh_txport
     .time_step    (time_step_local),
     .hold         (hold),
     .du_flush     (du_flush_local),
+    .flush_epoch  (epoch_local),
     .idle         (idle),
     .cfg          (cfg),
     .header_busy  (header_busy),

@@ -86,7 +86,8 @@ module tb_sched;
       .cur_valid(1'b0), .cur_slot('0), .cur_words('0), .meta_lock(1'b0),
       .pf_write(pf_write[r]), .pf_data(pf_data[r]), .pf_free(10'd512), .pf_ready(1'b1),
       .rel_valid(rel_valid[r]), .rel_ready(1'b1), .rel_slot(rel_slot[r]),
-      .ev_bad_frame(ev_bad_frame[r]), .busy(busy[r]), .idle_next()
+      .epoch(4'd0),
+      .ev_bad_frame(ev_bad_frame[r]), .ev_flushed(), .busy(busy[r]), .idle_next()
     );
   end
   /* verilator lint_on PINCONNECTEMPTY */

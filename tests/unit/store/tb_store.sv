@@ -68,9 +68,12 @@ module tb_store;
   logic [PORTS-1:0][9:0]          pf_free;
   logic [PORTS-1:0]               pf_ready = '1;
   logic [PORTS-1:0]               ev_bad_frame;
+  logic [PORTS-1:0]               ev_flushed;
   logic                           store_empty;
   logic                           du_loss = 1'b0, tx_in_reset = 1'b0;
   logic                           flush_all, flush_tx, ingress_open;
+  logic                           du_flush;
+  logic [3:0]                     flush_epoch;
   logic                           portpath_flushed = 1'b0;
 
   // The builder model flushes within a few cycles

@@ -82,6 +82,7 @@ module tb_tx_reset;
     fh_txport #(.PORT(p)) port (
       .dp_clk, .dp_rst,
       .du_flush     (1'b0),
+      .flush_epoch  (4'd0),
       .pf_write     (pf_write[p]),
       .pf_data      (pf_data[p]),
       .pf_free      (pf_free[p]),

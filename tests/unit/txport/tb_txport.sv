@@ -69,7 +69,7 @@ module tb_txport;
   end
 
   fh_txport #(.PORT(3)) dut (
-    .dp_clk, .dp_rst, .du_flush, .pf_write, .pf_data, .pf_free, .pf_ready,
+    .dp_clk, .dp_rst, .du_flush, .flush_epoch (4'd0), .pf_write, .pf_data, .pf_free, .pf_ready,
     .ctl_clk, .ctl_rst, .table_write,
     .clk (tx_clk), .rst (tx_rst), .clk90 (tx90_clk), .now_ns, .time_valid, .time_step,
     .hold (1'b0), .idle (),
