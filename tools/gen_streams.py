@@ -1615,6 +1615,75 @@ def du_loss_full_pieces(seed):
                                                " 255 whole copies queued on every port")
 
 
+# Port p's windows open 0.4 us x p before port 0's, and the C-plane windows
+# 0.5 us after the U-plane ones, so every port sends its long copy first. The
+# next copy is handed over once the long one has been read, 6.6 to 6.8 us
+# after the opening. The resets therefore fall 7.4 and 7.6 us after port 0's
+# opening, 6.5 to 10.5 us into the long copies and 1.7 us or more before
+# their end.
+BEHIND_OPEN_US = 60.0
+BEHIND_WIDTH_US = 40.0
+BEHIND_STEP_US = 0.4
+BEHIND_CPLANE_LATER_US = 0.5
+BEHIND_RESET_US = (7.4, 7.6)
+BEHIND_INSIDE_US = 5.0
+BEHIND_QUIET_US = 12.0
+
+
+def message_wire_ns(traffic, message):
+    build, _ = message
+    return (8 + len(fr.pad60(build((0, 0, 0, 0), 0))) + 4 + 12) * traffic.byte_ns
+
+
+def reset_du_waiting_copy(seed):
+    # Each round holds a 1,514-byte copy, a 674-byte copy and the two pieces
+    # of a C-plane copy for one symbol on every port. A soft du_rx reset comes
+    # while the long copy is on the wire with the others behind it, between
+    # frames in the first round and 5 us into a maximum frame in the second.
+    # The frames after each reset leave as usual.
+    setup = Setup(horizon_us=200.0)
+    whole = setup.add_eaxc(0x1001)
+    split = setup.add_eaxc(0x1002)
+    for port in setup.ports:
+        port.take(whole)
+        port.take(split, prbs=(0, 99))
+        u_open = BEHIND_OPEN_US + BEHIND_STEP_US * port.index
+        c_open = u_open - BEHIND_CPLANE_LATER_US
+        port.windows = {fr.CLASS_C_DL: (c_open, c_open - BEHIND_WIDTH_US),
+                        fr.CLASS_C_UL: (c_open, c_open - BEHIND_WIDTH_US),
+                        fr.CLASS_U_DL: (u_open, u_open - BEHIND_WIDTH_US)}
+    earliest_us = BEHIND_OPEN_US + BEHIND_STEP_US * (rm.NUM_PORTS - 1)
+    traffic = Traffic(setup, seed=seed)
+    long_message = traffic.uplane(0x1001, long_section())
+    short_message = traffic.uplane(0x1001, [fr.USection(1, 0, 23, BFP9)])
+    # every fourth section passes, so each port's copy leaves in two pieces
+    sections = [fr.CSection(i, 0 if i % 4 == 0 else 100, 1) for i in range(100)]
+    split_message = traffic.cplane(0x1002, sections)
+    messages = (long_message, short_message, split_message)
+    wire = sum(message_wire_ns(traffic, message) for message in messages)
+
+    for number, after_open in enumerate(BEHIND_RESET_US):
+        # held frames, the last ending 2 us before the first window opens
+        held = next_symbol(setup.mu, int(traffic.clock.local(traffic.t_next + wire + 2000.0)
+                                         + earliest_us * 1000))
+        t_first_open = traffic.clock.sim_time(held[0] - earliest_us * 1000)
+        traffic.t_next = max(traffic.t_next, t_first_open - 2000.0 - wire)
+        for message in messages:
+            traffic.place(message, 0.0, fields=held[1:])
+
+        t_reset = traffic.clock.sim_time(held[0] - BEHIND_OPEN_US * 1000) + after_open * 1000
+        if number == 1:
+            traffic.t_next = t_reset - BEHIND_INSIDE_US * 1000
+            traffic.place(long_message, 150.0)
+        traffic.event(Item("reset", t_reset, domain="du"))
+
+        traffic.t_next = max(traffic.t_next, t_reset + BEHIND_QUIET_US * 1000)
+        traffic.place(short_message, earliest_us + 5.0)
+        traffic.place(split_message, earliest_us + 5.0)
+    return traffic.stream(end_after_us=30.0), ("soft du_rx resets between frames and inside one while"
+                                               " every port sends a long copy with others behind it")
+
+
 # =============================================================================
 # Directed cases from the buffer protocol model
 # =============================================================================
@@ -2507,6 +2576,12 @@ POWER_ON_STREAMS = {
     "guard_at_close": guard_at_close,
 }
 
+# Soft du_rx resets with copies behind the one on the wire, with seeds of
+# their own
+DU_RESET_STREAMS = {
+    "reset_du_waiting_copy": reset_du_waiting_copy,
+}
+
 
 # =============================================================================
 # Checks on the prediction
@@ -2601,6 +2676,8 @@ def review(name, stream, prediction):
         review_pins(name, prediction, t)
     if name in DU_LOSS_STREAMS:
         review_du_loss(name, stream, prediction)
+    if name in DU_RESET_STREAMS:
+        review_du_reset(name, stream, prediction)
     if name in SPLIT_STREAMS:
         review_split(name, stream, prediction, t)
     if name in BUILD_STREAMS:
@@ -3109,6 +3186,69 @@ def review_du_loss(name, stream, prediction):
             [(-FULL_CLEAR_BEFORE_NS, 0), (FULL_EMPTY_AFTER_NS, empty)], name, "STATUS reads %s" % reads)
 
 
+def review_du_reset(name, stream, prediction):
+    require(prediction.store_empty, name, "store not empty at the end")
+    resets = [item for item in stream.items if item.kind == "reset"]
+    require(len(resets) == len(BEHIND_RESET_US) and all(item.domain == "du" for item in resets), name,
+            "resets %s" % [(item.domain, item.t) for item in resets])
+    resets = [item.t for item in resets]
+    byte_ns = 8.0 / (1.0 + stream.du_ppm * 1e-6)
+    frames = [item for item in stream.items if item.kind == "frame"]
+    inside = [any(f.t < t < f.t + (8 + len(f.data)) * byte_ns for f in frames) for t in resets]
+    require(inside == [False, True], name, "resets inside a frame: %s" % inside)
+
+    # the held frames of each round, and the two frames after its reset
+    starts = [f.t for f in frames]
+    rounds = []
+    for t_reset in resets:
+        after = [t for t in starts if t > t_reset][:2]
+        first = rounds[-1][2][-1] if rounds else -math.inf
+        rounds.append((t_reset, {t for t in starts if first < t < t_reset}, after))
+
+    for run in (prediction.fast, prediction.slow):
+        flush = run.timing.build_ns
+        for t_reset, held_frames, after in rounds:
+            where = "reset at %.1f ns, %s run" % (t_reset, run.timing.name)
+            points, piece_ports = [], 0
+            for p in range(rm.NUM_PORTS):
+                held = [c for c in run.copies.values() if c.port == p and c.frame.t in held_frames]
+                sent = [c for c in held if c.fate == "sent"]
+                require(len(sent) == 1 and sent[0].whole and len(sent[0].data) >= 1400
+                        and not sent[0].inverted and sent[0].t_start < t_reset
+                        and sent[0].t_start + sent[0].dur > t_reset + flush + 500.0, name,
+                        "port %d, %s: copies sent %s" % (p, where, [(len(c.data), c.t_start) for c in sent]))
+                require(all(c.fate == "tx_flushed" for c in held if c is not sent[0]), name,
+                        "port %d, %s: fates %s" % (p, where, sorted(c.fate for c in held)))
+
+                # complete, their windows open, handed over behind the one on the wire
+                waiting = [c for c in held if c.fate == "tx_flushed" and c.t_handoff is not None
+                           and c.t_handoff <= t_reset]
+                require(any(c.whole for c in waiting) and all(
+                    c.open_t + run.guard_sim <= t_reset and run.t_after(c.frame, c.frame.wire_len) < t_reset
+                    for c in waiting), name, "port %d, %s: %d copies waiting" % (p, where, len(waiting)))
+                points.append(t_reset - sent[0].t_start)
+                piece_ports += any(not c.whole for c in waiting)
+
+            points.sort()
+            require(points[-1] - points[0] >= 3000.0 and min(b - a for a, b in zip(points, points[1:])) >= 300.0,
+                    name, "%s: the reset meets the long copies at %s ns" % (where, [round(x) for x in points]))
+            require(piece_ports >= 3, name, "%s: a piece waits on %d ports" % (where, piece_ports))
+            later = [c for c in run.copies.values() if c.frame.t in after]
+            require(len(later) == 3 * rm.NUM_PORTS and all(c.fate == "sent" and not c.inverted for c in later),
+                    name, "%s: copies after it %s" % (where, sorted(c.fate for c in later)))
+
+    counters = prediction.expect.counters
+    for p in range(rm.NUM_PORTS):
+        fates = [c.fate for c in prediction.slow.copies.values() if c.port == p]
+        expected = {"tx_frames": fates.count("sent"), "tx_flushed": fates.count("tx_flushed")}
+        for counter in ("tx_late", "late_queue", "tx_bad_frame", "q_full", "tx_time_step",
+                        "tx_inverted_fcs", "tx_underrun"):
+            expected[counter] = 0
+        found = {counter: counters[rm.tx_counter_addr(p, counter)] for counter in expected}
+        require(all(found[counter] == (value, value) for counter, value in expected.items()), name,
+                "port %d: counters %s, expected %s" % (p, found, expected))
+
+
 def review_ingress_toggle(name, prediction):
     # The fates follow from the stream alone, with the gate taken to change
     # at each write.
@@ -3233,6 +3373,7 @@ def main():
     ci_table.update(PORT_WRITE_STREAMS)
     full_table = {**FULL_STREAMS, **FULL_SECOND_STREAMS}
     ci_table.update(DU_LOSS_STREAMS)
+    ci_table.update(DU_RESET_STREAMS)
     table = full_table if args.full else ci_table
     names = args.names or list(table)
     for name in names:
@@ -3255,6 +3396,7 @@ def main():
     seed_index.update({name: 200 + index for index, name in enumerate(PIECE_LENGTH_STREAMS)})
     seed_index.update({name: 210 + index for index, name in enumerate(PORT_WRITE_STREAMS)})
     seed_index.update({name: 210 + index for index, name in enumerate(POWER_ON_STREAMS)})
+    seed_index.update({name: 320 + index for index, name in enumerate(DU_RESET_STREAMS)})
     cases = os.path.join(ROOT, "tests/cases")
     for name in names:
         function = ci_table.get(name) or OPEN_STREAMS.get(name) or full_table[name]

@@ -86,6 +86,33 @@ def test_copy_started_before_the_loss_is_declared_is_sent(tmp_path):
 
 
 # =============================================================================
+# A soft du_rx reset
+# =============================================================================
+
+def test_copies_behind_the_wire_are_flushed_at_a_du_reset(tmp_path):
+    stream = build(gs.reset_du_waiting_copy, tmp_path)
+    prediction = fhref.run_model(stream)
+    resets = [item.t for item in stream.items if item.kind == "reset"]
+    for run in (prediction.fast, prediction.slow):
+        for t_reset in resets:
+            on_wire = [c for c in run.copies.values()
+                       if c.fate == "sent" and c.t_start < t_reset < c.t_start + c.dur]
+            behind = [c for c in run.copies.values() if c.t_handoff is not None
+                      and c.t_handoff <= t_reset and (c.t_start is None or c.t_start > t_reset)]
+            assert sorted(c.port for c in on_wire) == list(range(rm.NUM_PORTS))
+            assert {c.port for c in behind} == set(range(rm.NUM_PORTS))
+            assert any(not c.whole for c in behind)
+            assert all(c.fate == "tx_flushed" for c in behind)
+    for port in range(rm.NUM_PORTS):
+        # two held rounds of a long copy, a whole copy and two pieces, the
+        # copy of the frame cut by the second reset, and three copies after each
+        assert port_counter(prediction, port, "tx_flushed") == 7
+        assert port_counter(prediction, port, "tx_frames") == 8
+        assert port_counter(prediction, port, "tx_inverted_fcs") == 0
+    assert not prediction.marginal and not prediction.ranges
+
+
+# =============================================================================
 # STATUS reads in traffic
 # =============================================================================
 
