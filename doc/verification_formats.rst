@@ -781,6 +781,15 @@ Stream                      Content
                             units, 15 C-plane copies of two pieces each (22
                             and 23 extents) and 255 whole copies, 990 entries
                             on every port
+``du_loss_handover_sweep``  eight DU losses under a 6 us guard, each declared
+                            while every port hands the copies of twelve
+                            messages of one air time to its read engine
+                            (whole copies, partial copies of 2 extents and
+                            split copies of 4 and 3 and of 11 and 2
+                            extents). Port p's window opens 3p units after
+                            port 0's, so the loss meets each port at another
+                            point of its hand-overs, and every copy met is
+                            counted in ``tx_flushed``
 =========================== ===================================================
 
 ``split_marker_time_step``, ``split_build_time_step`` and

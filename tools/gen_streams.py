@@ -1615,6 +1615,80 @@ def du_loss_full_pieces(seed):
                                                " 255 whole copies queued on every port")
 
 
+# Copies handed to the read engines as the DU-loss flush comes. Every copy
+# of a round has one air time, and port p's window opens 3p units after port
+# 0's, so each port's chain of hand-overs meets the flush at another point.
+# The guard holds every copy in its port FIFO until well after the flush.
+HANDOFF_GUARD_NS = 6000
+HANDOFF_OPEN_UNITS = 1600
+HANDOFF_CLOSE_UNITS = 250
+HANDOFF_STEP_UNITS = 3
+HANDOFF_CHAINS = (
+    ("whole",) * 5 + ("short", "split", "long", "short", "split", "short", "split"),
+    ("short", "split", "short", "long", "split", "short") + ("whole",) * 5 + ("split",),
+)
+HANDOFF_COPIES = {"whole": 1, "short": 1, "split": 2, "long": 2}
+HANDOFF_LEADS_NS = (300.0, 0.0, -300.0, 600.0, 150.0, -150.0, 450.0, -450.0)
+HANDOFF_LOSS_NS = 20_000.0
+HANDOFF_LOSS_STEP_NS = 45.3
+
+
+def handoff_messages(traffic):
+    # Port filters pass PRBs 0 to 99 of eAxC 0x1002. A short message makes a
+    # partial copy of 2 extents. A split message of one-PRB sections between
+    # sections of six PRBs makes a first piece of 4 extents and a last one
+    # of 3, and a long one of one-PRB sections makes a first piece of 11
+    # extents and a last one of 2.
+    def alternate(count, filtered_prbs):
+        return [fr.USection(i, 0, 1, BFP9) if i % 2 == 0 else fr.USection(i, 100, filtered_prbs, BFP9)
+                for i in range(count)]
+    return {"whole": traffic.uplane(0x1001, [fr.USection(1, 0, 1, BFP9)]),
+            "short": traffic.uplane(0x1002, alternate(3, 1)),
+            "split": traffic.uplane(0x1002, alternate(11, 6)),
+            "long": traffic.uplane(0x1002, alternate(23, 1))}
+
+
+def du_loss_handover_sweep(seed):
+    # Eight rounds of twelve messages for one air time, each followed by a DU
+    # loss placed so that port 0's window opens from 0.45 us before to 0.6 us
+    # after the clock stops. The rounds lead with five whole copies and with
+    # pieces in turn. Each loss lasts 45.3 ns longer than the one before,
+    # which moves the activity toggle against the time base. A last round
+    # leaves as usual.
+    setup = Setup(horizon_us=200.0, guard_ns=HANDOFF_GUARD_NS)
+    whole = setup.add_eaxc(0x1001)
+    split = setup.add_eaxc(0x1002)
+    for port in setup.ports:
+        port.take(whole)
+        port.take(split, prbs=(0, 99))
+        open_us = (HANDOFF_OPEN_UNITS - HANDOFF_STEP_UNITS * port.index) * rm.UNITS_NS / 1000
+        close_us = HANDOFF_CLOSE_UNITS * rm.UNITS_NS / 1000
+        port.windows = {c: (open_us, close_us) for c in range(rm.NUM_CLASSES)}
+    traffic = Traffic(setup, seed=seed)
+    messages = handoff_messages(traffic)
+    open_ns = HANDOFF_OPEN_UNITS * rm.UNITS_NS
+    wire = sum((8 + len(fr.pad60(messages[kind][0]((0, 0, 0, 0), 0))) + 4 + 12) * traffic.byte_ns
+               for kind in HANDOFF_CHAINS[0])
+
+    for number, lead in enumerate(HANDOFF_LEADS_NS + (None,)):
+        held = next_symbol(setup.mu, int(traffic.clock.local(traffic.t_next + wire) + open_ns + 5000))
+        for kind in HANDOFF_CHAINS[number % 2]:
+            traffic.place(messages[kind], 0.0, fields=held[1:])
+        t_open = traffic.clock.sim_time(held[0] - open_ns)
+        if lead is None:
+            break
+        t_loss = t_open - lead
+        require(traffic.t_next + 2000.0 < t_loss, "du_loss_handover_sweep",
+                "round %d runs into its loss" % number)
+        duration = HANDOFF_LOSS_NS + HANDOFF_LOSS_STEP_NS * number
+        traffic.event(Item("du_loss", t_loss, duration=duration))
+        traffic.t_next = t_loss + duration + DU_STABLE_NS + 12_000.0
+    end_after_us = (t_open - traffic.t_next) / 1000 + 30.0
+    return traffic.stream(end_after_us=end_after_us), ("the DU loss declared while each port hands a"
+                                                       " chain of whole copies and pieces to its read"
+                                                       " engine")
+
+
 # =============================================================================
 # Directed cases from the buffer protocol model
 # =============================================================================
@@ -2474,12 +2548,13 @@ BUILD_STREAMS = {
     "split_handover_du_loss": split_handover_du_loss,
 }
 
-# DU-loss flush of copies waiting in the port FIFOs and of full queues, with
-# seeds of their own
+# DU-loss flush of copies waiting in the port FIFOs, of full queues and of
+# copies in their hand-over, with seeds of their own
 DU_LOSS_STREAMS = {
     "du_loss_waiting_copy": du_loss_waiting_copy,
     "du_loss_full_queues": du_loss_full_queues,
     "du_loss_full_pieces": du_loss_full_pieces,
+    "du_loss_handover_sweep": du_loss_handover_sweep,
 }
 
 # The other side of du_resume_gap's margin, on the same traffic and seed
@@ -3051,6 +3126,10 @@ def review_du_loss(name, stream, prediction):
     def port_count(p, counter):
         return counters[rm.tx_counter_addr(p, counter)][0]
 
+    if name == "du_loss_handover_sweep":
+        review_handover_sweep(name, stream, prediction)
+        return
+
     if name == "du_loss_waiting_copy":
         require(len(losses) == len(WAITING_LOSS_NS), name, "%d DU losses" % len(losses))
         for run in (prediction.fast, prediction.slow):
@@ -3107,6 +3186,93 @@ def review_du_loss(name, stream, prediction):
     empty = 1 << rm.STAT_STORE_EMPTY
     require([(t - loss, value) for t, _, _, value in reads] ==
             [(-FULL_CLEAR_BEFORE_NS, 0), (FULL_EMPTY_AFTER_NS, empty)], name, "STATUS reads %s" % reads)
+
+
+# The declared loss must fall in every 100 ns after the start of some whole
+# copy's hand-over up to 500 ns, and of some piece's up to 900 ns
+HANDOFF_BIN_NS = 100.0
+HANDOFF_WHOLE_NS = 500.0
+HANDOFF_PIECE_NS = 900.0
+
+
+def review_handover_sweep(name, stream, prediction):
+    losses = [item.t for item in stream.items if item.kind == "du_loss"]
+    require(len(losses) == len(HANDOFF_LEADS_NS), name, "%d DU losses" % len(losses))
+    made = {sum(HANDOFF_COPIES[kind] for kind in chain) for chain in HANDOFF_CHAINS}
+    require(len(made) == 1, name, "the chains make %s copies" % sorted(made))
+    made = made.pop()
+
+    def rounds(run, p):
+        chains = defaultdict(list)
+        for copy in run.copies.values():
+            if copy.port == p:
+                chains[sum(loss < copy.frame.t for loss in losses)].append(copy)
+        return [sorted(chains[number], key=lambda c: c.key) for number in range(len(losses) + 1)]
+
+    # Every copy of a round is queued before its loss and flushed, and the
+    # last round leaves whole
+    for run in (prediction.fast, prediction.slow):
+        for p in range(rm.NUM_PORTS):
+            chains = rounds(run, p)
+            for number, (chain, loss) in enumerate(zip(chains, losses)):
+                require(len(chain) == made and all(c.t_enq < loss and c.fate == "tx_flushed"
+                                                   for c in chain), name,
+                        "port %d, loss %d in the %s run: %d copies, fates %s" % (
+                            p, number + 1, run.timing.name, len(chain), sorted({c.fate for c in chain})))
+            last = chains[-1]
+            require(len(last) == made and all(c.fate == "sent" and not c.inverted for c in last), name,
+                    "port %d in the %s run: last round %s" % (p, run.timing.name,
+                                                              sorted({c.fate for c in last})))
+
+    # A copy lost from the count shows as tx_flushed one low
+    counters = prediction.expect.counters
+    fates = ("tx_frames", "tx_late", "tx_bad_frame", "tx_time_step", "q_full", "tx_flushed",
+             "late_queue")
+    for p in range(rm.NUM_PORTS):
+        count = {fate: counters[rm.tx_counter_addr(p, fate)][0] for fate in fates}
+        require(count["tx_flushed"] == made * len(losses) and count["tx_frames"] == made
+                and sum(count.values()) == made * (len(losses) + 1), name, "port %d: %s" % (p, count))
+    print("%s: each of %d losses meets %d copies on every port, tx_flushed %d a port"
+          % (name, len(losses), made, made * len(losses)))
+
+    # Where the declared loss falls in each port's chain of hand-overs, from
+    # the same traffic without the losses. The declaration is taken 2 us
+    # after the clock stops, and the RTL's lies from 1.5 us to 2.1 us after.
+    calm = Stream(regs=stream.regs, du_ppm=stream.du_ppm, ref_ppm=stream.ref_ppm,
+                  second_cycles=stream.second_cycles,
+                  items=[item for item in stream.items if item.kind != "du_loss"])
+    for timing in (FAST, SLOW):
+        run = Run(calm, timing).run()
+        ahead = 0
+        offsets = {"whole copy": [], "piece": []}
+        spread = []
+        for p in range(rm.NUM_PORTS):
+            for chain, loss in zip(rounds(run, p), losses):
+                declared = loss + DU_LOSS_DETECT_NS
+                spread += [c.t_handoff - declared for c in chain]
+                begun = [c for c in chain if c.t_handoff <= declared]
+                if not begun:
+                    ahead += 1
+                    continue
+                copy = max(begun, key=lambda c: c.t_handoff)
+                offsets["whole copy" if copy.whole else "piece"].append(declared - copy.t_handoff)
+        print("%s, %s run: hand-overs from %.2f us to %.2f us after the declared loss, which"
+              " comes" % (name, timing.name, min(spread) / 1000, max(spread) / 1000))
+        print("  %-38s %3d" % ("before the port's first hand-over", ahead))
+        for kind, values in offsets.items():
+            bins = defaultdict(int)
+            for value in values:
+                bins[int(value // HANDOFF_BIN_NS)] += 1
+            print("  %-38s %3d, %4.0f to %4.0f ns, by 100 ns: %s" % (
+                "after a %s's hand-over began" % kind, len(values), min(values), max(values),
+                " ".join(str(bins[b]) for b in range(max(bins) + 1))))
+        require(ahead > 0, name, "every port had begun its hand-overs when the loss was declared")
+        for kind, span in (("whole copy", HANDOFF_WHOLE_NS), ("piece", HANDOFF_PIECE_NS)):
+            empty = [b for b in range(int(span // HANDOFF_BIN_NS))
+                     if not any(b * HANDOFF_BIN_NS <= value < (b + 1) * HANDOFF_BIN_NS
+                                for value in offsets[kind])]
+            require(not empty, name, "no %s hand-over %s ns before the declared loss in the %s run"
+                    % (kind, ", ".join("%d" % (b * HANDOFF_BIN_NS) for b in empty), timing.name))
 
 
 def review_ingress_toggle(name, prediction):
