@@ -86,6 +86,45 @@ def test_copy_started_before_the_loss_is_declared_is_sent(tmp_path):
 
 
 # =============================================================================
+# Copies met in their hand-over to the read engines
+# =============================================================================
+
+def handover_capture(stream, expect):
+    """A capture that meets every prediction, each port's copies 2 us apart."""
+    guard = gs.HANDOFF_GUARD_NS
+    capture = Capture(reads={addr: low for addr, (low, _) in expect.counters.items()})
+    capture.reads.update({addr: value for addr, _, value in expect.registers})
+    for port in range(rm.NUM_PORTS):
+        for number, line in enumerate(c for c in expect.copies if c.port == port):
+            assert line.wire_range is None and "x" not in line.pattern
+            capture.copies.append((port, line.open_ns + guard + 2000.0 * (number + 1),
+                                   bytes.fromhex(line.pattern)))
+    return capture
+
+
+def test_every_copy_met_by_a_loss_is_flushed(tmp_path):
+    stream = build(gs.du_loss_handover_sweep, tmp_path)
+    prediction = fhref.run_model(stream)
+    made = sum(gs.HANDOFF_COPIES[kind] for kind in gs.HANDOFF_CHAINS[0])
+    for port in range(rm.NUM_PORTS):
+        assert port_counter(prediction, port, "tx_flushed") == made * len(gs.HANDOFF_LEADS_NS)
+        assert port_counter(prediction, port, "tx_frames") == made
+    assert not prediction.marginal and not prediction.ranges
+    gs.review_handover_sweep("du_loss_handover_sweep", stream, prediction)
+
+
+def test_flush_count_one_low_fails_the_check(tmp_path):
+    stream = build(gs.du_loss_handover_sweep, tmp_path)
+    expect = fhref.run_model(stream).expect
+    capture = handover_capture(stream, expect)
+    result = fhref.check(stream, expect, capture)
+    assert result.failed == 0 and result.passed > 0
+    capture.reads[rm.tx_counter_addr(6, "tx_flushed")] -= 1
+    result = fhref.check(stream, expect, capture)
+    assert result.failed == 1 and "port6.tx_flushed" in result.messages[-1]
+
+
+# =============================================================================
 # STATUS reads in traffic
 # =============================================================================
 
