@@ -781,6 +781,23 @@ Stream                      Content
                             units, 15 C-plane copies of two pieces each (22
                             and 23 extents) and 255 whole copies, 990 entries
                             on every port
+``du_loss_handover_sweep``  eight DU losses under a 6 us guard, each declared
+                            while every port hands the copies of twelve
+                            messages of one air time to its read engine
+                            (whole copies, partial copies of 2 extents and
+                            split copies of 4 and 3 and of 11 and 2
+                            extents). Port p's window opens 3p units after
+                            port 0's, so the loss meets each port at another
+                            point of its hand-overs, and every copy met is
+                            counted in ``tx_flushed``
+``reset_du_waiting_copy``   two soft du_rx resets (CONTROL = INGRESS_EN |
+                            RESET_DU), one between DU frames and one 5 us into
+                            a maximum frame, while every port sends a
+                            1,514-byte copy with a 674-byte copy, and on
+                            ports 6 to 9 a first piece, complete behind it in
+                            the port FIFO. The copies behind are counted in
+                            ``tx_flushed`` and the frames after each reset
+                            leave as usual
 =========================== ===================================================
 
 ``split_marker_time_step``, ``split_build_time_step`` and
