@@ -7,6 +7,7 @@
 module tb_portpath;
 
   import fh_pkg::*;
+  import fh_broadcast_pkg::*;
 
   // ==========================================================================
   // Clocks, reset and time
@@ -1907,6 +1908,518 @@ module tb_portpath;
   endtask
 
   // ==========================================================================
+  // Port queue alone
+  // ==========================================================================
+
+  // A second queue is driven command by command, so that a commit, a flush
+  // or an engine stall falls in a chosen cycle of the walker's hand-over.
+
+  logic                      queue_rst           = 1'b1;
+  logic                      queue_cmd_valid     = 1'b0;
+  qcmd_t                     queue_cmd           = '0;
+  logic                      queue_busy;
+  logic                      queue_flush_all     = 1'b0;
+  logic                      queue_flush_release = 1'b0;
+  logic                      queue_flushed;
+  window_t [NUM_CLASSES-1:0] queue_window;
+  logic [AIR_W-1:0]          queue_now;
+  logic                      queue_cp_valid;
+  logic                      queue_cp_ready      = 1'b0;
+  logic [35:0]               queue_cp_entry;
+  logic                      queue_engine_idle   = 1'b1;
+  logic                      queue_rel_valid;
+  logic [SLOT_W-1:0]         queue_rel_slot;
+  logic                      queue_q_full;
+  logic                      queue_out_of_order;
+  logic                      queue_msg_empty;
+  logic                      queue_flush_event;
+  logic                      queue_bad_frame;
+  logic                      queue_late_queue;
+
+  // every head open, none closed
+  assign queue_now = AIR_W'(1000);
+  always_comb
+    for (int c = 0; c < NUM_CLASSES; c++)
+      queue_window[c] = '{open_units: 16'd60000, close_units: 16'd0};
+
+  fh_port_queue queue (
+    .clk             (clk),
+    .rst             (queue_rst),
+    .cmd_valid       (queue_cmd_valid),
+    .cmd             (queue_cmd),
+    .busy            (queue_busy),
+    .flush_all       (queue_flush_all),
+    .flush_release   (queue_flush_release),
+    .flushed         (queue_flushed),
+    .window          (queue_window),
+    .now             (queue_now),
+    .cp_valid        (queue_cp_valid),
+    .cp_ready        (queue_cp_ready),
+    .cp_entry        (queue_cp_entry),
+    .engine_idle     (queue_engine_idle),
+    .rel_valid       (queue_rel_valid),
+    .rel_ready       (1'b1),
+    .rel_slot        (queue_rel_slot),
+    .ev_q_full       (queue_q_full),
+    .ev_out_of_order (queue_out_of_order),
+    .ev_msg_empty    (queue_msg_empty),
+    .ev_flushed      (queue_flush_event),
+    .ev_bad_frame    (queue_bad_frame),
+    .ev_late_queue   (queue_late_queue)
+  );
+
+  // --------------------------------------------------------------------------
+  // Undefined reads of the two block RAMs
+  // --------------------------------------------------------------------------
+
+  // A read in the cycle of a write of the same word on the other port
+  // returns undefined data on the device. The simulation returns the old
+  // word instead, so the word read is inverted here before it is used.
+  bit link_read_spoilt = 1'b0;
+  bit pool_read_spoilt = 1'b0;
+
+  always @(posedge clk) begin
+    link_read_spoilt = !queue_rst && queue.link_write
+                       && queue.link_address_a == queue.link_address_b
+                       && (queue.walk_read || queue.pop_read);
+    pool_read_spoilt = !queue_rst && queue.pool_write
+                       && queue.pool_write_address == queue.walk_address && queue.walk_read;
+    if (link_read_spoilt)
+      $display("    link RAM word %0d read as it is written (%s)", queue.link_address_b,
+               queue_case);
+    if (pool_read_spoilt)
+      $display("    pool RAM word %0d read as it is written (%s)", queue.walk_address,
+               queue_case);
+  end
+
+  always @(negedge clk) begin
+    if (link_read_spoilt)
+      queue.link_read_b = ~queue.link_read_b;
+    if (pool_read_spoilt)
+      queue.pool_read_b = ~queue.pool_read_b;
+  end
+
+  // --------------------------------------------------------------------------
+  // Copies and the engine side
+  // --------------------------------------------------------------------------
+
+  class QueueCopy;
+    bit          piece;
+    int          tclass;
+    int          slot;
+    int          addr;
+    int          air;
+    qcmd_t       commands [$];
+    logic [35:0] entries [$];
+    int          handed;           // entries the engine has taken
+  endclass
+
+  // A whole copy is taken with its head and a piece with its shape. Only
+  // one class is used at a time, so the class order is the order sent.
+  QueueCopy queue_copies [$];
+  QueueCopy queue_in_flight;
+  int       queue_next_copy;
+  int       queue_taken;
+  int       queue_walker_takes;
+  int       queue_flush_count;
+  int       queue_other_events;
+  int       queue_releases [$];
+  bit       queue_refill_seen = 1'b0;
+  int       queue_refill_class;
+  string    queue_case = "";
+
+  // engine behaviour, counted in cycles from the origin
+  localparam int ENGINE_COPIES    = 0;   // ready until queue_ready_limit copies have started
+  localparam int ENGINE_HEAD_ONLY = 1;   // ready in cycle 0 alone
+  localparam int ENGINE_FIRST     = 2;   // ready until a head is taken
+  localparam int ENGINE_ALTERNATE = 3;   // ready in even cycles
+
+  int queue_engine      = ENGINE_COPIES;
+  int queue_ready_limit = 0;
+  int queue_clock       = 0;
+  int queue_origin      = 1_000_000_000;
+  int queue_origin_copy = 0;
+
+  always @(negedge clk) begin
+    int cycle;
+    queue_clock++;
+    cycle = queue_clock - queue_origin;
+    case (queue_engine)
+      ENGINE_HEAD_ONLY: queue_cp_ready = cycle == 0;
+      ENGINE_FIRST:     queue_cp_ready = cycle >= 0 && queue_next_copy == queue_origin_copy;
+      ENGINE_ALTERNATE: queue_cp_ready = cycle >= 0 && cycle % 2 == 0;
+      default:          queue_cp_ready = cycle >= 0 && (queue_in_flight != null
+                                                        || queue_next_copy < queue_ready_limit);
+    endcase
+    queue_engine_idle = queue_in_flight == null;
+  end
+
+  function automatic void queue_take_entry(logic [35:0] entry);
+    QueueCopy copy;
+    if (queue_in_flight == null) begin
+      if (queue_next_copy >= queue_copies.size()) begin
+        check(1'b0, $sformatf("entry %h handed over with no copy queued (%s)", entry,
+                              queue_case));
+        return;
+      end
+      queue_in_flight = queue_copies[queue_next_copy];
+      queue_next_copy++;
+    end
+    copy = queue_in_flight;
+    check(entry == copy.entries[copy.handed],
+          $sformatf("copy %0d entry %0d %h, expected %h (%s)", queue_next_copy - 1,
+                    copy.handed, entry, copy.entries[copy.handed], queue_case));
+    copy.handed++;
+    if (copy.handed == (copy.piece ? 2 : 1))
+      queue_taken++;
+    if (copy.handed == copy.entries.size())
+      queue_in_flight = null;
+  endfunction
+
+  always @(posedge clk) begin
+    queue_refill_seen = 1'b0;
+    if (!queue_rst) begin
+      if (queue_cp_valid && queue_cp_ready)
+        queue_take_entry(queue_cp_entry);
+      if (queue_rel_valid)
+        queue_releases.push_back(int'(queue_rel_slot));
+      if (queue_flush_event)
+        queue_flush_count++;
+      if (queue_q_full || queue_out_of_order || queue_msg_empty || queue_bad_frame
+          || queue_late_queue)
+        queue_other_events++;
+      if (|queue.class_remove)
+        queue_walker_takes++;
+      queue_refill_seen  = queue.head_refill_write;
+      queue_refill_class = int'(queue.taken_class);
+    end
+  end
+
+  // The head the walker refills is the copy behind the one it took last
+  always @(negedge clk)
+    if (queue_refill_seen) begin
+      if (queue_walker_takes >= queue_copies.size()) begin
+        check(1'b0, $sformatf("head refilled behind the last copy (%s)", queue_case));
+      end else begin
+        QueueCopy copy;
+        int       c;
+        copy = queue_copies[queue_walker_takes];
+        c    = queue_refill_class;
+        check(queue.head_refilled[c].partial == copy.piece
+              && int'(queue.head_refilled[c].slot) == copy.slot
+              && int'(queue.head_refilled[c].addr) == copy.addr
+              && int'(queue.head_air[c]) == copy.air,
+              {$sformatf("refilled head of copy %0d: slot %0d addr %0d air %0d, ",
+                         queue_walker_takes, queue.head_refilled[c].slot,
+                         queue.head_refilled[c].addr, queue.head_air[c]),
+               $sformatf("expected %0d %0d %0d (%s)", copy.slot, copy.addr, copy.air,
+                         queue_case)});
+      end
+    end
+
+  // Slots differ above bit 2, where a head keeps them in its link word
+  function automatic QueueCopy queue_copy(bit piece, int tclass, int number);
+    QueueCopy    copy = new;
+    qc_open_t    open;
+    qc_extent_t  extent;
+    qc_partial_t shape;
+    copy.piece  = piece;
+    copy.tclass = tclass;
+    copy.slot   = (299 * number + 45) % SLOTS;
+    copy.addr   = (1013 * number + 77) % (1 << ADDR_W);
+    copy.air    = 5000 + 8 * number;
+    copy.handed = 0;
+    open          = '0;
+    open.tclass   = 2'(tclass);
+    open.air_time = AIR_W'(copy.air);
+    open.addr     = ADDR_W'(copy.addr);
+    open.slot     = SLOT_W'(copy.slot);
+
+    if (!piece) begin
+      copy.commands.push_back(qcmd_t'{op: QC_OPEN_WHOLE, payload: QC_PAYLOAD_W'(open)});
+      copy.entries.push_back(36'(qe_head_t'{kind: QE_WHOLE, tclass: 2'(tclass),
+                                            air_time: AIR_W'(copy.air),
+                                            addr: ADDR_W'(copy.addr)}));
+      return copy;
+    end
+
+    // header extent, then one run of 100 bytes closed with the shape
+    extent        = '0;
+    extent.length = LEN_W'(26);
+    shape              = '0;
+    shape.offset       = LEN_W'(40 + number);
+    shape.length       = LEN_W'(100);
+    shape.extent_valid = 1'b1;
+    shape.copy_length  = LEN_W'(126);
+    shape.sections     = 8'd1;
+    shape.extents      = 7'd2;
+    shape.wire_length  = LEN_W'(150);
+    shape.first_piece  = 1'b1;
+    shape.last_piece   = 1'b1;
+    copy.commands.push_back(qcmd_t'{op: QC_OPEN, payload: QC_PAYLOAD_W'(open)});
+    copy.commands.push_back(qcmd_t'{op: QC_EXTENT, payload: QC_PAYLOAD_W'(extent)});
+    copy.commands.push_back(qcmd_t'{op: QC_PARTIAL, payload: QC_PAYLOAD_W'(shape)});
+    copy.entries.push_back(36'(qe_head_t'{kind: QE_PARTIAL, tclass: 2'(tclass),
+                                          air_time: AIR_W'(copy.air),
+                                          addr: ADDR_W'(copy.addr)}));
+    copy.entries.push_back(36'(qe_shape_t'{kind: QE_SHAPE, length: LEN_W'(126), sections: 8'd1,
+                                           extents: 7'd2, first_piece: 1'b1,
+                                           keep_share: 1'b0, spare: '0}));
+    copy.entries.push_back(36'(qe_extent_t'{kind: QE_EXTENT, offset: '0, length: LEN_W'(26),
+                                            last: 1'b0, wire_length: LEN_W'(150)}));
+    copy.entries.push_back(36'(qe_extent_t'{kind: QE_EXTENT, offset: LEN_W'(40 + number),
+                                            length: LEN_W'(100), last: 1'b1,
+                                            wire_length: '0}));
+    return copy;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Steps
+  // --------------------------------------------------------------------------
+
+  task automatic queue_start(string description);
+    queue_case = description;
+    @(negedge clk);
+    queue_rst           = 1'b1;
+    queue_cmd_valid     = 1'b0;
+    queue_flush_all     = 1'b0;
+    queue_flush_release = 1'b0;
+    queue_engine        = ENGINE_COPIES;
+    queue_ready_limit   = 0;
+    queue_origin        = queue_clock + 1_000_000;
+    queue_copies.delete();
+    queue_releases.delete();
+    queue_in_flight     = null;
+    queue_next_copy     = 0;
+    queue_taken         = 0;
+    queue_walker_takes  = 0;
+    queue_flush_count   = 0;
+    queue_other_events  = 0;
+    repeat (2) @(negedge clk);
+    queue_rst = 1'b0;
+    repeat (2) @(negedge clk);
+  endtask
+
+  // Called at a falling edge, one command a cycle from there
+  task automatic queue_send(QueueCopy copy);
+    queue_copies.push_back(copy);
+    foreach (copy.commands[i]) begin
+      if (i != 0)
+        @(negedge clk);
+      queue_cmd_valid = 1'b1;
+      queue_cmd       = copy.commands[i];
+    end
+    @(negedge clk);
+    queue_cmd_valid = 1'b0;
+  endtask
+
+  // The task returns at the engine's cycle -lead, the first falling edge
+  // after the next rising one.
+  task automatic queue_set_origin(int engine, int lead);
+    @(posedge clk);
+    queue_engine      = engine;
+    queue_origin      = queue_clock + 1 + lead;
+    queue_origin_copy = queue_next_copy;
+    @(negedge clk);
+  endtask
+
+  task automatic queue_hold_engine();
+    @(posedge clk);
+    queue_origin = queue_clock + 1_000_000;
+    @(negedge clk);
+  endtask
+
+  task automatic queue_wait_served(int copies, int limit_cycles);
+    int cycles = 0;
+    while ((queue_next_copy < copies || queue_in_flight != null) && cycles < limit_cycles) begin
+      @(negedge clk);
+      cycles++;
+    end
+  endtask
+
+  task automatic queue_wait_flushed(int limit_cycles);
+    int cycles = 0;
+    while (!queue_flushed && cycles < limit_cycles) begin
+      @(negedge clk);
+      cycles++;
+    end
+    check(queue_flushed, $sformatf("queue flushed within %0d cycles (%s)", limit_cycles,
+                                   queue_case));
+  endtask
+
+  // nothing queued and no entry lost
+  task automatic queue_check_empty();
+    check(queue.class_count == '0 && int'(queue.free_count) == int'(queue.fresh)
+          && !queue_cp_valid,
+          $sformatf("queue empty at the end, %0d entries used, %0d free (%s)", queue.fresh,
+                    queue.free_count, queue_case));
+    check(queue_other_events == 0, $sformatf("%0d unexpected counter events (%s)",
+                                             queue_other_events, queue_case));
+  endtask
+
+  function automatic string slot_list(int slots [$]);
+    string line = "";
+    foreach (slots[i])
+      line = {line, $sformatf(" %0d", slots[i])};
+    return line.len() == 0 ? "none" : line.substr(1, line.len() - 1);
+  endfunction
+
+  function automatic string kind_name(bit piece);
+    string name = "whole";
+    if (piece)
+      name = "piece";
+    return name;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Refill read against a commit to the same class
+  // --------------------------------------------------------------------------
+
+  // Two copies wait in class 2 and the walker takes the head one in cycle 0.
+  // A third copy for the class is sent at the offset, so that in one offset
+  // its commit links the class tail while the walker reads that tail to
+  // refill the head. A recycled pool first serves three copies, so the
+  // entries come from the free list. The run ends by serving every copy, or
+  // by a tx flush that must release the two copies left, each by its slot.
+  task automatic queue_refill_trial(int offset, bit head_piece, bit tail_piece, bit new_piece,
+                                    bit recycled, bit flush_end);
+    QueueCopy head_copy;
+    QueueCopy tail_copy;
+    QueueCopy new_copy;
+    int       first;
+    int       expected_releases [$];
+    string    pool   = "fresh";
+    string    ending = "served";
+
+    if (recycled)
+      pool = "recycled";
+    if (flush_end)
+      ending = "tx flush";
+    queue_start($sformatf("offset %0d, %s head, %s tail, %s new copy, %s pool, %s", offset,
+                          kind_name(head_piece), kind_name(tail_piece), kind_name(new_piece),
+                          pool, ending));
+
+    if (recycled) begin
+      queue_ready_limit = 3;
+      queue_set_origin(ENGINE_COPIES, 0);
+      for (int k = 0; k < 3; k++)
+        queue_send(queue_copy(k == 1, 2, 10 + k));
+      queue_wait_served(3, 400);
+      repeat (20) @(negedge clk);
+      queue_hold_engine();
+    end
+
+    first     = queue_copies.size();
+    head_copy = queue_copy(head_piece, 2, 1);
+    tail_copy = queue_copy(tail_piece, 2, 2);
+    new_copy  = queue_copy(new_piece, 2, 3);
+    queue_send(head_copy);
+    queue_send(tail_copy);
+    repeat (30) @(negedge clk);
+    check(queue.class_count[2] == 2 && queue_next_copy == first,
+          $sformatf("two copies wait in class 2 (%s)", queue_case));
+
+    queue_ready_limit = flush_end ? first + 1 : first + 3;
+    queue_set_origin(ENGINE_COPIES, offset < 0 ? -offset : 0);
+    repeat (offset < 0 ? 0 : offset) @(negedge clk);
+    queue_send(new_copy);
+
+    if (!flush_end) begin
+      queue_wait_served(first + 3, 600);
+      check(queue_next_copy == first + 3 && queue_in_flight == null,
+            $sformatf("every copy handed over, %0d of %0d (%s)", queue_next_copy, first + 3,
+                      queue_case));
+      repeat (20) @(negedge clk);
+    end else begin
+      queue_wait_served(first + 1, 400);
+      repeat (60) @(negedge clk);
+      check(queue_next_copy == first + 1 && queue.class_count[2] == 2,
+            $sformatf("%0d copies handed over before the tx flush, expected 1 (%s)",
+                      queue_next_copy - first, queue_case));
+      queue_flush_release = 1'b1;
+      queue_wait_flushed(400);
+      repeat (4) @(negedge clk);
+      queue_flush_release = 1'b0;
+      expected_releases = '{tail_copy.slot, new_copy.slot};
+      check(queue_releases == expected_releases,
+            $sformatf("tx flush released slots %s, expected %s (%s)", slot_list(queue_releases),
+                      slot_list(expected_releases), queue_case));
+      check(queue_flush_count == 2, $sformatf("tx flush counted %0d copies, expected 2 (%s)",
+                                              queue_flush_count, queue_case));
+      repeat (10) @(negedge clk);
+    end
+    queue_check_empty();
+  endtask
+
+  task automatic test_queue_refill_against_commit();
+    int trials = 0;
+    test_name = "port queue: refill read against a commit";
+    $display("--- %s", test_name);
+    for (int variant = 0; variant < 32; variant++)
+      for (int offset = -12; offset <= 30; offset++) begin
+        queue_refill_trial(offset, variant[0], variant[1], variant[2], variant[3], variant[4]);
+        trials++;
+      end
+    $display("    trials: %0d", trials);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // DU-loss flush against the hand-over
+  // --------------------------------------------------------------------------
+
+  // Three copies wait in class 0, the engine starts in cycle 0 and the
+  // DU-loss flush rises at the offset. Every copy the engine did not take
+  // must be counted once in ev_flushed, and nothing is released.
+  task automatic queue_flush_trial(int offset, bit first_piece, bit second_piece, int engine);
+    int untaken;
+    string engine_name;
+    case (engine)
+      ENGINE_HEAD_ONLY: engine_name = "engine ready for the take alone";
+      ENGINE_FIRST:     engine_name = "engine ready until a head is taken";
+      ENGINE_ALTERNATE: engine_name = "engine ready every other cycle";
+      default:          engine_name = "engine always ready";
+    endcase
+    queue_start($sformatf("flush at %0d, %s then %s, %s", offset, kind_name(first_piece),
+                          kind_name(second_piece), engine_name));
+
+    queue_send(queue_copy(first_piece, 0, 1));
+    queue_send(queue_copy(second_piece, 0, 2));
+    queue_send(queue_copy(1'b0, 0, 3));
+    repeat (30) @(negedge clk);
+    check(queue.class_count[0] == 3, $sformatf("three copies wait in class 0 (%s)", queue_case));
+
+    queue_ready_limit = 3;
+    queue_set_origin(engine, 0);
+    repeat (offset) @(negedge clk);
+    queue_flush_all = 1'b1;
+    queue_wait_flushed(300);
+    repeat (4) @(negedge clk);
+    untaken = queue_copies.size() - queue_taken;
+    check(queue_flush_count == untaken,
+          $sformatf("DU-loss flush counted %0d copies, %0d were not taken (%s)",
+                    queue_flush_count, untaken, queue_case));
+    check(queue_releases.size() == 0, $sformatf("%0d releases in a DU-loss flush (%s)",
+                                                queue_releases.size(), queue_case));
+    queue_flush_all = 1'b0;
+    queue_hold_engine();
+    repeat (6) @(negedge clk);
+    queue_check_empty();
+  endtask
+
+  task automatic test_queue_flush_at_hand_over();
+    int trials = 0;
+    test_name = "port queue: DU-loss flush at the hand-over";
+    $display("--- %s", test_name);
+    for (int engine = ENGINE_COPIES; engine <= ENGINE_ALTERNATE; engine++)
+      for (int variant = 0; variant < 4; variant++)
+        for (int offset = 0; offset <= 32; offset++) begin
+          queue_flush_trial(offset, variant[0], variant[1], engine);
+          trials++;
+        end
+    $display("    trials: %0d", trials);
+  endtask
+
+  // ==========================================================================
   // Run
   // ==========================================================================
 
@@ -1939,6 +2452,8 @@ module tb_portpath;
     test_du_loss_full_pools();
     test_table_race();
     test_random();
+    test_queue_flush_at_hand_over();
+    test_queue_refill_against_commit();
 
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0)
