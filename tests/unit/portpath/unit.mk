@@ -10,6 +10,8 @@ PORTPATH_TB    := tests/unit/portpath/tb_portpath.sv
 
 UNIT_TARGETS += unit-portpath
 
+# An assertion's $error in the RTL stops the run with a non-zero status,
+# because Verilator's error limit is left at its default of 1.
 .PHONY: unit-portpath
 unit-portpath:
 	mkdir -p $(PORTPATH_BUILD)
