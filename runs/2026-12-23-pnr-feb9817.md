@@ -6,8 +6,8 @@ The netlist of feb9817 (runs/2026-12-23-rtl-faults-2.md) was placed and
 routed with `make pnr-seeds` (`flow/pnr.sh`, nextpnr-ecp5 0.11.1, static
 placer, router1) on seeds 1 to 4 side by side, from the working build folder,
 beside a CI run and simulations on the same 15 cores. The commits after
-feb9817 up to 32f572c change no RTL. Each seed took about 68 minutes, of
-which router1 took 1,512 to 1,685 s.
+feb9817 up to 32f572c change no RTL. Synthesis took 19.8 minutes and each
+seed 49 to 52 minutes (file times), of which router1 took 1,512 to 1,685 s.
 
 | Commit | Logic cells packed | Flip-flops | EBR | LUT RAM |
 |---|---:|---:|---:|---:|
