@@ -120,46 +120,54 @@ The commits after 4e76c95 reduce the logic, close timing, mend the faults
 found since, and add tests. The commits from 36a7c81 to ffbd62d mend five
 RTL faults (power-on state, PORT_ENABLE, torn addresses, the DU-loss flush and
 the filter table crossing, runs/2026-12-23-rtl-faults.md). ffbd62d and
-ad05f71, which adds one path fix, were each laid out with four seeds (runs/2026-12-23-pnr-ad05f71.md). No ECO or layout patch was made,
-so none is kept. No later commit is a release: release 1.1 is not cut (known
+ad05f71, which adds one path fix, were each laid out with four seeds (runs/2026-12-23-pnr-ad05f71.md).
+feb9817 mends three more (the MAC flush after a soft du_rx reset, the flush
+count of a copy met at its hand-over to the read engine, and the port queue's
+link RAM read in I_COMMIT, runs/2026-12-23-rtl-faults-2.md) and was laid out
+with four seeds (runs/2026-12-23-pnr-feb9817.md); the commits after it up to
+c7aebb3 change no RTL. No ECO or layout patch was made, so none is kept. No later commit is a release: release 1.1 is not cut (known
 issue 8). Each figure below names the commit and run that made it; the newest
 run of each item is given.
 
 | Item | Target | Result | Commit, run |
 |---|---|---|---|
-| CI (`make check` from a clean clone, empty HOME) | passes in about 20 min | 17 of 17 stages pass in 15 min 32 s | 41fd928, `.ci/run`; the later commits change documents, runs/ and the block RAM model of the netlist and four-state runs, which no CI stage uses |
-| Top-level testbench, CI cases | every case passes | 86 of 87 pass, 24 of them with every flip-flop and memory started at random (power_on, guard_at_close, full_rate and the three soft-reset streams, four seeds each); latency_sweep_short is the known failure (known issue 2) | ad05f71, `make tb` |
-| State after power-on | every register and counter at its reset value, GUARD in force at the close, no design assertion | met on every random-start seed run (power_on seeds 5 to 8, the other five streams seeds 1 to 4) | ad05f71, `make tb` |
-| Copies queued before PORT_ENABLE is cleared | leave in their windows | met, enable_clear_queued | ad05f71, `make tb` |
-| DA, SA and VLAN written while a header leaves | old or new value of each register whole | met, address_write_header (539 copies, writes 400 ns before to 600 ns after the preamble) | ad05f71, `make tb` |
-| DU loss, MACs (specification 11, step 2) | nothing more started, FIFO discarded and counted, within 12.4 µs | nothing started and every copy counted (du_loss_waiting_copy, split_handover_du_loss); a full FIFO behind a frame on the wire is derived at about 16.6 µs, not met (known issue 14) | ad05f71, `make tb`, unit-txport |
-| DU loss, STORE_EMPTY (step 3) | within 30 µs of the detection | met with 860 whole copies and with 990 entries of pieces in every queue (read set 32.66 µs after the clock stopped); queue flush 1,027 dp cycles for full pools, 1,319 derived | ad05f71, `make tb`, unit-portpath |
-| Memories written and read on two clocks | only on listed crossings | met, 33 memories on listed crossings; the filter tables are written on dp_clk | ad05f71, `make lint` (tools/check_mem_clocks.py) |
-| Reference-model unit tests | pass | 273 passed | ffbd62d, `make pytest` |
+| CI (`make check` from a clean clone, empty HOME) | passes in about 20 min | 17 of 17 stages pass in 26 min 7 s, beside four place-and-route runs on the same cores (15 min 32 s alone at 41fd928) | 32f572c, `.ci/run`; the later commits change README and runs/ |
+| Top-level testbench, CI cases | every case passes | 88 of 89 pass, 24 of them with every flip-flop and memory started at random (power_on, guard_at_close, full_rate and the three soft-reset streams, four seeds each); latency_sweep_short is the known failure (known issue 2) | 32f572c, CI |
+| State after power-on | every register and counter at its reset value, GUARD in force at the close, no design assertion | met on every random-start seed run (power_on seeds 5 to 8, the other five streams seeds 1 to 4) | 32f572c, CI |
+| Copies queued before PORT_ENABLE is cleared | leave in their windows | met, enable_clear_queued | 32f572c, CI |
+| DA, SA and VLAN written while a header leaves | old or new value of each register whole | met, address_write_header (539 copies, writes 400 ns before to 600 ns after the preamble) | 32f572c, CI |
+| DU loss and soft du_rx reset, MACs (specification 11, step 2) | nothing more started, FIFO discarded and counted, within 12.4 µs | nothing started and every copy counted, also behind a frame on the wire after a soft du_rx reset (du_loss_waiting_copy, split_handover_du_loss, reset_du_waiting_copy); a full FIFO behind a frame on the wire is derived at about 16.6 µs, not met (known issue 14) | 32f572c, CI, unit-txport |
+| Every copy in exactly one counter at a DU loss (specification 8) | exact counts | met with the loss declared across the hand-over of whole copies and pieces to the read engines (du_loss_handover_sweep, 8 losses, tx_flushed 128 on every port) and at every cycle of the hand-over in the portpath bench (528 runs) | 32f572c, CI |
+| Port queue block RAM read and write of one word | never in one cycle | met, the link RAM assertion and a collision model in the portpath bench with a commit at every offset of a take and refill (1,376 runs) | 32f572c, CI |
+| DU loss, STORE_EMPTY (step 3) | within 30 µs of the detection | met with 860 whole copies and with 990 entries of pieces in every queue (read set 32.66 µs after the clock stopped); queue flush 1,027 dp cycles for full pools, 1,319 derived | 32f572c, CI, unit-portpath |
+| Memories written and read on two clocks | only on listed crossings | met, 33 memories on listed crossings; the filter tables are written on dp_clk | 32f572c, CI (`make lint`, tools/check_mem_clocks.py) |
+| Reference-model unit tests | pass | 276 passed | 32f572c, CI |
 | Murphi models | complete, planted bugs caught | buffer protocol 15,930,712 states, split copies 6,761,872, count engine 89,755; 17 of 17 planted bugs caught, two of them the release rules that S4 and S18 replace | 3ed77e7, `make model` (runs/model_checking.md) |
-| Logic cells after packing, ten ports | at most 66,912 (80 %, specification 6.8) | not met: 68,865 (82.3 %), 45,403 FF, 149 EBR, 1,139 LUT RAM; 66,091 (79.0 %) at f7c3cc0 (known issue 13) | ad05f71, `make pnr-seeds` |
+| Logic cells after packing, ten ports | at most 66,912 (80 %, specification 6.8) | not met: 69,451 (83.0 %), 45,582 FF, 149 EBR, 1,139 LUT RAM; 68,865 at ad05f71, 66,091 (79.0 %) at f7c3cc0 (known issue 13) | feb9817, `make pnr-seeds` |
 | Logic per unit against the requirements' estimates | | 58,587 LUT (LUT4 + 2 CCU2C) with the hierarchy kept, 76,611 at 49347bb | f7c3cc0, `make unit-use` |
-| Place and route, four seeds | every clock on the committed seed and one other | met on all four seeds: tx 144.09, 143.51, 133.55, 135.45, du_rx 136.76, 143.70, 130.91, 129.25, dp 98.17, 97.82, 91.95, 92.86, ctl 96.71, 94.49, 97.82, 93.54 MHz (seeds 1 to 4); about 37 min a seed; bitstream written on each | ad05f71 (runs/2026-12-23-pnr-ad05f71.md) |
-| Place and route of ffbd62d | as above | met on seeds 2 and 3; seed 1 missed du_rx (119.27) and tx (124.18), seed 4 du_rx (123.93) | ffbd62d (same record) |
-| Hold with the assumed primary clock skew | every same-clock input above its hold figure plus 0.45 ns | not met: 2 to 6 inputs a seed, block RAM address inputs at 0.413 ns against 0.773 ns; nextpnr's own check, without skew, reports no violation (known issue 3) | ad05f71, seeds 1 to 4 |
-| Crossing delays against one period of the faster clock | every crossing | met, 6,872 to 6,955 arcs in 26 crossings, 11 clock pairs | ad05f71, seeds 1 to 4, tools/check_crossings.py |
-| DU receive delay taps | 39 taps on all five inputs, read from the routed configuration | met in the routed probe of `make tools-test`, and in the whole design's configuration of seed 1 (tools/rx_delay_taps.py) | ad05f71 seed 1 |
+| Place and route, four seeds | every clock on the committed seed and one other | met on all four seeds: tx 147.89, 141.94, 131.80, 138.18, du_rx 133.89, 128.62, 142.80, 143.82, dp 97.56, 91.56, 98.11, 101.35, ctl 92.15, 92.82, 88.86, 91.78 MHz (seeds 1 to 4); 49 to 52 min a seed beside CI; bitstream written on each | feb9817 (runs/2026-12-23-pnr-feb9817.md) |
+| Place and route of ad05f71 and ffbd62d | as above | ad05f71 met on all four seeds; ffbd62d met on seeds 2 and 3 only | ad05f71, ffbd62d (runs/2026-12-23-pnr-ad05f71.md) |
+| Hold with the assumed primary clock skew | every same-clock input above its hold figure plus 0.45 ns | not met: 6 to 19 inputs a seed, block RAM inputs at 0.413 ns against 0.773 ns and two tx inputs through one LUT at 0.743 and 0.760 ns; nextpnr's own check, without skew, reports no violation (known issue 3) | feb9817, seeds 1 to 4 |
+| Crossing delays against one period of the faster clock | every crossing | met, 6,959 to 6,963 arcs in 26 crossings, 11 clock pairs; the epoch into the ports at most 4.50 ns of 8 | feb9817, seeds 1 to 4, tools/check_crossings.py |
+| DU receive delay taps | 39 taps on all five inputs, read from the routed configuration | met in the routed probe of `make tools-test`, and in the whole design's configuration of seed 1 (tools/rx_delay_taps.py) | feb9817 seed 1 |
+| Pins | every port located and typed, doc/pins_banks.rst equal to its generator | met, except the DU PHY's edge (known issue 16) | c7aebb3, `make pins` |
 | Out-of-context timing, whole-design synthesis settings | a third above each clock | met by all seven units: fh_rx 173.61 (166), fh_store 124.61 (120), fh_portpath 127.81 (120), fh_txport 175.53 (166), fh_timebase 193.61 (166), fh_time_dp 176.55 and 373.00, fh_ctl 124.67 (66) MHz | ad05f71, `make ooc`, seed 1 |
 | Smoke test on the synthesized netlist | passes | latency_idle_1522 passes (288 checks); the testbench's block RAM model now keeps 9- and 18-bit ports of one block as 9-bit lanes, which the three counter tables use | ad05f71, `make tb-smoke-netlist` |
 | Full rate, ppm run and lifetime flood | 3 of 3 | 3 of 3 pass (6,638, 19,748 and 10,058 checks) | ef57142, `make fullrate`, not repeated since |
 | Time-base streams with the real second | pass | pps_loss_full, tx_reset_need_sec_full and time_step_full pass (498, 488 and 498 checks) | ba8f536, `make fullsecond` (runs/2026-12-21-full-second.md) |
 | Selective-latency sweep | 10 µs | not met: worst 11.363 µs, 5 of 145 frames above 10 µs, every capture check passed (known issue 2) | ad05f71, `make latency-sweep` |
 | Line coverage | 90 % | 96.3 % (4,035 of 4,188 lines); the port queue 97.4 % (555 of 570) | ad05f71, `make coverage` |
-| Four-state run (Icarus) | no unknown control output | met for 200 µs on the elaborated design, four planted faults caught | ad05f71, `make tb-x`, `make tb-x-planted` |
+| Four-state run (Icarus) | no unknown control output | met for 200 µs on the elaborated design, four planted faults caught | feb9817, `make tb-x`, `make tb-x-planted` |
 | Equivalence with the release (`make equiv`) | | 7 units pass; fh_cfg_mirror and fh_cfg_sync differ by the intended one-cycle toggle (known issue 12); fh_reg_bridge and fh_counter_bank passed again after the register-side changes (the bank through a wrapper that ties its new ports off); not run after the mends | 6ec8265; dc6ada6 and 931440c for the two units |
-| Planted faults in CI | every row caught or listed | M02, M04, M05 (constraints), M12 and M13 caught; M07, M08 and M09 listed as equivalent by reading; M03 and M10 left the table when their lines moved | 41fd928, CI |
+| Planted faults in CI | every row caught or listed | M02, M04, M05 (constraints), M12 and M13 caught; M07, M08 and M09 listed as equivalent by reading (M09's line number follows its moved line since 3bf5674); M03 and M10 left the table when their lines moved | 32f572c, CI |
 
 ## Known issues
 
 Missed targets, failing tests and parts not yet built, each with its reason.
 
-1. **Timing closure depends on the fill and the seed.** At ad05f71 every
-   clock meets on all four seeds (runs/2026-12-23-pnr-ad05f71.md). At ffbd62d
+1. **Timing closure depends on the fill and the seed.** At feb9817 and at
+   ad05f71 every clock meets on all four seeds (runs/2026-12-23-pnr-feb9817.md,
+   runs/2026-12-23-pnr-ad05f71.md). At ffbd62d
    seeds 1 and 4 missed du_rx (119.27 and 123.93 MHz) on the receive unit's
    one reset copy crossing the die into the parser, which ad05f71 mends, and
    seed 1 missed tx at 124.18 MHz on a port FIFO block RAM placed far from its
@@ -168,8 +176,8 @@ Missed targets, failing tests and parts not yet built, each with its reason.
    107.65 MHz (runs/2026-12-21-pnr-control-sets.md). What closed it was the
    lower fill (96.9 % to 79.0 %, runs/2026-12-21-size-reductions.md) and the
    path fixes that followed from the worst paths (add71b6, ac85c67, ad05f71).
-   The margin left is small on some seeds (dp 91.95 MHz on seed 3, du_rx
-   129.25 MHz on seed 4).
+   The margin left is small on some seeds (at feb9817 dp 91.56 MHz and du_rx
+   128.62 MHz on seed 2).
 2. **Selective copies of long frames miss the 10 µs allowance by up to 1.4 µs.**
    Long selective copies leave as pieces, and the first piece is padded so that
    it never waits for its frame's status (specification, sections 3 and 6.7).
@@ -193,8 +201,9 @@ Missed targets, failing tests and parts not yet built, each with its reason.
    the device's data sheet could not be read here, so 0.45 ns is assumed
    (clock and reset plan, section 6). With it, a block RAM address input driven
    by a flip-flop in the next tile misses by 0.36 ns (0.413 ns against 0.773
-   ns), 2 to 6 inputs on each seed of ad05f71, most of them the filter tables'
-   read addresses. nextpnr's own hold check, which has no skew, reports no
+   ns), 6 to 19 inputs on each seed of feb9817 (2 to 6 at ad05f71), most of
+   them the filter tables' read addresses and the port queues' pool RAM, with
+   two tx inputs through one LUT missing by 0.03 ns or less. nextpnr's own hold check, which has no skew, reports no
    violation on any run. nextpnr cannot repair hold, and no delay was added.
 4. **Directed model tests not reached at the pins.** Test 2 of the protocol
    models (ring filled exactly) cannot be built from the pins, because the ring
@@ -231,10 +240,10 @@ Missed targets, failing tests and parts not yet built, each with its reason.
    committing, which the model refuses to place.
 8. **Release 1.1 is not cut.** Hold with the assumed skew is not met (known
    issue 3), and the release runs were not made at one commit from a clean
-   checkout with an empty build folder: the place and route of ad05f71 ran
+   checkout with an empty build folder: the place and route of feb9817 ran
    from the working build folder, and full rate and the full second were last
    made on earlier commits (table above). The four-state run passes since
-   the power-on values (2a09629, and again at ad05f71).
+   the power-on values (2a09629, and again at ad05f71 and feb9817).
 9. **M02 is caught only inside the reset.** The planted fault in the store
    writer's clear is seen only as activity in the reset's second and third
    cycles. M07 and M08 are listed as equivalent by reading, not by proof.
@@ -248,24 +257,28 @@ Missed targets, failing tests and parts not yet built, each with its reason.
     ns on setup and hold (interface timing budgets, section 2), on 25 ps per
     tap and 0.52 ns of receive setup and hold, which are assumptions: the
     data sheet could not be read here. The routed configuration of the whole
-    design (ad05f71, seed 1) holds the 39 taps on all five inputs.
+    design (feb9817, seed 1) holds the 39 taps on all five inputs.
 12. **`make equiv` differs on two units against the release.** fh_cfg_mirror
     and fh_cfg_sync take a commit into a waiting flag before the toggle since
     76c2fc2, so their destination update comes one cycle later, and since
     e34064e fh_cfg_mirror also refuses a commit while its source reset is
     held. The register bridge is compared to depth 28, since depth 35 was
     undecided after 600 s. `make equiv` was not run on the whole table after
-    the register-side changes, nor after the mends of ad05f71.
+    the register-side changes, nor after the mends of ad05f71 and feb9817.
+    fh_tx_mac has had a new input (the DU-loss epoch) since feb9817, so it
+    cannot equal the release.
 13. **The ten-port build is above its logic budget.** The reductions reached
     66,091 cells (79.0 %) at f7c3cc0, inside the 66,912 of the specification
     (section 6.8). The fixes of S2, S9 and S13 that followed and the local
     copies of the time in each port brought it to 68,432 (81.8 %) at ac85c67,
     and the mends of ad05f71 (the queue's copy count and flush, the MAC's
     DU-loss flush and header hold, the filter table crossing, the power-on
-    values) to 68,865 (82.3 %), 1,953 above the budget. The register side fell
+    values) to 68,865 (82.3 %), and the mends of feb9817 (the DU-loss epoch
+    in every port, the second flush count) to 69,451 (83.0 %), 2,539 above
+    the budget. The register side fell
     short of its share (runs/2026-12-21-size-reductions.md, section 4). One
     reduction round was made, not three. The eleven-port budget (71,094 cells)
-    leaves 2,229 cells for the eleventh port, against a share of 4,182.
+    leaves 1,643 cells for the eleventh port, against a share of 4,182.
 14. **Step 2 of the DU-loss sequence can exceed its 12.4 µs.** A MAC reaches
     the copies behind the frame on its wire only after that frame's last word,
     then discards about one word a tx cycle, so a full FIFO of 512 words behind
@@ -275,6 +288,10 @@ Missed targets, failing tests and parts not yet built, each with its reason.
     STORE_EMPTY is still derived within 23.8 µs, inside the 30 µs of step 3.
     One design was tried. A launch decided in the 60 ns between the detection
     and the port's view of the flag (3 dp and 3 tx cycles) still goes out.
+    A copy written before a sequence is told by its 4-bit epoch once the
+    sequence has ended; that a copy meets at most nine sequences, so the
+    epoch never wraps under it, is derived (specification, section 11), not
+    simulated.
 15. **56 tx endpoints have five or six LUT levels.** The synthesis maps with
     ABC9, which merges logic up to the depth of a module's longest path, so a
     four-level bound cannot be set from the RTL alone.
