@@ -152,10 +152,10 @@ run of each item is given.
 | DU receive delay taps | 39 taps on all five inputs, read from the routed configuration | met in the routed probe of `make tools-test`, and in the whole design's configuration of seed 1 (tools/rx_delay_taps.py) | feb9817 seed 1 |
 | Pins | every port located and typed, doc/pins_banks.rst equal to its generator | met, except the DU PHY's edge (known issue 16) | c7aebb3, `make pins` |
 | Out-of-context timing, whole-design synthesis settings | a third above each clock | met by all seven units: fh_rx 173.61 (166), fh_store 125.39 (120), fh_portpath 131.73 (120), fh_txport 176.43 (166), fh_timebase 193.61 (166), fh_time_dp 176.55 and 373.00, fh_ctl 124.67 (66) MHz | 77a80c6 (RTL of feb9817), `make ooc`, seed 1 |
-| Smoke test on the synthesized netlist | passes | latency_idle_1522 passes (288 checks); the testbench's block RAM model now keeps 9- and 18-bit ports of one block as 9-bit lanes, which the three counter tables use | ad05f71, `make tb-smoke-netlist` |
+| Smoke test on the synthesized netlist | passes | latency_idle_1522 passes (288 checks, 694 s); the testbench's block RAM model keeps 9- and 18-bit ports of one block as 9-bit lanes, which the three counter tables use | feb9817 netlist, `make tb-smoke-netlist` |
 | Full rate, ppm run and lifetime flood | 3 of 3 | 3 of 3 pass (6,638, 19,748 and 10,058 checks) | ef57142, `make fullrate`, not repeated since |
 | Time-base streams with the real second | pass | pps_loss_full, tx_reset_need_sec_full and time_step_full pass (498, 488 and 498 checks) | ba8f536, `make fullsecond` (runs/2026-12-21-full-second.md) |
-| Selective-latency sweep | 10 µs | not met: worst 11.363 µs, 5 of 145 frames above 10 µs, every capture check passed (known issue 2) | ad05f71, `make latency-sweep` |
+| Selective-latency sweep | 10 µs | not met: worst 11.363 µs, 5 of 145 frames above 10 µs, every capture check passed (known issue 2) | a7b033d (RTL of feb9817), `make latency-sweep` |
 | Line coverage | 90 % | 96.4 % (4,074 of 4,228 lines); the port queue 97.6 % (562 of 576) | 77a80c6, `make coverage` |
 | Four-state run (Icarus) | no unknown control output | met for 200 µs on the elaborated design, four planted faults caught | feb9817, `make tb-x`, `make tb-x-planted` |
 | Equivalence with the release (`make equiv`) | | 7 units pass; fh_cfg_mirror and fh_cfg_sync differ by the intended one-cycle toggle (known issue 12); fh_reg_bridge and fh_counter_bank passed again after the register-side changes (the bank through a wrapper that ties its new ports off); not run after the mends | 6ec8265; dc6ada6 and 931440c for the two units |
