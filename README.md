@@ -153,7 +153,7 @@ run of each item is given.
 | Pins | every port located and typed, doc/pins_banks.rst equal to its generator | met, except the DU PHY's edge (known issue 16) | c7aebb3, `make pins` |
 | Out-of-context timing, whole-design synthesis settings | a third above each clock | met by all seven units: fh_rx 173.61 (166), fh_store 125.39 (120), fh_portpath 131.73 (120), fh_txport 176.43 (166), fh_timebase 193.61 (166), fh_time_dp 176.55 and 373.00, fh_ctl 124.67 (66) MHz | 77a80c6 (RTL of feb9817), `make ooc`, seed 1 |
 | Smoke test on the synthesized netlist | passes | latency_idle_1522 passes (288 checks, 694 s); the testbench's block RAM model keeps 9- and 18-bit ports of one block as 9-bit lanes, which the three counter tables use | feb9817 netlist, `make tb-smoke-netlist` |
-| Full rate, ppm run and lifetime flood | 3 of 3 | 3 of 3 pass (6,638, 19,748 and 10,058 checks) | ef57142, `make fullrate`, not repeated since |
+| Full rate, ppm run and lifetime flood | 3 of 3 | 3 of 3 pass (6,638, 19,748 and 10,058 checks) in 7 min 32 s | 8ac49a7 (RTL of feb9817), `make fullrate TB_JOBS=3` |
 | Time-base streams with the real second | pass | pps_loss_full, tx_reset_need_sec_full and time_step_full pass (498, 488 and 498 checks) | ba8f536, `make fullsecond` (runs/2026-12-21-full-second.md) |
 | Selective-latency sweep | 10 µs | not met: worst 11.363 µs, 5 of 145 frames above 10 µs, every capture check passed (known issue 2) | a7b033d (RTL of feb9817), `make latency-sweep` |
 | Line coverage | 90 % | 96.4 % (4,074 of 4,228 lines); the port queue 97.6 % (562 of 576) | 77a80c6, `make coverage` |
@@ -241,8 +241,8 @@ Missed targets, failing tests and parts not yet built, each with its reason.
 8. **Release 1.1 is not cut.** Hold with the assumed skew is not met (known
    issue 3), and the release runs were not made at one commit from a clean
    checkout with an empty build folder: the place and route of feb9817 ran
-   from the working build folder, and full rate and the full second were last
-   made on earlier commits (table above). The four-state run passes since
+   from the working build folder, full rate ran from it too, and the full
+   second was last made on ba8f536 (table above). The four-state run passes since
    the power-on values (2a09629, and again at ad05f71 and feb9817).
 9. **M02 is caught only inside the reset.** The planted fault in the store
    writer's clear is seen only as activity in the reset's second and third
