@@ -1546,6 +1546,11 @@ def full_queue_setup(horizon_units):
     return setup
 
 
+def message_wire_ns(traffic, message):
+    build, _ = message
+    return (8 + len(fr.pad60(build((0, 0, 0, 0), 0))) + 4 + 12) * traffic.byte_ns
+
+
 def full_queue_traffic(setup, seed, make_messages):
     """Frames for one air time, the last ending so that the windows open
     40 us after the DU clock stops, 2 us after the last frame."""
@@ -1553,8 +1558,7 @@ def full_queue_traffic(setup, seed, make_messages):
     messages = make_messages(traffic)
     horizon_ns = units(setup.horizon_us) * rm.UNITS_NS
     open_ns = FULL_OPEN_UNITS * rm.UNITS_NS
-    wire = sum((8 + len(fr.pad60(build((0, 0, 0, 0), 0))) + 4 + 12) * traffic.byte_ns
-               for build, _ in messages)
+    wire = sum(message_wire_ns(traffic, message) for message in messages)
     held = next_symbol(setup.mu, int(traffic.clock.local(traffic.t_next) + wire + 2000.0 +
                                      (FULL_OPEN_AFTER_LOSS_US + 3.0) * 1000 + open_ns))
     t_open = traffic.clock.sim_time(held[0] - open_ns)
@@ -1628,11 +1632,6 @@ BEHIND_CPLANE_LATER_US = 0.5
 BEHIND_RESET_US = (7.4, 7.6)
 BEHIND_INSIDE_US = 5.0
 BEHIND_QUIET_US = 12.0
-
-
-def message_wire_ns(traffic, message):
-    build, _ = message
-    return (8 + len(fr.pad60(build((0, 0, 0, 0), 0))) + 4 + 12) * traffic.byte_ns
 
 
 def reset_du_waiting_copy(seed):
@@ -1736,8 +1735,7 @@ def du_loss_handover_sweep(seed):
     traffic = Traffic(setup, seed=seed)
     messages = handoff_messages(traffic)
     open_ns = HANDOFF_OPEN_UNITS * rm.UNITS_NS
-    wire = sum((8 + len(fr.pad60(messages[kind][0]((0, 0, 0, 0), 0))) + 4 + 12) * traffic.byte_ns
-               for kind in HANDOFF_CHAINS[0])
+    wire = sum(message_wire_ns(traffic, messages[kind]) for kind in HANDOFF_CHAINS[0])
 
     for number, lead in enumerate(HANDOFF_LEADS_NS + (None,)):
         held = next_symbol(setup.mu, int(traffic.clock.local(traffic.t_next + wire) + open_ns + 5000))
