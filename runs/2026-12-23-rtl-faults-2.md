@@ -41,7 +41,21 @@ one offset of every configuration with a whole tail copy.
 | `make tb-x`, `make tb-x-planted` | feb9817 | no unknown output for 200 µs, four planted faults caught |
 | `make lint` | feb9817 | pass, 33 memories on listed crossings |
 | `make pytest` | d8aa210 | 276 passed |
-| `.ci/run` from a clean clone, empty HOME | 32f572c | 17 of 17 stages in 26 min 7 s, beside four place-and-route runs on the same cores |
+| `.ci/run` from a clean clone, empty HOME | 32f572c, 71c1c12 | 17 of 17 stages in 26 min 7 s beside four place-and-route runs on the same cores, and in 20 min 54 s alone |
+| `make ooc` | 77a80c6 | every unit a third above its clock; fh_store 125.39, fh_portpath 131.73 (120), fh_txport 176.43 (166) MHz |
+| `make coverage` | 77a80c6 | 96.4 % (4,074 of 4,228 lines), the port queue 97.6 % (562 of 576) |
+| `make tb-smoke-netlist` | feb9817 netlist | latency_idle_1522 passes, 288 checks, 694 s |
+| `make latency-sweep` | a7b033d | unchanged: worst 11.363 µs, 5 of 145 frames above 10 µs |
+| `make fullrate TB_JOBS=3` | 8ac49a7 | 3 of 3 (6,638, 19,748 and 10,058 checks), 7 min 32 s |
+
+The commits from feb9817 to 8ac49a7 change no RTL, so these runs are of the
+mended design.
+
+```
+PASS line coverage 4074 of 4228 RTL lines, 96.4 %, required 90 %
+PASS latency_idle_1522: checker 288 passed, 0 failed, 694 s
+latency_sweep_narrow: ... worst 11.363 us (port 5, section 1 of 90 at byte 33 of the 1278-byte U-plane frame at 2237.5 us)
+```
 
 The header's epoch takes four of its six spare bits. The MAC tells a stale
 copy from a registered compare set when it takes the header, so the
