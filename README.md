@@ -124,8 +124,8 @@ ad05f71, which adds one path fix, were each laid out with four seeds (runs/2026-
 feb9817 mends three more (the MAC flush after a soft du_rx reset, the flush
 count of a copy met at its hand-over to the read engine, and the port queue's
 link RAM read in I_COMMIT, runs/2026-12-23-rtl-faults-2.md) and was laid out
-with four seeds (runs/2026-12-23-pnr-feb9817.md); the commits after it up to
-c7aebb3 change no RTL. No ECO or layout patch was made, so none is kept. No later commit is a release: release 1.1 is not cut (known
+with four seeds (runs/2026-12-23-pnr-feb9817.md); no commit after it changes
+the RTL. No ECO or layout patch was made, so none is kept. No later commit is a release: release 1.1 is not cut (known
 issue 8). Each figure below names the commit and run that made it; the newest
 run of each item is given.
 
