@@ -131,7 +131,7 @@ run of each item is given.
 
 | Item | Target | Result | Commit, run |
 |---|---|---|---|
-| CI (`make check` from a clean clone, empty HOME) | passes in about 20 min | 17 of 17 stages pass in 23 min 28 s (20 min 54 s at 71c1c12, 26 min 7 s at 32f572c beside four place-and-route runs) | c22163c, `.ci/run`; the later commit changes this README only |
+| CI (`make check` from a clean clone, empty HOME) | passes in about 20 min | 17 of 17 stages pass in 23 min 28 s (20 min 54 s at 71c1c12, 26 min 7 s at 32f572c beside four place-and-route runs) | c22163c, `.ci/run`; the later commits change this README only |
 | Top-level testbench, CI cases | every case passes | 88 of 89 pass, 24 of them with every flip-flop and memory started at random (power_on, guard_at_close, full_rate and the three soft-reset streams, four seeds each); latency_sweep_short is the known failure (known issue 2) | 32f572c, CI |
 | State after power-on | every register and counter at its reset value, GUARD in force at the close, no design assertion | met on every random-start seed run (power_on seeds 5 to 8, the other five streams seeds 1 to 4) | 32f572c, CI |
 | Copies queued before PORT_ENABLE is cleared | leave in their windows | met, enable_clear_queued | 32f572c, CI |
