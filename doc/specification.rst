@@ -475,14 +475,13 @@ release and writes nothing to the port FIFO.
 
 A dp reset and the engine's clear empty the slice. The engine's drain follows
 the store's DU-loss flush by one cycle, in the same cycle as the queue's
-registered copy of the flush, from which the queue abandons the entry it presents
-and presents no further one. The engine takes and discards every entry that
-reaches it while it drains, those held in the slice included, and they are
+registered copy of the flush, from which the queue abandons the entry it
+presents and presents no further one. The engine takes and discards every entry
+that reaches it while it drains, those held in the slice included, and they are
 counted as section 11 gives. The slice takes nothing while the flush lasts, so
 no entry from before the flush reaches the engine after drain and clear have
-ended. A tx reset and the flush for invalid
-time leave the slice alone, because in those cases the queue still hands over
-the rest of a copy it has begun.
+ended. A tx reset and the flush for invalid time leave the slice alone, because
+in those cases the queue still hands over the rest of a copy it has begun.
 
 4.4 Start rule
 --------------
