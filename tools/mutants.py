@@ -10,8 +10,9 @@ The table is tests/mutants.tsv. A row names a file, a line, the line's text and
 an operator from the fixed list below. `run` copies the checkout into
 build/mutants/ID, plants the fault and runs the row's check, which must fail.
 A fault the check does not catch fails the run, unless its row is marked
-equivalent with a reason. A row whose line is gone or whose copy does not
-build is reported so that it can be taken out and another drawn.
+equivalent with a reason; such a row is not planted, but its line and
+operator are checked like any other. A row whose line is gone or whose copy
+does not build is reported so that it can be taken out and another drawn.
 """
 
 import os
@@ -183,10 +184,8 @@ def run(ids):
     constraint_caught = False
     for row in rows:
         label = f"{row['id']} {row['file']}:{row['line']} {row['operator']}"
-        if row["note"].startswith("equivalent"):
-            print(f"listed  {label}: {row['note']}")
-            skipped += 1
-            continue
+        # A row listed as equivalent is checked against its line too, so that
+        # its reason never stands for a line it was not written for.
         lines = open(row["file"]).read().split("\n")
         number = int(row["line"])
         if number > len(lines) or lines[number - 1].strip() != row["text"]:
@@ -197,6 +196,10 @@ def run(ids):
         if mutated is None or mutated == lines[number - 1]:
             print(f"GONE    {label}: operator no longer applies")
             survived += 1
+            continue
+        if row["note"].startswith("equivalent"):
+            print(f"listed  {label}: {row['note']}")
+            skipped += 1
             continue
 
         copy = os.path.join("build", "mutants", row["id"])
