@@ -41,11 +41,11 @@ It runs these stages side by side and ends with one line, `N passed, M failed`.
 | pins | the pin plan against the top's ports and the package's banks, and doc/pins_banks.rst against its generator |
 | lint | `verilator --lint-only -Wall` of the whole design, and the clocks of every memory of the elaborated design (tools/check_mem_clocks.py) |
 | pytest | the reference model's unit tests (tests/model) |
-| tools-test | the place-and-route summary with its hold rule, the crossing check, the memory clock check, the equivalence check's parsing, the control-set count and the per-unit use on doctored inputs, a routed probe with a hold violation, and the DU receive inputs placed and routed alone with their delay taps read back from the configuration (tests/tools) |
+| tools-test | the place-and-route summary with its hold rule, the crossing check, the memory clock check, the equivalence check's parsing, the control-set count and the per-unit use on doctored inputs, a routed probe with a hold violation, the DU receive inputs placed and routed alone with their delay taps read back from the configuration, and the mutant runner's row checks on a scratch table (tests/tools) |
 | unit-* | one self-checking testbench per unit (tests/unit) |
 | tb | the top-level testbench on the short streams of tests/cases, checked against the model; six of them also with every flip-flop and memory started at random, on four seeds each |
 | pack | synthesis of the whole design and `nextpnr-ecp5 --pack-only` |
-| mutants | the planted faults of tests/mutants.tsv, each of which its check must catch |
+| mutants | the planted faults of tests/mutants.tsv, each of which its check must catch; a row listed as equivalent is not planted, but its line and operator must still match |
 
 Full-size runs are make targets outside CI.
 
