@@ -125,6 +125,8 @@ Item                                                                            
                                                                                      (decimal)
 ``counter_range <addr> <low> <high>``                                                counter that may lie anywhere in
                                                                                      the range
+``counter_sum <low> <high> <addr> ...``                                              counters whose sum may lie anywhere
+                                                                                     in the range, addresses hex
 ``register <addr> <mask> <value>``                                                   register whose bits under the mask
                                                                                      must equal the value
 ``read_at <t> <addr> <value>``                                                       the value a ``read`` item must
@@ -160,7 +162,13 @@ is given as a ``copy`` item.
 Every counter of the register map is listed. A ``counter_range`` appears
 where the outcome depends on a timing that the model cannot call (section
 5.6), and for ``tx_bytes`` of a port that sends ``padded`` items, whose range
-adds up their shortest and longest lengths. The STATUS register is listed with
+adds up their shortest and longest lengths. Every copy and piece of a port ends
+in exactly one of seven counters (``tx_frames``, ``tx_late``, ``tx_bad_frame``,
+``tx_time_step``, ``q_full``, ``tx_flushed`` and ``late_queue``, specification
+section 8). For each port where one of the seven is a range, a ``counter_sum``
+item lists the seven with the fewest and the most copies and pieces that the
+port made in any run, so a copy counted in none of them, or in two, fails even
+where each counter lies within its own range. The STATUS register is listed with
 the STORE_EMPTY and TIME_VALID bits under its mask.
 The expect file of ``power_on`` also lists every register and table word at
 its reset value (section 7).
@@ -546,7 +554,7 @@ the captured start.
 =========
 
 ``tools/check_capture.py STREAM EXPECT CAPTURE`` makes one check for each
-predicted or captured copy and one for each counter and register. The copies
+predicted or captured copy and one for each counter, counter sum and register. The copies
 of each port and timing class are paired in order. A pair passes when all of
 the following hold:
 
@@ -560,7 +568,7 @@ the following hold:
   plane in launch order, counted afresh after each tx reset item.
 
 A missing copy that is not marginal, an extra copy, a frame that is not a
-message of the subset, a counter or register outside its prediction, and a
+message of the subset, a counter, a counter sum or a register outside its prediction, and a
 ``read_at`` value that differs or was not captured and a ``read_bits`` value
 that differs under its mask or was not captured each fail one check. The checker prints one line for each failure and then the
 summary ``N passed, M failed``. It exits with status 1 when any check fails,
