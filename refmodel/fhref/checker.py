@@ -149,6 +149,19 @@ def check(stream, expect, capture):
             result.fail("counter %s (%04x) reads %d, predicted %s" % (name, addr, capture.reads[addr], want))
         else:
             result.ok_check()
+    for addrs, lo, hi in expect.sums:
+        names = "+".join(rm.counter_name(addr) for addr in addrs)
+        missing = [addr for addr in addrs if addr not in capture.reads]
+        if missing:
+            result.fail("counter sum %s: %s not read back"
+                        % (names, ", ".join("%04x" % addr for addr in missing)))
+            continue
+        total = sum(capture.reads[addr] for addr in addrs)
+        if not lo <= total <= hi:
+            want = str(lo) if lo == hi else "%d to %d" % (lo, hi)
+            result.fail("counter sum %s reads %d, predicted %s" % (names, total, want))
+        else:
+            result.ok_check()
     for addr, mask, value in expect.registers:
         if addr not in capture.reads:
             result.fail("register %04x not read back" % addr)

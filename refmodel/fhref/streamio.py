@@ -227,6 +227,7 @@ class Expect:
     registers: list = field(default_factory=list)  # (addr, mask, value)
     reads: list = field(default_factory=list)      # (t, addr, value) of read items
     bit_reads: list = field(default_factory=list)  # (t, addr, mask, value) of read items
+    sums: list = field(default_factory=list)       # (addrs, lo, hi) of a port's fate counters
     comments: list = field(default_factory=list)
 
 
@@ -260,6 +261,11 @@ def read_expect(path):
                 expect.counters[int(words[1], 16)] = (value, value)
             elif words[0] == "counter_range" and len(words) == 4:
                 expect.counters[int(words[1], 16)] = (int(words[2]), int(words[3]))
+            elif words[0] == "counter_sum" and len(words) >= 4:
+                low, high = int(words[1]), int(words[2])
+                if low > high:
+                    raise FormatError("%s: bad counter sum range" % where)
+                expect.sums.append((tuple(int(word, 16) for word in words[3:]), low, high))
             elif words[0] == "register" and len(words) == 4:
                 expect.registers.append((int(words[1], 16), int(words[2], 16), int(words[3], 16)))
             elif words[0] == "read_at" and len(words) == 4:
@@ -294,6 +300,8 @@ def write_expect(expect, path, header=()):
                 out.write("counter %04x %d\n" % (addr, lo))
             else:
                 out.write("counter_range %04x %d %d\n" % (addr, lo, hi))
+        for addrs, lo, hi in sorted(expect.sums):
+            out.write("counter_sum %d %d %s\n" % (lo, hi, " ".join("%04x" % addr for addr in addrs)))
         for addr, mask, value in expect.registers:
             out.write("register %04x %08x %08x\n" % (addr, mask, value))
         for t, addr, value in expect.reads:
