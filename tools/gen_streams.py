@@ -18,7 +18,7 @@ from fhref import frames as fr  # noqa: E402
 from fhref import regmap as rm  # noqa: E402
 from fhref.airtime import LocalClock, next_symbol  # noqa: E402
 from fhref.model import (DU_LOSS_DETECT_NS, DU_STABLE_NS, FAST, MAX_WIRE, REOPEN_UNCERTAIN_NS,  # noqa: E402
-                         SLOW, START_THRESHOLD, Run, expect_copy)
+                         SLOW, START_THRESHOLD, Run, expect_copy, fate_sums)
 from fhref.model import ADDRESS_MASKS, address_registers  # noqa: E402
 from fhref.streamio import Expect  # noqa: E402
 from fhref.model import DU_LOSS_LATEST_NS, RX_END_CYCLES  # noqa: E402
@@ -1065,6 +1065,7 @@ def predict_resume(name, stream):
     for addr in rm.all_counter_addrs():
         expect.counters[addr] = (min(p.expect.counters[addr][0] for p in predictions),
                                  max(p.expect.counters[addr][1] for p in predictions))
+    expect.sums = fate_sums([run for p in predictions for run in (p.fast, p.slow)], expect.counters)
     registers = {tuple(p.expect.registers) for p in predictions}
     require(len(registers) == 1, name, "STATUS differs between the outcomes")
     expect.registers = list(predictions[0].expect.registers)

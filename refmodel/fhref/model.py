@@ -63,6 +63,10 @@ PORT_WRITE_NS = 1000               # a port register reaches dp or tx within 1 u
 ADDRESS_MARGIN_NS = 1200           # a copy launched this close to a write may carry either value
 ADDRESS_SLACK_NS = 1000            # widens the model's own span, since it times launches loosely
 
+# counters that end a copy or piece
+FATE_COUNTERS = ("tx_frames", "tx_late", "tx_bad_frame", "tx_time_step", "q_full", "tx_flushed",
+                 "late_queue")
+
 # port register: first byte and width of its field in a copy
 ADDRESS_FIELDS = {rm.PR_DA_HI: (0, 2), rm.PR_DA_LO: (2, 4), rm.PR_SA_HI: (6, 2),
                   rm.PR_SA_LO: (8, 4), rm.PR_VLAN: (14, 2)}
@@ -1492,6 +1496,20 @@ def race_bounds(run):
     return bounds
 
 
+def fate_sums(runs, counters):
+    """(addrs, lo, hi) of each port whose fate counters hold a range, over the
+    exact counters of the runs. A copy that races its bad status only moves
+    between tx_frames and tx_bad_frame, so the sum of a run is exact."""
+    sums = []
+    for port in range(rm.NUM_PORTS):
+        addrs = tuple(rm.tx_counter_addr(port, name) for name in FATE_COUNTERS)
+        if all(counters[addr][0] == counters[addr][1] for addr in addrs):
+            continue
+        totals = [sum(run.counters[addr] for addr in addrs) for run in runs]
+        sums.append((addrs, min(totals), max(totals)))
+    return sums
+
+
 def address_registers(pc):
     """Register values of a port's addresses and VLAN ID, by register offset."""
     return {rm.PR_DA_HI: pc.da >> 32, rm.PR_DA_LO: pc.da & 0xFFFFFFFF,
@@ -1641,6 +1659,7 @@ def run_model(stream, shorten_gap=True):
         # the byte count of padded first pieces is a range without being a close call
         lo = min(b[addr][0] - run_slack.get(addr, 0) for b, run_slack in zip(bounds, slack))
         expect.counters[addr] = (lo, hi)
+    expect.sums = fate_sums((fast, slow), expect.counters)
     if fast.reads != slow.reads:
         raise StreamError("read items predicted differently by the two runs")
     expect.reads = list(fast.reads)
