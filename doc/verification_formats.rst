@@ -165,10 +165,12 @@ where the outcome depends on a timing that the model cannot call (section
 adds up their shortest and longest lengths. Every copy and piece of a port ends
 in exactly one of seven counters (``tx_frames``, ``tx_late``, ``tx_bad_frame``,
 ``tx_time_step``, ``q_full``, ``tx_flushed`` and ``late_queue``, specification
-section 8). For each port where one of the seven is a range, a ``counter_sum``
-item lists the seven with the fewest and the most copies and pieces that the
-port made in any run, so a copy counted in none of them, or in two, fails even
-where each counter lies within its own range. The STATUS register is listed with
+section 8), except a copy lost in a dp reset or discarded from a port FIFO at a
+tx reset, which is counted nowhere (section 5.5). For each port where one of
+the seven is a range, a ``counter_sum`` item lists the seven with the fewest and
+the most copies and pieces that the port counted in any run, so a copy counted
+in none of them, or in two, fails even where each counter lies within its own
+range. The STATUS register is listed with
 the STORE_EMPTY and TIME_VALID bits under its mask.
 The expect file of ``power_on`` also lists every register and table word at
 its reset value (section 7).
