@@ -576,6 +576,11 @@ that differs under its mask or was not captured each fail one check. The checker
 summary ``N passed, M failed``. It exits with status 1 when any check fails,
 when nothing was checked, or when a file cannot be read.
 
+On a port whose ``tx_frames`` is a range, one more check compares the counter
+with the number of copies captured on the port's wire, which it must equal,
+because every copy that leaves is counted there once. Elsewhere the predicted
+copies and the exact counter tie the two together already.
+
 On a port whose DA_HI, DA_LO, SA_HI, SA_LO or VLAN is written in traffic, every
 captured copy takes one more check. Each of the five registers (the VLAN ID
 only in a tagged copy) must carry a value that the register held whole, chosen

@@ -149,6 +149,20 @@ def check(stream, expect, capture):
             result.fail("counter %s (%04x) reads %d, predicted %s" % (name, addr, capture.reads[addr], want))
         else:
             result.ok_check()
+    # A marginal copy may be present or absent, so where tx_frames is a range
+    # the copies on the wire must still match the count exactly
+    for port in range(rm.NUM_PORTS):
+        addr = rm.tx_counter_addr(port, "tx_frames")
+        if addr not in expect.counters or expect.counters[addr][0] == expect.counters[addr][1]:
+            continue
+        sent = sum(1 for copy in capture.copies if copy[0] == port)
+        if addr not in capture.reads:
+            continue
+        if capture.reads[addr] != sent:
+            result.fail("counter %s (%04x) reads %d, %d copies captured"
+                        % (rm.counter_name(addr), addr, capture.reads[addr], sent))
+        else:
+            result.ok_check()
     for addrs, lo, hi in expect.sums:
         names = "+".join(rm.counter_name(addr) for addr in addrs)
         missing = [addr for addr in addrs if addr not in capture.reads]
