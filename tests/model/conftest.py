@@ -13,6 +13,7 @@ REPO = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
 sys.path.insert(0, os.path.join(REPO, "refmodel"))
 
 import fhref  # noqa: E402
+from fhref.frames import fcs_bytes  # noqa: E402
 
 # =============================================================================
 # Register map
@@ -499,6 +500,19 @@ def build(function, tmp_path, edit=None):
     path = os.path.join(str(tmp_path), "case.stream")
     fhref.write_stream(stream, path)
     return fhref.read_stream(path)
+
+
+def run_capture(expect, run):
+    """The capture of a device that behaves as one model run."""
+    capture = fhref.Capture(reads={addr: run.counters[addr] for addr in expect.counters})
+    for addr, _, value in expect.registers:
+        capture.reads[addr] = value
+    for sent in run.sent:
+        data = bytearray(sent.data)
+        data[sent.seq_offset] = sent.seq
+        capture.copies.append((sent.port, sent.t_start,
+                               bytes(data) + fcs_bytes(bytes(data), inverted=sent.inverted)))
+    return capture
 
 
 def read_expect_text(path):

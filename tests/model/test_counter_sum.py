@@ -12,10 +12,9 @@ import pytest
 
 import fhref
 from fhref import regmap as rm
-from fhref.frames import fcs_bytes
-from fhref.streamio import Capture, Item
+from fhref.streamio import Item
 
-from conftest import REPO, Bench, Message, Section, build, simple_ports
+from conftest import REPO, Bench, Message, Section, build, run_capture, simple_ports
 
 sys.path.insert(0, os.path.join(REPO, "tools"))
 
@@ -108,27 +107,15 @@ def test_malformed_counter_sum_refused(tmp_path, line):
 # Checker
 # =============================================================================
 
-def guard_case(tmp_path):
-    """guard_at_close with the capture of a device that follows the slow run.
+def guard_case(tmp_path, run="slow"):
+    """guard_at_close with the capture of a device that follows one run.
 
     Ports 3 to 6 send or drop late copies that reach their windows' closing,
     so tx_frames and tx_late are ranges whose sum is fixed.
     """
     stream = build(gs.guard_at_close, tmp_path)
     prediction = fhref.run_model(stream)
-    expect = prediction.expect
-    capture = Capture(reads={addr: low for addr, (low, _) in expect.counters.items()})
-    for port in range(rm.NUM_PORTS):
-        for addr in fate_addrs(port):
-            capture.reads[addr] = prediction.slow.counters[addr]
-    for addr, _, value in expect.registers:
-        capture.reads[addr] = value
-    for sent in prediction.slow.sent:
-        data = bytearray(sent.data)
-        data[sent.seq_offset] = sent.seq
-        capture.copies.append((sent.port, sent.t_start,
-                               bytes(data) + fcs_bytes(bytes(data), inverted=sent.inverted)))
-    return stream, expect, capture
+    return stream, prediction.expect, run_capture(prediction.expect, getattr(prediction, run))
 
 
 def test_sum_inside_its_range_passes(tmp_path):
@@ -142,19 +129,25 @@ def test_sum_inside_its_range_passes(tmp_path):
     assert result.passed == fhref.check(stream, without, capture).passed + len(expect.sums)
 
 
-@pytest.mark.parametrize("step", [-1, 1], ids=["counted_nowhere", "counted_twice"])
-def test_sum_outside_its_range_fails_once(tmp_path, step):
-    stream, expect, capture = guard_case(tmp_path)
+@pytest.mark.parametrize("step, run", [(-1, "slow"), (1, "fast")],
+                         ids=["counted_nowhere", "counted_twice"])
+def test_sum_outside_its_range_fails_once(tmp_path, step, run):
+    # The slow run counts the marginal copies late and the fast run sends
+    # them, so tx_late can drop by one in the first and rise in the second.
+    stream, expect, capture = guard_case(tmp_path, run)
     before = fhref.check(stream, expect, capture)
     assert before.failed == 0
 
     # one counter of a port moved by a copy, still inside its own range
+    # tx_frames is left alone, because the launch count would catch it too.
+    launched = {rm.tx_counter_addr(port, "tx_frames") for port in range(rm.NUM_PORTS)}
     for addrs, low, high in expect.sums:
         total = sum(capture.reads[addr] for addr in addrs)
         if total != (low if step < 0 else high):
             continue
         movable = [addr for addr in addrs
-                   if expect.counters[addr][0] <= capture.reads[addr] + step <= expect.counters[addr][1]]
+                   if addr not in launched
+                   and expect.counters[addr][0] <= capture.reads[addr] + step <= expect.counters[addr][1]]
         if movable:
             break
     else:
