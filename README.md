@@ -317,9 +317,12 @@ Missed targets, failing tests and parts not yet built, each with its reason.
     accesses during a DU loss, so a write placed there would collide
     unreported (no committed stream does). The random start was run on six
     streams; the history and register-port cases were not run with it.
-    The expect files give tx_frames and tx_late as ranges in the du_resume
-    streams and guard_at_close, and no per-port check of the sum of
-    specification 8 exists, so a copy counted nowhere could pass there. The
+    Where the expect files give tx_frames or tx_late as ranges (the du_resume
+    streams and guard_at_close), each port's seven fate counters must add up
+    within a counter_sum range and tx_frames must equal the copies captured on
+    the wire. A marginal frame of the du_resume streams may still be accepted
+    or closed at ingress, and the receive counters are ranges too, so a frame
+    accepted with no copy made on any port would pass there. The
     testbench refuses a stream with both a DU loss and a soft reset, because
     both need the SPI port. The portpath bench's block RAM collision model
     covers only its lone port queue; the ten queues of the full port path
