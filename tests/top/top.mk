@@ -44,7 +44,7 @@ tb-build:
 define tb_run
 	@xargs -P $(TB_JOBS) -L 1 $(TB_RUN) $(TB_SIM) $(2) < $(1) > $(2).results; \
 	cat $(2).results; \
-	python3 tests/top/tally.py $(1) $(2).results tests/top/known_failures.txt
+	python3 tests/top/tally.py $(1) $(2).results tests/top/known_failures.txt $(2)
 endef
 
 tb: tb-build
