@@ -311,8 +311,10 @@ Missed targets, failing tests and parts not yet built, each with its reason.
     writes are not held at all: a REMAP write that meets its port's crossing
     still busy, as with the tx clock stopped, can lose the earlier word, and
     only a simulation error reports it.
-18. **Weak points of the testbench.** The tally counts any failure of a listed
-    case as the known failure, including an unrelated one. The testbench's
+18. **Weak points of the testbench.** A listed known failure must fail in its
+    listed way alone (tests/top/known_failures.txt), but a second fault of the
+    same kind in that case, such as a later section leaving late for another
+    reason, would still be counted as the known failure. The testbench's
     in-traffic write item does not wait for the testbench's own register
     accesses during a DU loss, so a write placed there would collide
     unreported (no committed stream does). The random start was run on six
