@@ -194,7 +194,8 @@ Item                                Meaning
 Every frame that leaves a port is written, including frames with a bad FCS.
 After ``end`` the testbench reads every counter address and STATUS. In the
 first DU loss of a stream it makes register accesses of its own, which start
-20 us into the loss, or once the last ``read`` item inside it has ended.
+20 us into the loss, or once the last ``read`` item inside it has ended. A
+``write`` or ``read`` item that would meet those accesses stops the run.
 
 4.1 Measurements
 ----------------

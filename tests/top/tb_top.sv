@@ -720,14 +720,20 @@ module tb_top;
     return spi_half_ns * (2 + 2 * (8 + 16 + 32));
   endfunction
 
+  // Set while an access of the testbench's own or of a timed item holds SPI
+  bit spi_busy = 1'b0;
+
   // A write in traffic, with CS_N rising at t. A reset item written later
   // carries the new CONTROL value.
   task automatic timed_write(input int address, input logic [31:0] value, input real t);
     logic [31:0] ignored;
-    if ($realtime > origin + t - spi_write_ns())
+    if ($realtime > origin + t - spi_write_ns() || spi_busy)
       $fatal(1, "tb_top: the write of %04h at %.1f ns overlaps the SPI access before it",
              address, t);
     wait_until(origin + t - spi_write_ns());
+    if (spi_busy)
+      $fatal(1, "tb_top: the write of %04h at %.1f ns meets the testbench's own accesses", address, t);
+    spi_busy = 1'b1;
     spi_select();
     spi_shift(32'h02, 8, ignored);
     spi_shift(32'(address), 16, ignored);
@@ -735,6 +741,7 @@ module tb_top;
     #(spi_half_ns);
     spi_cs_n = 1'b1;
     spi_mosi = 1'b0;
+    spi_busy = 1'b0;
     if (address == 32'(REG_CONTROL))
       control_value = value;
     $display("tb_top: wrote %08h to %04h at %.1f ns", value, address, $realtime - origin);
@@ -742,7 +749,6 @@ module tb_top;
 
   // A read in traffic whose last address bit is clocked in at t. The data
   // phase begins 16 SCLK periods later. The value goes into the capture.
-  bit spi_busy = 1'b0;
 
   task automatic timed_read(input int address, input real t);
     logic [31:0] ignored;
