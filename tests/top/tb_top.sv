@@ -2651,6 +2651,7 @@ module tb_top;
 
   real loss_at              = -1.0;
   int  reset_items          = 0;
+  int  write_items          = 0;
   bit  register_checks_done = 1'b0;
 
   initial begin
@@ -2709,11 +2710,18 @@ module tb_top;
         $fatal(1, "tb_top: +resume needs a stream with one DU loss");
       if ((item_kind[i] == IT_LOSS || item_kind[i] == IT_SLOW) && loss_at < 0.0)
         loss_at = item_time[i];
-      if (item_kind[i] == IT_RESET || item_kind[i] == IT_WRITE)
+      if (item_kind[i] == IT_RESET)
         reset_items++;
+      if (item_kind[i] == IT_WRITE)
+        write_items++;
     end
     if ((mdio_on || irq_on || loss_at >= 0.0) && (reset_items > 0 || ctl_reset_at >= 0.0))
-      $fatal(1, "tb_top: the register checks share the SPI port, so they cannot run with reset or write items");
+      $fatal(1, "tb_top: the register checks share the SPI port, so they cannot run with reset items");
+
+    // Write items and the DU-loss accesses take turns on the SPI flag, but the
+    // MDIO and interrupt checks do not use it
+    if ((mdio_on || irq_on) && write_items > 0)
+      $fatal(1, "tb_top: the MDIO and interrupt checks share the SPI port, so they cannot run with write items");
     capture_fd = $fopen(capture_path, "w");
     if (capture_fd == 0)
       $fatal(1, "tb_top: cannot write %s", capture_path);
