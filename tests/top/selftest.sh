@@ -39,6 +39,17 @@ run_plant timeout       'simulation time-out'           "$smoke" &
 run_plant early_access  'ID read after the ctl reset'   "$reset_stream" +ctl_reset=120000 &
 run_plant late_select   'fell inside the ctl reset'     "$reset_stream" +ctl_reset=120000 &
 run_plant dead_access   'returned dead0001'             "$loss_stream" &
+
+# Port write inside the DU-loss accesses. CS_N rises 28.7 us into the loss, so
+# the 5.7 us transfer starts 3 us after the accesses begin at 20 us.
+write_at=$(awk '$1 == "du_loss" { printf "%.1f", $2 + 28700; exit }' "$loss_stream")
+awk -v at="$write_at" '
+  !placed && $1 ~ /^(pps|frame|rxerr|du_loss|du_slow|reset|write|read|end)$/ &&
+  ($1 == "reset" ? $3 : $2) + 0 > at + 0 { print "write " at " 1000 00000001"; placed = 1 }
+  { print }' "$loss_stream" > "$out/write_in_loss.stream"
+expect_failure write_in_loss "write of 1000 at $write_at ns meets the testbench's own accesses" \
+  "$sim" +stream="$out/write_in_loss.stream" +expect="${loss_stream%.stream}.expect" \
+  +capture="$out/write_in_loss.capture" &
 wait
 
 # Checker: one expected byte flipped, and one window opening moved past the
@@ -73,6 +84,6 @@ expect_failure window_edge 'before its window opens' \
 
 cat "$out"/*.result
 passed=$(cat "$out"/*.result | grep -c '^PASS')
-failed=$(( 12 - passed ))
+failed=$(( 13 - passed ))
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
