@@ -195,7 +195,9 @@ Every frame that leaves a port is written, including frames with a bad FCS.
 After ``end`` the testbench reads every counter address and STATUS. In the
 first DU loss of a stream it makes register accesses of its own, which start
 20 us into the loss, or once the last ``read`` item inside it has ended. A
-``write`` or ``read`` item that would meet those accesses stops the run.
+``write`` or ``read`` item that would meet those accesses stops the run, and
+a stream with a DU loss cannot carry ``reset`` items, which do not take turns
+with them on the SPI port.
 
 4.1 Measurements
 ----------------
