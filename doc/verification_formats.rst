@@ -843,8 +843,9 @@ Stream                     Content
 
 The two streams below test the state after power-on. They are committed and
 run in CI with the default start and with a random start on four seeds
-(section 4.2), and so are ``full_rate`` and the three ``reset_*_midtraffic``
-streams of ``tests/top/reset_streams.py``.
+(section 4.2), and so are ``full_rate``, the three ``reset_*_midtraffic``
+streams of ``tests/top/reset_streams.py`` and ``register_port``, the last with
+both of its option sets (``register_port`` and ``egress_histories``).
 
 =========================== ===================================================
 Stream                      Content

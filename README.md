@@ -43,7 +43,7 @@ It runs these stages side by side and ends with one line, `N passed, M failed`.
 | pytest | the reference model's unit tests (tests/model) |
 | tools-test | the place-and-route summary with its hold rule, the crossing check, the memory clock check, the equivalence check's parsing, the control-set count and the per-unit use on doctored inputs, a routed probe with a hold violation, the DU receive inputs placed and routed alone with their delay taps read back from the configuration, and the mutant runner's row checks on a scratch table (tests/tools) |
 | unit-* | one self-checking testbench per unit (tests/unit) |
-| tb | the top-level testbench on the short streams of tests/cases, checked against the model; six of them also with every flip-flop and memory started at random, on four seeds each |
+| tb | the top-level testbench on the short streams of tests/cases, checked against the model; seven of them (register_port with both its option sets) also with every flip-flop and memory started at random, on four seeds each |
 | pack | synthesis of the whole design and `nextpnr-ecp5 --pack-only` |
 | mutants | the planted faults of tests/mutants.tsv, each of which its check must catch; a row listed as equivalent is not planted, but its line and operator must still match |
 
@@ -315,8 +315,8 @@ Missed targets, failing tests and parts not yet built, each with its reason.
 18. **Weak points of the testbench.** A listed known failure must fail in its
     listed way alone (tests/top/known_failures.txt), but a second fault of the
     same kind in that case, such as a later section leaving late for another
-    reason, would still be counted as the known failure. The random start was run on six
-    streams; the history and register-port cases were not run with it.
+    reason, would still be counted as the known failure. The random start runs in CI on seven
+    streams; the others start every flip-flop at 0.
     Where the expect files give tx_frames or tx_late as ranges (the du_resume
     streams and guard_at_close), each port's seven fate counters must add up
     within a counter_sum range and tx_frames must equal the copies captured on
