@@ -131,17 +131,17 @@ run of each item is given.
 
 | Item | Target | Result | Commit, run |
 |---|---|---|---|
-| CI (`make check` from a clean clone, empty HOME) | passes in about 20 min | 17 of 17 stages pass in 20 min 19 s (18 min 23 s at dd650de, both beside the real-second time-base runs; 23 min 28 s at c22163c) | 9f65a3c, `.ci/run` |
-| Top-level testbench, CI cases | every case passes | 88 of 89 pass, 24 of them with every flip-flop and memory started at random (power_on, guard_at_close, full_rate and the three soft-reset streams, four seeds each); latency_sweep_short is the known failure (known issue 2); the du_resume streams and guard_at_close also pass the fate-counter sums and the launch count (runs/2026-12-24-count-checks.md) | 9f65a3c, CI |
-| State after power-on | every register and counter at its reset value, GUARD in force at the close, no design assertion | met on every random-start seed run (power_on seeds 5 to 8, the other five streams seeds 1 to 4) | 9f65a3c, CI |
-| Copies queued before PORT_ENABLE is cleared | leave in their windows | met, enable_clear_queued | 9f65a3c, CI |
-| DA, SA and VLAN written while a header leaves | old or new value of each register whole | met, address_write_header (539 copies, writes 400 ns before to 600 ns after the preamble) | 9f65a3c, CI |
-| DU loss and soft du_rx reset, MACs (specification 11, step 2) | nothing more started, FIFO discarded and counted, within 12.4 µs | nothing started and every copy counted, also behind a frame on the wire after a soft du_rx reset (du_loss_waiting_copy, split_handover_du_loss, reset_du_waiting_copy); a full FIFO behind a frame on the wire is derived at about 16.6 µs, not met (known issue 14) | 9f65a3c, CI, unit-txport |
-| Every copy in exactly one counter at a DU loss (specification 8) | exact counts | met with the loss declared across the hand-over of whole copies and pieces to the read engines (du_loss_handover_sweep, 8 losses, tx_flushed 128 on every port) and at every cycle of the hand-over in the portpath bench (528 runs) | 9f65a3c, CI |
-| Port queue block RAM read and write of one word | never in one cycle | met, the link RAM assertion and a collision model in the portpath bench with a commit at every offset of a take and refill (1,376 runs) | 9f65a3c, CI |
-| DU loss, STORE_EMPTY (step 3) | within 30 µs of the detection | met with 860 whole copies and with 990 entries of pieces in every queue (read set 32.66 µs after the clock stopped); queue flush 1,027 dp cycles for full pools, 1,319 derived | 9f65a3c, CI, unit-portpath |
-| Memories written and read on two clocks | only on listed crossings | met, 33 memories on listed crossings; the filter tables are written on dp_clk | 9f65a3c, CI (`make lint`, tools/check_mem_clocks.py) |
-| Reference-model unit tests | pass | 306 passed | 9f65a3c, CI |
+| CI (`make check` from a clean clone, empty HOME) | passes in about 20 min | 17 of 17 stages pass in 17 min 48 s (20 min 19 s at 9f65a3c and 18 min 23 s at dd650de; all three beside the real-second time-base runs) | c2803c8, `.ci/run` |
+| Top-level testbench, CI cases | every case passes | 96 of 97 pass, 32 of them with every flip-flop and memory started at random (power_on, guard_at_close, full_rate, the three soft-reset streams, register_port and egress_histories, four seeds each); latency_sweep_short is the known failure (known issue 2); the du_resume streams and guard_at_close also pass the fate-counter sums and the launch count (runs/2026-12-24-count-checks.md) | c2803c8, CI |
+| State after power-on | every register and counter at its reset value, GUARD in force at the close, no design assertion | met on every random-start seed run (power_on seeds 5 to 8, the other seven cases seeds 1 to 4) | c2803c8, CI |
+| Copies queued before PORT_ENABLE is cleared | leave in their windows | met, enable_clear_queued | c2803c8, CI |
+| DA, SA and VLAN written while a header leaves | old or new value of each register whole | met, address_write_header (539 copies, writes 400 ns before to 600 ns after the preamble) | c2803c8, CI |
+| DU loss and soft du_rx reset, MACs (specification 11, step 2) | nothing more started, FIFO discarded and counted, within 12.4 µs | nothing started and every copy counted, also behind a frame on the wire after a soft du_rx reset (du_loss_waiting_copy, split_handover_du_loss, reset_du_waiting_copy); a full FIFO behind a frame on the wire is derived at about 16.6 µs, not met (known issue 14) | c2803c8, CI, unit-txport |
+| Every copy in exactly one counter at a DU loss (specification 8) | exact counts | met with the loss declared across the hand-over of whole copies and pieces to the read engines (du_loss_handover_sweep, 8 losses, tx_flushed 128 on every port) and at every cycle of the hand-over in the portpath bench (528 runs) | c2803c8, CI |
+| Port queue block RAM read and write of one word | never in one cycle | met, the link RAM assertion and a collision model in the portpath bench with a commit at every offset of a take and refill (1,376 runs) | c2803c8, CI |
+| DU loss, STORE_EMPTY (step 3) | within 30 µs of the detection | met with 860 whole copies and with 990 entries of pieces in every queue (read set 32.66 µs after the clock stopped); queue flush 1,027 dp cycles for full pools, 1,319 derived | c2803c8, CI, unit-portpath |
+| Memories written and read on two clocks | only on listed crossings | met, 33 memories on listed crossings; the filter tables are written on dp_clk | c2803c8, CI (`make lint`, tools/check_mem_clocks.py) |
+| Reference-model unit tests | pass | 306 passed | c2803c8, CI |
 | Murphi models | complete, planted bugs caught | buffer protocol 15,930,712 states, split copies 6,761,872, count engine 89,755; 17 of 17 planted bugs caught, two of them the release rules that S4 and S18 replace | 3ed77e7, `make model` (runs/model_checking.md) |
 | Logic cells after packing, ten ports | at most 66,912 (80 %, specification 6.8) | not met: 69,451 (83.0 %), 45,582 FF, 149 EBR, 1,139 LUT RAM; 68,865 at ad05f71, 66,091 (79.0 %) at f7c3cc0 (known issue 13) | feb9817, `make pnr-seeds` |
 | Logic per unit against the requirements' estimates | | 58,587 LUT (LUT4 + 2 CCU2C) with the hierarchy kept, 76,611 at 49347bb | f7c3cc0, `make unit-use` |
@@ -160,7 +160,7 @@ run of each item is given.
 | Four-state run (Icarus) | no unknown control output | met for 200 µs on the elaborated design, four planted faults caught | feb9817, `make tb-x`, `make tb-x-planted` |
 | Testbench planted faults | every one caught | 40 of 40 (13 on the pins and in the checker, 27 in the register port), among them a write item placed in the testbench's own accesses during a DU loss | 7b017c8, `make tb-selftest` |
 | Equivalence with the release (`make equiv`) | | 7 units pass; fh_cfg_mirror and fh_cfg_sync differ by the intended one-cycle toggle (known issue 12); fh_reg_bridge and fh_counter_bank passed again after the register-side changes (the bank through a wrapper that ties its new ports off); not run after the mends | 6ec8265; dc6ada6 and 931440c for the two units |
-| Planted faults in CI | every row caught or listed | M02, M04, M05 (constraints), M12 and M13 caught; M07, M08 and M09 listed as equivalent by reading, their lines and operators checked like the others; M03 and M10 left the table when their lines moved | 9f65a3c, CI |
+| Planted faults in CI | every row caught or listed | M02, M04, M05 (constraints), M12 and M13 caught; M07, M08 and M09 listed as equivalent by reading, their lines and operators checked like the others; M03 and M10 left the table when their lines moved | c2803c8, CI |
 
 ## Known issues
 
