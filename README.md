@@ -154,7 +154,7 @@ run of each item is given.
 | Out-of-context timing, whole-design synthesis settings | a third above each clock | met by all seven units: fh_rx 173.61 (166), fh_store 125.39 (120), fh_portpath 131.73 (120), fh_txport 176.43 (166), fh_timebase 193.61 (166), fh_time_dp 176.55 and 373.00, fh_ctl 124.67 (66) MHz | 77a80c6 (RTL of feb9817), `make ooc`, seed 1 |
 | Smoke test on the synthesized netlist | passes | latency_idle_1522 passes (288 checks, 694 s); the testbench's block RAM model keeps 9- and 18-bit ports of one block as 9-bit lanes, which the three counter tables use | feb9817 netlist, `make tb-smoke-netlist` |
 | Full rate, ppm run and lifetime flood | 3 of 3 | 3 of 3 pass (6,638, 19,748 and 10,058 checks) in 7 min 32 s | 8ac49a7 (RTL of feb9817), `make fullrate TB_JOBS=3` |
-| Time-base streams with the real second | pass | pps_loss_full, tx_reset_need_sec_full and time_step_full pass (498, 488 and 498 checks) | ba8f536, `make fullsecond` (runs/2026-12-21-full-second.md) |
+| Time-base streams with the real second | pass | all four pass: time_step_full, timebase_pps_glitch_full, pps_loss_full and tx_reset_need_sec_full (498, 338, 498 and 488 checks, 2.6 to 5.5 hours each) | d032269 (RTL of feb9817), `make fullsecond` (runs/2026-12-24-full-second.md) |
 | Selective-latency sweep | 10 µs | not met: worst 11.363 µs, 5 of 145 frames above 10 µs, every capture check passed (known issue 2) | a7b033d (RTL of feb9817), `make latency-sweep` |
 | Line coverage | 90 % | 96.4 % (4,074 of 4,228 lines); the port queue 97.6 % (562 of 576) | 77a80c6, `make coverage` |
 | Four-state run (Icarus) | no unknown control output | met for 200 µs on the elaborated design, four planted faults caught | feb9817, `make tb-x`, `make tb-x-planted` |
@@ -221,13 +221,10 @@ Missed targets, failing tests and parts not yet built, each with its reason.
    the idle engine is removed. The register access in the first ctl cycle
    after a reset cannot be reached through SPI; the register-port unit test
    covers it.
-5. **Full-length time-base runs.** The CI streams shorten the second to 10 ms.
-   `make fullsecond` repeats them with the real second: time_step_full and
-   timebase_pps_glitch_full ran before, and pps_loss_full,
-   tx_reset_need_sec_full and time_step_full (after the counting rule of
-   design review D11) ran to the end on ba8f536 and pass, in 2.6 to 4.8 hours
-   each (runs/2026-12-21-full-second.md). They were not repeated on the
-   commits after ba8f536.
+5. **Full-length time-base runs are outside CI.** The CI streams shorten the
+   second to 10 ms. `make fullsecond` repeats them with the real second, which
+   takes 2.6 to 5.5 hours a stream. All four pass on the RTL of feb9817
+   (runs/2026-12-24-full-second.md), but they are not run on every commit.
 6. **Not built:** the eleventh RU port. The four-state run covers only reset,
    start-up and part of the configuration, on the elaborated design. The
    constraints name no reset or asynchronous paths, because nextpnr-ecp5
