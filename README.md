@@ -131,7 +131,7 @@ run of each item is given.
 
 | Item | Target | Result | Commit, run |
 |---|---|---|---|
-| CI (`make check` from a clean clone, empty HOME) | passes in about 20 min | 17 of 17 stages pass in 17 min 48 s (20 min 19 s at 9f65a3c and 18 min 23 s at dd650de; all three beside the real-second time-base runs) | c2803c8, `.ci/run` |
+| CI (`make check` from a clean clone, empty HOME) | passes in about 20 min | 17 of 17 stages pass in 17 min 48 s (20 min 19 s at 9f65a3c and 18 min 23 s at dd650de; all three beside the real-second time-base runs) | c2803c8, `.ci/run`; the later commits change the README and run records only |
 | Top-level testbench, CI cases | every case passes | 96 of 97 pass, 32 of them with every flip-flop and memory started at random (power_on, guard_at_close, full_rate, the three soft-reset streams, register_port and egress_histories, four seeds each); latency_sweep_short is the known failure (known issue 2); the du_resume streams and guard_at_close also pass the fate-counter sums and the launch count (runs/2026-12-24-count-checks.md) | c2803c8, CI |
 | State after power-on | every register and counter at its reset value, GUARD in force at the close, no design assertion | met on every random-start seed run (power_on seeds 5 to 8, the other seven cases seeds 1 to 4) | c2803c8, CI |
 | Copies queued before PORT_ENABLE is cleared | leave in their windows | met, enable_clear_queued | c2803c8, CI |
