@@ -158,7 +158,7 @@ run of each item is given.
 | Selective-latency sweep | 10 µs | not met: worst 11.363 µs, 5 of 145 frames above 10 µs, every capture check passed (known issue 2) | a7b033d (RTL of feb9817), `make latency-sweep` |
 | Line coverage | 90 % | 96.4 % (4,074 of 4,228 lines); the port queue 97.6 % (562 of 576) | 77a80c6, `make coverage` |
 | Four-state run (Icarus) | no unknown control output | met for 200 µs on the elaborated design, four planted faults caught | feb9817, `make tb-x`, `make tb-x-planted` |
-| Testbench planted faults | every one caught | 40 of 40 (13 on the pins and in the checker, 27 in the register port), among them a write item placed in the testbench's own accesses during a DU loss | 7b017c8, `make tb-selftest` |
+| Testbench planted faults | every one caught | 40 of 40 (13 on the pins and in the checker, 27 in the register port), among them a write item placed in the testbench's own accesses during a DU loss | 7b017c8, `make tb-selftest` (runs/2026-12-24-tb-selftest.md) |
 | Equivalence with the release (`make equiv`) | | 7 units pass; fh_cfg_mirror and fh_cfg_sync differ by the intended one-cycle toggle (known issue 12); fh_reg_bridge and fh_counter_bank passed again after the register-side changes (the bank through a wrapper that ties its new ports off); not run after the mends | 6ec8265; dc6ada6 and 931440c for the two units |
 | Planted faults in CI | every row caught or listed | M02, M04, M05 (constraints), M12 and M13 caught; M07, M08 and M09 listed as equivalent by reading, their lines and operators checked like the others; M03 and M10 left the table when their lines moved | c2803c8, CI |
 
@@ -312,8 +312,8 @@ Missed targets, failing tests and parts not yet built, each with its reason.
 18. **Weak points of the testbench.** A listed known failure must fail in its
     listed way alone (tests/top/known_failures.txt), but a second fault of the
     same kind in that case, such as a later section leaving late for another
-    reason, would still be counted as the known failure. The random start runs in CI on seven
-    streams; the others start every flip-flop at 0.
+    reason, would still be counted as the known failure. The random start
+    runs in CI on seven streams; the others start every flip-flop at 0.
     Where the expect files give tx_frames or tx_late as ranges (the du_resume
     streams and guard_at_close), each port's seven fate counters must add up
     within a counter_sum range and tx_frames must equal the copies captured on
